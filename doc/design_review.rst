@@ -1,0 +1,143 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it. Each
+finding below was accepted and the plan carries its fix. The last column names the test,
+model or run that covers it. A second review of the plan added findings R1 to R4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - With ``SNAP_LEN`` 256 a snapshot is 32 words and 96 bits, so its last bits and
+       its CRC wait in the residue for the next snapshot, and the log of the epoch
+       overflows behind them.
+     - critical
+     - The snapshot stream is padded after every CRC. The log stream is closed and
+       padded at each snapshot start, on ``FLUSH`` and after 64 idle ech cycles.
+     - bench run ``idle_end``; model test ``test_snapshot_word_counts``
+   * - DR2
+     - A log header that states a vector count is sent before a snapshot closes the
+       record early, and the host loses alignment.
+     - critical
+     - Each vector starts with a tag and the record ends with an end tag that holds
+       the count.
+     - model test ``test_log_close_after_each_count``; bench decoding in every run
+   * - DR3
+     - With a long ``SNAP_LEN`` the next request arrives in the middle of a shift and
+       one record mixes two states under a good CRC.
+     - high
+     - A request waits for the previous record to be written whole. The quadrant marks
+       the captured vector with ``beat_snap``. A misplaced ``chain_first`` closes the
+       record with an inverted CRC and sets a sticky error.
+     - bench run ``framing``
+   * - DR4
+     - Grants made by separate round-robin arbiters send two reads into the single
+       read-data stage in one cycle.
+     - critical
+     - One scheduler grants every pair in one cycle, at most one read a cycle, with a
+       fixed read latency.
+     - bench run ``workload`` (``drain_words_per_cycle``); model ``cre_sched``
+   * - DR5
+     - A 2,048-bit snapshot needs 257 words of a 256-word queue and is deferred for
+       ever, and long snapshots starve the held log.
+     - high
+     - ``SNAP_LEN`` is 64, 128, 192 or 256 and ``SNAP_INTERVAL`` at least 16. Other
+       values are refused.
+     - bench runs ``ring`` and ``workload``
+   * - DR6
+     - At depth 6 the Gray pointer wraps from 1110 to 0000, and a sample taken during
+       the change reads eight words in a six-entry FIFO.
+     - high
+     - The pointers count through the 2N codes at the centre of a Gray sequence.
+     - unit test ``fifo_ptr`` at depths 6, 7, 8 and 12
+   * - DR7
+     - With a quadrant clock stopped, a reset clears only the core side of the FIFO and
+       words already delivered come out again.
+     - high
+     - A reset port for each domain, synchronisers that assert at once, and a reset of
+       both sides of every crossing.
+     - bench runs ``resets`` and ``stopped_clock``
+   * - DR8
+     - A ring read of a stopped quadrant waits for ever and stops the ring.
+     - medium
+     - A 16-cycle time-out returns ``NOCLK``.
+     - bench run ``stopped_clock``
+   * - DR9
+     - At ``SNAP_LEN`` 64 with the drain stalled, a log queue spans more than four
+       epochs and a two-bit compare releases words early.
+     - medium
+     - The drain counts snapshots in full and compares full epochs.
+     - bench run ``epoch_stress``; model ``cre_msgs``
+   * - DR10
+     - The first floorplan gave the top about 10% utilization and a 46 um channel.
+     - high
+     - Partitions in two end columns with a 10 um channel, SRAMs in two rows, a die of
+       about 480 x 80 um.
+     - floorplan check in CI
+   * - DR11
+     - Hold buffers on 884 SRAM inputs take the top past 8% of its cell area.
+     - high
+     - The SRAMs are clocked about 100 ps early from the skew schedule and joined to
+       the register tree after it is built.
+     - hold-buffer and skew scripts on the first routed top (not yet run)
+   * - DR12
+     - A repeated M6 trunk to registers 590 um from the root takes 348 to 408 ps.
+     - medium
+     - The compact die keeps every top register within about 450 um of the root.
+     - insertion-delay script on the first top clock tree (not yet run)
+   * - DR13
+     - The kind, epoch and ``eos`` tags are lost when a word enters a 128-bit queue
+       entry.
+     - medium
+     - The ingress keeps an ``eos`` pointer table and an epoch tag for each log entry.
+     - bench ordering check in every run; model ``cre_msgs``
+   * - DR14
+     - The key vector's stamp depends on which side counts the vector boundary.
+     - medium
+     - The quadrant marks the captured vector with ``beat_snap``.
+     - bench check of each key vector's stamp in every run
+   * - DR15
+     - A stop that consumes a packet returns no read data, and a stop that forwards it
+       at hop count zero lets the next stop execute it again.
+     - medium
+     - Every stop decrements the hop count and only the stop that receives zero
+       executes.
+     - bench run ``ring``; unit test ``ring_node``
+   * - R1
+     - When every vector of many epochs is dropped, the next log word's two-bit epoch
+       is taken against the previous log word and resolves 24 epochs too early, so
+       it leaves ahead of its snapshot.
+     - high
+     - The ingress resolves each log epoch against its full count of snapshot last
+       words, and tags each log entry with the full epoch.
+     - bench run ``epoch_stress``; model ``cre_msgs``; model test
+       ``test_epoch_resolution_jump``
+   * - R2
+     - A reset of one quadrant clears the packer but not the channel's queues and
+       counts in the top, so the packer's room count and the read pointer disagree
+       until a core reset.
+     - high
+     - Either reset clears the whole channel on both levels. Reads already granted
+       complete.
+     - bench run ``resets``
+   * - R3
+     - A core reset while a quadrant clock is stopped reopens the FIFO's read side
+       against a write pointer that was never reset, and stale words come out.
+     - high
+     - The read side is also held in reset by the write side's reset, brought to
+       ``core_clk`` through a synchroniser.
+     - bench run ``stopped_clock``
+   * - R4
+     - A restarted shift after a misplaced ``chain_first`` forms a second record with
+       its own ``eos``, so the drain counts two snapshots for one epoch.
+     - high
+     - The restarted shift is discarded, and no new request is made before its last
+       bit. Each accepted ``beat_snap`` gives one record.
+     - bench run ``framing``

@@ -1,0 +1,149 @@
+module ring_hs (
+  input  logic        ring_clk,
+  input  logic        ring_rst_n,
+  input  logic        start,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [31:0] wdata,
+  output logic        done,
+  output logic        noclk,
+  output logic [31:0] rdata,
+  input  logic        dom_clk,
+  input  logic        dom_rst_n,
+  output logic        dom_vld,
+  output logic        dom_write,
+  output logic [7:0]  dom_addr,
+  output logic [31:0] dom_wdata,
+  input  logic [31:0] dom_rdata,
+  input  logic        scan_en
+);
+
+  localparam logic [3:0] TIMEOUT = 4'd15;
+
+  logic req;
+  logic ack;
+
+  // ring side: hold the access, raise the request once the last acknowledge has
+  // fallen, and give up 16 cycles after start
+  logic        busy;
+  logic        ack_sync;
+  logic [3:0]  timer;
+  logic        req_write;
+  logic [7:0]  req_addr;
+  logic [31:0] req_wdata;
+  logic [31:0] ack_rdata;
+  logic        finish;
+  logic        expired;
+  logic        hold_clk;
+
+  assign finish  = busy && req && ack_sync;
+  assign expired = busy && !finish && timer == TIMEOUT;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      busy  <= 1'b0;
+      req   <= 1'b0;
+      timer <= '0;
+      done  <= 1'b0;
+      noclk <= 1'b0;
+    end else begin
+      done  <= finish || expired;
+      noclk <= expired;
+      if (start && !busy) begin
+        busy  <= 1'b1;
+        timer <= '0;
+      end else if (finish || expired) begin
+        busy <= 1'b0;
+        req  <= 1'b0;
+      end else if (busy) begin
+        timer <= timer + 4'd1;
+        if (!ack_sync) begin
+          req <= 1'b1;
+        end
+      end
+    end
+  end
+
+  cre_clkgate u_hold_gate (
+    .clk     (ring_clk),
+    .en      (start && !busy),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    req_write <= write;
+    req_addr  <= addr;
+    req_wdata <= wdata;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      rdata <= '0;
+    end else if (finish || expired) begin
+      rdata <= expired ? '0 : ack_rdata;
+    end
+  end
+
+  cre_sync u_ack_sync (
+    .clk (ring_clk),
+    .d   (ack),
+    .q   (ack_sync)
+  );
+
+  // target side: act on a rising edge of the request only, so a request that
+  // is already high when the target leaves reset is never performed
+  logic req_sync;
+  logic req_seen;
+  logic capture;
+  logic pending;
+  logic capture_clk;
+  logic answer_clk;
+
+  cre_sync u_req_sync (
+    .clk (dom_clk),
+    .d   (req),
+    .q   (req_sync)
+  );
+
+  assign capture = req_sync && !req_seen;
+
+  always_ff @(posedge dom_clk) begin
+    if (!dom_rst_n) begin
+      req_seen <= 1'b1;
+      pending  <= 1'b0;
+      dom_vld  <= 1'b0;
+      ack      <= 1'b0;
+    end else begin
+      req_seen <= req_sync;
+      pending  <= capture;
+      dom_vld  <= pending;
+      ack      <= req_sync && (ack || dom_vld);
+    end
+  end
+
+  cre_clkgate u_capture_gate (
+    .clk     (dom_clk),
+    .en      (capture),
+    .scan_en (scan_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    dom_write <= req_write;
+    dom_addr  <= req_addr;
+    dom_wdata <= req_wdata;
+  end
+
+  cre_clkgate u_answer_gate (
+    .clk     (dom_clk),
+    .en      (dom_vld),
+    .scan_en (scan_en),
+    .gclk    (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    ack_rdata <= dom_rdata;
+  end
+
+endmodule
