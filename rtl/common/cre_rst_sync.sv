@@ -4,8 +4,8 @@ module cre_rst_sync (
   output logic rst_out_n
 );
 
-  // QN is inverted, so the first stage clears (QN high) and the second presets
-  // (QN low); two inversions bring a one through in two edges without extra gates
+  // The kit cell has only a QN output. The first stage is cleared and the second
+  // preset, so reset drives rst_out_n low and a one needs two edges to reach it.
   logic stage_qn;
 
   DFFASRHQNx1_ASAP7_75t_R u_stage1 (

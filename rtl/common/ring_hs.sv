@@ -23,8 +23,9 @@ module ring_hs (
   logic req;
   logic ack;
 
-  // ring side: hold the access, raise the request once the last acknowledge has
-  // fallen, and give up 16 cycles after start
+  // ring side
+  // The request is raised only after the previous acknowledge has fallen, and the
+  // access ends with noclk if no acknowledge arrives within 16 cycles of start.
   logic        busy;
   logic        ack_sync;
   logic [3:0]  timer;
@@ -91,8 +92,9 @@ module ring_hs (
     .q   (ack_sync)
   );
 
-  // target side: act on a rising edge of the request only, so a request that
-  // is already high when the target leaves reset is never performed
+  // target side
+  // Only a rising edge of the request is performed, so a request that is still
+  // high when the target leaves reset is left to time out.
   logic req_sync;
   logic req_seen;
   logic capture;

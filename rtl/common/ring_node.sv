@@ -34,15 +34,17 @@ module ring_node (
     if (!rst_n) begin
       in_vld_q <= 1'b0;
       in_sop_q <= 1'b0;
-      in_dat_q <= '0;
     end else begin
       in_vld_q <= in_vld;
       in_sop_q <= in_sop;
-      in_dat_q <= in_dat;
     end
   end
 
-  // packet buffer, flit 0 at the bottom; flits shift down on receive and send
+  always_ff @(posedge clk) begin
+    in_dat_q <= in_dat;
+  end
+
+  // packet state
   logic [7:0][7:0] flits;
   state_t          state;
   logic [2:0]      count;
@@ -95,7 +97,7 @@ module ring_node (
     end
   end
 
-  // the hop count is decremented as flit 0 is stored
+  // packet buffer
   logic buffer_clk;
 
   cre_clkgate u_buffer_gate (
@@ -105,6 +107,8 @@ module ring_node (
     .gclk    (buffer_clk)
   );
 
+  // Every flit moves down one byte on each receive and send, so flit 0 is in the
+  // lowest byte once the packet is in. Its hop count is decremented on entry.
   always_ff @(posedge buffer_clk) begin
     if (start) begin
       flits <= {in_dat_q - 8'd1, flits[7:1]};

@@ -45,6 +45,13 @@ module tb_cre_rst_sync;
   int gclk_edges = 0;
   always @(posedge gclk) gclk_edges++;
 
+  // watchdog
+  initial begin
+    #10us;
+    $display("FAIL tb_cre_rst_sync: no end within 10 us");
+    $finish;
+  end
+
   initial begin
     // reset with the clock stopped
     #3 expect_out(1'b0, "held in reset, clock stopped");

@@ -174,6 +174,13 @@ module tb_ring_hs;
   int accesses_mark;
   int done_mark;
 
+  // watchdog
+  initial begin
+    #500us;
+    $display("FAIL ring_hs dom %0d ps: no end within 500 us", DOM_PERIOD);
+    $finish;
+  end
+
   initial begin
     for (int i = 0; i < 256; i++) regs[i] = {24'h0, 8'(i)} * 32'h01010101;
     #30 ring_rst_n = 1'b1;

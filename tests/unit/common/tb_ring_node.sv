@@ -239,6 +239,13 @@ module tb_ring_node;
   int      out_before;
   int      acc_before;
 
+  // watchdog
+  initial begin
+    #500us;
+    $display("FAIL ring_node: no end within 500 us");
+    $finish;
+  end
+
   initial begin
     repeat (3) @(posedge clk);
     #0.2 rst_n = 1'b1;

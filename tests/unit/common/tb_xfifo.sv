@@ -212,6 +212,13 @@ module tb_xfifo;
   real write_rate;
   real read_rate;
 
+  // watchdog
+  initial begin
+    #200us;
+    $display("FAIL xfifo depth %0d: no end within 200 us", DEPTH);
+    $finish;
+  end
+
   initial begin
     seed = SEED;
     #5;

@@ -179,6 +179,13 @@ module tb_xfifo_ptr;
     check_flags("after read");
   endtask
 
+  // watchdog
+  initial begin
+    #50us;
+    $display("FAIL xfifo_ptr depth %0d: no end within 50 us", DEPTH);
+    $finish;
+  end
+
   initial begin
     repeat (4) @(posedge wr_clk);
     wr_rst_n = 1'b1;
