@@ -113,8 +113,10 @@ the words still in flight. It counts the snapshot last words (``eos``) it has re
 in full. A log word's two-bit epoch e resolves to the full epoch E that equals the eos
 count, or the count plus one, and agrees with e modulo 4, because the partition sends
 every log word of epoch E after snapshot E-1's last word and before snapshot E+1's. The
-ingress records each eos write pointer in a table of 28 entries (the most 9-word
-snapshots that fit in 256 words) and tags each log queue entry with E modulo 64.
+ingress records each eos write pointer in a table of 29 entries and tags each log queue
+entry with E modulo 64. With a snapshot's last word at the head of a stalled queue, 28
+more snapshots of 9 words fit in the other 255 words, so 29 last words can be queued at
+once.
 
 ``drain`` counts, for each channel, the snapshot last words it has granted (modulo 64). A
 log queue is drainable when it is not empty and the epoch tag of its head word is not

@@ -43,7 +43,7 @@ module bank_sched (
   logic [7:0] pick;
   logic [7:0] pick_before;
 
-  assign cand = drainable & ~blocked & {8{read_room}};
+  assign cand = drainable & ~blocked;
   assign cand_high = cand & rr_mask;
   assign pick = (cand_high != 8'd0) ? cand_high : cand;
 
@@ -53,7 +53,8 @@ module bank_sched (
     assign pick_before[i] = |pick[i - 1:0];
   end
 
-  assign rd_gnt = pick & ~pick_before;
+  // read_room follows the drain port handshake, so it gates the choice last
+  assign rd_gnt = pick & ~pick_before & {8{read_room}};
 
   // pair grants
   logic [5:0] read_pair;

@@ -143,6 +143,8 @@ module drain (
   end
 
   // repeater, edge 4
+  // the pair select drives the 128-bit read mux, so it is decoded a cycle early
+  logic [5:0]   pair_next;
   logic [5:0]   rep_pair;
   logic [127:0] rep_mux;
   logic         rep_clk;
@@ -152,12 +154,16 @@ module drain (
   logic [127:0] rep_data;
 
   always_comb begin
-    rep_pair = '0;
-    if (tag_snap[3]) begin
-      rep_pair[{1'b0, tag_chan[3]}] = 1'b1;
+    pair_next = '0;
+    if (tag_snap[2]) begin
+      pair_next[{1'b0, tag_chan[2]}] = 1'b1;
     end else begin
-      rep_pair[{2'b10, tag_chan[3][1]}] = 1'b1;
+      pair_next[{2'b10, tag_chan[2][1]}] = 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    rep_pair <= pair_next;
   end
 
   always_comb begin
@@ -218,7 +224,11 @@ module drain (
 
   // every read holds a credit from its grant until its word leaves the port,
   // and a word leaving frees its credit for a grant in the same cycle
-  assign read_room = credits != 3'd0 || leave;
+  logic [2:0] credits_next;
+  logic       credit_left;
+
+  assign credits_next = credits - {2'd0, rd_gnt != 8'd0} + {2'd0, leave};
+  assign read_room = credit_left || leave;
 
   for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid_row
     logic         row_clk;
@@ -254,6 +264,7 @@ module drain (
       ready <= 1'b0;
       out_vld <= 1'b0;
       credits <= 3'(SKID_DEPTH + 1);
+      credit_left <= 1'b1;
       skid_wr <= '0;
       skid_rd <= '0;
       skid_fill <= '0;
@@ -262,7 +273,8 @@ module drain (
       if (out_free) begin
         out_vld <= rep_vld | !skid_empty;
       end
-      credits <= credits - {2'd0, rd_gnt != 8'd0} + {2'd0, leave};
+      credits <= credits_next;
+      credit_left <= credits_next != 3'd0;
       if (skid_push) begin
         skid_wr <= (skid_wr == 3'(SKID_DEPTH - 1)) ? 3'd0 : skid_wr + 3'd1;
       end

@@ -132,10 +132,23 @@ module ingress (
 
   // the head entry stays in place for one cycle after its grant while the
   // bank slice takes its address and data
-  assign wr_req = (buf_count == 2'd2) || (buf_count == 2'd1 && !issued);
-  assign wr_log = entry_log[buf_head ^ issued];
   assign wr_data = entry_data[buf_head];
   assign wr_addr = entry_addr[buf_head];
+
+  // wr_req and wr_log start the bank grant, so they come from registers; the
+  // grant picks between two registered log flags through issued
+  logic [1:0] count_next;
+  logic       next_head;
+  logic [1:0] log_next;
+  logic       log_stay;
+  logic       log_go;
+
+  assign count_next = buf_count + {1'b0, in_vld} - {1'b0, issued};
+  assign next_head = buf_head ^ issued;
+
+  for (genvar i = 0; i < 2; i++) begin : g_log_next
+    assign log_next[i] = (in_vld && buf_tail == i[0]) ? !in_snap : entry_log[i];
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,13 +156,22 @@ module ingress (
       buf_tail <= 1'b0;
       buf_count <= '0;
       issued <= 1'b0;
+      wr_req <= 1'b0;
     end else begin
-      buf_head <= buf_head ^ issued;
+      buf_head <= next_head;
       buf_tail <= buf_tail ^ in_vld;
-      buf_count <= buf_count + {1'b0, in_vld} - {1'b0, issued};
+      buf_count <= count_next;
       issued <= wr_gnt;
+      wr_req <= (count_next == 2'd2) || (count_next == 2'd1 && !wr_gnt);
     end
   end
+
+  always_ff @(posedge clk) begin
+    log_stay <= log_next[next_head];
+    log_go <= log_next[!next_head];
+  end
+
+  assign wr_log = issued ? log_go : log_stay;
 
   // ready
   // c_rdy acts two cycles later, so every cycle it was high in the last three
