@@ -118,7 +118,14 @@ entry with E modulo 64. With a snapshot's last word at the head of a stalled que
 more snapshots of 9 words fit in the other 255 words, so 29 last words can be queued at
 once.
 
-``drain`` counts, for each channel, the snapshot last words it has granted (modulo 64). A
+An epoch that is neither the count nor the count plus one cannot arrive from a
+partition that keeps its ordering rule. The ingress takes any epoch other than the
+count's as the count plus one.
+
+``drain`` counts, for each channel, the snapshot last words it has granted (modulo 64).
+The count moves with the grant register, so a log word that waits for that snapshot can
+be granted from the next cycle. A queue word is drainable from the cycle after its
+write grant. A
 log queue is drainable when it is not empty and the epoch tag of its head word is not
 ahead of that count. A snapshot queue is drainable when it is not empty. The drain picks
 one drainable queue each cycle in round-robin order and can take a word only if its skid
