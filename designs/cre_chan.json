@@ -80,7 +80,12 @@
   "model": "model/cre/decoder.py",
   "macros": [],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/cre_chan/config.mk",
+    "sdc": [
+      "constraints/cre_chan.func.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",

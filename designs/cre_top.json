@@ -113,7 +113,12 @@
     "cre_chan"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/cre_top/config.mk",
+    "sdc": [
+      "constraints/cre_top.func.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_drain_words_per_cycle",
     "claimed": null

@@ -1,0 +1,122 @@
+# times in ps, capacitances in fF
+
+# clocks
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+create_clock -name ech_clk -period 1250 [get_ports ech_clk]
+set_clock_uncertainty -setup 40 [get_clocks ech_clk]
+set_clock_uncertainty -hold 8 [get_clocks ech_clk]
+
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# drivers and loads
+# The timing views are written with cre_abstract set, because write_timing_model
+# would count the port's driving cell into every arc of the view.
+if {![info exists ::cre_abstract] || !$::cre_abstract} {
+  set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk ech_clk ring_clk}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {q_chain* q_beat* c_rdy c_snap_rptr* c_log_rptr* ring_i_* scan_en scan_in*}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_rst_n ech_rst_n ring_rst_n}]
+}
+set_load 4 [get_ports {q_snap_req scan_out*}]
+set_load 10 [get_ports {c_data* c_kind* c_epoch* c_eos c_vld ring_o_*}]
+
+source /opt/signoff/sdc.tcl
+
+# quadrant interface on ech_clk: the top's 500 ps from the quadrant plus 60 ps
+# for its port buffer and the route to the partition's outer edge
+set quadrant_inputs [get_ports {q_chain* q_beat*}]
+set_input_delay {*}[at_mean_arrival ech_clk] -max 560 $quadrant_inputs
+set_input_delay {*}[at_mean_arrival ech_clk] -min 0 $quadrant_inputs
+set_output_delay {*}[at_mean_arrival ech_clk] -max 560 [get_ports q_snap_req]
+set_output_delay {*}[at_mean_arrival ech_clk] -min 0 [get_ports q_snap_req]
+
+# core side on core_clk, register to register through the top, which keeps
+# 650 ps for its wires to the ingress and the bank scheduler. The queue read
+# pointers reach only ech_clk synchronisers here, so the core_clk to ech_clk
+# bound below applies to them.
+set core_inputs [get_ports {c_rdy c_snap_rptr* c_log_rptr*}]
+set core_outputs [get_ports {c_data* c_kind* c_epoch* c_eos c_vld}]
+set_input_delay {*}[at_mean_arrival core_clk] -max 650 $core_inputs
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 $core_inputs
+set_output_delay {*}[at_mean_arrival core_clk] -max 650 $core_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 $core_outputs
+
+# register ring on ring_clk
+set_input_delay {*}[at_mean_arrival ring_clk] -max 4000 [get_ports ring_i_*]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_i_*]
+set_output_delay {*}[at_mean_arrival ring_clk] -max 4000 [get_ports ring_o_*]
+set_output_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_o_*]
+
+# scan ports
+# scan_en stays free in this mode so that the shift paths get hold repair at the
+# functional skew. It reaches every domain, so it is timed against each clock.
+# Its budget is the top's 100 ps plus 350 ps for the top's buffered route from
+# the west edge to the far partitions.
+set_input_delay {*}[at_mean_arrival core_clk] -max 450 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival ech_clk] -max 450 -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival ech_clk] -min 0 -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival ring_clk] -max 450 -add_delay [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 -add_delay [get_ports scan_en]
+
+# chains 0 to 5 hold ech_clk flops, chain 6 core_clk and chain 7 ring_clk
+set ech_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set ech_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_input_delay {*}[at_mean_arrival ech_clk] -max 500 $ech_scan_in
+set_input_delay {*}[at_mean_arrival ech_clk] -min 0 $ech_scan_in
+set_output_delay {*}[at_mean_arrival ech_clk] -max 500 $ech_scan_out
+set_output_delay {*}[at_mean_arrival ech_clk] -min 0 $ech_scan_out
+set_input_delay {*}[at_mean_arrival core_clk] -max 500 [get_ports {scan_in[6]}]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_in[6]}]
+set_output_delay {*}[at_mean_arrival core_clk] -max 500 [get_ports {scan_out[6]}]
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports {scan_out[6]}]
+set_input_delay {*}[at_mean_arrival ring_clk] -max 4000 [get_ports {scan_in[7]}]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}[at_mean_arrival ring_clk] -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports {scan_out[7]}]
+
+# clock crossings
+# Gray write pointer and FIFO words, qualified by their pointer's synchroniser
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ech_clk] -to [get_clocks core_clk]
+# no hold check across asynchronous clocks
+set_false_path -hold -from [get_clocks ech_clk] -to [get_clocks core_clk]
+# Gray read pointers, the top's queue read pointers and reset release into ech_clk
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ech_clk]
+# no hold check across asynchronous clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ech_clk]
+# register handshakes from the ring into ech_clk
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks ech_clk]
+# no hold check across asynchronous clocks
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks ech_clk]
+# register handshakes from ech_clk back to the ring
+set_max_delay 1250 -ignore_clock_latency -from [get_clocks ech_clk] -to [get_clocks ring_clk]
+# no hold check across asynchronous clocks
+set_false_path -hold -from [get_clocks ech_clk] -to [get_clocks ring_clk]
+# register handshakes from the ring into core_clk
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# no hold check across asynchronous clocks
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# register handshakes from core_clk back to the ring
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# no hold check across asynchronous clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# asynchronous resets
+# core_rst_n and ech_rst_n both reach the core and ech synchronisers
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ech_rst_n}]
+# assertion is asynchronous, so it has no hold check
+set_false_path -hold -from [get_ports {core_rst_n ech_rst_n}]
+# ring_rst_n reaches only the ring synchroniser
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+# assertion is asynchronous, so it has no hold check
+set_false_path -hold -from [get_ports ring_rst_n]

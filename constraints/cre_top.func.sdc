@@ -1,0 +1,113 @@
+# times in ps, capacitances in fF
+
+# clocks
+create_clock -name core_clk -period 1000 [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+foreach quadrant {0 1 2 3} {
+  create_clock -name ech_clk_$quadrant -period 1250 [get_ports ech_clk_$quadrant]
+  set_clock_uncertainty -setup 40 [get_clocks ech_clk_$quadrant]
+  set_clock_uncertainty -hold 8 [get_clocks ech_clk_$quadrant]
+}
+
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 300 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+# the SRAMs have only a typical view, so they get twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64}]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk ring_clk ech_clk_*}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {ch*_chain* ch*_beat* drn_ready ring_i_* scan_en scan_in*}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_rst_n ring_rst_n ech_rst_n_*}]
+set_load 10 [get_ports {ch*_snap_req drn_data* drn_chan* drn_kind drn_valid ring_o_* scan_out*}]
+
+source /opt/signoff/sdc.tcl
+
+# quadrant interfaces, 500 ps from the adjacent quadrant
+foreach quadrant {0 1 2 3} {
+  set inputs [get_ports "ch${quadrant}_chain* ch${quadrant}_beat*"]
+  set_input_delay {*}[at_mean_arrival ech_clk_$quadrant] -max 500 $inputs
+  set_input_delay {*}[at_mean_arrival ech_clk_$quadrant] -min 0 $inputs
+  set_output_delay {*}[at_mean_arrival ech_clk_$quadrant] -max 500 [get_ports ch${quadrant}_snap_req]
+  set_output_delay {*}[at_mean_arrival ech_clk_$quadrant] -min 0 [get_ports ch${quadrant}_snap_req]
+}
+
+# drain on core_clk, towards the memory fabric
+set drain_outputs [get_ports {drn_data* drn_chan* drn_kind drn_valid}]
+set_output_delay {*}[at_mean_arrival core_clk] -max 550 $drain_outputs
+set_output_delay {*}[at_mean_arrival core_clk] -min 0 $drain_outputs
+set_input_delay {*}[at_mean_arrival core_clk] -max 500 [get_ports drn_ready]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports drn_ready]
+
+# register ring on ring_clk
+set_input_delay {*}[at_mean_arrival ring_clk] -max 4000 [get_ports ring_i_*]
+set_input_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_i_*]
+set_output_delay {*}[at_mean_arrival ring_clk] -max 4000 [get_ports ring_o_*]
+set_output_delay {*}[at_mean_arrival ring_clk] -min 0 [get_ports ring_o_*]
+
+# scan ports
+# scan_en stays free in this mode so that the shift paths get hold repair at the
+# functional skew. It reaches every domain, so it is timed against each clock.
+# The test controller holds it steady outside shift, so 100 ps is left outside
+# and the rest of the period crosses the die.
+set_input_delay {*}[at_mean_arrival core_clk] -max 100 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] -min 0 [get_ports scan_en]
+foreach clock {ech_clk_0 ech_clk_1 ech_clk_2 ech_clk_3 ring_clk} {
+  set_input_delay {*}[at_mean_arrival $clock] -max 100 -add_delay [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 -add_delay [get_ports scan_en]
+}
+
+# Chains 0 to 6 hold the top's core_clk flops and chain 7 its ring_clk flops.
+# Each partition's eight follow, in the partition's own order: six on its
+# quadrant's ech_clk, one on core_clk and one on ring_clk.
+set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk ring_clk}
+foreach quadrant {0 1 2 3} {
+  lappend chain_clocks {*}[lrepeat 6 ech_clk_$quadrant] core_clk ring_clk
+}
+for {set chain 0} {$chain < 40} {incr chain} {
+  set clock [lindex $chain_clocks $chain]
+  set budget [expr {$clock eq "ring_clk" ? 4000 : 500}]
+  set_input_delay {*}[at_mean_arrival $clock] -max $budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}[at_mean_arrival $clock] -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}[at_mean_arrival $clock] -max $budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}[at_mean_arrival $clock] -min 0 [get_ports "scan_out\[$chain\]"]
+}
+
+# clock crossings
+foreach quadrant {0 1 2 3} {
+  # FIFO words and Gray pointers of the channel, and its reset release
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks ech_clk_$quadrant] -to [get_clocks core_clk]
+  # no hold check across asynchronous clocks
+  set_false_path -hold -from [get_clocks ech_clk_$quadrant] -to [get_clocks core_clk]
+  # Gray read pointers and queue read pointers into the channel
+  set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ech_clk_$quadrant]
+  # no hold check across asynchronous clocks
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ech_clk_$quadrant]
+}
+# register handshakes from the ring into core_clk
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# no hold check across asynchronous clocks
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# register handshakes from core_clk back to the ring
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# no hold check across asynchronous clocks
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# asynchronous resets
+# core_rst_n and each ech_rst_n_N reach core_clk synchronisers here and in the partitions
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {core_rst_n ech_rst_n_*}]
+# assertion is asynchronous, so it has no hold check
+set_false_path -hold -from [get_ports {core_rst_n ech_rst_n_*}]
+# ring_rst_n reaches only ring_clk synchronisers
+set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
+# assertion is asynchronous, so it has no hold check
+set_false_path -hold -from [get_ports ring_rst_n]

@@ -1,0 +1,108 @@
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= $(ROOT)/build/flow
+NUM_CORES ?= 6
+
+# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
+# whole list goes on make's command line.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+orfs = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+	CRE_ROOT=$(ROOT) \
+	WORK_HOME=$(2) \
+	RESULTS_DIR=$(2)/results \
+	LOG_DIR=$(2)/logs \
+	REPORTS_DIR=$(2)/reports \
+	OBJECTS_DIR=$(2)/objects \
+	NUM_CORES=$(NUM_CORES) \
+	$(if $(FIFO_DEPTH),FIFO_DEPTH=$(FIFO_DEPTH)) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+openroad = cd $(FLOW_HOME) && . $(2)/objects/vars.sh && \
+	$(3) openroad -threads $(NUM_CORES) -no_init -no_splash -exit $(1)
+
+CHAN = $(BUILD)/cre_chan
+CI = $(BUILD)/ci/cre_chan
+TOP = $(BUILD)/cre_top
+
+.PHONY: chan-synth chan-floorplan chan-gp chan-place chan-report chan-check chan-early chan-abstract chan-clean
+chan-synth:
+	$(call orfs,cre_chan,$(CHAN)) synth
+	python3 $(ROOT)/flow/scripts/cell_counts.py $(CHAN)/reports/synth_stat.txt
+
+chan-floorplan:
+	$(call orfs,cre_chan,$(CHAN)) floorplan
+
+chan-gp:
+	$(call orfs,cre_chan,$(CHAN)) $(CHAN)/results/3_3_place_gp.odb
+
+chan-place:
+	$(call orfs,cre_chan,$(CHAN)) place
+	$(MAKE) -f $(ROOT)/flow/Makefile chan-report
+
+chan-report:
+	$(call orfs,cre_chan,$(CHAN)) vars
+	$(call openroad,$(ROOT)/flow/scripts/report_timing.tcl,$(CHAN)) | tee $(CHAN)/reports/place_timing.txt
+
+chan-check:
+	$(call orfs,cre_chan,$(CHAN)) vars
+	$(call openroad,$(ROOT)/flow/check_floorplan.tcl,$(CHAN))
+
+chan-early:
+	cd $(ROOT) && signoff run signoff/cre_chan.toml --early $(CHAN)/results/3_place.odb
+
+# LEF and one Liberty view per corner, from the placed partition until it is routed
+CHAN_ABSTRACT_SOURCE ?= 3_place
+chan-abstract:
+	$(call orfs,cre_chan,$(CHAN)) vars
+	$(call openroad,$(ROOT)/flow/scripts/chan_abstract.tcl,$(CHAN),ABSTRACT_SOURCE=$(CHAN_ABSTRACT_SOURCE) ABSTRACT_CORNER=slow)
+	$(call openroad,$(ROOT)/flow/scripts/chan_abstract.tcl,$(CHAN),ABSTRACT_SOURCE=$(CHAN_ABSTRACT_SOURCE) ABSTRACT_CORNER=fast)
+	$(call openroad,$(ROOT)/flow/scripts/chan_abstract.tcl,$(CHAN),ABSTRACT_SOURCE=$(CHAN_ABSTRACT_SOURCE) ABSTRACT_CORNER=typical)
+
+chan-clean:
+	rm -rf $(CHAN)
+
+# the partition from RTL through global placement, with the flow's own checks
+.PHONY: ci-place
+ci-place:
+	rm -rf $(CI)
+	$(call orfs,cre_chan,$(CI)) $(CI)/results/3_3_place_gp.odb
+	$(call orfs,cre_chan,$(CI)) vars
+	$(call openroad,$(ROOT)/flow/scripts/ci_checks.tcl,$(CI))
+	$(call openroad,$(ROOT)/flow/check_floorplan.tcl,$(CI),CHECK_ODB=3_3_place_gp.odb)
+
+# sign-off's early checks on the CI placement, and the floorplan check on it
+.PHONY: early check
+early:
+	cd $(ROOT) && signoff run signoff/cre_chan.toml --early $(CI)/results/3_3_place_gp.odb
+
+check:
+	$(call orfs,cre_chan,$(CI)) vars
+	$(call openroad,$(ROOT)/flow/check_floorplan.tcl,$(CI),CHECK_ODB=3_3_place_gp.odb)
+
+# the top, on the partition's views
+.PHONY: top-synth top-floorplan top-place top-report top-check top-early
+top-synth:
+	$(call orfs,cre_top,$(TOP)) synth
+	python3 $(ROOT)/flow/scripts/cell_counts.py $(TOP)/reports/synth_stat.txt cre_top
+
+top-floorplan:
+	$(call orfs,cre_top,$(TOP)) floorplan
+
+top-place:
+	$(call orfs,cre_top,$(TOP)) place
+	$(MAKE) -f $(ROOT)/flow/Makefile top-report
+
+top-report:
+	$(call orfs,cre_top,$(TOP)) vars
+	$(call openroad,$(ROOT)/flow/scripts/report_timing.tcl,$(TOP)) | tee $(TOP)/reports/place_timing.txt
+
+top-check:
+	$(call orfs,cre_top,$(TOP)) vars
+	$(call openroad,$(ROOT)/flow/check_floorplan.tcl,$(TOP))
+
+top-early:
+	cd $(ROOT) && signoff run signoff/cre_top.toml --early $(TOP)/results/3_place.odb

@@ -1,0 +1,319 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "3_place.odb"}]
+set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $::env(SDC_FILE)}]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db [file join $::env(RESULTS_DIR) $odb]
+read_sdc $sdc
+
+set failures 0
+proc fail {message} {
+  global failures
+  puts "FLOORPLAN FAIL: $message"
+  incr failures
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc um {value} { return [expr {double($value) / $::dbu}] }
+
+if {$::env(DESIGN_NAME) eq "cre_chan"} {
+  # outline and utilization
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set die_height [um [$die dy]]
+  if {abs($die_height - 35.1) > 0.001} { fail "die height $die_height um, the partition height is 35.1 um" }
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller]} continue
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set utilization [expr {100.0 * $cell_area / $core_area}]
+  puts [format "outline %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
+    [um [$die dx]] $die_height [um [$core dx]] [um [$core dy]] $utilization]
+  # the floorplan starts at 58%, buffer removal can take a little off and repair adds
+  if {$utilization < 55.0 || $utilization > 70.0} { fail [format "utilization %.1f%% outside 55%% to 70%%" $utilization] }
+
+  # keep-outs: no cell in the band between the core and the die edge, and no macro
+  # Cells are judged by their centres, because global placement is not yet legal.
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { fail "macro [$inst getName] in the partition" }
+    if {![$inst isPlaced]} { fail "[$inst getName] is not placed" ; continue }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$x < [$core xMin] || $y < [$core yMin] || $x > [$core xMax] || $y > [$core yMax]} {
+      fail "[$inst getName] lies outside the core"
+    }
+  }
+
+  # pin sides and layers
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set pins [$bterm getBPins]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      foreach pin $pins {
+        foreach box [$pin getBoxes] {
+          if {[[$box getTechLayer] getName] ne "M5"} { fail "supply pin $name on [[$box getTechLayer] getName]" }
+        }
+      }
+      continue
+    }
+    if {[regexp {^(q_|ech_clk$|ech_rst_n$)} $name]} {
+      set side north
+      set layer M5
+    } else {
+      set side east
+      set layer M4
+    }
+    if {[llength $pins] != 1} { fail "port $name has [llength $pins] pins" ; continue }
+    set box [lindex [[lindex $pins 0] getBoxes] 0]
+    set found [[$box getTechLayer] getName]
+    if {$side eq "north" && [$box yMax] != [$die yMax]} { fail "port $name is not on the north edge" }
+    if {$side eq "east" && [$box xMax] != [$die xMax]} { fail "port $name is not on the east edge" }
+    if {$found ne $layer} { fail "port $name on $found, planned on $layer" }
+  }
+} else {
+  # outline: partition columns 2 to 3 um inside the die edges, channels of at most 12 um
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach name {u_ch0 u_ch1 u_ch2 u_ch3} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { fail "no partition $name" ; continue }
+    dict set boxes $name [$inst getBBox]
+  }
+  puts [format "outline %.3f x %.3f um" [um [$die dx]] [um [$die dy]]]
+  foreach {name edges} {u_ch0 {left top} u_ch1 {right top} u_ch2 {left bottom} u_ch3 {right bottom}} {
+    set box [dict get $boxes $name]
+    foreach edge $edges {
+      set gap [switch $edge {
+        left {um [$box xMin]} right {um [expr {[$die xMax] - [$box xMax]}]}
+        top {um [expr {[$die yMax] - [$box yMax]}]} bottom {um [$box yMin]}
+      }]
+      if {$gap < 2.0 || $gap > 3.0} { fail [format "%s stands %.3f um inside the %s edge, planned 2 to 3 um" $name $gap $edge] }
+    }
+  }
+  foreach {upper lower} {u_ch0 u_ch2 u_ch1 u_ch3} {
+    set channel [um [expr {[[dict get $boxes $upper] yMin] - [[dict get $boxes $lower] yMax]}]]
+    puts [format "channel between %s and %s: %.3f um" $upper $lower $channel]
+    if {$channel > 12.0 || $channel < 0} { fail [format "channel between %s and %s is %.3f um" $upper $lower $channel] }
+  }
+
+  # macro orientation: partitions as planned, each pair's west bank mirrored
+  foreach {name orient} {u_ch0 R0 u_ch1 MY u_ch2 MX u_ch3 R180} {
+    set found [[$block findInst $name] getOrient]
+    if {$found ne $orient} { fail "$name is $found, planned $orient" }
+  }
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    if {![string match fakeram* [$master getName]]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    set orient [expr {[string match *u_west?u_ram $name] ? "MY" : "R0"}]
+    if {[$inst getOrient] ne $orient} { fail "$name is [$inst getOrient], planned $orient" }
+  }
+
+  # keep-outs: a blockage around every macro
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set covered 0
+    foreach blockage [$block getBlockages] {
+      set area [$blockage getBBox]
+      if {[$area xMin] < [$box xMin] && [$area yMin] < [$box yMin] && [$area xMax] > [$box xMax] && [$area yMax] > [$box yMax]} { set covered 1 }
+    }
+    if {!$covered} { fail "[$inst getName] has no keep-out" }
+  }
+
+  # utilization of the area that the macros and their keep-outs leave free
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master isBlock]} continue
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
+  set utilization [expr {100.0 * $cell_area / $free_area}]
+  puts [format "standard cells %.1f um2 in %.1f um2 beside the macros: utilization %.1f%%" $cell_area $free_area $utilization]
+  if {$utilization < 45.0 || $utilization > 70.0} { fail [format "utilization %.1f%% outside 45%% to 70%%" $utilization] }
+
+  # pin sides
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {[regexp {^(ch([0-3])_|ech_clk_([0-3])$|ech_rst_n_([0-3])$)} $name -> - a b c]} {
+      set partition [dict get $boxes u_ch$a$b$c]
+      set edge [expr {"$a$b$c" in {0 1} ? [$box yMax] == [$die yMax] : [$box yMin] == [$die yMin]}]
+      if {!$edge || $x < [$partition xMin] || $x > [$partition xMax]} { fail "port $name is not over its partition's outer edge" }
+    } elseif {[string match drn_* $name]} {
+      if {[$box xMax] != [$die xMax]} { fail "port $name is not on the east edge" }
+    } else {
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$box xMin] != [$die xMin] || $y < [[dict get $boxes u_ch2] yMax] || $y > [[dict get $boxes u_ch0] yMin]} {
+        fail "port $name is not in the west channel"
+      }
+    }
+  }
+}
+
+# routing layers
+set top_layer [expr {$::env(DESIGN_NAME) eq "cre_chan" ? 5 : 7}]
+if {$::env(MAX_ROUTING_LAYER) ne "M$top_layer"} { fail "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), this level routes on M1 to M$top_layer" }
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_layer} { fail "supply wire of [$net getName] on [$layer getName]" }
+    }
+  }
+}
+
+# scan: every flop but the reset synchronisers is a scan flop on one chain
+proc clock_source {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# the loads of a net, through buffers and inverters
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} { lappend found {*}[loads $out] }
+    } else {
+      lappend found $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} { lappend found $bterm }
+  }
+  return $found
+}
+
+proc driver {net} {
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return port }
+    }
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+    }
+    if {$source eq ""} { return "" }
+    if {![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} { return $source }
+    set net [[$source findITerm A] getNet]
+  }
+  return ""
+}
+
+set domain {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    dict set domain $inst [clock_source [[$inst findITerm CLK] getNet]]
+  } elseif {[regexp {^(DFF|DHL|DLL|SDFL|ASYNC)} $master] && ![string match DFFASRHQNx1_* $master]} {
+    fail "[$inst getName] is a $master, not a scan flop"
+  }
+}
+
+set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
+set on_chain {}
+set lengths {}
+for {set index 0} {$index < 8} {incr index} {
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set net [$scan_in getNet]
+  set length 0
+  set clocks {}
+  set last ""
+  while {1} {
+    if {$net eq "NULL"} { fail "chain $index is open after [expr {$last eq {} ? {scan_in} : [$last getName]}]" ; break }
+    set next ""
+    set reaches_port 0
+    foreach load [loads $net] {
+      if {[string match "*dbBTerm*" $load] || ([catch {$load getInst}] == 1)} {
+        if {[$load getName] eq "scan_out\[$index\]"} { set reaches_port 1 }
+        continue
+      }
+      if {[[$load getMTerm] getName] eq "SI"} { lappend next [$load getInst] }
+    }
+    if {[llength $next] > 1} { fail "chain $index forks after [$last getName]" ; break }
+    if {[llength $next] == 0} {
+      if {!$reaches_port} { fail "chain $index does not reach scan_out\[$index\]" }
+      break
+    }
+    set last [lindex $next 0]
+    if {[dict exists $on_chain $last]} { fail "[$last getName] is on two chains or a loop" ; break }
+    dict set on_chain $last $index
+    dict set clocks [dict get $domain $last] 1
+    incr length
+    set net [[$last findITerm QN] getNet]
+  }
+  set planned [lindex $chain_clocks $index]
+  if {[dict keys $clocks] ne [list $planned]} { fail "chain $index holds flops of [dict keys $clocks], planned for $planned" }
+  if {$last ne "" && [dict exists $domain $last]} {
+    set source [driver [[$last findITerm D] getNet]]
+    if {$source eq "port" || ($source ne "" && [dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain $last])} {
+      fail "chain $index ends on [$last getName], which takes a port or another domain"
+    }
+  }
+
+  # the scan ports are timed on the chain's own clock
+  set path [lindex [find_timing_paths -from [get_ports "scan_in\[$index\]"] -group_path_count 1] 0]
+  if {$path eq ""} {
+    fail "scan_in\[$index\] starts no timed path"
+  } elseif {[$path is_unconstrained] || [$path is_path_delay] || [get_name [$path target_clk]] ne $planned} {
+    fail "scan_in\[$index\] is not timed on $planned alone"
+  }
+  lappend lengths $length
+  puts "chain $index: $length flops on $planned"
+}
+foreach inst [dict keys $domain] {
+  if {![dict exists $on_chain $inst]} { fail "scan flop [$inst getName] is on no chain" }
+}
+
+# at the top, the partitions' chains pass straight through their ports
+if {$::env(DESIGN_NAME) ne "cre_chan"} {
+  for {set index 8} {$index < 40} {incr index} {
+    set partition "u_ch[expr {($index - 8) / 8}]"
+    set bit [expr {$index % 8}]
+    set reached 0
+    foreach load [loads [[$block findBTerm "scan_in\[$index\]"] getNet]] {
+      if {[catch {$load getInst} inst]} continue
+      if {[$inst getName] eq $partition && [[$load getMTerm] getName] eq "scan_in\[$bit\]"} { set reached 1 }
+    }
+    if {!$reached} { fail "scan_in\[$index\] does not reach $partition" }
+    set source [driver [[$block findBTerm "scan_out\[$index\]"] getNet]]
+    if {$source eq "" || $source eq "port" || [$source getName] ne $partition} { fail "scan_out\[$index\] does not come from $partition" }
+  }
+}
+
+puts "check_floorplan: $failures failures on $odb"
+if {$failures} { exit 1 }

@@ -1,0 +1,51 @@
+export DESIGN_NAME = cre_chan
+export DESIGN_NICKNAME = cre_chan
+export PLATFORM = asap7
+
+CRE_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export CRE_SCRIPTS = $(CRE_ROOT)/flow/scripts
+
+# sources
+export VERILOG_FILES = $(sort $(wildcard $(CRE_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(CRE_ROOT)/rtl/chan/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(CRE_ROOT)/constraints/cre_chan.func.sdc
+# trial synthesis only: the built partition keeps the RTL's own FIFO_DEPTH
+ifdef FIFO_DEPTH
+export VERILOG_TOP_PARAMS = FIFO_DEPTH $(FIFO_DEPTH)
+endif
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# timing repair at both corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# for the typical timing view only
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(CRE_SCRIPTS)/chan_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(CRE_SCRIPTS)/scan_swap.tcl
+export PDN_TCL = $(CRE_SCRIPTS)/chan_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CRE_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(CRE_SCRIPTS)/chan_pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(CRE_SCRIPTS)/global_connect.tcl
+export POST_RESIZE_TCL = $(CRE_SCRIPTS)/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(CRE_SCRIPTS)/global_connect.tcl
+export SCAN_PORT_EDGE = east
+export SCAN_CHAIN_CLOCKS = ech_clk ech_clk ech_clk ech_clk ech_clk ech_clk core_clk ring_clk
+export PLACE_DENSITY = 0.68
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5

@@ -1,0 +1,54 @@
+export DESIGN_NAME = cre_top
+export DESIGN_NICKNAME = cre_top
+export PLATFORM = asap7
+
+CRE_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export CRE_SCRIPTS = $(CRE_ROOT)/flow/scripts
+CHAN_VIEWS ?= $(CRE_ROOT)/build/flow/cre_chan/results
+
+# sources, with the partition and the SRAMs as macros
+export VERILOG_FILES = $(sort $(wildcard $(CRE_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(CRE_ROOT)/rtl/top/*.sv))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(CRE_ROOT)/constraints/cre_top.func.sdc
+RAM_VIEWS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+RAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export ADDITIONAL_LEFS = $(RAM_VIEWS) $(CHAN_VIEWS)/cre_chan.lef
+export ADDITIONAL_LIBS = $(RAM_LIBS) $(CHAN_VIEWS)/cre_chan_slow.lib
+
+# synthesis
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE =
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# timing repair at both corners; the SRAMs have one view for both
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_LIBS) $(CHAN_VIEWS)/cre_chan_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIBS) $(CHAN_VIEWS)/cre_chan_fast.lib
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(CRE_SCRIPTS)/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(CRE_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(CRE_SCRIPTS)/top_macros.tcl
+export POST_MACRO_PLACE_TCL = $(CRE_SCRIPTS)/top_keepouts.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(CRE_SCRIPTS)/top_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CRE_SCRIPTS)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(CRE_SCRIPTS)/top_pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(CRE_SCRIPTS)/global_connect.tcl
+export POST_RESIZE_TCL = $(CRE_SCRIPTS)/global_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(CRE_SCRIPTS)/global_connect.tcl
+export SCAN_PORT_EDGE = west
+export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk core_clk core_clk core_clk ring_clk
+export PLACE_DENSITY = 0.60
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7

@@ -1,0 +1,168 @@
+# stitch the scan flops into chains by location, each chain within one clock tree
+set block [ord::get_db_block]
+set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
+
+# clock port behind a clock pin, through clock gates, buffers and inverters
+proc clock_source {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+}
+
+# driver behind buffers and inverters
+proc data_source {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return {} }
+    set inst [$driver getInst]
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    return [list inst $inst]
+  }
+}
+
+# scan flops by clock domain
+set domain {}
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set source [clock_source [[$inst findITerm CLK] getNet]]
+  if {$source eq ""} {
+    utl::error FLW 902 "no clock port found behind [$inst getName]"
+  }
+  dict set domain $inst $source
+  dict lappend flops $source $inst
+}
+
+# A synchroniser's first stage, or a flop that takes a port, never ends a chain:
+# its output would then also reach a port, outside the synchroniser.
+set no_end {}
+foreach inst [dict keys $domain] {
+  set d_net [[$inst findITerm D] getNet]
+  if {$d_net eq "NULL"} continue
+  lassign [data_source $d_net] kind source
+  if {$kind eq "port"} {
+    dict set no_end $inst 1
+  } elseif {$kind eq "inst" && [dict exists $domain $source] && [dict get $domain $source] ne [dict get $domain $inst]} {
+    dict set no_end $inst 1
+  }
+}
+
+proc location {inst} {
+  lassign [$inst getLocation] x y
+  return [list $x $y]
+}
+
+# Each domain is cut into bands of equal flop count. A chain runs away from
+# the scan ports' edge along the upper half of its band and back along the
+# lower half, so both of its ends lie near the scan ports.
+set from_east [expr {$::env(SCAN_PORT_EDGE) eq "east"}]
+set order {}
+foreach clock [lsort -unique $chain_clocks] {
+  set chains [lsearch -all -exact $chain_clocks $clock]
+  if {![dict exists $flops $clock]} {
+    utl::error FLW 903 "chains [join $chains ,] are planned for $clock, which clocks no scan flop"
+  }
+  set members {}
+  foreach inst [dict get $flops $clock] {
+    lappend members [list $inst {*}[location $inst]]
+  }
+  set members [lsort -integer -index 2 $members]
+  set count [llength $members]
+  set bands [llength $chains]
+  for {set band 0} {$band < $bands} {incr band} {
+    set first [expr {$band * $count / $bands}]
+    set last [expr {($band + 1) * $count / $bands - 1}]
+    set slice [lrange $members $first $last]
+    set half [expr {[llength $slice] / 2}]
+    set outward [expr {$from_east ? "-decreasing" : "-increasing"}]
+    set inward [expr {$from_east ? "-increasing" : "-decreasing"}]
+    set lower [lsort -integer $inward -index 1 [lrange $slice 0 [expr {$half - 1}]]]
+    set upper [lsort -integer $outward -index 1 [lrange $slice $half end]]
+    set chain {}
+    foreach member [concat $upper $lower] { lappend chain [lindex $member 0] }
+    dict set order [lindex $chains $band] $chain
+  }
+}
+foreach clock [dict keys $flops] {
+  if {$clock ni $chain_clocks} {
+    utl::error FLW 904 "$clock clocks scan flops but has no chain"
+  }
+}
+
+# connect scan_in, each flop's QN to the next SI, and the last QN to scan_out
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set index 0
+foreach chain_index [lsort -integer [dict keys $order]] {
+  set chain [dict get $order $chain_index]
+  while {[dict exists $no_end [lindex $chain end]]} {
+    set position [expr {[llength $chain] - 2}]
+    while {$position >= 0 && [dict exists $no_end [lindex $chain $position]]} { incr position -1 }
+    if {$position < 0} { utl::error FLW 905 "chain $chain_index holds only synchroniser first stages" }
+    set moved [lindex $chain $position]
+    set chain [concat [lreplace $chain $position $position] [list $moved]]
+  }
+
+  set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in_$chain_index"]
+    $scan_in connect $net
+  }
+  foreach inst $chain {
+    [$inst findITerm SI] connect $net
+    set net [output_net $inst]
+  }
+
+  # the scan output was tied low in the netlist
+  set scan_out [$block findBTerm "scan_out\[$chain_index\]"]
+  set old [$scan_out getNet]
+  if {$old ne "NULL"} {
+    $scan_out disconnect
+    set iterms [$old getITerms]
+    if {[llength [$old getBTerms]] == 0 && [llength $iterms] <= 1} {
+      foreach iterm $iterms {
+        set inst [$iterm getInst]
+        if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+      }
+      if {[llength [$old getITerms]] == 0} { odb::dbNet_destroy $old }
+    }
+  }
+  $scan_out connect $net
+
+  set ends_in [lindex $chain 0]
+  utl::report "scan chain $chain_index: [llength $chain] flops on [dict get $domain $ends_in], from [$ends_in getName] to [[lindex $chain end] getName]"
+}
