@@ -1,14 +1,17 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
-LEVELS := cre_chan cre_top
 
-.PHONY: all ci unit pytest bench early floorplan-check model flow-ci signoff clean
+.PHONY: all ci ci-parallel unit pytest bench bench-chan bench-top mutants-chan mutants-top \
+	flow-ci early floorplan-check coverage model model-faults clean
 
 all: ci
 
-# short regression for every landing
-ci: unit pytest bench flow-ci early floorplan-check
+# regression for every landing: simulation and the placement flow side by side
+ci: unit pytest
+	$(MAKE) -j3 --output-sync=target ci-parallel
+
+ci-parallel: mutants-chan mutants-top flow-checks
 
 unit:
 	bash tests/unit/common/run.sh
@@ -18,9 +21,28 @@ unit:
 pytest:
 	$(PYTHON) -m pytest -q tests/model
 
-bench:
+bench: bench-chan bench-top
+
+bench-chan:
 	$(SIGNOFF) run signoff/cre_chan.toml --only lock,design,bench
+
+bench-top:
 	$(SIGNOFF) run signoff/cre_top.toml --only lock,design,bench
+
+# bench runs first, so a failing bench stops before the mutants
+mutants-chan:
+	$(SIGNOFF) run signoff/cre_chan.toml --only lock,design,bench,mutants
+
+mutants-top:
+	$(SIGNOFF) run signoff/cre_top.toml --only lock,design,bench,mutants
+
+coverage:
+	$(SIGNOFF) run signoff/cre_top.toml --only coverage
+
+flow-checks:
+	$(MAKE) -C flow ci-place
+	$(MAKE) -C flow early
+	$(MAKE) -C flow check
 
 flow-ci:
 	$(MAKE) -C flow ci-place
@@ -34,6 +56,9 @@ floorplan-check:
 # ordering models, outside CI
 model:
 	$(MAKE) -C model/murphi model
+
+model-faults:
+	$(MAKE) -C model/murphi model-faults
 
 clean:
 	rm -rf build/*

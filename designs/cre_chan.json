@@ -73,7 +73,18 @@
     "seconds": 40,
     "instance": "dut.u_ch0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls",
+      "+test=reset_chan",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_all",
+      "+test=clock_stop",
+      "+test=ring",
+      "+test=framing",
+      "+test=epochs",
+      "+test=idle_end",
+      "+test=stalls +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

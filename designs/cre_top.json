@@ -102,7 +102,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls",
+      "+test=reset_chan",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_all",
+      "+test=clock_stop",
+      "+test=ring",
+      "+test=framing",
+      "+test=epochs",
+      "+test=idle_end",
+      "+test=stalls +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

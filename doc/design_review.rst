@@ -28,7 +28,7 @@ model or run that covers it. A second review of the plan added findings R1 to R4
      - critical
      - Each vector starts with a tag and the record ends with an end tag that holds
        the count.
-     - model test ``test_log_close_after_each_count``; bench decoding in every run
+     - model test ``test_record_closed_after_each_count``; bench decoding in every run
    * - DR3
      - With a long ``SNAP_LEN`` the next request arrives in the middle of a shift and
        one record mixes two states under a good CRC.
@@ -56,25 +56,25 @@ model or run that covers it. A second review of the plan added findings R1 to R4
        the change reads eight words in a six-entry FIFO.
      - high
      - The pointers count through the 2N codes at the centre of a Gray sequence.
-     - unit test ``fifo_ptr`` at depths 6, 7, 8 and 12
+     - unit test ``tb_xfifo_ptr`` (runs ``xfifo_ptr_d6``, ``_d7``, ``_d8`` and ``_d12``)
    * - DR7
      - With a quadrant clock stopped, a reset clears only the core side of the FIFO and
        words already delivered come out again.
      - high
      - A reset port for each domain, synchronisers that assert at once, and a reset of
        both sides of every crossing.
-     - bench runs ``resets`` and ``stopped_clock``
+     - bench runs ``reset_chan``, ``reset_core`` and ``clock_stop``
    * - DR8
      - A ring read of a stopped quadrant waits for ever and stops the ring.
      - medium
      - A 16-cycle time-out returns ``NOCLK``.
-     - bench run ``stopped_clock``
+     - bench run ``clock_stop``
    * - DR9
      - At ``SNAP_LEN`` 64 with the drain stalled, a log queue spans more than four
        epochs and a two-bit compare releases words early.
      - medium
      - The drain counts snapshots in full and compares full epochs.
-     - bench run ``epoch_stress``; model ``cre_msgs``
+     - bench run ``epochs``; model ``cre_msgs``
    * - DR10
      - The first floorplan gave the top about 10% utilization and a 46 um channel.
      - high
@@ -109,7 +109,7 @@ model or run that covers it. A second review of the plan added findings R1 to R4
      - medium
      - Every stop decrements the hop count and only the stop that receives zero
        executes.
-     - bench run ``ring``; unit test ``ring_node``
+     - bench run ``ring``; unit test ``tb_ring_node``
    * - R1
      - When every vector of many epochs is dropped, the next log word's two-bit epoch
        is taken against the previous log word and resolves 24 epochs too early, so
@@ -117,8 +117,8 @@ model or run that covers it. A second review of the plan added findings R1 to R4
      - high
      - The ingress resolves each log epoch against its full count of snapshot last
        words, and tags each log entry with the full epoch.
-     - bench run ``epoch_stress``; model ``cre_msgs``; model test
-       ``test_epoch_resolution_jump``
+     - bench run ``epochs``; model ``cre_msgs``; model test
+       ``test_resolution_of_a_jump_from_2_to_28``
    * - R2
      - A reset of one quadrant clears the packer but not the channel's queues and
        counts in the top, so the packer's room count and the read pointer disagree
@@ -126,14 +126,14 @@ model or run that covers it. A second review of the plan added findings R1 to R4
      - high
      - Either reset clears the whole channel on both levels. Reads already granted
        complete.
-     - bench run ``resets``
+     - bench runs ``reset_chan``, ``reset_core``, ``reset_ring`` and ``reset_all``
    * - R3
      - A core reset while a quadrant clock is stopped reopens the FIFO's read side
        against a write pointer that was never reset, and stale words come out.
      - high
      - The read side is also held in reset by the write side's reset, brought to
        ``core_clk`` through a synchroniser.
-     - bench run ``stopped_clock``
+     - bench run ``clock_stop``
    * - R4
      - A restarted shift after a misplaced ``chain_first`` forms a second record with
        its own ``eos``, so the drain counts two snapshots for one epoch.

@@ -1,5 +1,5 @@
 module cre_chan #(
-  parameter int FIFO_DEPTH = 8
+  parameter int FIFO_DEPTH = 6
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
