@@ -39,10 +39,11 @@ mutants-top:
 coverage:
 	$(SIGNOFF) run signoff/cre_top.toml --only coverage
 
+# the flow's own make must run serially: its steps share side files
 flow-checks:
-	$(MAKE) -C flow ci-place
-	$(MAKE) -C flow early
-	$(MAKE) -C flow check
+	$(MAKE) -j1 -C flow ci-place
+	$(MAKE) -j1 -C flow early
+	$(MAKE) -j1 -C flow check
 
 flow-ci:
 	$(MAKE) -C flow ci-place
