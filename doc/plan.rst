@@ -59,7 +59,7 @@ through ``c_snap_rptr``, raises ``q_snap_req``, accepts ``q_beat_snap`` and keep
 epoch.
 
 ``xfifo`` carries 133-bit words ``{data[127:0], kind[1:0], epoch[1:0], eos}`` from
-``ech_clk`` to ``core_clk``. Its depth ``FIFO_DEPTH`` (6 to 12, set to 8) counts through
+``ech_clk`` to ``core_clk``. Its depth ``FIFO_DEPTH`` (6 to 12, set to 6) counts through
 the 2N codes at the centre of a reflected Gray sequence of ``2^ceil(log2(2N))`` codes.
 In that sequence the codes at positions i and ``2^k-1-i`` differ only in the top bit, so
 every step, the wrap included, changes exactly one bit. The read side holds the
@@ -161,6 +161,60 @@ Drain pipeline
 ``drn_ready`` is registered where it enters. The skid buffer holds every read that is in
 flight when the fabric stops, so a read is granted only against a free skid entry.
 
+Sizes
+-----
+
+The first synthesis (ASAP7, hierarchical, LVT, RVT and SLVT cells, scan flops not yet
+swapped) gave these counts for one partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Estimate
+   * - ``rpack``
+     - 8,441
+     - 900
+     - 5,000
+   * - ``shr_rx``
+     - 5,612
+     - 2,145
+     - 4,500
+   * - ``xfifo`` at depth 8
+     - 3,733
+     - 1,235
+     - 2,500
+   * - ``idelta``
+     - 3,232
+     - 1,256
+     - 3,500
+   * - ``chan_regs`` with ``ring_node``
+     - 2,818
+     - 618
+     - 2,000
+   * - ``snap_ctl`` and the rest
+     - 514
+     - 115
+     -
+   * - total
+     - 24,350
+     - 6,269
+     - 18,000 before the tree and repair
+
+The partition came out 35% above its estimate at depth 8. At depth 6 it has 23,508
+cells (21,749 without buffers and ties) and at depth 12 26,089, so ``FIFO_DEPTH`` is 6,
+the value nearest the planned 21,000 cells. The FIFO still sustains one word a cycle on
+both sides at depth 6. ``rpack`` is the largest unit because each CRC bit is computed
+as the parity of a constant mask for every field count, which keeps its residue loop at
+13 levels.
+
+The top's own logic has 26,179 cells and 7,581 flops against the planned 15,000 cells.
+Each ingress has 3,404 cells, most of them the 64 epoch tags of 6 bits and the 29-entry
+eos table, and the drain 4,954. Every one of these serves the ordering rule or the
+drain's skid buffer, so no function was cut to meet the estimate.
+
 Register ring
 -------------
 
@@ -186,19 +240,50 @@ are ``ICGx1_ASAP7_75t_R`` behind ``cre_clkgate``, with the test enable on ``scan
 Floorplan
 ---------
 
-The die is a 6:1 strip of about 480 x 80 um. The partitions stand as two columns at the
+The die is a 6:1 strip of 550.8 x 91.8 um. The partitions stand as two columns at the
 ends: ch0 (north, N) above ch2 (south, MX) at the west end, ch1 (north, MY) above ch3
-(south, R180) at the east end, each about 143 x 35 um with a 10 um channel between the
-two of a column. Quadrant pins lie on a partition's outer edge, and its core-side and
-ring pins on the edge facing the middle.
+(south, R180) at the east end. Each partition is 177.12 x 38.07 um, and the two of a
+column stand 2.7 um inside the north and south edges with a 10.26 um channel (38 rows)
+between them. Quadrant pins lie on a partition's outer edge, and its core-side and ring
+pins on the edge facing the middle.
 
 The middle holds the twelve SRAMs, unrotated, with their M4 pins facing a 12 um channel
 shared by the two banks of a pair (west bank MY, east bank N). The four snapshot pairs
-form one row and the two log pairs a second. The ingresses, the scheduler and the bank
-slices sit in the pair channels and beside the partitions' core-side edges. The drain
-sits in the east channel between ch1 and ch3 with the ``drn_*`` pins on the east edge.
-The ring node, ``core_clk``, the resets and the scan pins sit in the west channel
+stand back to back in one row along the north edge, in channel order 0, 2, 3, 1 from
+the west, and the two log pairs form a second row along the south edge. Both rows are
+centred between the partitions. Every macro has a 2 um keep-out. The ingresses, the
+scheduler and the bank slices sit in the pair channels and between the two rows. The
+drain sits in the east channel between ch1 and ch3 with the ``drn_*`` pins on the east
+edge. The ring node, ``core_clk``, the resets and the scan pins sit in the west channel
 between ch0 and ch2.
+
+The partition height sets the die. With a partition height h, the die is 2h + 15.66 um
+high (two partitions, the 38-row channel and two 2.7 um insets) and six times that wide.
+The partition starts at 58% utilization. Synthesis at the default ``FIFO_DEPTH`` of 6
+gives 3,773.8 um2 of cells with every flop counted as its scan version, so the partition
+core is 6,506.6 um2, and its width is that area over h - 1.08 um (two 0.54 um margins)
+rounded up to four sites, plus the margins. The middle, between the two partition
+columns and their 2.7 um insets, must hold the snapshot row. Four pairs of 16.72 um
+banks with their 12 um channels take 181.76 um, and 4 um at each end keep the
+partition's and the bank's keep-outs apart, 189.76 um in all. The lowest height in
+whole rows (0.27 um) that leaves this room is 38.07 um (141 rows). It gives a
+177.12 um wide partition, a 550.8 x 91.8 um die and a 191.16 um middle. One row less
+(37.80 um) leaves 185.33 um. ``chan_floorplan.tcl`` repeats this search on the
+synthesised area, and ``top_floorplan.tcl`` stops if the middle is too narrow, so the
+outline follows the RTL until it is frozen. The floorplan step removes the synthesis
+buffers, which leaves the partition at 57.2% once its flops are scan flops.
+
+The top's utilization is its own cells and the SRAMs over the die outside the
+partitions. The die outside the partitions is 23,591.6 um2, of which the SRAMs take
+7,062.5 um2. The top's 4,425.5 um2 of cells after the scan swap bring it to 48.7% at the
+start, short of the 52% target. The bank row bounds it. 52% would need at most
+22,092 um2 outside the partitions, which at the 6:1 ratio means a partition height of
+about 37.4 um, and that leaves a middle of about 176 um, narrower than the 181.76 um of
+the bare bank row.
+
+``place_macro`` puts every macro's pins on their routing tracks, which moves it by up to
+0.05 um from the planned origin, so the channels between partitions come out at
+10.30 um.
 
 Partitions route on M1 to M5 with supply pins on M5. The top routes on M1 to M7, with M6
 and M7 straps over the die and M5 straps over the SRAMs. Static IR drop is shared as

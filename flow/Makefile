@@ -28,7 +28,7 @@ CHAN = $(BUILD)/cre_chan
 CI = $(BUILD)/ci/cre_chan
 TOP = $(BUILD)/cre_top
 
-.PHONY: chan-synth chan-floorplan chan-gp chan-place chan-report chan-check chan-early chan-abstract chan-clean
+.PHONY: chan-synth chan-floorplan chan-gp chan-place chan-report chan-check chan-early chan-abstract chan-image chan-clean
 chan-synth:
 	$(call orfs,cre_chan,$(CHAN)) synth
 	python3 $(ROOT)/flow/scripts/cell_counts.py $(CHAN)/reports/synth_stat.txt
@@ -45,7 +45,8 @@ chan-place:
 
 chan-report:
 	$(call orfs,cre_chan,$(CHAN)) vars
-	$(call openroad,$(ROOT)/flow/scripts/report_timing.tcl,$(CHAN)) | tee $(CHAN)/reports/place_timing.txt
+	mkdir -p $(ROOT)/runs/reports
+	$(call openroad,$(ROOT)/flow/scripts/report_timing.tcl,$(CHAN),SUMMARY_FILE=$(ROOT)/runs/reports/cre_chan_place.txt) | tee $(CHAN)/reports/place_timing.txt
 
 chan-check:
 	$(call orfs,cre_chan,$(CHAN)) vars
@@ -62,6 +63,14 @@ chan-abstract:
 	$(call openroad,$(ROOT)/flow/scripts/chan_abstract.tcl,$(CHAN),ABSTRACT_SOURCE=$(CHAN_ABSTRACT_SOURCE) ABSTRACT_CORNER=fast)
 	$(call openroad,$(ROOT)/flow/scripts/chan_abstract.tcl,$(CHAN),ABSTRACT_SOURCE=$(CHAN_ABSTRACT_SOURCE) ABSTRACT_CORNER=typical)
 
+# placement pictures for the documents
+image = cd $(BUILD) && QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(1) IMAGE_PNG=$(2) IMAGE_WIDTH=$(3) \
+	openroad -threads $(NUM_CORES) -no_init -no_splash -exit $(ROOT)/flow/scripts/place_image.tcl
+
+chan-image:
+	mkdir -p $(ROOT)/doc/img
+	$(call image,$(CHAN)/results/3_place.odb,$(ROOT)/doc/img/cre_chan_place.png,800)
+
 chan-clean:
 	rm -rf $(CHAN)
 
@@ -75,16 +84,30 @@ ci-place:
 	$(call openroad,$(ROOT)/flow/check_floorplan.tcl,$(CI),CHECK_ODB=3_3_place_gp.odb)
 
 # sign-off's early checks on the CI placement, and the floorplan check on it
-.PHONY: early check
-early:
+.PHONY: early early-chan early-top check
+early: early-chan early-top
+
+early-chan:
 	cd $(ROOT) && signoff run signoff/cre_chan.toml --early $(CI)/results/3_3_place_gp.odb
+
+# the top in CI: views of the CI partition at global placement, then the top's synthesis
+CI_TOP = $(BUILD)/ci/cre_top
+
+early-top:
+	$(call orfs,cre_chan,$(CI)) vars
+	$(call openroad,$(ROOT)/flow/scripts/chan_abstract.tcl,$(CI),ABSTRACT_SOURCE=3_3_place_gp ABSTRACT_CORNER=slow)
+	$(call openroad,$(ROOT)/flow/scripts/chan_abstract.tcl,$(CI),ABSTRACT_SOURCE=3_3_place_gp ABSTRACT_CORNER=fast)
+	$(call openroad,$(ROOT)/flow/scripts/chan_abstract.tcl,$(CI),ABSTRACT_SOURCE=3_3_place_gp ABSTRACT_CORNER=typical)
+	rm -rf $(CI_TOP)
+	$(call orfs,cre_top,$(CI_TOP)) CHAN_VIEWS=$(CI)/results synth
+	cd $(ROOT) && signoff run signoff/cre_top.toml --early $(CI_TOP)/results/1_2_yosys.v -D chan_views=$(CI)/results
 
 check:
 	$(call orfs,cre_chan,$(CI)) vars
 	$(call openroad,$(ROOT)/flow/check_floorplan.tcl,$(CI),CHECK_ODB=3_3_place_gp.odb)
 
 # the top, on the partition's views
-.PHONY: top-synth top-floorplan top-place top-report top-check top-early
+.PHONY: top-synth top-floorplan top-place top-report top-check top-early top-image
 top-synth:
 	$(call orfs,cre_top,$(TOP)) synth
 	python3 $(ROOT)/flow/scripts/cell_counts.py $(TOP)/reports/synth_stat.txt cre_top
@@ -98,7 +121,8 @@ top-place:
 
 top-report:
 	$(call orfs,cre_top,$(TOP)) vars
-	$(call openroad,$(ROOT)/flow/scripts/report_timing.tcl,$(TOP)) | tee $(TOP)/reports/place_timing.txt
+	mkdir -p $(ROOT)/runs/reports
+	$(call openroad,$(ROOT)/flow/scripts/report_timing.tcl,$(TOP),SUMMARY_FILE=$(ROOT)/runs/reports/cre_top_place.txt) | tee $(TOP)/reports/place_timing.txt
 
 top-check:
 	$(call orfs,cre_top,$(TOP)) vars
@@ -106,3 +130,7 @@ top-check:
 
 top-early:
 	cd $(ROOT) && signoff run signoff/cre_top.toml --early $(TOP)/results/3_place.odb
+
+top-image:
+	mkdir -p $(ROOT)/doc/img
+	$(call image,$(TOP)/results/3_place.odb,$(ROOT)/doc/img/cre_top_place.png,1600)

@@ -17,24 +17,41 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {double($value) / $::dbu}] }
 
-if {$::env(DESIGN_NAME) eq "cre_chan"} {
-  # outline and utilization
-  set die [$block getDieArea]
-  set core [$block getCoreArea]
-  set die_height [um [$die dy]]
-  if {abs($die_height - 35.1) > 0.001} { fail "die height $die_height um, the partition height is 35.1 um" }
-  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
-  set cell_area 0.0
+# The starting utilization is read from the floorplan database, after the scan
+# swap and before any repair, in a database of its own.
+set start_odb [expr {[info exists ::env(CHECK_START_ODB)] ? $::env(CHECK_START_ODB) : "2_1_floorplan.odb"}]
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db [file join $::env(RESULTS_DIR) $start_odb]
+set start_block [[$start_db getChip] getBlock]
+
+# areas of the standard cells, the SRAMs and the partitions
+proc areas {block} {
+  set found {cells 0.0 srams 0.0 partitions 0.0}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isFiller]} continue
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    set kind [expr {[$master getName] eq "cre_chan" ? "partitions" : [$master isBlock] ? "srams" : "cells"}]
+    dict set found $kind [expr {[dict get $found $kind] + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
+  return [dict values $found]
+}
+
+if {$::env(DESIGN_NAME) eq "cre_chan"} {
+  # outline on the row grid, 58% utilization at the start
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set die_height [um [$die dy]]
+  set rows [expr {$die_height / 0.27}]
+  if {abs($rows - round($rows)) > 1e-6} { fail "die height $die_height um is not a whole number of rows" }
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  lassign [areas $block] cell_area
+  lassign [areas $start_block] start_area
+  set start_core [$start_block getCoreArea]
+  set start_utilization [expr {100.0 * $start_area / ([um [$start_core dx]] * [um [$start_core dy]])}]
   set utilization [expr {100.0 * $cell_area / $core_area}]
-  puts [format "outline %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%" \
-    [um [$die dx]] $die_height [um [$core dx]] [um [$core dy]] $utilization]
-  # the floorplan starts at 58%, buffer removal can take a little off and repair adds
-  if {$utilization < 55.0 || $utilization > 70.0} { fail [format "utilization %.1f%% outside 55%% to 70%%" $utilization] }
+  puts [format "outline %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%% at the start, %.1f%% in %s" \
+    [um [$die dx]] $die_height [um [$core dx]] [um [$core dy]] $start_utilization $utilization $odb]
+  if {abs($start_utilization - 58.0) > 1.0} { fail [format "starting utilization %.1f%%, planned 58%% within 1 point" $start_utilization] }
 
   # keep-outs: no cell in the band between the core and the die edge, and no macro
   # Cells are judged by their centres, because global placement is not yet legal.
@@ -85,7 +102,9 @@ if {$::env(DESIGN_NAME) eq "cre_chan"} {
     if {$inst eq "NULL"} { fail "no partition $name" ; continue }
     dict set boxes $name [$inst getBBox]
   }
-  puts [format "outline %.3f x %.3f um" [um [$die dx]] [um [$die dy]]]
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  puts [format "outline %.3f x %.3f um, %.3f:1" [um [$die dx]] [um [$die dy]] $aspect]
+  if {abs($aspect / 6.0 - 1.0) > 0.01} { fail [format "aspect ratio %.3f:1, planned 6:1 within 1%%" $aspect] }
   foreach {name edges} {u_ch0 {left top} u_ch1 {right top} u_ch2 {left bottom} u_ch3 {right bottom}} {
     set box [dict get $boxes $name]
     foreach edge $edges {
@@ -107,11 +126,8 @@ if {$::env(DESIGN_NAME) eq "cre_chan"} {
     set found [[$block findInst $name] getOrient]
     if {$found ne $orient} { fail "$name is $found, planned $orient" }
   }
-  set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} continue
-    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     if {![string match fakeram* [$master getName]]} continue
     set name [string map {\\ {}} [$inst getName]]
     set orient [expr {[string match *u_west?u_ram $name] ? "MY" : "R0"}]
@@ -130,17 +146,15 @@ if {$::env(DESIGN_NAME) eq "cre_chan"} {
     if {!$covered} { fail "[$inst getName] has no keep-out" }
   }
 
-  # utilization of the area that the macros and their keep-outs leave free
-  set cell_area 0.0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isFiller] || [$master isBlock]} continue
-    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  # utilization: standard cells and SRAMs over the die outside the partitions
+  foreach {name db_block} [list start $start_block placed $block] {
+    lassign [areas $db_block] cell_area sram_area partition_area
+    set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+    dict set utilization $name [expr {100.0 * ($cell_area + $sram_area) / ($die_area - $partition_area)}]
+    puts [format "%s: standard cells %.1f um2 and SRAMs %.1f um2 in %.1f um2 beside the partitions, utilization %.1f%%" \
+      $name $cell_area $sram_area [expr {$die_area - $partition_area}] [dict get $utilization $name]]
   }
-  set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
-  set utilization [expr {100.0 * $cell_area / $free_area}]
-  puts [format "standard cells %.1f um2 in %.1f um2 beside the macros: utilization %.1f%%" $cell_area $free_area $utilization]
-  if {$utilization < 45.0 || $utilization > 70.0} { fail [format "utilization %.1f%% outside 45%% to 70%%" $utilization] }
+  if {[dict get $utilization start] < 52.0} { fail [format "starting utilization %.1f%%, planned 52%%" [dict get $utilization start]] }
 
   # pin sides
   foreach bterm [$block getBTerms] {

@@ -1,9 +1,13 @@
 include = "signoff/cre_chan.limits.toml"
 design = "designs/cre_chan.json"
 
+# -D stage=3_place runs the logic checks on the placed database before routing
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/flow/cre_chan/results/1_2_yosys.v"
-odb = "build/flow/cre_chan/results/6_final.odb"
+odb = "build/flow/cre_chan/results/$stage.odb"
 gds = "build/flow/cre_chan/results/6_final.gds"
 
 [[mode]]
@@ -101,3 +105,60 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops at floorplan and are stitched by location after global placement"
+
+# Clock-domain crossings. Every one is bounded in the SDC by set_max_delay at the
+# smaller period of its two clocks.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_xfifo.wr_gray", "u_xfifo.rd_gray", "u_xfifo.wr_pos[3]"]
+reason = "FIFO pointers in Gray code over 2N codes, so every step, the wrap included, changes one bit. The Gray pointer's top bit equals the binary one, and synthesis keeps u_xfifo.wr_pos[3] for both."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_xfifo.g_entry*.word"]
+reason = "a FIFO entry is written before the write pointer that covers it, and is read only after that pointer has passed u_xfifo.u_wr_gray_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["c_snap_rptr", "c_log_rptr"]
+reason = "the top's queue read pointers, Gray code from core_clk registers, synchronised into ech_clk by u_snap_ctl.u_rptr_sync and u_rpack.u_rptr_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_core_hs.req", "u_regs.u_ech_hs.req", "u_regs.u_core_hs.ack", "u_regs.u_ech_hs.ack"]
+reason = "four-phase request and acknowledge of the register handshakes between ring_clk and the core and ech domains"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_*_hs.req_write", "u_regs.u_*_hs.req_addr", "u_regs.u_*_hs.req_wdata", "u_regs.u_*_hs.ack_rdata"]
+reason = "handshake data is held while the request is high. The target captures it through a clock gate enabled from u_req_sync, and the ring captures the read data when u_ack_sync rises."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.u_ech_sync.u_stage2"]
+reason = "the synchronised ech_clk reset, brought to core_clk by u_reset.u_ech_to_core so that the FIFO's read side opens only after its write side has been reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ech_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously through DFFASRHQNx1 two-flop synchronisers and released on each domain's own clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ech_rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronisers see scan_clk at every clock port, and they stay off the chains with no scan path around them"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["func"]
+reason = "scan_en is held at 0 in functional operation and changes only while the test controller has the clocks stopped"
+
+
+# the partition alone, with the core side stalled and the queue read pointers driven directly
+[[extra_bench]]
+top = "chan_tb"
+files = ["tb/cre_tb_pkg.sv", "tests/bench/chan_tb.sv"]
+plusargs = ["+test=snap_queue", "+test=overflow"]

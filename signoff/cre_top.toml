@@ -1,12 +1,14 @@
 include = "signoff/cre_top.limits.toml"
 design = "designs/cre_top.json"
 
+# -D stage=3_place runs the logic checks on the placed database before routing
 [vars]
 chan_views = "build/flow/cre_chan/results"
+stage = "6_final"
 
 [files]
 synth = "build/flow/cre_top/results/1_2_yosys.v"
-odb = "build/flow/cre_top/results/6_final.odb"
+odb = "build/flow/cre_top/results/$stage.odb"
 gds = "build/flow/cre_top/results/6_final.gds"
 
 [[mode]]
@@ -90,3 +92,47 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the functional flops at floorplan and are stitched by location after global placement"
+
+# Clock-domain crossings. Every one is bounded in the SDC by set_max_delay at the
+# smaller period of its two clocks.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_hs.req", "u_regs.u_hs.ack"]
+reason = "four-phase request and acknowledge of the register handshake between ring_clk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_hs.req_write", "u_regs.u_hs.req_addr", "u_regs.u_hs.ack_rdata"]
+reason = "handshake data is held while the request is high. core_clk captures it through a clock gate enabled from u_req_sync, and the ring captures the read data when u_ack_sync rises."
+
+[[crossing]]
+scheme = "other"
+from = ["g_ingress[*].u_ingress.c_snap_rptr", "g_ingress[*].u_ingress.c_log_rptr"]
+to = ["u_ch*.c_snap_rptr", "u_ch*.c_log_rptr"]
+reason = "queue read pointers in Gray code from core_clk registers, synchronised into ech_clk inside the partition by u_snap_ctl.u_rptr_sync and u_rpack.u_rptr_sync, which the partition's own crossing check verifies"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ech_rst_n_0", "ech_rst_n_1", "ech_rst_n_2", "ech_rst_n_3", "ring_rst_n"]
+to = ["u_ch*.core_rst_n", "u_ch*.ech_rst_n", "u_ch*.ring_rst_n"]
+modes = ["func"]
+reason = "the raw resets go on to the partitions, which synchronise them on their own clocks and are verified at their own level"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ech_rst_n_0", "ech_rst_n_1", "ech_rst_n_2", "ech_rst_n_3", "ring_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously through DFFASRHQNx1 two-flop synchronisers and released on each domain's own clock, and a quadrant reset also clears its channel's core-side state"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ech_rst_n_0", "ech_rst_n_1", "ech_rst_n_2", "ech_rst_n_3", "ring_rst_n"]
+modes = ["shift"]
+reason = "in shift the reset synchronisers see scan_clk at every clock port, and they stay off the chains with no scan path around them"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["func"]
+reason = "scan_en is held at 0 in functional operation and changes only while the test controller has the clocks stopped"
+

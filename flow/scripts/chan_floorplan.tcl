@@ -1,7 +1,9 @@
-# partition outline from the starting utilization at the fixed height
+# partition outline: 58% starting utilization, at the lowest height for which
+# the 6:1 top still holds the snapshot bank row between the partition columns
 set utilization 0.58
-set die_height 35.100
 set margin 0.540
+set row_height 0.270
+set site_width 0.054
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -21,11 +23,29 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-set site_width 0.054
-set core_height [expr {$die_height - 2 * $margin}]
-set core_width [expr {$cell_area / $utilization / $core_height}]
-set core_width [expr {ceil($core_width / (4 * $site_width)) * 4 * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
+# The bank width is read from the SRAM's LEF, which this level does not load.
+set lef [open $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef]
+regexp {SIZE\s+([\d.]+)\s+BY} [read $lef] -> bank_width
+close $lef
+
+# top geometry set by the partition: two partitions and a 38-row channel in
+# each column, 2.7 um insets, four bank pairs back to back, and 4 um from the
+# row to each partition for the two 2 um keep-outs
+set inset 2.7
+set column_channel [expr {38 * $row_height}]
+set bank_row [expr {4 * (2 * $bank_width + 12.0) + 2 * 4.0}]
+
+for {set rows 100} {$rows < 200} {incr rows} {
+  set die_height [expr {$rows * $row_height}]
+  set core_height [expr {$die_height - 2 * $margin}]
+  set core_width [expr {$cell_area / $utilization / $core_height}]
+  set core_width [expr {ceil($core_width / (4 * $site_width)) * 4 * $site_width}]
+  set die_width [expr {$core_width + 2 * $margin}]
+  set top_height [expr {2 * $die_height + $column_channel + 2 * $inset}]
+  set top_width [expr {round(6 * $top_height / (4 * $site_width)) * 4 * $site_width}]
+  set middle [expr {$top_width - 2 * $die_width - 2 * $inset}]
+  if {$middle >= $bank_row} break
+}
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -33,3 +53,4 @@ unset -nocomplain ::env(CORE_UTILIZATION)
 
 utl::report [format "partition outline %.3f x %.3f um, core %.3f x %.3f um, cell area %.1f um2 with %d scan flops" \
   $die_width $die_height $core_width $core_height $cell_area $flops]
+utl::report [format "top %.3f x %.3f um, middle %.3f um for a bank row of %.3f um" $top_width $top_height $middle $bank_row]

@@ -1,26 +1,27 @@
-# top outline: two partition columns at the ends, the SRAM rows between them
-set db [ord::get_db]
+# top outline: a 6:1 strip with the partition columns at the ends and the
+# SRAM rows between them
 proc size {name} {
   set master [[ord::get_db] findMaster $name]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 lassign [size cre_chan] chan_width chan_height
-lassign [size fakeram_256x64] snap_width snap_height
+lassign [size fakeram_256x64] bank_width bank_height
 
-# The partitions stand 2.7 um inside the die edges, with the 10 um channel
-# between the two of a column.
+# Both partitions of a column and the 38-row channel between them stand 2.7 um
+# inside the north and south edges.
+set row_height 0.270
 set inset 2.7
-set column_channel 10.0
+set column_channel [expr {38 * $row_height}]
 set die_height [expr {2 * $inset + 2 * $chan_height + $column_channel}]
+set die_width [expr {round(6 * $die_height / 0.216) * 0.216}]
 
-# four snapshot pairs in a row, each two banks on a 12 um pin channel, 8 um
-# between pairs and 10 um to the partitions
-set pair_width [expr {2 * $snap_width + 12.0}]
-set middle_width [expr {4 * $pair_width + 3 * 8.0 + 2 * 10.0}]
-set die_width [expr {2 * $inset + 2 * $chan_width + $middle_width}]
-set die_width [expr {ceil($die_width / 0.216) * 0.216}]
-set die_height [expr {ceil($die_height / 0.270) * 0.270}]
+# four bank pairs back to back, 4 um from each partition
+set bank_row [expr {4 * (2 * $bank_width + 12.0) + 2 * 4.0}]
+set middle [expr {$die_width - 2 * $chan_width - 2 * $inset}]
+if {$middle < $bank_row} {
+  utl::error FLW 912 [format "the middle is %.3f um, the bank row needs %.3f um" $middle $bank_row]
+}
 
 set margin 0.54
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
@@ -33,4 +34,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[$master isBlock]} continue
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / 1e6}]
 }
-utl::report [format "top outline %.3f x %.3f um; standard cells %.1f um2" $die_width $die_height $cell_area]
+utl::report [format "top outline %.3f x %.3f um (%.3f:1), middle %.3f um; standard cells %.1f um2" \
+  $die_width $die_height [expr {$die_width / $die_height}] $middle $cell_area]

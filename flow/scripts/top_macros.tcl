@@ -40,26 +40,27 @@ put [instance u_ch1] $east_x $north_y MY
 put [instance u_ch3] $east_x $inset R180
 
 # Snapshot pairs along the north side of the middle, in channel order west to
-# east 0, 2, 3, 1, so each pair sits nearer its own partition. Log pairs
-# LP0 and LP1 share the south side. The west bank of a pair is mirrored so
-# that the pins of both banks face the pair's channel.
+# east 0, 2, 3, 1, so each pair sits nearer its own partition. The west bank of
+# a pair is mirrored so that the pins of both banks face the pair's channel,
+# and neighbouring pairs stand back to back. Log pairs LP0 and LP1 form a
+# second row along the south side. Both rows are centred in the middle.
 set pair_channel 12.0
-set pair_gap 8.0
-set middle_x [expr {$inset + $chan_width + 10.0}]
+set middle_x [expr {$inset + $chan_width}]
+set middle_width [expr {$east_x - $middle_x}]
 set snap_width [width [bank snap 0 west]]
 set snap_height [height [bank snap 0 west]]
-set x $middle_x
+set pair_width [expr {2 * $snap_width + $pair_channel}]
+set x [expr {$middle_x + ($middle_width - 4 * $pair_width) / 2}]
 foreach channel {0 2 3 1} {
   put [bank snap $channel west] $x [expr {$die_height - $inset - $snap_height}] MY
   put [bank snap $channel east] [expr {$x + $snap_width + $pair_channel}] [expr {$die_height - $inset - $snap_height}] R0
-  set x [expr {$x + 2 * $snap_width + $pair_channel + $pair_gap}]
+  set x [expr {$x + $pair_width}]
 }
-set middle_end [expr {$x - $pair_gap}]
 set log_width [width [bank log 0 west]]
-set log_row [expr {2 * (2 * $log_width + $pair_channel) + $pair_gap}]
-set x [expr {($middle_x + $middle_end - $log_row) / 2}]
+set pair_width [expr {2 * $log_width + $pair_channel}]
+set x [expr {$middle_x + ($middle_width - 2 * $pair_width) / 2}]
 foreach pair {0 1} {
   put [bank log $pair west] $x $inset MY
   put [bank log $pair east] [expr {$x + $log_width + $pair_channel}] $inset R0
-  set x [expr {$x + 2 * $log_width + $pair_channel + $pair_gap}]
+  set x [expr {$x + $pair_width}]
 }
