@@ -57,7 +57,7 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - 630.9 x 85.9 um, own cells 25.4% of the free area
      - `top trial <003_top_trial.rst>`_
    * - 4
-     - 8bdb168
+     - 597cd1b
      - both
      - RTL bench, coverage, mutants
      - n/a
@@ -68,3 +68,15 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - n/a
      - n/a
      - `bench and mutants <004_bench.rst>`_
+   * - 5
+     - 4c7f3af
+     - cre_chan, cre_top
+     - detailed placement
+     - +140.0 (chan), -1.4 (top)
+     - +343.9 (chan), +316.2 (top)
+     - 0 (chan), -1.4 (top)
+     - not run
+     - not run
+     - not run
+     - 177.12 x 38.07 um and 550.8 x 91.8 um, top 48.7% at the start
+     - `floorplan at 6:1 <005_floorplan_6to1.rst>`_

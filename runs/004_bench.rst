@@ -1,0 +1,62 @@
+Testbench, coverage and mutants
+===============================
+
+The CI sequence ran on a clean clone at commit 597cd1b, with the partition's placement
+flow beside the two mutant runs. It passed in 17 min 4 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - cre_chan
+     - cre_top
+   * - ``bench`` (12 runs)
+     - PASS, tested through ``cre_top`` as ``dut.u_ch0`` to ``dut.u_ch3``
+     - PASS
+   * - ``FIGURE full_rate_lost``
+     - 0
+     - 0
+   * - ``FIGURE drain_words_per_cycle``
+     - 1.0
+     - 1.0
+   * - simulation time of all runs
+     - 39.6 s under CI load
+     - 41.4 s under CI load
+   * - mutants, all modules (bar 26 of 30)
+     - 26 of 30
+     - 27 of 30
+   * - mutants, control logic (bar 14 of 20)
+     - 14 of 20
+     - 18 of 20
+
+On an idle machine the twelve runs take 25.8 s. Coverage, run separately on the same
+bench, reached 97.7% of lines and 95.2% of branches.
+
+Survivors at ``cre_chan``::
+
+    rtl/chan/snap_ctl.sv:36: bit 8 of a constant inverted in '^(rptr_gray >> i)'
+    rtl/chan/idelta.sv:119: bit 12 of the value after 'vec_lost_stamp <= stamp;' inverted
+    rtl/chan/idelta.sv:171: u_idelta.half_now stuck at 1 in 'take && half_now'
+    rtl/chan/rpack_stream.sv:62: '!emit' stuck at 0, in the logic of u_rpack.u_log_stream.op_rdy
+    rtl/chan/chan_regs.sv:141: bit 1 of the value after 'state <= IDLE;' stuck at 0
+
+Survivors at ``cre_top``::
+
+    rtl/chan/rpack.sv:254: u_ch2.u_rpack.lost_count[15] inverted
+    rtl/common/cre_sync.sv:11: u_ch2.u_xfifo.u_rd_gray_sync.q[0] stuck at 0
+    rtl/chan/rpack.sv:123: u_ch3.u_rpack.snap_state[0] stuck at 0 in 'snap_state == SNAP_CRC'
+
+The top always takes the partition's words, so the top-level bench never fills a
+partition's FIFO. The backpressure and vector-buffer overflow mutants can only be
+reached by a bench of the partition itself. The snapshot-queue pointer bit needs a run
+that wraps the snapshot queue while it is nearly full. Bit 15 of the loss counter needs
+32,768 dropped vectors, which no short run reaches.
+
+The bench found no disagreement between the design and the specification. The faults
+it met while it was written were its own: ring stimulus driven on the edge it waited
+for, a time read at whole nanoseconds, an idle-end bound that ignored other channels'
+drain traffic, and the classification of deferred snapshots. At full rate with
+``SNAP_LEN`` 256 and ``SNAP_INTERVAL`` 16, each request falls due while the previous
+record is still being written, so ``SNAP_DEFER`` counts 8 to 20 deferrals per channel in
+about 22 snapshots. No snapshot is lost: consecutive snapshot stamps are at most 18
+vectors apart, and ``full_rate_lost`` counts no deferral.
