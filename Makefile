@@ -2,16 +2,21 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci ci-parallel unit pytest bench bench-chan bench-top mutants-chan mutants-top \
+.PHONY: all ci ci-parallel unit pytest bench bench-chan bench-top mutants mutants-chan mutants-top \
 	flow-ci early floorplan-check coverage model model-faults clean
 
 all: ci
 
 # regression for every landing: simulation and the placement flow side by side
 ci: unit pytest
-	$(MAKE) -j3 --output-sync=target ci-parallel
+	$(MAKE) -j2 --output-sync=target ci-parallel
 
-ci-parallel: mutants-chan mutants-top flow-checks
+ci-parallel: mutants flow-checks
+
+# one level after the other, so the bench keeps its time budget under load
+mutants:
+	$(MAKE) mutants-chan
+	$(MAKE) mutants-top
 
 unit:
 	bash tests/unit/common/run.sh
