@@ -155,6 +155,3 @@ scheme = "static"
 from = ["scan_en"]
 modes = ["func"]
 reason = "scan_en is held at 0 in functional operation and changes only while the test controller has the clocks stopped"
-
-
-# the partition alone, with the core side stalled and the queue read pointers driven directly
