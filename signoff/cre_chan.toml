@@ -155,3 +155,10 @@ scheme = "static"
 from = ["scan_en"]
 modes = ["func"]
 reason = "scan_en is held at 0 in functional operation and changes only while the test controller has the clocks stopped"
+
+
+# the partition alone, with the core side stalled and the queue read pointers driven directly
+[[extra_bench]]
+top = "chan_tb"
+files = ["tb/cre_tb_pkg.sv", "tests/bench/chan_tb.sv"]
+plusargs = ["+test=snap_queue", "+test=snap_room", "+test=overflow"]

@@ -283,6 +283,9 @@ package cre_tb_pkg;
     bit [255:0] replay = '0;
     bit replay_ok = 0;
 
+    // a log word may leave this many snapshots ahead: none at the drain, one at a partition's port
+    int order_lead = 0;
+
     // state at the last boundary between records
     bit have_prev = 0;
     int prev_kind = 0;
@@ -618,9 +621,9 @@ package cre_tb_pkg;
                         word_epoch, word_bound));
       if (word_bound > word_epoch)
         word_epoch = word_bound;
-      if (word_epoch > sd.done)
+      if (word_epoch > sd.done + order_lead)
         error($sformatf("log word of epoch %0d left before the last word of snapshot %0d (%0d snapshots out)",
-                        word_epoch, word_epoch, sd.done));
+                        word_epoch, word_epoch - order_lead, sd.done));
       if (word_epoch - last_epoch > max_jump)
         max_jump = word_epoch - last_epoch;
       if (word_epoch > last_epoch)
