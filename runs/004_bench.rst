@@ -60,3 +60,41 @@ drain traffic, and the classification of deferred snapshots. At full rate with
 record is still being written, so ``SNAP_DEFER`` counts 8 to 20 deferrals per channel in
 about 22 snapshots. No snapshot is lost: consecutive snapshot stamps are at most 18
 vectors apart, and ``full_rate_lost`` counts no deferral.
+
+Partition bench
+---------------
+
+The top always takes the partition's words, so its bench can never fill a partition's
+FIFO or hold a snapshot queue nearly full while its pointer wraps. A bench of the
+partition alone (``tests/bench/chan_tb.sv``, listed as an extra bench of ``cre_chan``)
+plays the top's side with a stallable ``c_rdy`` and read pointers driven directly, in
+three runs: ``snap_queue`` (the snapshot queue's read pointer passes 256 while the queue
+stays partly full), ``snap_room`` (a request never rises without room for a whole record)
+and ``overflow`` (about 4,200 vectors at full rate, then random ``c_rdy`` stalls that fill
+the FIFO and overflow the vector buffer, with every loss record checked). Each new check
+failed on a hand-made copy of its mutant first. In the CI sequence at commit 3c236e8
+the partition's mutants then caught 29 of 30, and 14 of 20 in control logic.
+
+The survivors that remain, and why:
+
+* ``rpack_stream.sv:62`` (``!emit`` stuck at 0) delays an operation that emits nothing by
+  one cycle while the output register is full. Words, losses and capacity stayed the
+  same in every test tried.
+* ``chan_regs.sv:141`` returns the register state machine to idle one cycle early. The
+  ring stop cannot send a new request in that cycle, so no port sees it.
+* The two ch3 snapshot-packer compares (``snap_state == SNAP_CRC`` and
+  ``snap_state == SNAP_IDLE && accept``) give the same words for every snapshot length,
+  because the CRC always falls at field 4 of a word and the header operation never
+  emits.
+* ``u_ch2.u_xfifo.u_rd_gray_sync.q[0]`` shows only once a partition's FIFO fills, which
+  the top never lets happen.
+* Bits 15 and 25 of the loss counter need more than 32,768 consecutive lost vectors.
+* New in this draw and not yet analysed: ``chan_regs.sv:225`` (``drops != 0`` stuck at
+  1), ``rpack.sv:459`` and ``rpack.sv:476`` (the ``op_free`` conditions) and
+  ``snap_ctl.sv:51`` (``since[13]``).
+
+One trial of the partition bench, left out, stopped the core side, sent four vectors,
+waited 100 idle ech cycles and sent more: the next vector continued the open record
+instead of starting a new one after the 64-cycle idle close. This happens only while
+the FIFO is full, which the top never allows, and it is not yet known whether the
+design or the trial is at fault. It is an open item.

@@ -57,7 +57,7 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - 630.9 x 85.9 um, own cells 25.4% of the free area
      - `top trial <003_top_trial.rst>`_
    * - 4
-     - 597cd1b
+     - 597cd1b, 3c236e8
      - both
      - RTL bench, coverage, mutants
      - n/a

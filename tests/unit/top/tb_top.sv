@@ -414,7 +414,7 @@ module tb_top;
     end
   endtask
 
-  // helpers
+  // bench tasks
   task automatic start_up();
     for (int n = 0; n < 4; n++) begin
       pend_head[n] = 0;

@@ -18,8 +18,8 @@ both levels, the self-checking testbench, constraints for both modes, and both l
 carried through placement. Clock trees, routing, GDS and the full sign-off have not been
 run, so nothing is signed off yet.
 
-Figures come from the runs in `runs/runs.rst`: run 4 at commit 597cd1b (testbench,
-mutants) and run 5 at commit 4c7f3af (placement at SS, 0.63 V, 100 C, with 5% OCV, the
+Figures come from the runs in `runs/runs.rst`: run 4 at commits 597cd1b and 3c236e8
+(testbench, mutants) and run 5 at commit 4c7f3af (placement at SS, 0.63 V, 100 C, with 5% OCV, the
 specification's uncertainty, scan flops and clock gates, ideal clocks). Placement
 figures rest on unrouted, extracted-free estimates and on the SRAMs' single timing view.
 
@@ -33,7 +33,7 @@ figures rest on unrouted, extracted-free estimates and on the SRAMs' single timi
 | SLVT share of cells | at most 32% | 15.6% | 17.7% | 5 | met at placement |
 | vectors and snapshots lost at full rate | 0 | 0 | 0 | 4 | met |
 | drain words per core cycle with a backlog | at least 1.0 | 1.0 | 1.0 | 4 | met |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26, 14 | 27, 18 | 4 | met |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 29, 14 | 27, 18 | 4 | met |
 | setup and hold at SS and FF after routing, both modes | no negative slack | | | | not run |
 | insertion delay, unscheduled skew, skew schedule | 350/595 ps, 80/100 ps, 20 ps | | | | not run |
 | hold buffers | under 8% of cell area | | | | not run |
@@ -47,8 +47,10 @@ the 6:1 floorplan within 5% of the period. `signoff run --only lock,design,bench
 `signoff run --early` pass at both levels.
 
 Open: the top's starting utilization (48.7% against 52%, bounded by the geometry; see
-run 5 and `signoff/pending`), eight surviving mutants that the bars allow but that want
-better tests (run 4), and everything from the clock trees on.
+run 5 and `signoff/pending`), the surviving mutants that the bars allow but that still
+want better tests or a proof (run 4), an unconfirmed case in which the 64-cycle idle close
+of the log seemed not to act while the partition's FIFO was full (run 4), and everything
+from the clock trees on.
 
 ## Documents
 
