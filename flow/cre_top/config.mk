@@ -55,6 +55,9 @@ export POST_RESIZE_TCL = $(CRE_SCRIPTS)/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(CRE_SCRIPTS)/global_connect.tcl
 export SCAN_PORT_EDGE = west
 export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk core_clk core_clk core_clk ring_clk
+# chains run through one clock gate's flops at a time (scan_stitch.tcl)
+export SCAN_ORDER = clock_group
+export SCAN_GROUP_COLUMN = 20
 export PLACE_DENSITY = 0.60
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
@@ -69,3 +72,6 @@ export CRE_REPAIR_ARGS = -max_buffer_percent 40
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(CRE_SCRIPTS)/grt_layers.tcl
+
+# the stages' metric reports are not read (about half a minute a stage)
+export SKIP_REPORT_METRICS = 1

@@ -77,7 +77,61 @@ proc location {inst} {
   return [list $x $y]
 }
 
-# Each domain is cut into bands of equal flop count. A chain runs away from
+# Chain order by clock group (SCAN_ORDER = clock_group): every flop behind one
+# clock gate stands in one run of a chain, and the ungated flops stand in runs
+# by column of SCAN_GROUP_COLUMN um. A gated branch of the tree arrives later
+# than the ungated leaves, and a hop between the two needs hold buffers that a
+# hop inside one group does not. The runs follow each other from west to east,
+# each run in nearest-neighbour order from where the one before ended, and the
+# domain's sequence is cut into chains of equal length.
+proc group_order {members} {
+  set column [expr {round($::env(SCAN_GROUP_COLUMN) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set groups {}
+  foreach member $members {
+    lassign $member inst x y
+    set net [[$inst findITerm CLK] getNet]
+    set gated 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { set gated 1 }
+    }
+    set key [expr {$gated ? "gate [$net getName]" : "column [expr {$x / $column}]"}]
+    dict lappend groups $key $member
+  }
+  set runs {}
+  dict for {key group} $groups {
+    set sum 0
+    foreach member $group { incr sum [lindex $member 1] }
+    lappend runs [list [expr {$sum / [llength $group]}] $group]
+  }
+  set order {}
+  set here_x 0
+  set here_y 0
+  foreach run [lsort -integer -index 0 $runs] {
+    set left [lindex $run 1]
+    while {[llength $left] > 0} {
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach member $left {
+        set distance [expr {abs([lindex $member 1] - $here_x) + abs([lindex $member 2] - $here_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      set member [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lappend order [lindex $member 0]
+      lassign [lrange $member 1 2] here_x here_y
+    }
+  }
+  utl::report "scan order: [llength $members] flops in [llength $runs] clock groups"
+  return $order
+}
+set by_group [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "clock_group"}]
+
+# Otherwise each domain is cut into bands of equal flop count. A chain runs away from
 # the scan ports' edge along the upper half of its band and back along the
 # lower half, so both of its ends lie near the scan ports.
 set from_east [expr {$::env(SCAN_PORT_EDGE) eq "east"}]
@@ -94,6 +148,15 @@ foreach clock [lsort -unique $chain_clocks] {
   set members [lsort -integer -index 2 $members]
   set count [llength $members]
   set bands [llength $chains]
+  if {$by_group} {
+    set sequence [group_order $members]
+    for {set band 0} {$band < $bands} {incr band} {
+      set first [expr {$band * $count / $bands}]
+      set last [expr {($band + 1) * $count / $bands - 1}]
+      dict set order [lindex $chains $band] [lrange $sequence $first $last]
+    }
+    continue
+  }
   for {set band 0} {$band < $bands} {incr band} {
     set first [expr {$band * $count / $bands}]
     set last [expr {($band + 1) * $count / $bands - 1}]
