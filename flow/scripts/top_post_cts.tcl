@@ -55,4 +55,5 @@ foreach iterm $::sram_clock_pins {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+source $::env(CRE_SCRIPTS)/partition_feed.tcl
 source $::env(CRE_SCRIPTS)/post_cts.tcl

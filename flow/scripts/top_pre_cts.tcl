@@ -9,3 +9,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   $iterm disconnect
 }
 utl::report "[llength $::sram_clock_pins] SRAM clock pins held out of the tree"
+
+# The partitions' core_clk and ring_clk pins leave the tree as well: the tree
+# builder would otherwise delay the whole register tree to match the latency
+# inside the partitions. partition_feed.tcl feeds them after the tree.
+set ::partition_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "cre_chan"} continue
+  foreach clock {core_clk ring_clk} {
+    set iterm [$inst findITerm $clock]
+    dict lappend ::partition_clock_pins $clock $iterm
+    $iterm disconnect
+  }
+}
+utl::report "[llength [dict get $::partition_clock_pins core_clk]] partition core_clk pins held out of the tree"

@@ -1,0 +1,72 @@
+# Partition clock feed. The partitions' core_clk and ring_clk pins leave the
+# clock nets before the tree (top_pre_cts.tcl), so that the tree builder does
+# not delay the top's register tree to match the latency inside the partitions.
+# They are fed here by a buffer chain of their own from the clock port: one
+# buffer beside the port, one at the west column's inner edge, and from there
+# two stages to each column's pins. A partition's flops then see the feed's
+# latency plus the partition's own insertion delay (its timing view), and the
+# top's registers see the tree's.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ::feed_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+if {$::feed_master eq "NULL"} { utl::error FLW 950 "no master $::env(CTS_BUF_LIST) for the partition feed" }
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc feed_buffer {name x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $::feed_master $name]
+  $inst setLocation [um $x] [um $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  lappend ::feed_objects $inst $net
+  return $net
+}
+
+proc centre {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+set ::feed_objects {}
+dict for {clock pins} $::partition_clock_pins {
+  set port [$block findBTerm $clock]
+  set port_net [$port getNet]
+  set port_box [[lindex [$port getBPins] 0] getBBox]
+  set port_x [expr {double([$port_box xMax]) / $dbu}]
+  set port_y [expr {double([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
+
+  # the pins in columns, west to east
+  set columns {}
+  set y_sum 0
+  foreach iterm $pins {
+    lassign [centre $iterm] x y
+    dict lappend columns [expr {round($x)}] $iterm
+    set y_sum [expr {$y_sum + $y}]
+  }
+  set y_mid [expr {$y_sum / [llength $pins]}]
+  set xs [lsort -integer [dict keys $columns]]
+  if {[llength $xs] != 2} { utl::error FLW 951 "$clock: partition pins in [llength $xs] columns, the feed serves two" }
+  lassign $xs west_x east_x
+
+  set net [feed_buffer feed_${clock}_port [expr {$port_x + 1.0}] $port_y $port_net]
+  set net [feed_buffer feed_${clock}_west [expr {$west_x - 4.0}] $y_mid $net]
+  set trunk $net
+  # west column: two short stages, east column: two stages across the middle
+  set net [feed_buffer feed_${clock}_west_1 [expr {$west_x - 3.0}] $y_mid $trunk]
+  set net [feed_buffer feed_${clock}_west_2 [expr {$west_x - 2.0}] $y_mid $net]
+  foreach iterm [dict get $columns $west_x] { $iterm connect $net }
+  set net [feed_buffer feed_${clock}_east_1 [expr {($west_x + $east_x) / 2.0}] $y_mid $trunk]
+  set net [feed_buffer feed_${clock}_east_2 [expr {$east_x - 3.0}] $y_mid $net]
+  foreach iterm [dict get $columns $east_x] { $iterm connect $net }
+  utl::report [format "partition feed %s: 6 buffers, columns at %.1f and %.1f um" $clock $west_x $east_x]
+}
+global_connect
+# repair leaves the feed as built
+foreach object $::feed_objects { $object setDoNotTouch 1 }
