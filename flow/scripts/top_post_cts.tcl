@@ -22,16 +22,26 @@ proc tree_root {net} {
   }
 }
 
-# leaf nets of the core_clk tree: driven by a tree buffer, clocking registers or gates
+# Leaf nets of the core_clk tree: driven by a tree buffer and clocking only
+# registers. Nets into clock gates, and the delay chain that the tree builder
+# puts in front of the ungated registers, arrive earlier than the registers,
+# and an SRAM there would start its offset from the wrong time.
 set leaves {}
 foreach net [$block getNets] {
   set driver [driver_of $net]
   if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
   set sinks 0
+  set others 0
   foreach iterm [$net getITerms] {
-    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} { incr sinks }
+    if {$iterm eq $driver} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(SDFH|DFFH)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+      incr sinks
+    } else {
+      incr others
+    }
   }
-  if {$sinks == 0 || [tree_root $net] ne "core_clk"} continue
+  if {$sinks == 0 || $others > 0 || [tree_root $net] ne "core_clk"} continue
   lappend leaves [list $net {*}[[$driver getInst] getLocation]]
 }
 if {[llength $leaves] == 0} { utl::error FLW 920 "no core_clk leaf net found" }
