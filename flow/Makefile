@@ -198,7 +198,8 @@ keep_flow_results = cd $(1)/results && \
 	if [ ! -e 6_final_pre_eco.odb ] || [ $(1)/logs/6_report.log -nt 6_final_pre_eco.odb ]; then \
 	  for suffix in $(FINAL_FILES); do cp 6_final.$$suffix 6_final_pre_eco.$$suffix; done; \
 	fi
-eco_run = $(call openroad,$(ROOT)/flow/scripts/eco.tcl,$(1),ECO_INPUT=$(1)/results/6_final_pre_eco ECO_OUTPUT_DIR=$(1)/eco/results)
+# ECO_SDC names the constraints to repair against (the level's func SDC by default)
+eco_run = $(call openroad,$(ROOT)/flow/scripts/eco.tcl,$(1),ECO_INPUT=$(1)/results/6_final_pre_eco ECO_OUTPUT_DIR=$(1)/eco/results $(if $(ECO_SDC),CRE_SDC=$(abspath $(ECO_SDC))))
 take_eco_results = for suffix in $(FINAL_FILES); do cp $(1)/eco/results/6_final.$$suffix $(1)/results/; done
 
 .PHONY: chan-eco top-eco
