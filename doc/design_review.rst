@@ -87,14 +87,17 @@ model or run that covers it. A second review of the plan added findings R1 to R4
      - The SRAMs are clocked about 100 ps early from the skew schedule and joined to
        the register tree after it is built.
      - run 9: the schedule moved the SRAM clocks 108 ps early. At global routing the
-       top holds 8,326 hold buffers, 10.8% of its cell area: 2,793 end on scan inputs
-       and 4,975 more stand in their chains, and about 380 end on SRAM inputs. The
-       target is missed because of the scan hops; the routed share is not yet measured
+       top held 8,326 hold buffers, 10.8% of its cell area: 2,793 ended on scan inputs
+       and 4,975 more stood in their chains, and about 380 ended on SRAM inputs. Run 11:
+       with the top's chains ordered by clock group and the partitions fed apart from
+       the tree, 4,356 hold buffers, 5.99% of the cell area, at global routing
    * - DR12
      - A repeated M6 trunk to registers 590 um from the root takes 348 to 408 ps.
      - medium
      - The compact die keeps every top register within about 450 um of the root.
-     - insertion-delay script (``flow/measure``) on the routed top, not yet run
+     - run 11: the tree builder's tree reaches the top's registers at 541 ps on the
+       placement estimate, against 350 ps; the measurement script on the routed top
+       gives the final figure
    * - DR13
      - The kind, epoch and ``eos`` tags are lost when a word enters a 128-bit queue
        entry.

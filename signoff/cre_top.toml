@@ -1,5 +1,7 @@
 include = "signoff/cre_top.limits.toml"
 design = "designs/cre_top.json"
+# the top holds four partitions and twelve banks: twice the tools' time-outs
+patience = 2
 
 # -D stage=3_place runs the logic checks on the placed database before routing
 [vars]
