@@ -90,14 +90,15 @@ model or run that covers it. A second review of the plan added findings R1 to R4
        top held 8,326 hold buffers, 10.8% of its cell area: 2,793 ended on scan inputs
        and 4,975 more stood in their chains, and about 380 ended on SRAM inputs. Run 11:
        with the top's chains ordered by clock group and the partitions fed apart from
-       the tree, 4,356 hold buffers, 5.99% of the cell area, at global routing
+       the tree, 4,356 hold buffers, 5.99% of the cell area, after routing (met)
    * - DR12
      - A repeated M6 trunk to registers 590 um from the root takes 348 to 408 ps.
      - medium
      - The compact die keeps every top register within about 450 um of the root.
-     - run 11: the tree builder's tree reaches the top's registers at 541 ps on the
-       placement estimate, against 350 ps; the measurement script on the routed top
-       gives the final figure
+     - run 11 (``make measure`` on the routed top): core_clk reaches the top's
+       registers at 510.4 ps, against 350 ps, and partition flops at 548.2 ps, within
+       595 ps. The tree builder puts seven delay buffers in front of the ungated
+       registers to match 411 gated branches; the M6 and M7 trunk is not built. Open
    * - DR13
      - The kind, epoch and ``eos`` tags are lost when a word enters a 128-bit queue
        entry.

@@ -140,3 +140,27 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - 0 router markers, 0 DRC
      - 173.232 x 38.88 um, 63.5% after routing, 4,112.3 um2 of cells
      - `partition sign-off <010_chan_signoff.rst>`_
+   * - 11
+     - 77f25de
+     - cre_top
+     - GDS, whole sign-off
+     - +4.7 (global route); output_setup -89.3 on a scan port at sign-off
+     - met
+     - 0 in the flow
+     - 4,356 hold buffers (5.99% of cell area); sign-off misses on scan-port, ring and shift paths
+     - 0
+     - 0 router markers; 2 LVS shorts at partition edges
+     - 541.08 x 90.18 um, 57.0% final utilization, 5,305.0 um2 of own cells
+     - `top chain order, clock feed and routing <011_top_tree_feed.rst>`_
+   * - 12
+     - 9fd64e3
+     - cre_chan
+     - ECO (stopped), sign-off of run 10's layout
+     - +123.5 (extracted)
+     - +123.5 (extracted)
+     - 0
+     - shift -63.1 ps, as run 10; ECO repair +25.9 ps estimated, not routed
+     - 0
+     - ECO route stopped with DRT-1231 in its third pass
+     - as run 10
+     - `partition shift-mode ECO <012_chan_shift_eco.rst>`_

@@ -33,6 +33,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_LIBS) $(CHAN_VIEWS)/cre_chan_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIBS) $(CHAN_VIEWS)/cre_chan_fast.lib
+# the typical corner, for the hand-off's typical view
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(RAM_LIBS) $(CHAN_VIEWS)/cre_chan_typical.lib
 export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
 

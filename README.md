@@ -9,76 +9,81 @@ re-emulating from the nearest snapshot. Each quadrant feeds one channel partitio
 all four channels in twelve SRAM banks and drains them on one 128-bit port, each
 snapshot ahead of the log records stamped at or after it.
 
-![cre_top after placement](doc/img/cre_top_place.png)
+![cre_top after routing](doc/img/cre_top_final.png)
 
 ## Status
 
-This is the first full pass, not yet signed off. The partition has been carried
-through scan, clock tree, routing and GDS and through the whole `signoff run` (run 10).
-The top has been placed, given its clock tree with the skew schedule, and globally
-routed with setup and hold met, but its detailed routing did not finish in the pass
-(16,117 markers after the first of its passes) and it has no GDS yet, so the top's
-sign-off, flat timing and IR drop have not been run.
+This is the first full pass, not yet signed off. Both levels have been carried through
+scan, clock tree, routing and GDS and through the whole `signoff run`: the partition in
+runs 10 and 12 (SIGNOFF OPEN: every check passes except hold in shift mode), the top in
+run 11 (SIGNOFF FAIL: 22 checks pass, and each item that failed now stands in `signoff/pending`). The scan shift simulation passes through all 40 chains of
+the routed netlists.
 
-Figures come from the runs in `runs/runs.rst`: the bench, coverage and mutants at
-commit 7e9f1a5 (CI run of that commit), the partition's layout and sign-off from run 10
-(RTL 044a8bc), and the top's tree and global routing from run 9 (commit 4df90d7). Timing
-is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty. Top figures
-rest on the partition's timing views and the SRAMs' single timing view, so they are
-estimates.
+Figures come from the runs in `runs/runs.rst`: the bench, coverage and mutants from the
+CI run of commit 9fd64e3, the partition's layout and sign-off from runs 10 and 12 (RTL
+044a8bc, the same layout), and the top's layout, sign-off and measurements from run 11
+(commit 77f25de, on the partition's views of run 10). Timing is at SS (0.63 V, 100 C)
+with 5% OCV and the specification's uncertainty. The top's sign-off times the
+partitions by their views; flat timing across both levels is the project's own script.
 
 | Target | Specification | cre_chan | cre_top | Run | State |
 |---|---|---|---|---|---|
-| setup slack after routing, func, SS | at least 0 | +123.5 ps | +3.1 ps at global routing (estimate) | 10, 9 | met at the partition |
-| hold slack after routing, func, SS / FF | at least 0 | +18.7 / +3.0 ps | +1.4 ps at global routing (estimate) | 10, 9 | met at the partition |
-| hold slack after routing, shift, SS / FF | at least 0 | -63.1 / -44.5 ps | not run | 10 | open, ECO in hand |
-| insertion delay within a level | at most 350 ps | 183.2 (core), 280.8 (ech), 171.7 (ring) ps | not measured | 10 | met at the partition |
-| unscheduled skew within a level | at most 80 ps | 14.3, 39.8, 11.8 ps | not measured | 10 | met at the partition |
-| insertion and skew, top root to partition flops | 595 ps, 100 ps | | not measured | | open |
-| skew schedule offsets | within 20 ps, at most 150 ps | none scheduled | -108.4 ps for -100 ps at the drivers | 9 | open until measured on the routed top |
-| hold buffers | under 8% of cell area | 5.37% | 10.8% at global routing | 10, 9 | missed at the top |
-| SLVT share of cells | at most 32% | 12.7% | 17.7% at placement | 10, 7 | met |
+| setup slack after routing, func, SS | at least 0 | +123.5 ps | +48.1 ps between registers; -89.3 ps on two scan-port outputs; flat -85.8 ps on the same path | 10, 11 | missed at the top |
+| hold slack after routing, func, SS / FF | at least 0 | +18.7 / +3.0 ps | -41.2 / -37.9 ps (paths into the partitions, a few SRAM inputs) | 10, 11 | missed at the top |
+| hold slack after routing, shift, SS / FF | at least 0 | -63.1 / -44.5 ps | -210.5 / -136.1 ps (ring handshake) | 10, 11 | missed, ECO not routed |
+| insertion delay within a level | at most 350 ps | 183.2 (core), 280.8 (ech), 171.7 (ring) ps | 510.4 (core), 284.5 (ring) ps | 10, 11 | missed at the top (core_clk) |
+| unscheduled skew within a level | at most 80 ps | 14.3, 39.8, 11.8 ps | 121.2 (core), 66.9 (ring) ps | 10, 11 | missed at the top (core_clk) |
+| insertion and skew, top root to partition flops | 595 ps, 100 ps | | core 548.2 / 114.5 ps, ech 281.7 / 39.8 ps, ring 527.0 / 102.9 ps | 11 | insertion met, skew missed |
+| skew schedule offsets | within 20 ps, at most 150 ps | none scheduled | -69.8 ps at the SRAM clock pins for -100 ps (-114.2 ps at the drivers) | 11 | missed |
+| hold buffers | under 8% of cell area | 5.37% | 5.99% | 10, 11 | met |
+| SLVT share of cells | at most 32% | 12.7% | 14.9% | 10, 11 | met |
 | starting utilization | 58% partition, 52% top | 57.2% | 52.6% | 7 | met |
 | strip aspect ratio, channel between partitions | 6:1, at most 12 um | | 6.000:1 (541.08 x 90.18 um), 10.3 um | 7 | met |
-| static IR drop | 1.0% partition, 2.0% top | 0.09% | not run | 10 | met at the partition |
-| router markers and DRC | none | 0, 0 | 16,117 after the first routing pass | 10, 9 | open at the top |
+| static IR drop | 1.0% partition, 2.0% top | 0.09% | 8.01% (VDD), 7.08% (VSS) | 10, 11 | missed at the top |
+| router markers, DRC and LVS | none | 0, 0, clean | 0 router markers, DRC clean (110 of 550 windows), 2 LVS shorts at partition edges | 10, 11 | open at the top |
 | vectors and snapshots lost at full rate | 0 | 0 | 0 | CI | met |
 | drain words per core cycle with a backlog | at least 1.0 | 1.0 | 1.0 | CI | met |
 | mutants caught, all and control | 85%, 70% | 93.3%, 85.0% | 86.7%, 90.0% | CI | met |
 | line and branch coverage | 90% | 99.3%, 96.5% | 97.5%, 95.3% | 10, CI | met |
-| sign-off | SIGNOFF PASS | FAIL on shift hold alone (25 checks pass) | not run | 10 | open |
+| sign-off | SIGNOFF PASS | OPEN: hold in shift mode alone (25 checks pass) | FAIL: 22 checks pass; slack, slew, clock slew, IR, LVS and the partition LEF fail; levels open | 12, 11 | open |
 
-Closed in this pass: the top's starting utilization (52.6% with partitions and banks
-1.08 um inside the die edge, run 7); a packer fault found by the partition's bench
-(a close request that met another while the FIFO was full joined the next vector to
-the closed record; fixed, with the run `idle_full` that failed before); the snapshot
-request now drops at once in reset, found by the four-state simulation; the clock
-tree, routing, GDS and hand-off stages with their own hooks; the skew schedule and its
-script; the scan shift simulation, the four-state simulation and the measurement
-scripts (each run on the partition; the flat timing script waits for the top's GDS);
-the scripted ECO stage; `make signoff`. At the partition, everything
-that sign-off judges passes except hold in shift mode (run 10), and the partition meets
-every target of its own that the project measures.
+Closed in this pass: the top's hold-buffer share (5.99% after routing, from 10.8% in run
+9), by ordering the top's chains by clock group, so that a scan hop rarely joins a gated
+branch to an ungated one, and by feeding the partitions' clock pins from a buffer chain
+of their own after the tree, so that the tree builder no longer delays the top's
+registers to match the partitions' latency; the top's detailed routing (0 markers after
+eight passes), GDS and whole sign-off; flat timing and the top's measurements; the scan
+shift simulation on the routed top (40 chains). Earlier passes closed the top's starting
+utilization, a packer fault, the snapshot request in reset, the flow stages and the
+partition's sign-off apart from shift-mode hold.
 
-Open:
+Open (each in `signoff/pending` with its figure):
 - Partition: hold in shift mode, -63.1 ps on 46 endpoints where the ring's handshake
-  registers meet the ech_clk registers on the one scan clock. The ECO with the shift
-  SDC repairs them (68 buffers, estimated +25.9 ps); its reroute and a new sign-off run
-  are the next step.
-- Top: detailed routing (16,117 markers after the first pass, where they lie not yet
-  read), then GDS, sign-off in both modes, flat
-  timing, IR drop, insertion and skew from the top root to partition flops, and the
-  skew schedule's offsets measured at the pins.
-- Top hold buffers: 10.8% of cell area at global routing against under 8%, mostly delay
-  chains on scan hops. Chain order by clock-tree leaf after the tree is the next attempt.
-- The plan's core_clk trunk on M6 and M7 is not built; the tree builder's root buffers
-  carry core_clk.
-- `signoff/pending` lists each of these with its figure.
+  registers meet the ech_clk registers on the one scan clock. The shift-mode ECO repairs
+  them (68 buffers, +25.9 ps estimated), but its detailed route works over the whole die
+  and stopped in its third pass with DRT-1231 (run 12).
+- Top timing at sign-off: two scan-port outputs from the east partitions (-89.3 ps),
+  hold on paths into the partitions and a few SRAM inputs (-41.2 ps at SS, -37.9 ps at FF),
+  the ring handshake in shift mode (-210.5 ps), 600 data pins over the slew limit behind
+  constant logic that synthesis kept in the bank slices, and 14 ring_clk pins over the
+  clock slew limit. The ECO stage would take them, but its reroute covers the whole die.
+- Top clock tree: core_clk reaches the top's registers at 510.4 ps, with 121.2 ps of
+  skew; the tree builder puts seven delay buffers in front of the ungated registers to
+  match 411 gated branches. The plan's M6 and M7 trunk is not built. The SRAM offset
+  reaches -69.8 ps at the pins for -100 ps.
+- Top layout: LVS finds two shorts between top wires and the inside of two partitions,
+  and the partition's LEF in the top's database is the placement-stage one (the top
+  restarted from run 7's floorplan).
+- Flat timing: the misses above, and a shift-mode hold miss inside a partition's
+  pointer synchroniser (-244.0 ps) that only the top's feed in front of both clocks
+  shows.
 
 Noticed and left: two partition mutants that no port can see (a one-cycle-early return
 to idle in the register state machine, and a delay of an operation that emits nothing),
 and two that need 2^32 lost vectors; a fifth inverts data that the CRC operation never
-uses. See run 4.
+uses. See run 4. The bank slices keep logic whose inputs are constant at the top (a tie
+cell through an inverter into 128 AND-OR inputs per slice), because synthesis keeps the
+slice's boundary.
 
 ## RTL freeze
 
