@@ -15,14 +15,16 @@ snapshot ahead of the log records stamped at or after it.
 
 This is the first full pass, not yet signed off. Both levels have been carried through
 scan, clock tree, routing and GDS and through the whole `signoff run`: the partition in
-runs 10 and 12 (SIGNOFF OPEN: every check passes except hold in shift mode), the top in
-run 11 (SIGNOFF FAIL: 22 checks pass, and each item that failed now stands in `signoff/pending`). The scan shift simulation passes through all 40 chains of
-the routed netlists.
+run 12 (SIGNOFF OPEN: every check passes except hold in shift mode, which is listed;
+run 10 judged the same layout before the list had it), the top in run 11 (SIGNOFF FAIL:
+22 checks pass, and each item that failed now stands in `signoff/pending`). The scan
+shift simulation passes through all 40 chains of the routed netlists.
 
-Figures come from the runs in `runs/runs.rst`: the bench, coverage and mutants from the
-CI run of commit 9fd64e3, the partition's layout and sign-off from runs 10 and 12 (RTL
-044a8bc, the same layout), and the top's layout, sign-off and measurements from run 11
-(commit 77f25de, on the partition's views of run 10). Timing is at SS (0.63 V, 100 C)
+Figures come from the runs in `runs/runs.rst`: the partition's layout, sign-off, bench,
+coverage and mutants from runs 10 and 12 (RTL 044a8bc, one layout), and the top's layout,
+sign-off, bench, coverage, mutants and measurements from run 11 (scripts of commit
+77f25de, on the partition's views of run 10). The records and this README are from
+commit 9a95589 and later, whose CI run passed. Timing is at SS (0.63 V, 100 C)
 with 5% OCV and the specification's uncertainty. The top's sign-off times the
 partitions by their views; flat timing across both levels is the project's own script.
 
@@ -41,10 +43,10 @@ partitions by their views; flat timing across both levels is the project's own s
 | strip aspect ratio, channel between partitions | 6:1, at most 12 um | | 6.000:1 (541.08 x 90.18 um), 10.3 um | 7 | met |
 | static IR drop | 1.0% partition, 2.0% top | 0.09% | 8.01% (VDD), 7.08% (VSS) | 10, 11 | missed at the top |
 | router markers, DRC and LVS | none | 0, 0, clean | 0 router markers, DRC clean (110 of 550 windows), 2 LVS shorts at partition edges | 10, 11 | open at the top |
-| vectors and snapshots lost at full rate | 0 | 0 | 0 | CI | met |
-| drain words per core cycle with a backlog | at least 1.0 | 1.0 | 1.0 | CI | met |
-| mutants caught, all and control | 85%, 70% | 93.3%, 85.0% | 86.7%, 90.0% | CI | met |
-| line and branch coverage | 90% | 99.3%, 96.5% | 97.5%, 95.3% | 10, CI | met |
+| vectors and snapshots lost at full rate | 0 | 0 | 0 | 12, 11 | met |
+| drain words per core cycle with a backlog | at least 1.0 | 1.0 | 1.0 | 12, 11 | met |
+| mutants caught, all and control | 85%, 70% | 93.3%, 85.0% | 86.7%, 90.0% | 12, 11 | met |
+| line and branch coverage | 90% | 99.3%, 96.5% | 97.5%, 95.3% | 12, 11 | met |
 | sign-off | SIGNOFF PASS | OPEN: hold in shift mode alone (25 checks pass) | FAIL: 22 checks pass; slack, slew, clock slew, IR, LVS and the partition LEF fail; levels open | 12, 11 | open |
 
 Closed in this pass: the top's hold-buffer share (5.99% after routing, from 10.8% in run
