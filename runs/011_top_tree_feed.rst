@@ -104,7 +104,9 @@ fails on two scan-port outputs (-89.3 ps into ``scan_out[22]``); hold misses on
 scan-port and ring paths in func (-41.2 ps at SS, -37.9 ps at FF) and on the ring
 handshake in shift (-210.5 ps); 600 data pins over the slew limit behind constant
 logic in the bank slices; 14 ring_clk pins over the clock slew limit at TT; and LVS finds
-two shorts between top wires and the inside of ``u_ch2`` and ``u_ch3``. Static IR drop
+two shorts between top wires and the inside of ``u_ch2`` and ``u_ch3``: read in the DEF,
+the three nets run on M2 along y = 39.61 to 39.65 um, inside the partitions' top edge at
+39.96 um, where the partition's abstract leaves M2 open. Static IR drop
 is 8.01% on VDD and 7.08% on VSS against 2%, worst in the middle of the die between the
 SRAM rows. The partition's LEF in the top's database differs from its final LEF in
 eleven obstruction layers, because the top restarted from run 7's floorplan, which read
