@@ -75,8 +75,9 @@ Open (each in `signoff/pending` with its figure):
   reaches -69.8 ps at the pins for -100 ps.
 - Top layout: LVS finds two shorts between top wires and the inside of two partitions:
   the top's router ran M2 wires 0.3 um inside the partitions' top edge, which the
-  partition's abstract leaves open on M2, so the top needs routing obstructions over the
-  partitions on M1 to M5; and the partition's LEF in the top's database is the placement-stage one (the top
+  partition's abstract leaves open on M2. The top's floorplan now puts routing
+  obstructions over the partitions on M1 to M3 (checked at the floorplan stage only, not
+  yet routed); and the partition's LEF in the top's database is the placement-stage one (the top
   restarted from run 7's floorplan).
 - Flat timing: the misses above, and a shift-mode hold miss inside a partition's
   pointer synchroniser (-244.0 ps) that only the top's feed in front of both clocks
