@@ -1,5 +1,6 @@
 module bank_slice #(
-  parameter int ADDR_WIDTH = 8
+  parameter int ADDR_WIDTH = 8,
+  parameter bit SHARED     = 1'b0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -29,8 +30,14 @@ module bank_slice #(
   logic [ADDR_WIDTH-1:0] raddr;
   logic [ADDR_WIDTH-1:0] waddr;
 
-  assign raddr = rsel ? raddr1 : raddr0;
-  assign waddr = wsel ? waddr1 : waddr0;
+  // a pair of one queue leaves the second port's multiplexers out
+  logic read_second;
+  logic write_second;
+
+  assign read_second  = SHARED && rsel;
+  assign write_second = SHARED && wsel;
+  assign raddr        = read_second ? raddr1 : raddr0;
+  assign waddr        = write_second ? waddr1 : waddr0;
 
   cre_clkgate u_addr_gate (
     .clk     (clk),
@@ -51,7 +58,7 @@ module bank_slice #(
   end
 
   always_ff @(posedge data_clk) begin
-    ram_wdata <= wsel ? wdata1 : wdata0;
+    ram_wdata <= write_second ? wdata1 : wdata0;
   end
 
   always_ff @(posedge clk) begin

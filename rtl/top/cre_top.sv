@@ -353,7 +353,8 @@ module cre_top (
   // log pair k holds channel 2k at addresses 0 to 63 and channel 2k+1 above
   for (genvar k = 0; k < 2; k++) begin : g_log_pair
     bank_slice #(
-      .ADDR_WIDTH (7)
+      .ADDR_WIDTH (7),
+      .SHARED     (1'b1)
     ) u_slice (
       .clk     (core_clk),
       .rst_n   (core_rst_sync_n),
