@@ -102,22 +102,24 @@ for {set chain 0} {$chain < 40} {incr chain} {
 }
 
 # clock crossings
+# In shift every clock port carries scan_clk, so these crossings meet on one
+# clock and need hold there. The flow (CRE_FLOW) keeps their hold checks, at
+# the same edge as in shift, and repairs them; sign-off checks them in shift.
+set crossing_hold [info exists ::env(CRE_FLOW)]
 # The channel's FIFO words and pointers cross from ech_clk to core_clk inside the
 # partition, so no path here runs that way.
 foreach quadrant {0 1 2 3} {
   # Gray read pointers and queue read pointers into the channel
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ech_clk_$quadrant]
   # no hold check across asynchronous clocks
-  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ech_clk_$quadrant]
+  if {!$crossing_hold} { set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ech_clk_$quadrant] }
 }
 # register handshakes from the ring into core_clk
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# no hold check across asynchronous clocks
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+if {!$crossing_hold} { set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk] }
 # register handshakes from core_clk back to the ring
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-# no hold check across asynchronous clocks
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+if {!$crossing_hold} { set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk] }
 
 # asynchronous resets
 # core_rst_n and each ech_rst_n_N reach core_clk synchronisers here and in the partitions

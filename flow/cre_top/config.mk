@@ -64,8 +64,9 @@ export PLACE_DENSITY = 0.60
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 
-# clock tree: repair waits for the port budgets of the built tree
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# clock tree: repair waits for the port budgets of the built tree. SLVT buffers
+# take about a quarter off each stage, for the 350 ps insertion target.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(CRE_SCRIPTS)/top_pre_cts.tcl
 export POST_CTS_TCL = $(CRE_SCRIPTS)/top_post_cts.tcl

@@ -2,8 +2,9 @@
 # clock nets before the tree (top_pre_cts.tcl), so that the tree builder does
 # not delay the top's register tree to match the latency inside the partitions.
 # They are fed here by a buffer chain of their own from the clock port: one
-# buffer beside the port, one at the west column's inner edge, and from there
-# two stages to each column's pins. A partition's flops then see the feed's
+# buffer beside the port, repeaters to the west column's inner edge, and from
+# there two short stages to the west column's pins and repeaters to the east
+# column's. A partition's flops then see the feed's
 # latency plus the partition's own insertion delay (its timing view), and the
 # top's registers see the tree's.
 set block [ord::get_db_block]
@@ -34,6 +35,21 @@ proc centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# Repeaters at most feed_spacing apart between two points on one row. The
+# feed's wires in run 11 were up to 170 um long on M4, and sign-off found the
+# partitions' clock up to 50 ps later than the placement estimate had it, which
+# broke hold into the partitions.
+set ::feed_spacing 45.0
+proc feed_run {name x_from x_to y input} {
+  set stages [expr {int(ceil(abs($x_to - $x_from) / $::feed_spacing)) - 1}]
+  set net $input
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$x_from + ($x_to - $x_from) * $stage / double($stages + 1)}]
+    set net [feed_buffer ${name}_$stage $x $y $net]
+  }
+  return $net
+}
+
 set ::feed_objects {}
 dict for {clock pins} $::partition_clock_pins {
   set port [$block findBTerm $clock]
@@ -55,17 +71,19 @@ dict for {clock pins} $::partition_clock_pins {
   if {[llength $xs] != 2} { utl::error FLW 951 "$clock: partition pins in [llength $xs] columns, the feed serves two" }
   lassign $xs west_x east_x
 
+  set buffers_before [expr {[llength $::feed_objects] / 2}]
   set net [feed_buffer feed_${clock}_port [expr {$port_x + 1.0}] $port_y $port_net]
+  set net [feed_run feed_${clock}_in [expr {$port_x + 1.0}] [expr {$west_x - 4.0}] $y_mid $net]
   set net [feed_buffer feed_${clock}_west [expr {$west_x - 4.0}] $y_mid $net]
   set trunk $net
-  # west column: two short stages, east column: two stages across the middle
+  # west column: two short stages, east column: repeaters across the middle
   set net [feed_buffer feed_${clock}_west_1 [expr {$west_x - 3.0}] $y_mid $trunk]
   set net [feed_buffer feed_${clock}_west_2 [expr {$west_x - 2.0}] $y_mid $net]
   foreach iterm [dict get $columns $west_x] { $iterm connect $net }
-  set net [feed_buffer feed_${clock}_east_1 [expr {($west_x + $east_x) / 2.0}] $y_mid $trunk]
-  set net [feed_buffer feed_${clock}_east_2 [expr {$east_x - 3.0}] $y_mid $net]
+  set net [feed_run feed_${clock}_east [expr {$west_x - 4.0}] [expr {$east_x - 3.0}] $y_mid $trunk]
+  set net [feed_buffer feed_${clock}_east [expr {$east_x - 3.0}] $y_mid $net]
   foreach iterm [dict get $columns $east_x] { $iterm connect $net }
-  utl::report [format "partition feed %s: 6 buffers, columns at %.1f and %.1f um" $clock $west_x $east_x]
+  utl::report [format "partition feed %s: %d buffers, columns at %.1f and %.1f um" $clock [expr {[llength $::feed_objects] / 2 - $buffers_before}] $west_x $east_x]
 }
 global_connect
 # repair leaves the feed as built

@@ -53,35 +53,61 @@ foreach row $rows {
   foreach net [$block getNets] {
     set driver [driver_of $net]
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    # the partition feed stays as built
+    if {[$net isDoNotTouch]} continue
     set time [arrival $driver $clock]
     if {$time eq "" || $time > $target} continue
     lappend candidates [list $net $time {*}[[$driver getInst] getLocation]]
   }
 
   # Each sink moves to the nearest net whose arrival lies within 20 ps before
-  # the target, which leaves room for its wire.
-  set total 0.0
-  foreach iterm $sinks {
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_time 0.0
-    set best_distance 1e12
-    foreach candidate $candidates {
-      lassign $candidate net time net_x net_y
-      if {$target - $time > 20} continue
-      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_time $time
-        set best_distance $distance
+  # its aim, which starts at the target. The wire to the sink then adds up to
+  # 45 ps (run 11: -114 ps at the drivers, -70 ps at the pins), so the arrival
+  # at the pin is estimated and the aim moves earlier by the excess, twice.
+  set aims {}
+  foreach iterm $sinks { dict set aims $iterm $target }
+  for {set round 0} {$round < 3} {incr round} {
+    set total 0.0
+    foreach iterm $sinks {
+      set aim [dict get $aims $iterm]
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set best ""
+      set best_time 0.0
+      set best_distance 1e12
+      foreach candidate $candidates {
+        lassign $candidate net time net_x net_y
+        if {$time > $aim || $aim - $time > 20} continue
+        set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+        if {$distance < $best_distance} {
+          set best $net
+          set best_time $time
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} { utl::error FLW 933 "no $clock tree net within 20 ps before [format %.0f $aim] ps" }
+      $iterm disconnect
+      $iterm connect $best
+      set total [expr {$total + $best_time}]
+    }
+    estimate_parasitics -placement
+    # arrivals are read from the graph, which only a timing query brings up to date
+    sta::worst_slack_cmd max
+    set late 0
+    set pin_total 0.0
+    foreach iterm $sinks {
+      set time [arrival $iterm $clock]
+      if {$time eq ""} { utl::error FLW 934 "no $clock arrival at [pin_name $iterm]" }
+      set pin_total [expr {$pin_total + $time}]
+      if {$time - $target > 10} {
+        dict set aims $iterm [expr {[dict get $aims $iterm] - ($time - $target)}]
+        incr late
       }
     }
-    if {$best eq ""} { utl::error FLW 933 "no $clock tree net within 20 ps before [format %.0f $target] ps" }
-    $iterm disconnect
-    $iterm connect $best
-    set total [expr {$total + $best_time}]
+    utl::report [format "skew schedule %s round %d: offset %.1f ps at the pins (estimate), %d pins late" \
+      $pattern $round [expr {$pin_total / [llength $sinks] - 1e12 * [dict get $means slow]}] $late]
+    if {$late == 0} break
   }
 
   # The offset is read at the drivers here, without the last wire. The

@@ -1,5 +1,11 @@
-# SRAM clock pins on the ungated core_clk leaf nearest to each bank
 set block [ord::get_db_block]
+
+# The tree builder left two ring_clk leaves in run 11 with their buffer 140 um
+# from their registers, on M2 to M4, at 177 ps of slew against 60. Repeaters on
+# every clock wire over 100 um.
+repair_clock_nets -max_wire_length 100
+
+# SRAM clock pins on the ungated core_clk leaf nearest to each bank
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {

@@ -23,3 +23,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::report "[llength [dict get $::partition_clock_pins core_clk]] partition core_clk pins held out of the tree"
+
+# Clock gates in SLVT, like the tree's buffers. Every gated branch passes one,
+# and the ungated registers wait for the slowest of them (run 11: 510 ps of
+# insertion against 350).
+set swapped 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {![regexp {^(ICGx[0-9]+)_ASAP7_75t_[LR]$} $name -> size]} continue
+  $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+  incr swapped
+}
+utl::report "$swapped clock gates swapped to SLVT"
