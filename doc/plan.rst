@@ -233,19 +233,26 @@ partition's outer edge. Insertion delay is at most 350 ps within a level and 595
 the top root to partition flops. Unscheduled skew is at most 80 ps within a level and
 100 ps from the top root to partition flops.
 
-The trees are built from ``BUFx12_ASAP7_75t_L``, and clock nets route on M4 and above.
+The partition's trees are built from ``BUFx12_ASAP7_75t_L`` and the top's from
+``BUFx12_ASAP7_75t_SL``, whose clock gates are swapped to SLVT before the tree is built.
+Clock nets route on M4 and above, and every clock wire over 100 um gets a repeater.
 Timing repair waits until the tree is built and the SDC has been read again, so that
 port budgets count from the tree's mean arrival. It keeps a hold margin of 6 ps, which
 covers the 4 to 6 ps by which a partition's hold reads worse in flat timing than alone.
 The top's tree sees each partition's clock pins with the insertion delay of its timing
 view. The SRAM clock pins are taken off the clock net before the tree is built, since the
 builder would give them a macro tree of their own, and are joined to the nearest
-register-tree leaf afterwards.
+register-tree leaf afterwards. The partitions' core_clk and ring_clk pins also leave the
+top's tree and are fed by a buffer chain from the clock port, with repeaters at most
+45 um apart, so that the tree builder does not delay the top's registers to match the
+partitions' own latency.
 
 The skew schedule (``flow/skew_schedule.csv``) lists every intentional offset with its
 pins, target, reason and the paths that need it. ``skew_schedule.tcl`` applies it after
-the tree and before timing repair by moving the group's clock pins to the tree net whose
-arrival lies closest before the target, and reports the offset reached. The SRAMs are
+the tree and before timing repair by moving the group's clock pins to the nearest tree
+net whose arrival lies up to 20 ps before the target. The wire to a bank can take 45 ps,
+so the pins' arrivals are then estimated and each late pin moves to an earlier net, in
+up to three rounds, and the offset reached at the pins is reported. The SRAMs are
 clocked 100 ps before the mean of the top's core_clk registers. Their inputs need 50 ps
 of hold (55 ps with the 10% derate), which the early clock covers, so the bank slices'
 address and data registers need no hold buffers in front of the 884 SRAM inputs. The
@@ -256,7 +263,8 @@ because the read takes 218 ps. Offsets are measured at SS by ``flow/measure``.
 
 Every flop except the reset synchronisers is a scan flop, stitched by location into eight
 chains in each partition and eight in the top, each within one clock tree. Clock gates
-are ``ICGx1_ASAP7_75t_R`` behind ``cre_clkgate``, with the test enable on ``scan_en``.
+are ``ICGx1_ASAP7_75t_R`` behind ``cre_clkgate`` (SLVT in the top), with the test enable
+on ``scan_en``.
 Each chain hop from QN to SI is a hold path, and these take most of the hold buffers.
 
 Floorplan
@@ -310,3 +318,15 @@ rows between the core edge and each partition or bank, inside their keep-outs.
 Partitions route on M1 to M5 with supply pins on M5. The top routes on M1 to M7, with M6
 and M7 straps over the die and M5 straps over the SRAMs. Static IR drop is shared as
 1.0% in a partition and 2.0% in the top.
+
+The top's straps of each rail stand 2.7 um apart on both M6 (0.288 um wide) and M7
+(0.544 um, the widest that the layer allows), and M5 straps 0.408 um wide cross the SRAMs'
+M4 supply pins. M7 carries 3.6% of the top's signal demand at global routing, so the
+dense M7 costs little. The middle of the die holds the twelve SRAMs (42 mW at full rate)
+besides the slices, the ingresses and the drain, and with the straps at 5.4 and 10.8 um
+it dropped 8% (run 11). The supply bumps stand in a checkerboard of VDD and VSS, 21.6 um
+apart along the die and 45 um across it, which puts a bump of each rail every 43.2 um in
+two rows. A bump's 16 um pad lands on its rail's M7 straps beneath it, and the IR-drop
+check feeds each of them there every 2 um (``flow/scripts/bump_sources.py`` writes these
+points into ``signoff/cre_top.toml`` from the final DEF). A partition is fed at its M5
+supply pins.

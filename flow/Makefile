@@ -158,6 +158,11 @@ top-check:
 top-early:
 	cd $(ROOT) && signoff run signoff/cre_top.toml --early $(TOP)/results/3_place.odb
 
+# IR-drop feed points under the supply bumps, from the routed top's M7 straps
+.PHONY: top-sources
+top-sources:
+	python3 $(ROOT)/flow/scripts/bump_sources.py $(TOP)/results/6_final.def $(ROOT)/signoff/cre_top.toml
+
 # pictures of the routed levels
 final-images:
 	mkdir -p $(ROOT)/doc/img
@@ -172,8 +177,10 @@ top-image:
 .PHONY: all-levels handoff
 all-levels:
 	$(call orfs,cre_chan,$(CHAN)) finish
-	$(MAKE) -f $(ROOT)/flow/Makefile chan-abstract
+	$(MAKE) -f $(ROOT)/flow/Makefile chan-eco ECO_SDC=$(ROOT)/constraints/cre_chan.shift.sdc
 	$(call orfs,cre_top,$(TOP)) finish
+	$(MAKE) -f $(ROOT)/flow/Makefile top-eco
+	$(MAKE) -f $(ROOT)/flow/Makefile top-eco ECO_SDC=$(ROOT)/constraints/cre_top.shift.sdc
 	$(MAKE) -f $(ROOT)/flow/Makefile handoff
 
 # GDS, LEF, Liberty by corner, netlist, SPEF and both modes' SDC of each level
