@@ -92,12 +92,12 @@ report_slack "after repair, estimated"
 
 # legalise new and resized cells only
 set locked {}
-set changed 0
+set changed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   set name [$inst getName]
   if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [footprint [$inst getMaster]]} {
-    incr changed
+    lappend changed $inst
     continue
   }
   $inst setPlacementStatus LOCKED
@@ -109,7 +109,7 @@ foreach inst $locked {
 }
 check_placement
 
-# reroute every net whose pins changed or moved
+# nets whose pins changed or moved
 set touched {}
 dict for {name state} [instance_states] {
   if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
@@ -117,34 +117,108 @@ dict for {name state} [instance_states] {
     dict set touched $net 1
   }
 }
-foreach name [dict keys $touched] {
+
+# An old wire on M1 to M3 over or beside a new cell can block its pins, and
+# the router cannot move a wire that it does not route. Those nets, within
+# two M2 pitches of a new or resized cell, are routed again too.
+set halo [expr {2 * [[[ord::get_db_tech] findLayer M2] getPitch]}]
+set bin [$block getDbUnitsPerMicron]
+set cells {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  dict lappend cells [expr {[$box yMin] / $bin}] $area
+}
+set path [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+set paths [odb::dbWirePathItr]
+set nearby {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path] && ![dict exists $nearby [$net getName]]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getVia] }
+        if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
+      } elseif {[[$box getTechLayer] getName] ni {M1 M2 M3}} continue
+      set row [expr {[$box yMin] / $bin}]
+      foreach row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+        if {![dict exists $cells $row]} continue
+        foreach area [dict get $cells $row] {
+          lassign $area x1 y1 x2 y2
+          if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+            dict set nearby [$net getName] 1
+          }
+        }
+      }
+    }
+  }
+}
+set reroute [concat [dict keys $touched] [dict keys $nearby]]
+utl::report "eco: [llength $changed] cells new or resized, [dict size $touched] nets changed, [dict size $nearby] nets over or beside them"
+
+# reroute
+foreach name $reroute {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 source $::env(FASTROUTE_TCL)
 source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
 global_route -congestion_report_file $output/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-set unrouted 0
+
+# The detailed router works over the whole die whenever it reads routed
+# nets, half an hour a pass here, and it keeps markers between old wires that
+# it can never clear. Every kept wire is therefore copied into special wiring
+# of its net, which the router reads as fixed shapes, and the wire itself is
+# detached, because the router deletes every routed wire that it writes back.
+# With their guides cleared, the router sees only the nets without wires.
+set held {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} { incr unrouted }
-}
-utl::report "eco: $changed cells new or resized, [dict size $touched] nets changed, $unrouted nets to route"
-
-set route_args [list -output_drc $output/eco_route_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-  if {![string match *DRT-1231* $message]} { error $message }
-  # A pin that the repair never touched can lose its access point once its
-  # neighbours move. Every signal wire is then removed and the block is routed
-  # again from its guides, which costs one full detailed route.
-  utl::warn FLW 941 "detailed route stopped with DRT-1231, routing every signal net again"
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  $net clearGuides
+  set copy [odb::dbSWire_create $net ROUTED]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} {
+        set point [$shape cget -point]
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getVia] }
+        odb::dbSBox_create $copy $via [$point x] [$point y] COREWIRE
+      } else {
+        set direction [expr {[$box getDX] >= [$box getDY] ? $odb::dbSBox_HORIZONTAL : $odb::dbSBox_VERTICAL}]
+        odb::dbSBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] COREWIRE $direction
+      }
+    }
   }
-  detailed_route {*}$route_args
+  # Held pins drop their access points. The router renews pin access without
+  # them, and their old ones left its write-back with a stale pointer.
+  foreach iterm [$net getITerms] { $iterm clearPrefAccessPoints }
+  set wire [$net getWire]
+  $wire detach
+  $net setSpecial
+  lappend held $net $wire
 }
 
+# The router keeps its first reading of the nets for the whole session, so a
+# held net cannot be routed by a second detailed_route (DRT-0218). There is
+# one route, and a marker that it leaves is reported. A marker against a held
+# wire never clears, so the route stops after 20 passes.
+set passes [expr {min(20, $::env(DETAILED_ROUTE_END_ITERATION))}]
+set failed [catch {detailed_route -output_drc $output/eco_route_drc.rpt -droute_end_iter $passes -verbose 1} message]
+foreach {net wire} $held {
+  foreach copy [$net getSWires] { odb::dbSWire_destroy $copy }
+  $net clearSpecial
+  $wire attach $net
+}
+if {$failed} { error $message }
+if {[drt::detailed_route_num_drvs] > 0} { utl::warn FLW 941 "the ECO route ends with [drt::detailed_route_num_drvs] markers" }
 if {![design_is_routed]} { utl::error FLW 942 "the ECO leaves unrouted nets" }
+check_antennas -report_file $output/eco_antennas.rpt
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
