@@ -7,7 +7,12 @@ set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
 # shift is selected in every scan flop and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at
+# 1, so the flow's repair (CRE_FLOW) leaves scan_en free and sees the registers
+# behind the gates. Sign-off holds it at 1 and times them.
+if {![info exists ::env(CRE_FLOW)]} {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay
