@@ -164,3 +164,27 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - ECO route stopped with DRT-1231 in its third pass
      - as run 10
      - `partition shift-mode ECO <012_chan_shift_eco.rst>`_
+   * - 13
+     - da90dd6
+     - cre_top
+     - global routing; detailed routing running
+     - +3.9 (global route)
+     - met
+     - 0
+     - 4,558 hold buffers after global routing, hold +6.0 ps
+     - 0
+     - detailed routing: 10,354, 2,036, 1,474, 43 and 5 markers after its first passes
+     - 24,911 cells at placement, 52.1%
+     - `top grid, SLVT tree and bank slices <013_top_grid_tree.rst>`_
+   * - 14
+     - ad3ea83
+     - cre_chan
+     - ECO routed, whole sign-off
+     - +32.7 (c_log_rptr[5] into its synchroniser, behind shift-mode hold buffers)
+     - +32.7
+     - 0
+     - shift -62.4 ps on 25 endpoints behind clock gates; func met
+     - 0
+     - 2 corner-spacing markers at sign-off
+     - 4,117.3 um2 of cells
+     - `partition ECO routed <014_chan_eco_route.rst>`_

@@ -1,0 +1,102 @@
+Top supply grid, SLVT tree and constant-free bank slices
+========================================================
+
+Run 11 left the top with eight kinds of sign-off miss. This run takes the top from
+synthesis again with a fix for each cause that could be found, on the partition's views
+of run 10 (commits da701a7 and da90dd6).
+
+Bank slices
+-----------
+
+The snapshot slices tied ``rsel`` and ``wsel`` low, and the slice's boundary, which
+hierarchical synthesis keeps, left their 128-bit write-data and 8-bit address
+multiplexers behind a tie cell and one inverter. Sign-off counted 600 pins of those nets
+over the slew limit. ``bank_slice`` now takes ``SHARED``, set only for the two log
+pairs, and a snapshot slice fell from 887 to 558 cells. The top's cells at placement fell
+from 26,717 to 24,911. ``make unit`` and ``make fourstate`` pass on the new RTL.
+
+Supply grid
+-----------
+
+Read on run 11's IR-drop results, the drop was regional: 5 to 7 mV over the partitions
+and 20 to 56 mV between the SRAM rows, where the twelve banks draw 42 mW. The grid was
+rebuilt on a copy of run 11's routed database, and ``signoff run --only ir`` judged
+each candidate with the supply bumps of ``bump_sources.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+     - Worst place
+   * - run 11 (M6 0.288 um at 5.4 um, M7 0.544 um at 10.8 um), 26 points a rail
+     - 8.01%
+     - 7.08%
+     - between the SRAM rows
+   * - run 11's grid, 16 um pads
+     - 5.91%
+     - 4.41%
+     - the same
+   * - M6 0.544 um at 5.4 um, M7 at 2.7 um, SRAM M5 0.408 um, 16 um pads
+     - 4.08%
+     - under 2%
+     - one row under the snapshot banks (270.9, 45.1 um)
+   * - M6 0.288 um and M7 0.544 um, both at 2.7 um, SRAM grid halo 1 um
+     - 0.84%
+     - 1.19%
+     - at the log banks' supply pins
+
+The hot row of the third grid lay under the snapshot banks' 2 um grid halo. The core
+grid's VDD M5 straps ended at y = 44.57 um there, below the row's VDD rail at 45.09 um,
+so the rail was fed only along M1 and M2. With a 1 um halo the straps reach 45.77 um.
+The fourth grid is the one built in this run. M7 carried 3.6% of the signal demand in
+run 11, so its straps every 2.7 um cost little routing.
+
+Clock tree
+----------
+
+The tree's buffers and the top's 413 clock gates are now SLVT, every clock wire over
+100 um gets a repeater (run 11 left two ring_clk leaves with their buffer 140 um from
+their registers), the partition feed has repeaters at most 45 um apart, and the skew
+schedule estimates the arrival at each SRAM pin and moves late pins to an earlier net::
+
+    skew schedule */u_ram/clk round 0: offset -52.2 ps at the pins (estimate), 11 pins late
+    skew schedule */u_ram/clk round 1: offset -88.3 ps at the pins (estimate), 8 pins late
+    skew schedule */u_ram/clk round 2: offset -98.3 ps at the pins (estimate), 3 pins late
+
+Read at global routing with placement parasitics at SS, core_clk reaches the top's
+registers between 372.4 and 495.0 ps (run 11 after routing: up to 510.4 ps). SLVT took
+about a quarter off each stage, but the tree builder's latency balancer adds more delay
+buffers for it: the latest register sits behind six delay buffers (190 ps) on a gated
+branch, and the ungated registers behind seven. Without them the latest register would
+be near 336 ps and the earliest near 213 ps, which would meet the insertion target and
+miss the skew target by more. ``-delay_buffer_derate 0`` was tried in a copy of the run
+and left the same 53 delay buffers, so the balancer is not under that option's control.
+
+Hold across clocks in the flow
+------------------------------
+
+In shift every clock port carries scan_clk, so the ring handshake's crossings meet on one
+clock, and run 11 missed hold there by 210.5 ps. The func SDC now keeps the hold checks
+of its crossings when the flow reads it (``CRE_FLOW``), at the same edge as in shift,
+and the flow repairs them. Sign-off reads it without ``CRE_FLOW`` and keeps its false
+paths.
+
+Placement to global routing
+---------------------------
+
+The routing obstructions over the partitions on M1 to M3 came in at the floorplan, with
+the partition's final LEF. After the tree, repair inserted 3,474 hold buffers and left
+setup at +1.0 ps and hold at +2.3 ps. Global routing had no overflow (23.6% of all
+resources, M7 at 6.6%); its repair inserted 1,084 more hold buffers and ended at
++3.9 ps setup and +6.0 ps hold. The hold repair reported -87.4 ps on
+``u_ch1/scan_in[7]`` (a scan input wired straight across the die) from its 50th to its
+810th round, and from round 610 it added about 170 buffers while the total negative
+slack stood at -164.2 ps, before that endpoint cleared in round 820.
+
+Detailed routing
+----------------
+
+Detailed routing started from that database on ten threads, beside a four-thread run,
+with 10,354 markers after the first pass (14,356 in run 11) and 2,036 after the second.

@@ -15,24 +15,28 @@ snapshot ahead of the log records stamped at or after it.
 
 This is the first full pass, not yet signed off. Both levels have been carried through
 scan, clock tree, routing and GDS and through the whole `signoff run`: the partition in
-run 12 (SIGNOFF OPEN: every check passes except hold in shift mode, which is listed;
-run 10 judged the same layout before the list had it), the top in run 11 (SIGNOFF FAIL:
-22 checks pass, and each item that failed now stands in `signoff/pending`). The scan
-shift simulation passes through all 40 chains of the routed netlists.
+run 14 (SIGNOFF FAIL: its shift-mode ECO is routed, and hold in shift mode behind the
+ring handshake's clock gates and two corner-spacing markers of the ECO's route remain),
+the top in run 11 (SIGNOFF FAIL: 22 checks pass, and each item that failed stands in
+`signoff/pending`). Run 13 rebuilds the top with a fix for each of run 11's misses and
+had reached detailed routing when these figures were written; it has not been judged.
+The scan shift simulation passes through all 40 chains of run 11's routed netlists.
 
-Figures come from the runs in `runs/runs.rst`: the partition's layout, sign-off, bench,
-coverage and mutants from runs 10 and 12 (RTL 044a8bc, one layout), and the top's layout,
-sign-off, bench, coverage, mutants and measurements from run 11 (scripts of commit
-77f25de, on the partition's views of run 10). The records and this README are from
-commit 9a95589 and later, whose CI run passed. Timing is at SS (0.63 V, 100 C)
-with 5% OCV and the specification's uncertainty. The top's sign-off times the
-partitions by their views; flat timing across both levels is the project's own script.
+Figures come from the runs in `runs/runs.rst`: the partition's layout and sign-off from
+run 14 (run 10's layout with the ECO of commit ad3ea83), its bench, coverage and mutants
+from run 14 as well; the top's layout, sign-off, bench, coverage, mutants and
+measurements from run 11 (scripts of commit 77f25de, on the partition's views of run
+10), and the top's global-routing figures from run 13 (commit da90dd6). The CI run of
+commit 2da9f50 passed (23 min 40 s in a clean clone); later commits change the shift
+SDCs' flow branch, the ECO script and the records. Timing is at SS (0.63 V, 100 C) with
+5% OCV and the specification's uncertainty. The top's sign-off times the partitions by
+their views; flat timing across both levels is the project's own script.
 
 | Target | Specification | cre_chan | cre_top | Run | State |
 |---|---|---|---|---|---|
-| setup slack after routing, func, SS | at least 0 | +123.5 ps | +48.1 ps between registers; -89.3 ps on two scan-port outputs; flat -85.8 ps on the same path | 10, 11 | missed at the top |
-| hold slack after routing, func, SS / FF | at least 0 | +18.7 / +3.0 ps | -41.2 / -37.9 ps (paths into the partitions, a few SRAM inputs) | 10, 11 | missed at the top |
-| hold slack after routing, shift, SS / FF | at least 0 | -63.1 / -44.5 ps | -210.5 / -136.1 ps (ring handshake) | 10, 11 | missed, ECO not routed |
+| setup slack after routing, func, SS | at least 0 | +32.7 ps | +48.1 ps between registers; -89.3 ps on two scan-port outputs; flat -85.8 ps on the same path | 14, 11 | missed at the top |
+| hold slack after routing, func, SS / FF | at least 0 | +18.7 / +2.4 ps | -41.2 / -37.9 ps (paths into the partitions, a few SRAM inputs) | 14, 11 | missed at the top |
+| hold slack after routing, shift, SS / FF | at least 0 | -62.4 / -44.0 ps (behind the ring handshake's clock gates) | -210.5 / -136.1 ps (ring handshake) | 14, 11 | missed |
 | insertion delay within a level | at most 350 ps | 183.2 (core), 280.8 (ech), 171.7 (ring) ps | 510.4 (core), 284.5 (ring) ps | 10, 11 | missed at the top (core_clk) |
 | unscheduled skew within a level | at most 80 ps | 14.3, 39.8, 11.8 ps | 121.2 (core), 66.9 (ring) ps | 10, 11 | missed at the top (core_clk) |
 | insertion and skew, top root to partition flops | 595 ps, 100 ps | | core 548.2 / 114.5 ps, ech 281.7 / 39.8 ps, ring 527.0 / 102.9 ps | 11 | insertion met, skew missed |
@@ -41,60 +45,60 @@ partitions by their views; flat timing across both levels is the project's own s
 | SLVT share of cells | at most 32% | 12.7% | 14.9% | 10, 11 | met |
 | starting utilization | 58% partition, 52% top | 57.2% | 52.6% | 7 | met |
 | strip aspect ratio, channel between partitions | 6:1, at most 12 um | | 6.000:1 (541.08 x 90.18 um), 10.3 um | 7 | met |
-| static IR drop | 1.0% partition, 2.0% top | 0.09% | 8.01% (VDD), 7.08% (VSS) | 10, 11 | missed at the top |
-| router markers, DRC and LVS | none | 0, 0, clean | 0 router markers, DRC clean (110 of 550 windows), 2 LVS shorts at partition edges | 10, 11 | open at the top |
-| vectors and snapshots lost at full rate | 0 | 0 | 0 | 12, 11 | met |
-| drain words per core cycle with a backlog | at least 1.0 | 1.0 | 1.0 | 12, 11 | met |
-| mutants caught, all and control | 85%, 70% | 93.3%, 85.0% | 86.7%, 90.0% | 12, 11 | met |
-| line and branch coverage | 90% | 99.3%, 96.5% | 97.5%, 95.3% | 12, 11 | met |
-| sign-off | SIGNOFF PASS | OPEN: hold in shift mode alone (25 checks pass) | FAIL: 22 checks pass; slack, slew, clock slew, IR, LVS and the partition LEF fail; levels open | 12, 11 | open |
+| static IR drop | 1.0% partition, 2.0% top | 0.09% | 8.01% (VDD), 7.08% (VSS); 0.84% and 1.19% with run 13's grid rebuilt on run 11's layout (`--only ir`) | 10, 11, 13 | missed at the top |
+| router markers, DRC and LVS | none | 2 corner-spacing markers from the ECO's route; DRC and LVS clean | 0 router markers, DRC clean (110 of 550 windows), 2 LVS shorts at partition edges | 14, 11 | open |
+| vectors and snapshots lost at full rate | 0 | 0 | 0 | 14, 11 | met |
+| drain words per core cycle with a backlog | at least 1.0 | 1.0 | 1.0 | 14, 11 | met |
+| mutants caught, all and control | 85%, 70% | 93.3%, 85.0% | 86.7%, 90.0% | 14, 11 | met |
+| line and branch coverage | 90% | 99.3%, 96.5% | 97.5%, 95.3% | 14, 11 | met |
+| sign-off | SIGNOFF PASS | FAIL: shift-mode hold and routing (24 checks pass) | FAIL: 22 checks pass; slack, slew, clock slew, IR, LVS and the partition LEF fail; levels open | 14, 11 | open |
 
-Closed in this pass: the top's hold-buffer share (5.99% after routing, from 10.8% in run
-9), by ordering the top's chains by clock group, so that a scan hop rarely joins a gated
-branch to an ungated one, and by feeding the partitions' clock pins from a buffer chain
-of their own after the tree, so that the tree builder no longer delays the top's
-registers to match the partitions' latency; the top's detailed routing (0 markers after
-eight passes), GDS and whole sign-off; flat timing and the top's measurements; the scan
-shift simulation on the routed top (40 chains). Earlier passes closed the top's starting
-utilization, a packer fault, the snapshot request in reset, the flow stages and the
-partition's sign-off apart from shift-mode hold.
+Closed in this pass: the partition's ECO route. The ECO stage now routes only the nets
+that changed and their neighbours, holding every other wire as fixed shapes, and the
+partition's shift-mode ECO routed in 12 minutes (run 12's full reroute stopped after
+1.5 h). The top's supply grid was redesigned: on run 11's layout, with the supply bumps
+modelled as 16 um pads, the denser M6 and M7 straps read 0.84% (VDD) and 1.19% (VSS)
+against 2%. Earlier passes closed the top's hold-buffer share (5.99%), its starting
+utilization, a packer fault, the snapshot request in reset and the flow stages.
 
 Open (each in `signoff/pending` with its figure):
-- Partition: hold in shift mode, -63.1 ps on 46 endpoints where the ring's handshake
-  registers meet the ech_clk registers on the one scan clock. The shift-mode ECO repairs
-  them (68 buffers, +25.9 ps estimated), but its detailed route works over the whole die
-  and stopped in its third pass with DRT-1231 (run 12).
-- Top timing at sign-off: two scan-port outputs from the east partitions (-89.3 ps),
-  hold on paths into the partitions and a few SRAM inputs (-41.2 ps at SS, -37.9 ps at FF),
-  the ring handshake in shift mode (-210.5 ps), 600 data pins over the slew limit behind
-  constant logic that synthesis kept in the bank slices, and 14 ring_clk pins over the
-  clock slew limit. The ECO stage would take them, but its reroute covers the whole die.
-- Top clock tree: core_clk reaches the top's registers at 510.4 ps, with 121.2 ps of
-  skew; the tree builder puts seven delay buffers in front of the ungated registers to
-  match 411 gated branches. The plan's M6 and M7 trunk is not built. The SRAM offset
-  reaches -69.8 ps at the pins for -100 ps.
-- Top layout: LVS finds two shorts between top wires and the inside of two partitions:
-  the top's router ran M2 wires 0.3 um inside the partitions' top edge, which the
-  partition's abstract leaves open on M2. The top's floorplan now puts routing
-  obstructions over the partitions on M1 to M3 (checked at the floorplan stage only, not
-  yet routed); and the partition's LEF in the top's database is the placement-stage one (the top
-  restarted from run 7's floorplan).
-- Flat timing: the misses above, and a shift-mode hold miss inside a partition's
-  pointer synchroniser (-244.0 ps) that only the top's feed in front of both clocks
-  shows.
+- Partition: hold in shift mode, -62.4 ps on 25 endpoints behind the ring handshake's
+  clock gates. The shift SDC held `scan_en` at 1 in the ECO, and OpenSTA passes no clock
+  edge through a clock gate whose test enable is held, so the ECO left those registers
+  unrepaired; the flow now leaves `scan_en` free in shift, and that ECO (352 hold
+  buffers) was routing when this was written. The ECO's route also left two
+  corner-spacing markers against wires that it held fixed.
+- Top, run 13 not yet judged: it carries the new grid, the bank slices without their
+  constant logic (600 slew misses in run 11), SLVT clock buffers and gates, repeaters on
+  long clock wires (14 clock-slew misses), the partition feed with repeaters, hold checks
+  across clocks in the flow (the ring handshake in shift, -210.5 ps), routing
+  obstructions over the partitions (2 LVS shorts) and the partitions' final LEF.
+- Top timing at sign-off (run 11): two scan-port outputs from the east partitions
+  (-89.3 ps) and hold on paths into the partitions (-41.2 ps at SS, -37.9 ps at FF),
+  for the top's ECO.
+- Top clock tree: core_clk insertion 510.4 ps (run 11) for 350 ps, skew 121.2 ps for
+  80 ps. The third attempt, SLVT buffers and gates in run 13, read 372.4 to 495.0 ps at
+  global routing: the tree builder's latency balancer puts up to six delay buffers on
+  the gated branches, and `-delay_buffer_derate 0` does not remove them. The plan's M6
+  and M7 trunk is not built. The SRAM offset read -69.8 ps at the pins for -100 ps in
+  run 11; run 13 aims it on estimated pin arrivals (-98.3 ps).
+- Flat timing (run 11): the misses above, and a shift-mode hold miss inside a
+  partition's pointer synchroniser (-244.0 ps) that only the top's feed in front of both
+  clocks shows.
 
 Noticed and left: two partition mutants that no port can see (a one-cycle-early return
 to idle in the register state machine, and a delay of an operation that emits nothing),
 and two that need 2^32 lost vectors; a fifth inverts data that the CRC operation never
-uses. See run 4. The bank slices keep logic whose inputs are constant at the top (a tie
-cell through an inverter into 128 AND-OR inputs per slice), because synthesis keeps the
-slice's boundary.
+uses. See run 4. The partition's shift-mode hold buffers slow `c_log_rptr` into its
+synchroniser, and func setup there fell from +123.5 to +32.7 ps.
 
 ## RTL freeze
 
 The RTL is frozen at commit 044a8bc. Later RTL changes need a reason from a report, a
-review finding or a failing test. The outlines are fixed from here on, the heights in
-particular:
+review finding or a failing test. One has been made: commit da701a7 leaves the second
+port's multiplexers out of the snapshot bank slices, whose port-select inputs are tied
+low, because sign-off found 600 pins of that constant logic over the slew limit
+(run 11). The outlines are fixed from here on, the heights in particular:
 
 | Level | Die width | Die height |
 |---|---|---|
