@@ -98,7 +98,10 @@ model or run that covers it. A second review of the plan added findings R1 to R4
      - run 11 (``make measure`` on the routed top): core_clk reaches the top's
        registers at 510.4 ps, against 350 ps, and partition flops at 548.2 ps, within
        595 ps. The tree builder puts seven delay buffers in front of the ungated
-       registers to match 411 gated branches; the M6 and M7 trunk is not built. Open
+       registers to match 411 gated branches; the M6 and M7 trunk is not built. Run
+       13 (SLVT buffers and clock gates, global routing, placement parasitics): 372.4
+       to 495.0 ps, with up to six of the tree builder's delay buffers on the gated
+       branches as well. Open
    * - DR13
      - The kind, epoch and ``eos`` tags are lost when a word enters a 128-bit queue
        entry.
