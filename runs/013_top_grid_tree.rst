@@ -98,5 +98,40 @@ slack stood at -164.2 ps, before that endpoint cleared in round 820.
 Detailed routing
 ----------------
 
-Detailed routing started from that database on ten threads, beside a four-thread run,
-with 10,354 markers after the first pass (14,356 in run 11) and 2,036 after the second.
+Detailed routing from that database took 4 h 19 min (15,545 s) on ten threads, beside
+four-thread runs and a CI run, with markers of 10,354, 2,036, 1,474, 43, 6, 5, 5 and 0
+after its passes (run 11: 14,356, 2,135, 1,519, 74, 5, 4, 4 and 0 in 2 h 38 min);
+354.4 mm of wire and 352,143 vias. Fill, extraction and the GDS merge followed, with the
+partition's GDS of run 14.
+
+Own scripts on the routed top (``make measure``, ``make scan``)::
+
+    cre_top       hold buffer area (% of standard cells)                      6.41%  under 8%         met
+    cre_top       SLVT cells (% of standard cells)                           21.85%  at most 32%      met
+    cre_top       final utilization                                           56.5%  -                reported
+    cre_top       offset */u_ram/clk (core_clk)                           -167.6 ps  -100 +-20 ps     MISSED
+    cre_top       core_clk insertion delay                                 517.5 ps  at most 350 ps   MISSED
+    cre_top       core_clk unscheduled skew                                129.1 ps  at most 80 ps    MISSED
+    cre_top       ring_clk insertion delay                                 182.2 ps  at most 350 ps   met
+    cre_top       ring_clk unscheduled skew                                 16.5 ps  at most 80 ps    met
+    PASS cre_top: 40 chains, 31037 scan flops, longest 1045, 1173 cycles, 15883 bits compared
+
+Flat timing (``make measure``, both levels' final netlists and SPEF, the partitions of
+run 14)::
+
+    flat/func/SS  worst setup slack                                        -30.1 ps  at least 0 ps    MISSED
+    flat/func/SS  worst hold slack                                         -16.6 ps  at least 0 ps    MISSED
+    flat/func/SS  core_clk insertion delay to partitions                   534.1 ps  at most 595 ps   met
+    flat/func/SS  core_clk unscheduled skew in partitions                  151.0 ps  at most 100 ps   MISSED
+    flat/func/SS  ring_clk insertion delay to partitions                   522.2 ps  at most 595 ps   met
+    flat/func/SS  ring_clk unscheduled skew in partitions                  140.7 ps  at most 100 ps   MISSED
+    flat/func/FF  worst hold slack                                         -16.6 ps  at least 0 ps    MISSED
+    flat/shift/SS worst hold slack                                        -229.0 ps  at least 0 ps    MISSED
+    flat/shift/FF worst hold slack                                        -179.3 ps  at least 0 ps    MISSED
+
+SLVT buffers did not shorten the routed tree: core_clk reaches the top's registers at
+517.5 ps (510.4 ps in run 11). The skew schedule overshot: the pins' arrivals estimated
+on placement parasitics came out about 70 ps earlier once routed, so the banks are
+clocked 167.6 ps early, beyond both the 20 ps tolerance and the 150 ps ceiling. The
+run 11 schedule, aimed at the drivers, had landed 30 ps late; the correction needs the
+routed wire, not the estimate.

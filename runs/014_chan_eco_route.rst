@@ -75,7 +75,15 @@ as unclocked and repaired only the ungated paths; sign-off times them. In the fl
 three corner-spacing markers that moved are real: each lies between a rerouted net and
 a wire that the route held fixed, which the router cannot see as its own.
 
-With ``scan_en`` free, the ECO on run 10's layout finds the same -63.1 ps as sign-off
-and 191 failing endpoints, and inserts 352 hold buffers; 999 nets change and 677 more
-lie over or beside the new cells. Its route was still running when this record was
-written.
+With ``scan_en`` free, the ECO on run 10's layout (in a copy of the partition's build
+folder) finds the same -63.1 ps as sign-off and 191 failing endpoints, and inserts 352
+hold buffers; 999 nets change and 677 more lie over or beside the new cells::
+
+    eco before: setup 5399.7 ps, tns 0.0 ps at slow, hold -63.1 ps at slow, -44.5 ps at fast
+    eco after repair, estimated: setup 5399.7 ps, tns 0.0 ps at slow, hold 19.9 ps at slow, 6.0 ps at fast
+    eco after: setup 5404.0 ps, tns 0.0 ps at slow, hold 19.7 ps at slow, 4.8 ps at fast
+
+Its route ended with 0 markers after seven passes (1,682, 302, 137, 5, 3, 3, 0), and the
+whole target took 54.5 minutes beside the top's routing. This layout has not been
+through sign-off, and the partition's results and views in the build are still the
+first ECO's.

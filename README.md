@@ -34,18 +34,18 @@ their views; flat timing across both levels is the project's own script.
 
 | Target | Specification | cre_chan | cre_top | Run | State |
 |---|---|---|---|---|---|
-| setup slack after routing, func, SS | at least 0 | +32.7 ps | +48.1 ps between registers; -89.3 ps on two scan-port outputs; flat -85.8 ps on the same path | 14, 11 | missed at the top |
-| hold slack after routing, func, SS / FF | at least 0 | +18.7 / +2.4 ps | -41.2 / -37.9 ps (paths into the partitions, a few SRAM inputs) | 14, 11 | missed at the top |
-| hold slack after routing, shift, SS / FF | at least 0 | -62.4 / -44.0 ps (behind the ring handshake's clock gates) | -210.5 / -136.1 ps (ring handshake) | 14, 11 | missed |
-| insertion delay within a level | at most 350 ps | 183.2 (core), 280.8 (ech), 171.7 (ring) ps | 510.4 (core), 284.5 (ring) ps | 10, 11 | missed at the top (core_clk) |
-| unscheduled skew within a level | at most 80 ps | 14.3, 39.8, 11.8 ps | 121.2 (core), 66.9 (ring) ps | 10, 11 | missed at the top (core_clk) |
-| insertion and skew, top root to partition flops | 595 ps, 100 ps | | core 548.2 / 114.5 ps, ech 281.7 / 39.8 ps, ring 527.0 / 102.9 ps | 11 | insertion met, skew missed |
-| skew schedule offsets | within 20 ps, at most 150 ps | none scheduled | -69.8 ps at the SRAM clock pins for -100 ps (-114.2 ps at the drivers) | 11 | missed |
-| hold buffers | under 8% of cell area | 5.37% | 5.99% | 10, 11 | met |
-| SLVT share of cells | at most 32% | 12.7% | 14.9% | 10, 11 | met |
+| setup slack after routing, func, SS | at least 0 | +32.7 ps | -35.0 ps on two scan-port outputs; flat -30.1 ps | 14, 13 | missed at the top |
+| hold slack after routing, func, SS / FF | at least 0 | +18.7 / +2.4 ps | met / -11.1 ps (scan inputs into the partitions); flat -16.6 / -16.6 ps | 14, 13 | missed at the top |
+| hold slack after routing, shift, SS / FF | at least 0 | -62.4 / -44.0 ps (behind the ring handshake's clock gates) | met / -8.4 ps (ring into a partition); outputs -61.4 / -49.3 ps | 14, 13 | missed |
+| insertion delay within a level | at most 350 ps | 183.1 (core), 281.4 (ech), 172.9 (ring) ps | 517.5 (core), 182.2 (ring) ps | 14, 13 | missed at the top (core_clk) |
+| unscheduled skew within a level | at most 80 ps | 14.2, 39.8, 11.3 ps | 129.1 (core), 16.5 (ring) ps | 14, 13 | missed at the top (core_clk) |
+| insertion and skew, top root to partition flops | 595 ps, 100 ps | | core 534.1 / 151.0 ps, ech 282.3 / 39.8 ps, ring 522.2 / 140.7 ps | 13 | insertion met, skew missed |
+| skew schedule offsets | within 20 ps, at most 150 ps | none scheduled | -167.6 ps at the SRAM clock pins for -100 ps | 13 | missed |
+| hold buffers | under 8% of cell area | 5.49% | 6.41% | 14, 13 | met |
+| SLVT share of cells | at most 32% | 12.7% | 21.9% | 14, 13 | met |
 | starting utilization | 58% partition, 52% top | 57.2% | 52.6% | 7 | met |
 | strip aspect ratio, channel between partitions | 6:1, at most 12 um | | 6.000:1 (541.08 x 90.18 um), 10.3 um | 7 | met |
-| static IR drop | 1.0% partition, 2.0% top | 0.09% | 8.01% (VDD), 7.08% (VSS); 0.84% and 1.19% with run 13's grid rebuilt on run 11's layout (`--only ir`) | 10, 11, 13 | missed at the top |
+| static IR drop | 1.0% partition, 2.0% top | 0.09% | 1.19% (worst rail) | 10, 13 | met |
 | router markers, DRC and LVS | none | 2 corner-spacing markers from the ECO's route; DRC and LVS clean | 0 router markers, DRC clean (110 of 550 windows), 2 LVS shorts at partition edges | 14, 11 | open |
 | vectors and snapshots lost at full rate | 0 | 0 | 0 | 14, 11 | met |
 | drain words per core cycle with a backlog | at least 1.0 | 1.0 | 1.0 | 14, 11 | met |
