@@ -135,3 +135,69 @@ on placement parasitics came out about 70 ps earlier once routed, so the banks a
 clocked 167.6 ps early, beyond both the 20 ps tolerance and the 150 ps ceiling. The
 run 11 schedule, aimed at the drivers, had landed 30 ps late; the correction needs the
 routed wire, not the estimate.
+
+Sign-off
+--------
+
+``signoff run signoff/cre_top.toml -j 10 --record`` on the routed top, with the feed
+points written by ``make -C flow top-sources`` and the partition of run 14 (39 min;
+excerpt in ``runs/reports/cre_top_final.txt``)::
+
+    OPEN  electrical   11 of 13 items passed
+            fail slew/func/SS: 5 pins over; worst u_drain/_4767_/B1 0.3371 ns (at most 0.32), place3637/Y 0.3359 ns
+    OPEN  slack        36 of 42 items passed
+            fail output_setup/func/SS: -0.034987 ns, u_ch3/scan_out[6] to scan_out[38]; 2 of 186 endpoints miss
+            fail hold/func/FF: -0.011059 ns, scan_in[15] to u_ch0/scan_in[7]; 17 of 16526 endpoints miss
+            fail output_hold/shift/SS: -0.061398 ns, u_regs/u_hs/u_ack_sync/q$_DFF_P_/QN to scan_out[7]; 10 of 186 endpoints miss
+            fail hold/shift/FF: -0.008374 ns, u_regs/u_node/out_dat[1]$_SDFFE_PN0P_/QN to u_ch0/ring_i_dat[1]; 12 of 16601 endpoints miss
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    ir    drop/VDD pass 0.92371 %, drop/VSS pass 1.195 % (at most 2)
+    SIGNOFF FAIL cre_top (not signed off): 22 passed; failed: macros, ir, lvs, clocks, levels; open: slack, electrical
+
+Macros, IR, LVS and clocks fail only because their rows in ``signoff/pending`` no longer
+fail (the partition LEF, the drop, the shorts and the clock slew), and those rows are
+removed. ``levels`` fails because the partition's own run 14 says FAIL. Power is
+111.5 mW; bench, coverage (97.5% lines, 95.3% branches), mutants (86.7%, 90.0%),
+equivalence, crossings and gate-level simulation pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 11
+     - Run 13
+   * - IR drop, VDD / VSS
+     - 8.01% / 7.08%
+     - 0.92% / 1.20%
+   * - slew misses
+     - 600 pins, worst 652 ps
+     - 5 pins, worst 337 ps
+   * - clock slew, TT
+     - 176.6 ps on 14 pins
+     - within 60 ps
+   * - LVS shorts
+     - 2
+     - 0
+   * - setup, scan outputs
+     - -89.3 ps
+     - -35.0 ps
+   * - hold func SS / FF
+     - -41.2 / -37.9 ps
+     - met / -11.1 ps
+   * - hold shift SS / FF
+     - -210.5 / -136.1 ps
+     - met / -8.4 ps
+   * - output hold shift
+     - -21.2 ps
+     - -61.4 ps
+   * - core_clk insertion, skew
+     - 510.4, 121.2 ps
+     - 517.5, 129.1 ps
+   * - hold buffers, SLVT
+     - 5.99%, 14.9%
+     - 6.41%, 21.9%
+
+The shift-mode output hold grew because the top's ring_clk tree is now 182 ps long
+(284.5 ps in run 11) while the scan clock's mean arrival, from which the output budgets
+count, stays with the core_clk registers near 450 ps.

@@ -167,14 +167,14 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
    * - 13
      - da90dd6
      - cre_top
-     - global routing; detailed routing running
-     - +3.9 (global route)
+     - GDS, whole sign-off
+     - +3.9 (global route); -35.0 on two scan outputs at sign-off
      - met
+     - 0 in the flow
+     - 6.41% of cell area; sign-off misses at FF into the partitions (-11.1, -8.4 ps) and on shift outputs (-61.4 ps)
      - 0
-     - 4,558 hold buffers after global routing, hold +6.0 ps
-     - 0
-     - detailed routing: 10,354, 2,036, 1,474, 43 and 5 markers after its first passes
-     - 24,911 cells at placement, 52.1%
+     - 0 router markers; DRC, LVS and routing clean
+     - 24,911 cells at placement, 56.5% final utilization, 5,187.0 um2 of own cells
      - `top grid, SLVT tree and bank slices <013_top_grid_tree.rst>`_
    * - 14
      - ad3ea83

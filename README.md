@@ -17,19 +17,18 @@ This is the first full pass, not yet signed off. Both levels have been carried t
 scan, clock tree, routing and GDS and through the whole `signoff run`: the partition in
 run 14 (SIGNOFF FAIL: its shift-mode ECO is routed, and hold in shift mode behind the
 ring handshake's clock gates and two corner-spacing markers of the ECO's route remain),
-the top in run 11 (SIGNOFF FAIL: 22 checks pass, and each item that failed stands in
-`signoff/pending`). Run 13 rebuilds the top with a fix for each of run 11's misses and
-had reached detailed routing when these figures were written; it has not been judged.
-The scan shift simulation passes through all 40 chains of run 11's routed netlists.
+the top in run 13 (SIGNOFF FAIL: 22 checks pass, DRC, LVS, routing and IR drop among
+them; setup and hold on a few port paths and five slew pins remain, each in
+`signoff/pending`). The scan shift simulation passes through all 40 chains of the routed
+netlists (run 13).
 
-Figures come from the runs in `runs/runs.rst`: the partition's layout and sign-off from
-run 14 (run 10's layout with the ECO of commit ad3ea83), its bench, coverage and mutants
-from run 14 as well; the top's layout, sign-off, bench, coverage, mutants and
-measurements from run 11 (scripts of commit 77f25de, on the partition's views of run
-10), and the top's global-routing figures from run 13 (commit da90dd6). The CI run of
-commit 2da9f50 passed (23 min 40 s in a clean clone); later commits change the shift
-SDCs' flow branch, the ECO script and the records. Timing is at SS (0.63 V, 100 C) with
-5% OCV and the specification's uncertainty. The top's sign-off times the partitions by
+Figures come from the runs in `runs/runs.rst`: the partition's layout, sign-off, bench,
+coverage and mutants from run 14 (run 10's layout with the ECO of commit ad3ea83); the
+top's layout, sign-off, bench, coverage, mutants and measurements from run 13 (commit
+da90dd6, on the partition's views of run 14). The CI run of commit 2da9f50 passed
+(23 min 40 s in a clean clone); later commits change the shift SDCs' flow branch, the ECO
+script, the top's feed points and the records. Timing is at SS (0.63 V, 100 C) with 5%
+OCV and the specification's uncertainty. The top's sign-off times the partitions by
 their views; flat timing across both levels is the project's own script.
 
 | Target | Specification | cre_chan | cre_top | Run | State |
@@ -45,46 +44,48 @@ their views; flat timing across both levels is the project's own script.
 | SLVT share of cells | at most 32% | 12.7% | 21.9% | 14, 13 | met |
 | starting utilization | 58% partition, 52% top | 57.2% | 52.6% | 7 | met |
 | strip aspect ratio, channel between partitions | 6:1, at most 12 um | | 6.000:1 (541.08 x 90.18 um), 10.3 um | 7 | met |
-| static IR drop | 1.0% partition, 2.0% top | 0.09% | 1.19% (worst rail) | 10, 13 | met |
-| router markers, DRC and LVS | none | 2 corner-spacing markers from the ECO's route; DRC and LVS clean | 0 router markers, DRC clean (110 of 550 windows), 2 LVS shorts at partition edges | 14, 11 | open |
-| vectors and snapshots lost at full rate | 0 | 0 | 0 | 14, 11 | met |
-| drain words per core cycle with a backlog | at least 1.0 | 1.0 | 1.0 | 14, 11 | met |
-| mutants caught, all and control | 85%, 70% | 93.3%, 85.0% | 86.7%, 90.0% | 14, 11 | met |
-| line and branch coverage | 90% | 99.3%, 96.5% | 97.5%, 95.3% | 14, 11 | met |
-| sign-off | SIGNOFF PASS | FAIL: shift-mode hold and routing (24 checks pass) | FAIL: 22 checks pass; slack, slew, clock slew, IR, LVS and the partition LEF fail; levels open | 14, 11 | open |
+| static IR drop | 1.0% partition, 2.0% top | 0.09% | 0.92% (VDD), 1.20% (VSS) | 10, 13 | met |
+| router markers, DRC and LVS | none | 2 corner-spacing markers from the ECO's route; DRC and LVS clean | 0 router markers, routing, DRC and LVS clean | 14, 13 | open in the partition |
+| vectors and snapshots lost at full rate | 0 | 0 | 0 | 14, 13 | met |
+| drain words per core cycle with a backlog | at least 1.0 | 1.0 | 1.0 | 14, 13 | met |
+| mutants caught, all and control | 85%, 70% | 93.3%, 85.0% | 86.7%, 90.0% | 14, 13 | met |
+| line and branch coverage | 90% | 99.3%, 96.5% | 97.5%, 95.3% | 14, 13 | met |
+| sign-off | SIGNOFF PASS | FAIL: shift-mode hold and routing (24 checks pass) | FAIL: 22 checks pass, with DRC, LVS, routing and IR; macros, IR, LVS and clocks fail only on pending rows that no longer fail (removed since); slack and slew open; levels fail with the partition | 14, 13 | open |
 
-Closed in this pass: the partition's ECO route. The ECO stage now routes only the nets
-that changed and their neighbours, holding every other wire as fixed shapes, and the
-partition's shift-mode ECO routed in 12 minutes (run 12's full reroute stopped after
-1.5 h). The top's supply grid was redesigned: on run 11's layout, with the supply bumps
-modelled as 16 um pads, the denser M6 and M7 straps read 0.84% (VDD) and 1.19% (VSS)
-against 2%. Earlier passes closed the top's hold-buffer share (5.99%), its starting
-utilization, a packer fault, the snapshot request in reset and the flow stages.
+Closed in this pass, by run 13's sign-off: the top's static IR drop (8.0% to 1.2%, with
+M6 and M7 straps every 2.7 um and the supply bumps modelled as 16 um pads), the two LVS
+shorts at the partitions' edges (routing obstructions over the partitions), the top's
+clock slew (repeaters on clock wires over 100 um) and the partition LEF in the top's
+database. The bank slices' constant logic is gone (600 slew misses to 5), the ring
+handshake's shift-mode hold went from -210.5 ps to met at SS, and the scan-port setup
+miss from -89.3 to -35.0 ps. The ECO stage now routes only the changed nets and their
+neighbours, holding every other wire as fixed shapes (12 minutes for the partition,
+where run 12's full reroute stopped after 1.5 h). Earlier passes closed the top's
+hold-buffer share, its starting utilization, a packer fault, the snapshot request in
+reset and the flow stages.
 
 Open (each in `signoff/pending` with its figure):
 - Partition: hold in shift mode, -62.4 ps on 25 endpoints behind the ring handshake's
   clock gates. The shift SDC held `scan_en` at 1 in the ECO, and OpenSTA passes no clock
   edge through a clock gate whose test enable is held, so the ECO left those registers
-  unrepaired; the flow now leaves `scan_en` free in shift, and that ECO (352 hold
-  buffers) was routing when this was written. The ECO's route also left two
-  corner-spacing markers against wires that it held fixed.
-- Top, run 13 not yet judged: it carries the new grid, the bank slices without their
-  constant logic (600 slew misses in run 11), SLVT clock buffers and gates, repeaters on
-  long clock wires (14 clock-slew misses), the partition feed with repeaters, hold checks
-  across clocks in the flow (the ring handshake in shift, -210.5 ps), routing
-  obstructions over the partitions (2 LVS shorts) and the partitions' final LEF.
-- Top timing at sign-off (run 11): two scan-port outputs from the east partitions
-  (-89.3 ps) and hold on paths into the partitions (-41.2 ps at SS, -37.9 ps at FF),
-  for the top's ECO.
-- Top clock tree: core_clk insertion 510.4 ps (run 11) for 350 ps, skew 121.2 ps for
-  80 ps. The third attempt, SLVT buffers and gates in run 13, read 372.4 to 495.0 ps at
-  global routing: the tree builder's latency balancer puts up to six delay buffers on
-  the gated branches, and `-delay_buffer_derate 0` does not remove them. The plan's M6
-  and M7 trunk is not built. The SRAM offset read -69.8 ps at the pins for -100 ps in
-  run 11; run 13 aims it on estimated pin arrivals (-98.3 ps).
-- Flat timing (run 11): the misses above, and a shift-mode hold miss inside a
-  partition's pointer synchroniser (-244.0 ps) that only the top's feed in front of both
-  clocks shows.
+  unrepaired. The flow now leaves `scan_en` free in shift, and that ECO (352 hold
+  buffers, +19.7 ps at SS and +4.8 ps at FF after extraction, 0 router markers) is
+  routed but not yet signed off. The first ECO's route also left two corner-spacing
+  markers against wires that it held fixed.
+- Top timing (run 13): two scan-port outputs (-35.0 ps), hold at FF into the partitions
+  (-11.1 ps in func, -8.4 ps in shift), the top's ring_clk registers into the scan and
+  ring outputs in shift (-61.4 ps), and five pins at 337 ps against 320 ps of slew, for
+  the top's func and shift ECOs, which the full rebuild now runs but which have not
+  been run on the top.
+- Top clock tree: core_clk insertion 517.5 ps for 350 ps after three attempts (stock
+  tree, partition feed, SLVT buffers and gates); the tree builder's latency balancer
+  puts up to six delay buffers on the gated branches, and the plan's M6 and M7 trunk is
+  not built. Skew 129.1 ps for 80 ps, and 151.0 ps from the top root to partition
+  flops for 100 ps. The SRAM offset overshot to -167.6 ps for -100 ps, since the
+  routed wires to the banks came out faster than their estimate.
+- Flat timing (run 13): func setup -30.1 ps and hold -16.6 ps, and a shift-mode hold
+  miss inside a partition's pointer synchroniser (-229.0 ps) that only the top's feed
+  in front of both clocks shows.
 
 Noticed and left: two partition mutants that no port can see (a one-cycle-early return
 to idle in the register state machine, and a delay of an operation that emits nothing),
