@@ -90,7 +90,8 @@ model or run that covers it. A second review of the plan added findings R1 to R4
        top held 8,326 hold buffers, 10.8% of its cell area: 2,793 ended on scan inputs
        and 4,975 more stood in their chains, and about 380 ended on SRAM inputs. Run 11:
        with the top's chains ordered by clock group and the partitions fed apart from
-       the tree, 4,356 hold buffers, 5.99% of the cell area, after routing (met)
+       the tree, 4,356 hold buffers, 5.99% of the cell area, after routing (met).
+       Run 13, with the flow's hold checks across clocks: 6.41% after routing (met)
    * - DR12
      - A repeated M6 trunk to registers 590 um from the root takes 348 to 408 ps.
      - medium
