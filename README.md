@@ -25,9 +25,9 @@ netlists (run 13).
 Figures come from the runs in `runs/runs.rst`: the partition's layout, sign-off, bench,
 coverage and mutants from run 14 (run 10's layout with the ECO of commit ad3ea83); the
 top's layout, sign-off, bench, coverage, mutants and measurements from run 13 (commit
-da90dd6, on the partition's views of run 14). The CI run of commit 2da9f50 passed
-(23 min 40 s in a clean clone); later commits change the shift SDCs' flow branch, the ECO
-script, the top's feed points and the records. Timing is at SS (0.63 V, 100 C) with 5%
+da90dd6, on the partition's views of run 14). The CI run of commit f0ea138 passed
+(21 min 16 s in a clean clone); later commits change only the records, the pending list
+and this README. Timing is at SS (0.63 V, 100 C) with 5%
 OCV and the specification's uncertainty. The top's sign-off times the partitions by
 their views; flat timing across both levels is the project's own script.
 
