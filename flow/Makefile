@@ -177,10 +177,9 @@ top-image:
 .PHONY: all-levels handoff
 all-levels:
 	$(call orfs,cre_chan,$(CHAN)) finish
-	$(MAKE) -f $(ROOT)/flow/Makefile chan-eco ECO_SDC=$(ROOT)/constraints/cre_chan.shift.sdc
+	$(MAKE) -f $(ROOT)/flow/Makefile chan-eco ECO_SDCS=$(ROOT)/constraints/cre_chan.shift.sdc
 	$(call orfs,cre_top,$(TOP)) finish
-	$(MAKE) -f $(ROOT)/flow/Makefile top-eco
-	$(MAKE) -f $(ROOT)/flow/Makefile top-eco ECO_SDC=$(ROOT)/constraints/cre_top.shift.sdc
+	$(MAKE) -f $(ROOT)/flow/Makefile top-eco ECO_SDCS="$(ROOT)/constraints/cre_top.func.sdc $(ROOT)/constraints/cre_top.shift.sdc"
 	$(MAKE) -f $(ROOT)/flow/Makefile handoff
 
 # GDS, LEF, Liberty by corner, netlist, SPEF and both modes' SDC of each level
@@ -205,8 +204,18 @@ keep_flow_results = cd $(1)/results && \
 	if [ ! -e 6_final_pre_eco.odb ] || [ $(1)/logs/6_report.log -nt 6_final_pre_eco.odb ]; then \
 	  for suffix in $(FINAL_FILES); do cp 6_final.$$suffix 6_final_pre_eco.$$suffix; done; \
 	fi
-# ECO_SDC names the constraints to repair against (the level's func SDC by default)
-eco_run = $(call openroad,$(ROOT)/flow/scripts/eco.tcl,$(1),ECO_INPUT=$(1)/results/6_final_pre_eco ECO_OUTPUT_DIR=$(1)/eco/results $(if $(ECO_SDC),CRE_SDC=$(abspath $(ECO_SDC))))
+# ECO_SDCS names the modes' constraints that the repairs take in turn (the
+# level's func SDC by default), each in a session of its own; one route follows.
+# The first repair corrects the skew schedule on the extracted wires.
+# An ECO continues from the level's current results.
+eco_session = $(call openroad,$(ROOT)/flow/scripts/eco.tcl,$(1),ECO_PHASE=$(2) ECO_SKEW_SCHEDULE=$(ROOT)/flow/skew_schedule.csv ECO_INPUT=$(1)/results/6_final ECO_OUTPUT_DIR=$(1)/eco/results $(if $(3),CRE_SDC=$(abspath $(3))))
+# The route takes up to ECO_ROUNDS sessions, each after the first checking the
+# layout and routing again the nets of the markers that the ECO caused.
+ECO_ROUNDS ?= 4
+eco_last_sdc = $(lastword $(filter-out -,$(ECO_SDCS)))
+eco_run = ($(foreach sdc,$(or $(ECO_SDCS),-),$(call eco_session,$(1),repair,$(filter-out -,$(sdc))) && ) \
+	for round in $$(seq $(ECO_ROUNDS)); do ($(call eco_session,$(1),route,$(eco_last_sdc))) || exit 1; done && \
+	$(call eco_session,$(1),finish,$(eco_last_sdc)))
 take_eco_results = for suffix in $(FINAL_FILES); do cp $(1)/eco/results/6_final.$$suffix $(1)/results/; done
 
 .PHONY: chan-eco top-eco

@@ -1,13 +1,28 @@
+# Timing ECO on a routed level, in sessions of two kinds (ECO_PHASE):
+#   repair  repairs against one mode's SDC (CRE_SDC) and legalises. The first
+#           repair reads the routed database ECO_INPUT and records its cells;
+#           each later one continues from the database that the last wrote,
+#           so that every mode of the level is repaired before one route.
+#   route   routes the nets that the repairs changed, with every other wire
+#           held; each later route session checks the layout first and
+#           routes again the nets of the markers that the ECO caused.
+#   finish  fills, writes the results and extracts.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT_DIR)
+set phase $::env(ECO_PHASE)
+if {$phase ni {repair route finish}} { utl::error FLW 943 "ECO_PHASE is $phase, not repair, route or finish" }
 foreach suffix {odb spef} {
   if {![file exists $input.$suffix]} { utl::error FLW 940 "ECO input $input.$suffix does not exist" }
 }
 file mkdir $output
+# the routed input's cells, as the first repair found them
+set states_file $output/eco_before.tcl
+# the database after the last repair
+set repaired $output/eco_repaired.odb
 
 proc read_parasitics {spef} {
   foreach corner {slow fast} {
@@ -23,9 +38,10 @@ proc report_slack {label} {
 
 # Size and pin shapes of a master. The threshold flavours of one cell share
 # them, so a threshold swap needs neither legalisation nor new wires.
-proc footprint {master} {
-  set name [$master getName]
+proc footprint {name} {
   if {![info exists ::footprints($name)]} {
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} { utl::error FLW 944 "no master $name" }
     set shapes [list [$master getWidth] [$master getHeight]]
     foreach mterm [$master getMTerms] {
       foreach mpin [$mterm getMPins] {
@@ -39,7 +55,7 @@ proc footprint {master} {
   return $::footprints($name)
 }
 
-# every instance's footprint, place and connections
+# every instance's master, place and connections
 proc instance_states {} {
   set states {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -49,176 +65,401 @@ proc instance_states {} {
       if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       lappend pins [[$iterm getMTerm] getName] [$net getName]
     }
-    dict set states [$inst getName] [list [footprint [$inst getMaster]] [$inst getLocation] [$inst getOrient] $pins]
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
   }
   return $states
 }
 
-read_db $input.odb
-set block [ord::get_db_block]
-source $::env(LAYER_PARASITICS_FILE)
+# Two states of one instance match when footprint, place, orientation and
+# connections do: a threshold swap keeps its wires.
+proc same_state {a b} {
+  lassign $a master_a location_a orient_a pins_a
+  lassign $b master_b location_b orient_b pins_b
+  return [expr {[footprint $master_a] eq [footprint $master_b] && $location_a eq $location_b
+    && $orient_a eq $orient_b && $pins_a eq $pins_b}]
+}
 
-# Fill goes before the estimate, because its supply pins would otherwise
-# leave the estimator with stale nets, which the repair refuses (EST-0104).
-remove_fillers
-
-# Nets that the repair changes get placement estimates and every other net
-# keeps its extracted values. The estimate comes first because it replaces
-# all parasitics, and it leaves the placement source set for the repair.
-estimate_parasitics -placement
-read_parasitics $input.spef
-
-# parasitics ahead of the SDC, whose port budgets read the clock arrivals
-set ::clock_tree_built 1
-read_sdc $::env(CRE_SDC)
-set_propagated_clock [all_clocks]
-set_dont_use $::env(DONT_USE_CELLS)
-report_slack before
-
-# repair
-set before [instance_states]
-
-# On a routed block repair_timing takes its trees from the global router,
-# whose guides no longer match the wires, and stops with RSZ-0074 or GRT-0703.
-# The routed state is hidden from it and no global routing session is open, so
-# that the nets it changes get placement estimates.
-rename design_is_routed routed_state
-proc design_is_routed {args} { return 0 }
-repair_timing_helper -setup
-repair_timing_helper -hold
-rename design_is_routed ""
-rename routed_state design_is_routed
-report_slack "after repair, estimated"
-
-# legalise new and resized cells only
-set locked {}
-set changed {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [footprint [$inst getMaster]]} {
-    lappend changed $inst
-    continue
+# Nets to route again: every net of an instance that is new, moved or of
+# another footprint, and for any other instance the old and the new net of
+# each pin that changed net. Its other pins keep their wires.
+proc touched_nets {before} {
+  set touched {}
+  dict for {name state} [instance_states] {
+    if {![dict exists $before $name]} {
+      foreach {pin net} [lindex $state 3] { dict set touched $net 1 }
+      continue
+    }
+    set old [dict get $before $name]
+    if {[same_state $old $state]} continue
+    lassign $old master_a location_a orient_a pins_a
+    lassign $state master_b location_b orient_b pins_b
+    if {[footprint $master_a] ne [footprint $master_b] || $location_a ne $location_b || $orient_a ne $orient_b} {
+      foreach {pin net} $pins_b { dict set touched $net 1 }
+      continue
+    }
+    set was [dict create {*}$pins_a]
+    set now [dict create {*}$pins_b]
+    foreach pin [lsort -unique [concat [dict keys $was] [dict keys $now]]] {
+      set a [expr {[dict exists $was $pin] ? [dict get $was $pin] : ""}]
+      set b [expr {[dict exists $now $pin] ? [dict get $now $pin] : ""}]
+      if {$a eq $b} continue
+      if {$a ne ""} { dict set touched $a 1 }
+      if {$b ne ""} { dict set touched $b 1 }
+    }
   }
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+  return $touched
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
 
-# nets whose pins changed or moved
-set touched {}
-dict for {name state} [instance_states] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
-  foreach {pin net} [lindex $state 3] {
-    dict set touched $net 1
+# A copy of a SPEF without the nets given, which keep their placement
+# estimates: their extracted wires no longer match their pins.
+proc filter_spef {from to nets} {
+  # SPEF escapes the hierarchy and brackets; names are compared without escapes
+  set wanted {}
+  foreach net [dict keys $nets] { dict set wanted [string map {\\ {}} $net] 1 }
+  set in [open $from]
+  set out [open $to w]
+  set names {}
+  set skip 0
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {[string match {\*D_NET *} $line]} {
+      set key [lindex $line 1]
+      set name [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]
+      set skip [dict exists $wanted [string map {\\ {}} $name]]
+      if {$skip} { incr dropped }
+    } elseif {$skip} {
+      if {[string match {\*END*} $line]} { set skip 0 }
+      continue
+    } elseif {[regexp {^(\*[0-9]+) (\S+)$} $line -> key name]} {
+      dict set names $key $name
+    }
+    if {!$skip} { puts $out $line }
   }
+  close $in
+  close $out
+  return $dropped
 }
 
-# An old wire on M1 to M3 over or beside a new cell can block its pins, and
-# the router cannot move a wire that it does not route. Those nets, within
-# two M2 pitches of a new or resized cell, are routed again too.
-set halo [expr {2 * [[[ord::get_db_tech] findLayer M2] getPitch]}]
-set bin [$block getDbUnitsPerMicron]
-set cells {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-  dict lappend cells [expr {[$box yMin] / $bin}] $area
+if {$phase eq "repair"} {
+  set first [expr {![file exists $states_file]}]
+  if {$first} {
+    read_db $input.odb
+    # Fill goes before the estimate, because its supply pins would otherwise
+    # leave the estimator with stale nets, which the repair refuses (EST-0104).
+    remove_fillers
+    set before [instance_states]
+    set file [open $states_file w]
+    puts $file [list set before $before]
+    close $file
+  } else {
+    read_db $repaired
+    source $states_file
+  }
+  set block [ord::get_db_block]
+  source $::env(LAYER_PARASITICS_FILE)
+
+  # Nets that the repair changes get placement estimates and every other net
+  # keeps its extracted values. The estimate comes first because it replaces
+  # all parasitics, and it leaves the placement source set for the repair.
+  # Nets that an earlier repair changed keep their estimates too.
+  estimate_parasitics -placement
+  if {$first} {
+    read_parasitics $input.spef
+  } else {
+    set dropped [filter_spef $input.spef $output/eco_input.spef [touched_nets $before]]
+    utl::report "eco: $dropped nets changed by an earlier repair keep their estimates"
+    read_parasitics $output/eco_input.spef
+  }
+
+  # parasitics ahead of the SDC, whose port budgets read the clock arrivals
+  set ::clock_tree_built 1
+  read_sdc $::env(CRE_SDC)
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(DONT_USE_CELLS)
+  utl::report "eco: repair against [file tail $::env(CRE_SDC)]"
+  report_slack before
+
+  # The skew schedule's offsets, read on the extracted wires, come first,
+  # since every repair after them times against the corrected tree.
+  if {$first && [info exists ::env(ECO_SKEW_SCHEDULE)]} {
+    source $::env(CRE_SCRIPTS)/eco_skew.tcl
+    eco_skew_schedule $::env(ECO_SKEW_SCHEDULE)
+    report_slack "after the skew schedule"
+  }
+
+  # A hardened block's output is sized for the load of its own constraints.
+  # Where a path from one misses setup, a buffer at the pin takes the top's
+  # wire off it.
+  set ported 0
+  sta::worst_slack_cmd max
+  foreach cell [get_cells *] {
+    if {![[[sta::sta_to_db_inst $cell] getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects $cell -filter "direction==output"] {
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack] || $slack >= 0.0} continue
+      set net [get_nets -of_objects $pin]
+      if {$net eq ""} continue
+      set box [[sta::sta_to_db_pin $pin] getBBox]
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net $net -buffer_name eco_port_ -net_name eco_port_net_ \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      utl::report [format "eco: buffer at %s (setup %.1f ps)" [get_full_name $pin] $slack]
+      incr ported
+    }
+  }
+  if {$ported} { report_slack "after $ported buffers at block outputs" }
+
+  # On a routed block the resizer takes its trees from the global router,
+  # whose guides no longer match the wires, and stops with RSZ-0074 or
+  # GRT-0703. The routed state is hidden from it and no global routing session
+  # is open, so that the nets it changes get placement estimates.
+  rename design_is_routed routed_state
+  proc design_is_routed {args} { return 0 }
+  # slew and capacitance first, as the flow does before timing
+  repair_design_helper
+  repair_timing_helper -setup
+  repair_timing_helper -hold
+  rename design_is_routed ""
+  rename routed_state design_is_routed
+  report_slack "after repair, estimated"
+
+  # legalise new and resized cells only
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    set name [$inst getName]
+    if {![dict exists $before $name] || [footprint [lindex [dict get $before $name] 0]] ne [footprint [[$inst getMaster] getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  write_db $repaired
+  exit
 }
+
+# The route goes in rounds, a session each. The first routes the nets that
+# the repairs changed. The router does not see every rule against the wires
+# that it holds, so each later round checks the whole layout with the
+# router's checker and routes again the nets of each marker that touches a
+# net the ECO routed, until none is left.
+set routed $output/eco_routed.odb
+set rerouted_file $output/eco_rerouted.txt
+set clean_file $output/eco_clean
+
 set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
 set paths [odb::dbWirePathItr]
-set nearby {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
-  $paths begin [$net getWire]
-  while {[$paths getNextPath $path] && ![dict exists $nearby [$net getName]]} {
-    while {[$paths getNextShape $shape]} {
-      set box [$shape cget -shape]
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} { set via [$box getVia] }
-        if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
-      } elseif {[[$box getTechLayer] getName] ni {M1 M2 M3}} continue
-      set row [expr {[$box yMin] / $bin}]
-      foreach row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-        if {![dict exists $cells $row]} continue
-        foreach area [dict get $cells $row] {
-          lassign $area x1 y1 x2 y2
-          if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
-            dict set nearby [$net getName] 1
+
+# a net of the report, whose names escape brackets, dots and slashes
+proc find_net {name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {\\ {}} $name] [string map {\\/ /} $name]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} { return $net }
+  }
+  return "NULL"
+}
+
+# Checks the layout and returns the markers that touch a net the ECO routed,
+# with the nets of each.
+proc check_markers {report} {
+  global rerouted_file
+  # before any ECO route, every marker counts
+  set rerouted {}
+  set all [expr {![file exists $rerouted_file]}]
+  if {!$all} {
+    set file [open $rerouted_file]
+    foreach name [split [read $file] \n] { if {$name ne ""} { dict set rerouted $name 1 } }
+    close $file
+  }
+  drt::check_drc -output_file $report -marker_name eco
+  set markers {}
+  set file [open $report]
+  set type ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^violation type: (.*)$} $line -> type]} continue
+    if {![regexp {^\s*srcs: (.*)$} $line -> sources]} continue
+    set nets {}
+    set ours 0
+    foreach source [split [string trim $sources] " "] {
+      if {![string match net:* $source]} continue
+      set net [find_net [string range $source 4 end]]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      lappend nets [$net getName]
+      if {[dict exists $rerouted [$net getName]]} { set ours 1 }
+    }
+    if {$ours || ($all && [llength $nets])} { lappend markers [list $type $nets] }
+  }
+  close $file
+  return $markers
+}
+
+if {$phase eq "route"} {
+  if {[file exists $clean_file]} {
+    utl::report "eco: the last check found no marker"
+    exit
+  }
+  if {![file exists $routed]} {
+    set round 1
+    if {![file exists $repaired]} { utl::error FLW 945 "no repaired database $repaired: run a repair first" }
+    read_db $repaired
+    source $states_file
+    set block [ord::get_db_block]
+    source $::env(LAYER_PARASITICS_FILE)
+
+    # new and resized cells
+    set changed {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name] || [footprint [lindex [dict get $before $name] 0]] ne [footprint [[$inst getMaster] getName]]} {
+        lappend changed $inst
+      }
+    }
+
+    # nets whose pins changed or moved
+    set touched [touched_nets $before]
+
+    # An old wire on M1 to M3 over or beside a new cell can block its pins, and
+    # the router cannot move a wire that it does not route. Those nets, within
+    # two M2 pitches of a new or resized cell, are routed again too.
+    set halo [expr {2 * [[[ord::get_db_tech] findLayer M2] getPitch]}]
+    set bin [$block getDbUnitsPerMicron]
+    set cells {}
+    foreach inst $changed {
+      set box [$inst getBBox]
+      set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+      dict lappend cells [expr {[$box yMin] / $bin}] $area
+    }
+    set nearby {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+      $paths begin [$net getWire]
+      while {[$paths getNextPath $path] && ![dict exists $nearby [$net getName]]} {
+        while {[$paths getNextShape $shape]} {
+          set box [$shape cget -shape]
+          if {[$box isVia]} {
+            set via [$box getTechVia]
+            if {$via eq "NULL"} { set via [$box getVia] }
+            if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
+          } elseif {[[$box getTechLayer] getName] ni {M1 M2 M3}} continue
+          set row [expr {[$box yMin] / $bin}]
+          foreach row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+            if {![dict exists $cells $row]} continue
+            foreach area [dict get $cells $row] {
+              lassign $area x1 y1 x2 y2
+              if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+                dict set nearby [$net getName] 1
+              }
+            }
           }
         }
       }
     }
+    set reroute [concat [dict keys $touched] [dict keys $nearby]]
+    utl::report "eco: [llength $changed] cells new or resized, [dict size $touched] nets changed, [dict size $nearby] nets over or beside them"
+  } else {
+    read_db $routed
+    set block [ord::get_db_block]
+    source $::env(LAYER_PARASITICS_FILE)
+    remove_fillers
+    set round [expr {[llength [glob -nocomplain $output/eco_check_*.rpt]] + 2}]
+    set markers [check_markers $output/eco_check_[expr {$round - 1}].rpt]
+    utl::report "eco round $round: [llength $markers] markers touch nets that the ECO routed"
+    if {![llength $markers]} {
+      close [open $clean_file w]
+      exit
+    }
+    set reroute {}
+    foreach marker $markers {
+      lassign $marker type nets
+      foreach name $nets { dict set reroute $name 1 }
+    }
+    set reroute [dict keys $reroute]
+    utl::report "eco round $round: [llength $reroute] nets to route again"
   }
-}
-set reroute [concat [dict keys $touched] [dict keys $nearby]]
-utl::report "eco: [llength $changed] cells new or resized, [dict size $touched] nets changed, [dict size $nearby] nets over or beside them"
 
-# reroute
-foreach name $reroute {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-source $::env(FASTROUTE_TCL)
-source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
-global_route -congestion_report_file $output/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-
-# The detailed router works over the whole die whenever it reads routed
-# nets, half an hour a pass here, and it keeps markers between old wires that
-# it can never clear. Every kept wire is therefore copied into special wiring
-# of its net, which the router reads as fixed shapes, and the wire itself is
-# detached, because the router deletes every routed wire that it writes back.
-# With their guides cleared, the router sees only the nets without wires.
-set held {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  $net clearGuides
-  set copy [odb::dbSWire_create $net ROUTED]
-  $paths begin [$net getWire]
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $shape]} {
-      set box [$shape cget -shape]
-      if {[$box isVia]} {
-        set point [$shape cget -point]
-        set via [$box getTechVia]
-        if {$via eq "NULL"} { set via [$box getVia] }
-        odb::dbSBox_create $copy $via [$point x] [$point y] COREWIRE
-      } else {
-        set direction [expr {[$box getDX] >= [$box getDY] ? $odb::dbSBox_HORIZONTAL : $odb::dbSBox_VERTICAL}]
-        odb::dbSBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] COREWIRE $direction
+  # reroute
+  # A net that a repair removed is gone, and so is its wire.
+  set reroute [lmap name $reroute { if {[$block findNet $name] eq "NULL"} continue; set name }]
+  foreach name $reroute {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  source $::env(FASTROUTE_TCL)
+  source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
+  global_route -congestion_report_file $output/eco_congestion_$round.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  
+  # The detailed router works over the whole die whenever it reads routed
+  # nets, half an hour a pass here, and it keeps markers between old wires that
+  # it can never clear. Every kept wire is therefore copied into special wiring
+  # of its net, which the router reads as fixed shapes, and the wire itself is
+  # detached, because the router deletes every routed wire that it writes back.
+  # With their guides cleared, the router sees only the nets without wires.
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    $net clearGuides
+    set copy [odb::dbSWire_create $net ROUTED]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia]} {
+          set point [$shape cget -point]
+          set via [$box getTechVia]
+          if {$via eq "NULL"} { set via [$box getVia] }
+          odb::dbSBox_create $copy $via [$point x] [$point y] COREWIRE
+        } else {
+          set direction [expr {[$box getDX] >= [$box getDY] ? $odb::dbSBox_HORIZONTAL : $odb::dbSBox_VERTICAL}]
+          odb::dbSBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] COREWIRE $direction
+        }
       }
     }
+    # Held pins drop their access points. The router renews pin access without
+    # them, and their old ones left its write-back with a stale pointer.
+    foreach iterm [$net getITerms] { $iterm clearPrefAccessPoints }
+    set wire [$net getWire]
+    $wire detach
+    $net setSpecial
+    lappend held $net $wire
   }
-  # Held pins drop their access points. The router renews pin access without
-  # them, and their old ones left its write-back with a stale pointer.
-  foreach iterm [$net getITerms] { $iterm clearPrefAccessPoints }
-  set wire [$net getWire]
-  $wire detach
-  $net setSpecial
-  lappend held $net $wire
+  
+  # The router keeps its first reading of the nets for the whole session, so a
+  # held net cannot be routed by a second detailed_route (DRT-0218). There is
+  # one route, and a marker that it leaves is reported. A marker against a held
+  # wire never clears, so the route stops after 20 passes.
+  set passes [expr {min(20, $::env(DETAILED_ROUTE_END_ITERATION))}]
+  set failed [catch {detailed_route -output_drc $output/eco_route_drc_$round.rpt -droute_end_iter $passes -verbose 1} message]
+  foreach {net wire} $held {
+    foreach copy [$net getSWires] { odb::dbSWire_destroy $copy }
+    $net clearSpecial
+    $wire attach $net
+  }
+  if {$failed} { error $message }
+  if {[drt::detailed_route_num_drvs] > 0} { utl::warn FLW 941 "the ECO route ends with [drt::detailed_route_num_drvs] markers" }
+  if {![design_is_routed]} { utl::error FLW 942 "the ECO leaves unrouted nets" }
+  check_antennas -report_file $output/eco_antennas.rpt
+  write_db $routed
+  set file [open $rerouted_file a]
+  puts $file [join $reroute \n]
+  close $file
+  exit
 }
 
-# The router keeps its first reading of the nets for the whole session, so a
-# held net cannot be routed by a second detailed_route (DRT-0218). There is
-# one route, and a marker that it leaves is reported. A marker against a held
-# wire never clears, so the route stops after 20 passes.
-set passes [expr {min(20, $::env(DETAILED_ROUTE_END_ITERATION))}]
-set failed [catch {detailed_route -output_drc $output/eco_route_drc.rpt -droute_end_iter $passes -verbose 1} message]
-foreach {net wire} $held {
-  foreach copy [$net getSWires] { odb::dbSWire_destroy $copy }
-  $net clearSpecial
-  $wire attach $net
+# finish
+if {![file exists $routed]} { utl::error FLW 946 "no routed database $routed: run the route first" }
+read_db $routed
+set block [ord::get_db_block]
+source $::env(LAYER_PARASITICS_FILE)
+remove_fillers
+if {![file exists $clean_file]} {
+  set markers [check_markers $output/eco_check_final.rpt]
+  if {[llength $markers]} { utl::warn FLW 947 "[llength $markers] markers touch nets that the ECO routed, in $output/eco_check_final.rpt" }
 }
-if {$failed} { error $message }
-if {[drt::detailed_route_num_drvs] > 0} { utl::warn FLW 941 "the ECO route ends with [drt::detailed_route_num_drvs] markers" }
-if {![design_is_routed]} { utl::error FLW 942 "the ECO leaves unrouted nets" }
-check_antennas -report_file $output/eco_antennas.rpt
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
@@ -232,11 +473,15 @@ source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
 write_def $output/6_final.def
 write_verilog -remove_cells [find_physical_only_masters] $output/6_final.v
-write_sdc -no_timestamp $output/6_final.sdc
+# the flow's constraints stand unchanged
+file copy -force $input.sdc $output/6_final.sdc
 
-# extraction and timing after
+# extraction and timing after, against the last repair's SDC
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $output/6_final.spef
 read_parasitics $output/6_final.spef
-report_slack after
+set ::clock_tree_built 1
+read_sdc $::env(CRE_SDC)
+set_propagated_clock [all_clocks]
+report_slack "after, [file tail $::env(CRE_SDC)]"

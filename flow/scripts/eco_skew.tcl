@@ -1,0 +1,124 @@
+# Skew schedule on a routed level. The offsets of the committed table are
+# built after the tree on placement estimates (skew_schedule.tcl), and a group
+# that the routed wires leave too early gets delay buffers in front of each of
+# its pins here, read on the level's extracted parasitics.
+#
+# A group's offset is the mean arrival at its pins less the mean arrival at
+# every other register of its clock in this level, as make measure reads it.
+# Hardened blocks other than the group's are left out of that mean.
+
+# latest arrival at a clock pin at the slow corner, in ps
+proc eco_skew_arrival {pin} {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+    utl::error FLW 950 "no clock arrival at [get_full_name $pin]"
+  }
+  return $arrival
+}
+
+proc eco_skew_mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+proc eco_skew_is_block {pin} {
+  return [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
+}
+
+# delay cells that a step may take
+set ::eco_skew_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+
+# takes a buffer out again: its load goes back to its input net
+proc eco_skew_undo {buffer} {
+  set inst [[ord::get_db_block] findInst $buffer]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+proc eco_skew_schedule {table} {
+  set level $::env(DESIGN_NAME)
+  set file [open $table]
+  gets $file header
+  set rows {}
+  while {[gets $file line] >= 0} {
+    if {[string trim $line] eq ""} continue
+    set fields [split $line ,]
+    if {[lindex $fields 0] eq $level} { lappend rows $fields }
+  }
+  close $file
+
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach row $rows {
+    lassign $row - clock pattern offset
+    # the timing graph is brought up to date by a query
+    sta::worst_slack_cmd max
+    set group {}
+    set others {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -clock_pins] {
+      if {[string match $pattern [get_full_name $pin]]} {
+        lappend group $pin
+      } elseif {![eco_skew_is_block $pin]} {
+        lappend others [eco_skew_arrival $pin]
+      }
+    }
+    if {![llength $group] || ![llength $others]} {
+      utl::error FLW 951 "skew schedule $pattern: [llength $group] pins and [llength $others] other registers on $clock"
+    }
+    set mean_others [eco_skew_mean $others]
+    set target [expr {$mean_others + $offset}]
+    set before [eco_skew_mean [lmap pin $group { eco_skew_arrival $pin }]]
+    utl::report [format "eco skew %s: offset %.1f ps for %+g planned, before the correction" \
+      $pattern [expr {$before - $mean_others}] $offset]
+
+    foreach pin $group {
+      set name [get_full_name $pin]
+      set iterm [sta::sta_to_db_pin $pin]
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      # Up to six buffers. Each step takes the delay cell that leaves the pin
+      # nearest the target, and is undone where none comes nearer than before.
+      for {set added 0} {$added < 6} {incr added} {
+        set need [expr {$target - [eco_skew_arrival $pin]}]
+        if {$need < 10} break
+        # the command appends a number to the names that it is given
+        set inst [insert_buffer -buffer_cell [lindex $::eco_skew_cells 0] -load_pins [list $pin] \
+          -location [list $x $y] -buffer_name eco_skew_ -net_name eco_skew_net_]
+        set buffer [get_full_name $inst]
+        incr count
+        set best ""
+        set best_error $need
+        foreach cell $::eco_skew_cells {
+          replace_cell $inst $cell
+          sta::worst_slack_cmd max
+          set error [expr {abs([eco_skew_arrival $pin] - $target)}]
+          if {$error < $best_error} {
+            set best $cell
+            set best_error $error
+          }
+        }
+        if {$best eq ""} {
+          eco_skew_undo $buffer
+          incr count -1
+          sta::worst_slack_cmd max
+          break
+        }
+        replace_cell $inst $best
+        sta::worst_slack_cmd max
+      }
+      utl::report [format "eco skew %s: %+.1f ps against the target" $name [expr {[eco_skew_arrival $pin] - $target}]]
+    }
+    sta::worst_slack_cmd max
+    set after [eco_skew_mean [lmap pin $group { eco_skew_arrival $pin }]]
+    utl::report [format "eco skew %s: offset %.1f ps for %+g planned, %d buffers" \
+      $pattern [expr {$after - $mean_others}] $offset $count]
+  }
+}
