@@ -206,9 +206,10 @@ keep_flow_results = cd $(1)/results && \
 	fi
 # ECO_SDCS names the modes' constraints that the repairs take in turn (the
 # level's func SDC by default), each in a session of its own; one route follows.
-# The first repair corrects the skew schedule on the extracted wires.
+# The first repair corrects the skew schedule on the extracted wires. No
+# repair removes a buffer, since an earlier ECO's hold buffers are among them.
 # An ECO continues from the level's current results.
-eco_session = $(call openroad,$(ROOT)/flow/scripts/eco.tcl,$(1),ECO_PHASE=$(2) ECO_SKEW_SCHEDULE=$(ROOT)/flow/skew_schedule.csv ECO_INPUT=$(1)/results/6_final ECO_OUTPUT_DIR=$(1)/eco/results $(if $(3),CRE_SDC=$(abspath $(3))))
+eco_session = $(call openroad,$(ROOT)/flow/scripts/eco.tcl,$(1),ECO_PHASE=$(2) SKIP_BUFFER_REMOVAL=1 ECO_SKEW_SCHEDULE=$(ROOT)/flow/skew_schedule.csv ECO_INPUT=$(1)/results/6_final ECO_OUTPUT_DIR=$(1)/eco/results $(if $(3),CRE_SDC=$(abspath $(3))))
 # The route takes up to ECO_ROUNDS sessions, each after the first checking the
 # layout and routing again the nets of the markers that the ECO caused.
 ECO_ROUNDS ?= 4
