@@ -210,12 +210,18 @@ keep_flow_results = cd $(1)/results && \
 # repair removes a buffer, since an earlier ECO's hold buffers are among them.
 # An ECO continues from the level's current results.
 eco_session = $(call openroad,$(ROOT)/flow/scripts/eco.tcl,$(1),ECO_PHASE=$(2) SKIP_BUFFER_REMOVAL=1 ECO_SKEW_SCHEDULE=$(ROOT)/flow/skew_schedule.csv ECO_INPUT=$(1)/results/6_final ECO_OUTPUT_DIR=$(1)/eco/results $(if $(3),CRE_SDC=$(abspath $(3))))
-# The route takes up to ECO_ROUNDS sessions, each after the first checking the
-# layout and routing again the nets of the markers that the ECO caused.
+# The route takes up to ECO_ROUNDS rounds: after each, a check of the layout
+# in a session of its own names the nets of the markers that the ECO caused,
+# and the next round routes them again.
 ECO_ROUNDS ?= 4
 eco_last_sdc = $(lastword $(filter-out -,$(ECO_SDCS)))
 eco_run = ($(foreach sdc,$(or $(ECO_SDCS),-),$(call eco_session,$(1),repair,$(filter-out -,$(sdc))) && ) \
-	for round in $$(seq $(ECO_ROUNDS)); do ($(call eco_session,$(1),route,$(eco_last_sdc))) || exit 1; done && \
+	$(call eco_session,$(1),route,$(eco_last_sdc)) && \
+	for round in $$(seq 2 $(ECO_ROUNDS)); do \
+	  ($(call eco_session,$(1),check,$(eco_last_sdc))) || exit 1; \
+	  [ -e $(1)/eco/results/eco_clean ] && break; \
+	  ($(call eco_session,$(1),route,$(eco_last_sdc))) || exit 1; \
+	done && \
 	$(call eco_session,$(1),finish,$(eco_last_sdc)))
 take_eco_results = for suffix in $(FINAL_FILES); do cp $(1)/eco/results/6_final.$$suffix $(1)/results/; done
 

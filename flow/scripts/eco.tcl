@@ -4,9 +4,12 @@
 #           each later one continues from the database that the last wrote,
 #           so that every mode of the level is repaired before one route.
 #   route   routes the nets that the repairs changed, with every other wire
-#           held; each later route session checks the layout first and
-#           routes again the nets of the markers that the ECO caused.
+#           held, and in later rounds the nets that the last check names.
+#   check   checks the routed layout with the router's checker and names the
+#           nets of the markers that touch a net the ECO routed.
 #   finish  fills, writes the results and extracts.
+# The checker and the router each keep their first reading of the design for
+# the session (DRT-0218), so a check and a route never share one.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -14,7 +17,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT_DIR)
 set phase $::env(ECO_PHASE)
-if {$phase ni {repair route finish}} { utl::error FLW 943 "ECO_PHASE is $phase, not repair, route or finish" }
+if {$phase ni {repair route check finish}} { utl::error FLW 943 "ECO_PHASE is $phase, not repair, route, check or finish" }
 foreach suffix {odb spef} {
   if {![file exists $input.$suffix]} { utl::error FLW 940 "ECO input $input.$suffix does not exist" }
 }
@@ -243,12 +246,13 @@ if {$phase eq "repair"} {
 
 # The route goes in rounds, a session each. The first routes the nets that
 # the repairs changed. The router does not see every rule against the wires
-# that it holds, so each later round checks the whole layout with the
-# router's checker and routes again the nets of each marker that touches a
-# net the ECO routed, until none is left.
+# that it holds, so a check of the whole layout with the router's checker
+# follows each round, and the next round routes again the nets of each marker
+# that touches a net the ECO routed, until none is left.
 set routed $output/eco_routed.odb
 set rerouted_file $output/eco_rerouted.txt
 set clean_file $output/eco_clean
+set markers_file $output/eco_markers.txt
 
 set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
@@ -273,7 +277,7 @@ proc check_markers {report} {
   set all [expr {![file exists $rerouted_file]}]
   if {!$all} {
     set file [open $rerouted_file]
-    foreach name [split [read $file] \n] { if {$name ne ""} { dict set rerouted $name 1 } }
+    foreach name [split [read $file] \n] { if {$name ne ""} { dict set rerouted [string map {\\ {}} $name] 1 } }
     close $file
   }
   drt::check_drc -output_file $report -marker_name eco
@@ -290,12 +294,30 @@ proc check_markers {report} {
       set net [find_net [string range $source 4 end]]
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
       lappend nets [$net getName]
-      if {[dict exists $rerouted [$net getName]]} { set ours 1 }
+      if {[dict exists $rerouted [string map {\\ {}} [$net getName]]]} { set ours 1 }
     }
     if {$ours || ($all && [llength $nets])} { lappend markers [list $type $nets] }
   }
   close $file
   return $markers
+}
+
+if {$phase eq "check"} {
+  if {![file exists $routed]} { utl::error FLW 946 "no routed database $routed: run the route first" }
+  read_db $routed
+  set round [expr {[llength [glob -nocomplain $output/eco_check_*.rpt]] + 1}]
+  set markers [check_markers $output/eco_check_$round.rpt]
+  set nets {}
+  foreach marker $markers {
+    lassign $marker type names
+    foreach name $names { dict set nets $name 1 }
+  }
+  utl::report "eco check $round: [llength $markers] markers touch nets that the ECO routed, on [dict size $nets] nets"
+  set file [open $markers_file w]
+  puts -nonewline $file [join [dict keys $nets] \n]
+  close $file
+  if {![llength $markers]} { close [open $clean_file w] }
+  exit
 }
 
 if {$phase eq "route"} {
@@ -362,23 +384,16 @@ if {$phase eq "route"} {
     set reroute [concat [dict keys $touched] [dict keys $nearby]]
     utl::report "eco: [llength $changed] cells new or resized, [dict size $touched] nets changed, [dict size $nearby] nets over or beside them"
   } else {
+    if {![file exists $markers_file]} { utl::error FLW 948 "no check of the last route: $markers_file" }
     read_db $routed
     set block [ord::get_db_block]
     source $::env(LAYER_PARASITICS_FILE)
     remove_fillers
-    set round [expr {[llength [glob -nocomplain $output/eco_check_*.rpt]] + 2}]
-    set markers [check_markers $output/eco_check_[expr {$round - 1}].rpt]
-    utl::report "eco round $round: [llength $markers] markers touch nets that the ECO routed"
-    if {![llength $markers]} {
-      close [open $clean_file w]
-      exit
-    }
-    set reroute {}
-    foreach marker $markers {
-      lassign $marker type nets
-      foreach name $nets { dict set reroute $name 1 }
-    }
-    set reroute [dict keys $reroute]
+    set round [expr {[llength [glob -nocomplain $output/eco_check_*.rpt]] + 1}]
+    set file [open $markers_file]
+    set reroute [lsearch -all -inline -not [split [read $file] \n] {}]
+    close $file
+    file delete $markers_file
     utl::report "eco round $round: [llength $reroute] nets to route again"
   }
 
