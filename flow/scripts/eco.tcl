@@ -143,6 +143,20 @@ proc filter_spef {from to nets} {
   return $dropped
 }
 
+# centre of a pin or port in um
+proc pin_center {pin} {
+  set block [ord::get_db_block]
+  if {[$pin is_top_level_port]} {
+    set term [$block findBTerm [get_full_name $pin]]
+  } else {
+    set term [sta::sta_to_db_pin $pin]
+  }
+  if {$term eq "NULL" || $term eq ""} { return "" }
+  set box [$term getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
 if {$phase eq "repair"} {
   set first [expr {![file exists $states_file]}]
   if {$first} {
@@ -211,6 +225,44 @@ if {$phase eq "repair"} {
     }
   }
   if {$ported} { report_slack "after $ported buffers at block outputs" }
+
+  # A wire on a failing setup path that runs further than the repeater
+  # spacing from its driver to the path's next pin gets repeaters at even
+  # steps, which the repairs then size: they only resize and buffer on the
+  # estimate, which leaves long extracted wires as they are.
+  set spacing [expr {[info exists ::env(ECO_REPEATER_SPACING)] ? $::env(ECO_REPEATER_SPACING) : 100.0}]
+  set repeaters 0
+  set dbu [$block getDbUnitsPerMicron]
+  sta::worst_slack_cmd max
+  foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    set pins [lmap point [get_property $end points] { get_property $point pin }]
+    for {set i 0} {$i < [llength $pins] - 1} {incr i} {
+      set driver [lindex $pins $i]
+      set load [lindex $pins [expr {$i + 1}]]
+      if {[get_property $driver direction] ne "output" || [get_property $load direction] ne "input"} continue
+      set from [pin_center $driver]
+      set to [pin_center $load]
+      if {$from eq "" || $to eq ""} continue
+      lassign $from x1 y1
+      lassign $to x2 y2
+      set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+      set steps [expr {int(ceil($length / $spacing))}]
+      if {$steps < 2} continue
+      # from the load back towards the driver, each repeater drives the last
+      set current $load
+      for {set k [expr {$steps - 1}]} {$k >= 1} {incr k -1} {
+        set x [expr {$x1 + ($x2 - $x1) * $k / double($steps)}]
+        set y [expr {$y1 + ($y2 - $y1) * $k / double($steps)}]
+        set inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $current] \
+          -location [list $x $y] -buffer_name eco_repeater_ -net_name eco_repeater_net_]
+        set current [get_pins -of_objects $inst -filter "direction==input"]
+        incr repeaters
+      }
+      utl::report [format "eco: %d repeaters on %.0f um from %s to %s" [expr {$steps - 1}] $length \
+        [get_full_name $driver] [get_full_name $load]]
+    }
+  }
+  if {$repeaters} { report_slack "after $repeaters repeaters on long wires" }
 
   # On a routed block the resizer takes its trees from the global router,
   # whose guides no longer match the wires, and stops with RSZ-0074 or
