@@ -29,7 +29,7 @@ set ::eco_skew_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 
 # takes a buffer out again: its load goes back to its input net
 proc eco_skew_undo {buffer} {
-  set inst [[ord::get_db_block] findInst $buffer]
+  set inst [sta::sta_to_db_inst $buffer]
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
   foreach iterm [$output getITerms] {
@@ -39,6 +39,15 @@ proc eco_skew_undo {buffer} {
   }
   odb::dbInst_destroy $inst
   odb::dbNet_destroy $output
+}
+
+# The nets on both sides of a new buffer have no extracted wires: both get
+# placement estimates, the clock wire's layer included.
+proc eco_skew_estimate {buffer} {
+  foreach pin [get_pins -of_objects $buffer] {
+    set net [get_nets -of_objects $pin]
+    if {$net ne ""} { est::estimate_parasitic_net $net }
+  }
 }
 
 proc eco_skew_schedule {table} {
@@ -92,12 +101,13 @@ proc eco_skew_schedule {table} {
         # the command appends a number to the names that it is given
         set inst [insert_buffer -buffer_cell [lindex $::eco_skew_cells 0] -load_pins [list $pin] \
           -location [list $x $y] -buffer_name eco_skew_ -net_name eco_skew_net_]
-        set buffer [get_full_name $inst]
         incr count
+        eco_skew_estimate $inst
         set best ""
         set best_error $need
         foreach cell $::eco_skew_cells {
           replace_cell $inst $cell
+          eco_skew_estimate $inst
           sta::worst_slack_cmd max
           set error [expr {abs([eco_skew_arrival $pin] - $target)}]
           if {$error < $best_error} {
@@ -106,12 +116,15 @@ proc eco_skew_schedule {table} {
           }
         }
         if {$best eq ""} {
-          eco_skew_undo $buffer
+          set parent [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==input"]]
+          eco_skew_undo $inst
+          est::estimate_parasitic_net $parent
           incr count -1
           sta::worst_slack_cmd max
           break
         }
         replace_cell $inst $best
+        eco_skew_estimate $inst
         sta::worst_slack_cmd max
       }
       utl::report [format "eco skew %s: %+.1f ps against the target" $name [expr {[eco_skew_arrival $pin] - $target}]]
