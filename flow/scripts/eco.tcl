@@ -496,10 +496,11 @@ if {$phase eq "route"} {
   }
   
   # The router keeps its first reading of the nets for the whole session, so a
-  # held net cannot be routed by a second detailed_route (DRT-0218). There is
-  # one route, and a marker that it leaves is reported. A marker against a held
-  # wire never clears, so the route stops after 20 passes.
-  set passes [expr {min(20, $::env(DETAILED_ROUTE_END_ITERATION))}]
+  # held net cannot be routed by a second detailed_route (DRT-0218). A marker
+  # against a held wire never clears, and each pass covers the whole die (four
+  # to seven minutes in the partition), so the first round stops after 12
+  # passes and later ones after 6: the check that follows names what is left.
+  set passes [expr {min($round == 1 ? 12 : 6, $::env(DETAILED_ROUTE_END_ITERATION))}]
   set failed [catch {detailed_route -output_drc $output/eco_route_drc_$round.rpt -droute_end_iter $passes -verbose 1} message]
   foreach {net wire} $held {
     foreach copy [$net getSWires] { odb::dbSWire_destroy $copy }
