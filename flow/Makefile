@@ -173,13 +173,15 @@ top-image:
 	mkdir -p $(ROOT)/doc/img
 	$(call image,$(TOP)/results/3_place.odb,$(ROOT)/doc/img/cre_top_place.png,1600)
 
-# every level from RTL to GDS, the partition's views, then the hand-off
+# every level from RTL to GDS, the partition's views, then the hand-off. The
+# partition's ECO repairs shift hold, then func setup and shift hold again,
+# since the shift-mode hold buffers can cost func setup at the synchronisers.
 .PHONY: all-levels handoff
 all-levels:
 	$(call orfs,cre_chan,$(CHAN)) finish
-	$(MAKE) -f $(ROOT)/flow/Makefile chan-eco ECO_SDCS=$(ROOT)/constraints/cre_chan.shift.sdc
+	$(MAKE) -f $(ROOT)/flow/Makefile chan-eco ECO_SDCS="$(ROOT)/constraints/cre_chan.shift.sdc $(ROOT)/constraints/cre_chan.func.sdc $(ROOT)/constraints/cre_chan.shift.sdc"
 	$(call orfs,cre_top,$(TOP)) finish
-	$(MAKE) -f $(ROOT)/flow/Makefile top-eco ECO_SDCS="$(ROOT)/constraints/cre_top.func.sdc $(ROOT)/constraints/cre_top.shift.sdc"
+	$(MAKE) -f $(ROOT)/flow/Makefile top-eco ECO_HOLD_MARGIN=10 ECO_SDCS="$(ROOT)/constraints/cre_top.func.sdc $(ROOT)/constraints/cre_top.shift.sdc"
 	$(MAKE) -f $(ROOT)/flow/Makefile handoff
 
 # GDS, LEF, Liberty by corner, netlist, SPEF and both modes' SDC of each level
