@@ -180,6 +180,7 @@ top-image:
 all-levels:
 	$(call orfs,cre_chan,$(CHAN)) finish
 	$(MAKE) -f $(ROOT)/flow/Makefile chan-eco ECO_SDCS="$(ROOT)/constraints/cre_chan.shift.sdc $(ROOT)/constraints/cre_chan.func.sdc $(ROOT)/constraints/cre_chan.shift.sdc"
+	$(MAKE) -f $(ROOT)/flow/Makefile chan-eco-vt ECO_VT_PORTS="c_log_rptr[5] c_log_rptr[6]"
 	$(call orfs,cre_top,$(TOP)) finish
 	$(MAKE) -f $(ROOT)/flow/Makefile top-eco ECO_HOLD_MARGIN=10 ECO_SDCS="$(ROOT)/constraints/cre_top.func.sdc $(ROOT)/constraints/cre_top.shift.sdc"
 	$(MAKE) -f $(ROOT)/flow/Makefile handoff
@@ -228,13 +229,25 @@ eco_run = ($(foreach sdc,$(or $(ECO_SDCS),-),$(call eco_session,$(1),repair,$(fi
 	$(call eco_session,$(1),finish,$(eco_last_sdc)))
 take_eco_results = for suffix in $(FINAL_FILES); do cp $(1)/eco/results/6_final.$$suffix $(1)/results/; done
 
-.PHONY: chan-eco top-eco
+.PHONY: chan-eco chan-eco-vt top-eco
 chan-eco:
 	$(call orfs,cre_chan,$(CHAN)) vars
 	$(call keep_flow_results,$(CHAN))
 	rm -rf $(CHAN)/eco
 	mkdir -p $(CHAN)/eco/logs
 	$(call eco_run,$(CHAN)) 2>&1 | tee $(CHAN)/eco/logs/eco.log
+	$(call orfs,cre_chan,$(CHAN)/eco) do-gds
+	$(call take_eco_results,$(CHAN))
+	$(MAKE) -f $(ROOT)/flow/Makefile chan-abstract
+
+# Threshold swaps on the routed partition (flow/scripts/eco_vt.tcl): the first
+# cell behind each port of ECO_VT_PORTS takes the next faster flavour.
+chan-eco-vt:
+	$(call orfs,cre_chan,$(CHAN)) vars
+	$(call keep_flow_results,$(CHAN))
+	rm -rf $(CHAN)/eco
+	mkdir -p $(CHAN)/eco/logs
+	$(call openroad,$(ROOT)/flow/scripts/eco_vt.tcl,$(CHAN),ECO_INPUT=$(CHAN)/results/6_final ECO_OUTPUT_DIR=$(CHAN)/eco/results ECO_VT_PORTS="$(ECO_VT_PORTS)") 2>&1 | tee $(CHAN)/eco/logs/eco_vt.log
 	$(call orfs,cre_chan,$(CHAN)/eco) do-gds
 	$(call take_eco_results,$(CHAN))
 	$(MAKE) -f $(ROOT)/flow/Makefile chan-abstract
