@@ -188,3 +188,39 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - 2 corner-spacing markers at sign-off
      - 4,117.3 um2 of cells
      - `partition ECO routed <014_chan_eco_route.rst>`_
+   * - 15
+     - ad3ea83, 25abd18
+     - cre_chan
+     - shift ECO with scan_en free, routed; whole sign-off
+     - -9.3 (c_log_rptr[5:6] into their synchroniser, behind shift hold buffers)
+     - -9.3
+     - -11.5
+     - shift met at SS and FF; 352 hold buffers
+     - 0
+     - 65 routing markers, 7 DRC markers, against wires the ECO route held
+     - 4,138.0 um2 of cells
+     - `shift ECO with the scan enable free <015_chan_eco_scan_en_free.rst>`_
+   * - 16
+     - 3567188
+     - cre_chan
+     - func and shift ECO, three marker rounds; whole sign-off
+     - -0.012
+     - -0.012
+     - -0.012
+     - met, worst +4.9 ps
+     - 0
+     - 4 corner-spacing markers; DRC clean
+     - 4,139.7 um2 of cells
+     - `func ECO with marker rounds <016_chan_eco_func_rounds.rst>`_
+   * - 17
+     - 29585e9, 2516683
+     - cre_top
+     - two ECOs on run 13's layout, two marker rounds; whole sign-off
+     - -32.5 at scan_out[38]
+     - met
+     - -32.5
+     - -9.0 ps at FF on 11 endpoints in u_drain (func and shift)
+     - 0
+     - 45 routing markers, 1 short, 2 DRC markers from the ECO's route
+     - 5,235.5 um2 of cells
+     - `top ECOs <017_top_eco.rst>`_
