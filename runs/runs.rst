@@ -224,3 +224,27 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - 45 routing markers, 1 short, 2 DRC markers from the ECO's route
      - 5,235.5 um2 of cells
      - `top ECOs <017_top_eco.rst>`_
+   * - 18
+     - b90534e
+     - cre_chan
+     - fourth marker round, threshold swap on two hold buffers; whole sign-off
+     - met
+     - met
+     - 0
+     - met
+     - 0
+     - 2 corner-spacing markers; DRC clean
+     - 4,139.7 um2 of cells; 63.9% final utilization
+     - `fourth round and threshold swap <018_chan_round4_vt.rst>`_
+   * - 19
+     - b90534e
+     - cre_chan
+     - fifth marker round; whole sign-off
+     - +0.46
+     - +0.46
+     - 0
+     - met, worst +4.9 ps at FF
+     - 0
+     - 0 router violations; routing, DRC and LVS clean; SIGNOFF PASS
+     - 4,139.7 um2 of cells; 63.9% final utilization
+     - `fifth marker round <019_chan_round5.rst>`_

@@ -9,11 +9,11 @@ cre_chan,exceptions,20
 cre_chan,hold_slack_ns,0.004852
 cre_chan,max_delays_ns,12.25
 cre_chan,period_ns,1
-cre_chan,power_mw,6.55542
+cre_chan,power_mw,6.55541
 cre_chan,setup_slack_ns,0.000464
 cre_chan,synth_cells,23406
 cre_chan,timed_endpoints,24050
-cre_chan,wire_length_um,115029
+cre_chan,wire_length_um,115035
 cre_top,bench_drain_words_per_cycle,1
 cre_top,bench_full_rate_lost,0
 cre_top,cell_area_um2,5235.53

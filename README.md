@@ -13,85 +13,92 @@ snapshot ahead of the log records stamped at or after it.
 
 ## Status
 
-This is the first full pass, not yet signed off. Both levels have been carried through
-scan, clock tree, routing and GDS and through the whole `signoff run`: the partition in
-run 14 (SIGNOFF FAIL: its shift-mode ECO is routed, and hold in shift mode behind the
-ring handshake's clock gates and two corner-spacing markers of the ECO's route remain),
-the top in run 13 (SIGNOFF FAIL: 22 checks pass, DRC, LVS, routing and IR drop among
-them; setup and hold on a few port paths and five slew pins remain, each in
-`signoff/pending`). The scan shift simulation passes through all 40 chains of the routed
-netlists (run 13).
+This is the first full pass. Both levels have been carried through scan, clock tree,
+routing, GDS and the whole `signoff run`, and then through timing ECOs on their routed
+databases: the partition in runs 15, 16, 18 and 19, the top in run 17. The partition
+(`cre_chan`) is signed off: run 19 is SIGNOFF PASS with 26 checks passing. The top is
+not: its run 17 is SIGNOFF FAIL with 22 checks passing (IR drop, bench, coverage,
+mutants, gate-level simulation among them); its ECO's route left 45 routing markers,
+one short and two DRC markers, and one scan output, eleven hold endpoints at FF and two
+slew pins miss. Each miss is in `signoff/pending` with its figure. The scan shift simulation passes through
+all 40 chains of the routed netlists (run 18's partition, run 17's top).
 
-Figures come from the runs in `runs/runs.rst`: the partition's layout, sign-off, bench,
-coverage and mutants from run 14 (run 10's layout with the ECO of commit ad3ea83); the
-top's layout, sign-off, bench, coverage, mutants and measurements from run 13 (commit
-da90dd6, on the partition's views of run 14). The CI run of commit f0ea138 passed
-(21 min 16 s in a clean clone); later commits change only the records, the pending list
-and this README. Timing is at SS (0.63 V, 100 C) with 5%
-OCV and the specification's uncertainty. The top's sign-off times the partitions by
-their views; flat timing across both levels is the project's own script.
+Figures come from the runs in `runs/runs.rst`: the partition's sign-off, bench, coverage,
+mutants and `make measure` figures from run 19 (the flow of commit b90534e; run 18's
+netlist, routed in a fifth ECO round); the top's sign-off from run 17 (commits 29585e9
+and 2516683, on the partition of run 16) and its measurements and flat timing from `make measure` on run
+17's layout with run 18's partition. The CI run of commit d69bbdb passed (20 min 43 s in
+a clean clone); later commits change only records, the pending list and this README.
+Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty. The
+top's sign-off times the partitions by their views; flat timing across both levels is
+the project's own script.
 
 | Target | Specification | cre_chan | cre_top | Run | State |
 |---|---|---|---|---|---|
-| setup slack after routing, func, SS | at least 0 | +32.7 ps | -35.0 ps on two scan-port outputs; flat -30.1 ps | 14, 13 | missed at the top |
-| hold slack after routing, func, SS / FF | at least 0 | +18.7 / +2.4 ps | met / -11.1 ps (scan inputs into the partitions); flat -16.6 / -16.6 ps | 14, 13 | missed at the top |
-| hold slack after routing, shift, SS / FF | at least 0 | -62.4 / -44.0 ps (behind the ring handshake's clock gates) | met / -8.4 ps (ring into a partition); outputs -61.4 / -49.3 ps | 14, 13 | missed |
-| insertion delay within a level | at most 350 ps | 183.1 (core), 281.4 (ech), 172.9 (ring) ps | 517.5 (core), 182.2 (ring) ps | 14, 13 | missed at the top (core_clk) |
-| unscheduled skew within a level | at most 80 ps | 14.2, 39.8, 11.3 ps | 129.1 (core), 16.5 (ring) ps | 14, 13 | missed at the top (core_clk) |
-| insertion and skew, top root to partition flops | 595 ps, 100 ps | | core 534.1 / 151.0 ps, ech 282.3 / 39.8 ps, ring 522.2 / 140.7 ps | 13 | insertion met, skew missed |
-| skew schedule offsets | within 20 ps, at most 150 ps | none scheduled | -167.6 ps at the SRAM clock pins for -100 ps | 13 | missed |
-| hold buffers | under 8% of cell area | 5.49% | 6.41% | 14, 13 | met |
-| SLVT share of cells | at most 32% | 12.7% | 21.9% | 14, 13 | met |
+| setup slack after routing, func, SS | at least 0 | +0.46 ps | -32.5 ps on one scan-port output; flat -27.8 ps | 19, 17 | missed at the top |
+| hold slack after routing, func, SS / FF | at least 0 | +18.8 / +4.9 ps | met / -9.0 ps (11 endpoints in `u_drain`); flat +18.8 / -9.0 ps | 19, 17 | missed at the top |
+| hold slack after routing, shift, SS / FF | at least 0 | +18.8 / +4.9 ps | met / -9.0 ps (the same endpoints); outputs met | 19, 17 | missed at the top |
+| insertion delay within a level | at most 350 ps | 186.0 (core), 284.9 (ech), 172.9 (ring) ps | 507.2 (core), 193.6 (ring) ps | 19, 17 | missed at the top (core_clk) |
+| unscheduled skew within a level | at most 80 ps | 15.3, 40.4, 11.2 ps | 114.0 (core), 15.4 (ring) ps | 19, 17 | missed at the top (core_clk) |
+| insertion and skew, top root to partition flops | 595 ps, 100 ps | | core 535.8 / 150.1 ps, ech 285.9 / 40.4 ps, ring 522.7 / 140.6 ps | 17 | insertion met, skew missed |
+| skew schedule offsets | within 20 ps, at most 150 ps | none scheduled | -76.7 ps at the SRAM clock pins for -100 ps | 17 | missed |
+| hold buffers | under 8% of cell area | 6.00% | 7.21% | 19, 17 | met |
+| SLVT share of cells | at most 32% | 12.5% | 21.5% | 19, 17 | met |
 | starting utilization | 58% partition, 52% top | 57.2% | 52.6% | 7 | met |
 | strip aspect ratio, channel between partitions | 6:1, at most 12 um | | 6.000:1 (541.08 x 90.18 um), 10.3 um | 7 | met |
-| static IR drop | 1.0% partition, 2.0% top | 0.09% | 0.92% (VDD), 1.20% (VSS) | 10, 13 | met |
-| router markers, DRC and LVS | none | 2 corner-spacing markers from the ECO's route; DRC and LVS clean | 0 router markers, routing, DRC and LVS clean | 14, 13 | open in the partition |
-| vectors and snapshots lost at full rate | 0 | 0 | 0 | 14, 13 | met |
-| drain words per core cycle with a backlog | at least 1.0 | 1.0 | 1.0 | 14, 13 | met |
-| mutants caught, all and control | 85%, 70% | 93.3%, 85.0% | 86.7%, 90.0% | 14, 13 | met |
-| line and branch coverage | 90% | 99.3%, 96.5% | 97.5%, 95.3% | 14, 13 | met |
-| sign-off | SIGNOFF PASS | FAIL: shift-mode hold and routing (24 checks pass) | FAIL: 22 checks pass, with DRC, LVS, routing and IR; macros, IR, LVS and clocks fail only on pending rows that no longer fail (removed since); slack and slew open; levels fail with the partition | 14, 13 | open |
+| static IR drop | 1.0% partition, 2.0% top | 0.09% | 0.92% (VDD), 1.20% (VSS) | 19, 17 | met |
+| router markers, DRC and LVS | none | 0 router violations; routing, DRC and LVS clean | 45 routing markers, 2 DRC markers, 1 short, from the ECO's route | 19, 17 | met in the partition |
+| vectors and snapshots lost at full rate | 0 | 0 | 0 | 19, 17 | met |
+| drain words per core cycle with a backlog | at least 1.0 | 1.0 | 1.0 | 19, 17 | met |
+| mutants caught, all and control | 85%, 70% | 93.3%, 85.0% | 86.7%, 90.0% | 19, 17 | met |
+| line and branch coverage | 90% | 99.3%, 96.5% | 97.5%, 95.3% | 19, 17 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks) | FAIL: 22 checks pass; slack, routing, DRC, LVS, the partition LEF in the top's database and levels fail, slew open | 19, 17 | passed in the partition, open at the top |
 
-Closed in this pass, by run 13's sign-off: the top's static IR drop (8.0% to 1.2%, with
-M6 and M7 straps every 2.7 um and the supply bumps modelled as 16 um pads), the two LVS
-shorts at the partitions' edges (routing obstructions over the partitions), the top's
-clock slew (repeaters on clock wires over 100 um) and the partition LEF in the top's
-database. The bank slices' constant logic is gone (600 slew misses to 5), the ring
-handshake's shift-mode hold went from -210.5 ps to met at SS, and the scan-port setup
-miss from -89.3 to -35.0 ps. The ECO stage now routes only the changed nets and their
-neighbours, holding every other wire as fixed shapes (12 minutes for the partition,
-where run 12's full reroute stopped after 1.5 h). Earlier passes closed the top's
-hold-buffer share, its starting utilization, a packer fault, the snapshot request in
-reset and the flow stages.
+Closed in this pass, by runs 15 to 19: the partition's sign-off, with its shift-mode
+hold (-62.4 ps on 25 gated endpoints, met since the flow leaves `scan_en` free in
+shift), its func setup behind those hold buffers (-9.3 ps, met after a func ECO and a
+threshold swap on the first hold buffer of two ports), its DRC markers and its 65
+routing markers; at the top, the shift-mode output hold (-61.4 ps), the hold misses into the partitions
+(-11.1 and -8.4 ps at FF), one of the two scan-output setup misses and three of the
+five slew pins. The ECO stage now repairs each mode in a session of its own before one
+route, routes only the nets whose pins changed, adds repeaters on long wires of failing
+setup paths, corrects the skew schedule on extracted wires, and checks the layout with
+the router's own checker after each route, routing both nets of each marker again in
+the next round (runs 16 and 17 record each change and the run that called for it).
 
 Open (each in `signoff/pending` with its figure):
-- Partition: hold in shift mode, -62.4 ps on 25 endpoints behind the ring handshake's
-  clock gates. The shift SDC held `scan_en` at 1 in the ECO, and OpenSTA passes no clock
-  edge through a clock gate whose test enable is held, so the ECO left those registers
-  unrepaired. The flow now leaves `scan_en` free in shift, and that ECO (352 hold
-  buffers, +19.7 ps at SS and +4.8 ps at FF after extraction, 0 router markers) is
-  routed but not yet signed off. The first ECO's route also left two corner-spacing
-  markers against wires that it held fixed.
-- Top timing (run 13): two scan-port outputs (-35.0 ps), hold at FF into the partitions
-  (-11.1 ps in func, -8.4 ps in shift), the top's ring_clk registers into the scan and
-  ring outputs in shift (-61.4 ps), and five pins at 337 ps against 320 ps of slew, for
-  the top's func and shift ECOs, which the full rebuild now runs but which have not
-  been run on the top.
-- Top clock tree: core_clk insertion 517.5 ps for 350 ps after three attempts (stock
+- Partition: nothing; its func setup margin is thin (+0.46 ps at the `c_log_rptr`
+  synchroniser inputs, behind the shift-mode hold buffers), and the top has not yet been
+  judged on the signed-off partition (its run 17 used run 16's).
+- Top (run 17), for the next top ECO: `scan_out[38]` setup -32.5 ps (the east
+  partition's scan output takes 307 ps from its clock; a buffer at its pin and two
+  repeaters are in); hold -9.0 ps at FF on 11 endpoints behind `u_drain`'s gated
+  `rep_clk` branch; two slew pins at 331 ps; 45 routing markers, one short and two DRC
+  markers that the marker rounds, stopped after the second for time, left; and the
+  partition LEF in the top's database, whose threshold-layer obstructions the
+  partition's ECOs changed (the next ECO reads the new LEF and moves the four
+  instances to it).
+- Top clock tree: core_clk insertion 507.2 ps for 350 ps after three attempts (stock
   tree, partition feed, SLVT buffers and gates); the tree builder's latency balancer
   puts up to six delay buffers on the gated branches, and the plan's M6 and M7 trunk is
-  not built. Skew 129.1 ps for 80 ps, and 151.0 ps from the top root to partition
-  flops for 100 ps. The SRAM offset overshot to -167.6 ps for -100 ps, since the
-  routed wires to the banks came out faster than their estimate.
-- Flat timing (run 13): func setup -30.1 ps and hold -16.6 ps, and a shift-mode hold
-  miss inside a partition's pointer synchroniser (-229.0 ps) that only the top's feed
-  in front of both clocks shows.
+  not built. Skew 114.0 ps for 80 ps, and 150.1 ps from the top root to partition
+  flops for 100 ps. The SRAM offset is -76.7 ps for -100 ps: the first ECO moved it
+  from -167.6 ps with delay buffers read without their new wires, and it came out late;
+  the skew step now estimates those wires but cannot yet take delay out of a late pin.
+- Flat timing (run 17 with run 18's partition): func setup -27.8 ps (the scan output)
+  and hold -9.0 ps at FF (the `u_drain` endpoints); in shift, hold -230.6 ps at SS
+  from a partition's ech_clk handshake register into its ring_clk synchroniser: in
+  shift every clock port carries the scan clock, and the top delivers the partition's
+  ring_clk registers' edge about 240 ps after its ech_clk registers' (522.7 against
+  285.9 ps from the root).
 
 Noticed and left: two partition mutants that no port can see (a one-cycle-early return
 to idle in the register state machine, and a delay of an operation that emits nothing),
 and two that need 2^32 lost vectors; a fifth inverts data that the CRC operation never
-uses. See run 4. The partition's shift-mode hold buffers slow `c_log_rptr` into its
-synchroniser, and func setup there fell from +123.5 to +32.7 ps.
+uses. See run 4. The router's checker counts markers that sign-off does not (single-net
+end-of-line keep-outs at pins), so the ECO's rounds route some nets that sign-off would
+pass. The top's power reads 85.4 mW in run 17 against 111.5 mW in run 13, on the same
+workload; the cause is not yet read.
 
 ## RTL freeze
 
