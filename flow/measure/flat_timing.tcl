@@ -80,6 +80,29 @@ foreach {check delay} $checks {
     [plain_name [get_property $worst endpoint]] [expr {$capture eq "" ? "-" : [get_name $capture]}]]
 }
 
+# In shift the scan enable selects SI, so the shift paths are those into SI
+# pins; the D pins' hold paths count in a capture cycle, and between clocks
+# that are asynchronous in func only where that cycle pulses them at once.
+# Both kinds are reported apart, from registers only, beside the worst hold
+# above, which stands: a port's budget here counts from the mean arrival of
+# all registers of its clock, partitions' included, unlike sign-off's at the
+# top, which reads the partitions by their views.
+if {$mode eq "shift"} {
+  set registers [all_registers]
+  set scan_inputs [get_pins -hierarchical -filter "lib_pin_name == SI"]
+  if {![llength $scan_inputs]} { error "no scan input pins" }
+  set data_inputs [get_pins -hierarchical -filter "lib_pin_name == D"]
+  foreach {kind pins} [list "scan inputs (SI)" $scan_inputs "data inputs (D)" $data_inputs] {
+    set worst ""
+    foreach end [find_timing_paths -path_delay min -from $registers -to $pins -sort_by_slack -group_path_count 1] {
+      if {$worst eq "" || [get_property $end slack] < [get_property $worst slack]} { set worst $end }
+    }
+    if {$worst eq ""} { error "no hold path into the $kind" }
+    report_figure $level "worst register hold slack into $kind" [format "%.1f ps" [get_property $worst slack]]
+    puts [format "          %s -> %s" [plain_name [get_property $worst startpoint]] [plain_name [get_property $worst endpoint]]]
+  }
+}
+
 # insertion delay and skew from the top's clock ports to the partitions' registers
 # The partition's ech_clk is the top's ech_clk_N, so the partition's schedule
 # rows name the clock without the quadrant.

@@ -376,9 +376,42 @@ if {$phase eq "repair"} {
     eco_skew_schedule $::env(ECO_SKEW_SCHEDULE)
     report_slack "after the skew schedule"
   }
+  # ECO_CLOCK_REPEATERS names clock pins, each with a buffer master and a
+  # fraction: a repeater of that master goes on the straight line from the
+  # pin's driver to the pin, at that fraction of the way, and drives the pin
+  # alone. A far port register's clock leaf (u_drain/drn_data[98], 140 um from
+  # its leaf buffer) read 160 ps of slew at TT without one (run 22), and
+  # 52.2 ps of port skew with a repeater beside the leaf buffer (run 21).
+  # The new net is a clock net, which the route puts on M4 and above.
+  set clock_repeaters 0
+  if {$first && [info exists ::env(ECO_CLOCK_REPEATERS)]} {
+    foreach {name master fraction} $::env(ECO_CLOCK_REPEATERS) {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} { utl::error FLW 963 "no single pin $name" }
+      if {![string is double -strict $fraction] || $fraction <= 0.0 || $fraction >= 1.0} {
+        utl::error FLW 964 "the repeater fraction for $name is $fraction, not between 0 and 1"
+      }
+      set net [get_nets -of_objects $pin]
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {[llength $driver] != 1} { utl::error FLW 965 "the net of $name has no single driver" }
+      lassign [pin_center $driver] x1 y1
+      lassign [pin_center $pin] x2 y2
+      set x [expr {$x1 + ($x2 - $x1) * $fraction}]
+      set y [expr {$y1 + ($y2 - $y1) * $fraction}]
+      set inst [insert_buffer -buffer_cell $master -load_pins [list $pin] -location [list $x $y] \
+        -buffer_name eco_clock_ -net_name eco_clock_net_]
+      set out [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]]
+      [$block findNet [get_full_name $out]] setSigType CLOCK
+      foreach p [get_pins -of_objects $inst] { est::estimate_parasitic_net [get_nets -of_objects $p] }
+      utl::report [format "eco: clock repeater %s (%s) at %.1f %.1f um for %s, %.0f um from %s" \
+        [get_full_name $inst] $master $x $y $name [expr {abs($x2 - $x1) + abs($y2 - $y1)}] [get_full_name $driver]]
+      incr clock_repeaters
+    }
+    report_slack "after $clock_repeaters clock repeaters"
+  }
   # The port budgets count from the clocks' mean arrivals when the SDC is read,
   # so it is read again once the tree has changed, as sign-off will read it.
-  if {$first && [info exists ::env(ECO_SKEW_SCHEDULE)]} {
+  if {$first && ([info exists ::env(ECO_SKEW_SCHEDULE)] || $clock_repeaters)} {
     read_sdc $::env(CRE_SDC)
     set_propagated_clock [all_clocks]
     report_slack "after the clock changes, the SDC read again"
@@ -423,15 +456,19 @@ if {$phase eq "repair"} {
   }
   if {$ported} { report_slack "after $ported buffers at block outputs" }
 
-  # A wire on a failing setup path that runs further than the repeater
-  # spacing from its driver to the path's next pin gets repeaters at even
-  # steps, which the repairs then size: they only resize and buffer on the
-  # estimate, which leaves long extracted wires as they are.
+  # A wire on a setup path that misses the repairs' setup margin and runs
+  # further than the repeater spacing (ECO_REPEATER_SPACING, um) from its
+  # driver to the path's next pin gets repeaters at even steps, which the
+  # repairs then size: they only resize and buffer on the estimate, which
+  # leaves long extracted wires as they are. The margin counts because the
+  # ECO's slack and sign-off's differ by a few ps after the route (+1.2 ps
+  # against -2.0 ps at scan_out[38] in run 21).
   set spacing [expr {[info exists ::env(ECO_REPEATER_SPACING)] ? $::env(ECO_REPEATER_SPACING) : 100.0}]
+  set margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0.0}]
   set repeaters 0
   set dbu [$block getDbUnitsPerMicron]
   sta::worst_slack_cmd max
-  foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+  foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 50 -endpoint_path_count 1] {
     # the search can return an empty path end
     if {$end eq "NULL"} continue
     set pins [lmap point [get_property $end points] { get_property $point pin }]
