@@ -409,9 +409,36 @@ if {$phase eq "repair"} {
     }
     report_slack "after $clock_repeaters clock repeaters"
   }
+  # ECO_MOVE_CELLS names cells, each with a place (x y in um) near which the
+  # legaliser puts it. The port register u_drain/drn_data[98] sat beside its
+  # data logic, 140 um from the leaf buffers of its gated clock, and that leaf
+  # wire either broke the clock slew limit or, with a repeater, its port skew
+  # (runs 21 to 23); its data and output paths had over 100 ps to spare.
+  set moved 0
+  if {$first && [info exists ::env(ECO_MOVE_CELLS)]} {
+    set dbu [$block getDbUnitsPerMicron]
+    foreach {name x y} $::env(ECO_MOVE_CELLS) {
+      set cell [get_cells -quiet $name]
+      if {[llength $cell] != 1} { utl::error FLW 966 "no single cell $name to move" }
+      set inst [sta::sta_to_db_inst $cell]
+      set name [$inst getName]
+      if {![string is double -strict $x] || ![string is double -strict $y]} { utl::error FLW 967 "$name: the place $x $y is not two numbers" }
+      lassign [$inst getLocation] x0 y0
+      $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        est::estimate_parasitic_net [get_nets [$net getName]]
+      }
+      utl::report [format "eco: %s moves from %.2f %.2f to %.2f %.2f um" $name [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] $x $y]
+      incr moved
+    }
+    report_slack "after $moved cells moved"
+  }
   # The port budgets count from the clocks' mean arrivals when the SDC is read,
   # so it is read again once the tree has changed, as sign-off will read it.
-  if {$first && ([info exists ::env(ECO_SKEW_SCHEDULE)] || $clock_repeaters)} {
+  if {$first && ([info exists ::env(ECO_SKEW_SCHEDULE)] || $clock_repeaters || $moved)} {
     read_sdc $::env(CRE_SDC)
     set_propagated_clock [all_clocks]
     report_slack "after the clock changes, the SDC read again"
@@ -524,6 +551,8 @@ if {$phase eq "repair"} {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     set name [$inst getName]
     if {![dict exists $before $name] || [footprint [lindex [dict get $before $name] 0]] ne [footprint [[$inst getMaster] getName]]} continue
+    # a moved cell is legalised too
+    if {[lindex [dict get $before $name] 1] ne [$inst getLocation]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
