@@ -214,7 +214,7 @@ keep_flow_results = cd $(1)/results && \
 # ECO_HOLD_MARGIN (ps) replaces the level's hold margin for the repairs.
 # ECO_SETUP_MARGIN (ps) replaces the level's setup margin for the repairs and
 # the repeater step, ECO_REMOVE_BUFFERS names buffers that are taken out,
-# ECO_CLOCK_REPEATERS gives clock pins a repeater ("pin master fraction" for
+# ECO_PIN_REPEATERS gives input pins a repeater ("pin master fraction" for
 # each), and ECO_REPEATER_SPACING (um, 100 by default) is the repeater step's
 # spacing on long wires of setup paths, ECO_MOVE_CELLS moves cells ("cell x y"
 # for each, in um), and ECO_UPPER_SLACK (ps, 20 by default) bounds the paths
@@ -224,7 +224,7 @@ keep_flow_results = cd $(1)/results && \
 # first route takes again. Block LEFs that changed since the routing are read
 # again by the first repair.
 # An ECO continues from the level's current results.
-eco_session = $(call openroad,$(ROOT)/flow/scripts/eco.tcl,$(1),ECO_PHASE=$(2) SKIP_BUFFER_REMOVAL=1 $(if $(ECO_HOLD_MARGIN),HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)) $(if $(ECO_REROUTE_FROM),ECO_REROUTE_FROM="$(abspath $(ECO_REROUTE_FROM))") $(if $(ECO_SETUP_MARGIN),SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)) $(if $(ECO_REMOVE_BUFFERS),ECO_REMOVE_BUFFERS="$(ECO_REMOVE_BUFFERS)") $(if $(ECO_CLOCK_REPEATERS),ECO_CLOCK_REPEATERS="$(ECO_CLOCK_REPEATERS)") $(if $(ECO_REPEATER_SPACING),ECO_REPEATER_SPACING=$(ECO_REPEATER_SPACING)) $(if $(ECO_MOVE_CELLS),ECO_MOVE_CELLS="$(ECO_MOVE_CELLS)") $(if $(ECO_UPPER_SLACK),ECO_UPPER_SLACK=$(ECO_UPPER_SLACK)) ECO_SKEW_SCHEDULE=$(ROOT)/flow/skew_schedule.csv ECO_INPUT=$(1)/results/6_final ECO_OUTPUT_DIR=$(1)/eco/results $(if $(3),CRE_SDC=$(abspath $(3))))
+eco_session = $(call openroad,$(ROOT)/flow/scripts/eco.tcl,$(1),ECO_PHASE=$(2) SKIP_BUFFER_REMOVAL=1 $(if $(ECO_HOLD_MARGIN),HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)) $(if $(ECO_REROUTE_FROM),ECO_REROUTE_FROM="$(abspath $(ECO_REROUTE_FROM))") $(if $(ECO_SETUP_MARGIN),SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)) $(if $(ECO_REMOVE_BUFFERS),ECO_REMOVE_BUFFERS="$(ECO_REMOVE_BUFFERS)") $(if $(ECO_PIN_REPEATERS),ECO_PIN_REPEATERS="$(ECO_PIN_REPEATERS)") $(if $(ECO_REPEATER_SPACING),ECO_REPEATER_SPACING=$(ECO_REPEATER_SPACING)) $(if $(ECO_MOVE_CELLS),ECO_MOVE_CELLS="$(ECO_MOVE_CELLS)") $(if $(ECO_UPPER_SLACK),ECO_UPPER_SLACK=$(ECO_UPPER_SLACK)) ECO_SKEW_SCHEDULE=$(ROOT)/flow/skew_schedule.csv ECO_INPUT=$(1)/results/6_final ECO_OUTPUT_DIR=$(1)/eco/results $(if $(3),CRE_SDC=$(abspath $(3))))
 # The route takes up to ECO_ROUNDS rounds: after each, a check of the layout
 # in a session of its own names the nets of the markers that the ECO caused,
 # and the next round routes them again.

@@ -376,22 +376,24 @@ if {$phase eq "repair"} {
     eco_skew_schedule $::env(ECO_SKEW_SCHEDULE)
     report_slack "after the skew schedule"
   }
-  # ECO_CLOCK_REPEATERS names clock pins, each with a buffer master and a
+  # ECO_PIN_REPEATERS names input pins, each with a buffer master and a
   # fraction: a repeater of that master goes on the straight line from the
   # pin's driver to the pin, at that fraction of the way, and drives the pin
-  # alone. A far port register's clock leaf (u_drain/drn_data[98], 140 um from
-  # its leaf buffer) read 160 ps of slew at TT without one (run 22), and
-  # 52.2 ps of port skew with a repeater beside the leaf buffer (run 21).
-  # The new net is a clock net, which the route puts on M4 and above.
+  # alone. Its new net takes the type of the old one. A far port register's
+  # clock leaf (u_drain/drn_data[98], 140 um from its leaf buffer) read 160 ps
+  # of slew at TT without one (run 22); once that register had moved towards
+  # its clock, its scan input's 194 um wire read 496 ps of slew at SS (run 24).
+  set pin_repeaters 0
   set clock_repeaters 0
-  if {$first && [info exists ::env(ECO_CLOCK_REPEATERS)]} {
-    foreach {name master fraction} $::env(ECO_CLOCK_REPEATERS) {
+  if {$first && [info exists ::env(ECO_PIN_REPEATERS)]} {
+    foreach {name master fraction} $::env(ECO_PIN_REPEATERS) {
       set pin [get_pins -quiet $name]
       if {[llength $pin] != 1} { utl::error FLW 963 "no single pin $name" }
       if {![string is double -strict $fraction] || $fraction <= 0.0 || $fraction >= 1.0} {
         utl::error FLW 964 "the repeater fraction for $name is $fraction, not between 0 and 1"
       }
       set net [get_nets -of_objects $pin]
+      set type [[$block findNet [get_full_name $net]] getSigType]
       set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
       if {[llength $driver] != 1} { utl::error FLW 965 "the net of $name has no single driver" }
       lassign [pin_center $driver] x1 y1
@@ -399,15 +401,16 @@ if {$phase eq "repair"} {
       set x [expr {$x1 + ($x2 - $x1) * $fraction}]
       set y [expr {$y1 + ($y2 - $y1) * $fraction}]
       set inst [insert_buffer -buffer_cell $master -load_pins [list $pin] -location [list $x $y] \
-        -buffer_name eco_clock_ -net_name eco_clock_net_]
+        -buffer_name eco_pin_ -net_name eco_pin_net_]
       set out [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]]
-      [$block findNet [get_full_name $out]] setSigType CLOCK
+      [$block findNet [get_full_name $out]] setSigType $type
       foreach p [get_pins -of_objects $inst] { est::estimate_parasitic_net [get_nets -of_objects $p] }
-      utl::report [format "eco: clock repeater %s (%s) at %.1f %.1f um for %s, %.0f um from %s" \
+      utl::report [format "eco: repeater %s (%s) at %.1f %.1f um for %s, %.0f um from %s" \
         [get_full_name $inst] $master $x $y $name [expr {abs($x2 - $x1) + abs($y2 - $y1)}] [get_full_name $driver]]
-      incr clock_repeaters
+      incr pin_repeaters
+      if {$type eq "CLOCK"} { incr clock_repeaters }
     }
-    report_slack "after $clock_repeaters clock repeaters"
+    report_slack "after $pin_repeaters repeaters on named pins"
   }
   # ECO_MOVE_CELLS names cells, each with a place (x y in um) near which the
   # legaliser puts it. The port register u_drain/drn_data[98] sat beside its
