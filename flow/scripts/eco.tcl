@@ -688,11 +688,13 @@ if {$phase eq "route"} {
     set block [ord::get_db_block]
     source $::env(LAYER_PARASITICS_FILE)
 
-    # new and resized cells
+    # new, resized and moved cells: a cell moved onto a held wire shorted with
+    # it in run 24, since only new and resized cells counted here
     set changed {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
-      if {![dict exists $before $name] || [footprint [lindex [dict get $before $name] 0]] ne [footprint [[$inst getMaster] getName]]} {
+      if {![dict exists $before $name] || [footprint [lindex [dict get $before $name] 0]] ne [footprint [[$inst getMaster] getName]]
+          || [lindex [dict get $before $name] 1] ne [$inst getLocation]} {
         lappend changed $inst
       }
     }
@@ -768,7 +770,7 @@ if {$phase eq "route"} {
     }
     record_shorted $output $shorted
     set reroute [concat [dict keys $touched] [dict keys $nearby] [dict keys $named]]
-    utl::report "eco: [llength $changed] cells new or resized, [dict size $touched] nets changed, [dict size $nearby] nets over or beside them, [dict size $named] nets named by earlier markers"
+    utl::report "eco: [llength $changed] cells new, resized or moved, [dict size $touched] nets changed, [dict size $nearby] nets over or beside them, [dict size $named] nets named by earlier markers"
   } else {
     if {![file exists $markers_file]} { utl::error FLW 948 "no check of the last route: $markers_file" }
     read_db $routed
