@@ -284,3 +284,27 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - routing, DRC and LVS clean; one clock pin's slew over at TT
      - 5,252.0 um2 of cells; 56.8% final utilization
      - `fifth top ECO <022_top_eco5.rst>`_
+   * - 23
+     - 7d78ca3
+     - cre_top
+     - sixth top ECO; whole sign-off
+     - -39.8 (scan output)
+     - met
+     - -39.8
+     - met, worst +6.5 ps at FF
+     - 0
+     - routing, DRC and LVS clean; one port register's clock 54.7 ps from the mean
+     - 5,253.0 um2 of cells
+     - `sixth top ECO <023_top_eco6.rst>`_
+   * - 24
+     - b74ea0e
+     - cre_top
+     - seventh top ECO (on run 22); whole sign-off
+     - +4.6
+     - met
+     - 0
+     - met, worst +6.1 ps at FF
+     - 0
+     - one M2 short between a moved register and a held wire; one scan input's slew over
+     - 5,251.9 um2 of cells
+     - `seventh top ECO <024_top_eco7.rst>`_
