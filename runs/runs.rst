@@ -308,3 +308,15 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - one M2 short between a moved register and a held wire; one scan input's slew over
      - 5,251.9 um2 of cells
      - `seventh top ECO <024_top_eco7.rst>`_
+   * - 25
+     - 0b268ff
+     - cre_top
+     - eighth top ECO; whole sign-off, SIGNOFF PASS
+     - +6.1 (scan output)
+     - met
+     - 0
+     - met, worst +6.1 ps at FF
+     - 0
+     - routing, DRC and LVS clean
+     - 5,252.3 um2 of cells; 56.8% final utilization
+     - `eighth top ECO <025_top_eco8.rst>`_

@@ -15,93 +15,106 @@ snapshot ahead of the log records stamped at or after it.
 
 This is the first full pass. Both levels have been carried through scan, clock tree,
 routing, GDS and the whole `signoff run`, and then through timing ECOs on their routed
-databases: the partition in runs 15, 16, 18 and 19, the top in runs 17 and 20 to 22. The
-partition (`cre_chan`) is signed off: run 19 is SIGNOFF PASS with 26 checks passing.
-The top is not: its run 22, on the signed-off partition, is SIGNOFF FAIL with 26 checks
-passing (hold, routing, DRC, LVS, port skew, IR drop, bench, coverage, mutants,
-gate-level simulation among them). Two items miss: one scan output by 7.7 ps of setup,
-and one clock pin's slew at TT (160 ps for 60 ps), at the far drain register whose
-clock repeater the last ECO took out to close its port skew. Each miss is in
-`signoff/pending` with its figure (routing fails only on a pending row that run 22
-closed). The scan shift simulation passes through all 40 chains of the routed netlists
-(run 18's partition, run 22's top).
+databases: the partition in runs 15, 16, 18 and 19, the top in runs 17 and 20 to 25.
+Both levels are signed off: the partition (`cre_chan`) by run 19 and the top
+(`cre_top`) by run 25, each SIGNOFF PASS, the top with 29 checks passing on
+the signed-off partition. Targets that `signoff` does not judge are measured by the
+project's own scripts (`make measure`), and four of them stay open at the top: the
+core_clk insertion delay and skew within the top, the skew from the top root to
+partition flops, and flat hold in shift mode. Each is in `signoff/pending` with its
+figure. The scan shift simulation passes through all 40 chains of the routed netlists
+(run 19's partition, run 25's top).
 
 Figures come from the runs in `runs/runs.rst`: the partition's sign-off, bench, coverage,
 mutants and `make measure` figures from run 19 (the flow of commit b90534e; run 18's
 netlist, routed in a fifth ECO round); the top's sign-off, `make measure` figures and
-flat timing from run 22 (the ECO stage of commit 88081d4 on run 21's layout, with run
-19's partition). The CI run of commit 93e9d9c passed (19 min 5 s in a clean clone);
-later commits change only records and this README.
+flat timing from run 25 (the ECO stage of commit 0b268ff on run 24's layout, with run
+19's partition). The CI run of commit 93e9d9c passed (19 min 5 s in a clean clone); the commits since
+then change the ECO stage, flat timing and the records, and wait for the next CI run.
 Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty. The
 top's sign-off times the partitions by their views; flat timing across both levels is
 the project's own script.
 
 | Target | Specification | cre_chan | cre_top | Run | State |
 |---|---|---|---|---|---|
-| setup slack after routing, func, SS | at least 0 | +0.46 ps | -7.7 ps (`scan_out[38]`, one endpoint); flat -4.6 ps | 19, 22 | missed at the top |
-| hold slack after routing, func, SS / FF | at least 0 | +18.8 / +4.9 ps | met, worst +3.0 ps at FF; flat +18.8 / +3.0 ps | 19, 22 | met |
-| hold slack after routing, shift, SS / FF | at least 0 | +18.8 / +4.9 ps | met; flat -233.5 / -181.2 ps | 19, 22 | met by sign-off; flat shift missed |
-| insertion delay within a level | at most 350 ps | 186.0 (core), 284.9 (ech), 172.9 (ring) ps | 511.0 (core), 193.6 (ring) ps | 19, 22 | missed at the top (core_clk) |
-| unscheduled skew within a level | at most 80 ps | 15.3, 40.4, 11.2 ps | 115.3 (core), 15.9 (ring) ps | 19, 22 | missed at the top (core_clk) |
-| insertion and skew, top root to partition flops | 595 ps, 100 ps | | core 538.8 / 152.9 ps, ech 285.9 / 40.4 ps, ring 523.5 / 141.5 ps | 22 | insertion met, skew missed |
-| skew schedule offsets | within 20 ps, at most 150 ps | none scheduled | -89.6 ps at the SRAM clock pins for -100 ps | 22 | met |
-| hold buffers | under 8% of cell area | 6.00% | 7.50% | 19, 22 | met |
-| SLVT share of cells | at most 32% | 12.5% | 21.3% | 19, 22 | met |
+| setup slack after routing, func, SS | at least 0 | +0.46 ps | +6.1 ps (`scan_out[38]`; +32.1 ps register to register); flat +10.0 ps | 19, 25 | met |
+| hold slack after routing, func, SS / FF | at least 0 | +18.8 / +4.9 ps | +29.6 / +9.0 ps; flat +18.8 / +4.9 ps | 19, 25 | met |
+| hold slack after routing, shift, SS / FF | at least 0 | +18.8 / +4.9 ps | +23.1 / +6.1 ps; flat -234.0 / -181.6 ps (scan inputs +18.8 / +5.4 ps) | 19, 25 | met by sign-off; flat shift missed on data inputs |
+| insertion delay within a level | at most 350 ps | 186.0 (core), 284.9 (ech), 172.9 (ring) ps | 511.2 (core), 193.6 (ring) ps | 19, 25 | missed at the top (core_clk) |
+| unscheduled skew within a level | at most 80 ps | 15.3, 40.4, 11.2 ps | 115.0 (core), 15.9 (ring) ps | 19, 25 | missed at the top (core_clk) |
+| insertion and skew, top root to partition flops | 595 ps, 100 ps | | core 539.2 / 153.3 ps, ech 285.9 / 40.4 ps, ring 523.4 / 141.4 ps | 25 | insertion met, skew missed |
+| skew schedule offsets | within 20 ps, at most 150 ps | none scheduled | -91.0 ps at the SRAM clock pins for -100 ps | 25 | met |
+| hold buffers | under 8% of cell area | 6.00% | 7.51% | 19, 25 | met |
+| SLVT share of cells | at most 32% | 12.5% | 21.3% | 19, 25 | met |
 | starting utilization | 58% partition, 52% top | 57.2% | 52.6% | 7 | met |
 | strip aspect ratio, channel between partitions | 6:1, at most 12 um | | 6.000:1 (541.08 x 90.18 um), 10.3 um | 7 | met |
-| static IR drop | 1.0% partition, 2.0% top | 0.09% | 0.92% (VDD), 1.20% (VSS) | 19, 22 | met |
-| router markers, DRC and LVS | none | 0 router violations; routing, DRC and LVS clean | routing, DRC and LVS clean | 19, 22 | met |
-| vectors and snapshots lost at full rate | 0 | 0 | 0 | 19, 22 | met |
-| drain words per core cycle with a backlog | at least 1.0 | 1.0 | 1.0 | 19, 22 | met |
-| mutants caught, all and control | 85%, 70% | 93.3%, 85.0% | 86.7%, 90.0% | 19, 22 | met |
-| line and branch coverage | 90% | 99.3%, 96.5% | 97.5%, 95.3% | 19, 22 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks) | FAIL: 26 checks pass; one scan output's setup and one clock pin's slew open | 19, 22 | passed in the partition, open at the top |
+| static IR drop | 1.0% partition, 2.0% top | 0.09% | 0.92% (VDD), 1.20% (VSS) | 19, 25 | met |
+| router markers, DRC and LVS | none | 0 router violations; routing, DRC and LVS clean | routing, DRC and LVS clean | 19, 25 | met |
+| vectors and snapshots lost at full rate | 0 | 0 | 0 | 19, 25 | met |
+| drain words per core cycle with a backlog | at least 1.0 | 1.0 | 1.0 | 19, 25 | met |
+| mutants caught, all and control | 85%, 70% | 93.3%, 85.0% | 86.7%, 90.0% | 19, 25 | met |
+| line and branch coverage | 90% | 99.3%, 96.5% | 97.5%, 95.3% | 19, 25 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks) | SIGNOFF PASS (29 checks) | 19, 25 | met |
 
-Closed in this pass, by runs 15 to 22: the partition's sign-off, with its shift-mode
+Closed in this pass, by runs 15 to 25: the partition's sign-off, with its shift-mode
 hold (-62.4 ps on 25 gated endpoints, met since the flow leaves `scan_en` free in
 shift), its func setup behind those hold buffers (-9.3 ps, met after a func ECO and a
 threshold swap on the first hold buffer of two ports), its DRC markers and its 65
 routing markers; at the top, hold in both modes at SS and FF (-61.4 ps on shift
 outputs, -11.1 and -8.4 ps into the partitions, -9.0 ps in `u_drain`), the top judged on
 the signed-off partition with its own LEF in the database, every slew pin, routing
-(45 markers in run 17), DRC and LVS (one short), port skew, and the SRAM clock offset
-(-89.6 ps for -100 ps). The ECO stage repairs each mode in a session of its own before
-one route, routes only the nets whose pins changed, adds repeaters on long wires of
-failing setup paths and routes those wires on M4 and above, sizes up buffers that
-drive pins over the slew limit, corrects the skew schedule on extracted wires in both
-directions, reads a changed block LEF again, takes named buffers out, and checks the
-layout with the router's own checker after each route, routing both nets of each
-marker again in the next round, shorted nets without their non-default rule (runs 16,
-17 and 20 to 22 record each change and the run that called for it).
+(45 markers in run 17), DRC and LVS (one short), port skew, the SRAM clock offset
+(-89.6 ps for -100 ps), the east partition's scan output `scan_out[38]` (-32.5 ps in
+run 17; met from run 24 on, +6.1 ps in run 25, once a redundant port buffer came out), and the far
+drain port register whose clock leaf wire broke either the clock slew limit or its
+port skew (moved towards its clock in run 24). The ECO stage repairs each mode in a
+session of its own before one route, routes only the nets whose pins changed, adds
+repeaters on long wires of failing setup paths and routes those wires on M4 and above,
+sizes up buffers that drive pins over the slew limit, corrects the skew schedule on
+extracted wires in both directions, reads a changed block LEF again, takes named
+buffers out, moves named cells, puts repeaters on named pins, and checks the layout
+with the router's own checker after each route, routing both nets of each marker
+again in the next round, shorted nets without their non-default rule (runs 16, 17 and
+20 to 25 record each change and the run that called for it).
 
 Open (each in `signoff/pending` with its figure):
-- Partition: nothing; its func setup margin is thin (+0.46 ps at the `c_log_rptr`
-  synchroniser inputs, behind the shift-mode hold buffers).
-- Top (run 22): `scan_out[38]` -7.7 ps (-2.0 ps in run 21; the last ECO's route of its
-  nets came out slower); the clock slew of `u_drain/drn_data[98]` at 160 ps at TT for
-  60 ps, since the last ECO took the repeater on its clock leaf out to close its port
-  skew (52.2 ps in run 21): a smaller repeater near the register is the next step.
-- Top clock tree: core_clk insertion 511.0 ps for 350 ps after three attempts (stock
+- Top clock tree: core_clk insertion 511.2 ps for 350 ps after three attempts (stock
   tree, partition feed, SLVT buffers and gates); the tree builder's latency balancer
   puts up to six delay buffers on the gated branches, and the plan's M6 and M7 trunk is
-  not built. Skew 115.3 ps for 80 ps, and 152.9 ps from the top root to partition
-  flops for 100 ps (run 22).
-- Flat timing (run 22 with run 19's partition): func setup -4.6 ps (the same scan
-  output); in shift, hold -233.5 ps at SS and -181.2 ps at FF from a partition's
-  ech_clk registers into its core_clk and ring_clk synchronisers. In shift every clock
-  port carries the scan clock, and the top delivers the partitions' core_clk and
-  ring_clk pins about 350 ps after the root, their ech_clk pins at once. Delaying the
-  ech_clk pins (run 20's first try) moves every quadrant port's timing by the same
-  amount, since the quadrant budgets count from the port's edge, and was taken out.
+  not built. Skew within the top 115.0 ps for 80 ps, spread over the ingresses' gated
+  rows behind 801 clock gates.
+- Top root to partition flops: skew 153.3 ps (core_clk) and 141.4 ps (ring_clk) for
+  100 ps. The partition feed reaches the west column's pins at 219 ps and the east
+  column's at 357 ps; equalising them costs hold into the west partitions or setup on
+  the scan inputs that cross the die to the east partitions.
+- Flat timing (run 25 with run 19's partition): in shift, hold -234.0 ps at SS and
+  -181.6 ps at FF, all on data inputs from a partition's ech_clk registers into its
+  core_clk and ring_clk synchronisers; the scan paths themselves hold (+18.8 ps at SS,
+  +5.4 ps at FF). In shift every clock port carries the scan clock, and the top
+  delivers the partitions' core_clk and ring_clk pins about 350 ps after the root,
+  their ech_clk pins at once. These paths count in a capture cycle that pulses the
+  quadrant and core clocks together. Delaying the ech_clk pins (run 20's first try)
+  moves every quadrant port's timing by the same amount, since the quadrant budgets
+  count from the port's edge, and was taken out.
+- Rebuild: `make signoff` rebuilds both levels from RTL and runs one ECO at each. The
+  signed-off layouts come from further ECOs on those databases, each recorded with its
+  command in `runs/` (the partition: runs 15 to 19; the top: runs 17 and 20 to 25),
+  some of them naming cells of that layout; since the ECO scripts changed between
+  them, a rebuild gives a new layout, which then needs its own ECOs and sign-off.
 
 Noticed and left: two partition mutants that no port can see (a one-cycle-early return
 to idle in the register state machine, and a delay of an operation that emits nothing),
 and two that need 2^32 lost vectors; a fifth inverts data that the CRC operation never
 uses. See run 4. The router's checker counts markers that sign-off does not (single-net
 end-of-line keep-outs at pins), so the ECO's rounds route some nets that sign-off would
-pass. The top's power read 85.4 mW in run 17 against 111.5 mW in run 13 and 111.6 mW in
-runs 20 to 22: run 17's sign-off counted the partitions without power (its partition, run 16,
-had not passed), and the four partitions' 6.555 mW each make up the difference.
+pass. The global router gives its clock layer range (M4 and above) only to clock nets
+that reach no register clock pin, so a repeater's net in front of a clock pin goes on M2
+and M3 (run 23). The placement estimate of an ECO's new long nets read 50 ps better
+than sign-off on the scan output in run 23, and 2x lower slew on the moved register's
+scan input in run 24. The top's power read 85.4 mW in run 17 against 111.5 mW in run
+13 and 111.6 mW in runs 20 to 25: run 17's sign-off counted the partitions without
+power (its partition, run 16, had not passed), and the four partitions' 6.555 mW each
+make up the difference.
 
 ## RTL freeze
 
