@@ -383,8 +383,13 @@ if {$phase eq "repair"} {
   # clock leaf (u_drain/drn_data[98], 140 um from its leaf buffer) read 160 ps
   # of slew at TT without one (run 22); once that register had moved towards
   # its clock, its scan input's 194 um wire read 496 ps of slew at SS (run 24).
+  # A pin named more than once gets a chain: each new repeater goes between the
+  # last one and the pin. The west partitions' core_clk and ring_clk pins take
+  # such chains so as to meet the east column's, which the feed reaches about
+  # 137 ps later (run 25).
   set pin_repeaters 0
   set clock_repeaters 0
+  set dbu [$block getDbUnitsPerMicron]
   if {$first && [info exists ::env(ECO_PIN_REPEATERS)]} {
     foreach {name master fraction} $::env(ECO_PIN_REPEATERS) {
       set pin [get_pins -quiet $name]
@@ -400,8 +405,33 @@ if {$phase eq "repair"} {
       lassign [pin_center $pin] x2 y2
       set x [expr {$x1 + ($x2 - $x1) * $fraction}]
       set y [expr {$y1 + ($y2 - $y1) * $fraction}]
-      set inst [insert_buffer -buffer_cell $master -load_pins [list $pin] -location [list $x $y] \
-        -buffer_name eco_pin_ -net_name eco_pin_net_]
+      set term [sta::sta_to_db_pin $pin]
+      if {[[[$term getInst] getMaster] isBlock]} {
+        # insert_buffer refuses a hardened block's pin (RSZ-3017), and the
+        # partition feed's nets are dont_touch: the repeater is made here
+        set old [$term getNet]
+        set held [$old isDoNotTouch]
+        set cell [[ord::get_db] findMaster $master]
+        if {$cell eq "NULL"} { utl::error FLW 968 "no master $master" }
+        set index 0
+        while {[$block findInst eco_pin_block_$index] ne "NULL"} { incr index }
+        set made [odb::dbInst_create $block $cell eco_pin_block_$index]
+        $made setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $made setPlacementStatus PLACED
+        set new [odb::dbNet_create $block eco_pin_block_net_$index]
+        $old setDoNotTouch 0
+        $term disconnect
+        $term connect $new
+        [$made findITerm A] connect $old
+        [$made findITerm Y] connect $new
+        $old setDoNotTouch $held
+        $new setDoNotTouch $held
+        global_connect
+        set inst [get_cells eco_pin_block_$index]
+      } else {
+        set inst [insert_buffer -buffer_cell $master -load_pins [list $pin] -location [list $x $y] \
+          -buffer_name eco_pin_ -net_name eco_pin_net_]
+      }
       set out [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]]
       [$block findNet [get_full_name $out]] setSigType $type
       foreach p [get_pins -of_objects $inst] { est::estimate_parasitic_net [get_nets -of_objects $p] }
