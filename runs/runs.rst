@@ -320,3 +320,15 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - routing, DRC and LVS clean
      - 5,252.3 um2 of cells; 56.8% final utilization
      - `eighth top ECO <025_top_eco8.rst>`_
+   * - 26
+     - 7f8380f
+     - cre_top
+     - ninth top ECO; whole sign-off, SIGNOFF PASS
+     - +7.2 (scan output)
+     - met
+     - 0
+     - met, worst +5.6 ps at FF
+     - 0
+     - routing, DRC and LVS clean
+     - 5,254.6 um2 of cells; 56.8% final utilization
+     - `ninth top ECO <026_top_eco9.rst>`_
