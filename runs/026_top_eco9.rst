@@ -48,7 +48,9 @@ checks passing: setup +7.2 ps at SS (``scan_out[38]``; +31.9 ps register to regi
 hold +28.3 ps (SS) and +6.3 ps (FF) in func and +22.6 ps and +5.6 ps in shift, the
 worst hold now at ``u_ch0/ring_i_dat[6]``; routing, DRC and LVS clean; port skew,
 clock slew (worst 42.3 ps), IR drop 0.92% (VDD) and 1.20% (VSS), bench, coverage,
-mutants and gate-level simulation pass. ``make scan`` passes all 40 chains.
+mutants and gate-level simulation pass. ``make scan`` passes all 40 chains, and
+``make -C flow handoff`` writes both levels' views from these layouts (the top's
+Liberty one corner a session).
 
 ``make measure`` on this layout: from the top root to partition flops, skew 75.6 ps
 (core_clk, from 153.3 ps) and 72.1 ps (ring_clk, from 141.4 ps), met, with insertion
