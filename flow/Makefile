@@ -209,7 +209,8 @@ keep_flow_results = cd $(1)/results && \
 	fi
 # ECO_SDCS names the modes' constraints that the repairs take in turn (the
 # level's func SDC by default), each in a session of its own; one route follows.
-# The first repair corrects the skew schedule on the extracted wires. No
+# The first repair makes the named edits below, then corrects the skew
+# schedule on the extracted wires. No
 # repair removes a buffer, since an earlier ECO's hold buffers are among them.
 # ECO_HOLD_MARGIN (ps) replaces the level's hold margin for the repairs.
 # ECO_SETUP_MARGIN (ps) replaces the level's setup margin for the repairs and

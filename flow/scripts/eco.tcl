@@ -369,13 +369,6 @@ if {$phase eq "repair"} {
   utl::report "eco: repair against [file tail $::env(CRE_SDC)]"
   report_slack before
 
-  # The skew schedule's offsets, read on the extracted wires, come first,
-  # since every repair after them times against the corrected tree.
-  if {$first && [info exists ::env(ECO_SKEW_SCHEDULE)]} {
-    source $::env(CRE_SCRIPTS)/eco_skew.tcl
-    eco_skew_schedule $::env(ECO_SKEW_SCHEDULE)
-    report_slack "after the skew schedule"
-  }
   # ECO_PIN_REPEATERS names input pins, each with a buffer master and a
   # fraction: a repeater of that master goes on the straight line from the
   # pin's driver to the pin, at that fraction of the way, and drives the pin
@@ -469,16 +462,11 @@ if {$phase eq "repair"} {
     }
     report_slack "after $moved cells moved"
   }
-  # The port budgets count from the clocks' mean arrivals when the SDC is read,
-  # so it is read again once the tree has changed, as sign-off will read it.
-  if {$first && ([info exists ::env(ECO_SKEW_SCHEDULE)] || $clock_repeaters || $moved)} {
-    read_sdc $::env(CRE_SDC)
-    set_propagated_clock [all_clocks]
-    report_slack "after the clock changes, the SDC read again"
-  }
   # ECO_REMOVE_BUFFERS names buffers that are taken out, such as a repeater
   # in front of one far port register's clock pin that sign-off finds 52.2 ps
-  # after the port registers' mean arrival, over the 50 ps allowed (run 21).
+  # after the port registers' mean arrival, over the 50 ps allowed (run 21),
+  # or the tree builder's delay buffers on the latest core_clk branches, whose
+  # registers arrive up to 115 ps after the earliest (run 26).
   if {$first && [info exists ::env(ECO_REMOVE_BUFFERS)]} {
     foreach name $::env(ECO_REMOVE_BUFFERS) {
       # named exactly, since remove_buffers without a match takes every buffer
@@ -491,6 +479,21 @@ if {$phase eq "repair"} {
     report_slack "after the named buffers were taken out"
   }
 
+  # The skew schedule's offsets, read on the extracted wires, come after the
+  # edits of the tree above and ahead of every repair, which then times
+  # against the corrected tree.
+  if {$first && [info exists ::env(ECO_SKEW_SCHEDULE)]} {
+    source $::env(CRE_SCRIPTS)/eco_skew.tcl
+    eco_skew_schedule $::env(ECO_SKEW_SCHEDULE)
+    report_slack "after the skew schedule"
+  }
+  # The port budgets count from the clocks' mean arrivals when the SDC is read,
+  # so it is read again once the tree has changed, as sign-off will read it.
+  if {$first && ([info exists ::env(ECO_SKEW_SCHEDULE)] || $clock_repeaters || $moved)} {
+    read_sdc $::env(CRE_SDC)
+    set_propagated_clock [all_clocks]
+    report_slack "after the clock changes, the SDC read again"
+  }
   # A hardened block's output is sized for the load of its own constraints.
   # Where a path from one misses setup, a buffer at the pin takes the top's
   # wire off it.
