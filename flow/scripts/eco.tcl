@@ -384,9 +384,21 @@ if {$phase eq "repair"} {
   set clock_repeaters 0
   set dbu [$block getDbUnitsPerMicron]
   if {$first && [info exists ::env(ECO_PIN_REPEATERS)]} {
+    # insert_buffer stops with EST-0104 once a block pin's repeater has been
+    # made with odb (run 28), so the pins of cells take theirs first
+    set cell_pins {}
+    set block_pins {}
     foreach {name master fraction} $::env(ECO_PIN_REPEATERS) {
       set pin [get_pins -quiet $name]
       if {[llength $pin] != 1} { utl::error FLW 963 "no single pin $name" }
+      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend block_pins $name $master $fraction
+      } else {
+        lappend cell_pins $name $master $fraction
+      }
+    }
+    foreach {name master fraction} [concat $cell_pins $block_pins] {
+      set pin [get_pins -quiet $name]
       if {![string is double -strict $fraction] || $fraction <= 0.0 || $fraction >= 1.0} {
         utl::error FLW 964 "the repeater fraction for $name is $fraction, not between 0 and 1"
       }
