@@ -403,14 +403,16 @@ if {$phase eq "repair"} {
         utl::error FLW 964 "the repeater fraction for $name is $fraction, not between 0 and 1"
       }
       set net [get_nets -of_objects $pin]
-      set type [[$block findNet [get_full_name $net]] getSigType]
+      # the net of the cell's pin in odb: inside a module, sta names the pin's
+      # net by its hierarchical name, which the flat block does not know
+      set term [sta::sta_to_db_pin $pin]
+      set type [[$term getNet] getSigType]
       set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
       if {[llength $driver] != 1} { utl::error FLW 965 "the net of $name has no single driver" }
       lassign [pin_center $driver] x1 y1
       lassign [pin_center $pin] x2 y2
       set x [expr {$x1 + ($x2 - $x1) * $fraction}]
       set y [expr {$y1 + ($y2 - $y1) * $fraction}]
-      set term [sta::sta_to_db_pin $pin]
       if {[[[$term getInst] getMaster] isBlock]} {
         # insert_buffer refuses a hardened block's pin (RSZ-3017), and the
         # partition feed's nets are dont_touch: the repeater is made here
@@ -437,8 +439,9 @@ if {$phase eq "repair"} {
         set inst [insert_buffer -buffer_cell $master -load_pins [list $pin] -location [list $x $y] \
           -buffer_name eco_pin_ -net_name eco_pin_net_]
       }
-      set out [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]]
-      [$block findNet [get_full_name $out]] setSigType $type
+      foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
+        if {[$iterm isOutputSignal]} { [$iterm getNet] setSigType $type }
+      }
       foreach p [get_pins -of_objects $inst] { est::estimate_parasitic_net [get_nets -of_objects $p] }
       utl::report [format "eco: repeater %s (%s) at %.1f %.1f um for %s, %.0f um from %s" \
         [get_full_name $inst] $master $x $y $name [expr {abs($x2 - $x1) + abs($y2 - $y1)}] [get_full_name $driver]]
