@@ -241,6 +241,15 @@ eco_run = ($(foreach sdc,$(or $(ECO_SDCS),-),$(call eco_session,$(1),repair,$(fi
 	$(call eco_session,$(1),finish,$(eco_last_sdc)))
 take_eco_results = for suffix in $(FINAL_FILES); do cp $(1)/eco/results/6_final.$$suffix $(1)/results/; done
 
+# What-if of core_clk tree edits on the routed top (flow/scripts/tree_whatif.tcl):
+# TREE_REMOVE names buffers to take out and TREE_REPEATERS pins to take a
+# BUFx12 in front; the report is reports/tree_whatif.txt. Nothing is written.
+TREE_INPUT ?= $(TOP)/results/6_final
+.PHONY: top-tree-whatif
+top-tree-whatif:
+	$(call orfs,cre_top,$(TOP)) vars
+	$(call openroad,$(ROOT)/flow/scripts/tree_whatif.tcl,$(TOP),TREE_INPUT=$(abspath $(TREE_INPUT)) TREE_REMOVE="$(TREE_REMOVE)" TREE_REPEATERS="$(TREE_REPEATERS)" CRE_SDC=$(ROOT)/constraints/cre_top.func.sdc) 2>&1 | tee $(TOP)/reports/tree_whatif.txt
+
 .PHONY: chan-eco chan-eco-vt top-eco
 chan-eco:
 	$(call orfs,cre_chan,$(CHAN)) vars
