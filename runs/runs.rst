@@ -332,3 +332,15 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - routing, DRC and LVS clean
      - 5,254.6 um2 of cells; 56.8% final utilization
      - `ninth top ECO <026_top_eco9.rst>`_
+   * - 27
+     - bd79072
+     - cre_top
+     - tenth top ECO; whole sign-off, SIGNOFF PASS
+     - +6.0 (scan output)
+     - met
+     - 0
+     - met, worst +5.8 ps at FF
+     - 0
+     - routing, DRC and LVS clean
+     - 5,255.5 um2 of cells; 56.8% final utilization
+     - `tenth top ECO <027_top_eco10.rst>`_

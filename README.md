@@ -15,20 +15,19 @@ snapshot ahead of the log records stamped at or after it.
 
 This is the first full pass. Both levels have been carried through scan, clock tree,
 routing, GDS and the whole `signoff run`, and then through timing ECOs on their routed
-databases: the partition in runs 15, 16, 18 and 19, the top in runs 17 and 20 to 26.
+databases: the partition in runs 15, 16, 18 and 19, the top in runs 17 and 20 to 27.
 Both levels are signed off: the partition (`cre_chan`) by run 19 and the top
-(`cre_top`) by run 26, each SIGNOFF PASS, the top with 29 checks passing on
+(`cre_top`) by run 27, each SIGNOFF PASS, the top with 29 checks passing on
 the signed-off partition. Targets that `signoff` does not judge are measured by the
 project's own scripts (`make measure`), and three of them stay open at the top: the
-core_clk insertion delay and skew within the top, and flat hold (in shift mode, and by
-0.3 ps at two ring inputs of one partition in func at FF). Each is in `signoff/pending` with its
-figure. The scan shift simulation passes through all 40 chains of the routed netlists
-(run 19's partition, run 26's top).
+core_clk insertion delay and skew within the top, and flat hold in shift mode. Each
+is in `signoff/pending` with its figure. The scan shift simulation passes through all 40
+chains of the routed netlists (run 19's partition, run 27's top).
 
 Figures come from the runs in `runs/runs.rst`: the partition's sign-off, bench, coverage,
 mutants and `make measure` figures from run 19 (the flow of commit b90534e; run 18's
 netlist, routed in a fifth ECO round); the top's sign-off, `make measure` figures and
-flat timing from run 26 (the ECO stage of commit 7f8380f on run 25's layout, with run
+flat timing from run 27 (the ECO stage of commit bd79072 on run 26's layout, with run
 19's partition). The CI run of commit 727cfd8 passed (15 min 12 s in a clean clone);
 later commits change only the records and this README.
 Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty. The
@@ -37,24 +36,24 @@ the project's own script.
 
 | Target | Specification | cre_chan | cre_top | Run | State |
 |---|---|---|---|---|---|
-| setup slack after routing, func, SS | at least 0 | +0.46 ps | +7.2 ps (`scan_out[38]`; +31.9 ps register to register); flat +14.5 ps | 19, 26 | met |
-| hold slack after routing, func, SS / FF | at least 0 | +18.8 / +4.9 ps | +28.3 / +6.3 ps; flat +18.8 / -0.3 ps (two ring inputs of `u_ch0`) | 19, 26 | met by sign-off; flat FF missed by 0.3 ps |
-| hold slack after routing, shift, SS / FF | at least 0 | +18.8 / +4.9 ps | +22.6 / +5.6 ps; flat -233.8 / -181.4 ps (scan inputs +18.8 / +5.4 ps) | 19, 26 | met by sign-off; flat shift missed on data inputs |
-| insertion delay within a level | at most 350 ps | 186.0 (core), 284.9 (ech), 172.9 (ring) ps | 511.6 (core), 193.6 (ring) ps | 19, 26 | missed at the top (core_clk) |
-| unscheduled skew within a level | at most 80 ps | 15.3, 40.4, 11.2 ps | 115.0 (core), 16.0 (ring) ps | 19, 26 | missed at the top (core_clk) |
-| insertion and skew, top root to partition flops | 595 ps, 100 ps | | core 539.0 / 75.6 ps, ech 285.9 / 40.4 ps, ring 523.5 / 72.1 ps | 26 | met |
-| skew schedule offsets | within 20 ps, at most 150 ps | none scheduled | -90.6 ps at the SRAM clock pins for -100 ps | 26 | met |
-| hold buffers | under 8% of cell area | 6.00% | 7.54% | 19, 26 | met |
-| SLVT share of cells | at most 32% | 12.5% | 21.3% | 19, 26 | met |
+| setup slack after routing, func, SS | at least 0 | +0.46 ps | +6.0 ps (`scan_out[38]`; +31.9 ps register to register); flat +14.7 ps | 19, 27 | met |
+| hold slack after routing, func, SS / FF | at least 0 | +18.8 / +4.9 ps | +28.8 / +7.1 ps; flat +18.8 / +4.9 ps | 19, 27 | met |
+| hold slack after routing, shift, SS / FF | at least 0 | +18.8 / +4.9 ps | +23.6 / +5.8 ps; flat -233.8 / -181.4 ps (scan inputs +18.8 / +5.4 ps) | 19, 27 | met by sign-off; flat shift missed on data inputs |
+| insertion delay within a level | at most 350 ps | 186.0 (core), 284.9 (ech), 172.9 (ring) ps | 510.7 (core), 193.7 (ring) ps | 19, 27 | missed at the top (core_clk) |
+| unscheduled skew within a level | at most 80 ps | 15.3, 40.4, 11.2 ps | 113.2 (core), 16.0 (ring) ps | 19, 27 | missed at the top (core_clk) |
+| insertion and skew, top root to partition flops | 595 ps, 100 ps | | core 539.0 / 75.6 ps, ech 285.9 / 40.4 ps, ring 523.5 / 72.1 ps | 27 | met |
+| skew schedule offsets | within 20 ps, at most 150 ps | none scheduled | -91.3 ps at the SRAM clock pins for -100 ps | 27 | met |
+| hold buffers | under 8% of cell area | 6.00% | 7.54% | 19, 27 | met |
+| SLVT share of cells | at most 32% | 12.5% | 21.3% | 19, 27 | met |
 | starting utilization | 58% partition, 52% top | 57.2% | 52.6% | 7 | met |
 | strip aspect ratio, channel between partitions | 6:1, at most 12 um | | 6.000:1 (541.08 x 90.18 um), 10.3 um | 7 | met |
-| static IR drop | 1.0% partition, 2.0% top | 0.09% | 0.92% (VDD), 1.20% (VSS) | 19, 26 | met |
-| router markers, DRC and LVS | none | 0 router violations; routing, DRC and LVS clean | routing, DRC and LVS clean | 19, 26 | met |
-| vectors and snapshots lost at full rate | 0 | 0 | 0 | 19, 26 | met |
-| drain words per core cycle with a backlog | at least 1.0 | 1.0 | 1.0 | 19, 26 | met |
-| mutants caught, all and control | 85%, 70% | 93.3%, 85.0% | 86.7%, 90.0% | 19, 26 | met |
-| line and branch coverage | 90% | 99.3%, 96.5% | 97.5%, 95.3% | 19, 26 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks) | SIGNOFF PASS (29 checks) | 19, 26 | met |
+| static IR drop | 1.0% partition, 2.0% top | 0.09% | 0.92% (VDD), 1.20% (VSS) | 19, 27 | met |
+| router markers, DRC and LVS | none | 0 router violations; routing, DRC and LVS clean | routing, DRC and LVS clean | 19, 27 | met |
+| vectors and snapshots lost at full rate | 0 | 0 | 0 | 19, 27 | met |
+| drain words per core cycle with a backlog | at least 1.0 | 1.0 | 1.0 | 19, 27 | met |
+| mutants caught, all and control | 85%, 70% | 93.3%, 85.0% | 86.7%, 90.0% | 19, 27 | met |
+| line and branch coverage | 90% | 99.3%, 96.5% | 97.5%, 95.3% | 19, 27 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks) | SIGNOFF PASS (29 checks) | 19, 27 | met |
 
 Closed in this pass, by runs 15 to 26: the partition's sign-off, with its shift-mode
 hold (-62.4 ps on 25 gated endpoints, met since the flow leaves `scan_en` free in
@@ -65,11 +64,13 @@ outputs, -11.1 and -8.4 ps into the partitions, -9.0 ps in `u_drain`), the top j
 the signed-off partition with its own LEF in the database, every slew pin, routing
 (45 markers in run 17), DRC and LVS (one short), port skew, the SRAM clock offset
 (-89.6 ps for -100 ps), the east partition's scan output `scan_out[38]` (-32.5 ps in
-run 17; met from run 24 on, +7.2 ps in run 26, once a redundant port buffer came out), and the far
+run 17; met from run 24 on, +6.0 ps in run 27, once a redundant port buffer came out), and the far
 drain port register whose clock leaf wire broke either the clock slew limit or its
 port skew (moved towards its clock in run 24), and the skew from the top root to
 partition flops (153.3 and 141.4 ps in run 25, 75.6 and 72.1 ps in run 26, once chains
-of BUFx2 delay the west partitions' clock pins towards the east column's). The ECO stage repairs each mode in a
+of BUFx2 delay the west partitions' clock pins towards the east column's), and flat func
+hold at FF (-0.3 ps at two ring inputs of `u_ch0` in run 26, +4.9 ps in run 27, once
+BUFx2 repeaters delay those inputs). The ECO stage repairs each mode in a
 session of its own before one route, routes only the nets whose pins changed, adds
 repeaters on long wires of failing setup paths and routes those wires on M4 and above,
 sizes up buffers that drive pins over the slew limit, corrects the skew schedule on
@@ -78,7 +79,7 @@ buffers out, moves named cells, puts repeaters and chains of them on named pins,
 pins among them, and checks the layout
 with the router's own checker after each route, routing both nets of each marker
 again in the next round, shorted nets without their non-default rule (runs 16, 17 and
-20 to 26 record each change and the run that called for it).
+20 to 27 record each change and the run that called for it).
 
 Open (each in `signoff/pending` with its figure):
 - Top clock tree: core_clk insertion 511.6 ps for 350 ps after three attempts (stock
@@ -86,7 +87,7 @@ Open (each in `signoff/pending` with its figure):
   puts up to six delay buffers on the gated branches, and the plan's M6 and M7 trunk is
   not built. Skew within the top 115.0 ps for 80 ps, spread over the ingresses' gated
   rows behind 801 clock gates.
-- Flat timing (run 26 with run 19's partition): in shift, hold -233.8 ps at SS and
+- Flat timing (run 27 with run 19's partition): in shift, hold -233.8 ps at SS and
   -181.4 ps at FF, all on data inputs from a partition's ech_clk registers into its
   core_clk and ring_clk synchronisers; the scan paths themselves hold (+18.8 ps at SS,
   +5.4 ps at FF). In shift every clock port carries the scan clock, and the top
@@ -94,12 +95,10 @@ Open (each in `signoff/pending` with its figure):
   their ech_clk pins at once. These paths count in a capture cycle that pulses the
   quadrant and core clocks together. Delaying the ech_clk pins (run 20's first try)
   moves every quadrant port's timing by the same amount, since the quadrant budgets
-  count from the port's edge, and was taken out. In func at FF, flat hold misses by
-  0.3 and 0.1 ps at two ring inputs of `u_ch0`, which sign-off reads at +6.3 ps
-  through the partition's view, since run 26 delayed the west ring_clk pins.
+  count from the port's edge, and was taken out. Flat timing in func is met.
 - Rebuild: `make signoff` rebuilds both levels from RTL and runs one ECO at each. The
   signed-off layouts come from further ECOs on those databases, each recorded with its
-  command in `runs/` (the partition: runs 15 to 19; the top: runs 17 and 20 to 26),
+  command in `runs/` (the partition: runs 15 to 19; the top: runs 17 and 20 to 27),
   some of them naming cells of that layout; since the ECO scripts changed between
   them, a rebuild gives a new layout, which then needs its own ECOs and sign-off.
 
@@ -113,7 +112,7 @@ that reach no register clock pin, so a repeater's net in front of a clock pin go
 and M3 (run 23). The placement estimate of an ECO's new long nets read 50 ps better
 than sign-off on the scan output in run 23, and 2x lower slew on the moved register's
 scan input in run 24. The top's power read 85.4 mW in run 17 against 111.5 mW in run
-13 and 111.6 mW in runs 20 to 26: run 17's sign-off counted the partitions without
+13 and 111.6 mW in runs 20 to 27: run 17's sign-off counted the partitions without
 power (its partition, run 16, had not passed), and the four partitions' 6.555 mW each
 make up the difference.
 
