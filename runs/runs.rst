@@ -344,3 +344,15 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - routing, DRC and LVS clean
      - 5,255.5 um2 of cells; 56.8% final utilization
      - `tenth top ECO <027_top_eco10.rst>`_
+   * - 28
+     - ab6305c
+     - cre_top
+     - eleventh top ECO (on run 26; core_clk tree edits); sign-off stopped after two checks failed
+     - +6.2 (scan output)
+     - met
+     - 0
+     - met, worst +6.5 ps at FF
+     - 0
+     - two corner-spacing markers; one pin 4.8 ps over the slew limit
+     - core_clk skew within the top 54.2 ps, insertion 475.1 ps
+     - `eleventh top ECO <028_top_eco11.rst>`_

@@ -15,7 +15,7 @@ snapshot ahead of the log records stamped at or after it.
 
 This is the first full pass. Both levels have been carried through scan, clock tree,
 routing, GDS and the whole `signoff run`, and then through timing ECOs on their routed
-databases: the partition in runs 15, 16, 18 and 19, the top in runs 17 and 20 to 27.
+databases: the partition in runs 15, 16, 18 and 19, the top in runs 17 and 20 to 28.
 Both levels are signed off: the partition (`cre_chan`) by run 19 and the top
 (`cre_top`) by run 27, each SIGNOFF PASS, the top with 29 checks passing on
 the signed-off partition. Targets that `signoff` does not judge are measured by the
@@ -82,11 +82,16 @@ again in the next round, shorted nets without their non-default rule (runs 16, 1
 20 to 27 record each change and the run that called for it).
 
 Open (each in `signoff/pending` with its figure):
-- Top clock tree: core_clk insertion 511.6 ps for 350 ps after three attempts (stock
-  tree, partition feed, SLVT buffers and gates); the tree builder's latency balancer
-  puts up to six delay buffers on the gated branches, and the plan's M6 and M7 trunk is
-  not built. Skew within the top 115.0 ps for 80 ps, spread over the ingresses' gated
-  rows behind 801 clock gates.
+- Top clock tree: core_clk insertion 510.7 ps for 350 ps after three attempts (stock
+  tree, partition feed, SLVT buffers and gates); the tree builder balances its branches
+  with 53 delay buffers, yet with all of them out the latest register still reads 509.1
+  ps (a what-if, `make -f flow/Makefile top-tree-whatif`), and the plan's M6 and M7
+  trunk, which needs the tree built again, is not built. Skew within the top 113.2 ps
+  for 80 ps in the signed-off layout, spread over the ingresses' gated rows behind 801
+  clock gates. Run 28 edited the tree on the routed layout (three delay buffers out,
+  seven BUFx12 in front of the earliest branches): 54.2 ps of skew and 475.1 ps of
+  insertion, on a layout that sign-off failed by one slew pin (4.8 ps over) and two
+  routing markers; run 29 repairs it.
 - Flat timing (run 27 with run 19's partition): in shift, hold -233.8 ps at SS and
   -181.4 ps at FF, all on data inputs from a partition's ech_clk registers into its
   core_clk and ring_clk synchronisers; the scan paths themselves hold (+18.8 ps at SS,
@@ -157,6 +162,7 @@ as signed off.
 | `make scan` | scan shift through every chain of both levels, from the final netlists |
 | `make fourstate` | four-state simulation of both levels in Icarus |
 | `make measure` | hold-buffer and SLVT share, insertion delay, skew and the schedule's offsets at each level, and flat timing across the levels |
+| `make -f flow/Makefile top-tree-whatif TREE_REMOVE=... TREE_REPEATERS=...` | a what-if of core_clk tree edits on the routed top (buffers out, a BUFx12 in front of named pins): slack at both corners and the registers' spread of clock arrival, before an ECO |
 | `make model` | both Murphi models (Debian package `rumur`), outside CI |
 | `make coverage` | line and branch coverage of the testbench |
 
