@@ -95,7 +95,7 @@ model or run that covers it. A second review of the plan added findings R1 to R4
        Run 17, after two ECOs in func and shift (the second at a 10 ps hold margin) and
        the SRAM clocks moved 91 ps later: 7.21% (met, with 0.8 points left). Run 21, after
        four ECOs, the last two at a 10 ps hold margin: 7.48% (met); run 22: 7.50% (met);
-       run 25, after eight ECOs: 7.51% (met); run 26: 7.54% (met); run 27: 7.54% (met)
+       run 25, after eight ECOs: 7.51% (met); run 26: 7.54% (met); run 27: 7.54% (met); run 29, after the tree edits of run 28: 7.66% (met)
    * - DR12
      - A repeated M6 trunk to registers 590 um from the root takes 348 to 408 ps.
      - medium
@@ -106,7 +106,7 @@ model or run that covers it. A second review of the plan added findings R1 to R4
        registers to match 411 gated branches; the M6 and M7 trunk is not built. Run
        13 (SLVT buffers and clock gates, global routing, placement parasitics): 372.4
        to 495.0 ps, with up to six of the tree builder's delay buffers on the gated
-       branches as well. Run 17 (``make measure`` after the top's ECOs): 507.2 ps; run 21: 511.9 ps; run 22: 511.0 ps; run 25: 511.2 ps; run 26: 511.6 ps; run 27: 510.7 ps; run 28, with three delay buffers out and seven BUFx12 in front of the earliest branches: 475.1 ps. Open
+       branches as well. Run 17 (``make measure`` after the top's ECOs): 507.2 ps; run 21: 511.9 ps; run 22: 511.0 ps; run 25: 511.2 ps; run 26: 511.6 ps; run 27: 510.7 ps; run 28, with three delay buffers out and seven BUFx12 in front of the earliest branches: 475.1 ps (skew within the top 54.2 ps, from 115.0); run 29: 474.5 ps, skew 55.5 ps. A what-if with all 53 delay buffers out still reads 509.1 ps. Open
    * - DR13
      - The kind, epoch and ``eos`` tags are lost when a word enters a 128-bit queue
        entry.

@@ -356,3 +356,15 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - two corner-spacing markers; one pin 4.8 ps over the slew limit
      - core_clk skew within the top 54.2 ps, insertion 475.1 ps
      - `eleventh top ECO <028_top_eco11.rst>`_
+   * - 29
+     - ab6305c
+     - cre_top
+     - twelfth top ECO (on run 28); whole sign-off, SIGNOFF PASS
+     - +6.0 (scan output)
+     - met
+     - 0
+     - met, worst +7.2 ps at FF
+     - 0
+     - routing, DRC and LVS clean
+     - 5,264.1 um2 of cells; 56.9% final utilization; core_clk skew within the top 55.5 ps
+     - `twelfth top ECO <029_top_eco12.rst>`_

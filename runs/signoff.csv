@@ -16,16 +16,16 @@ cre_chan,timed_endpoints,24050
 cre_chan,wire_length_um,115035
 cre_top,bench_drain_words_per_cycle,1
 cre_top,bench_full_rate_lost,0
-cre_top,cell_area_um2,5255.52
+cre_top,cell_area_um2,5264.08
 cre_top,core_area_um2,48114
 cre_top,die_area_um2,48794.6
 cre_top,excepted_endpoints,310
 cre_top,exceptions,14
-cre_top,hold_slack_ns,0.005831
+cre_top,hold_slack_ns,0.007215
 cre_top,max_delays_ns,11
 cre_top,period_ns,1
-cre_top,power_mw,111.634
-cre_top,setup_slack_ns,0.005973
+cre_top,power_mw,111.681
+cre_top,setup_slack_ns,0.005959
 cre_top,synth_cells,24863
 cre_top,timed_endpoints,33622
-cre_top,wire_length_um,356763
+cre_top,wire_length_um,356899

@@ -15,47 +15,47 @@ snapshot ahead of the log records stamped at or after it.
 
 This is the first full pass. Both levels have been carried through scan, clock tree,
 routing, GDS and the whole `signoff run`, and then through timing ECOs on their routed
-databases: the partition in runs 15, 16, 18 and 19, the top in runs 17 and 20 to 28.
+databases: the partition in runs 15, 16, 18 and 19, the top in runs 17 and 20 to 29.
 Both levels are signed off: the partition (`cre_chan`) by run 19 and the top
-(`cre_top`) by run 27, each SIGNOFF PASS, the top with 29 checks passing on
+(`cre_top`) by run 29, each SIGNOFF PASS, the top with 29 checks passing on
 the signed-off partition. Targets that `signoff` does not judge are measured by the
-project's own scripts (`make measure`), and three of them stay open at the top: the
-core_clk insertion delay and skew within the top, and flat hold in shift mode. Each
-is in `signoff/pending` with its figure. The scan shift simulation passes through all 40
-chains of the routed netlists (run 19's partition, run 27's top).
+project's own scripts (`make measure`), and two of them stay open at the top: the
+core_clk insertion delay within the top, and flat hold in shift mode. Each is in
+`signoff/pending` with its figure. The scan shift simulation passes through all 40
+chains of the routed netlists (run 19's partition, run 29's top).
 
 Figures come from the runs in `runs/runs.rst`: the partition's sign-off, bench, coverage,
 mutants and `make measure` figures from run 19 (the flow of commit b90534e; run 18's
 netlist, routed in a fifth ECO round); the top's sign-off, `make measure` figures and
-flat timing from run 27 (the ECO stage of commit bd79072 on run 26's layout, with run
-19's partition). The CI run of commit 89a0cc9 passed (18 min 54 s in a clean clone);
-later commits change only the records and this README.
+flat timing from run 29 (the ECO stage of commit ab6305c on run 28's layout, which run
+28 made from run 26's, with run 19's partition). The CI run of commit 89a0cc9 passed
+(18 min 54 s in a clean clone); later commits change only the records and this README.
 Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty. The
 top's sign-off times the partitions by their views; flat timing across both levels is
 the project's own script.
 
 | Target | Specification | cre_chan | cre_top | Run | State |
 |---|---|---|---|---|---|
-| setup slack after routing, func, SS | at least 0 | +0.46 ps | +6.0 ps (`scan_out[38]`; +31.9 ps register to register); flat +14.7 ps | 19, 27 | met |
-| hold slack after routing, func, SS / FF | at least 0 | +18.8 / +4.9 ps | +28.8 / +7.1 ps; flat +18.8 / +4.9 ps | 19, 27 | met |
-| hold slack after routing, shift, SS / FF | at least 0 | +18.8 / +4.9 ps | +23.6 / +5.8 ps; flat -233.8 / -181.4 ps (scan inputs +18.8 / +5.4 ps) | 19, 27 | met by sign-off; flat shift missed on data inputs |
-| insertion delay within a level | at most 350 ps | 186.0 (core), 284.9 (ech), 172.9 (ring) ps | 510.7 (core), 193.7 (ring) ps | 19, 27 | missed at the top (core_clk) |
-| unscheduled skew within a level | at most 80 ps | 15.3, 40.4, 11.2 ps | 113.2 (core), 16.0 (ring) ps | 19, 27 | missed at the top (core_clk) |
-| insertion and skew, top root to partition flops | 595 ps, 100 ps | | core 539.0 / 75.6 ps, ech 285.9 / 40.4 ps, ring 523.5 / 72.1 ps | 27 | met |
-| skew schedule offsets | within 20 ps, at most 150 ps | none scheduled | -91.3 ps at the SRAM clock pins for -100 ps | 27 | met |
-| hold buffers | under 8% of cell area | 6.00% | 7.54% | 19, 27 | met |
-| SLVT share of cells | at most 32% | 12.5% | 21.3% | 19, 27 | met |
+| setup slack after routing, func, SS | at least 0 | +0.46 ps | +6.0 ps (`scan_out[38]`; +36.6 ps register to register); flat +16.1 ps | 19, 29 | met |
+| hold slack after routing, func, SS / FF | at least 0 | +18.8 / +4.9 ps | +28.1 / +10.0 ps; flat +18.8 / +4.9 ps | 19, 29 | met |
+| hold slack after routing, shift, SS / FF | at least 0 | +18.8 / +4.9 ps | +21.4 / +7.2 ps; flat -232.3 / -180.6 ps (scan inputs +18.8 / +5.4 ps) | 19, 29 | met by sign-off; flat shift missed on data inputs |
+| insertion delay within a level | at most 350 ps | 186.0 (core), 284.9 (ech), 172.9 (ring) ps | 474.5 (core), 193.7 (ring) ps | 19, 29 | missed at the top (core_clk) |
+| unscheduled skew within a level | at most 80 ps | 15.3, 40.4, 11.2 ps | 55.5 (core), 16.0 (ring) ps | 19, 29 | met |
+| insertion and skew, top root to partition flops | 595 ps, 100 ps | | core 537.5 / 74.1 ps, ech 285.9 / 40.4 ps, ring 524.2 / 72.8 ps | 29 | met |
+| skew schedule offsets | within 20 ps, at most 150 ps | none scheduled | -88.5 ps at the SRAM clock pins for -100 ps | 29 | met |
+| hold buffers | under 8% of cell area | 6.00% | 7.66% | 19, 29 | met |
+| SLVT share of cells | at most 32% | 12.5% | 21.2% | 19, 29 | met |
 | starting utilization | 58% partition, 52% top | 57.2% | 52.6% | 7 | met |
 | strip aspect ratio, channel between partitions | 6:1, at most 12 um | | 6.000:1 (541.08 x 90.18 um), 10.3 um | 7 | met |
-| static IR drop | 1.0% partition, 2.0% top | 0.09% | 0.92% (VDD), 1.20% (VSS) | 19, 27 | met |
-| router markers, DRC and LVS | none | 0 router violations; routing, DRC and LVS clean | routing, DRC and LVS clean | 19, 27 | met |
-| vectors and snapshots lost at full rate | 0 | 0 | 0 | 19, 27 | met |
-| drain words per core cycle with a backlog | at least 1.0 | 1.0 | 1.0 | 19, 27 | met |
-| mutants caught, all and control | 85%, 70% | 93.3%, 85.0% | 86.7%, 90.0% | 19, 27 | met |
-| line and branch coverage | 90% | 99.3%, 96.5% | 97.5%, 95.3% | 19, 27 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks) | SIGNOFF PASS (29 checks) | 19, 27 | met |
+| static IR drop | 1.0% partition, 2.0% top | 0.09% | 0.92% (VDD), 1.20% (VSS) | 19, 29 | met |
+| router markers, DRC and LVS | none | 0 router violations; routing, DRC and LVS clean | routing, DRC and LVS clean | 19, 29 | met |
+| vectors and snapshots lost at full rate | 0 | 0 | 0 | 19, 29 | met |
+| drain words per core cycle with a backlog | at least 1.0 | 1.0 | 1.0 | 19, 29 | met |
+| mutants caught, all and control | 85%, 70% | 93.3%, 85.0% | 86.7%, 90.0% | 19, 29 | met |
+| line and branch coverage | 90% | 99.3%, 96.5% | 97.5%, 95.3% | 19, 29 | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks) | SIGNOFF PASS (29 checks) | 19, 29 | met |
 
-Closed in this pass, by runs 15 to 26: the partition's sign-off, with its shift-mode
+Closed in this pass, by runs 15 to 29: the partition's sign-off, with its shift-mode
 hold (-62.4 ps on 25 gated endpoints, met since the flow leaves `scan_en` free in
 shift), its func setup behind those hold buffers (-9.3 ps, met after a func ECO and a
 threshold swap on the first hold buffer of two ports), its DRC markers and its 65
@@ -64,36 +64,35 @@ outputs, -11.1 and -8.4 ps into the partitions, -9.0 ps in `u_drain`), the top j
 the signed-off partition with its own LEF in the database, every slew pin, routing
 (45 markers in run 17), DRC and LVS (one short), port skew, the SRAM clock offset
 (-89.6 ps for -100 ps), the east partition's scan output `scan_out[38]` (-32.5 ps in
-run 17; met from run 24 on, +6.0 ps in run 27, once a redundant port buffer came out), and the far
+run 17; met from run 24 on, +6.0 ps in run 29, once a redundant port buffer came out), and the far
 drain port register whose clock leaf wire broke either the clock slew limit or its
 port skew (moved towards its clock in run 24), and the skew from the top root to
 partition flops (153.3 and 141.4 ps in run 25, 75.6 and 72.1 ps in run 26, once chains
 of BUFx2 delay the west partitions' clock pins towards the east column's), and flat func
 hold at FF (-0.3 ps at two ring inputs of `u_ch0` in run 26, +4.9 ps in run 27, once
-BUFx2 repeaters delay those inputs). The ECO stage repairs each mode in a
+BUFx2 repeaters delay those inputs), and the core_clk skew within the top (115.0 ps in
+run 26, 55.5 ps in run 29, once run 28 took three of the tree builder's delay buffers
+off the latest branches and put a BUFx12 in front of seven of the earliest). The ECO
+stage repairs each mode in a
 session of its own before one route, routes only the nets whose pins changed, adds
 repeaters on long wires of failing setup paths and routes those wires on M4 and above,
 sizes up buffers that drive pins over the slew limit, corrects the skew schedule on
 extracted wires in both directions, reads a changed block LEF again, takes named
-buffers out, moves named cells, puts repeaters and chains of them on named pins, hardened blocks'
+buffers out (clock-tree buffers among them, ahead of the skew schedule's correction), moves named cells, puts repeaters and chains of them on named pins, hardened blocks'
 pins among them, and checks the layout
 with the router's own checker after each route, routing both nets of each marker
 again in the next round, shorted nets without their non-default rule (runs 16, 17 and
-20 to 27 record each change and the run that called for it).
+20 to 29 record each change and the run that called for it).
 
 Open (each in `signoff/pending` with its figure):
-- Top clock tree: core_clk insertion 510.7 ps for 350 ps after three attempts (stock
-  tree, partition feed, SLVT buffers and gates); the tree builder balances its branches
-  with 53 delay buffers, yet with all of them out the latest register still reads 509.1
-  ps (a what-if, `make -f flow/Makefile top-tree-whatif`), and the plan's M6 and M7
-  trunk, which needs the tree built again, is not built. Skew within the top 113.2 ps
-  for 80 ps in the signed-off layout, spread over the ingresses' gated rows behind 801
-  clock gates. Run 28 edited the tree on the routed layout (three delay buffers out,
-  seven BUFx12 in front of the earliest branches): 54.2 ps of skew and 475.1 ps of
-  insertion, on a layout that sign-off failed by one slew pin (4.8 ps over) and two
-  routing markers; run 29 repairs it.
-- Flat timing (run 27 with run 19's partition): in shift, hold -233.8 ps at SS and
-  -181.4 ps at FF, all on data inputs from a partition's ech_clk registers into its
+- Top clock tree: core_clk insertion 474.5 ps for 350 ps (run 29) after three attempts
+  (stock tree, partition feed, SLVT buffers and gates) and run 28's edits of the routed
+  tree (511.6 ps before). The tree builder balances its branches with 53 delay
+  buffers, yet with all of them out the latest register still reads 509.1 ps (a
+  what-if, `make -f flow/Makefile top-tree-whatif`), and the plan's M6 and M7 trunk,
+  which needs the tree built again from placement, is not built.
+- Flat timing (run 29 with run 19's partition): in shift, hold -232.3 ps at SS and
+  -180.6 ps at FF, all on data inputs from a partition's ech_clk registers into its
   core_clk and ring_clk synchronisers; the scan paths themselves hold (+18.8 ps at SS,
   +5.4 ps at FF). In shift every clock port carries the scan clock, and the top
   delivers the partitions' core_clk and ring_clk pins about 350 ps after the root,
@@ -103,7 +102,7 @@ Open (each in `signoff/pending` with its figure):
   count from the port's edge, and was taken out. Flat timing in func is met.
 - Rebuild: `make signoff` rebuilds both levels from RTL and runs one ECO at each. The
   signed-off layouts come from further ECOs on those databases, each recorded with its
-  command in `runs/` (the partition: runs 15 to 19; the top: runs 17 and 20 to 27),
+  command in `runs/` (the partition: runs 15 to 19; the top: runs 17 and 20 to 29),
   some of them naming cells of that layout; since the ECO scripts changed between
   them, a rebuild gives a new layout, which then needs its own ECOs and sign-off.
 
@@ -116,8 +115,11 @@ pass. The global router gives its clock layer range (M4 and above) only to clock
 that reach no register clock pin, so a repeater's net in front of a clock pin goes on M2
 and M3 (run 23). The placement estimate of an ECO's new long nets read 50 ps better
 than sign-off on the scan output in run 23, and 2x lower slew on the moved register's
-scan input in run 24. The top's power read 85.4 mW in run 17 against 111.5 mW in run
-13 and 111.6 mW in runs 20 to 27: run 17's sign-off counted the partitions without
+scan input in run 24. The what-if of run 28's tree edits read 68.2 ps of skew and the routed layout
+54.2 ps, since the what-if estimates the changed nets by placement; that ECO's route,
+among dense clock leaves with the tree's double-spacing rule, took four rounds and 2 h
+20 min (run 28). The top's power read 85.4 mW in run 17 against 111.5 mW in run
+13 and 111.6 mW in runs 20 to 27 (111.7 mW in run 29): run 17's sign-off counted the partitions without
 power (its partition, run 16, had not passed), and the four partitions' 6.555 mW each
 make up the difference.
 
