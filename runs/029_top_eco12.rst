@@ -50,7 +50,8 @@ hold +28.1 ps (SS) and +10.0 ps (FF) in func and +21.4 ps and +7.2 ps in shift (
 latter at ``ring_o_dat[1]``); routing, DRC and LVS clean; the worst slew 315.9 ps
 against 320 ps; clock slew 42.7 ps, core_clk port skew 21.0 ps; IR drop 0.92% (VDD) and
 1.20% (VSS); bench, coverage (97.5% lines, 95.3% branches), mutants (86.7%, 90.0%) and
-gate-level simulation pass; 5,264.1 um2 of cells. ``make scan`` passes all 40 chains.
+gate-level simulation pass; 5,264.1 um2 of cells. ``make scan`` passes all 40 chains,
+and ``make -C flow handoff`` writes both levels' views from these layouts.
 
 ``make measure`` on this layout: core_clk skew within the top 55.5 ps (met; 115.0 ps in
 run 26) and insertion 474.5 ps (missed; 511.6 ps in run 26); hold buffers 7.66%, SLVT

@@ -28,8 +28,8 @@ Figures come from the runs in `runs/runs.rst`: the partition's sign-off, bench, 
 mutants and `make measure` figures from run 19 (the flow of commit b90534e; run 18's
 netlist, routed in a fifth ECO round); the top's sign-off, `make measure` figures and
 flat timing from run 29 (the ECO stage of commit ab6305c on run 28's layout, which run
-28 made from run 26's, with run 19's partition). The CI run of commit 89a0cc9 passed
-(18 min 54 s in a clean clone); later commits change only the records and this README.
+28 made from run 26's, with run 19's partition). The CI run of commit 7f0b94c passed
+(14 min 48 s in a clean clone); later commits change only the records and this README.
 Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty. The
 top's sign-off times the partitions by their views; flat timing across both levels is
 the project's own script.
