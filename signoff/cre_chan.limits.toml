@@ -35,3 +35,8 @@ name = ["scan_clk"]
 modes = ["shift"]
 period_ns = 10.0                 # 100 MHz, scan shift only
 uncertainty_ns = [0.008, 0.0]    # hold 8 ps; no setup figure is given for scan_clk
+
+# Outline frozen at RTL freeze: 173.232 x 38.88 um, from 58% starting utilization on the synthesised area.
+[[goal]]
+figure = "die_area_um2"
+max = 6735.27

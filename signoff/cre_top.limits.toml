@@ -77,3 +77,8 @@ max = 0
 [[goal]]
 figure = "bench_drain_words_per_cycle"
 min = 1.0
+
+# Outline frozen at RTL freeze: 541.08 x 90.18 um, a 6:1 strip at 52% starting utilization of the top.
+[[goal]]
+figure = "die_area_um2"
+max = 48794.6
