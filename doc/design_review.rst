@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it. Each
 finding below was accepted and the plan carries its fix. The last column names the test,
-model or run that covers it. A second review of the plan added findings R1 to R4.
+model or run that covers it. A second review of the plan added findings R1 to R4, and a
+review of the revision that followed the first full pass added DR16 to DR19.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +157,54 @@ model or run that covers it. A second review of the plan added findings R1 to R4
      - The restarted shift is discarded, and no new request is made before its last
        bit. Each accepted ``beat_snap`` gives one record.
      - bench run ``framing``
+   * - DR16
+     - ``drn_valid`` is the AND of the output valid and the registered ready, and the
+       same net feeds the grant logic. At placement the port path took 396 ps at SS
+       with the drain in the east channel. With the drain's registers at x = 367 um,
+       about 175 um more wire (about 105 ps) lands on a budget of 1000 - 550 - 30 =
+       420 ps.
+     - high
+     - The port gets a gate of its own at the east edge of the drain region, which
+       drives only the repeated port wire.
+     - the drain port paths at SS in the sign-off of a clean ``make signoff`` run, with
+       the port path before and after in its record. That run has not been made. Open
+   * - DR17
+     - With the drain about 370 um from the root, run 31's trunk reaches it at about
+       250 ps on global-routing parasitics. Each of the drain's clock gates drives 131
+       registers through two buffer levels under the gate, which cost about 165 ps, so
+       the latest register lands near 415 ps against 350 ps. In run 31 global routing
+       did not converge with every clock net that reaches no register held to M6 and
+       M7.
+     - high
+     - The drain's large gates are split into clones of at most about 16 registers,
+       fed from taps on the trunk's last stage and placed among their registers. Only
+       the nets between trunk stages are held to M6 and M7. The supply grid stays as
+       it is, since each 2.7 um period of M6 leaves about 30 free tracks.
+     - the top's insertion delay at the tree stage and at global routing, judged before
+       any detailed route as runs 30 and 31 judged the earlier trunks, and
+       ``make measure`` on the routed top of a clean ``make signoff`` run. Neither
+       has been run on this fix. Open
+   * - DR18
+     - The synchronisers' first stages are scan flops on the chains, so a shift-mode
+       exception on them would be wrong. In shift the top delivers a partition's core_clk
+       and ring_clk pins about 350 ps after its ech_clk pins, and in a capture pulse
+       a first stage takes the new Gray bit 232 ps inside its hold window.
+     - critical
+     - No exception. The partition's shift constraints give its core_clk and ring_clk
+       pins the later arrival that the top delivers in shift, so the partition's hold
+       repair adds delay at the first-stage data inputs that cross from ech_clk.
+     - flat timing in shift at SS and FF (``make measure``) on a clean
+       ``make signoff`` run, which has not been made. Run 29, before the fix, reads
+       -232.3 ps at SS and -180.6 ps at FF. Open
+   * - DR19
+     - ``make signoff`` runs every step in series. The partition to GDS takes about
+       1.3 h, its ECO 0.9 h, the top before routing 0.5 h, the top's detailed route
+       2.6 to 4.3 h, its ECO route 1.3 to 2.3 h and sign-off 1 h, which is 8 to 10
+       hours in all.
+     - high
+     - Both modes are repaired before one detailed route. The top is placed and routed
+       on the partition's routed views while the partition's ECO and sign-off run
+       beside it. The thread count is pinned, and the stages and their times are
+       recorded.
+     - the stage times of a clean ``make signoff`` run in its record. That run has not
+       been made. Open
