@@ -13,97 +13,153 @@ Clocks and resets
 .. list-table::
    :header-rows: 1
 
-   * - Clock
-     - Period
-     - Ports clocked by it
+   * - Port at the top
+     - Port in the partition
+     - Width
+     - Dir
+     - Function
    * - ``core_clk``
-     - 1.000 ns
-     - ``drn_*``, partition core side (``c_*``)
+     - ``core_clk``
+     - 1
+     - in
+     - core clock, 1.000 ns, for ``drn_*`` and the partition core side (``c_*``)
    * - ``ech_clk_0`` to ``ech_clk_3``
-     - 1.250 ns
-     - ``chN_*`` of quadrant N
+     - ``ech_clk``
+     - 1
+     - in
+     - quadrant clock, 1.250 ns, for ``chN_*`` (``q_*`` in the partition)
    * - ``ring_clk``
-     - 10.0 ns
-     - ``ring_i_*``, ``ring_o_*``
-   * - ``scan_clk``
-     - 10.0 ns
-     - every clock port in shift mode, ``scan_*``
+     - ``ring_clk``
+     - 1
+     - in
+     - register ring clock, 10.0 ns, for ``ring_i_*`` and ``ring_o_*``
+   * - ``core_rst_n``
+     - ``core_rst_n``
+     - 1
+     - in
+     - core-domain reset, active low
+   * - ``ech_rst_n_0`` to ``ech_rst_n_3``
+     - ``ech_rst_n``
+     - 1
+     - in
+     - reset of quadrant N's domain, active low
+   * - ``ring_rst_n``
+     - ``ring_rst_n``
+     - 1
+     - in
+     - ring-domain reset, active low
 
 The functional clocks are asynchronous to each other. A quadrant clock may stop at any
 time and restart later. ``core_clk`` and ``ring_clk`` run whenever the block is in use.
+In shift mode the test controller drives ``scan_clk`` (10.0 ns) onto every clock port.
 
-Each clock domain has an active-low reset port: ``core_rst_n``, ``ring_rst_n`` and
-``ech_rst_n_0`` to ``ech_rst_n_3``. A reset asserts at once, with the domain clock running
-or stopped, and is released on the domain clock two edges after the port rises. A reset
-must be held low for at least two periods of its own clock: 2 ns for ``core_rst_n``,
-2.5 ns for ``ech_rst_n_N`` and 20 ns for ``ring_rst_n``. The clock need not run during
-the reset. Logic of a domain whose clock is stopped stays in reset until that clock has
-given two edges after the reset is released.
+A reset asserts at once, with the domain clock running or stopped. An input port takes
+no transfer on the first edge of its clock after the assertion or later. An output whose
+valid is high when the reset asserts still delivers its word on that edge, and none
+follows until the port leaves reset. The logic behind a port leaves reset on the second
+edge of its clock after the last reset that holds it rises, and the port takes its
+first transfer on the third. A reset must be held low for at least two periods of its
+own clock: 2 ns for ``core_rst_n``, 2.5 ns for ``ech_rst_n_N`` and 20 ns for
+``ring_rst_n``. The clock need not run during the reset, and logic whose clock is
+stopped stays in reset until that clock has given the two edges.
 
 A channel is the partition of quadrant N together with its queues, tables and counts in
-the top. What each reset clears:
+the top. Its quadrant side is held in reset by ``ech_rst_n_N`` and by ``core_rst_n``. Its
+core side in the partition leaves reset only after its quadrant side has left reset and
+that has been brought to ``core_clk`` through two flops, so a core reset during a stopped
+quadrant clock keeps the channel's FIFO closed until that clock has run. Its core side
+in the top leaves reset on the second ``core_clk`` edge after both resets rise, which
+is never later than the partition's core side.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
      - Clears
-     - Leaves running
+     - Does not touch
    * - ``ech_rst_n_N``
-     - channel N whole: receiver, encoder, packer, FIFO, its configuration and status
-       registers, its two queues, its tables and its drain counts
-     - other channels, the drain port, the ring
+     - channel N whole: receiver, encoder, packer, FIFO, its ech and core registers,
+       its two queues, its tables and its drain counts
+     - other channels, the drain pipeline and port, the ring, ``SNAPQ_HIGH_N``,
+       ``LOGQ_HIGH_N`` and ``DRAIN_WORDS``
    * - ``core_rst_n``
-     - every channel whole, the scheduler, the drain pipeline and port, the top's
-       registers
-     - the ring (accesses to core and quadrant registers return ``NOCLK`` meanwhile)
+     - every channel whole, its ech registers included, the scheduler, the bank slices,
+       the drain pipeline and port, the top's registers
+     - the ring stops and ``RING_ERR`` at each stop
    * - ``ring_rst_n``
-     - every ring stop and packet in flight, the ring side of every register handshake
-     - capture and drain
+     - every ring stop and packet in flight, the ring side of every register handshake,
+       ``RING_ERR`` at each stop
+     - capture and drain, every ech and core register
 
-Reads of channel N that the scheduler granted before the reset complete normally and
-their words leave on the drain port. A channel leaves reset only when both its quadrant
-side and its core side have left reset, so a core reset during a stopped quadrant clock
-keeps the channel's FIFO closed until that clock has run. No port accepts a transfer
-while the logic behind it is in reset. While channel N is in reset, ``chN_*`` inputs are
-ignored and ``chN_snap_req`` is low.
+What each reset does to transfers in progress is given under Contention.
 
 Quadrant interface
 ------------------
 
-Each channel has the ports below at the top, with the prefix ``chN_``. The partition has
-the same ports with the prefix ``q_``. All are timed on the quadrant's ``ech_clk``.
+Each channel has the ports below. They are timed on the quadrant's clock, ``ech_clk_N``
+at the top and ``ech_clk`` in the partition.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
+   * - Port at the top
+     - Port in the partition
+     - Width
      - Dir
+     - In reset
      - Function
    * - ``chN_chain[15:0]``
+     - ``q_chain[15:0]``
+     - 16
      - in
-     - one bit of each of the 16 shadow chains
+     - ignored
+     - one bit of each of the 16 shadow chains, chain l on bit l
    * - ``chN_chain_vld``
+     - ``q_chain_vld``
+     - 1
      - in
+     - ignored
      - the chain bits are valid in this cycle
    * - ``chN_chain_first``
+     - ``q_chain_first``
+     - 1
      - in
-     - the first bit of a snapshot shift (with ``chN_chain_vld``)
+     - ignored
+     - the first bit of a snapshot shift (with ``chain_vld``)
    * - ``chN_beat[15:0]``
+     - ``q_beat[15:0]``
+     - 16
      - in
+     - ignored
      - one 16-bit beat of the primary inputs
    * - ``chN_beat_vld``
+     - ``q_beat_vld``
+     - 1
      - in
+     - ignored
      - the beat is valid in this cycle
    * - ``chN_beat_first``
+     - ``q_beat_first``
+     - 1
      - in
-     - the first beat of a vector (with ``chN_beat_vld``)
+     - ignored
+     - the first beat of a vector (with ``beat_vld``)
    * - ``chN_beat_snap``
+     - ``q_beat_snap``
+     - 1
      - in
-     - the vector that starts here is the captured one (with ``chN_beat_first``)
+     - ignored
+     - the vector that starts here is the captured one (with ``beat_first``)
    * - ``chN_snap_req``
+     - ``q_snap_req``
+     - 1
      - out
+     - 0 at once
      - a snapshot is requested
+
+Every input is registered before it meets logic. ``snap_req`` is a register gated by the
+channel's quadrant-side reset, so it falls as soon as the reset asserts, even with the
+clock stopped.
 
 Vectors
 ^^^^^^^
@@ -129,15 +185,17 @@ a stamp of at least 16 by default), provided that all of these hold:
 * the snapshot queue has room for a whole record at the current ``SNAP_LEN``.
 
 A request that falls due while ``SNAP_EN`` is set and one of the last two conditions
-fails is deferred and counted once in ``SNAP_DEFER``. It is raised as soon as the conditions hold. The request
+fails, or while a discarded shift is still being counted (below), is deferred and
+counted once in ``SNAP_DEFER``. It is raised as soon as the conditions hold. The request
 stays high until the quadrant answers it.
 
 The quadrant answers by setting ``beat_snap`` together with ``beat_first`` on the first
 beat of a later vector. That vector's stamp S is the snapshot's stamp, and the
 ``SNAP_LEN`` in force when the request was raised is the snapshot's length. ``snap_req``
-falls within two cycles, because the port is registered on both sides. A request stays
-high if ``SNAP_EN`` is cleared after it was raised. A ``beat_snap`` while no request is pending, or without
-``beat_first``, is ignored and sets ``SNAP_UNREQUESTED``.
+falls on the edge after the one that samples ``beat_snap``, so it is still high in the
+cycle after the answer. A request stays high if ``SNAP_EN`` is cleared after it was
+raised. A ``beat_snap`` while no request is pending, or without ``beat_first``, is
+ignored and sets ``SNAP_UNREQUESTED``.
 
 After ``beat_snap`` (in the same cycle or later), the quadrant shifts ``SNAP_LEN`` bits on
 every chain in cycles marked with ``chain_vld``, and marks the first with
@@ -163,27 +221,45 @@ logged whole.
 Drain port
 ----------
 
+The drain port is timed on ``core_clk``.
+
 .. list-table::
    :header-rows: 1
 
    * - Port
+     - Width
      - Dir
+     - In reset
      - Function
    * - ``drn_data[127:0]``
+     - 128
      - out
+     - held
      - one queue word
    * - ``drn_chan[1:0]``
+     - 2
      - out
+     - held
      - the channel of the word
    * - ``drn_kind``
+     - 1
      - out
+     - held
      - 1 for a snapshot-stream word, 0 for a log-stream word
    * - ``drn_valid``
+     - 1
      - out
+     - 0
      - a word is delivered in this cycle
    * - ``drn_ready``
+     - 1
      - in
+     - ignored
      - the fabric can take a word in the next cycle
+
+``drn_data``, ``drn_chan`` and ``drn_kind`` have no reset. They hold the last word
+delivered and are unknown from power-up until the first, so they are read only with
+``drn_valid``.
 
 The port has a ready latency of one cycle. The fabric drives ``drn_ready`` high in a
 cycle to allow a word in the next cycle. The block raises ``drn_valid`` only in a cycle
@@ -191,11 +267,14 @@ that follows a cycle with ``drn_ready`` high, and every cycle with ``drn_valid``
 delivers one word, which the fabric must take. With ``drn_ready`` held high and words
 queued, the port delivers one word in every core cycle.
 
-A read takes six core cycles from its grant to ``drn_valid`` when the port is free.
+A read takes six core cycles from its grant to ``drn_valid`` when the port is free. A
+queue word can be granted from the cycle after its bank write is granted, which is at
+the earliest two cycles after its ``c_vld`` cycle, so a word reaches the port at the
+earliest nine core cycles after it leaves its partition.
 
 Each channel has two streams, snapshot and log, and the words of one stream leave in the
 order in which they were written. The streams of one channel and of different channels
-interleave in any order that keeps the ordering rule.
+interleave in the order of the drain's grants, which keeps the ordering rule.
 
 Ordering rule
 ^^^^^^^^^^^^^
@@ -271,16 +350,14 @@ counts as a word, and so do words in the FIFO. Otherwise the vector is dropped a
 counted in ``VEC_DROP``, and the open record is closed at once. Dropped vectors are
 reported by one loss record for each run of consecutive drops, written as soon as the
 log queue has room for it and always before the next vector. A loss record carries the
-epoch in force when it is written. A loss record written while no log record is open is
-followed by padding, so that it never waits in the packer.
+epoch in force when it is written. It is not followed by padding, so its last fields
+share a word with the next record and leave with it, or at the next close.
 
 The packer holds two complete vectors. While the core side holds ``c_rdy`` low and the
 FIFO is full, a vector that completes with both held is also dropped, counted in
-``VEC_DROP`` and reported by a loss record in the same way. The top lowers ``c_rdy``
-only for a few cycles at a time and never fills the FIFO in the testbench's runs, so
-this is seen in the partition's own bench. A close
-request (snapshot start, ``FLUSH`` or the idle time-out) takes effect after the newest
-vector that had completed when it was made, even while the packer waits for the FIFO.
+``VEC_DROP`` and reported by a loss record in the same way. A close request (snapshot
+start, ``FLUSH`` or the idle time-out) takes effect after the newest vector that had
+completed when it was made, even while the packer waits for the FIFO.
 
 The change mask of a vector compares it with the previous complete vector, whether that
 vector was logged or dropped. After a drop, a beat that has not changed since the
@@ -323,18 +400,48 @@ bytes in stream order. An aborted snapshot carries the bit-wise inverse of its C
 Register ring
 -------------
 
+The ring ports have the same names at both levels and are timed on ``ring_clk``. In the
+partition, ``ring_i_*`` comes from the stop before it and ``ring_o_*`` goes to the stop
+after it.
+
 .. list-table::
    :header-rows: 1
 
    * - Port
+     - Width
      - Dir
+     - In reset
      - Function
-   * - ``ring_i_dat[7:0]``, ``ring_i_vld``, ``ring_i_sop``
+   * - ``ring_i_dat[7:0]``
+     - 8
      - in
-     - flits from the ring master
-   * - ``ring_o_dat[7:0]``, ``ring_o_vld``, ``ring_o_sop``
+     - ignored
+     - a flit from the ring master
+   * - ``ring_i_vld``
+     - 1
+     - in
+     - ignored
+     - the flit is valid in this cycle
+   * - ``ring_i_sop``
+     - 1
+     - in
+     - ignored
+     - the flit is the first of a packet
+   * - ``ring_o_dat[7:0]``
+     - 8
      - out
-     - flits returned to the ring master
+     - 0
+     - a flit returned to the ring master
+   * - ``ring_o_vld``
+     - 1
+     - out
+     - 0
+     - the flit is valid in this cycle
+   * - ``ring_o_sop``
+     - 1
+     - out
+     - 0
+     - the flit is the first of a packet
 
 A packet is eight flits, each in a cycle with ``vld`` high, the first with ``sop``.
 
@@ -370,61 +477,76 @@ The executing stop writes the status flit, and for a read also the data flits.
    * - ``0x01`` OK
      - done
    * - ``0x02`` NOCLK
-     - the register's domain did not answer within 16 ``ring_clk`` cycles, or is in
-       reset; a read returns data 0, and a write may or may not take effect
+     - The register's domain did not answer within 16 ``ring_clk`` cycles, or was in
+       reset when the request reached it. A read returns data 0, and a write may or may
+       not take effect.
    * - ``0x03`` REFUSED
-     - a write of a value that the register does not accept; nothing changes
+     - a write to a read-only register, or of a value that ``SNAP_LEN`` or
+       ``SNAP_INTERVAL`` does not accept. Nothing changes.
    * - ``0x04`` BADADDR
-     - no such register, or an unknown command; nothing changes
+     - no such register, or an unknown command. Nothing changes.
 
-The master sends a packet only after the previous one has returned. Flits that arrive at
-a stop while it holds a packet are discarded, and so are flits before a ``sop``. A
-packet returns within 150 ``ring_clk`` cycles.
+The master sends a packet only after the previous one has returned. A packet returns
+within 150 ``ring_clk`` cycles.
+
+Registers belong to their clock domain, and its reset returns them to their reset
+values. Counters saturate at their largest value. REFUSED sets ``RING_ERR`` bit 0 and
+BADADDR sets bit 1. Bits of a write outside a register's field are ignored, except at
+``SNAP_LEN`` and ``SNAP_INTERVAL``. In the Access columns, R is read-only, RW is
+read and write, RW1C clears the bits written as 1, and RWC clears the whole register on
+a write of any value.
 
 Partition registers
 ^^^^^^^^^^^^^^^^^^^
 
-Configuration and status registers belong to their clock domain, and its reset returns
-them to their reset values. Counters saturate at their largest value. A write to a
-read-only register, or of a value with bits set outside the register's field, is
-REFUSED and sets ``RING_ERR`` bit 0.
+The ech-domain registers are also cleared by ``core_rst_n``, and ``WORDS_OUT`` by
+``ech_rst_n``.
 
 .. list-table::
    :header-rows: 1
 
    * - Addr
      - Name
+     - Bits
      - Domain
      - Access
      - Reset
      - Content
    * - 0x00
      - ``ID``
+     - 31:0
      - ring
      - R
      - ``0x43524543``
      - channel stop
    * - 0x01
      - ``SNAP_LEN``
+     - 8:0
      - ech
      - RW
      - 256
-     - bits 8:0; 64, 128, 192 or 256, else REFUSED
+     - snapshot length in chain bits. A write of other than 64, 128, 192 or 256 is
+       REFUSED.
    * - 0x02
      - ``SNAP_INTERVAL``
+     - 15:0
      - ech
      - RW
      - 16
-     - bits 15:0; at least 16, else REFUSED
+     - vectors between snapshots. A write of less than 16 or of more than 16 bits is
+       REFUSED.
    * - 0x03
      - ``CTRL``
+     - 1:0
      - ech
      - RW
      - 1
-     - bit 0 ``SNAP_EN``; bit 1 ``FLUSH`` (write 1 to close and pad the log stream,
-       reads 0); a write sets both bits, so a flush with snapshots on writes 3
+     - bit 0 ``SNAP_EN``, bit 1 ``FLUSH``. A write of 1 to ``FLUSH`` closes and pads
+       the log stream, and ``FLUSH`` reads 0. A write sets both bits, so a flush with
+       snapshots on writes 3.
    * - 0x04
      - ``ERR``
+     - 3:0
      - ech
      - RW1C
      - 0
@@ -432,42 +554,49 @@ REFUSED and sets ``RING_ERR`` bit 0.
        bit 3 ``SNAP_UNREQUESTED``
    * - 0x05
      - ``STAMP_LO``
+     - 31:0
      - ech
      - R
      - 0
      - stamp of the next vector, bits 31:0
    * - 0x06
      - ``STAMP_HI``
+     - 7:0
      - ech
      - R
      - 0
-     - bits 39:32 in bits 7:0
+     - stamp of the next vector, bits 39:32
    * - 0x07
      - ``SNAP_COUNT``
+     - 31:0
      - ech
      - R
      - 0
      - snapshots accepted
    * - 0x08
      - ``SNAP_DEFER``
+     - 31:0
      - ech
      - R
      - 0
      - snapshot requests deferred
    * - 0x09
      - ``VEC_DROP``
+     - 31:0
      - ech
      - R
      - 0
      - vectors dropped
    * - 0x10
      - ``WORDS_OUT``
+     - 31:0
      - core
      - R
      - 0
      - words handed to the top
    * - 0x20
      - ``RING_ERR``
+     - 1:0
      - ring
      - RW1C
      - 0
@@ -476,53 +605,65 @@ REFUSED and sets ``RING_ERR`` bit 0.
 Top registers
 ^^^^^^^^^^^^^
 
+The levels and high-water marks count the words whose bank write has been granted and
+whose read has not. A level is cleared with its channel, while the high-water marks and
+``DRAIN_WORDS`` are cleared only by ``core_rst_n``.
+
 .. list-table::
    :header-rows: 1
 
    * - Addr
      - Name
+     - Bits
      - Domain
      - Access
      - Reset
      - Content
    * - 0x00
      - ``ID``
+     - 31:0
      - ring
      - R
      - ``0x43524554``
      - top stop
    * - 0x01 + N
      - ``SNAPQ_LEVEL_N``
+     - 8:0
      - core
      - R
      - 0
-     - words in the snapshot queue of channel N
+     - words in the snapshot queue of channel N, 0 to 256
    * - 0x05 + N
      - ``LOGQ_LEVEL_N``
+     - 6:0
      - core
      - R
      - 0
-     - words in the log queue of channel N
+     - words in the log queue of channel N, 0 to 64
    * - 0x09 + N
      - ``SNAPQ_HIGH_N``
+     - 8:0
      - core
-     - RW1C
+     - RWC
      - 0
-     - highest level of that snapshot queue; a write of any value clears it
+     - highest level of that snapshot queue since the last clear
    * - 0x0D + N
      - ``LOGQ_HIGH_N``
+     - 6:0
      - core
-     - RW1C
+     - RWC
      - 0
-     - highest level of that log queue; a write of any value clears it
+     - highest level of that log queue since the last clear
    * - 0x11
      - ``DRAIN_WORDS``
+     - 31:0
      - core
      - R
      - 0
      - words delivered on the drain port
    * - 0x20
      - ``RING_ERR``
+     - 1:0
      - ring
      - RW1C
      - 0
@@ -531,48 +672,268 @@ Top registers
 Test ports
 ----------
 
-``scan_en`` selects shift in every scan flop and enables every clock gate.
-``scan_in[39:0]`` and ``scan_out[39:0]`` are the chain ends: bits 7 to 0 for the top,
-then eight for each channel from ch0. In shift mode the test controller drives
-``scan_clk`` onto every clock port. Each chain holds flops of one clock domain.
+.. list-table::
+   :header-rows: 1
+
+   * - Port at the top
+     - Port in the partition
+     - Width
+     - Dir
+     - Clock
+     - Function
+   * - ``scan_en``
+     - ``scan_en``
+     - 1
+     - in
+     - static
+     - selects shift in every scan flop and enables every clock gate
+   * - ``scan_in[39:0]``
+     - ``scan_in[7:0]``
+     - 40, 8
+     - in
+     - ``scan_clk``
+     - chain inputs
+   * - ``scan_out[39:0]``
+     - ``scan_out[7:0]``
+     - 40, 8
+     - out
+     - ``scan_clk``
+     - chain outputs
+
+At the top, bits 7 to 0 of ``scan_in`` and ``scan_out`` are the top's own chains, then
+eight for each channel from ch0, which are the partition's chains. Each chain holds
+flops of one clock domain. The chains are stitched at scan insertion, so in the RTL
+``scan_out`` is 0 and ``scan_in`` is not used. ``scan_en`` is held at 1 in shift mode
+and at 0 in functional mode, and has no reset.
 
 Partition core-side interface
 -----------------------------
 
 This interface joins each partition to the top and is not seen at the block's ports.
+It is timed on ``core_clk``.
 
 .. list-table::
    :header-rows: 1
 
    * - Port
+     - Width
      - Dir
+     - In reset
      - Function
-   * - ``c_data[127:0]``, ``c_kind[1:0]``, ``c_epoch[1:0]``, ``c_eos``
+   * - ``c_data[127:0]``
+     - 128
      - out
-     - one FIFO word: kind 1 snapshot, 2 log; epoch modulo 4; last word of a snapshot
+     - 0
+     - data of one FIFO word
+   * - ``c_kind[1:0]``
+     - 2
+     - out
+     - 0
+     - 1 for a snapshot word, 2 for a log word
+   * - ``c_epoch[1:0]``
+     - 2
+     - out
+     - 0
+     - the word's epoch modulo 4
+   * - ``c_eos``
+     - 1
+     - out
+     - 0
+     - the last word of a snapshot
    * - ``c_vld``
+     - 1
      - out
+     - 0
      - a word is sent in this cycle
    * - ``c_rdy``
+     - 1
      - in
+     - ignored
      - the top can take a word in the cycle after next
    * - ``c_snap_rptr[8:0]``
+     - 9
      - in
-     - snapshot queue read pointer, Gray code, ``core_clk``
+     - ignored
+     - snapshot queue read pointer, Gray code, brought to ``ech_clk`` in the partition
    * - ``c_log_rptr[6:0]``
+     - 7
      - in
-     - log queue read pointer, Gray code, ``core_clk``
+     - ignored
+     - log queue read pointer, Gray code, brought to ``ech_clk`` in the partition
 
-Every partition output comes from a register and every input is registered first.
-``c_rdy`` therefore acts with a latency of two cycles: the partition raises ``c_vld`` in
-a cycle only if ``c_rdy`` was high two cycles before, and the top takes every word sent.
-The top lowers ``c_rdy`` while it has room for fewer than two more words, and while the
-channel is in reset. A word sent while the top's side of the channel is in reset is lost
-with the rest of the channel's state.
+The top holds ``c_rdy`` low and both read pointers at 0 while its side of the channel
+is in reset. Every core-side output comes from a register and every core-side input is
+registered first. ``c_rdy`` therefore acts with a latency of two cycles: the partition raises
+``c_vld`` in a cycle only if ``c_rdy`` was high two cycles before, and the top takes
+every word sent. The FIFO holds six words.
 
-The read pointers count words read from each queue, modulo 512 and 128, in the
-reflected Gray code. The partition uses them to keep every word that it sends within the
+The top raises ``c_rdy`` for the next cycle only if the words in its two-entry write
+buffer or arriving at it, less the one whose bank write was granted in the previous
+cycle, plus one word for each of the last three cycles with ``c_rdy`` high, come to at
+most one. With every write granted at once, a channel sends two words in every five
+core cycles. That is the most it can send, and it is above the 0.23 words per core cycle
+that a channel needs at full rate. A word sent while the top's side of the channel is in
+reset is lost with the rest of the channel's state.
+
+The read pointers count the words of each queue whose read has been granted, modulo 512
+and 128, in the reflected Gray code. A pointer changes on the second ``core_clk`` edge
+after the grant. The partition uses them to keep every word that it sends within the
 queues' space: a snapshot queue holds 256 words and a log queue 64.
 
 The partition sends the words of each stream in order. Every log word of epoch E is sent
 after the last word of snapshot E-1 and before the last word of snapshot E+1.
+
+Contention
+----------
+
+The tables below give the outcome wherever two requests can meet on one resource. The
+cycles are core cycles in the top and ech cycles in the partition.
+
+Staging store and drain
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Each bank pair takes one access per cycle. Queues are numbered for the drain's choice
+as the snapshot queues of channels 0 to 3, then the log queues of channels 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - A queue write and the drain's read of a queue in the same pair, in one cycle
+     - If the pair's last grant was a read, or it has had none since ``core_rst_n``, the
+       write wins and the drain reads another drainable queue whose pair is free, if
+       there is one, in the same cycle. If the last grant was a write, the read wins
+       when the drain's round-robin choice falls on the pair, and otherwise the write
+       goes and the next meeting still goes to the read. A write that loses has the
+       pair in the next cycle. Nothing is lost.
+   * - A read and a write of one queue word
+     - They never meet in one cycle. A word can be read from the cycle after its write
+       grant, and the read returns the new word because both pass through the same
+       register stages to the SRAM. An address is written again only after the read of
+       its previous word has been granted, and that read reaches the SRAM first.
+   * - The log writes of the two channels of one log pair
+     - The channel that did not have the pair's last write wins, channel 0 (LP0) or
+       channel 2 (LP1) after ``core_rst_n``. The other is granted in the next cycle
+       unless the drain's read takes the pair. A log write is therefore granted at the
+       latest in the fourth cycle of its request (a read, the other channel, a read),
+       and a snapshot write at the latest in the second.
+   * - Reads of several drainable queues
+     - One read is granted per cycle, round-robin from the queue after the last one read
+       (queue 0 after ``core_rst_n``). A queue whose pair is taken by a write is skipped
+       for that cycle. The reads of the two channels of a log pair never meet.
+   * - A read and the six reads already in flight
+     - A read is granted only while fewer than six reads are in flight from grant to
+       port, or in a cycle in which a word leaves. The five-entry skid buffer and the
+       output register hold six words, so ``drn_ready`` may stay low for any time and no
+       word is lost. Words leave in grant order.
+   * - A log word and the last word of its epoch's snapshot
+     - The log word becomes drainable in the cycle after the snapshot's last word is
+       granted, so it leaves the port at least one cycle after that word. Its epoch tag
+       is passed through if it is written in the cycle it is read, so no cycle is lost.
+   * - A channel's words and its full write buffer
+     - ``c_rdy`` follows the rule given under the core-side interface, and no word is
+       lost.
+
+Channel partition
+^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - A snapshot word and a log word for the FIFO, in one cycle
+     - The stream that did not push last goes first, and the other waits one cycle. The
+       last word of snapshot E also waits until every log word of epoch E-1 has been
+       pushed and no close of the log stream is pending.
+   * - A word for a full FIFO
+     - The word waits in its stream's output register. Nothing is lost at the FIFO.
+   * - A row of chain bits that completes while the previous row is still in the
+       holding registers
+     - The chains cannot be held, so the new row overwrites the old one. The record
+       keeps its length and is closed with the inverse of its CRC, and no ``ERR`` bit
+       is set. This happens only while the core side keeps the FIFO full for most of
+       the 64 chain cycles of a row.
+   * - A vector that completes while both vector buffers are held
+     - The vector is dropped, counted in ``VEC_DROP`` and reported by a loss record, and
+       so is every later vector until that loss has been taken.
+   * - Close requests (snapshot start, ``FLUSH``, idle time-out) that meet
+     - They make one close. A close with no log data in the packer adds no word.
+
+Register accesses during traffic
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Only one packet is on the ring at a time. A ``sop`` that reaches a stop in the middle of
+a packet starts a new packet and the partial one is discarded. Flits that arrive at a
+stop while it holds a packet are discarded, and so are flits before a ``sop``. A read
+returns the register's value in one cycle of its domain, during the access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Read
+     - Write
+   * - ``ID``, ``RING_ERR``
+     - the value at once
+     - ``RING_ERR`` bits written as 1 are cleared. Errors arise only from accesses, so
+       nothing meets the write.
+   * - ``SNAP_LEN``, ``SNAP_INTERVAL``, ``CTRL``
+     - the value in force
+     - The value takes effect in the ech cycle in which the handshake delivers it. A
+       raised request keeps the ``SNAP_LEN`` in force when it was raised, also when the
+       write lands in that cycle. A new ``SNAP_INTERVAL`` is compared with the vectors
+       counted so far. Clearing ``SNAP_EN`` does not withdraw a raised request.
+       ``FLUSH`` is a close request.
+   * - ``ERR``
+     - the value in one ech cycle
+     - A bit written as 1 is cleared, unless its error occurs in the same cycle, and then
+       it stays set.
+   * - ``STAMP_LO``, ``STAMP_HI``, ``SNAP_COUNT``, ``SNAP_DEFER``, ``VEC_DROP``
+     - The value in one ech cycle. An event in that cycle is counted but not seen.
+       ``STAMP_LO`` and ``STAMP_HI`` are read by separate accesses, so the stamp can
+       advance between them.
+     - REFUSED
+   * - ``WORDS_OUT``, ``SNAPQ_LEVEL_N``, ``LOGQ_LEVEL_N``, ``DRAIN_WORDS``
+     - The value in one core cycle. An event in that cycle is counted but not seen.
+     - REFUSED
+   * - ``SNAPQ_HIGH_N``, ``LOGQ_HIGH_N``
+     - The value in one core cycle. A level reaches its mark one cycle later.
+     - The mark is cleared in one core cycle and the clear wins over a higher level in
+       that cycle. From the next cycle the mark follows the level again.
+
+Resets in traffic
+^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+   * - ``ech_rst_n_N`` alone
+     - ``chN_snap_req`` falls at once and ``chN_*`` inputs are ignored. Partial
+       vectors and records, the FIFO and the words of channel N not yet granted for
+       read are discarded, and a word on ``c_vld`` in the cycle of the assertion is
+       lost. Reads of channel N granted up to that cycle complete, and their words
+       leave the drain port with ``drn_chan`` N. Other channels lose no cycle. Accesses
+       to channel N's ech registers and ``WORDS_OUT`` return NOCLK, and one under way
+       may or may not take effect.
+   * - ``core_rst_n`` alone
+     - Every channel is reset as by its own ``ech_rst_n``, and the scheduler, bank
+       slices, drain pipeline, skid buffer and output register are cleared, so every
+       word queued or in flight is lost. A word with ``drn_valid`` high when the reset
+       asserts is delivered on the next edge. Accesses to every ech and core register
+       return NOCLK, while ``ID`` and ``RING_ERR`` answer.
+   * - ``ring_rst_n`` alone
+     - Every packet on the ring is lost and ``ring_o_vld`` falls on the next edge. An
+       access that has reached its domain may still take effect there. Capture and
+       drain lose no cycle and keep their configuration.
+   * - All together
+     - The block is cleared whole. The resets may be released in any order, and each
+       domain leaves reset as given under Clocks and resets. Until then an access to
+       a domain still in reset returns NOCLK.
+
+An access whose request reaches its domain while that domain is in reset returns NOCLK,
+even if the reset ends before the time-out. An access started after the domain has left
+reset is performed normally.

@@ -56,6 +56,7 @@ done
 run snap_stall "$out/tb_chan" +test=snap +len=256 +stall
 run close "$out/tb_chan" +test=close
 run drop "$out/tb_chan" +test=drop
+run drop_busy "$out/tb_chan" +test=drop_busy
 run abort "$out/tb_chan" +test=abort
 run framing "$out/tb_chan" +test=framing
 

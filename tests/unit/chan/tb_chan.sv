@@ -346,6 +346,7 @@ module tb_chan;
   int log_counts [0:255];
   int log_records = 0;
   int loss_records = 0;
+  int loss_shared = 0;
   int lost_vectors = 0;
   int snap_records = 0;
   int overruns = 0;
@@ -447,6 +448,7 @@ module tb_chan;
         lost_vectors += count;
         loss_records++;
         k += 8;
+        if (k % 8 != 0 && log_field(k) != 16'h0000) loss_shared++;
       end else if (kind[7:0] == 8'h01 && kind[15:9] == 7'd0) begin
         int vectors;
         vectors = 0;
@@ -589,6 +591,28 @@ module tb_chan;
         if (loss_records == 0) fail("no loss record");
         if (lost_vectors == 0 || drops != 32'(lost_vectors)) fail($sformatf("VEC_DROP %0d, loss records report %0d", drops, lost_vectors));
         $display("  %0d vectors, %0d dropped, %0d log records, %0d loss records", vectors_sent, lost_vectors, log_records, loss_records);
+    end else if (test_name == "drop_busy") begin
+        logic [31:0] drops;
+        // room returns while vectors keep coming, so no idle close pads the stream
+        ring_write(8'h03, 32'h0, 8'h01);
+        change_percent = 37;
+        log_hold = 1'b1;
+        fork
+          for (int v = 0; v < 140; v++) send_vector(1);
+          begin
+            idle(16 * 100);
+            log_hold = 1'b0;
+          end
+        join
+        idle(100);
+        drain();
+        check_log();
+        ring_read(8'h09, drops);
+        if (loss_records == 0) fail("no loss record");
+        if (drops != 32'(lost_vectors)) fail($sformatf("VEC_DROP %0d, loss records report %0d", drops, lost_vectors));
+        if (loss_shared == 0) fail("no loss record shares its last word with the next log record");
+        $display("  %0d vectors, %0d dropped, %0d log records, %0d loss records, %0d ending inside a word",
+                 vectors_sent, lost_vectors, log_records, loss_records, loss_shared);
     end else if (test_name == "abort") begin
         snap_len_config = 128;
         ring_write(8'h01, 32'd128, 8'h01);

@@ -121,6 +121,16 @@ else
   report slang_cre_top fail
 fi
 
+# scheduler alone, directed
+if iverilog -g2012 -o "$out/tb_bank_sched.vvp" -s tb_bank_sched "$here/tb_bank_sched.sv" "$repo/rtl/top/bank_sched.sv" \
+      > "$out/tb_bank_sched.build.log" 2>&1 \
+    && timeout 60 vvp -n "$out/tb_bank_sched.vvp" > "$out/bank_sched.log" 2>&1 \
+    && grep -q "^PASS" "$out/bank_sched.log" && ! grep -q "FAIL" "$out/bank_sched.log"; then
+  report bank_sched pass
+else
+  report bank_sched fail
+fi
+
 # bench
 if ! iverilog -g2012 -o "$out/tb_top.vvp" -s tb_top "$here/tb_top.sv" "$out/cre_chan_standin.sv" \
     "${common[@]}" "${top[@]}" "${models[@]}" "$cells" > "$out/tb_top.build.log" 2>&1; then
