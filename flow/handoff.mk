@@ -1,0 +1,51 @@
+HANDOFF ?= $(BUILD)/handoff
+COMMIT ?= $(shell git -C $(ROOT) rev-parse HEAD)
+SIGNOFF_OUT ?= $(ROOT)/build/signoff
+MEASURE_OUT ?= $(ROOT)/build/measure
+
+# The hand-off is written whole beside its folder and then takes its place. A
+# folder there without a manifest is no earlier hand-off, so it is kept.
+handoff_folder = $(abspath $(HANDOFF))
+handoff_new = $(handoff_folder).new
+
+handoff_reports = cd $(ROOT)/flow/scripts && python3 handoff_reports.py $(handoff_new) --root $(ROOT) --build $(BUILD) \
+	--signoff $(SIGNOFF_OUT) --measure $(MEASURE_OUT) --run $(RUN) --commit $(COMMIT)
+
+sta_session = cd $(FLOW_HOME) && . $(2)/objects/vars.sh && $(3) \
+	sta -threads $(NUM_CORES) -no_init -no_splash -exit $(1)
+
+.PHONY: handoff handoff-cre_chan handoff-cre_top
+handoff:
+	$(if $(RUN),,$(error RUN must name the run whose layouts are handed off))
+	@if [ -e $(handoff_folder) ] && [ ! -e $(handoff_folder)/MANIFEST.tsv ]; then \
+	  echo "$(handoff_folder) holds no hand-off and is left alone"; exit 1; \
+	fi
+	$(handoff_reports) --inputs-only
+	rm -rf $(handoff_new)
+	$(MAKE) -f $(ROOT)/flow/Makefile handoff-cre_chan
+	$(MAKE) -f $(ROOT)/flow/Makefile handoff-cre_top
+	$(handoff_reports)
+	python3 $(ROOT)/flow/scripts/handoff_manifest.py $(handoff_new) --run $(RUN) --commit $(COMMIT)
+	rm -rf $(handoff_folder)
+	mv $(handoff_new) $(handoff_folder)
+
+# One level: its layout files, then its views and both modes' constraints, each
+# in a session of its own. The top reads the partition's views from the
+# hand-off.
+handoff-cre_chan handoff-cre_top: handoff-%:
+	rm -rf $(BUILD)/$*/handoff
+	$(call orfs,$*,$(BUILD)/$*/handoff) RESULTS_DIR=$(BUILD)/$*/results \
+	  $(if $(filter cre_top,$*),CHAN_VIEWS=$(handoff_new)/cre_chan) vars
+	mkdir -p $(BUILD)/$*/handoff/logs $(handoff_new)/$*
+	cp $(BUILD)/$*/results/6_final.gds $(handoff_new)/$*/$*.gds
+	cp $(BUILD)/$*/results/6_final.v $(handoff_new)/$*/$*.v
+	cp $(BUILD)/$*/results/6_final.spef $(handoff_new)/$*/$*.spef
+	($(call views,$(BUILD)/$*/handoff,6_final,$(handoff_new)/$*)) 2>&1 | tee $(BUILD)/$*/handoff/logs/views.log
+	for mode in func shift; do \
+	  ($(call openroad,$(ROOT)/flow/scripts/handoff_sdc.tcl,$(BUILD)/$*/handoff,CORNERS="slow typical fast" \
+	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(handoff_new)/$*/$*.$$mode.sdc HANDOFF_SKEW=$(BUILD)/$*/handoff/skew.$$mode.tsv)) \
+	    2>&1 | tee $(BUILD)/$*/handoff/logs/sdc_$$mode.log || exit 1; \
+	  ($(call sta_session,$(ROOT)/flow/scripts/handoff_readback.tcl,$(BUILD)/$*/handoff,HANDOFF_NETLIST=$(handoff_new)/$*/$*.v \
+	    HANDOFF_SDC=$(handoff_new)/$*/$*.$$mode.sdc HANDOFF_READBACK=$(BUILD)/$*/handoff/$*.$$mode.readback.sdc)) \
+	    2>&1 | tee $(BUILD)/$*/handoff/logs/readback_$$mode.log || exit 1; \
+	done
