@@ -3,7 +3,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 
 .PHONY: all ci ci-parallel unit pytest bench bench-chan bench-top mutants mutants-chan mutants-top \
-	flow-ci early floorplan-check coverage model model-faults signoff signoff-checks fourstate scan measure clean
+	flow-ci early floorplan-check coverage model model-faults signoff handoff fourstate scan measure clean
 
 all: ci
 
@@ -71,21 +71,17 @@ early:
 floorplan-check:
 	$(MAKE) -C flow check
 
-# Every level from a clean checkout to GDS, then sign-off and the project's own
-# checks. Each check runs even when an earlier one fails, and any failure fails
-# the target.
+# Every level from a clean checkout to GDS, ECOs included, then sign-off and the
+# project's own checks. The stages run side by side where they can, each resumes
+# where it stopped, and their times go to build/flow/stages/stages.csv. A
+# failing check leaves the others running, and any failure fails the target.
 signoff:
-	$(MAKE) -j1 -C flow all-levels
-	$(MAKE) signoff-checks
+	$(if $(RUN),,$(error RUN must name the run, for its record and hand-off))
+	$(MAKE) -C flow -f Makefile -k -j3 signoff-stages RUN=$(RUN)
 
-signoff-checks:
-	@failed=""; \
-	for check in "$(SIGNOFF) run signoff/cre_chan.toml" "$(SIGNOFF) run signoff/cre_top.toml" \
-	    "$(MAKE) scan" "$(MAKE) fourstate" "$(MAKE) measure"; do \
-	  echo "== $$check"; \
-	  $$check || failed="$$failed\n  $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo -e "failed:$$failed"; exit 1; fi
+# views, constraints, reports and manifest of the signed-off layouts of run RUN
+handoff:
+	$(MAKE) -C flow -f Makefile handoff RUN=$(RUN)
 
 # ordering models, outside CI
 model:

@@ -1,10 +1,27 @@
 # times in ps, capacitances in fF
 
 # clocks
-# The test controller drives scan_clk onto every clock port at once.
-create_clock -name scan_clk -period 10000 [get_ports {core_clk ech_clk ring_clk}]
-set_clock_uncertainty -setup 300 [get_clocks scan_clk]
-set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+# The test controller drives scan_clk onto every clock port at once, and the
+# top's core_clk and ring_clk trees bring it to those pins later than to
+# ech_clk. The later edges are budgets that the top must keep (its flat timing
+# checks them), so that hold repair here delays the data from ech_clk registers
+# into the first synchroniser stages, which stay timed in a capture pulse.
+# Sign-off takes a source latency only on a clock, so each pin has a clock of
+# its own. The flow names its corner in CRE_CORNER, and with both corners
+# loaded it takes the slow one.
+array set core_lateness {SS 260 TT 210 FF 170}
+array set ring_lateness {SS 370 TT 290 FF 230}
+set corner SS
+foreach name {SIGNOFF_CORNER CRE_CORNER} {
+  if {[info exists ::env($name)]} { set corner $::env($name) }
+}
+create_clock -name scan_clk -period 10000 [get_ports ech_clk]
+create_clock -name scan_clk_core -period 10000 [get_ports core_clk]
+create_clock -name scan_clk_ring -period 10000 [get_ports ring_clk]
+set_clock_latency -source $core_lateness($corner) [get_clocks scan_clk_core]
+set_clock_latency -source $ring_lateness($corner) [get_clocks scan_clk_ring]
+set_clock_uncertainty -setup 300 [get_clocks scan_clk*]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk*]
 
 # shift is selected in every scan flop and every clock gate is open
 # OpenSTA passes no clock edge through a clock gate whose test enable is held at
@@ -33,23 +50,23 @@ source /opt/signoff/sdc.tcl
 
 # Each clock's mean arrival is taken once, because every call walks all of the
 # clock's registers.
-foreach clock {scan_clk} {
+foreach clock {scan_clk scan_clk_core scan_clk_ring} {
   set outside($clock) [at_mean_arrival $clock]
 }
 
-# scan ports, with 40% of the period on each side as for the ring
-set_input_delay {*}$outside(scan_clk) -max 4000 [get_ports scan_in*]
-set_input_delay {*}$outside(scan_clk) -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside(scan_clk) -max 4000 [get_ports scan_out*]
-set_output_delay {*}$outside(scan_clk) -min 0 [get_ports scan_out*]
-
-# functional ports keep their budgets on scan_clk while the chains shift
-set data_inputs [get_ports {q_chain* q_beat* c_rdy c_snap_rptr* c_log_rptr* ring_i_*}]
-set data_outputs [get_ports {q_snap_req c_data* c_kind* c_epoch* c_eos c_vld ring_o_*}]
-set_input_delay {*}$outside(scan_clk) -max 4000 $data_inputs
-set_input_delay {*}$outside(scan_clk) -min 0 $data_inputs
-set_output_delay {*}$outside(scan_clk) -max 4000 $data_outputs
-set_output_delay {*}$outside(scan_clk) -min 0 $data_outputs
+# Ports keep 40% of the period on each side, as for the ring, on the clock of
+# their own side: chains 6 and 7 run on core_clk and ring_clk.
+set quadrant_side [get_ports {q_chain* q_beat* q_snap_req scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set core_side [get_ports {c_* scan_in[6] scan_out[6]}]
+set ring_side [get_ports {ring_i_* ring_o_* scan_in[7] scan_out[7]}]
+foreach {clock ports} [list scan_clk $quadrant_side scan_clk_core $core_side scan_clk_ring $ring_side] {
+  set inputs [get_ports $ports -filter "direction == input"]
+  set outputs [get_ports $ports -filter "direction == output"]
+  set_input_delay {*}$outside($clock) -max 4000 $inputs
+  set_input_delay {*}$outside($clock) -min 0 $inputs
+  set_output_delay {*}$outside($clock) -max 4000 $outputs
+  set_output_delay {*}$outside($clock) -min 0 $outputs
+}
 
 # asynchronous resets
 # the reset synchronisers are not on the chains and see scan_clk at every port

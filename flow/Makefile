@@ -28,7 +28,7 @@ CHAN = $(BUILD)/cre_chan
 CI = $(BUILD)/ci/cre_chan
 TOP = $(BUILD)/cre_top
 
-.PHONY: chan-synth chan-floorplan chan-gp chan-place chan-cts chan-grt chan-final chan-report chan-check chan-early chan-abstract chan-image chan-clean
+.PHONY: chan-synth chan-floorplan chan-gp chan-place chan-cts chan-shift-hold chan-grt chan-final chan-report chan-check chan-early chan-abstract chan-image chan-clean
 chan-synth:
 	$(call orfs,cre_chan,$(CHAN)) synth
 	python3 $(ROOT)/flow/scripts/cell_counts.py $(CHAN)/reports/synth_stat.txt
@@ -46,6 +46,18 @@ chan-place:
 # clock tree, routing and GDS, each stage from the database of the one before
 chan-cts:
 	$(call orfs,cre_chan,$(CHAN)) cts
+
+# Hold in shift on the tree stage's database, which the stage repaired in func,
+# so that one detailed route serves both modes. Each corner has a session of its
+# own, since the partition's shift budget differs by corner.
+# The slow corner's session starts again from the tree stage's own database,
+# so that a stage that is run again repeats.
+mode_hold = $(foreach corner,slow:SS:4_1_cts fast:FF:4_cts,\
+	$(call openroad,$(ROOT)/flow/scripts/mode_hold.tcl,$(1),MODE_SDC=$(2) MODE_INPUT=$(word 3,$(subst :, ,$(corner))).odb CORNERS=$(word 1,$(subst :, ,$(corner))) CRE_CORNER=$(word 2,$(subst :, ,$(corner)))) 2>&1 | tee $(1)/logs/4_2_shift_hold_$(word 2,$(subst :, ,$(corner))).log && ) true
+
+chan-shift-hold:
+	$(call orfs,cre_chan,$(CHAN)) vars
+	$(call mode_hold,$(CHAN),$(ROOT)/constraints/cre_chan.shift.sdc)
 
 chan-grt:
 	$(call orfs,cre_chan,$(CHAN)) $(CHAN)/results/5_1_grt.odb
@@ -117,7 +129,7 @@ check:
 	$(call openroad,$(ROOT)/flow/check_floorplan.tcl,$(CI),CHECK_ODB=3_3_place_gp.odb)
 
 # the top, on the partition's views
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-final top-report top-check top-early top-image final-images chan-steps top-steps
+.PHONY: top-synth top-floorplan top-place top-cts top-shift-hold top-grt top-final top-report top-check top-early top-image final-images chan-steps top-steps
 top-synth:
 	$(call orfs,cre_top,$(TOP)) synth
 	python3 $(ROOT)/flow/scripts/cell_counts.py $(TOP)/reports/synth_stat.txt cre_top
@@ -131,6 +143,10 @@ top-place:
 
 top-cts:
 	$(call orfs,cre_top,$(TOP)) cts
+
+top-shift-hold:
+	$(call orfs,cre_top,$(TOP)) vars
+	$(call mode_hold,$(TOP),$(ROOT)/constraints/cre_top.shift.sdc)
 
 top-grt:
 	$(call orfs,cre_top,$(TOP)) $(TOP)/results/5_1_grt.odb
@@ -173,35 +189,79 @@ top-image:
 	mkdir -p $(ROOT)/doc/img
 	$(call image,$(TOP)/results/3_place.odb,$(ROOT)/doc/img/cre_top_place.png,1600)
 
-# every level from RTL to GDS, the partition's views, then the hand-off. The
-# partition's ECO repairs shift hold, then func setup and shift hold again,
-# since the shift-mode hold buffers can cost func setup at the synchronisers.
-.PHONY: all-levels handoff
-all-levels:
-	$(call orfs,cre_chan,$(CHAN)) finish
-	$(MAKE) -f $(ROOT)/flow/Makefile chan-eco ECO_SDCS="$(ROOT)/constraints/cre_chan.shift.sdc $(ROOT)/constraints/cre_chan.func.sdc $(ROOT)/constraints/cre_chan.shift.sdc"
-	$(MAKE) -f $(ROOT)/flow/Makefile chan-eco-vt ECO_VT_PORTS="c_log_rptr[5] c_log_rptr[6]"
-	$(call orfs,cre_top,$(TOP)) finish
-	$(MAKE) -f $(ROOT)/flow/Makefile top-eco ECO_HOLD_MARGIN=10 ECO_SDCS="$(ROOT)/constraints/cre_top.func.sdc $(ROOT)/constraints/cre_top.shift.sdc"
-	$(MAKE) -f $(ROOT)/flow/Makefile handoff
+# Both levels from RTL to sign-off as stages (flow/stage.sh), each redone only
+# when its inputs' content changes and resumed where it stopped. The top is
+# placed and routed on the partition's routed views while the partition's ECO
+# and sign-off run beside it, and the top's ECO then reads the final views.
+# Thread counts are pinned so that a run repeats. The partition's build runs
+# alone on 12 threads, and the top's build (8) overlaps the partition's ECO (6).
+STAGE = STAGE_DIR=$(BUILD)/stages bash $(ROOT)/flow/stage.sh
+STAMPS = $(BUILD)/stages
+CHAN_INPUTS = $(ROOT)/rtl/common $(ROOT)/rtl/chan $(ROOT)/constraints/cre_chan.func.sdc \
+	$(ROOT)/constraints/cre_chan.shift.sdc $(ROOT)/flow/cre_chan $(ROOT)/flow/scripts $(ROOT)/flow/Makefile
+TOP_INPUTS = $(ROOT)/rtl/common $(ROOT)/rtl/top $(ROOT)/constraints/cre_top.func.sdc \
+	$(ROOT)/constraints/cre_top.shift.sdc $(ROOT)/flow/cre_top $(ROOT)/flow/scripts $(ROOT)/flow/Makefile \
+	$(ROOT)/flow/skew_schedule.csv
+CHAN_ROUTE_VIEWS = $(CHAN)/route_views
+CHAN_ECO_SDCS = $(ROOT)/constraints/cre_chan.shift.sdc $(ROOT)/constraints/cre_chan.func.sdc $(ROOT)/constraints/cre_chan.shift.sdc
+TOP_ECO_SDCS = $(ROOT)/constraints/cre_top.func.sdc $(ROOT)/constraints/cre_top.shift.sdc
+sub = $(MAKE) -f $(ROOT)/flow/Makefile
 
-# GDS, LEF, Liberty by corner, netlist, SPEF and both modes' SDC of each level
-HANDOFF = $(BUILD)/handoff
-handoff:
-	$(call orfs,cre_top,$(TOP)) vars
-	$(call views,$(TOP),6_final,$(TOP)/results)
-	for level in cre_chan cre_top; do \
-	  results=$(BUILD)/$$level/results; \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_fast.lib $$results/$${level}_typical.lib $(HANDOFF)/$$level/; \
-	  cp $(ROOT)/constraints/$$level.func.sdc $(ROOT)/constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
-	done
+.PHONY: all-levels stage-chan-build stage-chan-eco stage-top-build stage-top-eco chan-build-steps top-build-steps
+all-levels: stage-chan-eco stage-top-eco
+
+stage-chan-build:
+	$(STAGE) chan-build --clean $(CHAN) $(CHAN_INPUTS) -- $(sub) chan-build-steps NUM_CORES=12
+
+chan-build-steps:
+	$(call orfs,cre_chan,$(CHAN)) cts
+	$(sub) chan-shift-hold
+	$(call orfs,cre_chan,$(CHAN)) finish
+	$(sub) chan-abstract CHAN_ABSTRACT_SOURCE=6_final CHAN_VIEWS_DIR=$(CHAN_ROUTE_VIEWS)
+	cp $(CHAN)/results/6_final.gds $(CHAN_ROUTE_VIEWS)/
+
+stage-chan-eco: stage-chan-build
+	$(STAGE) chan-eco --clean $(CHAN)/eco $(STAMPS)/chan-build.done $(CHAN_INPUTS) -- \
+	  $(sub) chan-eco NUM_CORES=6 ECO_SDCS="$(CHAN_ECO_SDCS)"
+
+stage-top-build: stage-chan-build
+	$(STAGE) top-build --clean $(TOP) $(STAMPS)/chan-build.done $(TOP_INPUTS) -- \
+	  $(sub) top-build-steps NUM_CORES=8 CHAN_VIEWS=$(CHAN_ROUTE_VIEWS)
+
+top-build-steps:
+	$(call orfs,cre_top,$(TOP)) cts
+	$(sub) top-shift-hold
+	$(call orfs,cre_top,$(TOP)) finish
+
+stage-top-eco: stage-top-build stage-chan-eco
+	$(STAGE) top-eco --clean $(TOP)/eco $(STAMPS)/top-build.done $(STAMPS)/chan-eco.done $(TOP_INPUTS) -- \
+	  $(sub) top-eco NUM_CORES=12 ECO_HOLD_MARGIN=10 ECO_SDCS="$(TOP_ECO_SDCS)"
+
+# sign-off of each level as soon as its ECO is done, and the project's own checks
+SIGNOFF_INPUTS = $(ROOT)/signoff $(ROOT)/designs $(ROOT)/rtl $(ROOT)/tb $(ROOT)/tests $(ROOT)/constraints
+.PHONY: signoff-stages stage-chan-signoff stage-top-signoff stage-checks stage-handoff
+signoff-stages: stage-handoff
+
+# the hand-off of run RUN, once both levels and the checks have passed
+stage-handoff: stage-chan-signoff stage-top-signoff stage-checks
+	$(STAGE) handoff $(STAMPS)/chan-signoff.done $(STAMPS)/top-signoff.done $(STAMPS)/checks.done -- \
+	  $(sub) handoff RUN=$(RUN)
+
+stage-chan-signoff: stage-chan-eco
+	$(STAGE) chan-signoff $(STAMPS)/chan-eco.done $(SIGNOFF_INPUTS) -- \
+	  bash -c "cd $(ROOT) && signoff run signoff/cre_chan.toml -j 4 --record"
+
+stage-top-signoff: stage-top-eco
+	$(STAGE) top-signoff $(STAMPS)/top-eco.done $(SIGNOFF_INPUTS) -- \
+	  bash -c "cd $(ROOT) && signoff run signoff/cre_top.toml -j 8 --record"
+
+stage-checks: stage-top-eco
+	$(STAGE) checks $(STAMPS)/top-eco.done $(STAMPS)/chan-eco.done $(ROOT)/tests $(ROOT)/flow/measure $(ROOT)/flow/skew_schedule.csv -- \
+	  bash -c "cd $(ROOT) && failed=0; for check in scan fourstate measure; do $(MAKE) \$$check || failed=1; done; exit \$$failed"
 
 # Timing ECO on the routed database. The flow's results are kept as
-# 6_final_pre_eco.* and the ECO's results replace 6_final.*.
+# 6_final_pre_eco.*, which every ECO starts from, and the ECO's results
+# replace 6_final.*.
 FINAL_FILES = odb gds v spef sdc def
 keep_flow_results = cd $(1)/results && \
 	if [ ! -e 6_final_pre_eco.odb ] || [ $(1)/logs/6_report.log -nt 6_final_pre_eco.odb ]; then \
@@ -225,7 +285,7 @@ keep_flow_results = cd $(1)/results && \
 # first route takes again. Block LEFs that changed since the routing are read
 # again by the first repair.
 # An ECO continues from the level's current results.
-eco_session = $(call openroad,$(ROOT)/flow/scripts/eco.tcl,$(1),ECO_PHASE=$(2) SKIP_BUFFER_REMOVAL=1 $(if $(ECO_HOLD_MARGIN),HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)) $(if $(ECO_REROUTE_FROM),ECO_REROUTE_FROM="$(abspath $(ECO_REROUTE_FROM))") $(if $(ECO_SETUP_MARGIN),SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)) $(if $(ECO_REMOVE_BUFFERS),ECO_REMOVE_BUFFERS="$(ECO_REMOVE_BUFFERS)") $(if $(ECO_PIN_REPEATERS),ECO_PIN_REPEATERS="$(ECO_PIN_REPEATERS)") $(if $(ECO_REPEATER_SPACING),ECO_REPEATER_SPACING=$(ECO_REPEATER_SPACING)) $(if $(ECO_MOVE_CELLS),ECO_MOVE_CELLS="$(ECO_MOVE_CELLS)") $(if $(ECO_UPPER_SLACK),ECO_UPPER_SLACK=$(ECO_UPPER_SLACK)) ECO_SKEW_SCHEDULE=$(ROOT)/flow/skew_schedule.csv ECO_INPUT=$(1)/results/6_final ECO_OUTPUT_DIR=$(1)/eco/results $(if $(3),CRE_SDC=$(abspath $(3))))
+eco_session = $(call openroad,$(ROOT)/flow/scripts/eco.tcl,$(1),ECO_PHASE=$(2) SKIP_BUFFER_REMOVAL=1 $(if $(ECO_HOLD_MARGIN),HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)) $(if $(ECO_REROUTE_FROM),ECO_REROUTE_FROM="$(abspath $(ECO_REROUTE_FROM))") $(if $(ECO_SETUP_MARGIN),SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)) $(if $(ECO_REMOVE_BUFFERS),ECO_REMOVE_BUFFERS="$(ECO_REMOVE_BUFFERS)") $(if $(ECO_PIN_REPEATERS),ECO_PIN_REPEATERS="$(ECO_PIN_REPEATERS)") $(if $(ECO_REPEATER_SPACING),ECO_REPEATER_SPACING=$(ECO_REPEATER_SPACING)) $(if $(ECO_MOVE_CELLS),ECO_MOVE_CELLS="$(ECO_MOVE_CELLS)") $(if $(ECO_UPPER_SLACK),ECO_UPPER_SLACK=$(ECO_UPPER_SLACK)) ECO_SKEW_SCHEDULE=$(ROOT)/flow/skew_schedule.csv ECO_INPUT=$(1)/results/6_final_pre_eco ECO_OUTPUT_DIR=$(1)/eco/results $(if $(3),CRE_SDC=$(abspath $(3))))
 # The route takes up to ECO_ROUNDS rounds: after each, a check of the layout
 # in a session of its own names the nets of the markers that the ECO caused,
 # and the next round routes them again.
@@ -291,3 +351,5 @@ top-eco:
 	$(call eco_run,$(TOP)) 2>&1 | tee $(TOP)/eco/logs/eco.log
 	$(call orfs,cre_top,$(TOP)/eco) do-gds
 	$(call take_eco_results,$(TOP))
+
+include $(ROOT)/flow/handoff.mk

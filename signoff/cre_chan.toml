@@ -99,6 +99,14 @@ modes = ["shift"]
 output_ns = [0.0, 4.0]
 load_ff = 4
 
+# scan_clk as it reaches the core_clk and ring_clk pins in shift, later than
+# ech_clk by the shift SDC's budgets, with scan_clk's own limits
+[[timing.clock]]
+name = ["scan_clk_core", "scan_clk_ring"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.0]
+
 # Scan flops, chains and their ports are added by the flow after synthesis.
 [[inserted]]
 hold = { scan_en = 0 }

@@ -50,9 +50,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CRE_SCRIPTS)/top_drain_region.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CRE_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(CRE_SCRIPTS)/top_pins.tcl
-export POST_GLOBAL_PLACE_TCL = $(CRE_SCRIPTS)/global_connect.tcl
+export POST_GLOBAL_PLACE_TCL = $(CRE_SCRIPTS)/top_drain_release.tcl
 export POST_RESIZE_TCL = $(CRE_SCRIPTS)/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(CRE_SCRIPTS)/global_connect.tcl
 export SCAN_PORT_EDGE = west
@@ -67,18 +68,21 @@ export IO_PLACER_V = M5 M7
 # clock tree: repair waits for the port budgets of the built tree. SLVT buffers
 # take about a quarter off each stage, for the 350 ps insertion target.
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
-# core_clk from the tree builder (builder) or from the hand-built trunk of
-# top_trunk.tcl (trunk)
-export CORE_CLOCK_TREE ?= builder
+# core_clk from the hand-built trunk of top_trunk.tcl (trunk) or from the tree
+# builder (builder). With the drain's gates split, the tree builder's tree took
+# 9,155 hold buffers after it (run 32).
+export CORE_CLOCK_TREE ?= trunk
 export CLOCK_ROUTING_LAYERS ?=
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(CRE_SCRIPTS)/top_pre_cts.tcl
 export POST_CTS_TCL = $(CRE_SCRIPTS)/top_post_cts.tcl
 export SKEW_SCHEDULE = $(CRE_ROOT)/flow/skew_schedule.csv
+export PARTITION_BALANCE = 1
 export CRE_REPAIR_ARGS = -max_buffer_percent 40
 
 # global routing
 export PRE_GLOBAL_ROUTE_TCL = $(CRE_SCRIPTS)/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CRE_SCRIPTS)/grt_restore.tcl
 
 # the stages' metric reports are not read (about half a minute a stage)
 export SKIP_REPORT_METRICS = 1

@@ -590,7 +590,10 @@ if {$phase eq "repair"} {
   repair_design_helper
   repair_slew_drivers $upper_file
   repair_timing_helper -setup
+  # the HB delay cells serve hold alone (mode_hold.tcl)
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   repair_timing_helper -hold
+  set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   rename design_is_routed ""
   rename routed_state design_is_routed
   report_slack "after repair, estimated"

@@ -74,12 +74,19 @@ dict for {clock pins} $::partition_clock_pins {
   set buffers_before [expr {[llength $::feed_objects] / 2}]
 
   # With the hand-built trunk, each column's core_clk pins take a buffer on the
-  # trunk stage before them.
+  # nearest trunk or express stage that stands no more than 20 um past the
+  # column. From the trunk stage before it, the east column's flops read 67 ps
+  # after the top's registers on global-routing parasitics (run 32).
   if {$clock eq "core_clk" && [info exists ::trunk_stages]} {
     foreach {column_x side} [list $west_x west $east_x east] {
-      set stage [lindex [lindex $::trunk_stages 0] 0]
-      foreach entry $::trunk_stages {
-        if {[lindex $entry 1] <= $column_x} { set stage [lindex $entry 0] }
+      set stage ""
+      set stage_x -1e9
+      foreach entry [concat $::trunk_stages $::trunk_express] {
+        lassign $entry net x
+        if {$x <= $column_x + 20.0 && $x > $stage_x} {
+          set stage $net
+          set stage_x $x
+        }
       }
       set net [feed_buffer feed_${clock}_$side [expr {$column_x - 4.0}] $y_mid $stage]
       foreach iterm [dict get $columns $column_x] { $iterm connect $net }

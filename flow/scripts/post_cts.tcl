@@ -3,8 +3,11 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(CRE_SDC)
 
-if {[info exists ::env(SKEW_SCHEDULE)]} {
+if {[info exists ::env(SKEW_SCHEDULE)] && $::env(SKEW_SCHEDULE) ne ""} {
   source $::env(CRE_SCRIPTS)/skew_schedule.tcl
+}
+if {[info exists ::env(PARTITION_BALANCE)]} {
+  source $::env(CRE_SCRIPTS)/partition_balance.tcl
 }
 
 estimate_parasitics -placement

@@ -86,7 +86,24 @@ foreach row $rows {
           set best_distance $distance
         }
       }
-      if {$best eq ""} { utl::error FLW 933 "no $clock tree net within 20 ps before [format %.0f $aim] ps" }
+      # Where no net lies in that window, as between the stages of a trunk, the
+      # latest net before the aim whose driver stands within 30 um serves. A
+      # driver further off adds more wire than the earlier net saves.
+      if {$best eq ""} {
+        foreach candidate $candidates {
+          lassign $candidate net time net_x net_y
+          if {abs($net_x - $x) + abs($net_y - $y) > 30 * [$block getDbUnitsPerMicron]} continue
+          if {$time <= $aim && ($best eq "" || $time > $best_time)} {
+            set best $net
+            set best_time $time
+          }
+        }
+      }
+      # a pin with no such net stays where it is, and the measurement reports it
+      if {$best eq ""} {
+        set best [$iterm getNet]
+        set best_time [arrival [driver_of $best] $clock]
+      }
       $iterm disconnect
       $iterm connect $best
       set total [expr {$total + $best_time}]

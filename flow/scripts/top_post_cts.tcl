@@ -5,8 +5,11 @@ set block [ord::get_db_block]
 # every clock wire over 100 um.
 repair_clock_nets -max_wire_length 100
 
+# The trunk's balance builds the SRAM offsets of the skew schedule itself, so
+# the schedule's own step, which moves pins between tree nets, is left out.
 if {[info exists ::env(CORE_CLOCK_TREE)] && $::env(CORE_CLOCK_TREE) eq "trunk"} {
   source $::env(CRE_SCRIPTS)/top_trunk_balance.tcl
+  set ::env(SKEW_SCHEDULE) ""
 }
 
 # SRAM clock pins on the ungated core_clk leaf nearest to each bank
@@ -77,3 +80,4 @@ foreach iterm $::sram_clock_pins {
 
 source $::env(CRE_SCRIPTS)/partition_feed.tcl
 source $::env(CRE_SCRIPTS)/post_cts.tcl
+source $::env(CRE_SCRIPTS)/clock_report.tcl

@@ -1,3 +1,5 @@
+source $::env(CRE_SCRIPTS)/gate_split.tcl
+
 # The tree builder would put the SRAMs on a macro tree of their own and clock
 # them well ahead of their slice registers. Their clock pins leave the net here
 # and join the register tree once it is built.

@@ -7,6 +7,7 @@ set leaf_size 20
 set top_leaf_size 12
 set cluster_extent 30.0
 set ::trunk_created 0
+source $::env(CRE_SCRIPTS)/clock_groups.tcl
 
 proc trunk_buffer {kind master x y input} {
   set block [ord::get_db_block]
@@ -20,28 +21,6 @@ proc trunk_buffer {kind master x y input} {
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return [list [$inst findITerm A] $net]
-}
-
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-proc mean_of {items index} {
-  return [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item $index }]] / double([llength $items])}]
-}
-
-# Groups hold at most size pins within extent um, halved along the wider side.
-proc bisect {items size {extent 1e9}} {
-  set xs [lmap item $items { lindex $item 1 }]
-  set ys [lmap item $items { lindex $item 2 }]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $items] <= $size && (max($width, $height) <= $extent || [llength $items] == 1)} { return [list $items] }
-  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $items]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size $extent] [bisect [lrange $sorted $half end] $size $extent]]
 }
 
 # one leaf buffer a group, returned as {input net x y}
@@ -83,8 +62,8 @@ foreach iterm [$port_net getITerms] {
 utl::report "trunk: [llength $gates] clock gates and [llength $registers] registers on core_clk"
 
 # under the clock gates
-# Every gate drives a branch buffer and leaves, so that all gated registers sit
-# at the same depth, and moves to its registers' centre to keep its wire short.
+# Every gate drives its leaves directly, since gate_split.tcl left at most 16
+# registers on each, and moves to its registers' centre to keep its wire short.
 set gate_leaves 0
 set strays 0
 set stray_distance 60.0
@@ -115,8 +94,7 @@ foreach gate $gates {
   }]
   $inst setLocation [expr {round(([mean_of $sinks 1] - 1.0) * $dbu)}] [expr {round([mean_of $sinks 2] * $dbu)}]
   set groups [bisect $sinks $leaf_size $cluster_extent]
-  lassign [trunk_buffer branch BUFx16f_ASAP7_75t_SL [mean_of $sinks 1] [mean_of $sinks 2] $gated] branch_input branch
-  leaf_buffers gleaf $groups $branch
+  leaf_buffers gleaf $groups $gated
   incr gate_leaves [llength $groups]
 }
 utl::report "trunk: $gate_leaves leaf buffers under the clock gates, $strays registers moved to their gate's others"
@@ -152,34 +130,46 @@ foreach x [lrange $positions 0 end-1] {
   lappend ::trunk_stages [list $net $x]
 }
 set net [lindex $stages 0]
+set ::trunk_express {}
 foreach x [lrange $positions 1 end] {
   set net [lindex [trunk_buffer express BUFx24_ASAP7_75t_SL $x [expr {$middle + 1.08}] $net] 1]
+  lappend ::trunk_express [list $net $x]
 }
 lappend stages $net
 set x [lindex $positions end]
 utl::report "trunk: [llength $stages] stages to x = [format %.1f $x] um"
 
-# taps: each column of the trunk and half of the die, through a rib buffer
-# where it needs more than one tap
+# taps: each column of the trunk and half of the die, through rib buffers of
+# at most rib_fanout taps each where it needs more than one tap. One rib for 32
+# taps (91 fF) took 57 ps and slowed its taps to 55 ps on global-routing
+# parasitics (run 32).
+set rib_fanout 8
 set columns {}
 foreach leaf $top_leaves {
   set column [expr {max(0, min([llength $stages] - 1, int(floor(([lindex $leaf 2] - $port_x) / $trunk_step))))}]
   dict lappend columns [list $column [expr {[lindex $leaf 3] >= $middle}]] [list $leaf [lindex $leaf 2] [lindex $leaf 3]]
 }
 set taps 0
+set ribs 0
 set ::trunk_taps {}
 dict for {key items} $columns {
   set stage [lindex $stages [lindex $key 0]]
   set y [expr {([mean_of $items 2] + $middle) / 2.0}]
   set groups [bisect $items $tap_fanout]
-  if {[llength $groups] > 1} {
-    set stage [lindex [trunk_buffer rib BUFx24_ASAP7_75t_SL [mean_of $items 1] $y $stage] 1]
-  }
-  foreach group $groups {
-    lassign [trunk_buffer tap BUFx16f_ASAP7_75t_SL [mean_of $group 1] [expr {([mean_of $group 2] + $y) / 2.0}] $stage] tap_input tap
-    hang [lmap item $group { lindex $item 0 }] $tap
-    lappend ::trunk_taps $tap_input
-    incr taps
+  set sites [lmap group $groups { list $group [mean_of $group 1] [expr {([mean_of $group 2] + $y) / 2.0}] }]
+  foreach rib_group [bisect $sites $rib_fanout] {
+    set feed $stage
+    if {[llength $groups] > 1} {
+      set feed [lindex [trunk_buffer rib BUFx24_ASAP7_75t_SL [mean_of $rib_group 1] [expr {([mean_of $rib_group 2] + $middle) / 2.0}] $stage] 1]
+      incr ribs
+    }
+    foreach site $rib_group {
+      lassign $site group tap_x tap_y
+      lassign [trunk_buffer tap BUFx16f_ASAP7_75t_SL $tap_x $tap_y $feed] tap_input tap
+      hang [lmap item $group { lindex $item 0 }] $tap
+      lappend ::trunk_taps $tap_input
+      incr taps
+    }
   }
 }
-utl::report "trunk: $taps taps"
+utl::report "trunk: $taps taps on $ribs ribs"

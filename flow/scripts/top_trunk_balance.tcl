@@ -1,6 +1,6 @@
 # balance of the hand-built core_clk trunk (top_trunk.tcl)
-# Wires are estimated on M7, as if the trunk's long nets routed on M6 and M7;
-# the leaves' wires are short either way.
+# Clock wires are estimated on M5 (rc.tcl). Balanced on M7 estimates, the
+# branches spread from 337 to 450 ps on global-routing parasitics (run 32).
 set block [ord::get_db_block]
 set stage_delay 22.0
 set ::delay_created 0
@@ -46,7 +46,7 @@ proc delay_chain {inst pin_name count} {
 }
 
 proc timing_update {} {
-  set_wire_rc -clock -layer M7
+  source $::env(LAYER_PARASITICS_FILE)
   estimate_parasitics -placement
   read_sdc $::env(CRE_SDC)
   set_propagated_clock [all_clocks]
@@ -105,9 +105,11 @@ dict for {tap members} $units {
 utl::report [format "trunk balance: branches from %.1f to %.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 
 # SRAM clock pins
-# Each takes a BUFx12 beside it, fed from the last trunk stage that leaves room
-# for a chain up to the scheduled 100 ps before the registers' mean arrival.
-# The skew schedule then finds the pin on a net of the right arrival.
+# Each takes a chain of BUFx12 from the last trunk stage that leaves room for
+# it, spread along the way to the pin, aimed at the scheduled 100 ps before the
+# registers' mean arrival. Chains that land late then give up buffers from
+# their far end, since the first wire from the stage costs more than the
+# estimate of a stage allows.
 set latencies {}
 foreach pin [all_registers -rise_clock [get_clocks core_clk] -clock_pins] {
   if {[get_property [$pin instance] ref_name] eq "cre_chan"} continue
@@ -115,6 +117,7 @@ foreach pin [all_registers -rise_clock [get_clocks core_clk] -clock_pins] {
 }
 set target [expr {[tcl::mathop::+ {*}$latencies] / double([llength $latencies]) - 100.0}]
 set dbu [$block getDbUnitsPerMicron]
+set chains {}
 foreach iterm $::sram_clock_pins {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
@@ -126,23 +129,59 @@ foreach iterm $::sram_clock_pins {
     if {$stage_x <= $x && $arrival + 2 * $stage_delay <= $target} {
       set feed $net
       set feed_arrival $arrival
+      set feed_x $stage_x
     }
   }
   if {$feed eq ""} { utl::error FLW 995 "no trunk stage early enough for [[$iterm getInst] getName]" }
   set net $feed
   set count [expr {int(floor(($target - $feed_arrival - $stage_delay) / $stage_delay))}]
+  set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2.0 / $dbu}]
+  set buffers {}
   for {set stage 0} {$stage <= $count} {incr stage} {
     set name trunk_delay_[incr ::delay_created]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL] $name]
-    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set share [expr {($stage + 1.0) / ($count + 1.0)}]
+    $buffer setLocation [expr {round(($feed_x + ($x - $feed_x) * $share) * $dbu)}] [expr {round(($middle + ($y - $middle) * $share) * $dbu)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
+    lappend buffers $buffer
   }
   $iterm connect $net
-  utl::report [format "trunk: %s clk %d buffers from the stage at %.1f ps, for %.1f ps" [[$iterm getInst] getName] [expr {$count + 1}] $feed_arrival $target]
+  lappend chains [list $iterm $buffers $feed_arrival]
+}
+# a round trims every late chain by one buffer, and one timing update follows
+for {set round 0} {$round < 6} {incr round} {
+  timing_update
+  set trimmed 0
+  set kept {}
+  foreach chain $chains {
+    lassign $chain iterm buffers feed_arrival
+    set pin [get_pins "[[$iterm getInst] getName]/clk"]
+    if {[llength $buffers] > 1 && [get_property $pin arrival_max_rise] > $target + 10.0} {
+      # the pin moves to the net ahead of the last buffer, which goes
+      set last [lindex $buffers end]
+      set input [[$last findITerm A] getNet]
+      set output [[$last findITerm Y] getNet]
+      $iterm disconnect
+      odb::dbInst_destroy $last
+      odb::dbNet_destroy $output
+      $iterm connect $input
+      set buffers [lrange $buffers 0 end-1]
+      incr trimmed
+    }
+    lappend kept [list $iterm $buffers $feed_arrival]
+  }
+  set chains $kept
+  if {$trimmed == 0} break
+}
+foreach chain $chains {
+  lassign $chain iterm buffers feed_arrival
+  set pin [get_pins "[[$iterm getInst] getName]/clk"]
+  utl::report [format "trunk: %s clk %d buffers from the stage at %.1f ps, %.1f ps for %.1f ps" \
+    [[$iterm getInst] getName] [llength $buffers] $feed_arrival [get_property $pin arrival_max_rise] $target]
 }
 set ::sram_clock_pins {}
 detailed_placement

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# usage: flow/stage.sh NAME [--clean PATH]... INPUT... -- COMMAND...
+# Runs COMMAND as stage NAME of the build unless the stage last finished on
+# inputs of the same content. A stage that stopped part way on the same inputs
+# resumes where its own steps left off, and one whose inputs changed starts
+# again with its --clean paths removed. Times go to stages.csv.
+set -euo pipefail
+stamps=${STAGE_DIR:?STAGE_DIR names the folder of the stage stamps}
+name=$1
+shift
+clean=()
+inputs=()
+while [ $# -gt 0 ] && [ "$1" != "--" ]; do
+  if [ "$1" = "--clean" ]; then
+    clean+=("$2")
+    shift 2
+  else
+    inputs+=("$1")
+    shift
+  fi
+done
+if [ $# -lt 2 ]; then
+  echo "stage $name: no command after --" >&2
+  exit 2
+fi
+shift
+mkdir -p "$stamps"
+
+# content of every input file, in a fixed order
+for input in "${inputs[@]}"; do
+  if [ ! -e "$input" ]; then
+    echo "stage $name: input $input does not exist" >&2
+    exit 2
+  fi
+done
+digest=$(find "${inputs[@]}" -type f -print0 | LC_ALL=C sort -z | xargs -0 sha256sum | sha256sum | cut -d' ' -f1)
+
+if [ -e "$stamps/$name.done" ] && [ "$(cat "$stamps/$name.done")" = "$digest" ]; then
+  echo "stage $name: inputs unchanged since it finished"
+  exit 0
+fi
+rm -f "$stamps/$name.done"
+if [ ! -e "$stamps/$name.started" ] || [ "$(cat "$stamps/$name.started")" != "$digest" ]; then
+  rm -rf "${clean[@]}"
+  echo "$digest" > "$stamps/$name.started"
+else
+  echo "stage $name: resuming on the same inputs"
+fi
+
+start=$(date +%s)
+status=0
+"$@" || status=$?
+end=$(date +%s)
+echo "$name,$(date -u -d @"$start" +%FT%TZ),$((end - start)),$status" >> "$stamps/stages.csv"
+if [ $status -ne 0 ]; then
+  echo "stage $name: failed with status $status after $((end - start)) s" >&2
+  exit $status
+fi
+echo "$digest" > "$stamps/$name.done"
+echo "stage $name: finished in $((end - start)) s"
