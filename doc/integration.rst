@@ -780,18 +780,21 @@ one of its ``core_clk`` or ``ring_clk`` synchroniser first stages (worst
 ``u_ch3/u_xfifo/wr_gray[1]`` into ``u_ch3/u_xfifo/u_wr_gray_sync/meta[1]``). In shift
 every clock port carries ``scan_clk``, and the top delivers the partitions' ``core_clk``
 and ``ring_clk`` pins 280 to 350 ps after their ``ech_clk`` pins. The partition's shift
-constraints put no latency on its clock pins, so its own hold repair does not see the
-difference. The scan paths themselves hold (+18.8 ps at SS, +5.4 ps at FF), so shifting
+constraints these layouts were built with put no latency on its clock pins, so its own
+hold repair does not see the difference. The committed shift constraints now clock the
+``core_clk`` and ``ring_clk`` pins by clocks of their own with source latencies of 260
+and 370 ps at SS, a budget the top must keep, so that the partition's hold repair delays
+those inputs (run 32). No layout has been built with them yet. The scan paths themselves hold (+18.8 ps at SS, +5.4 ps at FF), so shifting
 is not affected. The failing paths count in a capture cycle that pulses the quadrant and
 core or ring clocks together. Until this is closed, pattern generation can mask the
 captured values of those first stages, or pulse the ``ech_clk_N`` ports in a capture cycle
 of their own. Flat timing in func is met.
 
-``make signoff`` rebuilds both levels from RTL and applies one ECO at each. The
-signed-off layouts come from further ECOs on those databases (runs 15 to 19 for the
-partition, runs 17 and 20 to 29 for the top), some of which name cells of that layout. A
-rebuild therefore gives a new layout, which needs its own ECOs and sign-off before it can
-replace the one handed over.
+The signed-off layouts come from ECOs guided by hand (runs 15 to 19 for the partition,
+runs 17 and 20 to 29 for the top), some of which name cells of that layout. The flow
+now takes over each of those fixes and revises the floorplan and the clock tree (run
+32), so ``make signoff`` gives a new layout, which replaces the one handed over only
+once it passes sign-off.
 
 Two margins are thin. The partition's func setup is +0.46 ps, on the ``c_log_rptr``
 synchroniser inputs (run 19), and the top's is +6.0 ps at ``scan_out[38]`` (run 29).

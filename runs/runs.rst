@@ -392,3 +392,15 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - not run
      - core_clk registers at 353.1 to 482.2 ps on global-routing parasitics, against 441.8 to 569.1 ps for the tree builder
      - `top core_clk trunk in the flow <031_top_trunk_flow.rst>`_
+   * - 32
+     - edecafa
+     - cre_top, cre_chan (trials)
+     - top to global routing in three builds, the partition's shift hold repair before routing
+     - -30.7 (``drn_data[4]``, build C, global-routing parasitics)
+     - n/a
+     - -101.8 (build C)
+     - -7.5 ps after the stage's repair (build C, an SRAM data input)
+     - 0 (trunk stage nets on M6 and M7)
+     - not run
+     - core_clk registers at 309.1 to 368.5 ps on global-routing parasitics (build C; 336.4 to 404.1 ps in build B)
+     - `revised floorplan and clock <032_revision_trials.rst>`_

@@ -72,7 +72,8 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 # builder (builder). With the drain's gates split, the tree builder's tree took
 # 9,155 hold buffers after it (run 32).
 export CORE_CLOCK_TREE ?= trunk
-export CLOCK_ROUTING_LAYERS ?=
+# the trunk's stage nets east-west on M6 and north-south on M7 (grt_layers.tcl)
+export CLOCK_ROUTING_LAYERS ?= M6-M7
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(CRE_SCRIPTS)/top_pre_cts.tcl
 export POST_CTS_TCL = $(CRE_SCRIPTS)/top_post_cts.tcl

@@ -12,7 +12,7 @@ utl::report "$released held cells released for legalisation"
 # drn_* port wires
 # The wires from the read end to the east edge run about 180 um through the
 # east channel, and the repair after global routing left the outputs 72 ps short
-# without repeaters on them (run 32). Each wire between a port buffer and the
+# without these repeaters (run 32). Each wire between a port buffer and the
 # register beyond it takes repeaters at most 45 um apart.
 set repeater [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
 set spacing 45.0
@@ -27,14 +27,31 @@ foreach bterm [$block getBTerms] {
   # the port buffer, and the net on its far side
   set buffer ""
   foreach iterm [$port_net getITerms] { set buffer [$iterm getInst] }
-  if {$buffer eq ""} continue
-  set pin [expr {[$bterm getIoType] eq "OUTPUT" ? "A" : "Y"}]
-  set net [[$buffer findITerm $pin] getNet]
-  if {[llength [$net getITerms]] != 2} continue
+  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} continue
+  # An output register's QN may also feed the next flop's scan input, so only the
+  # port buffer's own pin moves to the chain, and for an input the farthest load.
   set driver ""
   set load ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { set driver $iterm } else { set load $iterm }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set load [$buffer findITerm A]
+    set net [$load getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+  } else {
+    set driver [$buffer findITerm Y]
+    set net [$driver getNet]
+    lassign [pin_xy $driver] x0 y0
+    set farthest -1
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      lassign [pin_xy $iterm] x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$distance > $farthest} {
+        set farthest $distance
+        set load $iterm
+      }
+    }
   }
   if {$driver eq "" || $load eq ""} continue
   lassign [pin_xy $driver] x0 y0

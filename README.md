@@ -13,16 +13,28 @@ snapshot ahead of the log records stamped at or after it.
 
 ## Status
 
-This is the first full pass. Both levels have been carried through scan, clock tree,
+The first full pass is complete. Both levels were carried through scan, clock tree,
 routing, GDS and the whole `signoff run`, and then through timing ECOs on their routed
 databases: the partition in runs 15, 16, 18 and 19, the top in runs 17 and 20 to 29.
-Both levels are signed off: the partition (`cre_chan`) by run 19 and the top
-(`cre_top`) by run 29, each SIGNOFF PASS, the top with 29 checks passing on
-the signed-off partition. Targets that `signoff` does not judge are measured by the
+Both levels are signed off on those layouts: the partition (`cre_chan`) by run 19 and
+the top (`cre_top`) by run 29, each SIGNOFF PASS, the top with 29 checks passing on the
+signed-off partition. Targets that `signoff` does not judge are measured by the
 project's own scripts (`make measure`), and two of them stay open at the top: the
 core_clk insertion delay within the top, and flat hold in shift mode. Each is in
 `signoff/pending` with its figure. The scan shift simulation passes through all 40
 chains of the routed netlists (run 19's partition, run 29's top).
+
+The revision after the first full pass is in the flow and not yet signed off. Run 32
+(commit edecafa and the scripts of this README's commit, judged at the tree stage and
+at global routing only) places the drain's read end by query at the east end of the
+middle region with a `drn_valid` gate of its own, splits the clock gates of more than
+16 registers, makes the trunk the top's core_clk tree with only its stage nets on M6
+and M7, balances every partition clock pin from its view's clock tree path, repairs
+shift hold before routing, and gives the partition a shift budget at its core_clk and
+ring_clk pins. `make signoff` now runs its stages side by side and resumes where it
+stopped (`flow/stage.sh`, times in `build/flow/stages/stages.csv`). One clean
+`make signoff` of this flow has not been run, so the figures below are still those of
+runs 19 and 29, whose layouts came from ECOs guided by hand.
 
 Figures come from the runs in `runs/runs.rst`: the partition's sign-off, bench, coverage,
 mutants and `make measure` figures from run 19 (the flow of commit b90534e; run 18's
@@ -30,11 +42,10 @@ netlist, routed in a fifth ECO round); the top's sign-off, `make measure` figure
 flat timing from run 29 (the ECO stage of commit ab6305c on run 28's layout, which run
 28 made from run 26's, with run 19's partition); the trials of a core_clk trunk from
 run 30 (commits dc27db2 and 89270a8, placement estimates) and run 31 (commits 2291a55
-and 09c27a2, global routing). The CI run of commit 9dab586 passed (15 min 14 s in a
-clean clone); later commits change only the trunk scripts' headers and counters, which
-CI does not run, and this README. Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's uncertainty. The
-top's sign-off times the partitions by their views; flat timing across both levels is
-the project's own script.
+and 09c27a2, global routing), and the revision's trials from run 32. Timing is at SS
+(0.63 V, 100 C) with 5% OCV and the specification's uncertainty. The top's sign-off
+times the partitions by their views; flat timing across both levels is the project's
+own script.
 
 | Target | Specification | cre_chan | cre_top | Run | State |
 |---|---|---|---|---|---|
@@ -86,33 +97,30 @@ with the router's own checker after each route, routing both nets of each marker
 again in the next round, shorted nets without their non-default rule (runs 16, 17 and
 20 to 29 record each change and the run that called for it).
 
-Open (each in `signoff/pending` with its figure):
-- Top clock tree: core_clk insertion 474.5 ps for 350 ps (run 29) after three attempts
-  (stock tree, partition feed, SLVT buffers and gates) and run 28's edits of the routed
-  tree (511.6 ps before). Run 30 built the plan's trunk by hand on the top's placement
-  (`make -f flow/Makefile top-tree-trial`, not routed): balanced at the tree stage, its
-  registers read 374.4 to 447.0 ps with the clock wires estimated on M5 and 343.6 to
-  377.2 ps on M7, against 385.3 to 459.2 and 339.7 to 417.6 ps for the flow's tree. The
-  drain stands 510 um from the west-edge root, beyond the plan's 450 um. Run 31 took
-  the trunk into the flow (`CORE_CLOCK_TREE=trunk`) to global routing: its registers
-  read 353.1 to 482.2 ps on global-routing parasitics, against 441.8 to 569.1 ps for
-  the tree builder, since a routed trunk stage costs about 60 ps for each 100 um on M4
-  and M5, and held to M6 and M7 its nets do not route. It would land near 430 ps, so
-  it was not routed in detail, and the flow keeps the tree builder.
-- Flat timing (run 29 with run 19's partition): in shift, hold -232.3 ps at SS and
-  -180.6 ps at FF, all on data inputs from a partition's ech_clk registers into its
-  core_clk and ring_clk synchronisers; the scan paths themselves hold (+18.8 ps at SS,
-  +5.4 ps at FF). In shift every clock port carries the scan clock, and the top
-  delivers the partitions' core_clk and ring_clk pins about 350 ps after the root,
-  their ech_clk pins at once. These paths count in a capture cycle that pulses the
-  quadrant and core clocks together. Delaying the ech_clk pins (run 20's first try)
-  moves every quadrant port's timing by the same amount, since the quadrant budgets
-  count from the port's edge, and was taken out. Flat timing in func is met.
-- Rebuild: `make signoff` rebuilds both levels from RTL and runs one ECO at each. The
-  signed-off layouts come from further ECOs on those databases, each recorded with its
-  command in `runs/` (the partition: runs 15 to 19; the top: runs 17 and 20 to 29),
-  some of them naming cells of that layout; since the ECO scripts changed between
-  them, a rebuild gives a new layout, which then needs its own ECOs and sign-off.
+Open (the first two in `signoff/pending` with their figures):
+- Top clock tree: core_clk insertion 474.5 ps for 350 ps on the signed-off layout (run
+  29), after three attempts at the tree (stock tree, partition feed, SLVT buffers and
+  gates), run 28's edits of the routed tree and the plan's trunk with the drain in the
+  east channel (runs 30 and 31, 353.1 to 482.2 ps at global routing). The sixth attempt,
+  the revision of run 32, moves the drain's read end to the east end of the middle
+  region, splits the clock gates to 16 registers and balances the trunk on M5
+  estimates with its stage nets on M6 and M7: its registers read 336.4 to 404.1 ps on
+  global-routing parasitics (build B) and 309.1 to 368.5 ps (build C), not yet routed in
+  detail. The trunk reaches the east end of the middle region near 230 ps, and a rib,
+  a tap, a clock gate and a leaf add about 110 to 150 ps.
+- Flat timing in shift (run 29 with run 19's partition): hold -232.3 ps at SS and
+  -180.6 ps at FF, on data inputs from a partition's ech_clk registers into its
+  core_clk and ring_clk first synchroniser stages, which are scan flops and count in a
+  capture pulse. The fix is in the flow and not yet built: the partition's shift
+  constraints give its core_clk and ring_clk pins the later arrival that the top
+  delivers (260 and 370 ps at SS) as a budget, so that its hold repair delays those
+  inputs (run 32). Flat timing in func is met.
+- One clean `make signoff`: the flow now holds every class of fix that runs 15 to 29
+  made by hand as a step of its own or a general ECO step (the table in run 32's
+  record), and `make signoff` runs its stages side by side and resumes. It has not yet
+  been run from a clean checkout to SIGNOFF PASS, and the drain's output paths still
+  miss setup after global routing (-30.7 ps in build C), so the signed-off layouts
+  are still those of runs 19 and 29.
 
 Noticed and left: two partition mutants that no port can see (a one-cycle-early return
 to idle in the register state machine, and a delay of an operation that emits nothing),
@@ -151,7 +159,8 @@ Coverage runs in CI from the freeze on (`make coverage`, part of `make ci`).
 | Document | Content |
 |---|---|
 | `doc/plan.rst` | the specification: units, clocking, floorplan, sizes |
-| `doc/interface.rst` | ports, records, registers, handshakes and ordering rules |
+| `doc/interface.rst` | ports, records, registers, handshakes, ordering rules and the outcome where requests meet |
+| `doc/integration.rst` | integration notes: pins, clocks, resets, budgets, supply, scan, keep-outs and views |
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/models.rst` | the Murphi models of the ordering rules |
 | `runs/runs.rst` | the table of runs, with a record of each run that decided something |
@@ -167,8 +176,8 @@ as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: unit benches, model tests, the four-state simulation, `signoff run --only lock,design,bench,mutants` at both levels and coverage, the partition from RTL through global placement with the flow's checks, `signoff run --early` at both levels and the floorplan and scan check |
-| `make signoff` | every level from RTL to GDS (`make -C flow all-levels`, which also writes the hand-off views), then `signoff run` at both levels, the scan shift simulation, the four-state simulation and the measurement scripts; hours, outside CI |
-| `make -C flow handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF and both modes' SDC of each level, in `build/flow/handoff/` |
+| `make signoff RUN=N` | every level from RTL to GDS as resumable stages (`make -C flow signoff-stages`): the partition's build, then its ECO and sign-off beside the top's build on the partition's routed views, then the top's ECO on the final views, `signoff run --record` at both levels, the scan shift simulation, the four-state simulation, the measurement scripts and the hand-off of run N; each stage runs again only when its inputs' content changes; hours, outside CI |
+| `make handoff RUN=N` | GDS, LEF, Liberty for each corner, netlist, SPEF, both modes' SDC as the timer writes them, the skew schedule's achieved offsets, timing, IR and power reports, flat timing and a manifest of the signed-off layouts of run N, in `build/flow/handoff/` |
 | `make scan` | scan shift through every chain of both levels, from the final netlists |
 | `make fourstate` | four-state simulation of both levels in Icarus |
 | `make measure` | hold-buffer and SLVT share, insertion delay, skew and the schedule's offsets at each level, and flat timing across the levels |
@@ -177,8 +186,8 @@ as signed off.
 | `make model` | both Murphi models (Debian package `rumur`), outside CI |
 | `make coverage` | line and branch coverage of the testbench |
 
-The top's flow builds core_clk with the tree builder. `CORE_CLOCK_TREE=trunk` builds the
-hand-built trunk instead (runs 30 and 31), and `CLOCK_ROUTING_LAYERS` (for example
-`M6-M7`) sets the global router's layers for clock nets that reach no register.
+The top's flow builds core_clk as a hand-built trunk (`CORE_CLOCK_TREE=trunk`, runs 30
+to 32; `builder` gives the tree builder's tree), and `CLOCK_ROUTING_LAYERS` (M6-M7 by
+default) holds the trunk's stage nets to those layers in global routing.
 
 Build results go to `build/`, which may be a link to a cache folder.
