@@ -299,11 +299,11 @@ stay for work by hand and are no longer set by ``all-levels``.
 Not run
 -------
 
-Neither level was routed in detail with this flow. As a measure of the route's length,
-build A's top was started in detailed routing and stopped: its first pass read 12,246
-markers at 20% (run 29's read 15,379 at its end after 46 min), so the drain's move does
-not by itself shorten the top's route. The partition of this run (built with the first
-budget of 220, 180 and 150 ps) read 9,385 markers after its first pass (33 min) and
-1,496 after its second (44 min) at 6 threads, beside the top's builds. The ECO stage,
+Neither level was routed in detail to the end with this flow. As a measure of the
+route's length, build A's top and this run's partition (built with the first budget of
+220, 180 and 150 ps) were started in detailed routing at 6 threads each, beside the
+other builds, and stopped. The top's passes read 12,246 markers (33 min) and 1,699
+markers (41 min), against 15,379 (46 min) and 2,482 (69 min) in run 29. The partition's
+read 9,385 (33 min), 1,496 (44 min) and 1,097 markers (41 min). The ECO stage,
 sign-off, ``make measure`` and one clean ``make signoff`` were not run, and the stage
 times of ``make signoff`` are not yet recorded.
