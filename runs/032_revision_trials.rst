@@ -186,8 +186,13 @@ A budget of 380 ps would cover run 29's top (349 ps at SS), but the partition al
 has 6.0% of its cell area in hold buffers (run 19), and that repair would take it over
 8%. The budgets are set from build B's global routing with some margin: 260, 210 and
 170 ps at core_clk and 370, 290 and 230 ps at ring_clk. The partition has not been built
-with them, so its hold-buffer share and the top's flat timing in shift are still to be
-read; the core_clk budget has 20 ps over build C's latest pins.
+to the end with them. Built with them to the tree stage (commit ca8c5f1, 6 threads),
+the partition took 2,743 hold buffers in the tree stage's func repair (4.89% of its
+cell area), and the shift repair before routing 658 cells at SS and 578 at FF, 1,236 HB
+cells in all, which brings the hold-buffer share to 7.74% before global routing and the
+ECO add theirs (run 19 ended at 6.00%). The share is at risk of passing 8%, and the
+top's flat timing in shift is still to be read; the core_clk budget has 20 ps over
+build C's latest pins.
 
 Closure classes
 ---------------

@@ -45,7 +45,9 @@ run 30 (commits dc27db2 and 89270a8, placement estimates) and run 31 (commits 22
 and 09c27a2, global routing), and the revision's trials from run 32. Timing is at SS
 (0.63 V, 100 C) with 5% OCV and the specification's uncertainty. The top's sign-off
 times the partitions by their views; flat timing across both levels is the project's
-own script.
+own script. The CI run of commit ca8c5f1 passed in a clean clone (18 min 11 s, with a
+partition build running beside it); later commits change only run 32's record and this
+README.
 
 | Target | Specification | cre_chan | cre_top | Run | State |
 |---|---|---|---|---|---|
@@ -114,7 +116,9 @@ Open (the first two in `signoff/pending` with their figures):
   capture pulse. The fix is in the flow and not yet built: the partition's shift
   constraints give its core_clk and ring_clk pins the later arrival that the top
   delivers (260 and 370 ps at SS) as a budget, so that its hold repair delays those
-  inputs (run 32). Flat timing in func is met.
+  inputs (run 32). Built to the tree stage with it, the partition's hold buffers
+  already take 7.74% of its cell area (under 8% allowed), before global routing and the
+  ECO add theirs. Flat timing in func is met.
 - One clean `make signoff`: the flow now holds every class of fix that runs 15 to 29
   made by hand as a step of its own or a general ECO step (the table in run 32's
   record), and `make signoff` runs its stages side by side and resumes. It has not yet
