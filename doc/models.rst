@@ -39,10 +39,10 @@ words already granted stay in the skid buffer and still leave.
      - 9 to 33
    * - FIFO depth
      - 2
-     - 8
+     - 6
    * - snapshot queue, ``eos`` table
      - 4 words, 2 entries
-     - 256 words, 28 entries
+     - 256 words, 29 entries
    * - log queue
      - 3 words
      - 64 words
@@ -218,7 +218,9 @@ The models settle these points, which the interface specification does not state
 * A pair is contested in a cycle when a write is pending on it and the drain's read
   wants it. The winner hands the next contested turn to the loser, and an uncontested
   grant leaves the turn as it was. When the first choice loses its pair, that pair's
-  turn passes to the read even though the read goes elsewhere in that cycle.
+  turn passes to the read even though the read goes elsewhere in that cycle. The RTL
+  (``bank_sched``) hands the turn on after every grant, contested or not: a write grant
+  passes the pair's turn to the read, and a read grant passes it to the writes.
 * A pending write to a pair is granted within 4 cycles of becoming pending.
 * The output register is loaded at the end of a cycle in which ``drn_ready`` is high.
   The skid credit counts the words in the pipeline after the grant register and in the
