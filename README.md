@@ -46,8 +46,8 @@ and 09c27a2, global routing), and the revision's trials from run 32. Timing is a
 (0.63 V, 100 C) with 5% OCV and the specification's uncertainty. The top's sign-off
 times the partitions by their views; flat timing across both levels is the project's
 own script. The CI run of commit ca8c5f1 passed in a clean clone (18 min 11 s, with a
-partition build running beside it); later commits change only run 32's record and this
-README.
+partition build running beside it); later commits change only documents (run 32's
+record, the models document, the pending rows and this README).
 
 | Target | Specification | cre_chan | cre_top | Run | State |
 |---|---|---|---|---|---|
