@@ -197,8 +197,15 @@ top-image:
 # alone on 12 threads, and the top's build (8) overlaps the partition's ECO (6).
 STAGE = STAGE_DIR=$(BUILD)/stages bash $(ROOT)/flow/stage.sh
 STAMPS = $(BUILD)/stages
+# The partition's stages read only the scripts that its configuration, its
+# shift repair, its views and its ECO source, so that a change to the top's
+# scripts leaves the partition built.
+CHAN_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,abstract.tcl cell_counts.py chan_floorplan.tcl \
+	chan_pdn.tcl chan_pins.tcl global_connect.tcl grt_layers.tcl mode_hold.tcl post_cts.tcl rc.tcl \
+	scan_stitch.tcl scan_swap.tcl)
+ECO_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,eco.tcl eco_skew.tcl)
 CHAN_INPUTS = $(ROOT)/rtl/common $(ROOT)/rtl/chan $(ROOT)/constraints/cre_chan.func.sdc \
-	$(ROOT)/constraints/cre_chan.shift.sdc $(ROOT)/flow/cre_chan $(ROOT)/flow/scripts $(ROOT)/flow/Makefile
+	$(ROOT)/constraints/cre_chan.shift.sdc $(ROOT)/flow/cre_chan $(CHAN_SCRIPTS) $(ROOT)/flow/Makefile
 TOP_INPUTS = $(ROOT)/rtl/common $(ROOT)/rtl/top $(ROOT)/constraints/cre_top.func.sdc \
 	$(ROOT)/constraints/cre_top.shift.sdc $(ROOT)/flow/cre_top $(ROOT)/flow/scripts $(ROOT)/flow/Makefile \
 	$(ROOT)/flow/skew_schedule.csv
@@ -221,7 +228,7 @@ chan-build-steps:
 	cp $(CHAN)/results/6_final.gds $(CHAN_ROUTE_VIEWS)/
 
 stage-chan-eco: stage-chan-build
-	$(STAGE) chan-eco --clean $(CHAN)/eco $(STAMPS)/chan-build.done $(CHAN_INPUTS) -- \
+	$(STAGE) chan-eco --clean $(CHAN)/eco $(STAMPS)/chan-build.done $(CHAN_INPUTS) $(ECO_SCRIPTS) -- \
 	  $(sub) chan-eco NUM_CORES=6 ECO_SDCS="$(CHAN_ECO_SDCS)"
 
 stage-top-build: stage-chan-build

@@ -12,10 +12,22 @@ if {[info exists ::env(PARTITION_BALANCE)]} {
 
 estimate_parasitics -placement
 # the top's chain hops need more hold buffers than repair allows by default
+set repair_args {}
 if {[info exists ::env(CRE_REPAIR_ARGS)]} {
-  repair_timing_helper {*}$::env(CRE_REPAIR_ARGS)
+  set repair_args $::env(CRE_REPAIR_ARGS)
+}
+# HOLD_CELLS names the only cells that hold repair may insert, after setup is
+# repaired with every buffer.
+if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
+  repair_timing_helper -setup {*}$repair_args
+  set buffers [get_lib_cells {BUF*_ASAP7_75t_* HB*_ASAP7_75t_*}]
+  set_dont_use $buffers
+  unset_dont_use [get_lib_cells $::env(HOLD_CELLS)]
+  repair_timing_helper -hold {*}$repair_args
+  unset_dont_use $buffers
+  set_dont_use $::env(DONT_USE_CELLS)
 } else {
-  repair_timing_helper
+  repair_timing_helper {*}$repair_args
 }
 detailed_placement
 estimate_parasitics -placement

@@ -10,69 +10,100 @@ foreach inst [$block getInsts] {
 utl::report "$released held cells released for legalisation"
 
 # drn_* port wires
-# The wires from the read end to the east edge run about 180 um through the
-# east channel, and the repair after global routing left the outputs 72 ps short
-# without these repeaters (run 32). Each wire between a port buffer and the
-# register beyond it takes repeaters at most 45 um apart.
-set repeater [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
-set spacing 45.0
+# The ports stand on the east edge beside u_ch3, so each wire crosses the
+# partition on M6 or M7 for about 175 um, where no cell can stand. Run 32 left
+# the port buffer that placement had put 60 um west of the read end, and the
+# repair after the tree took out the repeaters that lay between them: the
+# outputs then missed setup by 30.7 ps at global routing. Every buffer between
+# the read end's logic and the port goes, and one port driver takes its place
+# at the east edge of the read end, on the port's own row, kept from the
+# repair (dont_touch) so that it stays there.
+set driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set core [$block getCoreArea]
+set driver_x [$core xMax]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "cre_chan" && [$box xMin] > ([$core xMin] + [$core xMax]) / 2} {
+    set driver_x [expr {min($driver_x, [$box xMin] - round(2.0 * $dbu))}]
+  }
+}
+set south_edge [$core yMin]
+set north_edge [expr {[$core yMax] - [$driver_master getHeight]}]
 proc pin_xy {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-set repeaters 0
+proc is_buffer {inst} {
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  return $loads
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+set drivers 0
+set removed 0
 foreach bterm [$block getBTerms] {
   if {![string match drn_* [$bterm getName]]} continue
   set port_net [$bterm getNet]
-  # the port buffer, and the net on its far side
-  set buffer ""
-  foreach iterm [$port_net getITerms] { set buffer [$iterm getInst] }
-  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} continue
-  # An output register's QN may also feed the next flop's scan input, so only the
-  # port buffer's own pin moves to the chain, and for an input the farthest load.
-  set driver ""
-  set load ""
+  set buffers {}
+  set middle_nets {}
   if {[$bterm getIoType] eq "OUTPUT"} {
-    set load [$buffer findITerm A]
-    set net [$load getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver $iterm }
+    # back from the port through buffers that drive only the next one
+    set net $port_net
+    set expected 0
+    while {1} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![is_buffer [$driver getInst]] || [llength [net_loads $net]] != $expected} break
+      if {$net ne $port_net} { lappend middle_nets $net }
+      lappend buffers [$driver getInst]
+      set net [[[$driver getInst] findITerm A] getNet]
+      set expected 1
     }
+    set logic_net $net
   } else {
-    set driver [$buffer findITerm Y]
-    set net [$driver getNet]
-    lassign [pin_xy $driver] x0 y0
-    set farthest -1
-    foreach iterm [$net getITerms] {
-      if {$iterm eq $driver} continue
-      lassign [pin_xy $iterm] x y
-      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-      if {$distance > $farthest} {
-        set farthest $distance
-        set load $iterm
-      }
+    # forward from the port through buffers that are a net's only load
+    set net $port_net
+    while {1} {
+      set loads [net_loads $net]
+      if {[llength $loads] != 1 || ![is_buffer [[lindex $loads 0] getInst]]} break
+      if {$net ne $port_net} { lappend middle_nets $net }
+      set buffer [[lindex $loads 0] getInst]
+      lappend buffers $buffer
+      set net [[$buffer findITerm Y] getNet]
     }
+    set logic_net $net
   }
-  if {$driver eq "" || $load eq ""} continue
-  lassign [pin_xy $driver] x0 y0
-  lassign [pin_xy $load] x1 y1
-  set length [expr {double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
-  set steps [expr {int(ceil($length / $spacing))}]
-  if {$steps < 2} continue
-  # the load moves to the end of a chain that starts on the old net
-  set input $net
-  $load disconnect
-  for {set step 1} {$step < $steps} {incr step} {
-    set share [expr {double($step) / $steps}]
-    set inst [odb::dbInst_create $block $repeater "[$bterm getName]_repeater$step"]
-    $inst setLocation [expr {round($x0 + ($x1 - $x0) * $share)}] [expr {round($y0 + ($y1 - $y0) * $share)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    set input [odb::dbNet_create $block "[$bterm getName]_repeater${step}_net"]
-    [$inst findITerm Y] connect $input
-    incr repeaters
+  foreach buffer $buffers { odb::dbInst_destroy $buffer }
+  foreach net $middle_nets { odb::dbNet_destroy $net }
+  incr removed [llength $buffers]
+  # the port gets a net of its own where it shared the logic's
+  if {$logic_net eq $port_net} {
+    $bterm disconnect
+    set port_net [odb::dbNet_create $block "[$bterm getName]_port"]
+    $bterm connect $port_net
   }
-  $load connect $input
+  lassign [$bterm getFirstPinLocation] found port_x port_y
+  set inst [odb::dbInst_create $block $driver_master "[$bterm getName]_driver"]
+  $inst setLocation [expr {$driver_x - [$driver_master getWidth]}] [expr {min(max($port_y, $south_edge), $north_edge)}]
+  $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    [$inst findITerm A] connect $logic_net
+    [$inst findITerm Y] connect $port_net
+  } else {
+    [$inst findITerm A] connect $port_net
+    [$inst findITerm Y] connect $logic_net
+  }
+  incr drivers
 }
-utl::report "$repeaters repeaters on the drn_* port wires"
+utl::report "drn_* ports: $removed buffers removed, $drivers port drivers at x = [format %.1f [expr {double($driver_x) / $dbu}]] um"
 source $::env(CRE_SCRIPTS)/global_connect.tcl
