@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # usage: flow/stage.sh NAME [--clean PATH]... INPUT... -- COMMAND...
 # Runs COMMAND as stage NAME of the build unless the stage last finished on
-# inputs of the same content. A stage that stopped part way on the same inputs
+# inputs of the same content and the same command line. A stage that stopped part way on the same inputs
 # resumes where its own steps left off, and one whose inputs changed starts
 # again with its --clean paths removed. Times go to stages.csv.
 set -euo pipefail
@@ -26,14 +26,14 @@ fi
 shift
 mkdir -p "$stamps"
 
-# content of every input file, in a fixed order
+# content of every input file, in a fixed order, and the command line
 for input in "${inputs[@]}"; do
   if [ ! -e "$input" ]; then
     echo "stage $name: input $input does not exist" >&2
     exit 2
   fi
 done
-digest=$(find "${inputs[@]}" -type f -print0 | LC_ALL=C sort -z | xargs -0 sha256sum | sha256sum | cut -d' ' -f1)
+digest=$( (find "${inputs[@]}" -type f -print0 | LC_ALL=C sort -z | xargs -0 sha256sum; printf '%s\n' "$*") | sha256sum | cut -d' ' -f1)
 
 if [ -e "$stamps/$name.done" ] && [ "$(cat "$stamps/$name.done")" = "$digest" ]; then
   echo "stage $name: inputs unchanged since it finished"

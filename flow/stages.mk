@@ -1,0 +1,66 @@
+# Both levels from RTL to sign-off as stages (flow/stage.sh), each redone only
+# when its inputs' content changes and resumed where it stopped. The top is
+# placed and routed on the partition's routed views while the partition's ECO
+# and sign-off run beside it, and the top's ECO then reads the final views.
+# Thread counts are pinned so that a run repeats. The partition's build runs
+# alone on 12 threads; the top's build (12) starts beside the partition's ECO
+# (6), whose steps overlap the top's placement and tree, which use few threads.
+# A stage's digest covers its input files, the build recipes in flow/Makefile
+# and its own command line, so that a change here or in a later stage's recipe
+# leaves the earlier stages built.
+STAGE = STAGE_DIR=$(BUILD)/stages bash $(ROOT)/flow/stage.sh
+STAMPS = $(BUILD)/stages
+# The partition's stages read only the scripts that its configuration, its
+# shift repair, its views and its ECO source, so that a change to the top's
+# scripts leaves the partition built.
+CHAN_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,abstract.tcl cell_counts.py chan_floorplan.tcl \
+	chan_pdn.tcl chan_pins.tcl global_connect.tcl grt_layers.tcl mode_hold.tcl post_cts.tcl rc.tcl \
+	scan_stitch.tcl scan_swap.tcl)
+ECO_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,eco.tcl eco_skew.tcl)
+CHAN_INPUTS = $(ROOT)/rtl/common $(ROOT)/rtl/chan $(ROOT)/constraints/cre_chan.func.sdc \
+	$(ROOT)/constraints/cre_chan.shift.sdc $(ROOT)/flow/cre_chan $(CHAN_SCRIPTS) $(ROOT)/flow/Makefile
+TOP_INPUTS = $(ROOT)/rtl/common $(ROOT)/rtl/top $(ROOT)/constraints/cre_top.func.sdc \
+	$(ROOT)/constraints/cre_top.shift.sdc $(ROOT)/flow/cre_top $(ROOT)/flow/scripts $(ROOT)/flow/Makefile \
+	$(ROOT)/flow/skew_schedule.csv
+CHAN_ECO_SDCS = $(ROOT)/constraints/cre_chan.shift.sdc $(ROOT)/constraints/cre_chan.func.sdc $(ROOT)/constraints/cre_chan.shift.sdc
+TOP_ECO_SDCS = $(ROOT)/constraints/cre_top.func.sdc $(ROOT)/constraints/cre_top.shift.sdc
+
+.PHONY: all-levels stage-chan-build stage-chan-eco stage-top-build stage-top-eco
+all-levels: stage-chan-eco stage-top-eco
+
+stage-chan-build:
+	$(STAGE) chan-build --clean $(CHAN) $(CHAN_INPUTS) -- $(sub) chan-build-steps NUM_CORES=12
+
+stage-chan-eco: stage-chan-build
+	$(STAGE) chan-eco --clean $(CHAN)/eco $(STAMPS)/chan-build.done $(CHAN_INPUTS) $(ECO_SCRIPTS) -- \
+	  $(sub) chan-eco NUM_CORES=6 ECO_SDCS="$(CHAN_ECO_SDCS)"
+
+stage-top-build: stage-chan-build
+	$(STAGE) top-build --clean $(TOP) $(STAMPS)/chan-build.done $(TOP_INPUTS) -- \
+	  $(sub) top-build-steps NUM_CORES=12 CHAN_VIEWS=$(CHAN_ROUTE_VIEWS)
+
+stage-top-eco: stage-top-build stage-chan-eco
+	$(STAGE) top-eco --clean $(TOP)/eco $(STAMPS)/top-build.done $(STAMPS)/chan-eco.done $(TOP_INPUTS) -- \
+	  $(sub) top-eco NUM_CORES=12 ECO_HOLD_MARGIN=10 ECO_SDCS="$(TOP_ECO_SDCS)"
+
+# sign-off of each level as soon as its ECO is done, and the project's own checks
+SIGNOFF_INPUTS = $(ROOT)/signoff $(ROOT)/designs $(ROOT)/rtl $(ROOT)/tb $(ROOT)/tests $(ROOT)/constraints
+.PHONY: signoff-stages stage-chan-signoff stage-top-signoff stage-checks stage-handoff
+signoff-stages: stage-handoff
+
+# the hand-off of run RUN, once both levels and the checks have passed
+stage-handoff: stage-chan-signoff stage-top-signoff stage-checks
+	$(STAGE) handoff $(STAMPS)/chan-signoff.done $(STAMPS)/top-signoff.done $(STAMPS)/checks.done -- \
+	  $(sub) handoff RUN=$(RUN)
+
+stage-chan-signoff: stage-chan-eco
+	$(STAGE) chan-signoff $(STAMPS)/chan-eco.done $(SIGNOFF_INPUTS) -- \
+	  bash -c "cd $(ROOT) && signoff run signoff/cre_chan.toml -j 4 --record"
+
+stage-top-signoff: stage-top-eco
+	$(STAGE) top-signoff $(STAMPS)/top-eco.done $(SIGNOFF_INPUTS) -- \
+	  bash -c "cd $(ROOT) && signoff run signoff/cre_top.toml -j 8 --record"
+
+stage-checks: stage-top-eco
+	$(STAGE) checks $(STAMPS)/top-eco.done $(STAMPS)/chan-eco.done $(ROOT)/tests $(ROOT)/flow/measure $(ROOT)/flow/skew_schedule.csv -- \
+	  bash -c "cd $(ROOT) && failed=0; for check in scan fourstate measure; do $(MAKE) \$$check || failed=1; done; exit \$$failed"
