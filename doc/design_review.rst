@@ -2,9 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through it. Each
-finding below was accepted and the plan carries its fix. The last column names the test,
-model or run that covers it. A second review of the plan added findings R1 to R4, and a
-review of the revision that followed the first full pass added DR16 to DR19.
+finding below was accepted, and the plan carries its fix. A second review of the plan
+added findings R1 to R4, and a review of the revision that followed the first full pass
+added DR16 to DR19.
 
 .. list-table::
    :header-rows: 1
@@ -22,14 +22,15 @@ review of the revision that followed the first full pass added DR16 to DR19.
      - critical
      - The snapshot stream is padded after every CRC. The log stream is closed and
        padded at each snapshot start, on ``FLUSH`` and after 64 idle ech cycles.
-     - bench run ``idle_end``; model test ``test_snapshot_word_counts``
+     - bench run ``idle_end`` and model test ``test_snapshot_word_counts``
    * - DR2
      - A log header that states a vector count is sent before a snapshot closes the
        record early, and the host loses alignment.
      - critical
      - Each vector starts with a tag and the record ends with an end tag that holds
        the count.
-     - model test ``test_record_closed_after_each_count``; bench decoding in every run
+     - model test ``test_record_closed_after_each_count`` and bench decoding in every
+       run
    * - DR3
      - With a long ``SNAP_LEN`` the next request arrives in the middle of a shift and
        one record mixes two states under a good CRC.
@@ -44,7 +45,7 @@ review of the revision that followed the first full pass added DR16 to DR19.
      - critical
      - One scheduler grants every pair in one cycle, at most one read a cycle, with a
        fixed read latency.
-     - bench run ``workload`` (``drain_words_per_cycle``); model ``cre_sched``
+     - bench run ``workload`` (``drain_words_per_cycle``) and model ``cre_sched``
    * - DR5
      - A 2,048-bit snapshot needs 257 words of a 256-word queue and is deferred for
        ever, and long snapshots starve the held log.
@@ -75,7 +76,7 @@ review of the revision that followed the first full pass added DR16 to DR19.
        epochs and a two-bit compare releases words early.
      - medium
      - The drain counts snapshots in full and compares full epochs.
-     - bench run ``epochs``; model ``cre_msgs``
+     - bench run ``epochs`` and model ``cre_msgs``
    * - DR10
      - The first floorplan gave the top about 10% utilization and a 46 um channel.
      - high
@@ -87,33 +88,19 @@ review of the revision that followed the first full pass added DR16 to DR19.
      - high
      - The SRAMs are clocked about 100 ps early from the skew schedule and joined to
        the register tree after it is built.
-     - run 9: the schedule moved the SRAM clocks 108 ps early. At global routing the
-       top held 8,326 hold buffers, 10.8% of its cell area: 2,793 ended on scan inputs
-       and 4,975 more stood in their chains, and about 380 ended on SRAM inputs. Run 11:
-       with the top's chains ordered by clock group and the partitions fed apart from
-       the tree, 4,356 hold buffers, 5.99% of the cell area, after routing (met).
-       Run 13, with the flow's hold checks across clocks: 6.41% after routing (met).
-       Run 17, after two ECOs in func and shift (the second at a 10 ps hold margin) and
-       the SRAM clocks moved 91 ps later: 7.21% (met, with 0.8 points left). Run 21, after
-       four ECOs, the last two at a 10 ps hold margin: 7.48% (met); run 22: 7.50% (met);
-       run 25, after eight ECOs: 7.51% (met); run 26: 7.54% (met); run 27: 7.54% (met); run 29, after the tree edits of run 28: 7.66% (met)
+     - runs 9 to 29, under Hold buffers by run. The target has been met since run 11.
    * - DR12
      - A repeated M6 trunk to registers 590 um from the root takes 348 to 408 ps.
      - medium
      - The compact die keeps every top register within about 450 um of the root.
-     - run 11 (``make measure`` on the routed top): core_clk reaches the top's
-       registers at 510.4 ps, against 350 ps, and partition flops at 548.2 ps, within
-       595 ps. The tree builder puts seven delay buffers in front of the ungated
-       registers to match 411 gated branches; the M6 and M7 trunk is not built. Run
-       13 (SLVT buffers and clock gates, global routing, placement parasitics): 372.4
-       to 495.0 ps, with up to six of the tree builder's delay buffers on the gated
-       branches as well. Run 17 (``make measure`` after the top's ECOs): 507.2 ps; run 21: 511.9 ps; run 22: 511.0 ps; run 25: 511.2 ps; run 26: 511.6 ps; run 27: 510.7 ps; run 28, with three delay buffers out and seven BUFx12 in front of the earliest branches: 475.1 ps (skew within the top 54.2 ps, from 115.0); run 29: 474.5 ps, skew 55.5 ps. A what-if with all 53 delay buffers out still reads 509.1 ps. Run 30 (the trunk built by hand on the placement and balanced, tree stage only): 447.0 ps with the clock wires on M5 estimates and 377.2 ps on M7, against 459.2 and 417.6 ps for the tree builder. Run 31 (the trunk in the flow, global routing): 353.1 to 482.2 ps on global-routing parasitics, against 441.8 to 569.1 ps for the tree builder. The die is 541 um wide, so the drain stands 510 um from the root, beyond the 450 um that the fix assumes. Open
+     - runs 11 to 31, under Top insertion delay by run. The die is 541 um wide, so the
+       drain stands 510 um from the root, beyond the 450 um that the fix assumes. Open.
    * - DR13
      - The kind, epoch and ``eos`` tags are lost when a word enters a 128-bit queue
        entry.
      - medium
      - The ingress keeps an ``eos`` pointer table and an epoch tag for each log entry.
-     - bench ordering check in every run; model ``cre_msgs``
+     - bench ordering check in every run and model ``cre_msgs``
    * - DR14
      - The key vector's stamp depends on which side counts the vector boundary.
      - medium
@@ -125,7 +112,7 @@ review of the revision that followed the first full pass added DR16 to DR19.
      - medium
      - Every stop decrements the hop count and only the stop that receives zero
        executes.
-     - bench run ``ring``; unit test ``tb_ring_node``
+     - bench run ``ring`` and unit test ``tb_ring_node``
    * - R1
      - When every vector of many epochs is dropped, the next log word's two-bit epoch
        is taken against the previous log word and resolves 24 epochs too early, so
@@ -133,7 +120,7 @@ review of the revision that followed the first full pass added DR16 to DR19.
      - high
      - The ingress resolves each log epoch against its full count of snapshot last
        words, and tags each log entry with the full epoch.
-     - bench run ``epochs``; model ``cre_msgs``; model test
+     - bench run ``epochs``, model ``cre_msgs`` and model test
        ``test_resolution_of_a_jump_from_2_to_28``
    * - R2
      - A reset of one quadrant clears the packer but not the channel's queues and
@@ -167,7 +154,7 @@ review of the revision that followed the first full pass added DR16 to DR19.
      - The port gets a gate of its own at the east edge of the drain region, which
        drives only the repeated port wire.
      - the drain port paths at SS in the sign-off of a clean ``make signoff`` run, with
-       the port path before and after in its record. That run has not been made. Open
+       the port path before and after in its record. That run has not been made. Open.
    * - DR17
      - With the drain about 370 um from the root, run 31's trunk reaches it at about
        250 ps on global-routing parasitics. Each of the drain's clock gates drives 131
@@ -183,7 +170,7 @@ review of the revision that followed the first full pass added DR16 to DR19.
      - the top's insertion delay at the tree stage and at global routing, judged before
        any detailed route as runs 30 and 31 judged the earlier trunks, and
        ``make measure`` on the routed top of a clean ``make signoff`` run. Neither
-       has been run on this fix. Open
+       has been run on this fix. Open.
    * - DR18
      - The synchronisers' first stages are scan flops on the chains, so a shift-mode
        exception on them would be wrong. In shift the top delivers a partition's core_clk
@@ -195,7 +182,7 @@ review of the revision that followed the first full pass added DR16 to DR19.
        repair adds delay at the first-stage data inputs that cross from ech_clk.
      - flat timing in shift at SS and FF (``make measure``) on a clean
        ``make signoff`` run, which has not been made. Run 29, before the fix, reads
-       -232.3 ps at SS and -180.6 ps at FF. Open
+       -232.3 ps at SS and -180.6 ps at FF. Open.
    * - DR19
      - ``make signoff`` runs every step in series. The partition to GDS takes about
        1.3 h, its ECO 0.9 h, the top before routing 0.5 h, the top's detailed route
@@ -207,4 +194,117 @@ review of the revision that followed the first full pass added DR16 to DR19.
        beside it. The thread count is pinned, and the stages and their times are
        recorded.
      - the stage times of a clean ``make signoff`` run in its record. That run has not
-       been made. Open
+       been made. Open.
+
+Hold buffers by run
+-------------------
+
+The figures are the top's hold buffers as a share of its cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 40
+
+   * - Run
+     - Layout
+     - Hold buffers
+   * - 9
+     - the skew schedule moved the SRAM clocks 108 ps early
+     - 8,326 at global routing, 10.8% of the cell area. Of these, 2,793 ended on scan
+       inputs, 4,975 more stood in their chains, and about 380 ended on SRAM inputs.
+   * - 11
+     - the top's chains ordered by clock group and the partitions fed apart from the
+       tree
+     - 4,356 after routing, 5.99% (met)
+   * - 13
+     - with the flow's hold checks across clocks
+     - 6.41% after routing (met)
+   * - 17
+     - after two ECOs in func and shift (the second at a 10 ps hold margin), with the
+       SRAM clocks moved 91 ps later
+     - 7.21% (met, with 0.8 points left)
+   * - 21
+     - after four ECOs, the last two at a 10 ps hold margin
+     - 7.48% (met)
+   * - 22
+     -
+     - 7.50% (met)
+   * - 25
+     - after eight ECOs
+     - 7.51% (met)
+   * - 26
+     -
+     - 7.54% (met)
+   * - 27
+     -
+     - 7.54% (met)
+   * - 29
+     - after the tree edits of run 28
+     - 7.66% (met)
+
+Top insertion delay by run
+--------------------------
+
+The figures are the arrival of ``core_clk`` at the top's registers, against the limit of
+350 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 22 30
+
+   * - Run
+     - Layout and reading
+     - Insertion delay
+     - Notes
+   * - 11
+     - ``make measure`` on the routed top
+     - 510.4 ps
+     - Partition flops at 548.2 ps, within 595 ps. The tree builder puts seven delay
+       buffers in front of the ungated registers to match 411 gated branches. The M6
+       and M7 trunk is not built.
+   * - 13
+     - SLVT buffers and clock gates, global routing, placement parasitics
+     - 372.4 to 495.0 ps
+     - Up to six of the tree builder's delay buffers are on the gated branches as well.
+   * - 17
+     - ``make measure`` after the top's ECOs
+     - 507.2 ps
+     -
+   * - 21
+     -
+     - 511.9 ps
+     -
+   * - 22
+     -
+     - 511.0 ps
+     -
+   * - 25
+     -
+     - 511.2 ps
+     -
+   * - 26
+     -
+     - 511.6 ps
+     -
+   * - 27
+     -
+     - 510.7 ps
+     -
+   * - 28
+     - three delay buffers out and seven BUFx12 in front of the earliest branches
+     - 475.1 ps
+     - skew within the top 54.2 ps, from 115.0 ps
+   * - 29
+     -
+     - 474.5 ps
+     - skew 55.5 ps
+   * - 30
+     - the trunk built by hand on the placement and balanced, tree stage only
+     - 447.0 ps with the clock wires on M5 estimates, 377.2 ps on M7
+     - 459.2 and 417.6 ps for the tree builder
+   * - 31
+     - the trunk in the flow, global routing
+     - 353.1 to 482.2 ps on global-routing parasitics
+     - 441.8 to 569.1 ps for the tree builder
+
+A what-if with all 53 delay buffers out still reads 509.1 ps.

@@ -4,17 +4,18 @@ Tonasket-CRE integration notes
 ``cre_top`` is a 541.08 x 90.18 um strip that stands between two rows of emulation
 quadrants. It holds four copies of the channel partition ``cre_chan`` (173.232 x
 38.88 um), two at each end of the strip, and twelve SRAM macros in the middle. Each
-quadrant connects on the die edge beside its own partition, the drain port leaves on the
+quadrant connects on the die edge beside its partition, the drain port leaves on the
 east edge, and the core clock, the ring, the resets and the test ports enter on the west
 edge. The block is handed over from the signed-off layouts of run 19 (``cre_chan``) and
 run 29 (``cre_top``, built on run 19's partition). Both runs gave SIGNOFF PASS. Two
-targets of the top remain open, and they are described at the end.
+targets of the top remain open, as described under Open items.
 
 Timing is given at SS (0.63 V, 100 C) with 5% OCV unless another corner is named. The
 top's timing rests on the partition's timing views and on the SRAMs' typical-only model,
-so its figures are estimates. Flat figures use both levels' netlists but the same SRAM
-model. Figures marked "flow extraction" were read on the named run's layout with the
-flow's own parasitics. Sign-off extracts afresh and can differ from them by a few ps.
+so its figures are estimates. Flat figures use the netlists of both levels but the same
+SRAM model. Figures marked "flow extraction" were read on the layout of the named run
+with the parasitics of the flow. Sign-off extracts afresh and can differ from them by a
+few ps.
 
 Floorplan and pins
 ------------------
@@ -187,13 +188,14 @@ Source latency and budget reference
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Neither level sets a source latency. Each clock is defined at its port with the port's
-edge at time zero. The port budgets, however, count from the mean arrival of the clock at
-the level's own registers, which the SDC finds on the built tree (``at_mean_arrival`` of
-the sign-off's SDC helper). The neighbour's launch or capture edge is therefore assumed
-to coincide with that mean arrival, not with the edge at the port. For the top's budgets
-to hold as written, the chip's clock network must deliver the block's clock ports earlier
-than the neighbour's registers by the top's figures below. The partition's figures are
-the references of its own budgets, which the top meets.
+edge at time zero. The port budgets, however, count from the mean arrival of the clock
+at the registers of the level, which the SDC finds on the built tree
+(``at_mean_arrival``, a procedure that sign-off provides to the SDC). The neighbour's
+launch or capture edge is therefore assumed to coincide with that mean arrival, not with
+the edge at the port. For the top's budgets to hold as written, the chip's clock network
+must deliver the block's clock ports earlier than the neighbour's registers by the top's
+figures below. The partition's figures are the references of its budgets, which the
+top meets.
 
 .. list-table::
    :header-rows: 1
@@ -248,8 +250,8 @@ the references of its own budgets, which the top meets.
      - run 19, flow extraction
 
 The top has no register on ``ech_clk_N``, so the quadrant budgets count from the edge at
-the ``ech_clk_N`` port. The partition's own latency enters those paths through the setup,
-hold and clock-to-output arcs of its timing view. A delay added in front of the
+the ``ech_clk_N`` port. The latency inside the partition enters those paths through the
+setup, hold and clock-to-output arcs of its timing view. A delay added in front of the
 partition's ``ech_clk`` pin therefore moves the timing of every quadrant port of that
 channel by the same amount.
 
@@ -257,12 +259,12 @@ Distribution in the top
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 ``core_clk`` is built by the flow's tree builder from the west port, with
-``BUFx12_ASAP7_75t_SL`` buffers and SLVT clock gates. The SRAM clock pins are held out of
-the tree and joined to the nearest ungated leaf afterwards (``top_pre_cts.tcl``,
+``BUFx12_ASAP7_75t_SL`` buffers and SLVT clock gates. The SRAM clock pins are held out
+of the tree and joined to the nearest ungated leaf afterwards (``top_pre_cts.tcl``,
 ``top_post_cts.tcl``). The partitions' ``core_clk`` and ``ring_clk`` pins are also held
-out, and ``partition_feed.tcl`` feeds them from the port through a buffer chain of their
-own, with repeaters at most 45 um apart. Each ``ech_clk_N`` runs from its port straight to
-its partition's pin. ``ring_clk`` is built by the tree builder.
+out, and ``partition_feed.tcl`` feeds them from the port through a separate buffer
+chain, with repeaters at most 45 um apart. Each ``ech_clk_N`` runs from its port
+straight to its partition's pin. ``ring_clk`` is built by the tree builder.
 
 The late arrival at each partition clock pin is given below (run 29, flow extraction,
 SS / FF). In shift every port carries ``scan_clk`` and the arrivals are the same.
@@ -345,7 +347,7 @@ Resets
 ------
 
 Each clock domain has an active-low reset port. A reset asserts at once through a
-two-flop ``DFFASRHQNx1`` synchroniser, with the domain clock running or stopped, and is
+two-flop ``DFFASRHQNx1`` synchroniser, with the domain clock running or stopped. It is
 released on the domain clock two edges after the port rises. The clock need not run
 while the port is low.
 
@@ -477,7 +479,7 @@ Partition
 ^^^^^^^^^
 
 The partition's budgets are what it assumes of the top around it. They count from the
-partition's own mean arrival (see above). Its inputs are driven by a
+partition's mean arrival (see above). Its inputs are driven by a
 ``BUFx4_ASAP7_75t_R``, and its outputs load 4 fF (``q_snap_req``, ``scan_out``) or 10 fF
 (``c_*``, ``ring_o_*``).
 
@@ -577,16 +579,17 @@ straps, which cover the whole die.
 
 The IR-drop check assumes supply bumps in a checkerboard of ``VDD`` and ``VSS``, 21.6 um
 apart along the die in two rows at y = 22.5 and 67.5 um. Each rail has a bump every
-43.2 um, 25 in all, the first ``VDD`` bump of the south row at x = 10.8 um and the first
-``VSS`` at x = 32.4 um, with the north row shifted by 21.6 um. Each bump's 16 um pad
-lands on the M7 straps of its rail beneath it, and the check feeds those straps every
-2 um along the pad (999 points of each rail). ``bump_sources.py`` writes these points
-into the top's sign-off configuration from the final DEF. A different bump map needs the
-check to be run again with its positions. A partition is fed at its M5 supply pins.
+43.2 um, 25 in all. The first ``VDD`` bump of the south row is at x = 10.8 um and the
+first ``VSS`` bump at x = 32.4 um, and the north row is shifted by 21.6 um. Each bump's
+16 um pad lands on the M7 straps of its rail beneath it, and the check feeds those
+straps every 2 um along the pad (999 points of each rail). ``bump_sources.py`` writes
+these points into the top's sign-off configuration from the final DEF. A different bump
+map needs the check to be run again with its positions. A partition is fed at its M5
+supply pins.
 
-The 3% static drop of each rail is shared out as 1.0% to the partition and 2.0% to the
-top, since the drops add. The check runs at TT, with 4.0 mW for each ``fakeram_256x64``,
-2.5 mW for each ``fakeram7_128x64`` and each partition's own power.
+The 3% static drop of each rail is shared out between the levels, since their drops
+add. The check runs at TT, with 4.0 mW for each ``fakeram_256x64``, 2.5 mW for each
+``fakeram7_128x64`` and the power of each partition.
 
 .. list-table::
    :header-rows: 1
@@ -656,7 +659,7 @@ a chain of odd length delivers the complement of its input at ``scan_out``.
      -
 
 The 40 chains hold 31,037 flops, and the longest has 1,045. In shift the test
-controller drives ``scan_clk`` (100 MHz) onto every clock port at once and holds
+controller drives ``scan_clk`` onto every clock port at once and holds
 ``scan_en`` at 1, which selects ``SI`` in every scan flop and opens every clock gate
 through its ``SE`` pin. ``scan_en`` changes only while the clocks are stopped, and it is
 held at 0 in func. The shift simulation (``make scan``) holds every reset port high,
@@ -692,10 +695,10 @@ Obstructions and keep-outs
 
 The partition's abstract leaves a 0.21 um strip along its own south edge open, and for
 ``u_ch2`` and ``u_ch3`` that edge faces the channel. In run 11 the top's router ran M2
-wires there that shorted to the partition's own, so the top obstructs M1 to M3 over each
-whole partition. The top routes over a partition only on M6 and M7, and over the SRAMs
-on M5 to M7. The partition routes on M2 to M5 and the top on M2 to M7. The chip can
-route over the block only above M7.
+wires there that shorted to those of the partition, so the top obstructs M1 to M3 over
+each whole partition. The top routes over a partition only on M6 and M7, and over the
+SRAMs on M5 to M7. The partition routes on M2 to M5 and the top on M2 to M7. The chip
+can route over the block only above M7.
 
 Hand-off views
 --------------
@@ -726,10 +729,10 @@ signed off. The folder is written whole beside the old one and then replaces it.
    * - netlist
      - the final Verilog of each level, with the scan chains stitched. The top's netlist
        instantiates ``cre_chan`` and the SRAMs as cells.
-     - the partition's contents (its own netlist) and the SRAM models
+     - the partition's contents (a separate netlist) and the SRAM models
    * - SPEF
      - the flow's extraction of each final layout
-     - the partition's parasitics, which are in its own file and go under each instance
+     - the partition's parasitics, which are in a separate file and go under each instance
        for flat timing (``read_spef -path``)
    * - Liberty slow, typical, fast
      - ``write_timing_model`` on the final layout with its SPEF and the level's func
@@ -740,7 +743,7 @@ signed off. The folder is written whole beside the old one and then replaces it.
        and hold on the input slew (single values). The SRAM arcs in the top's views rest
        on the one typical SRAM view with a 10% derate. For ``ech_clk_N`` the top's
        clock-tree figures end at the partition pin (about 12 ps at SS), so the
-       partition's own figures must be added.
+       figures inside the partition must be added.
    * - SDC, func and shift
      - written by the timer (``handoff_sdc.tcl``) from the committed constraints on the
        final layout with its SPEF, as sign-off reads them (``scan_en`` held, clocks
@@ -779,16 +782,17 @@ Every failing path runs from a partition's ``ech_clk`` register into the data in
 one of its ``core_clk`` or ``ring_clk`` synchroniser first stages (worst
 ``u_ch3/u_xfifo/wr_gray[1]`` into ``u_ch3/u_xfifo/u_wr_gray_sync/meta[1]``). In shift
 every clock port carries ``scan_clk``, and the top delivers the partitions' ``core_clk``
-and ``ring_clk`` pins 280 to 350 ps after their ``ech_clk`` pins. The partition's shift
-constraints these layouts were built with put no latency on its clock pins, so its own
-hold repair does not see the difference. The committed shift constraints now clock the
-``core_clk`` and ``ring_clk`` pins by clocks of their own with source latencies of 260
-and 370 ps at SS, a budget the top must keep, so that the partition's hold repair delays
-those inputs (run 32). No layout has been built with them yet. The scan paths themselves hold (+18.8 ps at SS, +5.4 ps at FF), so shifting
-is not affected. The failing paths count in a capture cycle that pulses the quadrant and
-core or ring clocks together. Until this is closed, pattern generation can mask the
-captured values of those first stages, or pulse the ``ech_clk_N`` ports in a capture cycle
-of their own. Flat timing in func is met.
+and ``ring_clk`` pins 280 to 350 ps after their ``ech_clk`` pins. The shift constraints
+with which these partition layouts were built put no latency on the partition's clock
+pins, so its hold repair does not see the difference. The committed shift constraints
+now clock the partition's ``core_clk`` and ``ring_clk`` pins with separate clocks whose
+source latencies are 260 and 370 ps at SS, so that its hold repair delays those inputs
+(run 32). The top must keep these latencies as a budget. No layout has been built with
+them yet. The scan paths themselves hold (+18.8 ps at SS, +5.4 ps at FF), so shifting is
+not affected. The failing paths count in a capture cycle that pulses the quadrant clock
+together with the core or ring clock. Until this is closed, pattern generation can mask
+the captured values of those first stages, or pulse the ``ech_clk_N`` ports in a
+separate capture cycle. Flat timing in func is met.
 
 The signed-off layouts come from ECOs guided by hand (runs 15 to 19 for the partition,
 runs 17 and 20 to 29 for the top), some of which name cells of that layout. The flow

@@ -2,10 +2,9 @@ Tonasket-CRE interface specification
 ====================================
 
 Tonasket-CRE records the shadow-chain state and the primary inputs of four emulation
-quadrants and delivers them as CRC-protected records on one 128-bit drain port. This
-document specifies what is seen at the ports and registers of ``cre_top`` and of the
-channel partition ``cre_chan``. It is the reference for the testbench and the reference
-model.
+quadrants and delivers them as CRC-protected records on one 128-bit drain port. What is
+seen at the ports and registers of ``cre_top`` and of the channel partition ``cre_chan``
+is specified here, as the reference for the testbench and the reference model.
 
 Clocks and resets
 -----------------
@@ -59,7 +58,7 @@ valid is high when the reset asserts still delivers its word on that edge, and n
 follows until the port leaves reset. The logic behind a port leaves reset on the second
 edge of its clock after the last reset that holds it rises, and the port takes its
 first transfer on the third. A reset must be held low for at least two periods of its
-own clock: 2 ns for ``core_rst_n``, 2.5 ns for ``ech_rst_n_N`` and 20 ns for
+clock, which is 2 ns for ``core_rst_n``, 2.5 ns for ``ech_rst_n_N`` and 20 ns for
 ``ring_rst_n``. The clock need not run during the reset, and logic whose clock is
 stopped stays in reset until that clock has given the two edges.
 
@@ -69,7 +68,7 @@ core side in the partition leaves reset only after its quadrant side has left re
 that has been brought to ``core_clk`` through two flops, so a core reset during a stopped
 quadrant clock keeps the channel's FIFO closed until that clock has run. Its core side
 in the top leaves reset on the second ``core_clk`` edge after both resets rise, which
-is never later than the partition's core side.
+is not later than the core side in the partition.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +166,7 @@ Vectors
 A vector is 256 primary inputs sent as 16 beats, beat 0 first and marked with
 ``beat_first``. Beat ``g`` carries inputs ``16g`` to ``16g+15``, input ``16g`` in bit 0.
 Beats may be separated by idle cycles. The channel counts complete vectors from reset in
-a 40-bit stamp: the first complete vector after reset has stamp 0. A ``beat_first`` in
+a 40-bit stamp, and the first complete vector after reset has stamp 0. A ``beat_first`` in
 the middle of a vector discards the partial vector and starts a new one. A beat without
 ``beat_first`` after a complete vector is discarded, and so are the beats after it until
 the next ``beat_first``. Both set ``BEAT_FRAMING`` in ``ERR``. Discarded beats do not
@@ -207,8 +206,8 @@ A ``chain_first`` in the same cycle as ``beat_snap`` or later starts the shift. 
 with zero bits in place of the missing chain bits and closed with the bit-wise inverse of
 its CRC, and ``CHAIN_FIRST_MID`` is set. The restarted shift is discarded. The channel
 counts ``SNAP_LEN`` valid chain bits from the misplaced ``chain_first`` (a further
-``chain_first`` restarts this count) and raises no new request before the count ends. So
-each accepted ``beat_snap`` gives exactly one snapshot record.
+``chain_first`` restarts this count) and raises no new request before the count ends.
+Each accepted ``beat_snap`` therefore gives exactly one snapshot record.
 
 Epochs
 ^^^^^^
@@ -334,15 +333,15 @@ A log record holds 1 to 8 vectors with consecutive stamps. The change mask compa
 beat with the same beat of the previous complete vector. The first vector after reset
 and every key vector carry mask ``0xFFFF`` and all 16 beats.
 
-A record's fields go into the stream lowest bits first: the header field that holds the
+A record's fields go into the stream lowest bits first. The header field that holds the
 kind comes first, and a lane word fills one 64-bit half of a queue word. Reserved bits
 and padding are zero. The first vector after reset is logged whole but does not carry
 the key flag.
 
 A log record is closed after its eighth vector. The log stream is closed and padded to
 a word boundary at each snapshot start (before the key vector), when ``FLUSH`` is
-written, and after 64 ech cycles without a valid beat. So no word holds log data of two
-epochs. A log word carries the epoch of the vectors in it.
+written, and after 64 ech cycles without a valid beat. As a result no word holds log
+data of two epochs. A log word carries the epoch of the vectors in it.
 
 A vector enters the log stream only if the log queue has room for every word up to and
 including the vector and the close of its record. The partly filled word in the packer
@@ -374,28 +373,31 @@ Snapshot record
    * - 4
      - header, kind 2, stamp S, length ``SNAP_LEN/64``
    * - ``SNAP_LEN``
-     - row r (0 to ``SNAP_LEN/64``-1), then lane l (0 to 15): chain bits ``64r`` to
-       ``64r+63`` of lane l as one 64-bit lane word, the first bit in bit 0
+     - for row r (0 to ``SNAP_LEN/64``-1) and, within it, lane l (0 to 15), the chain
+       bits ``64r`` to ``64r+63`` of lane l as one 64-bit lane word, the first bit in
+       bit 0
    * - 2
      - CRC-32, low half first
 
 The snapshot stream is padded to a word boundary after every CRC. The word that holds
 the CRC is the snapshot's last word. A snapshot of ``SNAP_LEN`` bits takes
-``ceil((64 + 16*SNAP_LEN + 32)/128)`` words: 9, 17, 25 or 33.
+``ceil((64 + 16*SNAP_LEN + 32)/128)`` words, which is 9, 17, 25 or 33.
 
 Loss record
 ^^^^^^^^^^^
 
-Header (kind 3, flag log loss, stamp of the first dropped vector), then the number of
-vectors dropped as 32 bits, low half first, then the CRC-32. It is 8 fields long.
+A loss record holds a header (kind 3, flag log loss, stamp of the first dropped
+vector), the number of vectors dropped as 32 bits, low half first, and the CRC-32. It is
+8 fields long.
 
 CRC
 ^^^
 
-CRC-32 of IEEE 802.3 (reflected, polynomial ``0x04C11DB7``, initial value and final
-exclusive-or ``0xFFFFFFFF``) over every field of the record before the CRC, each field
-taken as two bytes, low byte first. This is the value of ``zlib.crc32`` over the record's
-bytes in stream order. An aborted snapshot carries the bit-wise inverse of its CRC.
+The CRC is the CRC-32 of IEEE 802.3 (reflected, polynomial ``0x04C11DB7``, initial value
+and final exclusive-or ``0xFFFFFFFF``). It is computed over every field of the record
+before the CRC, each field taken as two bytes, low byte first. This is the value of
+``zlib.crc32`` over the record's bytes in stream order. An aborted snapshot carries the
+bit-wise inverse of its CRC.
 
 Register ring
 -------------
@@ -763,9 +765,9 @@ It is timed on ``core_clk``.
 
 The top holds ``c_rdy`` low and both read pointers at 0 while its side of the channel
 is in reset. Every core-side output comes from a register and every core-side input is
-registered first. ``c_rdy`` therefore acts with a latency of two cycles: the partition raises
-``c_vld`` in a cycle only if ``c_rdy`` was high two cycles before, and the top takes
-every word sent. The FIFO holds six words.
+registered first. ``c_rdy`` therefore acts with a latency of two cycles. The partition
+raises ``c_vld`` in a cycle only if ``c_rdy`` was high two cycles before, and the top
+takes every word sent. The FIFO holds six words.
 
 The top raises ``c_rdy`` for the next cycle only if the words in its two-entry write
 buffer or arriving at it, less the one whose bank write was granted in the previous
@@ -778,7 +780,7 @@ reset is lost with the rest of the channel's state.
 The read pointers count the words of each queue whose read has been granted, modulo 512
 and 128, in the reflected Gray code. A pointer changes on the second ``core_clk`` edge
 after the grant. The partition uses them to keep every word that it sends within the
-queues' space: a snapshot queue holds 256 words and a log queue 64.
+space of the queues. A snapshot queue holds 256 words and a log queue 64.
 
 The partition sends the words of each stream in order. Every log word of epoch E is sent
 after the last word of snapshot E-1 and before the last word of snapshot E+1.

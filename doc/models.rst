@@ -5,8 +5,8 @@ The ordering rule and the drain are checked by two Murphi models, run with Rumur
 before the scheduler and drain RTL is written. ``cre_msgs`` follows the words of two
 channels from the packer, through the clock-crossing FIFO and the ingress, into the
 queues and out of the drain port. ``cre_sched`` follows the bank scheduler and the drain
-pipeline cycle by cycle. Both sit in ``model/murphi`` and run with ``make model``, on two
-threads, outside CI. Generated C and binaries go to ``build/u_murphi``.
+pipeline cycle by cycle. Both are kept in ``model/murphi`` and run outside CI with
+``make model``. Generated C and binaries go to ``build/u_murphi``.
 
 Message model
 -------------
@@ -111,10 +111,15 @@ fewer than the skid depth.
      - 2
      - every read in flight
 
-The model fails when two reads meet at the repeater, a pair is granted to a read and a
-write in one cycle, the skid buffer overflows, a queue overflows, a word leaves out of
-sequence within its queue, a log word leaves before its snapshot's last word, a pending
-write waits more than 3 cycles, or a queued word can no longer move.
+The model fails on any of these:
+
+* two reads meeting at the repeater,
+* a pair granted to a read and a write in one cycle,
+* an overflow of the skid buffer or of a queue,
+* a word leaving out of sequence within its queue,
+* a log word leaving before the last word of its snapshot,
+* a pending write waiting more than 3 cycles,
+* a queued word that can no longer move.
 
 The write bound follows from the turns. A write to LP0 can lose one cycle to the read,
 one to the other writer and one more to the read, and is granted in the fourth cycle.
@@ -122,7 +127,7 @@ one to the other writer and one more to the read, and is granted in the fourth c
 Results
 -------
 
-Both runs used two threads of the build host.
+``make model`` runs each model on two threads of the build host.
 
 .. list-table::
    :header-rows: 1
@@ -146,10 +151,10 @@ Both runs used two threads of the build host.
 Fault runs
 ----------
 
-Each model has a constant ``FAULT`` that replaces one rule with a wrong one. ``make
-model-faults`` builds a copy of each model with ``FAULT`` set in ``build/u_murphi``,
-and fails unless the checker reports the expected error. Each counterexample is a
-directed test for the top-level testbench.
+Each model has a constant ``FAULT`` that replaces one rule with a wrong one.
+``make model-faults`` builds a copy of each model with ``FAULT`` set in
+``build/u_murphi`` and fails unless the checker reports the expected error. Each
+counterexample is a directed test for the top-level testbench.
 
 .. list-table::
    :header-rows: 1
@@ -192,11 +197,12 @@ Limits
 
 The message model gives the partition the top's read pointers at once. The
 synchroniser delay only makes the partition see less room. Setting ``POINTER_LAG``
-adds it as a separate step, but a first run with the delay and snapshots on both
-channels had not ended after 15 minutes, so the delay is not checked. The ``c_rdy`` handshake, the loss
-record as a record of its own, the order in which the two sides of a channel leave
-reset and ``core_rst_n`` are left out. Channel 1 sends only epoch 0 log words, so the
-two channels meet at the drain but only channel 0 exercises the epochs.
+adds the delay as a separate step, but a first run with the delay and snapshots on both
+channels had not ended after 15 minutes, so the delay is not checked. The model also
+leaves out the ``c_rdy`` handshake, the loss record as a record of its own, the order in
+which the two sides of a channel leave reset, and ``core_rst_n``. Channel 1 sends only
+epoch 0 log words, so the two channels meet at the drain but only channel 0 exercises
+the epochs.
 
 The scheduler model has one-word snapshots, one snapshot per channel, one pending
 write per ingress and a skid credit of 2, so it checks the rules but not the
@@ -219,8 +225,8 @@ The models settle these points, which the interface specification does not state
   wants it. The winner hands the next contested turn to the loser, and an uncontested
   grant leaves the turn as it was. When the first choice loses its pair, that pair's
   turn passes to the read even though the read goes elsewhere in that cycle. The RTL
-  (``bank_sched``) hands the turn on after every grant, contested or not: a write grant
-  passes the pair's turn to the read, and a read grant passes it to the writes.
+  (``bank_sched``) hands the turn on after every grant, contested or not. A write grant
+  passes the turn of the pair to the read, and a read grant passes it to the writes.
 * A pending write to a pair is granted within 4 cycles of becoming pending.
 * The output register is loaded at the end of a cycle in which ``drn_ready`` is high.
   The skid credit counts the words in the pipeline after the grant register and in the
