@@ -9,7 +9,9 @@ NUM_CORES ?= 6
 # whole list goes on make's command line.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-orfs = $(MAKE) -C $(FLOW_HOME) \
+# The flow's own makefile runs serially: under make signoff's -j its floorplan
+# SDC is wanted before the step that writes it exists.
+orfs = $(MAKE) -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
 	CRE_ROOT=$(ROOT) \
 	WORK_HOME=$(2) \
