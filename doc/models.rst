@@ -212,7 +212,9 @@ message model covers, and it leaves out LP1 and channels 2 and 3, which repeat L
 Rules taken by the models
 -------------------------
 
-The models settle these points, which the interface specification does not state:
+The models settle the points below. The interface specification has since given the
+outcome of the first and the third (sections Resets in traffic and Drain port), and the plan
+gives the ingress's rule for the last.
 
 * Words of channel N granted before the channel's reset leave after it, with
   ``drn_chan`` set to N. They belong to the stream before the reset and count towards
@@ -232,5 +234,5 @@ The models settle these points, which the interface specification does not state
   The skid credit counts the words in the pipeline after the grant register and in the
   skid buffer, but not the output register, whose word always leaves.
 * A log word whose 2-bit epoch is neither the ``eos`` count nor the count plus one,
-  modulo 4, is an error in the model. The specification should say what the ingress
-  does with such a word.
+  modulo 4, is an error in the model. The ingress takes it as the count plus one
+  (the plan, section Queues and banks), which the interface specification does not state.
