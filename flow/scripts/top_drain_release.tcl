@@ -16,8 +16,10 @@ utl::report "$released held cells released for legalisation"
 # repair after the tree took out the repeaters that lay between them: the
 # outputs then missed setup by 30.7 ps at global routing. Every buffer between
 # the read end's logic and the port goes, and one port driver takes its place
-# at the east edge of the read end, on the port's own row, kept from the
-# repair (dont_touch) so that it stays there.
+# at the east edge of the read end, on the port's own row. The wire between
+# the driver and the port is kept from the repair (dont_touch), which would
+# otherwise buffer it over the partition, where legalisation moves the buffer
+# up to 40 um aside, and could take the driver out again.
 set driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set core [$block getCoreArea]
 set driver_x [$core xMax]
@@ -95,7 +97,6 @@ foreach bterm [$block getBTerms] {
   set inst [odb::dbInst_create $block $driver_master "[$bterm getName]_driver"]
   $inst setLocation [expr {$driver_x - [$driver_master getWidth]}] [expr {min(max($port_y, $south_edge), $north_edge)}]
   $inst setPlacementStatus PLACED
-  $inst setDoNotTouch 1
   if {[$bterm getIoType] eq "OUTPUT"} {
     [$inst findITerm A] connect $logic_net
     [$inst findITerm Y] connect $port_net
@@ -103,6 +104,7 @@ foreach bterm [$block getBTerms] {
     [$inst findITerm A] connect $port_net
     [$inst findITerm Y] connect $logic_net
   }
+  $port_net setDoNotTouch 1
   incr drivers
 }
 utl::report "drn_* ports: $removed buffers removed, $drivers port drivers at x = [format %.1f [expr {double($driver_x) / $dbu}]] um"
