@@ -284,16 +284,39 @@ top-eco:
 	$(call orfs,cre_top,$(TOP)/eco) do-gds
 	$(call take_eco_results,$(TOP))
 
-# Build recipes of the stages in flow/stages.mk
+# Build recipes of the stages in flow/stages.mk. The top is placed on the
+# partition's views at global routing, whose LEF is the routed one's when the
+# partition's layers M1 to M5 are covered at both, and routed once the
+# partition's routed views exist. Where the two LEFs differ, the top is built
+# again on the routed views.
+CHAN_GRT_VIEWS = $(CHAN)/grt_views
 CHAN_ROUTE_VIEWS = $(CHAN)/route_views
 sub = $(MAKE) -f $(ROOT)/flow/Makefile
-.PHONY: chan-build-steps top-build-steps
-chan-build-steps:
+.PHONY: chan-place-steps chan-route-steps top-place-steps top-route-steps top-build-steps
+chan-place-steps:
 	$(call orfs,cre_chan,$(CHAN)) cts
 	$(sub) chan-shift-hold
+	$(call orfs,cre_chan,$(CHAN)) $(CHAN)/results/5_1_grt.odb
+	$(sub) chan-abstract CHAN_ABSTRACT_SOURCE=5_1_grt CHAN_VIEWS_DIR=$(CHAN_GRT_VIEWS)
+
+chan-route-steps:
 	$(call orfs,cre_chan,$(CHAN)) finish
 	$(sub) chan-abstract CHAN_ABSTRACT_SOURCE=6_final CHAN_VIEWS_DIR=$(CHAN_ROUTE_VIEWS)
 	cp $(CHAN)/results/6_final.gds $(CHAN_ROUTE_VIEWS)/
+
+top-place-steps:
+	$(call orfs,cre_top,$(TOP)) cts
+	$(sub) top-shift-hold
+	$(call orfs,cre_top,$(TOP)) $(TOP)/results/5_1_grt.odb
+
+# the route steps by name, since the routed views are newer than the top's results
+top-route-steps:
+	if cmp $(CHAN_GRT_VIEWS)/cre_chan.lef $(CHAN_ROUTE_VIEWS)/cre_chan.lef; then \
+	  $(call orfs,cre_top,$(TOP)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds; \
+	else \
+	  echo "cre_chan.lef differs between global and detailed routing: the top is built again on the routed views"; \
+	  rm -rf $(TOP) && $(sub) top-build-steps; \
+	fi
 
 top-build-steps:
 	$(call orfs,cre_top,$(TOP)) cts

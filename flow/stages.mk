@@ -1,10 +1,12 @@
 # Both levels from RTL to sign-off as stages (flow/stage.sh), each redone only
 # when its inputs' content changes and resumed where it stopped. The top is
-# placed and routed on the partition's routed views while the partition's ECO
-# and sign-off run beside it, and the top's ECO then reads the final views.
-# Thread counts are pinned so that a run repeats. The partition's build runs
-# alone on 12 threads; the top's build (12) starts beside the partition's ECO
-# (6), whose steps overlap the top's placement and tree, which use few threads.
+# placed on the partition's views at global routing while the partition is
+# routed, routed on its routed views while the partition's ECO and sign-off
+# run beside it, and the top's ECO then reads the final views.
+# Thread counts are pinned so that a run repeats. The partition's build to
+# global routing runs alone on 12 threads; its detailed route (10) runs beside
+# the top's placement, tree and global routing (5), and the top's detailed
+# route (12) beside the partition's ECO (6).
 # A stage's digest covers its input files, the build recipes in flow/Makefile
 # and its own command line, so that a change here or in a later stage's recipe
 # leaves the earlier stages built.
@@ -25,22 +27,30 @@ TOP_INPUTS = $(ROOT)/rtl/common $(ROOT)/rtl/top $(ROOT)/constraints/cre_top.func
 CHAN_ECO_SDCS = $(ROOT)/constraints/cre_chan.shift.sdc $(ROOT)/constraints/cre_chan.func.sdc $(ROOT)/constraints/cre_chan.shift.sdc
 TOP_ECO_SDCS = $(ROOT)/constraints/cre_top.func.sdc $(ROOT)/constraints/cre_top.shift.sdc
 
-.PHONY: all-levels stage-chan-build stage-chan-eco stage-top-build stage-top-eco
+.PHONY: all-levels stage-chan-build stage-chan-route stage-chan-eco stage-top-build stage-top-route stage-top-eco
 all-levels: stage-chan-eco stage-top-eco
 
 stage-chan-build:
-	$(STAGE) chan-build --clean $(CHAN) $(CHAN_INPUTS) -- $(sub) chan-build-steps NUM_CORES=12
+	$(STAGE) chan-build --clean $(CHAN) $(CHAN_INPUTS) -- $(sub) chan-place-steps NUM_CORES=12
 
-stage-chan-eco: stage-chan-build
-	$(STAGE) chan-eco --clean $(CHAN)/eco $(STAMPS)/chan-build.done $(CHAN_INPUTS) $(ECO_SCRIPTS) -- \
+stage-chan-route: stage-chan-build
+	$(STAGE) chan-route --clean $(CHAN_ROUTE_VIEWS) $(STAMPS)/chan-build.done $(CHAN_INPUTS) -- \
+	  $(sub) chan-route-steps NUM_CORES=10
+
+stage-chan-eco: stage-chan-route
+	$(STAGE) chan-eco --clean $(CHAN)/eco $(STAMPS)/chan-route.done $(CHAN_INPUTS) $(ECO_SCRIPTS) -- \
 	  $(sub) chan-eco NUM_CORES=6 ECO_SDCS="$(CHAN_ECO_SDCS)"
 
 stage-top-build: stage-chan-build
 	$(STAGE) top-build --clean $(TOP) $(STAMPS)/chan-build.done $(TOP_INPUTS) -- \
-	  $(sub) top-build-steps NUM_CORES=12 CHAN_VIEWS=$(CHAN_ROUTE_VIEWS)
+	  $(sub) top-place-steps NUM_CORES=5 CHAN_VIEWS=$(CHAN_GRT_VIEWS)
 
-stage-top-eco: stage-top-build stage-chan-eco
-	$(STAGE) top-eco --clean $(TOP)/eco $(STAMPS)/top-build.done $(STAMPS)/chan-eco.done $(TOP_INPUTS) -- \
+stage-top-route: stage-top-build stage-chan-route
+	$(STAGE) top-route $(STAMPS)/top-build.done $(STAMPS)/chan-route.done $(TOP_INPUTS) -- \
+	  $(sub) top-route-steps NUM_CORES=12 CHAN_VIEWS=$(CHAN_ROUTE_VIEWS)
+
+stage-top-eco: stage-top-route stage-chan-eco
+	$(STAGE) top-eco --clean $(TOP)/eco $(STAMPS)/top-route.done $(STAMPS)/chan-eco.done $(TOP_INPUTS) -- \
 	  $(sub) top-eco NUM_CORES=12 ECO_HOLD_MARGIN=10 ECO_SDCS="$(TOP_ECO_SDCS)"
 
 # sign-off of each level as soon as its ECO is done, and the project's own checks
