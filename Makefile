@@ -7,13 +7,13 @@ SIGNOFF ?= signoff
 
 all: ci
 
-# regression for every landing: simulation and the placement flow side by side
+# CI regression
 ci: unit pytest fourstate
 	$(MAKE) -j2 --output-sync=target ci-parallel
 
 ci-parallel: mutants flow-checks
 
-# one level after the other, so the bench keeps its time budget under load
+# levels in series, to keep the bench's time budget
 mutants:
 	$(MAKE) mutants-chan
 	$(MAKE) mutants-top
@@ -30,11 +30,11 @@ pytest:
 fourstate:
 	bash tests/fourstate/run.sh
 
-# scan shift through every chain of both levels, on the final netlists
+# scan shift simulation
 scan:
 	bash tests/scan/run.sh
 
-# targets that sign-off does not measure, and flat timing across the levels
+# project targets and flat timing
 measure:
 	bash flow/measure/run.sh
 
@@ -46,7 +46,6 @@ bench-chan:
 bench-top:
 	$(SIGNOFF) run signoff/cre_top.toml --only lock,design,bench
 
-# bench runs first, so a failing bench stops before the mutants
 mutants-chan:
 	$(SIGNOFF) run signoff/cre_chan.toml --only lock,design,bench,mutants
 
@@ -56,7 +55,7 @@ mutants-top:
 coverage:
 	$(SIGNOFF) run signoff/cre_top.toml --only coverage --out build/signoff/coverage
 
-# the flow's own make must run serially: its steps share side files
+# serial, because the flow's steps share side files
 flow-checks:
 	$(MAKE) -j1 -C flow ci-place
 	$(MAKE) -j1 -C flow early
@@ -71,15 +70,12 @@ early:
 floorplan-check:
 	$(MAKE) -C flow check
 
-# Every level from a clean checkout to GDS, ECOs included, then sign-off and the
-# project's own checks. The stages run side by side where they can, each resumes
-# where it stopped, and their times go to build/flow/stages/stages.csv. A
-# failing check leaves the others running, and any failure fails the target.
+# full build and sign-off
 signoff:
 	$(if $(RUN),,$(error RUN must name the run, for its record and hand-off))
 	$(MAKE) -C flow -f Makefile -k -j3 signoff-stages RUN=$(RUN)
 
-# views, constraints, reports and manifest of the signed-off layouts of run RUN
+# hand-off of run RUN
 handoff:
 	$(MAKE) -C flow -f Makefile handoff RUN=$(RUN)
 

@@ -20,8 +20,8 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # drivers and loads
-# The timing views are written with cre_abstract set, because write_timing_model
-# would count the port's driving cell into every arc of the view.
+# the timing views are written with cre_abstract set, because write_timing_model would
+# count the port driver into every arc
 if {![info exists ::cre_abstract] || !$::cre_abstract} {
   set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk ech_clk ring_clk}]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {q_chain* q_beat* c_rdy c_snap_rptr* c_log_rptr* ring_i_* scan_en scan_in*}]
@@ -32,24 +32,21 @@ set_load 10 [get_ports {c_data* c_kind* c_epoch* c_eos c_vld ring_o_*}]
 
 source /opt/signoff/sdc.tcl
 
-# Each clock's mean arrival is taken once, because every call walks all of the
-# clock's registers.
+# mean clock arrivals, read once since each call walks every register
 foreach clock {core_clk ech_clk ring_clk} {
   set outside($clock) [at_mean_arrival $clock]
 }
 
-# quadrant interface on ech_clk: the top's 500 ps from the quadrant plus 60 ps
-# for its port buffer and the route to the partition's outer edge
+# quadrant interface on ech_clk
+# 560 ps is the top's 500 ps plus 60 ps for its port buffer and route to the partition edge
 set quadrant_inputs [get_ports {q_chain* q_beat*}]
 set_input_delay {*}$outside(ech_clk) -max 560 $quadrant_inputs
 set_input_delay {*}$outside(ech_clk) -min 0 $quadrant_inputs
 set_output_delay {*}$outside(ech_clk) -max 560 [get_ports q_snap_req]
 set_output_delay {*}$outside(ech_clk) -min 0 [get_ports q_snap_req]
 
-# core side on core_clk, register to register through the top, which keeps
-# 650 ps for its wires to the ingress and the bank scheduler. The queue read
-# pointers reach only ech_clk synchronisers here, so the core_clk to ech_clk
-# bound below applies to them.
+# core side on core_clk, with 650 ps kept by the top for its wires to the ingress and scheduler
+# the queue read pointers reach only ech_clk synchronisers and take the crossing bound below
 set core_inputs [get_ports {c_rdy c_snap_rptr* c_log_rptr*}]
 set core_outputs [get_ports {c_data* c_kind* c_epoch* c_eos c_vld}]
 set_input_delay {*}$outside(core_clk) -max 650 $core_inputs
@@ -64,10 +61,8 @@ set_output_delay {*}$outside(ring_clk) -max 4000 [get_ports ring_o_*]
 set_output_delay {*}$outside(ring_clk) -min 0 [get_ports ring_o_*]
 
 # scan ports
-# scan_en is held at 0 in functional operation, as sign-off times this mode. The
-# flow sets CRE_FLOW and leaves it free instead, so that the shift paths get hold
-# repair at the functional skew. Its budget is the top's 100 ps plus 350 ps for
-# the top's buffered route from the west edge to the far partitions.
+# the flow leaves scan_en free (CRE_FLOW) to repair shift hold at the functional skew
+# 450 ps is the top's 100 ps plus 350 ps for its route to the far partitions
 foreach clock {core_clk ech_clk ring_clk} {
   set_input_delay {*}$outside($clock) -max 450 -add_delay [get_ports scan_en]
   set_input_delay {*}$outside($clock) -min 0 -add_delay [get_ports scan_en]
@@ -80,7 +75,7 @@ if {[info exists ::env(CRE_FLOW)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# chains 0 to 5 hold ech_clk flops, chain 6 core_clk and chain 7 ring_clk
+# scan chains by clock
 set ech_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set ech_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set_input_delay {*}$outside(ech_clk) -max 500 $ech_scan_in
@@ -97,11 +92,11 @@ set_output_delay {*}$outside(ring_clk) -max 4000 [get_ports {scan_out[7]}]
 set_output_delay {*}$outside(ring_clk) -min 0 [get_ports {scan_out[7]}]
 
 # clock crossings
-# Gray write pointer and FIFO words, qualified by their pointer's synchroniser
+# FIFO words and the Gray write pointer, qualified by the pointer's synchroniser
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks ech_clk] -to [get_clocks core_clk]
 # no hold check across asynchronous clocks
 set_false_path -hold -from [get_clocks ech_clk] -to [get_clocks core_clk]
-# Gray read pointers, the top's queue read pointers and reset release into ech_clk
+# read pointers (Gray and the top's queue pointers) and reset release into ech_clk
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ech_clk]
 # no hold check across asynchronous clocks
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ech_clk]

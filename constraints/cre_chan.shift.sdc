@@ -1,14 +1,8 @@
 # times in ps, capacitances in fF
 
 # clocks
-# The test controller drives scan_clk onto every clock port at once, and the
-# top's core_clk and ring_clk trees bring it to those pins later than to
-# ech_clk. The later edges are budgets that the top must keep (its flat timing
-# checks them), so that hold repair here delays the data from ech_clk registers
-# into the first synchroniser stages, which stay timed in a capture pulse.
-# Sign-off takes a source latency only on a clock, so each pin has a clock of
-# its own. The flow names its corner in CRE_CORNER, and with both corners
-# loaded it takes the slow one.
+# one scan clock per port, because sign-off takes a source latency only on a clock
+# the latencies are the later arrivals through the top's trees, which its flat timing checks
 array set core_lateness {SS 260 TT 210 FF 170}
 array set ring_lateness {SS 370 TT 290 FF 230}
 set corner SS
@@ -23,10 +17,9 @@ set_clock_latency -source $ring_lateness($corner) [get_clocks scan_clk_ring]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk*]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk*]
 
-# shift is selected in every scan flop and every clock gate is open
-# OpenSTA passes no clock edge through a clock gate whose test enable is held at
-# 1, so the flow's repair (CRE_FLOW) leaves scan_en free and sees the registers
-# behind the gates. Sign-off holds it at 1 and times them.
+# shift selected, every clock gate open
+# the flow (CRE_FLOW) leaves scan_en free, because OpenSTA passes no clock edge through a
+# clock gate whose test enable is held at 1
 if {![info exists ::env(CRE_FLOW)]} {
   set_case_analysis 1 [get_ports scan_en]
 }
@@ -48,14 +41,12 @@ set_load 10 [get_ports {c_data* c_kind* c_epoch* c_eos c_vld ring_o_*}]
 
 source /opt/signoff/sdc.tcl
 
-# Each clock's mean arrival is taken once, because every call walks all of the
-# clock's registers.
+# mean clock arrivals, read once since each call walks every register
 foreach clock {scan_clk scan_clk_core scan_clk_ring} {
   set outside($clock) [at_mean_arrival $clock]
 }
 
-# Ports keep 40% of the period on each side, as for the ring, on the clock of
-# their own side: chains 6 and 7 run on core_clk and ring_clk.
+# ports on their side's clock
 set quadrant_side [get_ports {q_chain* q_beat* q_snap_req scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set core_side [get_ports {c_* scan_in[6] scan_out[6]}]
 set ring_side [get_ports {ring_i_* ring_o_* scan_in[7] scan_out[7]}]

@@ -32,13 +32,12 @@ set_load 10 [get_ports {ch*_snap_req drn_data* drn_chan* drn_kind drn_valid ring
 
 source /opt/signoff/sdc.tcl
 
-# Each clock's mean arrival is taken once, because every call walks all of the
-# clock's registers.
+# mean clock arrivals, read once since each call walks every register
 foreach clock {core_clk ech_clk_0 ech_clk_1 ech_clk_2 ech_clk_3 ring_clk} {
   set outside($clock) [at_mean_arrival $clock]
 }
 
-# quadrant interfaces, 500 ps from the adjacent quadrant
+# quadrant interfaces
 foreach quadrant {0 1 2 3} {
   set inputs [get_ports "ch${quadrant}_chain* ch${quadrant}_beat*"]
   set_input_delay {*}$outside(ech_clk_$quadrant) -max 500 $inputs
@@ -47,7 +46,7 @@ foreach quadrant {0 1 2 3} {
   set_output_delay {*}$outside(ech_clk_$quadrant) -min 0 [get_ports ch${quadrant}_snap_req]
 }
 
-# drain on core_clk, towards the memory fabric
+# drain port on core_clk
 set drain_outputs [get_ports {drn_data* drn_chan* drn_kind drn_valid}]
 set_output_delay {*}$outside(core_clk) -max 550 $drain_outputs
 set_output_delay {*}$outside(core_clk) -min 0 $drain_outputs
@@ -61,10 +60,8 @@ set_output_delay {*}$outside(ring_clk) -max 4000 [get_ports ring_o_*]
 set_output_delay {*}$outside(ring_clk) -min 0 [get_ports ring_o_*]
 
 # scan ports
-# scan_en is held at 0 in functional operation, as sign-off times this mode. The
-# flow sets CRE_FLOW and leaves it free instead, so that the shift paths get hold
-# repair at the functional skew. The test controller holds it steady outside
-# shift, so 100 ps is left outside and the rest of the period crosses the die.
+# the flow leaves scan_en free (CRE_FLOW) to repair shift hold at the functional skew
+# scan_en is steady outside shift, so 100 ps is kept outside and the rest crosses the die
 set scan_clocks {core_clk ech_clk_0 ech_clk_1 ech_clk_2 ech_clk_3 ring_clk}
 foreach clock $scan_clocks {
   set_input_delay {*}$outside($clock) -max 100 -add_delay [get_ports scan_en]
@@ -85,9 +82,7 @@ if {[info exists ::env(CRE_FLOW)]} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# Chains 0 to 6 hold the top's core_clk flops and chain 7 its ring_clk flops.
-# Each partition's eight follow, in the partition's own order: six on its
-# quadrant's ech_clk, one on core_clk and one on ring_clk.
+# scan chains, the top's and then each partition's
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk ring_clk}
 foreach quadrant {0 1 2 3} {
   lappend chain_clocks {*}[lrepeat 6 ech_clk_$quadrant] core_clk ring_clk
@@ -102,14 +97,12 @@ for {set chain 0} {$chain < 40} {incr chain} {
 }
 
 # clock crossings
-# In shift every clock port carries scan_clk, so these crossings meet on one
-# clock and need hold there. The flow (CRE_FLOW) keeps their hold checks, at
-# the same edge as in shift, and repairs them; sign-off checks them in shift.
+# the flow (CRE_FLOW) keeps hold on these crossings and repairs it, because in shift they
+# meet on scan_clk
 set crossing_hold [info exists ::env(CRE_FLOW)]
-# The channel's FIFO words and pointers cross from ech_clk to core_clk inside the
-# partition, so no path here runs that way.
+# ech_clk to core_clk crosses inside the partitions only
 foreach quadrant {0 1 2 3} {
-  # Gray read pointers and queue read pointers into the channel
+  # read pointers into the channel, Gray and queue
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ech_clk_$quadrant]
   # no hold check across asynchronous clocks
   if {!$crossing_hold} { set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ech_clk_$quadrant] }

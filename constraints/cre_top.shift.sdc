@@ -1,15 +1,14 @@
 # times in ps, capacitances in fF
 
 # clocks
-# The test controller drives scan_clk onto every clock port at once.
+# scan_clk on every clock port at once
 create_clock -name scan_clk -period 10000 [get_ports {core_clk ring_clk ech_clk_*}]
 set_clock_uncertainty -setup 300 [get_clocks scan_clk]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 
-# shift is selected in every scan flop and every clock gate is open
-# OpenSTA passes no clock edge through a clock gate whose test enable is held at
-# 1, so the flow's repair (CRE_FLOW) leaves scan_en free and sees the registers
-# behind the gates. Sign-off holds it at 1 and times them.
+# shift selected, every clock gate open
+# the flow (CRE_FLOW) leaves scan_en free, because OpenSTA passes no clock edge through a
+# clock gate whose test enable is held at 1
 if {![info exists ::env(CRE_FLOW)]} {
   set_case_analysis 1 [get_ports scan_en]
 }
@@ -31,19 +30,18 @@ set_load 10 [get_ports {ch*_snap_req drn_data* drn_chan* drn_kind drn_valid ring
 
 source /opt/signoff/sdc.tcl
 
-# Each clock's mean arrival is taken once, because every call walks all of the
-# clock's registers.
+# mean clock arrivals, read once since each call walks every register
 foreach clock {scan_clk} {
   set outside($clock) [at_mean_arrival $clock]
 }
 
-# scan ports, with 40% of the period on each side
+# scan ports
 set_input_delay {*}$outside(scan_clk) -max 4000 [get_ports scan_in*]
 set_input_delay {*}$outside(scan_clk) -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside(scan_clk) -max 4000 [get_ports scan_out*]
 set_output_delay {*}$outside(scan_clk) -min 0 [get_ports scan_out*]
 
-# functional ports keep a budget on scan_clk while the chains shift
+# functional ports on scan_clk
 set data_inputs [get_ports {ch*_chain* ch*_beat* drn_ready ring_i_*}]
 set data_outputs [get_ports {ch*_snap_req drn_data* drn_chan* drn_kind drn_valid ring_o_*}]
 set_input_delay {*}$outside(scan_clk) -max 4000 $data_inputs

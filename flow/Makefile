@@ -5,12 +5,11 @@ FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= $(ROOT)/build/flow
 NUM_CORES ?= 6
 
-# DFFHQx4 has no scan twin. The platform sets DONT_USE_CELLS itself, so the
-# whole list goes on make's command line.
+# DFFHQx4 has no scan twin
+# the list goes on the command line because the platform sets DONT_USE_CELLS itself
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-# The flow's own makefile runs serially: under make signoff's -j its floorplan
-# SDC is wanted before the step that writes it exists.
+# run serially, because under -j the floorplan SDC was wanted before the step that writes it
 orfs = $(MAKE) -j1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
 	CRE_ROOT=$(ROOT) \
@@ -45,15 +44,12 @@ chan-place:
 	$(call orfs,cre_chan,$(CHAN)) place
 	$(MAKE) -f $(ROOT)/flow/Makefile chan-report
 
-# clock tree, routing and GDS, each stage from the database of the one before
+# clock tree, routing and GDS
 chan-cts:
 	$(call orfs,cre_chan,$(CHAN)) cts
 
-# Hold in shift on the tree stage's database, which the stage repaired in func,
-# so that one detailed route serves both modes. Each corner has a session of its
-# own, since the partition's shift budget differs by corner.
-# The slow corner's session starts again from the tree stage's own database,
-# so that a stage that is run again repeats.
+# shift hold per corner, because the shift budget differs by corner
+# the slow session starts from 4_1_cts so that a rerun repeats
 mode_hold = $(foreach corner,slow:SS:4_1_cts fast:FF:4_cts,\
 	$(call openroad,$(ROOT)/flow/scripts/mode_hold.tcl,$(1),MODE_SDC=$(2) MODE_INPUT=$(word 3,$(subst :, ,$(corner))).odb CORNERS=$(word 1,$(subst :, ,$(corner))) CRE_CORNER=$(word 2,$(subst :, ,$(corner)))) 2>&1 | tee $(1)/logs/4_2_shift_hold_$(word 2,$(subst :, ,$(corner))).log && ) true
 
@@ -82,14 +78,14 @@ chan-early:
 CHAN_ABSTRACT_SOURCE ?= 6_final
 CHAN_VIEWS_DIR ?= $(CHAN)/results
 
-# LEF and one Liberty view per corner, each corner in a session of its own
+# LEF and Liberty views
 views = $(foreach corner,slow fast typical,\
 	$(call openroad,$(ROOT)/flow/scripts/abstract.tcl,$(1),ABSTRACT_SOURCE=$(2) ABSTRACT_DIR=$(3) ABSTRACT_CORNER=$(corner)) && ) true
 chan-abstract:
 	$(call orfs,cre_chan,$(CHAN)) vars
 	$(call views,$(CHAN),$(CHAN_ABSTRACT_SOURCE),$(CHAN_VIEWS_DIR))
 
-# placement pictures for the documents
+# layout pictures
 image = cd $(BUILD) && QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(1) IMAGE_PNG=$(2) IMAGE_WIDTH=$(3) \
 	openroad -threads $(NUM_CORES) -no_init -no_splash -exit $(ROOT)/flow/scripts/place_image.tcl
 
@@ -100,7 +96,7 @@ chan-image:
 chan-clean:
 	rm -rf $(CHAN)
 
-# the partition from RTL through global placement, with the flow's own checks
+# CI placement and checks
 .PHONY: ci-place
 ci-place:
 	rm -rf $(CI)
@@ -109,14 +105,14 @@ ci-place:
 	$(call openroad,$(ROOT)/flow/scripts/ci_checks.tcl,$(CI))
 	$(call openroad,$(ROOT)/flow/check_floorplan.tcl,$(CI),CHECK_ODB=3_3_place_gp.odb)
 
-# sign-off's early checks on the CI placement, and the floorplan check on it
+# early sign-off and floorplan check
 .PHONY: early early-chan early-top check
 early: early-chan early-top
 
 early-chan:
 	cd $(ROOT) && signoff run signoff/cre_chan.toml --early $(CI)/results/3_3_place_gp.odb
 
-# the top in CI: views of the CI partition at global placement, then the top's synthesis
+# top early checks
 CI_TOP = $(BUILD)/ci/cre_top
 
 early-top:
@@ -130,7 +126,7 @@ check:
 	$(call orfs,cre_chan,$(CI)) vars
 	$(call openroad,$(ROOT)/flow/check_floorplan.tcl,$(CI),CHECK_ODB=3_3_place_gp.odb)
 
-# the top, on the partition's views
+# top level
 .PHONY: top-synth top-floorplan top-place top-cts top-shift-hold top-grt top-final top-report top-check top-early top-image final-images chan-steps top-steps
 top-synth:
 	$(call orfs,cre_top,$(TOP)) synth
@@ -156,8 +152,7 @@ top-grt:
 top-final:
 	$(call orfs,cre_top,$(TOP)) finish
 
-# named flow steps without their dependencies, to restart a level from the
-# stage whose inputs changed (for example STEPS="do-cts do-route do-finish gds")
+# restart from named steps (STEPS="do-cts do-route do-finish gds")
 chan-steps:
 	$(call orfs,cre_chan,$(CHAN)) $(STEPS)
 
@@ -176,12 +171,12 @@ top-check:
 top-early:
 	cd $(ROOT) && signoff run signoff/cre_top.toml --early $(TOP)/results/3_place.odb
 
-# IR-drop feed points under the supply bumps, from the routed top's M7 straps
+# IR-drop sources under the bumps
 .PHONY: top-sources
 top-sources:
 	python3 $(ROOT)/flow/scripts/bump_sources.py $(TOP)/results/6_final.def $(ROOT)/signoff/cre_top.toml
 
-# pictures of the routed levels
+# routed layout pictures
 final-images:
 	mkdir -p $(ROOT)/doc/img
 	$(call image,$(CHAN)/results/6_final.odb,$(ROOT)/doc/img/cre_chan_final.png,800)
@@ -191,36 +186,18 @@ top-image:
 	mkdir -p $(ROOT)/doc/img
 	$(call image,$(TOP)/results/3_place.odb,$(ROOT)/doc/img/cre_top_place.png,1600)
 
-# Timing ECO on the routed database. The flow's results are kept as
-# 6_final_pre_eco.*, which every ECO starts from, and the ECO's results
-# replace 6_final.*.
+# timing ECO
+# every ECO starts from 6_final_pre_eco.* and its results replace 6_final.*
 FINAL_FILES = odb gds v spef sdc def
 keep_flow_results = cd $(1)/results && \
 	if [ ! -e 6_final_pre_eco.odb ] || [ $(1)/logs/6_report.log -nt 6_final_pre_eco.odb ]; then \
 	  for suffix in $(FINAL_FILES); do cp 6_final.$$suffix 6_final_pre_eco.$$suffix; done; \
 	fi
-# ECO_SDCS names the modes' constraints that the repairs take in turn (the
-# level's func SDC by default), each in a session of its own; one route follows.
-# The first repair makes the named edits below, then corrects the skew
-# schedule on the extracted wires. No
-# repair removes a buffer, since an earlier ECO's hold buffers are among them.
-# ECO_HOLD_MARGIN (ps) replaces the level's hold margin for the repairs.
-# ECO_SETUP_MARGIN (ps) replaces the level's setup margin for the repairs and
-# the repeater step, ECO_REMOVE_BUFFERS names buffers that are taken out,
-# ECO_PIN_REPEATERS gives input pins a repeater ("pin master fraction" for
-# each), and ECO_REPEATER_SPACING (um, 100 by default) is the repeater step's
-# spacing on long wires of setup paths, ECO_MOVE_CELLS moves cells ("cell x y"
-# for each, in um), and ECO_UPPER_SLACK (ps, 20 by default) bounds the paths
-# whose long wires are routed again on M4 and above.
-# ECO_REROUTE_FROM names reports of earlier
-# markers (sign-off's routing violations.txt, or one net a line) whose nets the
-# first route takes again. Block LEFs that changed since the routing are read
-# again by the first repair.
-# An ECO continues from the level's current results.
+# one repair session per mode in ECO_SDCS, then one route
+# buffer removal stays off so that the hold buffers of earlier ECOs survive
 eco_session = $(call openroad,$(ROOT)/flow/scripts/eco.tcl,$(1),ECO_PHASE=$(2) SKIP_BUFFER_REMOVAL=1 $(if $(ECO_HOLD_MARGIN),HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)) $(if $(ECO_REROUTE_FROM),ECO_REROUTE_FROM="$(abspath $(ECO_REROUTE_FROM))") $(if $(ECO_SETUP_MARGIN),SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)) $(if $(ECO_REMOVE_BUFFERS),ECO_REMOVE_BUFFERS="$(ECO_REMOVE_BUFFERS)") $(if $(ECO_PIN_REPEATERS),ECO_PIN_REPEATERS="$(ECO_PIN_REPEATERS)") $(if $(ECO_REPEATER_SPACING),ECO_REPEATER_SPACING=$(ECO_REPEATER_SPACING)) $(if $(ECO_MOVE_CELLS),ECO_MOVE_CELLS="$(ECO_MOVE_CELLS)") $(if $(ECO_UPPER_SLACK),ECO_UPPER_SLACK=$(ECO_UPPER_SLACK)) ECO_SKEW_SCHEDULE=$(ROOT)/flow/skew_schedule.csv ECO_INPUT=$(1)/results/6_final_pre_eco ECO_OUTPUT_DIR=$(1)/eco/results $(if $(3),CRE_SDC=$(abspath $(3))))
-# The route takes up to ECO_ROUNDS rounds: after each, a check of the layout
-# in a session of its own names the nets of the markers that the ECO caused,
-# and the next round routes them again.
+# up to ECO_ROUNDS routes, each checked in a session of its own, because the router and
+# the checker keep their first reading of the design (DRT-0218)
 ECO_ROUNDS ?= 4
 eco_last_sdc = $(lastword $(filter-out -,$(ECO_SDCS)))
 eco_run = ($(foreach sdc,$(or $(ECO_SDCS),-),$(call eco_session,$(1),repair,$(filter-out -,$(sdc))) && ) \
@@ -233,19 +210,14 @@ eco_run = ($(foreach sdc,$(or $(ECO_SDCS),-),$(call eco_session,$(1),repair,$(fi
 	$(call eco_session,$(1),finish,$(eco_last_sdc)))
 take_eco_results = for suffix in $(FINAL_FILES); do cp $(1)/eco/results/6_final.$$suffix $(1)/results/; done
 
-# What-if of core_clk tree edits on the routed top (flow/scripts/tree_whatif.tcl):
-# TREE_REMOVE names buffers to take out and TREE_REPEATERS pins to take a
-# BUFx12 in front; the report is reports/tree_whatif.txt. Nothing is written.
+# core_clk tree what-if
 TREE_INPUT ?= $(TOP)/results/6_final
 .PHONY: top-tree-whatif
 top-tree-whatif:
 	$(call orfs,cre_top,$(TOP)) vars
 	$(call openroad,$(ROOT)/flow/scripts/tree_whatif.tcl,$(TOP),TREE_INPUT=$(abspath $(TREE_INPUT)) TREE_REMOVE="$(TREE_REMOVE)" TREE_REPEATERS="$(TREE_REPEATERS)" CRE_SDC=$(ROOT)/constraints/cre_top.func.sdc) 2>&1 | tee $(TOP)/reports/tree_whatif.txt
 
-# Trial of the top's core_clk tree on its placement (flow/scripts/tree_trial.tcl):
-# TREE_KIND=stock builds the flow's tree, TREE_KIND=trunk the trunk of
-# flow/scripts/top_trunk.tcl; the report is reports/tree_trial_KIND.txt.
-# Nothing is written back.
+# core_clk tree trial (TREE_KIND=stock or trunk)
 TREE_KIND ?= trunk
 .PHONY: top-tree-trial
 top-tree-trial:
@@ -263,8 +235,7 @@ chan-eco:
 	$(call take_eco_results,$(CHAN))
 	$(MAKE) -f $(ROOT)/flow/Makefile chan-abstract
 
-# Threshold swaps on the routed partition (flow/scripts/eco_vt.tcl): the first
-# cell behind each port of ECO_VT_PORTS takes the next faster flavour.
+# threshold swaps behind ECO_VT_PORTS
 chan-eco-vt:
 	$(call orfs,cre_chan,$(CHAN)) vars
 	$(call keep_flow_results,$(CHAN))
@@ -284,11 +255,7 @@ top-eco:
 	$(call orfs,cre_top,$(TOP)/eco) do-gds
 	$(call take_eco_results,$(TOP))
 
-# Build recipes of the stages in flow/stages.mk. The top is placed on the
-# partition's views at global routing, whose LEF is the routed one's when the
-# partition's layers M1 to M5 are covered at both, and routed once the
-# partition's routed views exist. Where the two LEFs differ, the top is built
-# again on the routed views.
+# stage recipes
 CHAN_GRT_VIEWS = $(CHAN)/grt_views
 CHAN_ROUTE_VIEWS = $(CHAN)/route_views
 sub = $(MAKE) -f $(ROOT)/flow/Makefile
@@ -309,7 +276,7 @@ top-place-steps:
 	$(sub) top-shift-hold
 	$(call orfs,cre_top,$(TOP)) $(TOP)/results/5_1_grt.odb
 
-# the route steps by name, since the routed views are newer than the top's results
+# route steps by name, because the routed views are newer than the top's results
 top-route-steps:
 	if cmp $(CHAN_GRT_VIEWS)/cre_chan.lef $(CHAN_ROUTE_VIEWS)/cre_chan.lef; then \
 	  $(call orfs,cre_top,$(TOP)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds; \

@@ -17,14 +17,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {double($value) / $::dbu}] }
 
-# The starting utilization is read from the floorplan database, after the scan
-# swap and before any repair, in a database of its own.
+# utilization at the start, before repair
 set start_odb [expr {[info exists ::env(CHECK_START_ODB)] ? $::env(CHECK_START_ODB) : "2_1_floorplan.odb"}]
 set start_db [odb::dbDatabase_create]
 odb::read_db $start_db [file join $::env(RESULTS_DIR) $start_odb]
 set start_block [[$start_db getChip] getBlock]
 
-# areas of the standard cells, the SRAMs and the partitions
+# cell, SRAM and partition areas
 proc areas {block} {
   set found {cells 0.0 srams 0.0 partitions 0.0}
   foreach inst [$block getInsts] {
@@ -37,7 +36,7 @@ proc areas {block} {
 }
 
 if {$::env(DESIGN_NAME) eq "cre_chan"} {
-  # outline on the row grid, 58% utilization at the start
+  # outline and utilization
   set die [$block getDieArea]
   set core [$block getCoreArea]
   set die_height [um [$die dy]]
@@ -53,8 +52,8 @@ if {$::env(DESIGN_NAME) eq "cre_chan"} {
     [um [$die dx]] $die_height [um [$core dx]] [um [$core dy]] $start_utilization $utilization $odb]
   if {abs($start_utilization - 58.0) > 1.0} { fail [format "starting utilization %.1f%%, planned 58%% within 1 point" $start_utilization] }
 
-  # keep-outs: no cell in the band between the core and the die edge, and no macro
-  # Cells are judged by their centres, because global placement is not yet legal.
+  # keep-outs
+  # cells are judged by their centres, because global placement is not yet legal
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { fail "macro [$inst getName] in the partition" }
     if {![$inst isPlaced]} { fail "[$inst getName] is not placed" ; continue }
@@ -93,7 +92,7 @@ if {$::env(DESIGN_NAME) eq "cre_chan"} {
     if {$found ne $layer} { fail "port $name on $found, planned on $layer" }
   }
 } else {
-  # outline: partition columns 1.0 to 1.2 um inside the die edges, channels of at most 12 um
+  # outline and channels
   set die [$block getDieArea]
   set core [$block getCoreArea]
   set boxes {}
@@ -121,7 +120,7 @@ if {$::env(DESIGN_NAME) eq "cre_chan"} {
     if {$channel > 12.0 || $channel < 0} { fail [format "channel between %s and %s is %.3f um" $upper $lower $channel] }
   }
 
-  # macro orientation: partitions as planned, each pair's west bank mirrored
+  # macro orientation
   foreach {name orient} {u_ch0 R0 u_ch1 MY u_ch2 MX u_ch3 R180} {
     set found [[$block findInst $name] getOrient]
     if {$found ne $orient} { fail "$name is $found, planned $orient" }
@@ -134,7 +133,7 @@ if {$::env(DESIGN_NAME) eq "cre_chan"} {
     if {[$inst getOrient] ne $orient} { fail "$name is [$inst getOrient], planned $orient" }
   }
 
-  # keep-outs: a blockage around every macro
+  # macro keep-outs
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
@@ -146,7 +145,7 @@ if {$::env(DESIGN_NAME) eq "cre_chan"} {
     if {!$covered} { fail "[$inst getName] has no keep-out" }
   }
 
-  # utilization: standard cells and SRAMs over the die outside the partitions
+  # utilization outside the partitions
   foreach {name db_block} [list start $start_block placed $block] {
     lassign [areas $db_block] cell_area sram_area partition_area
     set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
@@ -189,7 +188,7 @@ foreach net [$block getNets] {
   }
 }
 
-# scan: every flop but the reset synchronisers is a scan flop on one chain
+# scan chains
 proc clock_source {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -213,7 +212,7 @@ proc clock_source {net} {
   return ""
 }
 
-# the loads of a net, through buffers and inverters
+# loads through buffers and inverters
 proc loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -299,7 +298,7 @@ for {set index 0} {$index < 8} {incr index} {
     }
   }
 
-  # the scan ports are timed on the chain's own clock
+  # scan port clocks
   set path [lindex [find_timing_paths -from [get_ports "scan_in\[$index\]"] -group_path_count 1] 0]
   if {$path eq ""} {
     fail "scan_in\[$index\] starts no timed path"
@@ -313,7 +312,7 @@ foreach inst [dict keys $domain] {
   if {![dict exists $on_chain $inst]} { fail "scan flop [$inst getName] is on no chain" }
 }
 
-# at the top, the partitions' chains pass straight through their ports
+# partition chains at the top
 if {$::env(DESIGN_NAME) ne "cre_chan"} {
   for {set index 8} {$index < 40} {incr index} {
     set partition "u_ch[expr {($index - 8) / 8}]"

@@ -3,8 +3,8 @@ COMMIT ?= $(shell git -C $(ROOT) rev-parse HEAD)
 SIGNOFF_OUT ?= $(ROOT)/build/signoff
 MEASURE_OUT ?= $(ROOT)/build/measure
 
-# The hand-off is written whole beside its folder and then takes its place. A
-# folder there without a manifest is no earlier hand-off, so it is kept.
+# hand-off built beside its folder, then moved into place
+# a folder without a manifest is not an earlier hand-off and is left alone
 handoff_folder = $(abspath $(HANDOFF))
 handoff_new = $(handoff_folder).new
 
@@ -29,9 +29,8 @@ handoff:
 	rm -rf $(handoff_folder)
 	mv $(handoff_new) $(handoff_folder)
 
-# One level: its layout files, then its views and both modes' constraints, each
-# in a session of its own. The top reads the partition's views from the
-# hand-off.
+# one level's hand-off
+# the top reads the partition's views from the hand-off
 handoff-cre_chan handoff-cre_top: handoff-%:
 	rm -rf $(BUILD)/$*/handoff
 	$(call orfs,$*,$(BUILD)/$*/handoff) RESULTS_DIR=$(BUILD)/$*/results \

@@ -1,20 +1,8 @@
-# Both levels from RTL to sign-off as stages (flow/stage.sh), each redone only
-# when its inputs' content changes and resumed where it stopped. The top is
-# placed on the partition's views at global routing while the partition is
-# routed, routed on its routed views while the partition's ECO and sign-off
-# run beside it, and the top's ECO then reads the final views.
-# Thread counts are pinned so that a run repeats. The partition's build to
-# global routing runs alone on 12 threads; its detailed route (10) runs beside
-# the top's placement, tree and global routing (5), and the top's detailed
-# route (12) beside the partition's ECO (6).
-# A stage's digest covers its input files, the build recipes in flow/Makefile
-# and its own command line, so that a change here or in a later stage's recipe
-# leaves the earlier stages built.
+# stage runner
 STAGE = STAGE_DIR=$(BUILD)/stages bash $(ROOT)/flow/stage.sh
 STAMPS = $(BUILD)/stages
-# The partition's stages read only the scripts that its configuration, its
-# shift repair, its views and its ECO source, so that a change to the top's
-# scripts leaves the partition built.
+
+# the partition lists only its own scripts, to keep it built when a top script changes
 CHAN_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,abstract.tcl cell_counts.py chan_floorplan.tcl \
 	chan_pdn.tcl chan_pins.tcl global_connect.tcl grt_layers.tcl mode_hold.tcl post_cts.tcl rc.tcl \
 	scan_stitch.tcl scan_swap.tcl)
@@ -27,6 +15,7 @@ TOP_INPUTS = $(ROOT)/rtl/common $(ROOT)/rtl/top $(ROOT)/constraints/cre_top.func
 CHAN_ECO_SDCS = $(ROOT)/constraints/cre_chan.shift.sdc $(ROOT)/constraints/cre_chan.func.sdc $(ROOT)/constraints/cre_chan.shift.sdc
 TOP_ECO_SDCS = $(ROOT)/constraints/cre_top.func.sdc $(ROOT)/constraints/cre_top.shift.sdc
 
+# build stages, with fixed thread counts so that a run repeats
 .PHONY: all-levels stage-chan-build stage-chan-route stage-chan-eco stage-top-build stage-top-route stage-top-eco
 all-levels: stage-chan-eco stage-top-eco
 
@@ -53,12 +42,12 @@ stage-top-eco: stage-top-route stage-chan-eco
 	$(STAGE) top-eco --clean $(TOP)/eco $(STAMPS)/top-route.done $(STAMPS)/chan-eco.done $(TOP_INPUTS) -- \
 	  $(sub) top-eco NUM_CORES=12 ECO_HOLD_MARGIN=10 ECO_SDCS="$(TOP_ECO_SDCS)"
 
-# sign-off of each level as soon as its ECO is done, and the project's own checks
+# sign-off and project checks
 SIGNOFF_INPUTS = $(ROOT)/signoff $(ROOT)/designs $(ROOT)/rtl $(ROOT)/tb $(ROOT)/tests $(ROOT)/constraints
 .PHONY: signoff-stages stage-chan-signoff stage-top-signoff stage-checks stage-handoff
 signoff-stages: stage-handoff
 
-# the hand-off of run RUN, once both levels and the checks have passed
+# hand-off after sign-off and checks
 stage-handoff: stage-chan-signoff stage-top-signoff stage-checks
 	$(STAGE) handoff $(STAMPS)/chan-signoff.done $(STAMPS)/top-signoff.done $(STAMPS)/checks.done -- \
 	  $(sub) handoff RUN=$(RUN)

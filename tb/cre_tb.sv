@@ -444,7 +444,7 @@ module cre_tb;
     for (int i = 0; i < 8; i++)
       tx_queue.push_back({1'b1, i == 0, tx[8*i +: 8]});
 
-    // flits that reach the first stop while it holds the packet
+    // stray flits
     if (stray) begin
       tx_queue.push_back({2'b11, 8'h00});
       repeat (3) tx_queue.push_back({2'b10, 8'h02});
@@ -575,7 +575,7 @@ module cre_tb;
       apply_write(stop, addr, value);
   endtask
 
-  // register contents the bench can predict; quiet means no traffic and every word drained
+  // predicted register contents, where quiet means no traffic and every word drained
   function automatic bit expected(int stop, int addr, bit quiet, output bit [31:0] value);
     quad_model m;
     int n;
@@ -743,7 +743,7 @@ module cre_tb;
     #((target - now_ps) / 1000.0);
   endtask
 
-  // resets held at the specified minimum
+  // minimum-length resets
   task automatic pulse_ech(input int n);
     ech_rst_n[n] = 0;
     #(2 * ECH_PERIOD);
@@ -833,7 +833,7 @@ module cre_tb;
     end
   endtask
 
-  // stop inputs, let the log close on idle time and drain every word
+  // stop and drain
   task automatic quiesce();
     real start;
     real last_beat;
@@ -894,7 +894,7 @@ module cre_tb;
     $finish;
   endtask
 
-  // traffic on every channel with a random mix of full rate and moderate settings
+  // mixed traffic
   task automatic start_mixed_traffic(input bit probe, input bit junk);
     for (int n = 0; n < 4; n++) begin
       if (rand_range(0, 2) == 0)
@@ -926,7 +926,7 @@ module cre_tb;
       set_full_rate(n);
     #(full_ns);
 
-    // loss counters, read while the traffic goes on
+    // loss counters under traffic
     for (int n = 0; n < 4; n++) begin
       drop_low[n] = model[n].g.vec.size();
       reg_read(n + 1, 'h09, status, data);
@@ -1306,14 +1306,14 @@ module cre_tb;
     bit lost;
     bit [31:0] high [8];
 
-    // refused values leave the register as it was
+    // refused writes
     reg_write(1, 'h01, 100, ST_REFUSED);
     reg_write(4, 'h02, 15, ST_REFUSED);
     reg_write(2, 'h01, 320, ST_REFUSED);
     reg_write(2, 'h01, 128, ST_OK);
     reg_write(3, 'h02, 20, ST_OK);
 
-    // no such register, no such command, no write to a read-only register
+    // bad addresses and commands
     check_read(0, 'h12, ST_BADADDR);
     check_read(2, 'h11, ST_BADADDR);
     check_read(3, 'h0A, ST_BADADDR);
@@ -1347,7 +1347,7 @@ module cre_tb;
     quiesce();
     final_checks();
 
-    // every top register, then what the steps above changed on the channels
+    // register readback
     for (int i = 0; i < reg_count(0); i++) begin
       check_read(0, reg_addr(0, i), ST_OK, 1);
       if (i >= 9 && i <= 16)
@@ -1478,7 +1478,7 @@ module cre_tb;
     end
   endtask
 
-  // an idle end: the log closes 64 ech cycles after the last beat and every record drains
+  // idle end, where the log closes 64 ech cycles after the last beat and every record drains
   task automatic run_idle_end();
     int count [4];
     int closes;
@@ -1539,7 +1539,7 @@ module cre_tb;
     end
   endtask
 
-  // crc self-test against the check value of zlib
+  // crc self-test
   function automatic void crc_self_test();
     bit [31:0] crc;
     string text;

@@ -77,7 +77,7 @@ package cre_tb_pkg;
     endfunction
   endclass
 
-  // what one channel was given between two of its resets
+  // stimulus record per channel
   class chan_gen;
     int chan = 0;
     int id = 0;
@@ -286,7 +286,7 @@ package cre_tb_pkg;
     // a log word may leave this many snapshots ahead: none at the drain, one at a partition's port
     int order_lead = 0;
 
-    // state at the last boundary between records
+    // last record boundary
     bit have_prev = 0;
     int prev_kind = 0;
     int prev_vectors = 0;
@@ -641,7 +641,7 @@ package cre_tb_pkg;
     endfunction
   endclass
 
-  // the channel as the bench expects it to take the quadrant's transfers
+  // channel model
   class quad_model;
     int chan = 0;
     chan_gen g;
@@ -864,7 +864,7 @@ package cre_tb_pkg;
     endfunction
   endclass
 
-  // what the bench sends to one quadrant port
+  // quadrant driver
   class quad_driver;
     int chan = 0;
     bit [63:0] rng = '0;

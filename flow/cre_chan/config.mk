@@ -9,12 +9,12 @@ export CRE_SCRIPTS = $(CRE_ROOT)/flow/scripts
 export VERILOG_FILES = $(sort $(wildcard $(CRE_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(CRE_ROOT)/rtl/chan/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(CRE_ROOT)/constraints/cre_chan.func.sdc
-# the flow unsets SDC_FILE after synthesis; the tree and the views read it again
+# kept for the tree and views, because the flow unsets SDC_FILE after synthesis
 export CRE_SDC = $(SDC_FILE)
 export LAYER_PARASITICS_FILE = $(CRE_SCRIPTS)/rc.tcl
-# the SDC leaves scan_en free in the flow and holds it at 0 at sign-off
+# scan_en stays free in the flow and is held at 0 at sign-off
 export CRE_FLOW = 1
-# trial synthesis only: the built partition keeps the RTL's own FIFO_DEPTH
+# FIFO_DEPTH override for trial synthesis only
 ifdef FIFO_DEPTH
 export VERILOG_TOP_PARAMS = FIFO_DEPTH $(FIFO_DEPTH)
 endif
@@ -31,7 +31,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
-# for the typical timing view only
+# typical view only
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
@@ -55,14 +55,11 @@ export PLACE_DENSITY = 0.68
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
-# clock tree: repair waits for the port budgets of the built tree
+# clock tree, repaired in post_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-# Hold repair after the tree inserts HB1xp67 alone: most of its endpoints are
-# scan inputs one short delay short, and HB1xp67 serves each in four sites
-# where BUFx2 takes five. Hold buffers then took 6.85% of the cell area after
-# the tree and the shift repair, against 7.74% with BUFx2 and 8.69% with every
-# HB cell (run 33 trials).
+# hold repair uses HB1xp67 alone, which fills a short scan-input delay in four sites
+# where BUFx2 takes five (6.85% of cell area against 7.74%, run 33)
 export HOLD_CELLS = HB1xp67_ASAP7_75t_R
 export POST_CTS_TCL = $(CRE_SCRIPTS)/post_cts.tcl
 

@@ -6,14 +6,14 @@ CRE_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export CRE_SCRIPTS = $(CRE_ROOT)/flow/scripts
 CHAN_VIEWS ?= $(CRE_ROOT)/build/flow/cre_chan/results
 
-# sources, with the partition and the SRAMs as macros
+# sources
 export VERILOG_FILES = $(sort $(wildcard $(CRE_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(CRE_ROOT)/rtl/top/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(CRE_ROOT)/constraints/cre_top.func.sdc
-# the flow unsets SDC_FILE after synthesis; the tree and the views read it again
+# kept for the tree and views, because the flow unsets SDC_FILE after synthesis
 export CRE_SDC = $(SDC_FILE)
 export LAYER_PARASITICS_FILE = $(CRE_SCRIPTS)/rc.tcl
-# the SDC leaves scan_en free in the flow and holds it at 0 at sign-off
+# scan_en stays free in the flow and is held at 0 at sign-off
 export CRE_FLOW = 1
 RAM_VIEWS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 RAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
@@ -29,11 +29,11 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ADDER_MAP_FILE =
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
-# timing repair at both corners; the SRAMs have one view for both
+# timing repair at both corners
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(RAM_LIBS) $(CHAN_VIEWS)/cre_chan_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RAM_LIBS) $(CHAN_VIEWS)/cre_chan_fast.lib
-# the typical corner, for the hand-off's typical view
+# typical view for the hand-off
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(RAM_LIBS) $(CHAN_VIEWS)/cre_chan_typical.lib
 export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
@@ -58,21 +58,20 @@ export POST_RESIZE_TCL = $(CRE_SCRIPTS)/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(CRE_SCRIPTS)/global_connect.tcl
 export SCAN_PORT_EDGE = west
 export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk core_clk core_clk core_clk ring_clk
-# chains run through one clock gate's flops at a time (scan_stitch.tcl)
+# chain order by clock gate
 export SCAN_ORDER = clock_group
 export SCAN_GROUP_COLUMN = 20
 export PLACE_DENSITY = 0.60
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 
-# clock tree: repair waits for the port budgets of the built tree. SLVT buffers
-# take about a quarter off each stage, for the 350 ps insertion target.
+# clock tree, repaired in top_post_cts.tcl
+# SLVT buffers take about a quarter off each stage, for the 350 ps insertion target
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
-# core_clk from the hand-built trunk of top_trunk.tcl (trunk) or from the tree
-# builder (builder). With the drain's gates split, the tree builder's tree took
-# 9,155 hold buffers after it (run 32).
+# core_clk from the hand-built trunk by default, because the tree builder's tree
+# needed 9,155 hold buffers (run 32)
 export CORE_CLOCK_TREE ?= trunk
-# the trunk's stage nets east-west on M6 and north-south on M7 (grt_layers.tcl)
+# trunk stage layers
 export CLOCK_ROUTING_LAYERS ?= M6-M7
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(CRE_SCRIPTS)/top_pre_cts.tcl
@@ -85,5 +84,5 @@ export CRE_REPAIR_ARGS = -max_buffer_percent 40
 export PRE_GLOBAL_ROUTE_TCL = $(CRE_SCRIPTS)/grt_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CRE_SCRIPTS)/grt_restore.tcl
 
-# the stages' metric reports are not read (about half a minute a stage)
+# metric reports skipped
 export SKIP_REPORT_METRICS = 1

@@ -14,11 +14,11 @@ set corner [setting CORNER SS]
 if {$corner ni {SS FF}} { error "CORNER must be SS or FF" }
 set level "flat/$mode/$corner"
 
-# one corner a session, as sign-off times them
+# one corner per session
 sta::suppress_msg 1212
 foreach file [liberty_files $corner] { read_liberty $file }
 
-# both levels' netlists, linked at the top
+# both netlists, linked at the top
 read_verilog $top_netlist
 read_verilog $chan_netlist
 link_design cre_top
@@ -41,9 +41,8 @@ if {$mode eq "func"} {
   read_sdc [file join [file dirname [info script]] partition_crossings.sdc]
 }
 
-# OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
-# so shift would leave every gated register untimed. The test enable is set
-# to 0 instead, which leaves the clock free to pass while the enable is free.
+# ICG test enables are set to 0 in shift, because OpenSTA passes no clock edge through a
+# gate whose test enable is held at 1
 set held {}
 foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
   set pin [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
@@ -60,7 +59,7 @@ foreach pin [all_registers -clock_pins] {
 }
 if {$missing} { error "$missing register clock pins have no clock arrival" }
 
-# worst setup at SS, worst hold at both corners
+# worst setup and hold
 set checks [expr {$corner eq "SS" ? {setup max hold min} : {hold min}}]
 foreach {check delay} $checks {
   set worst ""
@@ -80,13 +79,8 @@ foreach {check delay} $checks {
     [plain_name [get_property $worst endpoint]] [expr {$capture eq "" ? "-" : [get_name $capture]}]]
 }
 
-# In shift the scan enable selects SI, so the shift paths are those into SI
-# pins; the D pins' hold paths count in a capture cycle, and between clocks
-# that are asynchronous in func only where that cycle pulses them at once.
-# Both kinds are reported apart, from registers only, beside the worst hold
-# above, which stands: a port's budget here counts from the mean arrival of
-# all registers of its clock, partitions' included, unlike sign-off's at the
-# top, which reads the partitions by their views.
+# register hold into SI and D pins in shift, apart from the worst hold above, whose port
+# budgets also count the partitions' registers
 if {$mode eq "shift"} {
   set registers [all_registers]
   set scan_inputs [get_pins -hierarchical -filter "lib_pin_name == SI"]
@@ -103,9 +97,8 @@ if {$mode eq "shift"} {
   }
 }
 
-# insertion delay and skew from the top's clock ports to the partitions' registers
-# The partition's ech_clk is the top's ech_clk_N, so the partition's schedule
-# rows name the clock without the quadrant.
+# partition insertion delay and skew
+# partition schedule rows name ech_clk without the quadrant
 if {$mode eq "func" && $corner eq "SS"} {
   foreach clock [all_clocks] {
     set name [get_name $clock]

@@ -11,7 +11,7 @@ proc input_file {name default} {
   return $path
 }
 
-# SS is the platform's WC Liberty and FF its BC Liberty, in all three flavours
+# corner libraries, SS from WC and FF from BC
 proc liberty_files {corner} {
   set folder [file join [setting PLATFORM_DIR /opt/orfs/flow/platforms/asap7] lib NLDM]
   set files {}
@@ -21,7 +21,7 @@ proc liberty_files {corner} {
       lappend files [lindex [glob -nocomplain $folder/$name.lib $folder/$name.lib.gz] 0]
     }
   }
-  # one SRAM view serves both corners; the SDC derates it
+  # one SRAM view for both corners, derated in the SDC
   lappend files $folder/fakeram_256x64.lib $folder/fakeram7_128x64.lib
   foreach file $files {
     if {![file readable $file]} { error "no Liberty $file for corner $corner" }
@@ -29,7 +29,7 @@ proc liberty_files {corner} {
   return $files
 }
 
-# skew schedule rows, stopping at any line that doesn't parse
+# skew schedule rows
 proc read_schedule {path} {
   set channel [open $path]
   set lines [split [read $channel] \n]
@@ -83,9 +83,7 @@ proc csv_fields {line} {
   return $fields
 }
 
-# Every driver with loads must be annotated. Tie cells drive constants, and
-# drivers without loads (the tree's dummy loads, clkload<N>) drive nothing,
-# so neither needs parasitics.
+# parasitics check, without tie cells and the tree's dummy loads (clkload<N>)
 proc check_annotation {} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
@@ -109,13 +107,12 @@ proc check_annotation {} {
   if {$unannotated} { error "$unannotated drivers have no parasitics" }
 }
 
-# clock pin names without the escapes that the netlist writer adds
+# pin names without escapes
 proc plain_name {pin} {
   return [string map {\\ {}} [get_full_name $pin]]
 }
 
-# Latency is the late clock arrival at the rising edge with the SDC's derates,
-# in ps. Every register here takes the rising edge, which the callers check.
+# clock latency in ps
 proc clock_latency {pin} {
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e6} { return "" }

@@ -9,7 +9,7 @@ set spef [input_file ${prefix}_SPEF $results/6_final.spef]
 set sdc [input_file ${prefix}_FUNC_SDC $root/constraints/$level.func.sdc]
 set schedule [read_schedule [input_file SCHEDULE_TABLE $root/flow/skew_schedule.csv]]
 
-# slow corner, with the partition's own view at the top
+# slow corner libraries
 foreach file [liberty_files SS] { read_liberty $file }
 if {$level eq "cre_top"} {
   read_liberty [input_file CHAN_LIBERTY $root/build/flow/cre_chan/results/cre_chan_slow.lib]
@@ -18,8 +18,8 @@ read_db $odb
 read_spef $spef
 check_annotation
 
-# Port budgets do not move clock arrivals, so the SDC is read as before the
-# tree. Each at_mean_arrival would otherwise walk every register once more.
+# SDC read as before the tree, since port budgets do not move the arrivals and each
+# at_mean_arrival would walk every register again
 cd $root
 read_sdc $sdc
 set_propagated_clock [all_clocks]
@@ -28,9 +28,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # cell areas
-# Standard cells leave out macros, taps, fill and decap (CORE SPACER in the
-# kit's LEF). Hold repair names its buffers hold<N>, matched exactly because
-# some registers from the RTL are named hold_*.
+# standard cells without macros, taps, fill and decap (CORE SPACER)
+# hold buffers are matched as hold<N> exactly, since some RTL registers are named hold_*
 set cell_area 0.0
 set hold_area 0.0
 set cells 0
@@ -61,7 +60,7 @@ figure $level "hold buffer area (% of standard cells)" [format %.2f%% $hold_shar
 set slvt_share [expr {100.0 * $slvt_cells / $cells}]
 figure $level "SLVT cells (% of standard cells)" [format %.2f%% $slvt_share] "at most 32%" [expr {$slvt_share <= 32.0}]
 
-# utilization as the floorplan check counts it, taps included
+# utilization, taps included
 set die [$block getDieArea]
 set core [$block getCoreArea]
 if {$level eq "cre_chan"} {
@@ -72,8 +71,7 @@ if {$level eq "cre_chan"} {
 }
 report_figure $level "final utilization" [format %.1f%% $utilization]
 
-# clock sinks
-# The partitions at the top are timed flat, and their clock pins are no sinks here.
+# clock sinks, partitions left to flat timing
 set falling [all_registers -fall_clock [all_clocks] -clock_pins]
 if {[llength $falling]} { error "[llength $falling] registers on a falling edge, which these figures do not cover" }
 set sinks {}
@@ -95,9 +93,7 @@ foreach pin [all_registers -clock_pins] {
 }
 if {$clocked != $registers} { error "[expr {$registers - $clocked}] register clock pins have no clock" }
 
-# skew schedule
-# A group's achieved offset is its mean latency less the mean of every other
-# sink of its clock in this level.
+# skew schedule offsets
 set scheduled {}
 foreach row $schedule {
   if {[dict get $row level] ne $level} continue
@@ -129,8 +125,7 @@ foreach row $schedule {
 }
 
 # insertion delay and unscheduled skew at SS
-# Skew is the spread of the late latencies, so the gap between the early and
-# late derates does not count as skew.
+# skew is the spread of the late latencies, so the derate gap does not count
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   if {![dict exists $sinks $clock]} {
     report_figure $level "$clock sinks" 0

@@ -1,5 +1,4 @@
-# Crossings inside the partitions. The top's SDC sees the partitions only through
-# their timing views, so flat timing adds the partition's own bounds for each copy.
+# the partitions' own crossing bounds, which the top's SDC sees only through their timing views
 foreach quadrant {0 1 2 3} {
   # FIFO words, Gray pointers and reset release inside the channel
   set_max_delay 1000 -ignore_clock_latency -from [get_clocks ech_clk_$quadrant] -to [get_clocks core_clk]

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# usage: flow/measure/run.sh, with the inputs' paths overridable as in the Tcl scripts
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/flow/measure
@@ -24,7 +23,7 @@ for level in cre_chan cre_top; do
   show "$level" $? "$out/$level.log"
 done
 
-# flat timing, one session a mode and corner, both corners of a mode at once
+# flat timing per mode and corner
 for mode in func shift; do
   declare -A process=()
   for corner in SS FF; do

@@ -1,5 +1,5 @@
-# Views for the top, one corner a session: with several corners loaded,
-# write_timing_model gives every view the slow clock-to-output.
+# one corner per session, because with several loaded write_timing_model gives every
+# view the slow clock-to-output
 set view_corner $::env(ABSTRACT_CORNER)
 set ::env(CORNERS) $view_corner
 set ::cre_abstract 1
@@ -9,7 +9,7 @@ source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
 
-# parasitics ahead of the SDC, whose port budgets read the clock arrivals
+# parasitics before the SDC, whose port budgets read the clock arrivals
 set source_stage [string index $::env(ABSTRACT_SOURCE) 0]
 if {$source_stage >= 6} {
   read_spef $::env(RESULTS_DIR)/6_final.spef

@@ -60,7 +60,7 @@ def feed_points(straps, width):
         for row, y_centre in enumerate(ROWS):
             x_centre = (FIRST[net] + (PITCH / 2 if row else 0.0)) % PITCH
             while x_centre < width:
-                # the pad centres on its rail's nearest strap
+                # pad on the nearest strap
                 nearest = min(straps[net], key=lambda strap: abs(sum(strap) / 2 - x_centre))
                 pad_centre = sum(nearest) / 2
                 for left, right in sorted(straps[net]):

@@ -1,5 +1,4 @@
-# partition outline: 58% starting utilization, at the lowest height for which
-# the 6:1 top still holds the snapshot bank row between the partition columns
+# outline at 58% utilization, as low as the 6:1 top's bank row allows
 set utilization 0.58
 set margin 0.540
 set row_height 0.270
@@ -9,7 +8,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# cell area with every flop already in its scan version
+# cell area with scan flops
 set cell_area 0
 set flops 0
 foreach inst [$block getInsts] {
@@ -23,14 +22,13 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# The bank width is read from the SRAM's LEF, which this level does not load.
+# bank width from the SRAM LEF, which this level does not load
 set lef [open $::env(PLATFORM_DIR)/lef/fakeram_256x64.lef]
 regexp {SIZE\s+([\d.]+)\s+BY} [read $lef] -> bank_width
 close $lef
 
-# top geometry set by the partition: two partitions and a 38-row channel in
-# each column, 1.08 um insets, four bank pairs back to back, and 4 um from the
-# row to each partition for the two 2 um keep-outs
+# top geometry that the partition height sets, with 4 um for two 2 um keep-outs beside
+# the bank row
 set inset 1.08
 set column_channel [expr {38 * $row_height}]
 set bank_row [expr {4 * (2 * $bank_width + 12.0) + 2 * 4.0}]

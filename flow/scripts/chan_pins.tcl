@@ -1,5 +1,4 @@
-# pin sides: the quadrant on the north (outer) edge, everything that faces
-# the middle of the die on the east edge
+# pin sides
 set north {}
 set east {}
 foreach bterm [[ord::get_db_block] getBTerms] {

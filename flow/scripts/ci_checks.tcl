@@ -1,4 +1,3 @@
-# flow checks on the globally placed partition: constraints, macros and supplies
 source $::env(SCRIPTS_DIR)/load.tcl
 set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "3_3_place_gp.odb"}]
 set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $::env(SDC_FILE)}]
@@ -9,8 +8,7 @@ proc fail {message} {
   incr failures
 }
 
-# The committed SDC is read on the placed netlist, which has the stitched
-# scan ports, and every object that it names must exist.
+# committed SDC on the stitched netlist
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db [file join $::env(RESULTS_DIR) $odb]
@@ -25,7 +23,7 @@ foreach line [split $sdc_log "\n"] {
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# every endpoint is timed and every register is clocked
+# unconstrained endpoints and clocks
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 set setup_log [sta::redirect_string_end]
@@ -34,7 +32,7 @@ foreach line [split $setup_log "\n"] {
   if {[regexp {^Warning: There (is|are) (\d+) (.*)$} $line -> verb count what]} { fail "check_setup: $count $what" }
 }
 
-# macros lie inside the core, on the grid, apart and in a legal orientation
+# macro placement
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]
@@ -59,7 +57,7 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
-# every supply pin is on a supply net, and each supply net has pins and a grid
+# supply pins and nets
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set type [[$iterm getMTerm] getSigType]

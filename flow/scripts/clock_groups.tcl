@@ -8,7 +8,7 @@ proc mean_of {items index} {
   return [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item $index }]] / double([llength $items])}]
 }
 
-# Groups hold at most size pins within extent um, halved along the wider side.
+# bisect along the wider side
 proc bisect {items size {extent 1e9}} {
   set xs [lmap item $items { lindex $item 1 }]
   set ys [lmap item $items { lindex $item 2 }]

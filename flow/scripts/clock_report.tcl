@@ -1,4 +1,4 @@
-# core_clk at the top's registers on this stage's parasitics, SRAMs and partitions left out
+# core_clk arrival at the top's registers
 set arrivals {}
 foreach pin [all_registers -rise_clock [get_clocks core_clk] -clock_pins] {
   if {[[[ord::get_db] findMaster [get_property [$pin instance] ref_name]] isBlock]} continue

@@ -1,15 +1,3 @@
-# Timing ECO on a routed level, in sessions of two kinds (ECO_PHASE):
-#   repair  repairs against one mode's SDC (CRE_SDC) and legalises. The first
-#           repair reads the routed database ECO_INPUT and records its cells;
-#           each later one continues from the database that the last wrote,
-#           so that every mode of the level is repaired before one route.
-#   route   routes the nets that the repairs changed, with every other wire
-#           held, and in later rounds the nets that the last check names.
-#   check   checks the routed layout with the router's checker and names the
-#           nets of the markers that touch a net the ECO routed.
-#   finish  fills, writes the results and extracts.
-# The checker and the router each keep their first reading of the design for
-# the session (DRT-0218), so a check and a route never share one.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -22,9 +10,9 @@ foreach suffix {odb spef} {
   if {![file exists $input.$suffix]} { utl::error FLW 940 "ECO input $input.$suffix does not exist" }
 }
 file mkdir $output
-# the routed input's cells, as the first repair found them
+# routed input's cells
 set states_file $output/eco_before.tcl
-# the database after the last repair
+# database of the last repair
 set repaired $output/eco_repaired.odb
 
 proc read_parasitics {spef} {
@@ -39,8 +27,7 @@ proc report_slack {label} {
     [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
 }
 
-# Size and pin shapes of a master. The threshold flavours of one cell share
-# them, so a threshold swap needs neither legalisation nor new wires.
+# master size and pin shapes
 proc footprint {name} {
   if {![info exists ::footprints($name)]} {
     set master [[ord::get_db] findMaster $name]
@@ -58,7 +45,7 @@ proc footprint {name} {
   return $::footprints($name)
 }
 
-# every instance's master, place and connections
+# instance states
 proc instance_states {} {
   set states {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -73,8 +60,7 @@ proc instance_states {} {
   return $states
 }
 
-# Two states of one instance match when footprint, place, orientation and
-# connections do: a threshold swap keeps its wires.
+# unchanged for routing
 proc same_state {a b} {
   lassign $a master_a location_a orient_a pins_a
   lassign $b master_b location_b orient_b pins_b
@@ -82,9 +68,7 @@ proc same_state {a b} {
     && $orient_a eq $orient_b && $pins_a eq $pins_b}]
 }
 
-# Nets to route again: every net of an instance that is new, moved or of
-# another footprint, and for any other instance the old and the new net of
-# each pin that changed net. Its other pins keep their wires.
+# nets to route again
 proc touched_nets {before} {
   set touched {}
   dict for {name state} [instance_states] {
@@ -113,10 +97,9 @@ proc touched_nets {before} {
   return $touched
 }
 
-# A copy of a SPEF without the nets given, which keep their placement
-# estimates: their extracted wires no longer match their pins.
+# SPEF without the changed nets
 proc filter_spef {from to nets} {
-  # SPEF escapes the hierarchy and brackets; names are compared without escapes
+  # names are compared without the SPEF's escapes
   set wanted {}
   foreach net [dict keys $nets] { dict set wanted [string map {\\ {}} $net] 1 }
   set in [open $from]
@@ -143,15 +126,14 @@ proc filter_spef {from to nets} {
   return $dropped
 }
 
-# Whether a path runs over a wire from one pin to the next: from a cell's
-# output or an input port to a cell's input or an output port.
+# path step over a wire
 proc is_wire {from to} {
   set out [expr {[$from is_top_level_port] ? "input" : "output"}]
   set in [expr {[$to is_top_level_port] ? "output" : "input"}]
   return [expr {[get_property $from direction] eq $out && [get_property $to direction] eq $in}]
 }
 
-# centre of a pin or port in um
+# pin centre in um
 proc pin_center {pin} {
   set block [ord::get_db_block]
   if {[$pin is_top_level_port]} {
@@ -165,12 +147,8 @@ proc pin_center {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# A hardened block's abstract can change after the level was routed: the
-# partition's own ECOs move cells, and with them the bounding boxes of its
-# threshold-layer obstructions. Each block master is compared with the LEF
-# of that name among the flow's ADDITIONAL_LEFS; where they differ, its
-# instances move to a master read from that LEF, whose size and pins must be
-# the same, and the old master goes. The pins' wires stay as they are.
+# block masters are swapped for their current LEF with the pins' wires kept, since the
+# partition's own ECOs move its obstructions after the top is routed
 proc block_shapes {master} {
   set shapes [list [list size [$master getWidth] [$master getHeight]]]
   foreach box [$master getObstructions] {
@@ -197,7 +175,7 @@ proc refresh_block_lefs {output} {
       set name [$master getName]
       set lef [lsearch -inline [split $::env(ADDITIONAL_LEFS)] */$name.lef]
       if {$lef eq ""} { utl::error FLW 953 "no LEF for the block $name among ADDITIONAL_LEFS" }
-      # the copy's file name names the new library, which must be new
+      # the library takes the copy's file name and must be new
       set lib_name [expr {[$db findLib ${name}_eco] eq "NULL" ? "${name}_eco" : "${name}_lef"}]
       file mkdir $output/lef
       file copy -force $lef $output/lef/$lib_name.lef
@@ -232,8 +210,7 @@ proc refresh_block_lefs {output} {
   }
 }
 
-# Gives a buffer the next stronger size of its threshold flavour; returns
-# whether it changed.
+# next buffer size
 proc upsize_buffer {name reason} {
   set sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
   set cell [get_cells -quiet $name]
@@ -251,11 +228,8 @@ proc upsize_buffer {name reason} {
   return 1
 }
 
-# Drivers of pins over the slew limit at the slow corner, read on the
-# extracted wires. repair_design leaves some of them, such as a buffer that
-# drives the three partitions' ring_rst_n pins across the die (run 20): each
-# such buffer takes the next stronger size of its threshold flavour, and its
-# net goes on M4 and above.
+# drivers that repair_design leaves over the slew limit, such as the ring_rst_n buffer
+# across the die (run 20), take the next size and go on M4 and above
 proc repair_slew_drivers {upper_file} {
   with_output_to_variable report { report_check_types -max_slew -violators -corner slow }
   set drivers {}
@@ -283,11 +257,8 @@ proc repair_slew_drivers {upper_file} {
   }
 }
 
-# Nets to route on M4 and above: a wire on a path that misses setup by less
-# than ECO_UPPER_SLACK (ps, 20 by default) and runs further than
-# ECO_UPPER_LENGTH (um, 40 by default) from its driver to the path's next
-# pin. The route sends the rest of the ECO's nets to the lowest free layer,
-# where M2's resistance took 45 ps over 90 um on the scan output of run 17.
+# long wires of near-critical paths go on M4 and above, since the route otherwise takes
+# the lowest free layer, where M2 cost 45 ps over 90 um (run 17)
 proc record_upper_nets {file} {
   set slack [expr {[info exists ::env(ECO_UPPER_SLACK)] ? $::env(ECO_UPPER_SLACK) : 20.0}]
   set reach [expr {[info exists ::env(ECO_UPPER_LENGTH)] ? $::env(ECO_UPPER_LENGTH) : 40.0}]
@@ -313,7 +284,7 @@ proc record_upper_nets {file} {
       lassign $from x1 y1
       lassign $to x2 y2
       if {abs($x2 - $x1) + abs($y2 - $y1) <= $reach} continue
-      # a port's pin names no net: the net is taken from the cell's side
+      # net from the cell side
       set cell_pin [expr {[$load is_top_level_port] ? $driver : $load}]
       if {[$cell_pin is_top_level_port]} continue
       set net [get_nets -of_objects $cell_pin]
@@ -334,8 +305,8 @@ if {$phase eq "repair"} {
   if {$first} {
     read_db $input.odb
     refresh_block_lefs $output
-    # Fill goes before the estimate, because its supply pins would otherwise
-    # leave the estimator with stale nets, which the repair refuses (EST-0104).
+    # remove fill before the estimate, since its supply pins leave stale nets that the
+    # repair refuses (EST-0104)
     remove_fillers
     set before [instance_states]
     set file [open $states_file w]
@@ -348,10 +319,8 @@ if {$phase eq "repair"} {
   set block [ord::get_db_block]
   source $::env(LAYER_PARASITICS_FILE)
 
-  # Nets that the repair changes get placement estimates and every other net
-  # keeps its extracted values. The estimate comes first because it replaces
-  # all parasitics, and it leaves the placement source set for the repair.
-  # Nets that an earlier repair changed keep their estimates too.
+  # estimate first because it replaces every parasitic, then read the extracted values
+  # back for the nets that no repair has changed
   estimate_parasitics -placement
   if {$first} {
     read_parasitics $input.spef
@@ -361,7 +330,7 @@ if {$phase eq "repair"} {
     read_parasitics $output/eco_input.spef
   }
 
-  # parasitics ahead of the SDC, whose port budgets read the clock arrivals
+  # parasitics before the SDC, whose port budgets read the clock arrivals
   set ::clock_tree_built 1
   read_sdc $::env(CRE_SDC)
   set_propagated_clock [all_clocks]
@@ -369,23 +338,12 @@ if {$phase eq "repair"} {
   utl::report "eco: repair against [file tail $::env(CRE_SDC)]"
   report_slack before
 
-  # ECO_PIN_REPEATERS names input pins, each with a buffer master and a
-  # fraction: a repeater of that master goes on the straight line from the
-  # pin's driver to the pin, at that fraction of the way, and drives the pin
-  # alone. Its new net takes the type of the old one. A far port register's
-  # clock leaf (u_drain/drn_data[98], 140 um from its leaf buffer) read 160 ps
-  # of slew at TT without one (run 22); once that register had moved towards
-  # its clock, its scan input's 194 um wire read 496 ps of slew at SS (run 24).
-  # A pin named more than once gets a chain: each new repeater goes between the
-  # last one and the pin. The west partitions' core_clk and ring_clk pins take
-  # such chains so as to meet the east column's, which the feed reaches about
-  # 137 ps later (run 25).
+  # repeaters on named pins
   set pin_repeaters 0
   set clock_repeaters 0
   set dbu [$block getDbUnitsPerMicron]
   if {$first && [info exists ::env(ECO_PIN_REPEATERS)]} {
-    # insert_buffer stops with EST-0104 once a block pin's repeater has been
-    # made with odb (run 28), so the pins of cells take theirs first
+    # cell pins first, because insert_buffer fails with EST-0104 after an odb-made repeater
     set cell_pins {}
     set block_pins {}
     foreach {name master fraction} $::env(ECO_PIN_REPEATERS) {
@@ -403,8 +361,7 @@ if {$phase eq "repair"} {
         utl::error FLW 964 "the repeater fraction for $name is $fraction, not between 0 and 1"
       }
       set net [get_nets -of_objects $pin]
-      # the net of the cell's pin in odb: inside a module, sta names the pin's
-      # net by its hierarchical name, which the flat block does not know
+      # take the net from odb, since sta names it hierarchically and the flat block does not
       set term [sta::sta_to_db_pin $pin]
       set type [[$term getNet] getSigType]
       set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
@@ -414,8 +371,8 @@ if {$phase eq "repair"} {
       set x [expr {$x1 + ($x2 - $x1) * $fraction}]
       set y [expr {$y1 + ($y2 - $y1) * $fraction}]
       if {[[[$term getInst] getMaster] isBlock]} {
-        # insert_buffer refuses a hardened block's pin (RSZ-3017), and the
-        # partition feed's nets are dont_touch: the repeater is made here
+        # build the repeater in odb, since insert_buffer refuses a block pin (RSZ-3017) and the
+        # feed nets are dont_touch
         set old [$term getNet]
         set held [$old isDoNotTouch]
         set cell [[ord::get_db] findMaster $master]
@@ -450,11 +407,8 @@ if {$phase eq "repair"} {
     }
     report_slack "after $pin_repeaters repeaters on named pins"
   }
-  # ECO_MOVE_CELLS names cells, each with a place (x y in um) near which the
-  # legaliser puts it. The port register u_drain/drn_data[98] sat beside its
-  # data logic, 140 um from the leaf buffers of its gated clock, and that leaf
-  # wire either broke the clock slew limit or, with a repeater, its port skew
-  # (runs 21 to 23); its data and output paths had over 100 ps to spare.
+
+  # cells moved by ECO_MOVE_CELLS
   set moved 0
   if {$first && [info exists ::env(ECO_MOVE_CELLS)]} {
     set dbu [$block getDbUnitsPerMicron]
@@ -477,14 +431,11 @@ if {$phase eq "repair"} {
     }
     report_slack "after $moved cells moved"
   }
-  # ECO_REMOVE_BUFFERS names buffers that are taken out, such as a repeater
-  # in front of one far port register's clock pin that sign-off finds 52.2 ps
-  # after the port registers' mean arrival, over the 50 ps allowed (run 21),
-  # or the tree builder's delay buffers on the latest core_clk branches, whose
-  # registers arrive up to 115 ps after the earliest (run 26).
+
+  # buffers taken out by ECO_REMOVE_BUFFERS
   if {$first && [info exists ::env(ECO_REMOVE_BUFFERS)]} {
     foreach name $::env(ECO_REMOVE_BUFFERS) {
-      # named exactly, since remove_buffers without a match takes every buffer
+      # one match only, because remove_buffers without a match takes every buffer
       if {[llength [get_cells -quiet $name]] != 1} { utl::error FLW 962 "no single buffer $name" }
       set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction==output"]] -filter "direction==input"]
       remove_buffers $name
@@ -494,24 +445,22 @@ if {$phase eq "repair"} {
     report_slack "after the named buffers were taken out"
   }
 
-  # The skew schedule's offsets, read on the extracted wires, come after the
-  # edits of the tree above and ahead of every repair, which then times
-  # against the corrected tree.
+  # skew schedule
   if {$first && [info exists ::env(ECO_SKEW_SCHEDULE)]} {
     source $::env(CRE_SCRIPTS)/eco_skew.tcl
     eco_skew_schedule $::env(ECO_SKEW_SCHEDULE)
     report_slack "after the skew schedule"
   }
-  # The port budgets count from the clocks' mean arrivals when the SDC is read,
-  # so it is read again once the tree has changed, as sign-off will read it.
+
+  # read the SDC again after a tree change, since its port budgets count from the clock
+  # arrivals at read time
   if {$first && ([info exists ::env(ECO_SKEW_SCHEDULE)] || $clock_repeaters || $moved)} {
     read_sdc $::env(CRE_SDC)
     set_propagated_clock [all_clocks]
     report_slack "after the clock changes, the SDC read again"
   }
-  # A hardened block's output is sized for the load of its own constraints.
-  # Where a path from one misses setup, a buffer at the pin takes the top's
-  # wire off it.
+
+  # buffers at failing block outputs
   set ported 0
   sta::worst_slack_cmd max
   foreach cell [get_cells *] {
@@ -521,7 +470,7 @@ if {$phase eq "repair"} {
       if {![string is double -strict $slack] || $slack >= 0.0} continue
       set net [get_nets -of_objects $pin]
       if {$net eq ""} continue
-      # an earlier ECO's buffer already takes the top's wire off it
+      # already buffered by an earlier ECO
       set loads [get_pins -of_objects $net -filter "direction==input"]
       if {[llength $loads] == 1 && [string match eco_port_* [lindex [split [get_full_name [[lindex $loads 0] instance]] /] end]]} continue
       set box [[sta::sta_to_db_pin $pin] getBBox]
@@ -534,13 +483,7 @@ if {$phase eq "repair"} {
   }
   if {$ported} { report_slack "after $ported buffers at block outputs" }
 
-  # A wire on a setup path that misses the repairs' setup margin and runs
-  # further than the repeater spacing (ECO_REPEATER_SPACING, um) from its
-  # driver to the path's next pin gets repeaters at even steps, which the
-  # repairs then size: they only resize and buffer on the estimate, which
-  # leaves long extracted wires as they are. The margin counts because the
-  # ECO's slack and sign-off's differ by a few ps after the route (+1.2 ps
-  # against -2.0 ps at scan_out[38] in run 21).
+  # repeaters on long extracted wires, which the estimate-based repairs leave alone
   set spacing [expr {[info exists ::env(ECO_REPEATER_SPACING)] ? $::env(ECO_REPEATER_SPACING) : 100.0}]
   set margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0.0}]
   set repeaters 0
@@ -562,7 +505,7 @@ if {$phase eq "repair"} {
       set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
       set steps [expr {int(ceil($length / $spacing))}]
       if {$steps < 2} continue
-      # from the load back towards the driver, each repeater drives the last
+      # from the load back towards the driver
       set current $load
       for {set k [expr {$steps - 1}]} {$k >= 1} {incr k -1} {
         set x [expr {$x1 + ($x2 - $x1) * $k / double($steps)}]
@@ -578,19 +521,17 @@ if {$phase eq "repair"} {
   }
   if {$repeaters} { report_slack "after $repeaters repeaters on long wires" }
 
-  # On a routed block the resizer takes its trees from the global router,
-  # whose guides no longer match the wires, and stops with RSZ-0074 or
-  # GRT-0703. The routed state is hidden from it and no global routing session
-  # is open, so that the nets it changes get placement estimates.
+  # hide the routed state from the resizer, which otherwise takes stale trees from the
+  # global router and stops (RSZ-0074, GRT-0703)
   set upper_file $output/eco_upper.txt
   record_upper_nets $upper_file
   rename design_is_routed routed_state
   proc design_is_routed {args} { return 0 }
-  # slew and capacitance first, as the flow does before timing
+  # slew and capacitance first
   repair_design_helper
   repair_slew_drivers $upper_file
   repair_timing_helper -setup
-  # the HB delay cells serve hold alone (mode_hold.tcl)
+  # HB delay cells for hold only
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   repair_timing_helper -hold
   set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
@@ -619,11 +560,8 @@ if {$phase eq "repair"} {
   exit
 }
 
-# The route goes in rounds, a session each. The first routes the nets that
-# the repairs changed. The router does not see every rule against the wires
-# that it holds, so a check of the whole layout with the router's checker
-# follows each round, and the next round routes again the nets of each marker
-# that touches a net the ECO routed, until none is left.
+# route in rounds, each checked in full afterwards, since the router misses some rules
+# against the wires that it holds
 set routed $output/eco_routed.odb
 set rerouted_file $output/eco_rerouted.txt
 set clean_file $output/eco_clean
@@ -633,11 +571,10 @@ set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
 set paths [odb::dbWirePathItr]
 
-# a net of the report, whose names escape brackets, dots and slashes
+# net by report name
 proc find_net {name} {
   set block [ord::get_db_block]
-  # names that the tree builder made from hierarchical ones escape every
-  # bracket and slash in the database
+  # tree builder names keep every bracket and slash escaped in the database
   set plain [string map {\\ {}} $name]
   set escaped [string map {[ \\[ ] \\] / \\/} $plain]
   foreach candidate [list $name $plain [string map {\\/ /} $name] $escaped] {
@@ -647,8 +584,7 @@ proc find_net {name} {
   return "NULL"
 }
 
-# Checks the layout and returns the markers that touch a net the ECO routed,
-# with the nets of each.
+# markers on nets the ECO routed
 proc check_markers {report} {
   global rerouted_file
   # before any ECO route, every marker counts
@@ -681,9 +617,8 @@ proc check_markers {report} {
   return $markers
 }
 
-# Nets of short markers, kept across rounds. A clock net with the tree's
-# non-default rule ran through a supply via stack in four rounds in a row
-# (run 20); routed again, such a net goes without the rule.
+# shorted nets are routed again without their non-default rule, which kept one clock net
+# in a supply via stack for four rounds (run 20)
 proc record_shorted {output names} {
   set file $output/eco_shorted.txt
   set known {}
@@ -739,8 +674,7 @@ if {$phase eq "route"} {
     set block [ord::get_db_block]
     source $::env(LAYER_PARASITICS_FILE)
 
-    # new, resized and moved cells: a cell moved onto a held wire shorted with
-    # it in run 24, since only new and resized cells counted here
+    # new, resized and moved cells, since a moved cell shorted with a held wire (run 24)
     set changed {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
@@ -753,9 +687,8 @@ if {$phase eq "route"} {
     # nets whose pins changed or moved
     set touched [touched_nets $before]
 
-    # An old wire on M1 to M3 over or beside a new cell can block its pins, and
-    # the router cannot move a wire that it does not route. Those nets, within
-    # two M2 pitches of a new or resized cell, are routed again too.
+    # old M1 to M3 wires within two M2 pitches of a changed cell are routed again, since they
+    # can block its pins and the router does not move held wires
     set halo [expr {2 * [[[ord::get_db_tech] findLayer M2] getPitch]}]
     set bin [$block getDbUnitsPerMicron]
     set cells {}
@@ -789,9 +722,8 @@ if {$phase eq "route"} {
         }
       }
     }
-    # ECO_REROUTE_FROM names files of nets that an earlier check found in
-    # markers: sign-off's routing violations ("RULE/LAYER: NET and NET at X Y
-    # um") or one net a line. Their nets are routed again in the first round.
+
+    # nets named by earlier markers (ECO_REROUTE_FROM)
     set named {}
     set shorted {}
     if {[info exists ::env(ECO_REROUTE_FROM)]} {
@@ -836,13 +768,10 @@ if {$phase eq "route"} {
     utl::report "eco round $round: [llength $reroute] nets to route again"
   }
 
-  # reroute
-  # A net that a repair removed is gone, and so is its wire.
+  # nets to reroute
   set reroute [lmap name $reroute { if {[$block findNet $name] eq "NULL"} continue; set name }]
-  # Nets on long wires of critical paths (record_upper_nets) are routed again
-  # in the first round, and in every round on M4 and above: the global router
-  # gives clock nets that range (MIN_CLK_ROUTING_LAYER), so they pass as clock
-  # nets for this session and take their own type back before the write.
+  # long critical wires pass as clock nets for this session to get the clock layers
+  # (MIN_CLK_ROUTING_LAYER), and take back their type before the write
   set upper {}
   if {[file exists $output/eco_upper.txt]} {
     set file [open $output/eco_upper.txt]
@@ -876,12 +805,8 @@ if {$phase eq "route"} {
   source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
   global_route -congestion_report_file $output/eco_congestion_$round.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
   
-  # The detailed router works over the whole die whenever it reads routed
-  # nets, half an hour a pass here, and it keeps markers between old wires that
-  # it can never clear. Every kept wire is therefore copied into special wiring
-  # of its net, which the router reads as fixed shapes, and the wire itself is
-  # detached, because the router deletes every routed wire that it writes back.
-  # With their guides cleared, the router sees only the nets without wires.
+  # hold every kept wire as special wiring and detach it, since the router deletes the
+  # routed wires that it writes back and would rework the whole die
   set held {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -902,8 +827,8 @@ if {$phase eq "route"} {
         }
       }
     }
-    # Held pins drop their access points. The router renews pin access without
-    # them, and their old ones left its write-back with a stale pointer.
+    # clear the held pins' access points, whose old copies left the router's write-back
+    # with a stale pointer
     foreach iterm [$net getITerms] { $iterm clearPrefAccessPoints }
     set wire [$net getWire]
     $wire detach
@@ -911,11 +836,8 @@ if {$phase eq "route"} {
     lappend held $net $wire
   }
   
-  # The router keeps its first reading of the nets for the whole session, so a
-  # held net cannot be routed by a second detailed_route (DRT-0218). A marker
-  # against a held wire never clears, and each pass covers the whole die (four
-  # to seven minutes in the partition), so the first round stops after 12
-  # passes and later ones after 6: the check that follows names what is left.
+  # cap the passes at 12 and then 6, since a marker against a held wire never clears and
+  # each pass covers the whole die
   set passes [expr {min($round == 1 ? 12 : 6, $::env(DETAILED_ROUTE_END_ITERATION))}]
   set failed [catch {detailed_route -output_drc $output/eco_route_drc_$round.rpt -droute_end_iter $passes -verbose 1} message]
   foreach {net wire} $held {
@@ -951,17 +873,16 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-# The database and DEF are written ahead of extraction, which drops the
-# patches that the router added for minimum area.
+# write the database and DEF before extraction, which drops the router's minimum-area patches
 write_db $output/6_final.odb
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
 write_def $output/6_final.def
 write_verilog -remove_cells [find_physical_only_masters] $output/6_final.v
-# the flow's constraints stand unchanged
+# the flow's constraints, unchanged
 file copy -force $input.sdc $output/6_final.sdc
 
-# extraction and timing after, against the last repair's SDC
+# extraction and final timing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $output/6_final.spef

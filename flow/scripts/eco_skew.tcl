@@ -1,13 +1,4 @@
-# Skew schedule on a routed level. The offsets of the committed table are
-# built after the tree on placement estimates (skew_schedule.tcl), and a group
-# that the routed wires leave too early gets delay buffers in front of each of
-# its pins here, read on the level's extracted parasitics.
-#
-# A group's offset is the mean arrival at its pins less the mean arrival at
-# every other register of its clock in this level, as make measure reads it.
-# Hardened blocks other than the group's are left out of that mean.
-
-# latest arrival at a clock pin at the slow corner, in ps
+# slow-corner clock arrival in ps
 proc eco_skew_arrival {pin} {
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
@@ -24,10 +15,10 @@ proc eco_skew_is_block {pin} {
   return [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
 }
 
-# delay cells that a step may take
+# delay cells
 set ::eco_skew_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 
-# takes a buffer out again: its load goes back to its input net
+# undo a delay buffer
 proc eco_skew_undo {buffer} {
   set inst [sta::sta_to_db_inst $buffer]
   set input [[$inst findITerm A] getNet]
@@ -41,8 +32,7 @@ proc eco_skew_undo {buffer} {
   odb::dbNet_destroy $output
 }
 
-# The nets on both sides of a new buffer have no extracted wires: both get
-# placement estimates, the clock wire's layer included.
+# estimates for a new buffer's nets
 proc eco_skew_estimate {buffer} {
   foreach pin [get_pins -of_objects $buffer] {
     set net [get_nets -of_objects $pin]
@@ -50,8 +40,7 @@ proc eco_skew_estimate {buffer} {
   }
 }
 
-# The delay buffer that drives a clock pin directly, if an earlier step put
-# one there.
+# earlier delay buffer at the pin
 proc eco_skew_driver {pin} {
   set net [get_nets -of_objects $pin]
   if {$net eq ""} { return "" }
@@ -63,13 +52,7 @@ proc eco_skew_driver {pin} {
   return ""
 }
 
-# Brings the clock arrival at one pin to the target (ps) within 10 ps, as far
-# as whole delay cells allow. A pin that arrives late loses the delay buffers
-# that an earlier step put in front of it, one at a time, while that leaves it
-# nearer the target; one that arrives early gets up to limit new buffers at its
-# location. Each new step takes the delay cell that leaves the pin nearest the
-# target, and is undone where none comes nearer than before. Returns the
-# change in the number of buffers.
+# bring one pin within 10 ps of the target
 proc eco_skew_pin {pin target limit} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -80,9 +63,8 @@ proc eco_skew_pin {pin target limit} {
     set before [expr {abs([eco_skew_arrival $pin] - $target)}]
     set cell [get_full_name [get_lib_cells -of_objects $buffer]]
     set location [[sta::sta_to_db_inst $buffer] getLocation]
-    # The resizer takes it out, so that its extracted nets leave the estimator
-    # in order. Named exactly, since remove_buffers without a match takes every
-    # buffer of the design.
+    # removed by the resizer, to keep the estimator's nets in order, and matched exactly
+    # because remove_buffers without a match takes every buffer
     set name [get_full_name $buffer]
     if {[llength [get_cells -quiet $name]] != 1} { utl::error FLW 959 "no single buffer $name" }
     remove_buffers $name
@@ -92,7 +74,7 @@ proc eco_skew_pin {pin target limit} {
       incr count -1
       continue
     }
-    # nearer with it: it goes back
+    # nearer with it, so put back
     set inst [insert_buffer -buffer_cell [lindex [split $cell /] end] -load_pins [list $pin] \
       -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
       -buffer_name eco_skew_ -net_name eco_skew_net_]
@@ -156,8 +138,9 @@ proc eco_skew_schedule {table} {
   set count 0
   foreach row $rows {
     lassign $row - clock pattern offset
-    # the timing graph is brought up to date by a query
+    # a query updates the timing graph
     sta::worst_slack_cmd max
+    # group pins and other registers
     set group {}
     set others {}
     foreach pin [all_registers -rise_clock [get_clocks $clock] -clock_pins] {

@@ -1,7 +1,3 @@
-# Threshold swap on the routed database. Each input port of ECO_VT_PORTS has
-# the first cell that it drives swapped to the next faster threshold flavour
-# (R to L, L to SL). The flavours of one cell share size and pin shapes, so
-# the wires stay and only the GDS, netlist and timing views are written again.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -25,6 +21,7 @@ proc shapes {master} {
   return $found
 }
 
+# faster flavour behind each port
 set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 foreach port $::env(ECO_VT_PORTS) {
   set bterm [$block findBTerm $port]
@@ -48,6 +45,6 @@ source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions
 write_def $output/6_final.def
 write_verilog -remove_cells [find_physical_only_masters] $output/6_final.v
-# wires and pins are unchanged, and so are the parasitics and constraints
+# parasitics and constraints unchanged
 file copy -force $input.spef $output/6_final.spef
 file copy -force $input.sdc $output/6_final.sdc

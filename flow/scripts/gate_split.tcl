@@ -1,8 +1,5 @@
-# Clock gates of more than 16 registers
-# Each of the drain's gates clocks 131 registers, and the tree under one took
-# two buffer levels and about 165 ps (run 31). Such a gate is copied for each
-# group of at most 16 registers within 30 um, and every copy stands among its
-# own registers.
+# split clock gates of more than 16 registers, since the tree under a 131-register drain
+# gate took two buffer levels and about 165 ps (run 31)
 source $::env(CRE_SCRIPTS)/clock_groups.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,2 +1,2 @@
-# buffers and resized cells added by the step join the supply nets
+# supplies for new cells
 global_connect

@@ -1,15 +1,12 @@
-# Cell pins are reached on M2 and M3, so the global router keeps more of them
-# free and sends longer wires up. The stock 0.25 on every layer left M2 at 49%
-# and M5 at 4%, and detailed routing then met 9,800 markers, most of them on M2.
+# more M2 and M3 kept free for pin access, because the stock 0.25 left M2 at 49% and
+# detailed routing met 9,800 markers
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
 
-# Clock layers (CLOCK_ROUTING_LAYERS, for example M6-M7) for the trunk alone.
-# The router applies them to every clock net that reaches no register, and with
-# the branch nets between the SRAM rows held there too it did not converge (run
-# 31). The other clock nets route as signals for this stage, and
-# grt_restore.tcl marks them as clocks again.
+# clock layers (CLOCK_ROUTING_LAYERS) for the trunk alone
+# the other clock nets route as signals here, because with the SRAM branch nets held on
+# those layers the router did not converge (run 31)
 if {[info exists ::env(CLOCK_ROUTING_LAYERS)] && $::env(CLOCK_ROUTING_LAYERS) ne ""} {
   set trunk_nets 0
   foreach net [[ord::get_db_block] getNets] {

@@ -1,4 +1,4 @@
-# clock nets that routed as signals (grt_layers.tcl) are clocks again
+# clock nets back to clocks
 if {[info exists ::grt_clock_nets]} {
   foreach net $::grt_clock_nets { $net setSigType CLOCK }
 }

@@ -3,7 +3,7 @@ foreach file $::env(SLOW_LIB_FILES) { read_liberty $file }
 read_verilog $::env(HANDOFF_NETLIST)
 link_design $::env(DESIGN_NAME)
 
-# any message of the reader is a fault of the written file
+# reader messages fail the hand-off
 sta::redirect_string_begin
 read_sdc $::env(HANDOFF_SDC)
 set messages [sta::redirect_string_end]

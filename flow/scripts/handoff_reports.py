@@ -85,8 +85,8 @@ def check_layouts(root, build, output, reports):
         if sha256(output / level / f"{level}.gds") != judged_input(report, f"/{level}/results/6_final.gds"):
             fail(f"{level}.gds is not the GDS that sign-off judged")
 
-    # write_timing_model orders a pin's timing groups differently from one
-    # session to the next, so the Liberty views are compared group by group.
+    # compare the Liberty views group by group, since write_timing_model orders a pin's timing
+    # groups differently each session
     for view in VIEWS:
         judged = root / judged_name(reports["cre_top"], f"/{view}")
         written = output / "cre_chan" / view

@@ -4,19 +4,18 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
-# constraints as sign-off reads them, with scan_en held and the port drivers set
+# constraints as sign-off reads them
 unset -nocomplain ::env(CRE_FLOW)
 set ::clock_tree_built 1
 set mode $::env(HANDOFF_MODE)
 cd $::env(CRE_ROOT)
 read_sdc constraints/$::env(DESIGN_NAME).$mode.sdc
 
-# The project's SDCs leave clock propagation to the flow, so the hand-off
-# states it.
+# propagated clocks, which the project's SDCs leave to the flow
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $::env(HANDOFF_SDC)
 
-# skew schedule rows of this level
+# this level's schedule rows
 set rows {}
 set table [open $::env(CRE_ROOT)/flow/skew_schedule.csv]
 gets $table
@@ -31,7 +30,7 @@ puts $output "pins\tclock\tmode\tsinks\tachieved_ps\taffected_pins\thold_slow_ps
 foreach row $rows {
   lassign $row clock pattern
 
-  # The partitions' clock pins belong to their own level.
+  # partition clock pins belong to their own level
   set group {}
   foreach pin [all_registers -clock_pins] {
     if {[get_property [$pin instance] ref_name] eq "cre_chan"} continue
@@ -40,9 +39,7 @@ foreach row $rows {
   if {![llength $group]} { error "skew schedule pins $pattern match no register clock pin" }
   set group_names [lmap pin $group { get_full_name $pin }]
 
-  # Achieved offset as the measurement scripts take it: the group's mean late
-  # arrival less that of the clock's other sinks. The latest arrival over the
-  # loaded corners is the slow corner's.
+  # achieved offset
   set achieved -
   if {[llength [get_clocks -quiet $clock]]} {
     set group_total 0.0
@@ -66,7 +63,7 @@ foreach row $rows {
     set achieved [format %.1f [expr {$group_total / $group_count - $other_total / $other_count}]]
   }
 
-  # hold at the inputs that the offset moves
+  # hold at offset inputs
   set affected {}
   foreach pin [get_pins -of_objects [get_cells -of_objects $group] -filter "direction == input"] {
     if {[get_full_name $pin] ni $group_names} { lappend affected $pin }

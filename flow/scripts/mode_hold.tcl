@@ -4,15 +4,14 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db {*}[hier_options] $::env(RESULTS_DIR)/$::env(MODE_INPUT)
 source $::env(LAYER_PARASITICS_FILE)
 
-# parasitics ahead of the SDC, whose port budgets read the clock arrivals
+# parasitics before the SDC, whose port budgets read the clock arrivals
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-# The platform bars the HB delay cells with every other *xp* cell. They give
-# about twice a BUFx2's delay for its area, and the partition's first synchroniser
-# stages need 250 to 380 ps each in shift.
+# HB delay cells allowed for hold, since they give about twice a BUFx2's delay for the
+# area and the first synchroniser stages need 250 to 380 ps each in shift
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 utl::report "hold repair against [file tail $::env(MODE_SDC)]"
 report_worst_slack -min

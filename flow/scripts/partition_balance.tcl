@@ -1,15 +1,9 @@
-# Partition clock pins against the top's registers
-# A partition's flops see the arrival at its clock pin plus its own clock tree,
-# which its timing view gives as the clock tree path. Where that sum stays more
-# than 10 ps before its aim, delay buffers go in front of the pin, one at a
-# time, until it does not (run 26 put such chains on the west partitions' pins
-# by hand).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set balance_master BUFx2_ASAP7_75t_R
 set tolerance 10.0
 
-# clock tree path of each clock pin in the partition's slow view, in ps
+# partition tree paths in ps
 set view ""
 foreach file $::env(ADDITIONAL_LIBS) {
   if {[string match *cre_chan_slow.lib [file tail $file]]} { set view $file }
@@ -39,8 +33,9 @@ proc pin_arrival {iterm clock} {
   return [expr {1e12 * [dict get $times $clock slow]}]
 }
 
-# The aim is the later of the top's registers and the latest partition, so
-# that the partitions also meet each other within the skew limit.
+# delay buffers in front of the partition clock pins until their flops reach the aim
+# the aim is the latest of the top's registers and the partitions, so that the partitions
+# also meet each other
 set added 0
 foreach clock {core_clk ring_clk} {
   lassign [::clock_arrival::measure $clock] name registers means

@@ -1,12 +1,4 @@
-# Partition clock feed. The partitions' core_clk and ring_clk pins leave the
-# clock nets before the tree (top_pre_cts.tcl), so that the tree builder does
-# not delay the top's register tree to match the latency inside the partitions.
-# They are fed here by a buffer chain of their own from the clock port: one
-# buffer beside the port, repeaters to the west column's inner edge, and from
-# there two short stages to the west column's pins and repeaters to the east
-# column's. A partition's flops then see the feed's
-# latency plus the partition's own insertion delay (its timing view), and the
-# top's registers see the tree's.
+# partition clock feed, apart from the tree so that the builder does not delay the top to match
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::feed_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
@@ -35,10 +27,9 @@ proc centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Repeaters at most feed_spacing apart between two points on one row. The
-# feed's wires in run 11 were up to 170 um long on M4, and sign-off found the
-# partitions' clock up to 50 ps later than the placement estimate had it, which
-# broke hold into the partitions.
+# repeaters along a row
+# 170 um feed wires on M4 arrived up to 50 ps later than estimated and broke hold into the
+# partitions (run 11)
 set ::feed_spacing 45.0
 proc feed_run {name x_from x_to y input} {
   set stages [expr {int(ceil(abs($x_to - $x_from) / $::feed_spacing)) - 1}]
@@ -58,7 +49,7 @@ dict for {clock pins} $::partition_clock_pins {
   set port_x [expr {double([$port_box xMax]) / $dbu}]
   set port_y [expr {double([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
 
-  # the pins in columns, west to east
+  # pins in columns, west to east
   set columns {}
   set y_sum 0
   foreach iterm $pins {
@@ -73,10 +64,8 @@ dict for {clock pins} $::partition_clock_pins {
 
   set buffers_before [expr {[llength $::feed_objects] / 2}]
 
-  # With the hand-built trunk, each column's core_clk pins take a buffer on the
-  # nearest trunk or express stage that stands no more than 20 um past the
-  # column. From the trunk stage before it, the east column's flops read 67 ps
-  # after the top's registers on global-routing parasitics (run 32).
+  # with the trunk, each column's core_clk pins tap the nearest stage within 20 um past it
+  # fed from the stage before, the east column read 67 ps after the top's registers (run 32)
   if {$clock eq "core_clk" && [info exists ::trunk_stages]} {
     foreach {column_x side} [list $west_x west $east_x east] {
       set stage ""
@@ -98,7 +87,7 @@ dict for {clock pins} $::partition_clock_pins {
   set net [feed_run feed_${clock}_in [expr {$port_x + 1.0}] [expr {$west_x - 4.0}] $y_mid $net]
   set net [feed_buffer feed_${clock}_west [expr {$west_x - 4.0}] $y_mid $net]
   set trunk $net
-  # west column: two short stages, east column: repeaters across the middle
+  # west and east column stages
   set net [feed_buffer feed_${clock}_west_1 [expr {$west_x - 3.0}] $y_mid $trunk]
   set net [feed_buffer feed_${clock}_west_2 [expr {$west_x - 2.0}] $y_mid $net]
   foreach iterm [dict get $columns $west_x] { $iterm connect $net }
@@ -108,5 +97,6 @@ dict for {clock pins} $::partition_clock_pins {
   utl::report [format "partition feed %s: %d buffers, columns at %.1f and %.1f um" $clock [expr {[llength $::feed_objects] / 2 - $buffers_before}] $west_x $east_x]
 }
 global_connect
-# repair leaves the feed as built
+
+# feed kept from repair
 foreach object $::feed_objects { $object setDoNotTouch 1 }

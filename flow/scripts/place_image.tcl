@@ -1,4 +1,4 @@
-# placement picture: cells, macros and pins, without the supply grid
+# picture without the supply grid
 read_db $::env(IMAGE_ODB)
 
 set block [ord::get_db_block]

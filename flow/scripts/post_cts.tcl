@@ -1,4 +1,4 @@
-# port budgets count from the built tree's mean arrival
+# port budgets from the built tree's mean arrival
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(CRE_SDC)
@@ -16,8 +16,7 @@ set repair_args {}
 if {[info exists ::env(CRE_REPAIR_ARGS)]} {
   set repair_args $::env(CRE_REPAIR_ARGS)
 }
-# HOLD_CELLS names the only cells that hold repair may insert, after setup is
-# repaired with every buffer.
+# setup with every buffer, then hold with HOLD_CELLS alone
 if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
   repair_timing_helper -setup {*}$repair_args
   set buffers [get_lib_cells {BUF*_ASAP7_75t_* HB*_ASAP7_75t_*}]

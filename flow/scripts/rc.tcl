@@ -1,5 +1,5 @@
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# Clock nets route on M4 and M5, so their estimate takes M5 in place of the
-# platform's clock wire, which is near M2's resistance.
+# clock wires estimated on M5, where they route, since the platform's clock wire is near
+# M2's resistance
 set_wire_rc -clock -layer M5

@@ -4,7 +4,7 @@ set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "3_place.sdc
 load_design $odb $sdc
 estimate_parasitics -placement
 
-# The summary goes to the terminal and, when SUMMARY_FILE is set, to that file.
+# summary to the terminal and SUMMARY_FILE
 set summary {}
 proc say {line} {
   puts $line
@@ -21,7 +21,7 @@ foreach clock [all_clocks] {
   foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
 }
 
-# start and end of a path, with the ideal clock's source port left out
+# path ends without the clock port
 proc ends {path} {
   set pins [lreverse [$path pins]]
   if {[get_full_name [lindex $pins 0]] in $::clock_ports} { set pins [lrange $pins 1 end] }
@@ -74,7 +74,7 @@ if {$::env(DESIGN_NAME) eq "cre_chan"} {
 }
 say [format "cells %d (no taps or fill), area %.1f um2, SLVT %d cells, %.1f%%" $cells $cell_area $slvt [expr {100.0 * $slvt / $cells}]]
 
-# scan chains, traced from each scan input through buffers
+# scan chains
 proc next_flop {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue

@@ -1,8 +1,7 @@
-# stitch the scan flops into chains by location, each chain within one clock tree
 set block [ord::get_db_block]
 set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
 
-# clock port behind a clock pin, through clock gates, buffers and inverters
+# clock port behind a pin
 proc clock_source {net} {
   while {1} {
     foreach bterm [$net getBTerms] {
@@ -58,8 +57,8 @@ foreach inst [$block getInsts] {
   dict lappend flops $source $inst
 }
 
-# A synchroniser's first stage, or a flop that takes a port, never ends a chain:
-# its output would then also reach a port, outside the synchroniser.
+# synchroniser first stages and port flops never end a chain, since their output would
+# then reach a port
 set no_end {}
 foreach inst [dict keys $domain] {
   set d_net [[$inst findITerm D] getNet]
@@ -77,13 +76,9 @@ proc location {inst} {
   return [list $x $y]
 }
 
-# Chain order by clock group (SCAN_ORDER = clock_group): every flop behind one
-# clock gate stands in one run of a chain, and the ungated flops stand in runs
-# by column of SCAN_GROUP_COLUMN um. A gated branch of the tree arrives later
-# than the ungated leaves, and a hop between the two needs hold buffers that a
-# hop inside one group does not. The runs follow each other from west to east,
-# each run in nearest-neighbour order from where the one before ended, and the
-# domain's sequence is cut into chains of equal length.
+# chain order by clock group (SCAN_ORDER = clock_group)
+# each gated branch stays in one run, because a hop between gated and ungated leaves
+# needs hold buffers
 proc group_order {members} {
   set column [expr {round($::env(SCAN_GROUP_COLUMN) * [[ord::get_db_block] getDbUnitsPerMicron])}]
   set groups {}
@@ -131,9 +126,8 @@ proc group_order {members} {
 }
 set by_group [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "clock_group"}]
 
-# Otherwise each domain is cut into bands of equal flop count. A chain runs away from
-# the scan ports' edge along the upper half of its band and back along the
-# lower half, so both of its ends lie near the scan ports.
+# otherwise bands of equal flop count, each chain out along the upper half and back along
+# the lower, so that both ends lie near the scan ports
 set from_east [expr {$::env(SCAN_PORT_EDGE) eq "east"}]
 set order {}
 foreach clock [lsort -unique $chain_clocks] {
@@ -177,7 +171,7 @@ foreach clock [dict keys $flops] {
   }
 }
 
-# connect scan_in, each flop's QN to the next SI, and the last QN to scan_out
+# chain connections
 proc output_net {inst} {
   set iterm [$inst findITerm QN]
   set net [$iterm getNet]

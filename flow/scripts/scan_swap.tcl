@@ -1,4 +1,4 @@
-# every functional flop becomes a scan flop of the same drive and Vt
+# scan flop swap, same drive and Vt
 set block [ord::get_db_block]
 set db [ord::get_db]
 

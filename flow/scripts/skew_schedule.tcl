@@ -1,4 +1,4 @@
-# intentional clock offsets of this level from the committed table
+# this level's schedule rows
 set rows {}
 set table [open $::env(SKEW_SCHEDULE)]
 gets $table header
@@ -15,7 +15,7 @@ proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# mean of a pin's early and late arrival at the slow corner, in ps
+# mean slow-corner arrival in ps
 proc arrival {iterm clock} {
   set pin [get_pins [pin_name $iterm]]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -36,7 +36,7 @@ foreach row $rows {
     utl::error FLW 931 "offset $offset ps for $pattern: only earlier clocks of up to 150 ps are built"
   }
 
-  # the group's sinks
+  # group sinks
   set sinks {}
   foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -48,7 +48,7 @@ foreach row $rows {
   lassign [::clock_arrival::measure $clock] name pins means
   set target [expr {1e12 * [dict get $means slow] + $offset}]
 
-  # tree nets of this clock with their arrival at the driver's output
+  # tree nets and their driver arrivals
   set candidates {}
   foreach net [$block getNets] {
     set driver [driver_of $net]
@@ -60,10 +60,9 @@ foreach row $rows {
     lappend candidates [list $net $time {*}[[$driver getInst] getLocation]]
   }
 
-  # Each sink moves to the nearest net whose arrival lies within 20 ps before
-  # its aim, which starts at the target. The wire to the sink then adds up to
-  # 45 ps (run 11: -114 ps at the drivers, -70 ps at the pins), so the arrival
-  # at the pin is estimated and the aim moves earlier by the excess, twice.
+  # each sink moves to the nearest net within 20 ps before its aim, which starts at the target
+  # the aim then moves earlier by the estimated wire to the pin, twice, since that wire
+  # adds up to 45 ps (run 11)
   set aims {}
   foreach iterm $sinks { dict set aims $iterm $target }
   for {set round 0} {$round < 3} {incr round} {
@@ -86,9 +85,8 @@ foreach row $rows {
           set best_distance $distance
         }
       }
-      # Where no net lies in that window, as between the stages of a trunk, the
-      # latest net before the aim whose driver stands within 30 um serves. A
-      # driver further off adds more wire than the earlier net saves.
+      # otherwise the latest earlier net with its driver within 30 um, since a further driver
+      # adds more wire than it saves
       if {$best eq ""} {
         foreach candidate $candidates {
           lassign $candidate net time net_x net_y
@@ -99,7 +97,7 @@ foreach row $rows {
           }
         }
       }
-      # a pin with no such net stays where it is, and the measurement reports it
+      # otherwise the pin stays
       if {$best eq ""} {
         set best [$iterm getNet]
         set best_time [arrival [driver_of $best] $clock]
@@ -109,7 +107,7 @@ foreach row $rows {
       set total [expr {$total + $best_time}]
     }
     estimate_parasitics -placement
-    # arrivals are read from the graph, which only a timing query brings up to date
+    # update the timing graph
     sta::worst_slack_cmd max
     set late 0
     set pin_total 0.0
@@ -127,8 +125,7 @@ foreach row $rows {
     if {$late == 0} break
   }
 
-  # The offset is read at the drivers here, without the last wire. The
-  # measurement scripts read it at the pins on the routed layout.
+  # offset at the drivers, without the last wire
   set achieved [expr {$total / [llength $sinks] - 1e12 * [dict get $means slow]}]
   utl::report [format "skew schedule %s: %d pins, offset %.1f ps at their drivers for %.1f ps planned" \
     $pattern [llength $sinks] $achieved $offset]

@@ -1,7 +1,3 @@
-# The drain's read end stands at the east end of the middle region, beside the
-# channel-1 snapshot pair, so that no core_clk register of the top lies further
-# than about 370 um from the root on the west edge. In the east channel (run
-# 29) its output registers stood 510 um from the root.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round(2.0 * $dbu)}]
@@ -10,7 +6,8 @@ set core [$block getCoreArea]
 set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
 
-# region bounds from the east partitions and the SRAM rows
+# read-end region beside the channel-1 snapshot pair, which keeps every core_clk
+# register within about 370 um of the root (510 um in the east channel, run 29)
 set east [$core xMax]
 set west [$core xMin]
 set north [$core yMax]
@@ -37,15 +34,8 @@ if {$east - $west < 20 * $dbu || $north - $south < 20 * $dbu} {
     [expr {double($east - $west) / $dbu}] [expr {double($north - $south) / $dbu}]]
 }
 
-# The read end's registers are placed here ahead of global placement and held
-# there while the global placer runs (top_drain_release.tcl lets them go for
-# legalisation), after the tap cells. The placer's own regions diverged on this
-# floorplan (GPL-0304 with the macros' placement blockages, and no convergence
-# without them). Each bit's
-# registers form a row from west to east in the order of the path: the read
-# mux register at the west edge, the five skid rows, and the output register at
-# the east edge, towards the port wires. The control registers and the clock
-# gates stand in a column in the middle.
+# registers placed by hand and held through global placement, because the placer's
+# own regions diverged on this floorplan (GPL-0304)
 set pattern {^u_drain/(rep_|g_skid_row|drn_|out_vld|ready|credit|skid_|u_rep_gate|u_out_gate)}
 set stages {rep_ g_skid_row[0] g_skid_row[1] g_skid_row[2] g_skid_row[3] g_skid_row[4] drn_}
 set path_registers {}
@@ -106,9 +96,8 @@ utl::report [format "drain read end in %.2f %.2f %.2f %.2f um, %d instances" \
   [expr {double($east) / $dbu}] [expr {double($north) / $dbu}] $members]
 
 # drn_valid gate
-# The AND of the output valid and the registered ready also feeds the grant
-# logic and the skid counters. A copy of the gate at the region's east edge
-# drives only the port wire, which has 420 ps after the mean clock arrival.
+# a copy of the gate at the east edge drives the port alone, since the original also
+# feeds the grant logic and the skid counters
 set port [$block findBTerm drn_valid]
 set port_net [$port getNet]
 set driver ""
@@ -121,8 +110,8 @@ foreach iterm [$port_net getITerms] {
   }
 }
 if {$driver eq ""} { utl::error FLW 932 "drn_valid has no driving cell" }
-# Copies a cell and, up to depth levels back, the logic in front of it as far
-# as the registers, and returns the copy's output pin.
+
+# copy a cell's logic cone
 proc copy_cone {driver depth} {
   set block [ord::get_db_block]
   set original [$driver getInst]

@@ -1,4 +1,4 @@
-# the drain's read end, held during global placement, is legalised from here on
+# release the held read end for legalisation
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set released 0
@@ -10,16 +10,8 @@ foreach inst [$block getInsts] {
 utl::report "$released held cells released for legalisation"
 
 # drn_* port wires
-# The ports stand on the east edge beside u_ch3, so each wire crosses the
-# partition on M6 or M7 for about 175 um, where no cell can stand. Run 32 left
-# the port buffer that placement had put 60 um west of the read end, and the
-# repair after the tree took out the repeaters that lay between them: the
-# outputs then missed setup by 30.7 ps at global routing. Every buffer between
-# the read end's logic and the port goes, and one port driver takes its place
-# at the east edge of the read end, on the port's own row. The wire between
-# the driver and the port is kept from the repair (dont_touch), which would
-# otherwise buffer it over the partition, where legalisation moves the buffer
-# up to 40 um aside, and could take the driver out again.
+# one driver at the read end's east edge replaces the buffers to each port, and its wire
+# over u_ch3 is dont_touch, because repair took out or misplaced its repeaters (run 32)
 set driver_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set core [$block getCoreArea]
 set driver_x [$core xMax]
@@ -59,7 +51,7 @@ foreach bterm [$block getBTerms] {
   set buffers {}
   set middle_nets {}
   if {[$bterm getIoType] eq "OUTPUT"} {
-    # back from the port through buffers that drive only the next one
+    # output: buffers back from the port
     set net $port_net
     set expected 0
     while {1} {
@@ -72,7 +64,7 @@ foreach bterm [$block getBTerms] {
     }
     set logic_net $net
   } else {
-    # forward from the port through buffers that are a net's only load
+    # input: buffers forward from the port
     set net $port_net
     while {1} {
       set loads [net_loads $net]
@@ -87,7 +79,7 @@ foreach bterm [$block getBTerms] {
   foreach buffer $buffers { odb::dbInst_destroy $buffer }
   foreach net $middle_nets { odb::dbNet_destroy $net }
   incr removed [llength $buffers]
-  # the port gets a net of its own where it shared the logic's
+  # own net for the port
   if {$logic_net eq $port_net} {
     $bterm disconnect
     set port_net [odb::dbNet_create $block "[$bterm getName]_port"]

@@ -1,5 +1,3 @@
-# top outline: a 6:1 strip with the partition columns at the ends and the
-# SRAM rows between them
 proc size {name} {
   set master [[ord::get_db] findMaster $name]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -8,15 +6,14 @@ proc size {name} {
 lassign [size cre_chan] chan_width chan_height
 lassign [size fakeram_256x64] bank_width bank_height
 
-# Both partitions of a column and the 38-row channel between them stand 1.08 um
-# inside the north and south edges.
+# die height
 set row_height 0.270
 set inset 1.08
 set column_channel [expr {38 * $row_height}]
 set die_height [expr {2 * $inset + 2 * $chan_height + $column_channel}]
 set die_width [expr {round(6 * $die_height / 0.216) * 0.216}]
 
-# four bank pairs back to back, 4 um from each partition
+# bank row between the columns
 set bank_row [expr {4 * (2 * $bank_width + 12.0) + 2 * 4.0}]
 set middle [expr {$die_width - 2 * $chan_width - 2 * $inset}]
 if {$middle < $bank_row} {

@@ -1,5 +1,5 @@
-# A 2 um keep-out around every macro keeps standard cells off its pins. It is
-# added after the macro placer, which counts blockages as occupied area.
+# 2 um macro keep-outs, added after the macro placer because it counts blockages as
+# occupied area
 set block [ord::get_db_block]
 set halo [expr {round(2.0 * [$block getDbUnitsPerMicron])}]
 foreach inst [$block getInsts] {
@@ -8,10 +8,8 @@ foreach inst [$block getInsts] {
   odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
-# Routing obstructions over each partition on M1 to M3. The partition's
-# abstract leaves M2 and M3 open in a strip along its top edge, and the top's
-# router ran wires there that short to the partition's own (run 11). The
-# partition's pins are on M4 and M5, so these layers stay open for them.
+# M1 to M3 routing obstructions over each partition, because the top routed wires into
+# the abstract's open M2 and M3 strip and shorted them (run 11)
 set tech [[ord::get_db] getTech]
 set obstructions 0
 foreach inst [$block getInsts] {

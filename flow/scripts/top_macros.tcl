@@ -1,11 +1,10 @@
-# partitions and SRAMs placed by query, from the floorplan of the plan
 set block [ord::get_db_block]
 set ::dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set die_width [expr {double([$die dx]) / $::dbu}]
 set die_height [expr {double([$die dy]) / $::dbu}]
-# Partitions and banks stand 1.08 um (four rows) inside the die edge. A wider
-# inset grows the 6:1 die faster than the middle and lowers the top's utilization.
+# 1.08 um (four rows) inset from the die edge, since a wider inset grows the 6:1 die
+# faster than the middle
 set inset 1.08
 
 proc instance {name} {
@@ -13,7 +12,7 @@ proc instance {name} {
   if {$inst eq "NULL"} { utl::error FLW 910 "no instance $name" }
   return $inst
 }
-# bank of a pair, found by its pair and side, whatever the hierarchy separators
+# bank by pair and side
 proc bank {kind index side} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -30,7 +29,7 @@ proc put {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# partitions: ch0 over ch2 at the west end, ch1 over ch3 at the east end
+# partitions at both ends
 set ch0 [instance u_ch0]
 set chan_width [width $ch0]
 set chan_height [height $ch0]
@@ -41,11 +40,9 @@ put [instance u_ch2] $inset $inset MX
 put [instance u_ch1] $east_x $north_y MY
 put [instance u_ch3] $east_x $inset R180
 
-# Snapshot pairs along the north side of the middle, in channel order west to
-# east 0, 2, 3, 1, so each pair sits nearer its own partition. The west bank of
-# a pair is mirrored so that the pins of both banks face the pair's channel,
-# and neighbouring pairs stand back to back. Log pairs LP0 and LP1 form a
-# second row along the south side. Both rows are centred in the middle.
+# snapshot pairs along the north of the middle in channel order 0, 2, 3, 1, each nearer
+# its partition
+# the west bank of a pair is mirrored so that both banks' pins face the pair's channel
 set pair_channel 12.0
 set middle_x [expr {$inset + $chan_width}]
 set middle_width [expr {$east_x - $middle_x}]
@@ -58,6 +55,7 @@ foreach channel {0 2 3 1} {
   put [bank snap $channel east] [expr {$x + $snap_width + $pair_channel}] [expr {$die_height - $inset - $snap_height}] R0
   set x [expr {$x + $pair_width}]
 }
+# log pairs along the south
 set log_width [width [bank log 0 west]]
 set pair_width [expr {2 * $log_width + $pair_channel}]
 set x [expr {$middle_x + ($middle_width - 2 * $pair_width) / 2}]

@@ -1,5 +1,4 @@
-# Pin sides: each quadrant over its own partition's outer edge, the drain on
-# the east edge, and core_clk, resets, ring and scan in the west channel.
+# pin sides
 set block [ord::get_db_block]
 proc span {inst axis} {
   set box [[[ord::get_db_block] findInst $inst] getBBox]
@@ -29,7 +28,7 @@ set_io_pin_constraint -pin_names [dict get $sides quadrant2] -region bottom:[spa
 set_io_pin_constraint -pin_names [dict get $sides quadrant3] -region bottom:[span u_ch3 x]
 set_io_pin_constraint -pin_names [dict get $sides east] -region right:*
 
-# the west channel lies between ch2's top and ch0's bottom
+# west channel between ch2 and ch0
 lassign [span u_ch2 y] - channel_bottom
 lassign [span u_ch0 y] channel_top -
 set_io_pin_constraint -pin_names [dict get $sides west] -region [format "left:%.3f-%.3f" $channel_bottom $channel_top]

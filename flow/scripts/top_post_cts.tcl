@@ -1,18 +1,16 @@
 set block [ord::get_db_block]
 
-# The tree builder left two ring_clk leaves in run 11 with their buffer 140 um
-# from their registers, on M2 to M4, at 177 ps of slew against 60. Repeaters on
-# every clock wire over 100 um.
+# repeaters on clock wires over 100 um, since the tree builder left a 140 um ring_clk
+# leaf wire at 177 ps of slew (run 11)
 repair_clock_nets -max_wire_length 100
 
-# The trunk's balance builds the SRAM offsets of the skew schedule itself, so
-# the schedule's own step, which moves pins between tree nets, is left out.
+# the trunk's balance sets the SRAM offsets itself, so the schedule step is skipped
 if {[info exists ::env(CORE_CLOCK_TREE)] && $::env(CORE_CLOCK_TREE) eq "trunk"} {
   source $::env(CRE_SCRIPTS)/top_trunk_balance.tcl
   set ::env(SKEW_SCHEDULE) ""
 }
 
-# SRAM clock pins on the ungated core_clk leaf nearest to each bank
+# SRAM clock pins onto the nearest leaf
 
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
@@ -21,7 +19,7 @@ proc driver_of {net} {
   return ""
 }
 
-# port behind a net, through buffers and inverters only
+# port behind a net
 proc tree_root {net} {
   while {1} {
     foreach bterm [$net getBTerms] {
@@ -35,10 +33,8 @@ proc tree_root {net} {
   }
 }
 
-# Leaf nets of the core_clk tree: driven by a tree buffer and clocking only
-# registers. Nets into clock gates, and the delay chain that the tree builder
-# puts in front of the ungated registers, arrive earlier than the registers,
-# and an SRAM there would start its offset from the wrong time.
+# core_clk leaf nets, which clock only registers
+# gate inputs and the builder's delay chain arrive early and would skew an SRAM's offset
 set leaves {}
 foreach net [$block getNets] {
   set driver [driver_of $net]

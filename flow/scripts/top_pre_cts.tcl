@@ -1,8 +1,7 @@
 source $::env(CRE_SCRIPTS)/gate_split.tcl
 
-# The tree builder would put the SRAMs on a macro tree of their own and clock
-# them well ahead of their slice registers. Their clock pins leave the net here
-# and join the register tree once it is built.
+# SRAM clock pins leave the net until the register tree is built, because the builder
+# would give them a macro tree clocked well ahead of their registers
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} continue
@@ -12,9 +11,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::report "[llength $::sram_clock_pins] SRAM clock pins held out of the tree"
 
-# The partitions' core_clk and ring_clk pins leave the tree as well: the tree
-# builder would otherwise delay the whole register tree to match the latency
-# inside the partitions. partition_feed.tcl feeds them after the tree.
+# partition clock pins leave the tree too, since the builder would delay the whole
+# register tree to match the partitions (partition_feed.tcl feeds them later)
 set ::partition_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "cre_chan"} continue
@@ -26,9 +24,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::report "[llength [dict get $::partition_clock_pins core_clk]] partition core_clk pins held out of the tree"
 
-# Clock gates in SLVT, like the tree's buffers. Every gated branch passes one,
-# and the ungated registers wait for the slowest of them (run 11: 510 ps of
-# insertion against 350).
+# clock gates in SLVT like the tree buffers, since the ungated registers wait for the
+# slowest gated branch (510 ps of insertion against 350, run 11)
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
   set name [[$inst getMaster] getName]
@@ -38,7 +35,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::report "$swapped clock gates swapped to SLVT"
 
-# The hand-built trunk takes core_clk, and the tree builder keeps ring_clk.
+# core_clk on the hand-built trunk, ring_clk on the tree builder
 if {[info exists ::env(CORE_CLOCK_TREE)] && $::env(CORE_CLOCK_TREE) eq "trunk"} {
   source $::env(CRE_SCRIPTS)/top_trunk.tcl
   set ring_nets [list ring_clk]

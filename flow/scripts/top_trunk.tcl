@@ -1,4 +1,3 @@
-# hand-built core_clk trunk of the top, after top_pre_cts.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_step 95.0
@@ -23,7 +22,7 @@ proc trunk_buffer {kind master x y input} {
   return [list [$inst findITerm A] $net]
 }
 
-# one leaf buffer a group, returned as {input net x y}
+# one leaf buffer per group
 proc leaf_buffers {kind groups input} {
   set leaves {}
   foreach group $groups {
@@ -62,8 +61,6 @@ foreach iterm [$port_net getITerms] {
 utl::report "trunk: [llength $gates] clock gates and [llength $registers] registers on core_clk"
 
 # under the clock gates
-# Every gate drives its leaves directly, since gate_split.tcl left at most 16
-# registers on each, and moves to its registers' centre to keep its wire short.
 set gate_leaves 0
 set strays 0
 set stray_distance 60.0
@@ -78,8 +75,7 @@ foreach gate $gates {
   }
   if {![llength $sinks]} continue
 
-  # A register placed far from the rest of its gate's registers joins them, or
-  # its leaf wire would set the tree's latest arrival.
+  # a stray register joins the rest of its gate's, or its leaf wire would set the latest arrival
   set middle_x [lindex [lsort -real [lmap sink $sinks { lindex $sink 1 }]] [expr {[llength $sinks] / 2}]]
   set middle_y [lindex [lsort -real [lmap sink $sinks { lindex $sink 2 }]] [expr {[llength $sinks] / 2}]]
   set sinks [lmap sink $sinks {
@@ -99,7 +95,7 @@ foreach gate $gates {
 }
 utl::report "trunk: $gate_leaves leaf buffers under the clock gates, $strays registers moved to their gate's others"
 
-# top leaves: gate clock pins as they are, registers in clusters
+# top leaves
 set top_leaves {}
 foreach gate $gates {
   lappend top_leaves [list $gate "" {*}[lrange [pin_centre $gate] 1 2]]
@@ -119,8 +115,8 @@ while {[lindex $positions end] + $trunk_step / 2.0 < $east} {
   lappend positions [expr {min([lindex $positions end] + $trunk_step, $east)}]
 }
 
-# The last column, the drain's, has an express chain of its own with no taps on
-# the way, since every load on the trunk slows the path to the latest branch.
+# express chain to the drain's column with no taps on the way, since every trunk load slows
+# the latest branch
 set stages {}
 set ::trunk_stages {}
 set net $port_net
@@ -139,10 +135,8 @@ lappend stages $net
 set x [lindex $positions end]
 utl::report "trunk: [llength $stages] stages to x = [format %.1f $x] um"
 
-# taps: each column of the trunk and half of the die, through rib buffers of
-# at most rib_fanout taps each where it needs more than one tap. One rib for 32
-# taps (91 fF) took 57 ps and slowed its taps to 55 ps on global-routing
-# parasitics (run 32).
+# taps per column and half of the die, through ribs of at most rib_fanout taps
+# one rib for 32 taps (91 fF) took 57 ps on global-routing parasitics (run 32)
 set rib_fanout 8
 set columns {}
 foreach leaf $top_leaves {

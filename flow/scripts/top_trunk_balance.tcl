@@ -1,6 +1,5 @@
-# balance of the hand-built core_clk trunk (top_trunk.tcl)
-# Clock wires are estimated on M5 (rc.tcl). Balanced on M7 estimates, the
-# branches spread from 337 to 450 ps on global-routing parasitics (run 32).
+# clock wires are estimated on M5 (rc.tcl), because balancing on M7 estimates spread the
+# branches from 337 to 450 ps (run 32)
 set block [ord::get_db_block]
 set stage_delay 22.0
 set ::delay_created 0
@@ -52,7 +51,7 @@ proc timing_update {} {
   set_propagated_clock [all_clocks]
 }
 
-# units: the taps' loads, clock gates and register leaves
+# balance units
 set taps [lmap iterm $::trunk_taps { [$iterm getInst] getName }]
 set units {}
 foreach tap $taps {
@@ -105,11 +104,7 @@ dict for {tap members} $units {
 utl::report [format "trunk balance: branches from %.1f to %.1f ps" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 
 # SRAM clock pins
-# Each takes a chain of BUFx12 from the last trunk stage that leaves room for
-# it, spread along the way to the pin, aimed at the scheduled 100 ps before the
-# registers' mean arrival. Chains that land late then give up buffers from
-# their far end, since the first wire from the stage costs more than the
-# estimate of a stage allows.
+# each takes a BUFx12 chain from the last trunk stage, aimed 100 ps before the registers
 set latencies {}
 foreach pin [all_registers -rise_clock [get_clocks core_clk] -clock_pins] {
   if {[get_property [$pin instance] ref_name] eq "cre_chan"} continue
@@ -152,7 +147,7 @@ foreach iterm $::sram_clock_pins {
   $iterm connect $net
   lappend chains [list $iterm $buffers $feed_arrival]
 }
-# a round trims every late chain by one buffer, and one timing update follows
+# trim late chains, one buffer a round
 for {set round 0} {$round < 6} {incr round} {
   timing_update
   set trimmed 0
@@ -161,7 +156,7 @@ for {set round 0} {$round < 6} {incr round} {
     lassign $chain iterm buffers feed_arrival
     set pin [get_pins "[[$iterm getInst] getName]/clk"]
     if {[llength $buffers] > 1 && [get_property $pin arrival_max_rise] > $target + 10.0} {
-      # the pin moves to the net ahead of the last buffer, which goes
+      # drop the last buffer
       set last [lindex $buffers end]
       set input [[$last findITerm A] getNet]
       set output [[$last findITerm Y] getNet]

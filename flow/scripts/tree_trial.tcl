@@ -1,7 +1,3 @@
-# core_clk tree trial on the top's placement (TREE_KIND stock or trunk),
-# judged on placement parasitics with the clock wires estimated on M5 and
-# then on M7. The latencies at SS are those of the top's registers outside
-# the skew schedule, as make measure counts them. Nothing is written back.
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables cts
 load_design 3_place.odb 3_place.sdc
@@ -16,7 +12,7 @@ if {$kind eq "stock"} {
   source $::env(CRE_SCRIPTS)/top_trunk.tcl
   detailed_placement
 
-  # ring_clk and its gated nets keep the tree builder
+  # ring_clk on the tree builder
   set ring_nets [list ring_clk]
   foreach iterm [[[ord::get_db_block] findNet ring_clk] getITerms] {
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
@@ -31,7 +27,7 @@ if {$kind eq "stock"} {
 }
 detailed_placement
 
-# a register's balance unit is its clock gate, or else its leaf buffer
+# balance unit of a register
 proc clock_path {pin} {
   set path {}
   while {1} {

@@ -1,10 +1,3 @@
-# What-if of core_clk tree edits on the routed top, before an ECO: the named
-# buffers are taken out (TREE_REMOVE) and a BUFx12 goes in front of each named
-# pin (TREE_REPEATERS), the changed nets get placement estimates and every other
-# net keeps its extracted values. The report gives slack at both corners and
-# the late latencies at SS of the top's core_clk registers that no skew
-# schedule row names (the SRAM clock pins left out), as make measure counts
-# skew. Nothing is written back.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -45,7 +38,7 @@ proc report_state {label} {
 
 report_state before
 foreach name [expr {[info exists ::env(TREE_REMOVE)] ? $::env(TREE_REMOVE) : {}}] {
-  # named exactly, since remove_buffers without a match takes every buffer
+  # one match only, because remove_buffers without a match takes every buffer
   if {[llength [get_cells -quiet $name]] != 1} { utl::error FLW 983 "no single buffer $name" }
   set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells $name] -filter "direction==output"]] -filter "direction==input"]
   remove_buffers $name
@@ -57,7 +50,7 @@ foreach name [expr {[info exists ::env(TREE_REPEATERS)] ? $::env(TREE_REPEATERS)
   set inst [insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins [list $pin] -buffer_name whatif_ -net_name whatif_net_]
   foreach p [get_pins -of_objects $inst] { est::estimate_parasitic_net [get_nets -of_objects $p] }
 }
-# the port budgets count from the clocks' mean arrivals, as after an ECO
+# SDC read again, since its port budgets count from the new mean arrivals
 read_sdc $::env(CRE_SDC)
 set_propagated_clock [all_clocks]
 report_state after

@@ -136,7 +136,7 @@ module chan_tb;
     q_beat_snap <= drv.beat_snap;
   end
 
-  // core side: the queues of the top, read at a rate that each run sets
+  // core side
   int ready_pct = 100;
   int snap_keep = 0;
   int log_keep = 0;
@@ -170,9 +170,8 @@ module chan_tb;
       fail($sformatf("c_eos %0b on word %0d of the snapshot stream", c_eos, sdec.words));
   endfunction
 
-  // A log word carries the epoch of its vectors. A word that holds only loss-record fields
-  // carries the epoch in force when it was written, somewhere between the epoch of the last
-  // lost vector and the snapshots accepted so far.
+  // a log word carries the epoch of its vectors, and a word of loss-record fields alone
+  // the epoch in force when it was written
   function automatic void check_log_word(bit in_log_record);
     int low;
     int high;
@@ -319,9 +318,8 @@ module chan_tb;
     final_checks();
   endtask
 
-  // The core side stops taking words, so the fifo fills, the packer waits and the vector buffer
-  // overflows above stamp 4096. The quadrant leaves requests unanswered meanwhile, because the chains
-  // cannot wait for a stalled core side.
+  // core side stopped until the vector buffer overflows above stamp 4096
+  // requests go unanswered meanwhile, because the chains cannot wait for a stalled core side
   task automatic run_overflow();
     set_full_rate();
     while (model.g.vec.size() < 4200)
@@ -348,7 +346,7 @@ module chan_tb;
     return (64 + 16 * len + 32 + 127) / 128;
   endfunction
 
-  // words of every accepted snapshot, sent or not
+  // committed snapshot words
   function automatic longint snap_committed();
     longint words;
     words = 0;
@@ -357,8 +355,7 @@ module chan_tb;
     return words;
   endfunction
 
-  // the snapshot queue is read one word at a time, so the room check decides every request:
-  // a request needs room for its whole record, and rises once that room is there
+  // snapshot queue read one word at a time, so that the room check decides every request
   task automatic run_snap_room();
     int requests;
     int raised;
@@ -411,9 +408,8 @@ module chan_tb;
       @(posedge ech_clk);
   endtask
 
-  // The core side is stopped from reset, so the fifo is full and the packer waits when the
-  // beats pause for longer than the idle close. The first vector after the pause must open a
-  // new record once the core side takes words again.
+  // core side stopped from reset, with a pause longer than the idle close
+  // the first vector after the pause must open a new record once words are taken again
   task automatic run_idle_full();
     ready_pct = 0;
     set_full_rate();
@@ -430,10 +426,8 @@ module chan_tb;
     final_checks();
   endtask
 
-  // The core side is stopped from reset. The 16 unchanged vectors before the first snapshot give
-  // two log records of 62 fields together, so the word padded at the snapshot start is the eighth
-  // and waits behind six in the fifo and one in the packer. The key vector then pauses for an
-  // idle close. The padded word still belongs to epoch 0.
+  // core side stopped from reset, so that the word padded at the snapshot start waits behind
+  // seven others and must still belong to epoch 0 after the key vector's idle close
   task automatic run_pad_epoch();
     ready_pct = 0;
     set_full_rate();
@@ -456,8 +450,8 @@ module chan_tb;
     final_checks();
   endtask
 
-  // Seven snapshots fill the snapshot queue, which is then left unread until 8,194 vectors have
-  // passed since the last snapshot. The deferred request must rise as soon as the queue is read.
+  // a full snapshot queue left unread for 8,194 vectors after the last snapshot
+  // the deferred request must rise as soon as the queue is read
   task automatic run_long_defer();
     int waited;
     set_full_rate();

@@ -44,7 +44,7 @@ module fourstate_chan;
     end
   end
 
-  // resets held for exactly their minimum length from power-up
+  // resets at their minimum length
   logic core_rst_n = 1'b0;
   logic ech_rst_n  = 1'b0;
   logic ring_rst_n = 1'b0;
@@ -93,7 +93,7 @@ module fourstate_chan;
     .answered    (answered)
   );
 
-  // core side as the top would drive it, taking every word and reading it at once
+  // core side, taking every word
   logic [127:0] c_data;
   logic [1:0]   c_kind;
   logic [1:0]   c_epoch;
@@ -175,9 +175,8 @@ module fourstate_chan;
   );
 
   // unknown-value checks at every rising edge of every clock
-  // A control output is checked from the release of its domain's reset ports, and a
-  // data output only while its valid is high, because a data register need not be
-  // reset. scan_out carries chain contents in shift mode only and is not checked.
+  // control outputs count from their domain's reset release, data outputs only while valid
+  // scan_out carries chain contents in shift only and is not checked
   logic core_live;
   logic chan_live;
   logic ring_live;

@@ -9,7 +9,7 @@ module fourstate_top;
   localparam logic [7:0] SNAP_LEN    = 8'h01;
   localparam logic [7:0] DRAIN_WORDS = 8'h11;
 
-  // hop counts of the stops in ring order
+  // ring stop hop counts
   localparam logic [7:0] TOP = 8'd0;
   localparam logic [7:0] CH0 = 8'd1;
   localparam logic [7:0] CH2 = 8'd4;
@@ -51,7 +51,7 @@ module fourstate_top;
     end
   end
 
-  // resets held for exactly their minimum length from power-up
+  // resets at their minimum length
   logic       core_rst_n = 1'b0;
   logic [3:0] ech_rst_n = '0;
   logic       ring_rst_n = 1'b0;
@@ -69,7 +69,7 @@ module fourstate_top;
     end
   end
 
-  // quadrants, channel 0 with a 64-bit snapshot written over the ring
+  // quadrants
   logic             traffic = 1'b0;
   logic [3:0][15:0] chain;
   logic [3:0]       chain_vld;
@@ -102,7 +102,7 @@ module fourstate_top;
     );
   end
 
-  // drain port, with the fabric refusing one cycle in five
+  // drain port
   logic [127:0] drn_data;
   logic [1:0]   drn_chan;
   logic         drn_kind;
@@ -206,11 +206,8 @@ module fourstate_top;
   );
 
   // unknown-value checks at every rising edge of every clock
-  // A control output is checked from the release of its domain's reset ports, and a
-  // data output only while its valid is high, because a data register need not be
-  // reset. The partitions' core-side interface and the ring between the stops are
-  // checked as well, since they cross a partition boundary. scan_out carries chain
-  // contents in shift mode only and is not checked.
+  // control outputs count from their domain's reset release, data outputs only while valid
+  // scan_out carries chain contents in shift only and is not checked
   logic       core_live;
   logic [3:0] chan_live;
   logic       ring_live;
@@ -276,7 +273,7 @@ module fourstate_top;
 
     u_ring.access(CH0, WRITE, SNAP_LEN, 32'd64);
 
-    // the reads pass every stop while the quadrants send
+    // reads through every stop
     traffic = 1'b1;
     u_ring.access(TOP, READ, ID, 32'h4352_4554);
     u_ring.access(CH0, READ, SNAP_LEN, 32'd64);

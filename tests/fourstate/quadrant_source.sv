@@ -33,10 +33,10 @@ module quadrant_source #(
     for (int vector = 0; vector < VECTORS; vector++) begin
       logic key;
 
-      // a pending request is answered once, on the next vector
+      // answer a pending request once
       key = snap_req === 1'b1 && answered == 0;
 
-      // beats 0, 5, 10 and 15 change with every vector, the rest keep their value
+      // beats 0, 5, 10 and 15 change
       for (int group = 0; group < 16; group++) begin
         @(posedge clk);
         beat       <= (group % 5 == 0) ? 16'(SEED * 4096 + vector * 16 + group) : 16'(group * 16'h0111);

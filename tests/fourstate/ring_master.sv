@@ -20,7 +20,7 @@ module ring_master (
     out_sop = 1'b0;
   end
 
-  // one packet out and back, and for a read its data
+  // one ring access
   task automatic access(input logic [7:0] hop, input logic [7:0] command, input logic [7:0] address,
                         input logic [31:0] value);
     logic [7:0][7:0] sent;

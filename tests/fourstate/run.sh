@@ -24,8 +24,7 @@ report() {
   fi
 }
 
-# A file named on the command line replaces the RTL file of the same name, so that
-# a changed copy of a unit can be run. One that replaces nothing is an error.
+# RTL replacements from the command line
 replacements=()
 declare -A used
 for file in "$@"; do

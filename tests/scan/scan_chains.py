@@ -385,7 +385,7 @@ def check_scan_enable(design):
 
 
 def check_order(top, partitions, chains, partition_chains):
-    # the top's own chains first, then those of each partition in name order
+    # top chains first, then partitions by name
     copies = sorted(name for name, (cell, _) in top.module.instances.items() if cell in partitions)
     own = len(chains) - len(copies) * partition_chains
     errors = []
@@ -401,7 +401,7 @@ def check_order(top, partitions, chains, partition_chains):
 
 
 def shift_cone(design, partitions):
-    # only logic that reaches a scan input, a clock pin or a scan enable
+    # shift logic only
     module = design.module
     kept = set()
     used = set()
@@ -445,10 +445,8 @@ def shift_cone(design, partitions):
 
 
 def write_module(design, kept, handle):
-    # Scan flops become the scan_flop table with D tied to X, so a shift that
-    # depends on D fails. Flop outputs are delayed by 50 ps so that every flop
-    # samples before any flop changes, whatever the depth of its zero-delay
-    # clock tree.
+    # scan flops become scan_flop with D tied to X, so that a shift that depends on D fails
+    # outputs are delayed 50 ps so that every flop samples before any changes, at any tree depth
     module = design.module
     handle.write(f"module {module.name} ({', '.join(module.order)});\n")
     for name, width in module.widths.items():

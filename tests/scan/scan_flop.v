@@ -1,7 +1,5 @@
-// The kit's own SDFH model makes the shift simulation several times slower.
-// This table has the same function (QN is the inverse of SI in shift, of D
-// otherwise) and gives X when the clock goes to X or rises from it, so it is
-// never more optimistic than the kit model.
+// stands in for the kit's SDFH model, which makes the shift simulation several times slower
+// it gives X when the clock goes to or rises from X, so it is never more optimistic than the kit
 primitive scan_flop (qn, clk, se, si, d);
   output qn;
   reg qn;

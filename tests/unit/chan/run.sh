@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Unit benches of the channel partition. Exits non-zero if any bench fails,
-# does not build, or does not print its PASS line.
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/u_chan/unit
@@ -23,7 +21,7 @@ run() {
   fi
 }
 
-# lint, with the kit cells as empty shells
+# lint, kit cells as shells
 cat > "$out/kit_cells_lint.v" <<'CELLS'
 module ICGx1_ASAP7_75t_R (output GCLK, input ENA, input SE, input CLK);
 endmodule

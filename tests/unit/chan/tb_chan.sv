@@ -81,8 +81,8 @@ module tb_chan;
     errors++;
   endtask
 
-  // core side: every word is taken; read pointers follow the words received,
-  // one word per core cycle, unless the log queue is held
+  // core side takes every word, and the read pointers follow one word per core cycle unless
+  // the log queue is held
   logic [127:0] snap_word [0:4095];
   logic         snap_eos [0:4095];
   logic [1:0]   snap_epoch_of [0:4095];
@@ -128,14 +128,14 @@ module tb_chan;
     if (log_read < log_words && !log_hold) log_read++;
   end
 
-  // with +stall the top takes words only now and then, which fills the fifo
+  // +stall takes words only now and then
   bit stall = 1'b0;
 
   always @(negedge core_clk) begin
     if (stall) c_rdy = ($urandom % 8) == 0;
   end
 
-  // ring master, one packet at a time with a hop count of zero
+  // ring master, hop count zero
   logic [7:0] ring_return [0:7];
   int         ring_returned = 0;
 
@@ -193,7 +193,7 @@ module tb_chan;
     if (data != wanted) fail($sformatf("%s reads %h, expected %h", name, data, wanted));
   endtask
 
-  // quadrant: vectors sent and snapshots answered
+  // quadrant side
   logic [255:0] vector_of [0:4095];
   bit           key_of [0:4095];
   int           vectors_sent = 0;
@@ -275,7 +275,7 @@ module tb_chan;
     repeat (cycles) @(negedge ech_clk);
   endtask
 
-  // chains: each answered snapshot is shifted once, with gaps
+  // chain shifts
   int   discard_end = 0;
   int   ech_cycle = 0;
 
@@ -342,7 +342,7 @@ module tb_chan;
     if (ech_cycle < discard_end) fail("snap_req raised before the restarted shift was counted");
   end
 
-  // record checks on the words received
+  // record checks
   int log_counts [0:255];
   int log_records = 0;
   int loss_records = 0;

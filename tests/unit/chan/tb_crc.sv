@@ -14,7 +14,7 @@ module tb_crc;
   localparam logic [31:0] CRC_C = 32'h34150D34;
   localparam logic [31:0] CRC_D = 32'hFB137D51;
 
-  // records a, c, d, b laid out one after another
+  // record layout
   localparam int A = 0;
   localparam int C = 8;
   localparam int D = 9;
@@ -146,7 +146,7 @@ module tb_crc;
       op_flush[s] = 1'b0;
     end
 
-    // the reference function itself against zlib
+    // reference against zlib
     load_reference(A, 8);
     expect_equal("reference a", crc_fields(0, 8), CRC_A);
     load_reference(B, 68);
@@ -191,9 +191,8 @@ module tb_crc;
     expect_equal("b inverted crc", {field_of(1, 72 + 69), field_of(1, 72 + 68)}, 32'(~CRC_B));
     expect_equal("b epoch", out_epoch[1], 2'd1);
 
-    // While the output register waits, an op that completes no word is still taken and one
-    // that completes a word waits, so the log producer keeps merging fields while the fifo is
-    // full.
+    // while the output register waits, an op that completes no word is still taken and one
+    // that completes a word waits
     wait (!out_vld[0]);
     hold_output = 1'b1;
     send(0, A, 4, 1'b0, 1'b0, 1'b0);

@@ -51,7 +51,7 @@ for module in cre_rst_sync cre_sync cre_clkgate xfifo ring_node ring_hs; do
   fi
 done
 
-# simulation: name, top, parameters, then sources
+# simulation
 simulate() {
   local name=$1 top=$2 params=$3
   shift 3

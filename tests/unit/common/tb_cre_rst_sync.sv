@@ -99,7 +99,7 @@ module tb_cre_rst_sync;
     rst_in_n = 1'b1;
     repeat (2) edge_clk();
 
-    // clock gate: enable, disable, scan enable
+    // clock gate
     clk_en = 1'b1;
     repeat (4) edge_clk();
     clk_en = 1'b0;

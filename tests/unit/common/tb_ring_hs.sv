@@ -61,7 +61,7 @@ module tb_ring_hs;
     return low + int'({1'b0, $urandom(seed)} % (high - low + 1));
   endfunction
 
-  // target: a register file read through dom_addr
+  // target register file
   logic [31:0] regs [256];
   int          dom_accesses = 0;
   logic [7:0]  addr_before;
@@ -224,8 +224,8 @@ module tb_ring_hs;
     #0.1 dom_rst_n = 1'b1;
     expect_ok(1'b1, 8'h12, 32'h12121212, "write right after target reset");
 
-    // target reset while the request is high, released before the time-out;
-    // the request still high after release must not be performed again
+    // target reset while the request is high and released before the time-out, and the
+    // request still high after release must not be performed again
     fork
       access(1'b1, 8'h13, 32'h13131313);
       begin
@@ -241,7 +241,7 @@ module tb_ring_hs;
     end
     expect_ok(1'b0, 8'h14, 32'h0, "read after target reset during an access");
 
-    // late acknowledge: a target too slow for the time-out, then a fast access
+    // late acknowledge, then a fast access
     dom_half = 25.0;
     #200;
     accesses_mark = dom_accesses;
@@ -256,7 +256,7 @@ module tb_ring_hs;
     expect_ok(1'b0, 8'h21, 32'h0, "read after a late acknowledge");
     expect_ok(1'b0, 8'h20, 32'h0, "read of the late write");
 
-    // clock stops with the acknowledge high; the next access waits for it to fall
+    // clock stops with the acknowledge high, and the next access waits for it to fall
     dom_half = 25.0;
     #100;
     fork
@@ -273,7 +273,7 @@ module tb_ring_hs;
     #100;
     expect_ok(1'b0, 8'h23, 32'h0, "read after the acknowledge falls");
 
-    // ring reset in the middle of an access
+    // ring reset mid-access
     done_mark = done_pulses;
     fork
       begin

@@ -54,7 +54,7 @@ module tb_ring_node;
     return {addr, ~addr, 8'h5c, addr ^ 8'h3a};
   endfunction
 
-  // register block model: answers each request once after a delay
+  // register block model
   int          answer_delay = 2;
   int          accesses = 0;
   logic [7:0]  last_cmd;
@@ -101,7 +101,7 @@ module tb_ring_node;
     end
   end
 
-  // output monitor: packets of eight flits on consecutive cycles
+  // output monitor
   logic [7:0] got [8];
   int         got_flits = 0;
   int         packets_out = 0;
@@ -276,7 +276,7 @@ module tb_ring_node;
     for (int i = 0; i < 5; i++) drive(packet[i], 1'b1, i == 0);
     round_trip(make(8'd3, 8'd2, 8'h32, 32'h32323232), 0, "restart by sop");
 
-    // flits arriving while the node holds a packet are discarded
+    // flits while a packet is held
     answer_delay = 20;
     packet = make(8'd0, 8'd1, 8'h06, 32'h0);
     other  = make(8'd0, 8'd2, 8'h07, 32'h77777777);
@@ -301,7 +301,7 @@ module tb_ring_node;
     check_packet(packet, "packet during send");
     quiet(40, "discarded packet during send");
 
-    // back to back: each packet is sent as the previous one returns
+    // back-to-back packets
     for (int i = 0; i < 40; i++) begin
       answer_delay = pick(0, 6);
       packet = make(8'(pick(0, 6)), 8'(pick(0, 3)), 8'(pick(0, 255)), $urandom(seed));

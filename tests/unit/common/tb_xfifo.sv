@@ -225,7 +225,7 @@ module tb_xfifo;
     pulse_reset(1'b1, 1'b1, 0.1);
     wait_ns(20);
 
-    // throughput with both sides always willing
+    // full-rate throughput
     write_pct = 100;
     read_pct  = 100;
     wait_ns(100);
@@ -254,7 +254,7 @@ module tb_xfifo;
     read_pct = 100;
     wait_ns(30);
 
-    // random traffic with resets of each port alone and together
+    // random traffic and port resets
     for (int round = 0; round < 60; round++) begin
       write_pct = pick(20, 100);
       read_pct  = pick(10, 100);

@@ -98,7 +98,7 @@ module tb_xfifo_ptr;
     if (walking) note_step(1, dut.rd_gray);
   end
 
-  // single operations, each followed by a settling time
+  // single operations with settling
   int          count = 0;
   int          next_write = 0;
   int          next_read = 0;
@@ -196,7 +196,7 @@ module tb_xfifo_ptr;
     walking = 1'b1;
     check_flags("after reset");
 
-    // fill and drain completely, then walk at random levels
+    // fill, drain, random walk
     while (walk_steps[1] < STEPS) begin
       if (walk_steps[1] < 2 * SLOTS) begin
         repeat (DEPTH + 1) do_write();

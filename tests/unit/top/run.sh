@@ -25,8 +25,8 @@ report() {
   fi
 }
 
-# the partition is not part of these benches: a port-exact stand-in passes the
-# ring through one register and takes its core side from the bench
+# port-exact stand-in for the partition, with the ring through one register and its core
+# side from the bench
 cat > "$out/cre_chan_standin.sv" <<'SV'
 `timescale 1ps/1ps
 module cre_chan #(parameter int FIFO_DEPTH = 8) (
@@ -89,7 +89,7 @@ module cre_chan #(parameter int FIFO_DEPTH = 8) (
 endmodule
 SV
 
-# lint, with the partition as a black box
+# lint, partition as a black box
 cat > "$out/chan_blackbox.sv" <<'SV'
 (* blackbox *)
 module cre_chan #(parameter int FIFO_DEPTH = 8) (

@@ -79,7 +79,7 @@ module tb_bank_sched;
     step(8'h06, 1'b1, 4'b0001, 4'b0000, 8'h04, 4'b0001, "drain picks queue 2, write goes");
     step(8'h01, 1'b1, 4'b0001, 4'b0000, 8'h01, 4'b0000, "turn kept, read wins");
 
-    // two log writers of pair LP0 and of pair LP1
+    // log writers on LP0 and LP1
     step(8'h00, 1'b1, 4'b1111, 4'b1111, 8'h00, 4'b0101, "even channels first after reset");
     check_registered(6'b000000, 6'b110000, 2'b00, 2'b00, "registered log grant");
     step(8'h00, 1'b1, 4'b1111, 4'b1111, 8'h00, 4'b1010, "odd channels next");
@@ -88,7 +88,7 @@ module tb_bank_sched;
     step(8'h00, 1'b1, 4'b0100, 4'b0100, 8'h00, 4'b0100, "a lone writer takes the pair");
     step(8'h00, 1'b1, 4'b1100, 4'b1100, 8'h00, 4'b1000, "then the other writer has priority");
 
-    // log read against a log write on LP0, after writes on that pair
+    // log read against write on LP0
     step(8'h20, 1'b1, 4'b0001, 4'b0001, 8'h20, 4'b0000, "read of the channel 1 log wins");
     check_registered(6'b010000, 6'b000000, 2'b00, 2'b01, "registered odd read select");
     step(8'h20, 1'b1, 4'b0001, 4'b0001, 8'h00, 4'b0001, "write wins, no other queue to read");
@@ -97,7 +97,7 @@ module tb_bank_sched;
     // no read without room
     step(8'hff, 1'b0, 4'b1111, 4'b0011, 8'h00, 4'b1110, "no room: every pair to its writes");
 
-    // one read a cycle, round-robin from the last queue read
+    // round-robin reads
     for (int i = 0; i < 8; i++) begin
       int q;
       q = (5 + i) % 8;

@@ -20,7 +20,7 @@ module tb_top;
   always #(RING_PERIOD / 2) ring_clk = !ring_clk;
   always #(ECH_PERIOD / 2) ech_clk = !ech_clk;
 
-  // partition model outputs, read by the stand-in partitions
+  // partition model outputs
   logic [3:0][127:0] src_data = '0;
   logic [3:0][1:0]   src_kind = '0;
   logic [3:0][1:0]   src_epoch = '0;
@@ -107,7 +107,7 @@ module tb_top;
     return {8'hc5, 4'(n), 4'(gen), 4'(snap), 4'(eos), 16'(epoch), 32'(seq), 24'($urandom), 32'($urandom)};
   endfunction
 
-  // partition model: words waiting in the partition, in send order
+  // partition model queues
   logic [127:0] pend_mem [4][STREAM_ROOM];
   int           pend_head [4];
   int           pend_tail [4];
@@ -281,7 +281,7 @@ module tb_top;
       end
     end
 
-    // grants: at most one read, and only of a word that was sent
+    // read grant checks
     if (!$onehot0(dut.rd_gnt)) begin
       fail($sformatf("two reads granted at once: %b", dut.rd_gnt));
     end
@@ -313,7 +313,7 @@ module tb_top;
       end
     end
 
-    // fixed latency from grant to the repeater stage
+    // grant to repeater latency
     if (dut.u_drain.rep_vld !== (gnt_line[READ_LATENCY - 2] != 8'd0)) begin
       fail($sformatf("repeater valid %b, grant five cycles before %b", dut.u_drain.rep_vld, gnt_line[READ_LATENCY - 2]));
     end else if (dut.u_drain.rep_vld) begin
@@ -324,7 +324,7 @@ module tb_top;
       end
     end
 
-    // port: ready latency one, and every word in order and in its turn
+    // port order and ready latency
     if (drn_valid === 1'bx) begin
       fail("drn_valid unknown");
     end
@@ -491,7 +491,7 @@ module tb_top;
     start_up();
 
     if (test == "contention") begin
-      // every channel writes both streams while reads take the pairs
+      // all channels, both streams
       for (int n = 0; n < 4; n++) begin
         gen_random(n, 40, 0);
       end
@@ -504,7 +504,7 @@ module tb_top;
     if (test == "throughput") begin
       int words;
       int span;
-      // fill the queues with the port stopped, then let them go
+      // fill, then release the port
       ready_pct = 0;
       for (int n = 0; n < 4; n++) begin
         gen_random(n, 5, 0);
@@ -520,7 +520,7 @@ module tb_top;
         fail($sformatf("%0d words took %0d cycles", delivered - words, span));
       end
 
-      // latency from an idle block, and the rate while all channels keep writing
+      // idle latency and full rate
       first_gnt_cycle = -1;
       first_valid_cycle = -1;
       words = delivered;
@@ -636,7 +636,7 @@ module tb_top;
       src_idle_pct = 10;
       for (int round = 0; round < 8; round++) begin
         repeat (300 + $urandom % 300) @(posedge core_clk);
-        // start the reset just after a read of the channel has been granted
+        // reset just after a read grant
         n = $urandom % 4;
         for (int t = 0; t < 2000 && !(dut.rd_gnt[n] || dut.rd_gnt[4 + n]); t++) begin
           @(posedge core_clk);
@@ -680,7 +680,7 @@ module tb_top;
       ring_expect(1, 8'h20, 0, 8'h01, 32'h3);
       ring_expect(2, 8'h20, 32'h1, 8'h01, 0);
       ring_expect(1, 8'h20, 0, 8'h01, 32'h2);
-      // core reset: core registers answer NOCLK, the ring stop still answers
+      // core reset, core registers answer NOCLK
       core_rst_n = 1'b0;
       ring_expect(1, 8'h11, 0, 8'h02, 0);
       ring_expect(1, 8'h00, 0, 8'h01, 32'h4352_4554);
