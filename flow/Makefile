@@ -83,6 +83,7 @@ views = $(foreach corner,slow fast typical,\
 	$(call openroad,$(ROOT)/flow/scripts/abstract.tcl,$(1),ABSTRACT_SOURCE=$(2) ABSTRACT_DIR=$(3) ABSTRACT_CORNER=$(corner)) && ) true
 chan-abstract:
 	$(call orfs,cre_chan,$(CHAN)) vars
+	mkdir -p $(CHAN_VIEWS_DIR)
 	$(call views,$(CHAN),$(CHAN_ABSTRACT_SOURCE),$(CHAN_VIEWS_DIR))
 
 # layout pictures
