@@ -189,10 +189,11 @@ added DR16 to DR19.
        2.6 to 4.3 h, its ECO route 1.3 to 2.3 h and sign-off 1 h, which is 8 to 10
        hours in all.
      - high
-     - Both modes are repaired before one detailed route. The top is placed and routed
-       on the partition's routed views while the partition's ECO and sign-off run
-       beside it. The thread count is pinned, and the stages and their times are
-       recorded.
+     - Both modes are repaired before one detailed route. The top is placed and
+       globally routed on the partition's views at global routing while the partition
+       routes in detail, and routed in detail on the partition's routed views while
+       the partition's ECO and sign-off run beside it. The thread count is pinned, and
+       the stages and their times are recorded.
      - the stage times of a clean ``make signoff`` run in its record. That run has not
        been made. Open.
 

@@ -1,9 +1,5 @@
 #!/usr/bin/env bash
 # usage: flow/stage.sh NAME [--clean PATH]... INPUT... -- COMMAND...
-# Runs COMMAND as stage NAME of the build unless the stage last finished on
-# inputs of the same content and the same command line. A stage that stopped part way on the same inputs
-# resumes where its own steps left off, and one whose inputs changed starts
-# again with its --clean paths removed. Times go to stages.csv.
 set -euo pipefail
 stamps=${STAGE_DIR:?STAGE_DIR names the folder of the stage stamps}
 name=$1

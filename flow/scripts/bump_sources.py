@@ -1,13 +1,8 @@
 #!/usr/bin/env python3
-"""Write the top's IR-drop feed points into signoff/cre_top.toml.
+# usage: bump_sources.py DEF TOML
 
-The supply bumps stand in a checkerboard of VDD and VSS, 21.6 um apart along
-the die and 45 um across it, so that each rail has a bump every 43.2 um in two
-rows. A bump's 16 um pad lands on every M7 strap of its rail beneath it, and
-each strap gets a feed point every 2 um along the pad.
-
-usage: bump_sources.py DEF TOML
-"""
+# the bumps stand in a checkerboard, 21.6 um apart along the die and 45 um across,
+# and each bump's 16 um pad feeds every M7 strap of its rail under it every 2 um
 
 import re
 import sys
@@ -77,7 +72,7 @@ def feed_points(straps, width):
 
 def main():
     if len(sys.argv) != 3:
-        sys.exit(__doc__.strip().splitlines()[-1])
+        sys.exit("usage: bump_sources.py DEF TOML")
     straps, width = m7_straps(sys.argv[1])
     points = feed_points(straps, width)
 

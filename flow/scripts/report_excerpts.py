@@ -1,14 +1,6 @@
 #!/usr/bin/env python3
-"""Short report excerpts of one level's final layout, for runs/reports/.
+# usage: report_excerpts.py LEVEL RUN [REPORT_JSON] [MEASURE_DIR]
 
-usage: report_excerpts.py LEVEL RUN [REPORT_JSON] [MEASURE_DIR]
-
-Writes to stdout: the level's lines of `make measure` (hold buffers, SLVT share,
-utilization, insertion delay, skew, schedule offsets and, at the top, flat
-timing), then the verdict of `signoff run` from its report.json with the items
-of its slack, clocks, electrical and ir checks (the worst path of each mode and
-corner, port skew, clock slew, IR drop) and its figures.
-"""
 import json
 import os
 import re
@@ -24,7 +16,7 @@ def fail(message):
 
 def main():
     if len(sys.argv) < 3:
-        fail(__doc__.strip().splitlines()[2])
+        fail("usage: report_excerpts.py LEVEL RUN [REPORT_JSON] [MEASURE_DIR]")
     level, run = sys.argv[1], sys.argv[2]
     if level not in ("cre_chan", "cre_top"):
         fail(f"level {level} is not cre_chan or cre_top")
