@@ -12,7 +12,7 @@ CHAN_INPUTS = $(ROOT)/rtl/common $(ROOT)/rtl/chan $(ROOT)/constraints/cre_chan.f
 TOP_INPUTS = $(ROOT)/rtl/common $(ROOT)/rtl/top $(ROOT)/constraints/cre_top.func.sdc \
 	$(ROOT)/constraints/cre_top.shift.sdc $(ROOT)/flow/cre_top $(ROOT)/flow/scripts $(ROOT)/flow/Makefile \
 	$(ROOT)/flow/skew_schedule.csv
-CHAN_ECO_SDCS = $(ROOT)/constraints/cre_chan.shift.sdc $(ROOT)/constraints/cre_chan.func.sdc $(ROOT)/constraints/cre_chan.shift.sdc
+CHAN_ECO_SDCS = $(addprefix $(ROOT)/constraints/,cre_chan.shift.sdc:SS cre_chan.shift.sdc:FF cre_chan.func.sdc cre_chan.shift.sdc:SS cre_chan.shift.sdc:FF)
 TOP_ECO_SDCS = $(ROOT)/constraints/cre_top.func.sdc $(ROOT)/constraints/cre_top.shift.sdc
 
 # build stages, with fixed thread counts so that a run repeats

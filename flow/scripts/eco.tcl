@@ -1,3 +1,13 @@
+# a repair session may name its corner (FILE:SS or FILE:FF) and then loads that corner
+# alone, because the shift budget differs by corner and one SDC read serves every corner
+if {[regexp {^(.*):(SS|FF)$} $::env(CRE_SDC) -> sdc_file sdc_corner]} {
+  set ::env(CRE_SDC) $sdc_file
+  if {$::env(ECO_PHASE) eq "repair"} {
+    set ::env(CRE_CORNER) $sdc_corner
+    set ::env(CORNERS) [dict get {SS slow FF fast} $sdc_corner]
+  }
+}
+
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -16,15 +26,20 @@ set states_file $output/eco_before.tcl
 set repaired $output/eco_repaired.odb
 
 proc read_parasitics {spef} {
-  foreach corner {slow fast} {
+  foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
 }
 
 proc report_slack {label} {
-  utl::report [format "eco %s: setup %.1f ps, tns %.1f ps at slow, hold %.1f ps at slow, %.1f ps at fast" $label \
-    [sta::worst_slack -corner slow -max] [sta::total_negative_slack -corner slow -max] \
-    [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
+  set corners $::env(CORNERS)
+  set late [expr {"slow" in $corners ? "slow" : [lindex $corners 0]}]
+  set text [format "eco %s: setup %.1f ps, tns %.1f ps at %s" $label \
+    [sta::worst_slack -corner $late -max] [sta::total_negative_slack -corner $late -max] $late]
+  foreach corner $corners {
+    append text [format ", hold %.1f ps at %s" [sta::worst_slack -corner $corner -min] $corner]
+  }
+  utl::report $text
 }
 
 # master size and pin shapes
@@ -447,6 +462,7 @@ if {$phase eq "repair"} {
 
   # skew schedule
   if {$first && [info exists ::env(ECO_SKEW_SCHEDULE)]} {
+    if {"slow" ni $::env(CORNERS)} { utl::error FLW 969 "the skew schedule needs the slow corner in the first repair" }
     source $::env(CRE_SCRIPTS)/eco_skew.tcl
     eco_skew_schedule $::env(ECO_SKEW_SCHEDULE)
     report_slack "after the skew schedule"
@@ -529,7 +545,7 @@ if {$phase eq "repair"} {
   proc design_is_routed {args} { return 0 }
   # slew and capacitance first
   repair_design_helper
-  repair_slew_drivers $upper_file
+  if {"slow" in $::env(CORNERS)} { repair_slew_drivers $upper_file }
   repair_timing_helper -setup
   # HB delay cells for hold only
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
@@ -803,7 +819,9 @@ if {$phase eq "route"} {
   }
   source $::env(FASTROUTE_TCL)
   source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
-  global_route -congestion_report_file $output/eco_congestion_$round.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+  # overflow is allowed, because the kept wires count as blockages in whole global cells
+  # and the detailed router finds the tracks between them (run 33)
+  global_route -congestion_report_file $output/eco_congestion_$round.rpt -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
   
   # hold every kept wire as special wiring and detach it, since the router deletes the
   # routed wires that it writes back and would rework the whole die
