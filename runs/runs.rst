@@ -404,3 +404,27 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - not run
      - core_clk registers at 309.1 to 368.5 ps on global-routing parasitics (build C; 336.4 to 404.1 ps in build B)
      - `revised floorplan and clock <032_revision_trials.rst>`_
+   * - 33
+     - 923f4d1
+     - cre_chan, cre_top (``make signoff`` from a clean clone)
+     - both levels routed to GDS; stopped in the partition's ECO (global routing overflow)
+     - -3.3 (partition, routed, before its ECO); -8.4 (top, scan outputs, global-routing parasitics)
+     - n/a
+     - -3.8 (partition, routed)
+     - -138.6 ps at FF in shift (partition, routed), with the SS budget read at FF
+     - 0 in both levels' flow; 5,117 in the partition's ECO route
+     - 0 router violations at both levels before the ECO
+     - core_clk at the top's registers 322.6 to 370.8 ps at the tree stage
+     - `one clean make signoff <033_clean_signoff.rst>`_
+   * - 34
+     - 005fce9
+     - cre_chan (ECO stage by hand on run 33's routed partition)
+     - ECO repairs and route; not finished in the session
+     - +4.3 (estimated after the repair)
+     - n/a
+     - 0 (estimated)
+     - +6.0 ps at FF in shift (estimated after the repair, one corner a session)
+     - none reported in the ECO's global route
+     - 13 router markers after the sixth pass of the ECO route
+     - 223 cells changed, against 1,421 in run 33
+     - `partition ECO with per-corner shift repair <034_chan_eco_corners.rst>`_

@@ -24,17 +24,17 @@ core_clk insertion delay within the top, and flat hold in shift mode. Each is in
 `signoff/pending` with its figure. The scan shift simulation passes through all 40
 chains of the routed netlists (run 19's partition, run 29's top).
 
-The revision after the first full pass is in the flow and not yet signed off. Run 32
-(commit edecafa and the scripts of this README's commit, judged at the tree stage and
-at global routing only) places the drain's read end by query at the east end of the
-middle region with a `drn_valid` gate of its own, splits the clock gates of more than
-16 registers, makes the trunk the top's core_clk tree with only its stage nets on M6
-and M7, balances every partition clock pin from its view's clock tree path, repairs
-shift hold before routing, and gives the partition a shift budget at its core_clk and
-ring_clk pins. `make signoff` now runs its stages side by side and resumes where it
-stopped (`flow/stage.sh`, times in `build/flow/stages/stages.csv`). One clean
-`make signoff` of this flow has not been run, so the figures below are still those of
-runs 19 and 29, whose layouts came from ECOs guided by hand.
+The revision after the first full pass is in the flow and not yet signed off. Run 33,
+one `make signoff` from a clean clone at commit 923f4d1, built the partition to GDS (its
+detailed route converged to 0 violations in 1 h 24 min) and the top to GDS on the
+partition's routed views (0 violations in 54 min), and stopped in the partition's ECO:
+its shift repair read the SS budget at the fast corner, added 105 hold buffers that cost
+func setup 354.6 ps, and the ECO's global route failed with overflow (run 33's record).
+Commit 005fce9 repairs shift one corner a session with that corner's budget. Run 34
+applies that ECO stage to run 33's routed partition by hand, outside `make signoff`: it
+changes 223 cells where run 33's changed 1,421. One clean `make signoff` to SIGNOFF PASS
+at both levels has still not been made, so the signed-off layouts and the figures below
+are those of runs 19 and 29, whose layouts came from ECOs guided by hand.
 
 Figures come from the runs in `runs/runs.rst`: the partition's sign-off, bench, coverage,
 mutants and `make measure` figures from run 19 (the flow of commit b90534e; run 18's
@@ -107,24 +107,30 @@ Open (the first two in `signoff/pending` with their figures):
   the revision of run 32, moves the drain's read end to the east end of the middle
   region, splits the clock gates to 16 registers and balances the trunk on M5
   estimates with its stage nets on M6 and M7: its registers read 336.4 to 404.1 ps on
-  global-routing parasitics (build B) and 309.1 to 368.5 ps (build C), not yet routed in
-  detail. The trunk reaches the east end of the middle region near 230 ps, and a rib,
+  global-routing parasitics (build B) and 309.1 to 368.5 ps (build C). Run 33 reads
+  322.6 to 370.8 ps at the tree stage on placement estimates, and its routed top was not
+  measured. The trunk reaches the east end of the middle region near 230 ps, and a rib,
   a tap, a clock gate and a leaf add about 110 to 150 ps.
 - Flat timing in shift (run 29 with run 19's partition): hold -232.3 ps at SS and
   -180.6 ps at FF, on data inputs from a partition's ech_clk registers into its
   core_clk and ring_clk first synchroniser stages, which are scan flops and count in a
-  capture pulse. The fix is in the flow and not yet built: the partition's shift
-  constraints give its core_clk and ring_clk pins the later arrival that the top
-  delivers (260 and 370 ps at SS) as a budget, so that its hold repair delays those
-  inputs (run 32). Built to the tree stage with it, the partition's hold buffers
-  already take 7.74% of its cell area (under 8% allowed), before global routing and the
-  ECO add theirs. Flat timing in func is met.
-- One clean `make signoff`: the flow now holds every class of fix that runs 15 to 29
-  made by hand as a step of its own or a general ECO step (the table in run 32's
-  record), and `make signoff` runs its stages side by side and resumes. It has not yet
-  been run from a clean checkout to SIGNOFF PASS, and the drain's output paths still
-  miss setup after global routing (-30.7 ps in build C), so the signed-off layouts
-  are still those of runs 19 and 29.
+  capture pulse. The fix is in the flow: the partition's shift constraints give its
+  core_clk and ring_clk pins the later arrival that the top delivers (260 and 370 ps at
+  SS, 170 and 230 ps at FF) as a budget, so that its hold repair delays those inputs.
+  Run 33 built both levels with it (668 hold buffers at SS and 7 at FF before routing),
+  but flat timing waits for the ECO stages and was not read. Flat timing in func is met
+  (run 29).
+- One clean `make signoff`: the flow holds every class of fix that runs 15 to 29 made
+  by hand as a step of its own or a general ECO step (the table in run 32's record).
+  Run 33 routed both levels from a clean clone with 0 router violations and stopped in
+  the partition's ECO, whose shift repair timed FF with the SS budget (fixed in commit
+  005fce9, applied by hand in run 34). The top after global routing misses setup by
+  8.4 ps on three scan outputs, which its ECO is to repair, and the `drn_*` ports no
+  longer miss. The signed-off layouts are still those of runs 19 and 29.
+- The top's placement on the partition's views at global routing is not kept: those
+  views' LEF obstructions start at y = 0.517 um and the routed ones at 0.139 um, so the
+  top's route stage builds the top again on the routed views (run 33, 1 h 34 min in
+  place of about 1 h).
 
 Noticed and left: two partition mutants that no port can see (a one-cycle-early return
 to idle in the register state machine, and a delay of an operation that emits nothing),
@@ -180,7 +186,7 @@ as signed off.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: unit benches, model tests, the four-state simulation, `signoff run --only lock,design,bench,mutants` at both levels and coverage, the partition from RTL through global placement with the flow's checks, `signoff run --early` at both levels and the floorplan and scan check |
-| `make signoff RUN=N` | every level from RTL to GDS as resumable stages (`make -C flow signoff-stages`): the partition's build, then its ECO and sign-off beside the top's build on the partition's routed views, then the top's ECO on the final views, `signoff run --record` at both levels, the scan shift simulation, the four-state simulation, the measurement scripts and the hand-off of run N; each stage runs again only when its inputs' content changes; hours, outside CI |
+| `make signoff RUN=N` | every level from RTL to GDS as resumable stages (`make -C flow signoff-stages`): the partition's build to global routing, its detailed route beside the top's placement on the partition's views at global routing, the top's detailed route on the routed views beside the partition's ECO and sign-off (the top is built again on the routed views where the partition's LEF changed, as in run 33), then the top's ECO on the final views, `signoff run --record` at both levels, the scan shift simulation, the four-state simulation, the measurement scripts and the hand-off of run N; each stage runs again only when its inputs' content changes; hours, outside CI |
 | `make handoff RUN=N` | GDS, LEF, Liberty for each corner, netlist, SPEF, both modes' SDC as the timer writes them, the skew schedule's achieved offsets, timing, IR and power reports, flat timing and a manifest of the signed-off layouts of run N, in `build/flow/handoff/` |
 | `make scan` | scan shift through every chain of both levels, from the final netlists |
 | `make fourstate` | four-state simulation of both levels in Icarus |
