@@ -154,7 +154,8 @@ added DR16 to DR19.
      - The port gets a gate of its own at the east edge of the drain region, which
        drives only the repeated port wire.
      - the drain port paths at SS in the sign-off of a clean ``make signoff`` run, with
-       the port path before and after in its record. That run has not been made. Open.
+       the port path before and after in its record. Run 33 reached global routing with
+       no ``drn_*`` port among the worst paths and stopped before sign-off. Open.
    * - DR17
      - With the drain about 370 um from the root, run 31's trunk reaches it at about
        250 ps on global-routing parasitics. Each of the drain's clock gates drives 131
@@ -169,8 +170,8 @@ added DR16 to DR19.
        it is, since each 2.7 um period of M6 leaves about 30 free tracks.
      - the top's insertion delay at the tree stage and at global routing, judged before
        any detailed route as runs 30 and 31 judged the earlier trunks, and
-       ``make measure`` on the routed top of a clean ``make signoff`` run. Neither
-       has been run on this fix. Open.
+       ``make measure`` on the routed top of a clean ``make signoff`` run. Run 33 reads
+       322.6 to 370.8 ps at the tree stage and stopped before ``make measure``. Open.
    * - DR18
      - The synchronisers' first stages are scan flops on the chains, so a shift-mode
        exception on them would be wrong. In shift the top delivers a partition's core_clk
@@ -181,8 +182,9 @@ added DR16 to DR19.
        pins the later arrival that the top delivers in shift, so the partition's hold
        repair adds delay at the first-stage data inputs that cross from ech_clk.
      - flat timing in shift at SS and FF (``make measure``) on a clean
-       ``make signoff`` run, which has not been made. Run 29, before the fix, reads
-       -232.3 ps at SS and -180.6 ps at FF. Open.
+       ``make signoff`` run. Run 33 built both levels with the fix and stopped before
+       ``make measure``. Run 29, before the fix, reads -232.3 ps at SS and -180.6 ps
+       at FF. Open.
    * - DR19
      - ``make signoff`` runs every step in series. The partition to GDS takes about
        1.3 h, its ECO 0.9 h, the top before routing 0.5 h, the top's detailed route
@@ -194,8 +196,9 @@ added DR16 to DR19.
        routes in detail, and routed in detail on the partition's routed views while
        the partition's ECO and sign-off run beside it. The thread count is pinned, and
        the stages and their times are recorded.
-     - the stage times of a clean ``make signoff`` run in its record. That run has not
-       been made. Open.
+     - the stage times of a clean ``make signoff`` run in its record. Run 33 recorded
+       them through both levels' routed GDS (3 h 57 min) and stopped in the
+       partition's ECO. Open.
 
 Hold buffers by run
 -------------------
