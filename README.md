@@ -45,9 +45,9 @@ run 30 (commits dc27db2 and 89270a8, placement estimates) and run 31 (commits 22
 and 09c27a2, global routing), and the revision's trials from run 32. Timing is at SS
 (0.63 V, 100 C) with 5% OCV and the specification's uncertainty. The top's sign-off
 times the partitions by their views; flat timing across both levels is the project's
-own script. The CI run of commit ca8c5f1 passed in a clean clone (18 min 11 s, with a
-partition build running beside it); later commits change only documents (run 32's
-record, the models document, the pending rows and this README).
+own script. The CI run of commit 005fce9 passed in a clean clone (21 min 26 s, with a
+partition ECO running beside it); later commits change only documents (the records of
+runs 33 and 34, the design review, the pending row and this README).
 
 | Target | Specification | cre_chan | cre_top | Run | State |
 |---|---|---|---|---|---|
