@@ -425,6 +425,6 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - 0 (estimated)
      - +6.0 ps at FF in shift (estimated after the repair, one corner a session)
      - none reported in the ECO's global route
-     - 13 router markers after the sixth pass of the ECO route
+     - 0 after the first route round; 123 checker markers, then 27 router markers after the second round; not finished
      - 223 cells changed, against 1,421 in run 33
      - `partition ECO with per-corner shift repair <034_chan_eco_corners.rst>`_

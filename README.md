@@ -32,7 +32,9 @@ its shift repair read the SS budget at the fast corner, added 105 hold buffers t
 func setup 354.6 ps, and the ECO's global route failed with overflow (run 33's record).
 Commit 005fce9 repairs shift one corner a session with that corner's budget. Run 34
 applies that ECO stage to run 33's routed partition by hand, outside `make signoff`: it
-changes 223 cells where run 33's changed 1,421. One clean `make signoff` to SIGNOFF PASS
+changes 223 cells where run 33's changed 1,421, and its first route round reads 0
+violations, but the checker's markers sent it into further rounds that had not finished
+when it was stopped (27 router markers after the second). One clean `make signoff` to SIGNOFF PASS
 at both levels has still not been made, so the signed-off layouts and the figures below
 are those of runs 19 and 29, whose layouts came from ECOs guided by hand.
 
