@@ -16,9 +16,11 @@ snapshot ahead of the log records stamped at or after it.
 The first full pass is complete. Both levels were carried through scan, clock tree,
 routing, GDS and the whole `signoff run`, and then through timing ECOs on their routed
 databases: the partition in runs 15, 16, 18 and 19, the top in runs 17 and 20 to 29.
-Both levels are signed off on those layouts: the partition (`cre_chan`) by run 19 and
-the top (`cre_top`) by run 29, each SIGNOFF PASS, the top with 29 checks passing on the
-signed-off partition. Targets that `signoff` does not judge are measured by the
+Both levels reached SIGNOFF PASS on those layouts: the partition (`cre_chan`) in run 19
+and the top (`cre_top`) in run 29, the top with 29 checks passing on run 19's
+partition. Those layouts came from ECOs that name cells of one layout, and the design
+counts as signed off only once one `make signoff` from a clean checkout passes at both
+levels, which has not yet happened. Targets that `signoff` does not judge are measured by the
 project's own scripts (`make measure`), and two of them stay open at the top: the
 core_clk insertion delay within the top, and flat hold in shift mode. Each is in
 `signoff/pending` with its figure. The scan shift simulation passes through all 40
@@ -34,9 +36,8 @@ Commit 005fce9 repairs shift one corner a session with that corner's budget. Run
 applies that ECO stage to run 33's routed partition by hand, outside `make signoff`: it
 changes 223 cells where run 33's changed 1,421, and its first route round reads 0
 violations, but the checker's markers sent it into further rounds that had not finished
-when it was stopped (27 router markers after the second). One clean `make signoff` to SIGNOFF PASS
-at both levels has still not been made, so the signed-off layouts and the figures below
-are those of runs 19 and 29, whose layouts came from ECOs guided by hand.
+when it was stopped (27 router markers after the second). The figures below are
+therefore still those of runs 19 and 29.
 
 Figures come from the runs in `runs/runs.rst`: the partition's sign-off, bench, coverage,
 mutants and `make measure` figures from run 19 (the flow of commit b90534e; run 18's
