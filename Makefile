@@ -71,8 +71,14 @@ floorplan-check:
 	$(MAKE) -C flow check
 
 # full build and sign-off
+# the run takes the next number in runs/ and keeps it in the build, so that a resumed run
+# keeps its number after its record lands
+RUN_FILE = build/flow/run
+RUN ?= $(shell cat $(RUN_FILE) 2>/dev/null || ls runs | sed -n 's/^\([0-9][0-9]*\)_.*/\1/p' | sort -n | tail -1 | awk '{print $$1 + 1}')
 signoff:
-	$(if $(RUN),,$(error RUN must name the run, for its record and hand-off))
+	mkdir -p $(dir $(RUN_FILE))
+	echo $(RUN) > $(RUN_FILE)
+	@echo "run $(RUN)"
 	$(MAKE) -C flow -f Makefile -k -j3 signoff-stages RUN=$(RUN)
 
 # hand-off of run RUN

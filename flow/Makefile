@@ -197,17 +197,20 @@ keep_flow_results = cd $(1)/results && \
 # one repair session per mode in ECO_SDCS, then one route
 # buffer removal stays off so that the hold buffers of earlier ECOs survive
 eco_session = $(call openroad,$(ROOT)/flow/scripts/eco.tcl,$(1),ECO_PHASE=$(2) SKIP_BUFFER_REMOVAL=1 $(if $(ECO_HOLD_MARGIN),HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)) $(if $(ECO_REROUTE_FROM),ECO_REROUTE_FROM="$(abspath $(ECO_REROUTE_FROM))") $(if $(ECO_SETUP_MARGIN),SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)) $(if $(ECO_REMOVE_BUFFERS),ECO_REMOVE_BUFFERS="$(ECO_REMOVE_BUFFERS)") $(if $(ECO_PIN_REPEATERS),ECO_PIN_REPEATERS="$(ECO_PIN_REPEATERS)") $(if $(ECO_REPEATER_SPACING),ECO_REPEATER_SPACING=$(ECO_REPEATER_SPACING)) $(if $(ECO_MOVE_CELLS),ECO_MOVE_CELLS="$(ECO_MOVE_CELLS)") $(if $(ECO_UPPER_SLACK),ECO_UPPER_SLACK=$(ECO_UPPER_SLACK)) ECO_SKEW_SCHEDULE=$(ROOT)/flow/skew_schedule.csv ECO_INPUT=$(1)/results/6_final_pre_eco ECO_OUTPUT_DIR=$(1)/eco/results $(if $(3),CRE_SDC=$(abspath $(3))))
-# up to ECO_ROUNDS routes, each checked in a session of its own, because the router and
-# the checker keep their first reading of the design (DRT-0218)
-ECO_ROUNDS ?= 4
+# a first route, then at most two more on the markers that sign-off's routing check counts,
+# and the best round's database is kept, since a further round can make more markers than it
+# clears (run 34); each route runs in a session of its own, because the router keeps its
+# first reading of the design (DRT-0218)
+ECO_ROUNDS ?= 3
 eco_last_sdc = $(lastword $(filter-out -,$(ECO_SDCS)))
 eco_run = ($(foreach sdc,$(or $(ECO_SDCS),-),$(call eco_session,$(1),repair,$(filter-out -,$(sdc))) && ) \
 	$(call eco_session,$(1),route,$(eco_last_sdc)) && \
-	for round in $$(seq 2 $(ECO_ROUNDS)); do \
-	  ($(call eco_session,$(1),check,$(eco_last_sdc))) || exit 1; \
-	  [ -e $(1)/eco/results/eco_clean ] && break; \
+	for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	  bash $(ROOT)/flow/eco_check.sh $(1) $(2) $$round || exit 1; \
+	  [ -e $(1)/eco/results/eco_clean ] || [ -e $(1)/eco/results/eco_stop ] || [ $$round -eq $(ECO_ROUNDS) ] && break; \
 	  ($(call eco_session,$(1),route,$(eco_last_sdc))) || exit 1; \
 	done && \
+	cp $(1)/eco/results/eco_routed_$$(cut -d' ' -f1 $(1)/eco/results/eco_best.txt).odb $(1)/eco/results/eco_routed.odb && \
 	$(call eco_session,$(1),finish,$(eco_last_sdc)))
 take_eco_results = for suffix in $(FINAL_FILES); do cp $(1)/eco/results/6_final.$$suffix $(1)/results/; done
 
@@ -231,7 +234,7 @@ chan-eco:
 	$(call keep_flow_results,$(CHAN))
 	rm -rf $(CHAN)/eco
 	mkdir -p $(CHAN)/eco/logs
-	$(call eco_run,$(CHAN)) 2>&1 | tee $(CHAN)/eco/logs/eco.log
+	$(call eco_run,$(CHAN),cre_chan) 2>&1 | tee $(CHAN)/eco/logs/eco.log
 	$(call orfs,cre_chan,$(CHAN)/eco) do-gds
 	$(call take_eco_results,$(CHAN))
 	$(MAKE) -f $(ROOT)/flow/Makefile chan-abstract
@@ -252,7 +255,7 @@ top-eco:
 	$(call keep_flow_results,$(TOP))
 	rm -rf $(TOP)/eco
 	mkdir -p $(TOP)/eco/logs
-	$(call eco_run,$(TOP)) 2>&1 | tee $(TOP)/eco/logs/eco.log
+	$(call eco_run,$(TOP),cre_top) 2>&1 | tee $(TOP)/eco/logs/eco.log
 	$(call orfs,cre_top,$(TOP)/eco) do-gds
 	$(call take_eco_results,$(TOP))
 

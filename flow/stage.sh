@@ -43,11 +43,12 @@ else
   echo "stage $name: resuming on the same inputs"
 fi
 
+commit=$(git -C "$(dirname "$0")" rev-parse --short HEAD 2>/dev/null || echo unknown)
 start=$(date +%s)
 status=0
 "$@" || status=$?
 end=$(date +%s)
-echo "$name,$(date -u -d @"$start" +%FT%TZ),$((end - start)),$status" >> "$stamps/stages.csv"
+echo "$name,$(date -u -d @"$start" +%FT%TZ),$((end - start)),$status,$commit" >> "$stamps/stages.csv"
 if [ $status -ne 0 ]; then
   echo "stage $name: failed with status $status after $((end - start)) s" >&2
   exit $status

@@ -6,16 +6,25 @@ STAMPS = $(BUILD)/stages
 CHAN_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,abstract.tcl cell_counts.py chan_floorplan.tcl \
 	chan_pdn.tcl chan_pins.tcl global_connect.tcl grt_layers.tcl mode_hold.tcl post_cts.tcl rc.tcl \
 	scan_stitch.tcl scan_swap.tcl)
-ECO_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,eco.tcl eco_skew.tcl)
+ECO_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,eco.tcl eco_skew.tcl) $(ROOT)/flow/eco_check.sh $(ROOT)/flow/skew_schedule.csv
 CHAN_INPUTS = $(ROOT)/rtl/common $(ROOT)/rtl/chan $(ROOT)/constraints/cre_chan.func.sdc \
 	$(ROOT)/constraints/cre_chan.shift.sdc $(ROOT)/flow/cre_chan $(CHAN_SCRIPTS) $(ROOT)/flow/Makefile
+# the top lists the scripts that its stages read, so that an ECO script change keeps it built
+TOP_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,cell_counts.py clock_groups.tcl clock_report.tcl \
+	gate_split.tcl global_connect.tcl grt_layers.tcl grt_restore.tcl mode_hold.tcl partition_balance.tcl \
+	partition_feed.tcl post_cts.tcl rc.tcl report_timing.tcl scan_stitch.tcl scan_swap.tcl \
+	skew_schedule.tcl top_drain_region.tcl top_drain_release.tcl top_floorplan.tcl top_keepouts.tcl \
+	top_macros.tcl top_pdn.tcl top_pins.tcl top_post_cts.tcl top_pre_cts.tcl top_trunk.tcl \
+	top_trunk_balance.tcl)
 TOP_INPUTS = $(ROOT)/rtl/common $(ROOT)/rtl/top $(ROOT)/constraints/cre_top.func.sdc \
-	$(ROOT)/constraints/cre_top.shift.sdc $(ROOT)/flow/cre_top $(ROOT)/flow/scripts $(ROOT)/flow/Makefile \
+	$(ROOT)/constraints/cre_top.shift.sdc $(ROOT)/flow/cre_top $(TOP_SCRIPTS) $(ROOT)/flow/Makefile \
 	$(ROOT)/flow/skew_schedule.csv
 CHAN_ECO_SDCS = $(addprefix $(ROOT)/constraints/,cre_chan.shift.sdc:SS cre_chan.shift.sdc:FF cre_chan.func.sdc cre_chan.shift.sdc:SS cre_chan.shift.sdc:FF)
 TOP_ECO_SDCS = $(ROOT)/constraints/cre_top.func.sdc $(ROOT)/constraints/cre_top.shift.sdc
 
 # build stages, with fixed thread counts so that a run repeats
+# stages that run side by side add up to 15 threads at most: chan-route and top-build,
+# chan-eco and top-route, top-eco and chan-signoff, top-signoff with chan-signoff and checks
 .PHONY: all-levels stage-chan-build stage-chan-route stage-chan-eco stage-top-build stage-top-route stage-top-eco
 all-levels: stage-chan-eco stage-top-eco
 
@@ -28,7 +37,7 @@ stage-chan-route: stage-chan-build
 
 stage-chan-eco: stage-chan-route
 	$(STAGE) chan-eco --clean $(CHAN)/eco $(STAMPS)/chan-route.done $(CHAN_INPUTS) $(ECO_SCRIPTS) -- \
-	  $(sub) chan-eco NUM_CORES=6 ECO_SDCS="$(CHAN_ECO_SDCS)"
+	  $(sub) chan-eco NUM_CORES=5 ECO_SDCS="$(CHAN_ECO_SDCS)"
 
 stage-top-build: stage-chan-build
 	$(STAGE) top-build --clean $(TOP) $(STAMPS)/chan-build.done $(TOP_INPUTS) -- \
@@ -36,11 +45,11 @@ stage-top-build: stage-chan-build
 
 stage-top-route: stage-top-build stage-chan-route
 	$(STAGE) top-route $(STAMPS)/top-build.done $(STAMPS)/chan-route.done $(TOP_INPUTS) -- \
-	  $(sub) top-route-steps NUM_CORES=12 CHAN_VIEWS=$(CHAN_ROUTE_VIEWS)
+	  $(sub) top-route-steps NUM_CORES=10 CHAN_VIEWS=$(CHAN_ROUTE_VIEWS)
 
 stage-top-eco: stage-top-route stage-chan-eco
-	$(STAGE) top-eco --clean $(TOP)/eco $(STAMPS)/top-route.done $(STAMPS)/chan-eco.done $(TOP_INPUTS) -- \
-	  $(sub) top-eco NUM_CORES=12 ECO_HOLD_MARGIN=10 ECO_SDCS="$(TOP_ECO_SDCS)"
+	$(STAGE) top-eco --clean $(TOP)/eco $(STAMPS)/top-route.done $(STAMPS)/chan-eco.done $(TOP_INPUTS) $(ECO_SCRIPTS) -- \
+	  $(sub) top-eco NUM_CORES=11 ECO_HOLD_MARGIN=10 ECO_SDCS="$(TOP_ECO_SDCS)"
 
 # sign-off and project checks
 SIGNOFF_INPUTS = $(ROOT)/signoff $(ROOT)/designs $(ROOT)/rtl $(ROOT)/tb $(ROOT)/tests $(ROOT)/constraints
@@ -50,7 +59,7 @@ signoff-stages: stage-handoff
 # hand-off after sign-off and checks
 stage-handoff: stage-chan-signoff stage-top-signoff stage-checks
 	$(STAGE) handoff $(STAMPS)/chan-signoff.done $(STAMPS)/top-signoff.done $(STAMPS)/checks.done -- \
-	  $(sub) handoff RUN=$(RUN)
+	  $(sub) handoff RUN=$(RUN) NUM_CORES=8
 
 stage-chan-signoff: stage-chan-eco
 	$(STAGE) chan-signoff $(STAMPS)/chan-eco.done $(SIGNOFF_INPUTS) -- \
@@ -62,4 +71,4 @@ stage-top-signoff: stage-top-eco
 
 stage-checks: stage-top-eco
 	$(STAGE) checks $(STAMPS)/top-eco.done $(STAMPS)/chan-eco.done $(ROOT)/tests $(ROOT)/flow/measure $(ROOT)/flow/skew_schedule.csv -- \
-	  bash -c "cd $(ROOT) && failed=0; for check in scan fourstate measure; do $(MAKE) \$$check || failed=1; done; exit \$$failed"
+	  bash -c "cd $(ROOT) && failed=0; for check in scan fourstate measure; do $(MAKE) \$$check MEASURE_THREADS=2 || failed=1; done; exit \$$failed"

@@ -15,7 +15,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT_DIR)
 set phase $::env(ECO_PHASE)
-if {$phase ni {repair route check finish}} { utl::error FLW 943 "ECO_PHASE is $phase, not repair, route, check or finish" }
+if {$phase ni {repair route finish}} { utl::error FLW 943 "ECO_PHASE is $phase, not repair, route or finish" }
 foreach suffix {odb spef} {
   if {![file exists $input.$suffix]} { utl::error FLW 940 "ECO input $input.$suffix does not exist" }
 }
@@ -576,12 +576,12 @@ if {$phase eq "repair"} {
   exit
 }
 
-# route in rounds, each checked in full afterwards, since the router misses some rules
-# against the wires that it holds
+# route in rounds, each checked afterwards by sign-off's routing check (flow/eco_check.sh),
+# since the router misses some rules against the wires that it holds
 set routed $output/eco_routed.odb
 set rerouted_file $output/eco_rerouted.txt
 set clean_file $output/eco_clean
-set markers_file $output/eco_markers.txt
+set violations_file $output/eco_violations.txt
 
 set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
@@ -600,37 +600,33 @@ proc find_net {name} {
   return "NULL"
 }
 
-# markers on nets the ECO routed
-proc check_markers {report} {
-  global rerouted_file
-  # before any ECO route, every marker counts
-  set rerouted {}
-  set all [expr {![file exists $rerouted_file]}]
-  if {!$all} {
-    set file [open $rerouted_file]
-    foreach name [split [read $file] \n] { if {$name ne ""} { dict set rerouted [string map {\\ {}} $name] 1 } }
-    close $file
-  }
-  drt::check_drc -output_file $report -marker_name eco
-  set markers {}
-  set file [open $report]
-  set type ""
-  while {[gets $file line] >= 0} {
-    if {[regexp {^violation type: (.*)$} $line -> type]} continue
-    if {![regexp {^\s*srcs: (.*)$} $line -> sources]} continue
-    set nets {}
-    set ours 0
-    foreach source [split [string trim $sources] " "] {
-      if {![string match net:* $source]} continue
-      set net [find_net [string range $source 4 end]]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      lappend nets [$net getName]
-      if {[dict exists $rerouted [string map {\\ {}} [$net getName]]]} { set ours 1 }
+# nets named in a routing check's violations, in its format "RULE: A and B at X Y um"
+# or one name a line; returns the nets and those in shorts
+proc marker_nets {from} {
+  if {![file exists $from]} { utl::error FLW 957 "no list of markers $from" }
+  set named {}
+  set shorted {}
+  set file [open $from]
+  foreach line [split [read $file] \n] {
+    set line [string trim $line]
+    if {$line eq ""} continue
+    if {[regexp {^([^:]+): (\S+) and (\S+) at \S+ \S+ um$} $line -> rule a b]} {
+      set names [list $a $b]
+      if {[string match Short/* $rule]} { lappend shorted $a $b }
+    } elseif {[regexp {^\S+$} $line]} {
+      set names [list $line]
+    } else {
+      utl::error FLW 958 "$from: cannot read the line '$line'"
     }
-    if {$ours || ($all && [llength $nets])} { lappend markers [list $type $nets] }
+    foreach name $names {
+      set net [find_net $name]
+      # a marker may name an instance's obstruction or a supply
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set named [$net getName] 1
+    }
   }
   close $file
-  return $markers
+  return [list [dict keys $named] $shorted]
 }
 
 # shorted nets are routed again without their non-default rule, which kept one clock net
@@ -651,30 +647,6 @@ proc record_shorted {output names} {
   set out [open $file w]
   puts -nonewline $out [join [dict keys $known] \n]
   close $out
-}
-
-if {$phase eq "check"} {
-  if {![file exists $routed]} { utl::error FLW 946 "no routed database $routed: run the route first" }
-  read_db $routed
-  set round [expr {[llength [glob -nocomplain $output/eco_check_*.rpt]] + 1}]
-  set markers [check_markers $output/eco_check_$round.rpt]
-  set nets {}
-  foreach marker $markers {
-    lassign $marker type names
-    foreach name $names { dict set nets $name 1 }
-  }
-  set shorted {}
-  foreach marker $markers {
-    lassign $marker type names
-    if {$type eq "Short"} { lappend shorted {*}$names }
-  }
-  record_shorted $output $shorted
-  utl::report "eco check $round: [llength $markers] markers touch nets that the ECO routed, on [dict size $nets] nets"
-  set file [open $markers_file w]
-  puts -nonewline $file [join [dict keys $nets] \n]
-  close $file
-  if {![llength $markers]} { close [open $clean_file w] }
-  exit
 }
 
 if {$phase eq "route"} {
@@ -744,43 +716,26 @@ if {$phase eq "route"} {
     set shorted {}
     if {[info exists ::env(ECO_REROUTE_FROM)]} {
       foreach from $::env(ECO_REROUTE_FROM) {
-        if {![file exists $from]} { utl::error FLW 957 "ECO_REROUTE_FROM names $from, which does not exist" }
-        set file [open $from]
-        foreach line [split [read $file] \n] {
-          set line [string trim $line]
-          if {$line eq ""} continue
-          if {[regexp {^([^:]+): (\S+) and (\S+) at \S+ \S+ um$} $line -> rule a b]} {
-            set names [list $a $b]
-            if {[string match Short/* $rule]} { lappend shorted $a $b }
-          } elseif {[regexp {^\S+$} $line]} {
-            set names [list $line]
-          } else {
-            utl::error FLW 958 "$from: cannot read the line '$line'"
-          }
-          foreach name $names {
-            set net [find_net $name]
-            # a marker may name an instance's obstruction or a supply
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-            if {![dict exists $touched [$net getName]]} { dict set named [$net getName] 1 }
-          }
+        lassign [marker_nets $from] names shorts
+        lappend shorted {*}$shorts
+        foreach name $names {
+          if {![dict exists $touched $name]} { dict set named $name 1 }
         }
-        close $file
       }
     }
     record_shorted $output $shorted
     set reroute [concat [dict keys $touched] [dict keys $nearby] [dict keys $named]]
     utl::report "eco: [llength $changed] cells new, resized or moved, [dict size $touched] nets changed, [dict size $nearby] nets over or beside them, [dict size $named] nets named by earlier markers"
   } else {
-    if {![file exists $markers_file]} { utl::error FLW 948 "no check of the last route: $markers_file" }
+    # a later round routes again only the nets of the markers that sign-off's routing check
+    # counted on the last round (flow/eco_check.sh)
     read_db $routed
     set block [ord::get_db_block]
     source $::env(LAYER_PARASITICS_FILE)
     remove_fillers
-    set round [expr {[llength [glob -nocomplain $output/eco_check_*.rpt]] + 1}]
-    set file [open $markers_file]
-    set reroute [lsearch -all -inline -not [split [read $file] \n] {}]
-    close $file
-    file delete $markers_file
+    set round [expr {[llength [glob -nocomplain $output/eco_routed_*.odb]] + 1}]
+    lassign [marker_nets $violations_file] reroute shorted
+    record_shorted $output $shorted
     utl::report "eco round $round: [llength $reroute] nets to route again"
   }
 
@@ -881,10 +836,12 @@ read_db $routed
 set block [ord::get_db_block]
 source $::env(LAYER_PARASITICS_FILE)
 remove_fillers
-if {![file exists $clean_file]} {
-  set markers [check_markers $output/eco_check_final.rpt]
-  if {[llength $markers]} { utl::warn FLW 947 "[llength $markers] markers touch nets that the ECO routed, in $output/eco_check_final.rpt" }
-}
+if {![file exists $output/eco_best.txt]} { utl::error FLW 947 "no routing check of the ECO's rounds: $output/eco_best.txt" }
+set file [open $output/eco_best.txt]
+lassign [read $file] best count
+close $file
+utl::report "eco: round $best kept, with $count markers counted by the routing check"
+if {$count > 0} { utl::warn FLW 949 "the ECO's best round leaves $count markers" }
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)

@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# usage: flow/eco_check.sh LEVEL_DIR LEVEL ROUND
+set -euo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+dir=$1
+level=$2
+round=$3
+results=$dir/eco/results
+out=$dir/eco/check_$round
+
+# the round's database, kept for the choice of the best round
+cp "$results/eco_routed.odb" "$results/eco_routed_$round.odb"
+cp "$results/eco_routed.odb" "$dir/results/eco_check.odb"
+
+# sign-off's own routing check, which leaves out the checker's false markers at its tile edges
+status=0
+(cd "$root" && signoff run "signoff/$level.toml" --only routing -D stage=eco_check --out "$out") || status=$?
+rm -f "$dir/results/eco_check.odb"
+if [ ! -e "$out/report.json" ]; then
+  echo "eco check $round: the routing check wrote no report (status $status)" >&2
+  exit 1
+fi
+routing=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["routing"]["status"])' "$out/report.json")
+case "$status:$routing" in
+  0:pass) count=0; : > "$results/eco_violations.txt" ;;
+  1:fail)
+    if [ ! -e "$out/routing/violations.txt" ]; then
+      echo "eco check $round: the routing check failed without markers: see $out/report.json" >&2
+      exit 1
+    fi
+    cp "$out/routing/violations.txt" "$results/eco_violations.txt"
+    count=$(grep -c . "$results/eco_violations.txt" || true)
+    # opens, shorts by trace or wires outside the die are no markers to route again
+    others=$(python3 -c 'import json, sys; print(sum(1 for item in json.load(open(sys.argv[1]))["checks"]["routing"]["items"] if item["status"] != "pass" and not item["name"].startswith("rules/")))' "$out/report.json")
+    if [ "$others" -ne 0 ]; then
+      echo "eco check $round: $others routing items other than markers fail: see $out/report.json" >&2
+      exit 1
+    fi
+    ;;
+  *)
+    echo "eco check $round: the routing check ended with status $status and verdict '$routing'" >&2
+    exit 1
+    ;;
+esac
+echo "$round $count" >> "$results/eco_counts.txt"
+echo "eco check $round: $count markers counted by the routing check"
+
+# best round so far, the earliest of equal counts
+best=$(sort -k2,2n -k1,1n "$results/eco_counts.txt" | head -1)
+echo "$best" > "$results/eco_best.txt"
+if [ "$count" -eq 0 ]; then
+  : > "$results/eco_clean"
+elif [ "$round" -gt 1 ] && [ "${best%% *}" != "$round" ]; then
+  echo "eco check $round: no better than round ${best%% *} (${best##* } markers): no further round"
+  : > "$results/eco_stop"
+fi
