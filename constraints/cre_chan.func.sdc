@@ -1,14 +1,16 @@
 # times in ps, capacitances in fF
 
-# clocks
+# clock definitions
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
+# quadrant clock
 create_clock -name ech_clk -period 1250 [get_ports ech_clk]
 set_clock_uncertainty -setup 40 [get_clocks ech_clk]
 set_clock_uncertainty -hold 8 [get_clocks ech_clk]
 
+# ring clock
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
@@ -27,9 +29,11 @@ if {![info exists ::cre_abstract] || !$::cre_abstract} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {q_chain* q_beat* c_rdy c_snap_rptr* c_log_rptr* ring_i_* scan_en scan_in*}]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_rst_n ech_rst_n ring_rst_n}]
 }
+# output loads
 set_load 4 [get_ports {q_snap_req scan_out*}]
 set_load 10 [get_ports {c_data* c_kind* c_epoch* c_eos c_vld ring_o_*}]
 
+# clock arrival helpers
 source /opt/signoff/sdc.tcl
 
 # mean clock arrivals, read once since each call walks every register
@@ -78,14 +82,17 @@ if {[info exists ::env(CRE_FLOW)]} {
 # scan chains by clock
 set ech_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set ech_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+# ech chains
 set_input_delay {*}$outside(ech_clk) -max 500 $ech_scan_in
 set_input_delay {*}$outside(ech_clk) -min 0 $ech_scan_in
 set_output_delay {*}$outside(ech_clk) -max 500 $ech_scan_out
 set_output_delay {*}$outside(ech_clk) -min 0 $ech_scan_out
+# core_clk chain
 set_input_delay {*}$outside(core_clk) -max 500 [get_ports {scan_in[6]}]
 set_input_delay {*}$outside(core_clk) -min 0 [get_ports {scan_in[6]}]
 set_output_delay {*}$outside(core_clk) -max 500 [get_ports {scan_out[6]}]
 set_output_delay {*}$outside(core_clk) -min 0 [get_ports {scan_out[6]}]
+# ring_clk chain
 set_input_delay {*}$outside(ring_clk) -max 4000 [get_ports {scan_in[7]}]
 set_input_delay {*}$outside(ring_clk) -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$outside(ring_clk) -max 4000 [get_ports {scan_out[7]}]

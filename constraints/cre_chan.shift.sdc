@@ -5,15 +5,18 @@
 # the latencies are the later arrivals through the top's trees, which its flat timing checks
 array set core_lateness {SS 260 TT 210 FF 170}
 array set ring_lateness {SS 370 TT 290 FF 230}
+# corner from the environment
 set corner SS
 foreach name {SIGNOFF_CORNER CRE_CORNER} {
   if {[info exists ::env($name)]} { set corner $::env($name) }
 }
+# clock definitions
 create_clock -name scan_clk -period 10000 [get_ports ech_clk]
 create_clock -name scan_clk_core -period 10000 [get_ports core_clk]
 create_clock -name scan_clk_ring -period 10000 [get_ports ring_clk]
 set_clock_latency -source $core_lateness($corner) [get_clocks scan_clk_core]
 set_clock_latency -source $ring_lateness($corner) [get_clocks scan_clk_ring]
+# scan uncertainty
 set_clock_uncertainty -setup 300 [get_clocks scan_clk*]
 set_clock_uncertainty -hold 8 [get_clocks scan_clk*]
 
@@ -36,9 +39,11 @@ if {![info exists ::cre_abstract] || !$::cre_abstract} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {q_chain* q_beat* c_rdy c_snap_rptr* c_log_rptr* ring_i_* scan_in*}]
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_rst_n ech_rst_n ring_rst_n}]
 }
+# output loads
 set_load 4 [get_ports {q_snap_req scan_out*}]
 set_load 10 [get_ports {c_data* c_kind* c_epoch* c_eos c_vld ring_o_*}]
 
+# clock arrival helpers
 source /opt/signoff/sdc.tcl
 
 # mean clock arrivals, read once since each call walks every register
@@ -50,6 +55,7 @@ foreach clock {scan_clk scan_clk_core scan_clk_ring} {
 set quadrant_side [get_ports {q_chain* q_beat* q_snap_req scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set core_side [get_ports {c_* scan_in[6] scan_out[6]}]
 set ring_side [get_ports {ring_i_* ring_o_* scan_in[7] scan_out[7]}]
+# delays per side
 foreach {clock ports} [list scan_clk $quadrant_side scan_clk_core $core_side scan_clk_ring $ring_side] {
   set inputs [get_ports $ports -filter "direction == input"]
   set outputs [get_ports $ports -filter "direction == output"]

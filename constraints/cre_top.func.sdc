@@ -1,16 +1,18 @@
 # times in ps, capacitances in fF
 
-# clocks
+# clock definitions
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
+# quadrant clocks
 foreach quadrant {0 1 2 3} {
   create_clock -name ech_clk_$quadrant -period 1250 [get_ports ech_clk_$quadrant]
   set_clock_uncertainty -setup 40 [get_clocks ech_clk_$quadrant]
   set_clock_uncertainty -hold 8 [get_clocks ech_clk_$quadrant]
 }
 
+# ring clock
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
@@ -28,8 +30,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk ring_clk ech_clk_*}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {ch*_chain* ch*_beat* drn_ready ring_i_* scan_en scan_in*}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_rst_n ring_rst_n ech_rst_n_*}]
+# output loads
 set_load 10 [get_ports {ch*_snap_req drn_data* drn_chan* drn_kind drn_valid ring_o_* scan_out*}]
 
+# clock arrival helpers
 source /opt/signoff/sdc.tcl
 
 # mean clock arrivals, read once since each call walks every register
@@ -50,6 +54,7 @@ foreach quadrant {0 1 2 3} {
 set drain_outputs [get_ports {drn_data* drn_chan* drn_kind drn_valid}]
 set_output_delay {*}$outside(core_clk) -max 550 $drain_outputs
 set_output_delay {*}$outside(core_clk) -min 0 $drain_outputs
+# ready from the fabric
 set_input_delay {*}$outside(core_clk) -max 500 [get_ports drn_ready]
 set_input_delay {*}$outside(core_clk) -min 0 [get_ports drn_ready]
 
@@ -87,6 +92,7 @@ set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk
 foreach quadrant {0 1 2 3} {
   lappend chain_clocks {*}[lrepeat 6 ech_clk_$quadrant] core_clk ring_clk
 }
+# per-chain port delays
 for {set chain 0} {$chain < 40} {incr chain} {
   set clock [lindex $chain_clocks $chain]
   set budget [expr {$clock eq "ring_clk" ? 4000 : 500}]

@@ -26,8 +26,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {core_clk ring_clk ech_clk_*}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {ch*_chain* ch*_beat* drn_ready ring_i_* scan_in*}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_rst_n ring_rst_n ech_rst_n_*}]
+# output loads
 set_load 10 [get_ports {ch*_snap_req drn_data* drn_chan* drn_kind drn_valid ring_o_* scan_out*}]
 
+# clock arrival helpers
 source /opt/signoff/sdc.tcl
 
 # mean clock arrivals, read once since each call walks every register

@@ -1,6 +1,7 @@
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
+# flow home and build
 FLOW_HOME ?= /opt/orfs/flow
 BUILD ?= $(ROOT)/build/flow
 NUM_CORES ?= 6
@@ -22,13 +23,16 @@ orfs = $(MAKE) -j1 -C $(FLOW_HOME) \
 	$(if $(FIFO_DEPTH),FIFO_DEPTH=$(FIFO_DEPTH)) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
+# openroad in a stage's environment
 openroad = cd $(FLOW_HOME) && . $(2)/objects/vars.sh && \
 	$(3) openroad -threads $(NUM_CORES) -no_init -no_splash -exit $(1)
 
+# build folders
 CHAN = $(BUILD)/cre_chan
 CI = $(BUILD)/ci/cre_chan
 TOP = $(BUILD)/cre_top
 
+# partition stages
 .PHONY: chan-synth chan-floorplan chan-gp chan-place chan-cts chan-shift-hold chan-grt chan-final chan-report chan-check chan-early chan-abstract chan-image chan-clean
 chan-synth:
 	$(call orfs,cre_chan,$(CHAN)) synth
@@ -40,6 +44,7 @@ chan-floorplan:
 chan-gp:
 	$(call orfs,cre_chan,$(CHAN)) $(CHAN)/results/3_3_place_gp.odb
 
+# placement and report
 chan-place:
 	$(call orfs,cre_chan,$(CHAN)) place
 	$(MAKE) -f $(ROOT)/flow/Makefile chan-report
@@ -53,6 +58,7 @@ chan-cts:
 mode_hold = $(foreach corner,slow:SS:4_1_cts fast:FF:4_cts,\
 	$(call openroad,$(ROOT)/flow/scripts/mode_hold.tcl,$(1),MODE_SDC=$(2) MODE_INPUT=$(word 3,$(subst :, ,$(corner))).odb CORNERS=$(word 1,$(subst :, ,$(corner))) CRE_CORNER=$(word 2,$(subst :, ,$(corner)))) 2>&1 | tee $(1)/logs/4_2_shift_hold_$(word 2,$(subst :, ,$(corner))).log && ) true
 
+# shift hold repair
 chan-shift-hold:
 	$(call orfs,cre_chan,$(CHAN)) vars
 	$(call mode_hold,$(CHAN),$(ROOT)/constraints/cre_chan.shift.sdc)
@@ -63,24 +69,29 @@ chan-grt:
 chan-final:
 	$(call orfs,cre_chan,$(CHAN)) finish
 
+# placement timing summary
 chan-report:
 	$(call orfs,cre_chan,$(CHAN)) vars
 	mkdir -p $(ROOT)/runs/reports
 	$(call openroad,$(ROOT)/flow/scripts/report_timing.tcl,$(CHAN),SUMMARY_FILE=$(ROOT)/runs/reports/cre_chan_place.txt) | tee $(CHAN)/reports/place_timing.txt
 
+# floorplan and scan checks
 chan-check:
 	$(call orfs,cre_chan,$(CHAN)) vars
 	$(call openroad,$(ROOT)/flow/check_floorplan.tcl,$(CHAN))
 
+# early sign-off on placement
 chan-early:
 	cd $(ROOT) && signoff run signoff/cre_chan.toml --early $(CHAN)/results/3_place.odb
 
+# abstract source and folder
 CHAN_ABSTRACT_SOURCE ?= 6_final
 CHAN_VIEWS_DIR ?= $(CHAN)/results
 
 # LEF and Liberty views
 views = $(foreach corner,slow fast typical,\
 	$(call openroad,$(ROOT)/flow/scripts/abstract.tcl,$(1),ABSTRACT_SOURCE=$(2) ABSTRACT_DIR=$(3) ABSTRACT_CORNER=$(corner)) && ) true
+# partition views
 chan-abstract:
 	$(call orfs,cre_chan,$(CHAN)) vars
 	mkdir -p $(CHAN_VIEWS_DIR)
@@ -90,6 +101,7 @@ chan-abstract:
 image = cd $(BUILD) && QT_QPA_PLATFORM=offscreen IMAGE_ODB=$(1) IMAGE_PNG=$(2) IMAGE_WIDTH=$(3) \
 	openroad -threads $(NUM_CORES) -no_init -no_splash -exit $(ROOT)/flow/scripts/place_image.tcl
 
+# placed layout picture
 chan-image:
 	mkdir -p $(ROOT)/doc/img
 	$(call image,$(CHAN)/results/3_place.odb,$(ROOT)/doc/img/cre_chan_place.png,800)
@@ -116,6 +128,7 @@ early-chan:
 # top early checks
 CI_TOP = $(BUILD)/ci/cre_top
 
+# top views and synthesis
 early-top:
 	$(call orfs,cre_chan,$(CI)) vars
 	$(call views,$(CI),3_3_place_gp,$(CI)/results)
@@ -123,6 +136,7 @@ early-top:
 	$(call orfs,cre_top,$(CI_TOP)) CHAN_VIEWS=$(CI)/results synth
 	cd $(ROOT) && signoff run signoff/cre_top.toml --early $(CI_TOP)/results/1_2_yosys.v -D chan_views=$(CI)/results
 
+# floorplan check in CI
 check:
 	$(call orfs,cre_chan,$(CI)) vars
 	$(call openroad,$(ROOT)/flow/check_floorplan.tcl,$(CI),CHECK_ODB=3_3_place_gp.odb)
@@ -136,6 +150,7 @@ top-synth:
 top-floorplan:
 	$(call orfs,cre_top,$(TOP)) floorplan
 
+# placement and report
 top-place:
 	$(call orfs,cre_top,$(TOP)) place
 	$(MAKE) -f $(ROOT)/flow/Makefile top-report
@@ -143,6 +158,7 @@ top-place:
 top-cts:
 	$(call orfs,cre_top,$(TOP)) cts
 
+# shift hold repair
 top-shift-hold:
 	$(call orfs,cre_top,$(TOP)) vars
 	$(call mode_hold,$(TOP),$(ROOT)/constraints/cre_top.shift.sdc)
@@ -160,15 +176,18 @@ chan-steps:
 top-steps:
 	$(call orfs,cre_top,$(TOP)) $(STEPS)
 
+# placement timing summary
 top-report:
 	$(call orfs,cre_top,$(TOP)) vars
 	mkdir -p $(ROOT)/runs/reports
 	$(call openroad,$(ROOT)/flow/scripts/report_timing.tcl,$(TOP),SUMMARY_FILE=$(ROOT)/runs/reports/cre_top_place.txt) | tee $(TOP)/reports/place_timing.txt
 
+# floorplan and scan checks
 top-check:
 	$(call orfs,cre_top,$(TOP)) vars
 	$(call openroad,$(ROOT)/flow/check_floorplan.tcl,$(TOP))
 
+# early sign-off on placement
 top-early:
 	cd $(ROOT) && signoff run signoff/cre_top.toml --early $(TOP)/results/3_place.odb
 
@@ -183,6 +202,7 @@ final-images:
 	$(call image,$(CHAN)/results/6_final.odb,$(ROOT)/doc/img/cre_chan_final.png,800)
 	$(call image,$(TOP)/results/6_final.odb,$(ROOT)/doc/img/cre_top_final.png,1600)
 
+# placed layout picture
 top-image:
 	mkdir -p $(ROOT)/doc/img
 	$(call image,$(TOP)/results/3_place.odb,$(ROOT)/doc/img/cre_top_place.png,1600)
@@ -212,6 +232,7 @@ eco_run = ($(foreach sdc,$(or $(ECO_SDCS),-),$(call eco_session,$(1),repair,$(fi
 	done && \
 	cp $(1)/eco/results/eco_routed_$$(cut -d' ' -f1 $(1)/eco/results/eco_best.txt).odb $(1)/eco/results/eco_routed.odb && \
 	$(call eco_session,$(1),finish,$(eco_last_sdc)))
+# ECO results into place
 take_eco_results = for suffix in $(FINAL_FILES); do cp $(1)/eco/results/6_final.$$suffix $(1)/results/; done
 
 # core_clk tree what-if
@@ -228,6 +249,7 @@ top-tree-trial:
 	$(call orfs,cre_top,$(TOP)) vars
 	$(call openroad,$(ROOT)/flow/scripts/tree_trial.tcl,$(TOP),TREE_KIND=$(TREE_KIND)) 2>&1 | tee $(TOP)/reports/tree_trial_$(TREE_KIND).txt
 
+# timing ECO targets
 .PHONY: chan-eco chan-eco-vt top-eco
 chan-eco:
 	$(call orfs,cre_chan,$(CHAN)) vars
@@ -250,6 +272,7 @@ chan-eco-vt:
 	$(call take_eco_results,$(CHAN))
 	$(MAKE) -f $(ROOT)/flow/Makefile chan-abstract
 
+# top timing ECO
 top-eco:
 	$(call orfs,cre_top,$(TOP)) vars
 	$(call keep_flow_results,$(TOP))
@@ -270,11 +293,13 @@ chan-place-steps:
 	$(call orfs,cre_chan,$(CHAN)) $(CHAN)/results/5_1_grt.odb
 	$(sub) chan-abstract CHAN_ABSTRACT_SOURCE=5_1_grt CHAN_VIEWS_DIR=$(CHAN_GRT_VIEWS)
 
+# partition route and views
 chan-route-steps:
 	$(call orfs,cre_chan,$(CHAN)) finish
 	$(sub) chan-abstract CHAN_ABSTRACT_SOURCE=6_final CHAN_VIEWS_DIR=$(CHAN_ROUTE_VIEWS)
 	cp $(CHAN)/results/6_final.gds $(CHAN_ROUTE_VIEWS)/
 
+# top placement stages
 top-place-steps:
 	$(call orfs,cre_top,$(TOP)) cts
 	$(sub) top-shift-hold
@@ -289,10 +314,12 @@ top-route-steps:
 	  rm -rf $(TOP) && $(sub) top-build-steps; \
 	fi
 
+# top rebuild on routed views
 top-build-steps:
 	$(call orfs,cre_top,$(TOP)) cts
 	$(sub) top-shift-hold
 	$(call orfs,cre_top,$(TOP)) finish
 
+# stages and hand-off
 include $(ROOT)/flow/stages.mk
 include $(ROOT)/flow/handoff.mk

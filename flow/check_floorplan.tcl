@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+# database and constraints
 set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "3_place.odb"}]
 set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $::env(SDC_FILE)}]
 source_env_var_if_exists PLATFORM_TCL
@@ -6,6 +7,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db [file join $::env(RESULTS_DIR) $odb]
 read_sdc $sdc
 
+# failure reporting
 set failures 0
 proc fail {message} {
   global failures
@@ -13,6 +15,7 @@ proc fail {message} {
   incr failures
 }
 
+# block units
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {double($value) / $::dbu}] }
@@ -77,6 +80,7 @@ if {$::env(DESIGN_NAME) eq "cre_chan"} {
       }
       continue
     }
+    # planned side and layer
     if {[regexp {^(q_|ech_clk$|ech_rst_n$)} $name]} {
       set side north
       set layer M5
@@ -84,6 +88,7 @@ if {$::env(DESIGN_NAME) eq "cre_chan"} {
       set side east
       set layer M4
     }
+    # one pin on its side
     if {[llength $pins] != 1} { fail "port $name has [llength $pins] pins" ; continue }
     set box [lindex [[lindex $pins 0] getBoxes] 0]
     set found [[$box getTechLayer] getName]
@@ -95,15 +100,18 @@ if {$::env(DESIGN_NAME) eq "cre_chan"} {
   # outline and channels
   set die [$block getDieArea]
   set core [$block getCoreArea]
+  # partition boxes
   set boxes {}
   foreach name {u_ch0 u_ch1 u_ch2 u_ch3} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} { fail "no partition $name" ; continue }
     dict set boxes $name [$inst getBBox]
   }
+  # aspect ratio
   set aspect [expr {double([$die dx]) / [$die dy]}]
   puts [format "outline %.3f x %.3f um, %.3f:1" [um [$die dx]] [um [$die dy]] $aspect]
   if {abs($aspect / 6.0 - 1.0) > 0.01} { fail [format "aspect ratio %.3f:1, planned 6:1 within 1%%" $aspect] }
+  # partition insets
   foreach {name edges} {u_ch0 {left top} u_ch1 {right top} u_ch2 {left bottom} u_ch3 {right bottom}} {
     set box [dict get $boxes $name]
     foreach edge $edges {
@@ -114,6 +122,7 @@ if {$::env(DESIGN_NAME) eq "cre_chan"} {
       if {$gap < 1.0 || $gap > 1.2} { fail [format "%s stands %.3f um inside the %s edge, planned 1.0 to 1.2 um" $name $gap $edge] }
     }
   }
+  # column channels
   foreach {upper lower} {u_ch0 u_ch2 u_ch1 u_ch3} {
     set channel [um [expr {[[dict get $boxes $upper] yMin] - [[dict get $boxes $lower] yMax]}]]
     puts [format "channel between %s and %s: %.3f um" $upper $lower $channel]
@@ -125,6 +134,7 @@ if {$::env(DESIGN_NAME) eq "cre_chan"} {
     set found [[$block findInst $name] getOrient]
     if {$found ne $orient} { fail "$name is $found, planned $orient" }
   }
+  # bank orientation
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![string match fakeram* [$master getName]]} continue
@@ -179,6 +189,7 @@ if {$::env(DESIGN_NAME) eq "cre_chan"} {
 # routing layers
 set top_layer [expr {$::env(DESIGN_NAME) eq "cre_chan" ? 5 : 7}]
 if {$::env(MAX_ROUTING_LAYER) ne "M$top_layer"} { fail "MAX_ROUTING_LAYER is $::env(MAX_ROUTING_LAYER), this level routes on M1 to M$top_layer" }
+# supply wire layers
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -231,6 +242,7 @@ proc loads {net} {
   return $found
 }
 
+# driver through buffers
 proc driver {net} {
   while {$net ne "NULL"} {
     foreach bterm [$net getBTerms] {
@@ -247,6 +259,7 @@ proc driver {net} {
   return ""
 }
 
+# scan flops by domain
 set domain {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -257,6 +270,7 @@ foreach inst [$block getInsts] {
   }
 }
 
+# walk each chain
 set chain_clocks $::env(SCAN_CHAIN_CLOCKS)
 set on_chain {}
 set lengths {}
@@ -289,6 +303,7 @@ for {set index 0} {$index < 8} {incr index} {
     incr length
     set net [[$last findITerm QN] getNet]
   }
+  # planned clock and chain end
   set planned [lindex $chain_clocks $index]
   if {[dict keys $clocks] ne [list $planned]} { fail "chain $index holds flops of [dict keys $clocks], planned for $planned" }
   if {$last ne "" && [dict exists $domain $last]} {
@@ -305,9 +320,11 @@ for {set index 0} {$index < 8} {incr index} {
   } elseif {[$path is_unconstrained] || [$path is_path_delay] || [get_name [$path target_clk]] ne $planned} {
     fail "scan_in\[$index\] is not timed on $planned alone"
   }
+  # chain length
   lappend lengths $length
   puts "chain $index: $length flops on $planned"
 }
+# every flop on a chain
 foreach inst [dict keys $domain] {
   if {![dict exists $on_chain $inst]} { fail "scan flop [$inst getName] is on no chain" }
 }
@@ -328,5 +345,6 @@ if {$::env(DESIGN_NAME) ne "cre_chan"} {
   }
 }
 
+# exit status
 puts "check_floorplan: $failures failures on $odb"
 if {$failures} { exit 1 }

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: flow/eco_check.sh LEVEL_DIR LEVEL ROUND
 set -euo pipefail
+# arguments and folders
 root=$(cd "$(dirname "$0")/.." && pwd)
 dir=$1
 level=$2
@@ -20,6 +21,7 @@ if [ ! -e "$out/report.json" ]; then
   echo "eco check $round: the routing check wrote no report (status $status)" >&2
   exit 1
 fi
+# routing verdict
 routing=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["routing"]["status"])' "$out/report.json")
 case "$status:$routing" in
   0:pass) count=0; : > "$results/eco_violations.txt" ;;
@@ -42,6 +44,7 @@ case "$status:$routing" in
     exit 1
     ;;
 esac
+# record the count
 echo "$round $count" >> "$results/eco_counts.txt"
 echo "eco check $round: $count markers counted by the routing check"
 

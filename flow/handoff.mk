@@ -8,12 +8,15 @@ MEASURE_OUT ?= $(ROOT)/build/measure
 handoff_folder = $(abspath $(HANDOFF))
 handoff_new = $(handoff_folder).new
 
+# hand-off reports command
 handoff_reports = cd $(ROOT)/flow/scripts && python3 handoff_reports.py $(handoff_new) --root $(ROOT) --build $(BUILD) \
 	--signoff $(SIGNOFF_OUT) --measure $(MEASURE_OUT) --run $(RUN) --commit $(COMMIT)
 
+# sta in a stage's environment
 sta_session = cd $(FLOW_HOME) && . $(2)/objects/vars.sh && $(3) \
 	sta -threads $(NUM_CORES) -no_init -no_splash -exit $(1)
 
+# full hand-off
 .PHONY: handoff handoff-cre_chan handoff-cre_top
 handoff:
 	$(if $(RUN),,$(error RUN must name the run whose layouts are handed off))

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: flow/stage.sh NAME [--clean PATH]... INPUT... -- COMMAND...
 set -euo pipefail
+# stamps and arguments
 stamps=${STAGE_DIR:?STAGE_DIR names the folder of the stage stamps}
 name=$1
 shift
@@ -15,6 +16,7 @@ while [ $# -gt 0 ] && [ "$1" != "--" ]; do
     shift
   fi
 done
+# command check
 if [ $# -lt 2 ]; then
   echo "stage $name: no command after --" >&2
   exit 2
@@ -31,10 +33,12 @@ for input in "${inputs[@]}"; do
 done
 digest=$( (find "${inputs[@]}" -type f -print0 | LC_ALL=C sort -z | xargs -0 sha256sum; printf '%s\n' "$*") | sha256sum | cut -d' ' -f1)
 
+# skip when unchanged
 if [ -e "$stamps/$name.done" ] && [ "$(cat "$stamps/$name.done")" = "$digest" ]; then
   echo "stage $name: inputs unchanged since it finished"
   exit 0
 fi
+# clean on new inputs
 rm -f "$stamps/$name.done"
 if [ ! -e "$stamps/$name.started" ] || [ "$(cat "$stamps/$name.started")" != "$digest" ]; then
   rm -rf "${clean[@]}"
@@ -43,12 +47,14 @@ else
   echo "stage $name: resuming on the same inputs"
 fi
 
+# run and time it
 commit=$(git -C "$(dirname "$0")" rev-parse --short HEAD 2>/dev/null || echo unknown)
 start=$(date +%s)
 status=0
 "$@" || status=$?
 end=$(date +%s)
 echo "$name,$(date -u -d @"$start" +%FT%TZ),$((end - start)),$status,$commit" >> "$stamps/stages.csv"
+# result and stamp
 if [ $status -ne 0 ]; then
   echo "stage $name: failed with status $status after $((end - start)) s" >&2
   exit $status

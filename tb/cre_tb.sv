@@ -6,6 +6,7 @@
 module cre_tb;
   import cre_tb_pkg::*;
 
+  // periods, ids and status codes
   localparam real ECH_PERIOD = 1.25;
   localparam real RING_PERIOD = 10.0;
   localparam bit [31:0] ID_TOP = 32'h4352_4554;
@@ -17,17 +18,19 @@ module cre_tb;
   localparam int CMD_READ = 1;
   localparam int CMD_WRITE = 2;
 
+  // run options
   string test;
   int seed = 0;
   real core_period = 0.0;
   bit [63:0] rng = '0;
 
-  // clocks
+  // clock generators
   logic core_clk = 0;
   logic ring_clk = 0;
   logic ech_clk [4] = '{0, 0, 0, 0};
   bit ech_run [4] = '{1, 1, 1, 1};
 
+  // core clock
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.0;
@@ -37,6 +40,7 @@ module cre_tb;
     end
   end
 
+  // ring clock, offset start
   initial begin
     #2.3;
     forever begin
@@ -51,6 +55,7 @@ module cre_tb;
   int ech_half_ps [4] = '{625, 624, 623, 622};
   int ech_phase_ps [4] = '{113, 193, 272, 353};
 
+  // quadrant clock generators
   for (genvar n = 0; n < 4; n++) begin : ech_gen
     initial begin
       #(ech_phase_ps[n] / 1000.0);
@@ -62,10 +67,12 @@ module cre_tb;
     end
   end
 
+  // quadrant period in ns
   function automatic real ech_period(int n);
     return ech_half_ps[n] / 500.0;
   endfunction
 
+  // any clock edge at t
   function automatic bit on_edge(longint t);
     longint core_half;
     core_half = longint'(core_period * 500.0);
@@ -79,7 +86,7 @@ module cre_tb;
     return 0;
   endfunction
 
-  // ports
+  // resets and ports
   logic core_rst_n = 0;
   logic ring_rst_n = 0;
   logic ech_rst_n [4] = '{0, 0, 0, 0};
@@ -96,12 +103,14 @@ module cre_tb;
   // verilator lint_on MULTIDRIVEN
   wire snap_req [4];
 
+  // drain port
   wire [127:0] drn_data;
   wire [1:0] drn_chan;
   wire drn_kind;
   wire drn_valid;
   logic drn_ready = 0;
 
+  // register ring
   logic [7:0] ring_i_dat = 0;
   logic ring_i_vld = 0;
   logic ring_i_sop = 0;
@@ -110,6 +119,7 @@ module cre_tb;
   wire ring_o_sop;
   wire [39:0] scan_out;
 
+  // design under test
   cre_top dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -171,6 +181,7 @@ module cre_tb;
     .scan_out(scan_out)
   );
 
+  // xorshift generator
   function automatic bit [31:0] rand32();
     rng ^= rng << 13;
     rng ^= rng >> 7;
@@ -178,6 +189,7 @@ module cre_tb;
     return rng[63:32];
   endfunction
 
+  // random range
   function automatic int rand_range(int low, int high);
     return low + int'(rand32() % (high - low + 1));
   endfunction
@@ -205,6 +217,7 @@ module cre_tb;
     ldec[n] = new(model[n].g, sdec[n]);
   endfunction
 
+  // words in one snapshot
   function automatic int snapshot_words(int len);
     return (64 + 16 * len + 32 + 127) / 128;
   endfunction
@@ -212,6 +225,7 @@ module cre_tb;
   // a request needs room for a whole record, and up to 12 words may be read but not yet delivered
   int requests_seen [4] = '{default: 0};
 
+  // words held in the store
   function automatic longint snapshot_held(int n);
     longint sent;
     sent = 0;
@@ -220,6 +234,7 @@ module cre_tb;
     return sent - sdec[n].words;
   endfunction
 
+  // snapshot room check
   function automatic void check_snapshot_room(int n);
     longint held;
     held = snapshot_held(n);
@@ -227,12 +242,15 @@ module cre_tb;
       fail($sformatf("ch%0d raised snap_req with %0d snapshot words not yet delivered", n, held));
   endfunction
 
+  // quadrant model and driver
   for (genvar n = 0; n < 4; n++) begin : quad
     wire port_ok = ech_rst_n[n] & core_rst_n;
 
+    // reset of a channel
     always @(negedge port_ok)
       channel_reset(n);
 
+    // model, then drive
     always @(posedge ech_clk[n]) begin
       model[n].sample(port_ok, q_chain[n], q_chain_vld[n], q_chain_first[n], q_beat[n], q_beat_vld[n],
                       q_beat_first[n], q_beat_snap[n], snap_req[n]);
@@ -269,12 +287,14 @@ module cre_tb;
   longint meas_after = 0;
   localparam int MEAS_CYCLES = 1024;
 
+  // core reset clears the counts
   always @(negedge core_rst_n) begin
     core_rel = 0;
     drained = 0;
     drained_late = 0;
   end
 
+  // word to its decoder
   function automatic void take_word(int c, bit kind, bit [127:0] data);
     if (core_rel == 3)
       drained++;
@@ -293,6 +313,7 @@ module cre_tb;
       ldec[c].put_word(data);
   endfunction
 
+  // port checks
   always @(posedge core_clk) begin
     if (armed && core_rel_edge < 3 && drn_valid)
       fail("drn_valid while the core domain is in reset");
@@ -320,6 +341,7 @@ module cre_tb;
     end else if (meas_done)
       meas_after += drn_valid;
 
+    // next ready
     ready_last = drn_ready;
     if (ready_pct >= 100)
       drn_ready <= 1;
@@ -349,6 +371,7 @@ module cre_tb;
   bit sop_driven = 0;
   real sop_time = 0.0;
 
+  // ring reset clears the monitor
   always @(negedge ring_rst_n) begin
     ring_rel = 0;
     rx_count = 0;
@@ -358,6 +381,7 @@ module cre_tb;
       ring_err[s] = 0;
   end
 
+  // returned packets
   always @(posedge ring_clk) begin
     if (armed && ring_rel_edge < 3 && ring_o_vld)
       fail("ring_o_vld while the ring is in reset");
@@ -426,11 +450,13 @@ module cre_tb;
     real t1;
     int resets_at_start;
     int cycles;
+    // claim the master
     if (!held) begin
       while (ring_busy)
         @(posedge ring_clk);
       ring_busy = 1;
     end
+    // packet and flits
     tx = {8'h00, value, addr[7:0], cmd[7:0], hop[7:0]};
     resets_at_start = ring_resets;
     lost = 0;
@@ -449,6 +475,7 @@ module cre_tb;
       tx_queue.push_back({2'b11, 8'h00});
       repeat (3) tx_queue.push_back({2'b10, 8'h02});
     end
+    // wait for the return
     while (tx_queue.size() > 0 && ring_resets == resets_at_start)
       @(posedge ring_clk);
     @(posedge ring_clk);
@@ -465,6 +492,7 @@ module cre_tb;
       end
       @(posedge ring_clk);
     end
+    // packet checks
     if (!lost) begin
       rx = rx_packets.pop_front();
       t1 = rx_times.pop_front();
@@ -510,10 +538,12 @@ module cre_tb;
     endcase
   endfunction
 
+  // stop names
   function automatic string stop_name(int stop);
     return stop == 0 ? "top" : $sformatf("ch%0d", stop - 1);
   endfunction
 
+  // expected ring errors
   function automatic void note_status(int stop, int status);
     if (status == ST_REFUSED)
       ring_err[stop] |= 2'b01;
@@ -521,6 +551,7 @@ module cre_tb;
       ring_err[stop] |= 2'b10;
   endfunction
 
+  // model of register writes
   function automatic void apply_write(int stop, int addr, bit [31:0] value);
     quad_model m;
     if (addr == 'h20) begin
@@ -544,6 +575,7 @@ module cre_tb;
     endcase
   endfunction
 
+  // register access
   task automatic reg_read(input int stop, input int addr, output int status, output bit [31:0] data);
     bit lost;
     ring_access(hop_of(stop), CMD_READ, addr, 32'h0, status, data, lost);
@@ -554,6 +586,7 @@ module cre_tb;
       fail($sformatf("read of %s %02h returned NOCLK with data %h", stop_name(stop), addr, data));
   endtask
 
+  // register write and status
   task automatic reg_write(input int stop, input int addr, input bit [31:0] value, input int want);
     bit lost;
     int status;
@@ -647,6 +680,7 @@ module cre_tb;
 
   bit [31:0] last_read = '0;
 
+  // read and compare
   task automatic check_read(input int stop, input int addr, input int want_status = ST_OK,
                             input bit quiet = 0);
     int status;
@@ -691,6 +725,7 @@ module cre_tb;
     end
   endtask
 
+  // shortest ring transit
   task automatic measure_transit();
     int status;
     bit [31:0] data;
@@ -698,6 +733,7 @@ module cre_tb;
     ring_access(5, CMD_READ, 'h00, 32'h0, status, data, lost);
   endtask
 
+  // SNAP_DEFER against the model
   task automatic check_defer(input int n);
     int status;
     bit [31:0] data;
@@ -714,10 +750,12 @@ module cre_tb;
              m.defer_maybe);
   endtask
 
+  // register list per stop
   function automatic int reg_count(int stop);
     return stop == 0 ? 19 : 12;
   endfunction
 
+  // register address by index
   function automatic int reg_addr(int stop, int i);
     if (stop == 0)
       return i == 18 ? 'h20 : i;
@@ -750,6 +788,7 @@ module cre_tb;
     ech_rst_n[n] = 1;
   endtask
 
+  // core reset pulse
   task automatic pulse_core();
     core_rst_n = 0;
     #(2 * core_period);
@@ -759,6 +798,7 @@ module cre_tb;
   // the ring takes a lone sop on its last edge in reset and a packet on its first edge out of it
   bit [31:0] probe_read = '0;
 
+  // ring probe after reset
   task automatic ring_probe(input int stop, input int addr);
     int status;
     bit [31:0] data;
@@ -785,6 +825,7 @@ module cre_tb;
     end
   endtask
 
+  // ring reset pulse
   task automatic pulse_ring(input bit probe, input int stop = 1, input int addr = 'h01);
     ring_rst_n = 0;
     #(2 * RING_PERIOD);
@@ -803,6 +844,7 @@ module cre_tb;
     drv[n].chain_always = 1;
   endfunction
 
+  // moderate traffic
   function automatic void set_moderate(int n);
     drv[n].run = 1;
     drv[n].beat_idle_pct = rand_range(0, 25);
@@ -812,6 +854,7 @@ module cre_tb;
     drv[n].chain_always = 0;
   endfunction
 
+  // drivers at a clean point
   function automatic bit all_clean();
     for (int n = 0; n < 4; n++)
       if (ech_run[n] && !model[n].in_reset() && !drv[n].clean())
@@ -819,6 +862,7 @@ module cre_tb;
     return 1;
   endfunction
 
+  // stop the drivers
   task automatic stop_traffic();
     real start;
     start = $realtime;
@@ -856,6 +900,7 @@ module cre_tb;
     end
   endtask
 
+  // per-channel summary
   function automatic void channel_summary(int n);
     chan_gen g;
     g = model[n].g;
@@ -886,6 +931,7 @@ module cre_tb;
     $display("ring: %0d packets, longest return %0d ring cycles", ring_packets, ring_max_cycles);
   endfunction
 
+  // pass or fail line
   task automatic finish_run();
     if (errors == 0)
       $display("BENCH PASS");
@@ -920,6 +966,7 @@ module cre_tb;
     longint backlog;
     int status;
     bit [31:0] data;
+    // full rate phase
     if (!$value$plusargs("full_ns=%f", full_ns))
       full_ns = 2500.0;
     for (int n = 0; n < 4; n++)
@@ -957,7 +1004,7 @@ module cre_tb;
     backlog = words_total - backlog;
     final_checks();
 
-    // figures
+    // run figures
     lost_vectors = 0;
     lost_snaps = 0;
     for (int n = 0; n < 4; n++) begin
@@ -975,6 +1022,7 @@ module cre_tb;
           || drop_read[n] > ldec[n].lost_below(drop_high[n]))
         fail($sformatf("ch%0d VEC_DROP read %0d, loss records give %0d to %0d", n, drop_read[n],
                        ldec[n].lost_below(drop_low[n] - 2), ldec[n].lost_below(drop_high[n])));
+      // snapshot spacing
       last = 0;
       taken = 0;
       widest = 0;
@@ -989,6 +1037,7 @@ module cre_tb;
       $display("ch%0d full rate: %0d vectors, %0d snapshots at most %0d vectors apart, %0d vectors lost, VEC_DROP %0d, SNAP_DEFER %0d",
                n, phase_end[n], taken, widest, lost, drop_read[n], snap_defer[n]);
     end
+    // drain figures
     $display("drain: %0d words in the backlog, %0d in the first %0d cycles, %0d after them", backlog,
              meas_words, MEAS_CYCLES, meas_after);
     if (meas_after < 16)
@@ -1002,6 +1051,7 @@ module cre_tb;
   // drain stalls, random and long
   task automatic run_stalls();
     real stop_at;
+    // traffic and sizes
     for (int n = 0; n < 2; n++)
       set_moderate(n);
     set_full_rate(0);
@@ -1013,6 +1063,7 @@ module cre_tb;
     set_moderate(3);
     drv[3].junk = 1;
     stop_at = now_ns() + 6000.0;
+    // random ready phases
     while (now_ns() < stop_at) begin
       case (rand_range(0, 4))
         0: begin
@@ -1039,6 +1090,7 @@ module cre_tb;
     end
     quiesce();
     final_checks();
+    // loss and defer counters
     for (int n = 0; n < 4; n++) begin
       check_read(n + 1, 'h09, ST_OK, 1);
       check_defer(n);
@@ -1054,6 +1106,7 @@ module cre_tb;
     int steps;
     measure_transit();
     start_mixed_traffic(1, 1);
+    // each channel in turn
     for (int n = 0; n < 4; n++) begin
       reg_write(n + 1, 'h02, 24, ST_OK);
       ready_pct = rand_range(0, 1) == 1 ? 100 : 85;
@@ -1112,6 +1165,7 @@ module cre_tb;
     int steps;
     measure_transit();
     start_mixed_traffic(1, 1);
+    // short resets under traffic
     for (int i = 0; i < 4; i++) begin
       delay_to_free_instant(200.0, 600.0, 2 * core_period);
       ready_pct = 100;
@@ -1172,11 +1226,13 @@ module cre_tb;
     bit lost;
     int steps;
     bit [31:0] current;
+    // traffic and a bad address
     for (int n = 0; n < 3; n++)
       set_moderate(n);
     reg_write(4, 'h01, 192, ST_OK);
     set_full_rate(3);
     check_read(2, 'h30, ST_BADADDR);
+    // ring resets with a probe
     for (int i = 0; i < 3; i++) begin
       delay_to_free_instant(200.0, 600.0, 2 * RING_PERIOD);
       pulse_ring(1, 1 + i, 'h01);
@@ -1234,6 +1290,7 @@ module cre_tb;
       ring_rst_n = 0;
       for (int n = 0; n < 4; n++)
         ech_rst_n[n] = 0;
+      // release each domain
       fork
         begin
           #(together ? 2 * RING_PERIOD : 2 * core_period);
@@ -1273,6 +1330,7 @@ module cre_tb;
     delay_to_free_instant(0.0, 10.0, 0.0);
     ech_run[c] = 0;
     #100.0;
+    // registers of every stop
     for (int stop = 0; stop < 5; stop++) begin
       if (stop == c + 1) begin
         for (int i = 0; i < 12; i++) begin
@@ -1364,14 +1422,17 @@ module cre_tb;
     check_read(4, 'h20, ST_OK, 1);
     check_read(2, 'h20, ST_OK, 1);
     check_read(3, 'h20, ST_OK, 1);
+    // SNAP_EN clear on ch3
     if (model[3].g.snaps.size() != 0 || model[3].requests != 0)
       fail($sformatf("ch3 took %0d snapshots with SNAP_EN clear", model[3].g.snaps.size()));
+    // high-water marks
     for (int n = 0; n < 4; n++) begin
       if (sdec[n].words > 0 && high[n] == 0)
         fail($sformatf("SNAPQ_HIGH_%0d reads 0 after %0d snapshot words", n, sdec[n].words));
       if (ldec[n].words > 0 && high[n + 4] == 0)
         fail($sformatf("LOGQ_HIGH_%0d reads 0 after %0d log words", n, ldec[n].words));
     end
+    // high-water clear
     reg_write(0, 'h09, 32'h0, ST_OK);
     reg_write(0, 'h0E, 32'hFFFF_FFFF, ST_OK);
     reg_read(0, 'h09, status, data);
@@ -1380,6 +1441,7 @@ module cre_tb;
     reg_read(0, 'h0E, status, data);
     if (data != 0)
       fail($sformatf("LOGQ_HIGH_1 reads %0d after a write with the queue empty", data));
+    // ring error clear
     reg_write(0, 'h20, 32'h3, ST_OK);
     reg_write(2, 'h20, 32'h1, ST_OK);
     check_read(0, 'h20);
@@ -1389,6 +1451,7 @@ module cre_tb;
   // misplaced chain_first, framing faults, unrequested snapshots and FLUSH
   task automatic run_framing();
     int taken;
+    // fault schedule
     for (int n = 0; n < 4; n++) begin
       set_moderate(n);
       drv[n].beat_idle_pct = 0;
@@ -1405,6 +1468,7 @@ module cre_tb;
     drv[0].snap_no_first = 1;
     drv[0].mid_first_at = 255;
     drv[3].mid_first_at = 1;
+    // three FLUSH writes
     for (int i = 0; i < 3; i++) begin
       model[1].g.flush_credit++;
       reg_write(2, 'h03, 32'h3, ST_OK);
@@ -1435,6 +1499,7 @@ module cre_tb;
     #1200.0;
     quiesce();
     final_checks();
+    // abort and flush counts
     if (sdec[0].aborted < 2 || sdec[1].aborted < 1 || sdec[3].aborted < 1)
       fail($sformatf("aborted snapshots %0d %0d %0d %0d, the faults were not all sent", sdec[0].aborted,
                      sdec[1].aborted, sdec[2].aborted, sdec[3].aborted));
@@ -1455,6 +1520,7 @@ module cre_tb;
   // many epochs queued behind a stalled drain
   task automatic run_epochs();
     int jumps;
+    // short snapshots
     for (int n = 0; n < 4; n++)
       reg_write(n + 1, 'h01, 64, ST_OK);
     ready_pct = 0;
@@ -1465,6 +1531,7 @@ module cre_tb;
     #2000.0;
     quiesce();
     final_checks();
+    // epoch figures
     for (int n = 0; n < 4; n++) begin
       int top_epoch;
       top_epoch = model[n].g.snaps.size();
@@ -1513,6 +1580,7 @@ module cre_tb;
         @(posedge core_clk);
     quiesce();
     final_checks();
+    // idle close counts
     closes = 0;
     kept = 0;
     for (int n = 0; n < 4; n++) begin
@@ -1523,6 +1591,7 @@ module cre_tb;
     end
     if (closes == 0 || kept == 0)
       fail("no idle gap kept a record open, or none closed one");
+    // last record timing
     for (int n = 0; n < 4; n++) begin
       real delay;
       delay = ldec[n].last_word_ns - model[n].last_beat_ns;
@@ -1554,11 +1623,13 @@ module cre_tb;
   real watchdog_ns = 0.0;
 
   initial begin
+    // run options
     if (!$value$plusargs("test=%s", test))
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     rng = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) << 17) ^ 64'(seed);
+    // models, drivers and decoders
     for (int n = 0; n < 4; n++) begin
       model[n] = new(n);
       drv[n] = new(n, rng ^ 64'(n * 7919 + seed));
@@ -1568,6 +1639,7 @@ module cre_tb;
       ldec_old[n] = ldec[n];
     end
     crc_self_test();
+    // watchdog per run
     case (test)
       "workload": watchdog_ns = 40000;
       "stalls": watchdog_ns = 40000;
@@ -1592,6 +1664,7 @@ module cre_tb;
     #20.0;
     armed = 1;
 
+    // selected run
     case (test)
       "workload": run_workload();
       "stalls": run_stalls();

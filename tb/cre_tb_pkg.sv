@@ -4,11 +4,13 @@
 
 package cre_tb_pkg;
 
+  // record kinds
   localparam int KIND_PAD = 0;
   localparam int KIND_LOG = 1;
   localparam int KIND_SNAP = 2;
   localparam int KIND_LOSS = 3;
 
+  // error register bits
   localparam bit [3:0] ERR_CHAIN_FIRST_MID = 4'b0001;
   localparam bit [3:0] ERR_CHAIN_UNEXPECTED = 4'b0010;
   localparam bit [3:0] ERR_BEAT_FRAMING = 4'b0100;
@@ -23,6 +25,7 @@ package cre_tb_pkg;
   localparam int DEFER_MAY = 7;
   localparam int DEFER_SURE = 24;
 
+  // error counters
   int errors = 0;
   int printed = 0;
 
@@ -36,6 +39,7 @@ package cre_tb_pkg;
     return t;
   endfunction
 
+  // error reporting
   function automatic void fail(string text);
     errors++;
     if (printed < 40)
@@ -54,10 +58,12 @@ package cre_tb_pkg;
     return c;
   endfunction
 
+  // one field, low byte first
   function automatic bit [31:0] crc_field(bit [31:0] crc, bit [15:0] field);
     return crc_byte(crc_byte(crc, field[7:0]), field[15:8]);
   endfunction
 
+  // changed 16-bit groups
   function automatic bit [15:0] change_mask(bit [255:0] previous, bit [255:0] next);
     bit [15:0] mask;
     for (int g = 0; g < 16; g++)
@@ -65,6 +71,7 @@ package cre_tb_pkg;
     return mask;
   endfunction
 
+  // expected snapshot
   class snap_rec;
     longint stamp = 0;
     int len = 0;
@@ -94,6 +101,7 @@ package cre_tb_pkg;
       this.id = id;
     endfunction
 
+    // per-stamp lookups
     function bit is_key(longint stamp);
       return stamp >= 0 && stamp < key_of.size() && key_of[stamp];
     endfunction
@@ -111,6 +119,7 @@ package cre_tb_pkg;
     endfunction
   endclass
 
+  // snapshot stream decoder
   class snap_dec;
     chan_gen g;
     string name = "";
@@ -132,6 +141,7 @@ package cre_tb_pkg;
       crc = 32'hFFFF_FFFF;
     endfunction
 
+    // error and idle helpers
     function void error(string text);
       fail($sformatf("%s: %s", name, text));
     endfunction
@@ -140,6 +150,7 @@ package cre_tb_pkg;
       return part == 0 && index == 0;
     endfunction
 
+    // chain bits of a field
     function bit [15:0] expected_body(int field);
       int row;
       int lane;
@@ -150,6 +161,7 @@ package cre_tb_pkg;
       return rec.lane[lane][64*row + 16*quarter +: 16];
     endfunction
 
+    // decode one word
     function void put_word(bit [127:0] word);
       bit [15:0] field;
       words++;
@@ -159,7 +171,7 @@ package cre_tb_pkg;
         field = word[16*p +: 16];
         case (part)
 
-          // header
+          // record header
           0: begin
             if (index == 0 && p != 0) begin
               error($sformatf("record starts in field %0d of a word", p));
@@ -261,7 +273,9 @@ package cre_tb_pkg;
     endfunction
   endclass
 
+  // log stream decoder
   class log_dec;
+    // record state
     chan_gen g;
     snap_dec sd;
     string name = "";
@@ -296,7 +310,7 @@ package cre_tb_pkg;
     int word_epoch = 0;
     int word_bound = 0;
 
-    // results
+    // decoder results
     int last_epoch = 0;
     int max_jump = 0;
     int words = 0;
@@ -320,6 +334,7 @@ package cre_tb_pkg;
       word_epoch = -1;
     endfunction
 
+    // error and idle helpers
     function void error(string text);
       fail($sformatf("%s: %s", name, text));
     endfunction
@@ -328,6 +343,7 @@ package cre_tb_pkg;
       return part == 0 && index == 0;
     endfunction
 
+    // epoch of each word
     function void note_epoch(int epoch);
       if (epoch < 0)
         return;
@@ -337,6 +353,7 @@ package cre_tb_pkg;
         word_epoch = epoch;
     endfunction
 
+    // loss record bound
     function void note_bound(int epoch);
       if (epoch > word_bound)
         word_bound = epoch;
@@ -382,6 +399,7 @@ package cre_tb_pkg;
         short_closes++;
     endfunction
 
+    // vector checks
     function void start_vector(bit [15:0] tag);
       if (tag[7:0] != cur[7:0])
         error($sformatf("vector tag %h, stamp %0d expected", tag, cur));
@@ -403,6 +421,7 @@ package cre_tb_pkg;
         error($sformatf("record of stamp %0d holds more than 8 vectors", rec_stamp));
     endfunction
 
+    // replay from the change masks
     function void end_vector();
       bit [255:0] want;
       bit whole;
@@ -426,6 +445,7 @@ package cre_tb_pkg;
       cur++;
     endfunction
 
+    // decode one word
     function void put_word(bit [127:0] word);
       bit [15:0] field;
       words++;
@@ -643,6 +663,7 @@ package cre_tb_pkg;
 
   // channel model
   class quad_model;
+    // reset count and release
     int chan = 0;
     chan_gen g;
     int resets = 0;
@@ -650,6 +671,7 @@ package cre_tb_pkg;
     int rel_edge = 0;
     longint edges = 0;
 
+    // beat assembly
     int count = 0;
     bit [255:0] acc = '0;
     bit key_pending = 0;
@@ -657,6 +679,7 @@ package cre_tb_pkg;
     int idle_max = 0;
     real last_beat_ns = 0.0;
 
+    // snapshot request and shift
     bit req_prev = 0;
     bit req_pending = 0;
     int req_len = 0;
@@ -674,6 +697,7 @@ package cre_tb_pkg;
     int defer_maybe = 0;
     bit defer_known = 1;
 
+    // register values
     int cfg_len = 0;
     int cfg_interval = 0;
     bit cfg_interval_known = 0;
@@ -686,6 +710,7 @@ package cre_tb_pkg;
       reset();
     endfunction
 
+    // state after a channel reset
     function void reset();
       g = new(chan, resets);
       resets++;
@@ -724,6 +749,7 @@ package cre_tb_pkg;
                        g.vec.size() - last_stamp, last_stamp, cfg_interval));
     endfunction
 
+    // close a vector
     function void complete_vector();
       g.vec.push_back(acc);
       g.epoch_of.push_back(g.snaps.size());
@@ -738,6 +764,7 @@ package cre_tb_pkg;
       count = 0;
     endfunction
 
+    // one chain bit
     function void take_bit(bit [15:0] chain);
       for (int l = 0; l < 16; l++)
         cur.lane[l][bits] = chain[l];
@@ -750,6 +777,7 @@ package cre_tb_pkg;
 
     function void sample(bit port_ok, bit [15:0] chain, bit chain_vld, bit chain_first, bit [15:0] beat,
                          bit beat_vld, bit beat_first, bit beat_snap, bit req);
+      // reset release
       edges++;
       if (armed && rel_edge < 3 && req)
         fail($sformatf("ch%0d snap_req high while the channel is in reset", chan));
@@ -763,7 +791,7 @@ package cre_tb_pkg;
         return;
       end
 
-      // request
+      // snapshot request
       if (req && !req_prev) begin
         if (shift_state != 0)
           fail($sformatf("ch%0d snap_req rose while snapshot %0d was still shifting", chan, g.snaps.size()));
@@ -789,7 +817,7 @@ package cre_tb_pkg;
         accept_edge = -1;
       req_prev = req;
 
-      // beats
+      // beat framing
       if (beat_vld) begin
         idle_run = 0;
         last_beat_ns = $realtime;
@@ -866,9 +894,11 @@ package cre_tb_pkg;
 
   // quadrant driver
   class quad_driver;
+    // channel and generator
     int chan = 0;
     bit [63:0] rng = '0;
 
+    // traffic knobs
     bit run = 0;
     int budget = 0;
     bit no_answer = 0;
@@ -880,6 +910,7 @@ package cre_tb_pkg;
     bit junk = 0;
     bit probe = 0;
 
+    // injected faults
     int mid_first_at = 0;
     int mid_first_again = 0;
     bit drop_beat_first = 0;
@@ -889,6 +920,7 @@ package cre_tb_pkg;
     bit snap_no_first = 0;
     int gap_next = 0;
 
+    // driver progress
     int beat = 0;
     bit [255:0] vec = '0;
     bit [255:0] last = '0;
@@ -903,6 +935,7 @@ package cre_tb_pkg;
     int restarts = 0;
     int gap_left = 0;
 
+    // port values
     bit [15:0] chain = '0;
     bit chain_vld = 0;
     bit chain_first = 0;
@@ -920,6 +953,7 @@ package cre_tb_pkg;
       budget = -1;
     endfunction
 
+    // xorshift generator
     function bit [31:0] rand32();
       rng ^= rng << 13;
       rng ^= rng >> 7;
@@ -927,10 +961,12 @@ package cre_tb_pkg;
       return rng[63:32];
     endfunction
 
+    // random percent test
     function bit chance(int pct);
       return (rand32() % 100) < pct;
     endfunction
 
+    // idle test and clear
     function bit clean();
       return beat == 0 && !shifting && !shift_pending && gap_left == 0;
     endfunction
@@ -944,6 +980,7 @@ package cre_tb_pkg;
       gap_left = 0;
     endfunction
 
+    // next vector
     function void new_vector();
       vec = last;
       for (int g = 0; g < 16; g++)
@@ -957,6 +994,7 @@ package cre_tb_pkg;
     endfunction
 
     function void step(quad_model m, bit req);
+      // idle port values
       beat_vld = 0;
       beat_first = 0;
       beat_snap = 0;
@@ -986,7 +1024,7 @@ package cre_tb_pkg;
       if (!req)
         answered = 0;
 
-      // beats
+      // beat generation
       if (beat == 0) begin
         if (gap_left > 0)
           gap_left--;

@@ -2,10 +2,11 @@ export DESIGN_NAME = cre_chan
 export DESIGN_NICKNAME = cre_chan
 export PLATFORM = asap7
 
+# repository paths
 CRE_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export CRE_SCRIPTS = $(CRE_ROOT)/flow/scripts
 
-# sources
+# sources and constraints
 export VERILOG_FILES = $(sort $(wildcard $(CRE_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(CRE_ROOT)/rtl/chan/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(CRE_ROOT)/constraints/cre_chan.func.sdc
@@ -19,7 +20,7 @@ ifdef FIFO_DEPTH
 export VERILOG_TOP_PARAMS = FIFO_DEPTH $(FIFO_DEPTH)
 endif
 
-# synthesis
+# synthesis settings
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HIERARCHICAL = 1
@@ -36,21 +37,24 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
 
-# floorplan
+# floorplan and supplies
 export PRE_FLOORPLAN_TCL = $(CRE_SCRIPTS)/chan_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(CRE_SCRIPTS)/scan_swap.tcl
 export PDN_TCL = $(CRE_SCRIPTS)/chan_pdn.tcl
+# routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
-# placement
+# placement and scan
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CRE_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(CRE_SCRIPTS)/chan_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(CRE_SCRIPTS)/global_connect.tcl
 export POST_RESIZE_TCL = $(CRE_SCRIPTS)/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(CRE_SCRIPTS)/global_connect.tcl
+# scan ports and chains
 export SCAN_PORT_EDGE = east
 export SCAN_CHAIN_CLOCKS = ech_clk ech_clk ech_clk ech_clk ech_clk ech_clk core_clk ring_clk
+# density and pin layers
 export PLACE_DENSITY = 0.68
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5

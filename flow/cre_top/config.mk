@@ -2,11 +2,12 @@ export DESIGN_NAME = cre_top
 export DESIGN_NICKNAME = cre_top
 export PLATFORM = asap7
 
+# repository paths
 CRE_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export CRE_SCRIPTS = $(CRE_ROOT)/flow/scripts
 CHAN_VIEWS ?= $(CRE_ROOT)/build/flow/cre_chan/results
 
-# sources
+# sources and constraints
 export VERILOG_FILES = $(sort $(wildcard $(CRE_ROOT)/rtl/common/*.sv)) $(sort $(wildcard $(CRE_ROOT)/rtl/top/*.sv))
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(CRE_ROOT)/constraints/cre_top.func.sdc
@@ -15,13 +16,14 @@ export CRE_SDC = $(SDC_FILE)
 export LAYER_PARASITICS_FILE = $(CRE_SCRIPTS)/rc.tcl
 # scan_en stays free in the flow and is held at 0 at sign-off
 export CRE_FLOW = 1
+# SRAM and partition views
 RAM_VIEWS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 RAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 export ADDITIONAL_LEFS = $(RAM_VIEWS) $(CHAN_VIEWS)/cre_chan.lef
 export ADDITIONAL_LIBS = $(RAM_LIBS) $(CHAN_VIEWS)/cre_chan_slow.lib
 export ADDITIONAL_GDS = $(CHAN_VIEWS)/6_final.gds
 
-# synthesis
+# synthesis settings
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export SYNTH_HIERARCHICAL = 1
@@ -38,29 +40,33 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(RAM_LIBS) $(CHAN_VIEWS)/cre_ch
 export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
 
-# floorplan
+# floorplan and supplies
 export PRE_FLOORPLAN_TCL = $(CRE_SCRIPTS)/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(CRE_SCRIPTS)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(CRE_SCRIPTS)/top_macros.tcl
 export POST_MACRO_PLACE_TCL = $(CRE_SCRIPTS)/top_keepouts.tcl
+# macro halos
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(CRE_SCRIPTS)/top_pdn.tcl
+# routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# placement
+# placement and scan
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CRE_SCRIPTS)/top_drain_region.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CRE_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(CRE_SCRIPTS)/top_pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(CRE_SCRIPTS)/top_drain_release.tcl
 export POST_RESIZE_TCL = $(CRE_SCRIPTS)/global_connect.tcl
 export POST_DETAIL_PLACE_TCL = $(CRE_SCRIPTS)/global_connect.tcl
+# scan ports and chains
 export SCAN_PORT_EDGE = west
 export SCAN_CHAIN_CLOCKS = core_clk core_clk core_clk core_clk core_clk core_clk core_clk ring_clk
 # chain order by clock gate
 export SCAN_ORDER = clock_group
 export SCAN_GROUP_COLUMN = 20
+# density and pin layers
 export PLACE_DENSITY = 0.60
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
@@ -73,6 +79,7 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export CORE_CLOCK_TREE ?= trunk
 # trunk stage layers
 export CLOCK_ROUTING_LAYERS ?= M6-M7
+# tree hooks and offsets
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(CRE_SCRIPTS)/top_pre_cts.tcl
 export POST_CTS_TCL = $(CRE_SCRIPTS)/top_post_cts.tcl

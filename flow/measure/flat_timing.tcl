@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] inputs.tcl]
 
+# mode and inputs
 set mode [setting MODE func]
 if {$mode ni {func shift}} { error "MODE must be func or shift" }
 set top_results $root/build/flow/cre_top/results
@@ -10,6 +11,7 @@ set chan_netlist [input_file CHAN_NETLIST $chan_results/6_final.v]
 set chan_spef [input_file CHAN_SPEF $chan_results/6_final.spef]
 set sdc [input_file TOP_[string toupper $mode]_SDC $root/constraints/cre_top.$mode.sdc]
 set schedule [read_schedule [input_file SCHEDULE_TABLE $root/flow/skew_schedule.csv]]
+# corner and level name
 set corner [setting CORNER SS]
 if {$corner ni {SS FF}} { error "CORNER must be SS or FF" }
 set level "flat/$mode/$corner"
@@ -29,11 +31,14 @@ foreach inst [get_cells -filter "ref_name == cre_chan"] {
 }
 if {![llength $partitions]} { error "no partition instance in $top_netlist" }
 
+# parasitics per instance
 read_spef $top_spef
 foreach partition $partitions { read_spef -path $partition $chan_spef }
 
+# annotation check
 check_annotation
 
+# SDC read from the root
 cd $root
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -51,6 +56,7 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
 if {[llength $held]} { set_case_analysis 0 $held }
 report_figure $level "clock gates with SE set to 0" [llength $held]
 
+# rising edges with arrivals
 set falling [all_registers -fall_clock [all_clocks] -clock_pins]
 if {[llength $falling]} { error "[llength $falling] registers on a falling edge, which this run does not cover" }
 set missing 0

@@ -1,10 +1,12 @@
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 
+# environment overrides
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
   return $default
 }
 
+# input file with override
 proc input_file {name default} {
   set path [setting $name $default]
   if {![file readable $path]} { error "$name: no readable file $path" }
@@ -53,6 +55,7 @@ proc read_schedule {path} {
   return $rows
 }
 
+# one CSV line
 proc csv_fields {line} {
   set fields {}
   set field ""
@@ -119,6 +122,7 @@ proc clock_latency {pin} {
   return $arrival
 }
 
+# spread and mean
 proc spread {values} {
   return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
 }
@@ -127,6 +131,7 @@ proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# figure lines and misses
 set misses 0
 proc figure {level name value target met} {
   puts [format "%-13s %-52s %12s  %-16s %s" $level $name $value $target [expr {$met ? "met" : "MISSED"}]]

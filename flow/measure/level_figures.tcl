@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] inputs.tcl]
 
+# level and inputs
 set level [setting LEVEL ""]
 if {$level ni {cre_chan cre_top}} { error "LEVEL must be cre_chan or cre_top" }
 set results $root/build/flow/$level/results
@@ -14,6 +15,7 @@ foreach file [liberty_files SS] { read_liberty $file }
 if {$level eq "cre_top"} {
   read_liberty [input_file CHAN_LIBERTY $root/build/flow/cre_chan/results/cre_chan_slow.lib]
 }
+# database and parasitics
 read_db $odb
 read_spef $spef
 check_annotation
@@ -24,6 +26,7 @@ cd $root
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# block units
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -55,6 +58,7 @@ foreach inst [$block getInsts] {
 }
 if {$cells == 0} { error "no standard cells in $odb" }
 
+# hold and SLVT shares
 set hold_share [expr {100.0 * $hold_area / $cell_area}]
 figure $level "hold buffer area (% of standard cells)" [format %.2f%% $hold_share] "under 8%" [expr {$hold_share < 8.0}]
 set slvt_share [expr {100.0 * $slvt_cells / $cells}]
@@ -87,6 +91,7 @@ foreach clock [all_clocks] {
     incr clocked
   }
 }
+# every register clocked
 set registers 0
 foreach pin [all_registers -clock_pins] {
   if {[get_property [$pin instance] ref_name] ne "cre_chan"} { incr registers }
@@ -105,6 +110,7 @@ foreach row $schedule {
     figure $level $label "no sinks" [format "%+g ps" $offset] 0
     continue
   }
+  # group against the others
   set group {}
   set others {}
   dict for {pin latency} [dict get $sinks $clock] {
@@ -119,6 +125,7 @@ foreach row $schedule {
     figure $level $label "[llength $group] pins" [format "%+g ps" $offset] 0
     continue
   }
+  # achieved against planned
   set achieved [expr {[mean $group] - [mean $others]}]
   figure $level $label [format "%+.1f ps" $achieved] [format "%+g +-20 ps" $offset] [expr {abs($achieved - $offset) <= 20.0}]
   if {abs($offset) > 150.0} { figure $level "$label, planned" [format "%+g ps" $offset] "at most 150 ps" 0 }

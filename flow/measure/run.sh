@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 set -u
+# paths and options
 root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/flow/measure
 out=${MEASURE_OUT:-$root/build/measure}
@@ -7,6 +8,7 @@ threads=${MEASURE_THREADS:-2}
 mkdir -p "$out"
 failed=0
 
+# level log summary
 show() {
   local name=$1 status=$2 log=$3
   grep -E "^(cre_|flat/|          )" "$log"

@@ -20,6 +20,7 @@ if {$source_stage >= 6} {
 set ::clock_tree_built [expr {$source_stage >= 4}]
 read_sdc $::env(CRE_SDC)
 
+# timing view
 write_timing_model -library_name $::env(DESIGN_NAME)_$view_corner $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
 if {$view_corner eq "slow"} {
   set lef $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
@@ -33,9 +34,11 @@ if {$view_corner eq "slow"} {
   set dbu [$block getDbUnitsPerMicron]
   set outline [format "RECT  %g %g %g %g ;" [expr {double([$die xMin]) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
     [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  # read the LEF
   set file [open $lef]
   set lines [split [read $file] \n]
   close $file
+  # widen each OBS layer
   set in_obs 0
   set boxes 0
   set out {}
@@ -53,6 +56,7 @@ if {$view_corner eq "slow"} {
     lappend out $line
   }
   if {!$boxes} { utl::error FLW 960 "$lef has no obstruction to widen" }
+  # write it back
   set file [open $lef w]
   puts -nonewline $file [join $out \n]
   close $file

@@ -7,6 +7,7 @@
 import re
 import sys
 
+# bump grid in um
 PAD = 16.0
 PITCH = 43.2
 ROWS = (22.5, 67.5)
@@ -76,6 +77,7 @@ def main():
     straps, width = m7_straps(sys.argv[1])
     points = feed_points(straps, width)
 
+    # feed point block
     block = [BEGIN]
     for net in ("VDD", "VSS"):
         block.append(f"sources.{net} = [\n")
@@ -83,6 +85,7 @@ def main():
         block.append("\n]\n")
     block.append(END)
 
+    # splice into the TOML
     with open(sys.argv[2]) as handle:
         text = handle.read()
     if BEGIN not in text or END not in text:

@@ -3,6 +3,7 @@ import re
 import sys
 from collections import defaultdict
 
+# cell classes
 TIE_OR_BUFFER = re.compile(r"^(BUF|TIE|HB)")
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 
@@ -39,6 +40,7 @@ def unit_of(module, top):
 def main():
     path = sys.argv[1]
     top = sys.argv[2] if len(sys.argv) > 2 else "cre_chan"
+    # totals per unit
     units = defaultdict(lambda: [0, 0, 0, 0.0])
     for module, cells in modules(path).items():
         entry = units[unit_of(module, top)]
@@ -49,6 +51,7 @@ def main():
                 entry[1] += count
             if TIE_OR_BUFFER.match(cell):
                 entry[2] += count
+    # unit table
     print(f"{'unit':24} {'cells':>8} {'flops':>7} {'buf/tie':>8} {'area um2':>9}")
     total = [0, 0, 0, 0.0]
     for unit in sorted(units, key=lambda u: -units[u][0]):

@@ -4,6 +4,7 @@ set margin 0.540
 set row_height 0.270
 set site_width 0.054
 
+# database handles
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -33,6 +34,7 @@ set inset 1.08
 set column_channel [expr {38 * $row_height}]
 set bank_row [expr {4 * (2 * $bank_width + 12.0) + 2 * 4.0}]
 
+# fewest rows fitting the top
 for {set rows 100} {$rows < 200} {incr rows} {
   set die_height [expr {$rows * $row_height}]
   set core_height [expr {$die_height - 2 * $margin}]
@@ -45,10 +47,12 @@ for {set rows 100} {$rows < 200} {incr rows} {
   if {$middle >= $bank_row} break
 }
 
+# die and core areas
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
+# outline summary
 utl::report [format "partition outline %.3f x %.3f um, core %.3f x %.3f um, cell area %.1f um2 with %d scan flops" \
   $die_width $die_height $core_width $core_height $cell_area $flops]
 utl::report [format "top %.3f x %.3f um, middle %.3f um for a bank row of %.3f um" $top_width $top_height $middle $bank_row]

@@ -1,7 +1,8 @@
-# supplies
+# supply connections
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
+# one voltage domain
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # rails on M1 and M2, M5 straps as supply pins

@@ -13,6 +13,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
+# edge regions
 set_io_pin_constraint -pin_names $north -region top:*
 set_io_pin_constraint -pin_names $east -region right:*
 utl::report "pins: [llength $north] on the north edge, [llength $east] on the east edge"

@@ -1,6 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+# database and constraints
 set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "3_3_place_gp.odb"}]
 set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $::env(SDC_FILE)}]
+# failure reporting
 set failures 0
 proc fail {message} {
   global failures
@@ -20,6 +22,7 @@ if {$read_error} { fail "reading $sdc: $message" }
 foreach line [split $sdc_log "\n"] {
   if {[regexp {not found|matches nothing|no objects|empty} $line]} { fail "constraint matches nothing: $line" }
 }
+# placement parasitics
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
@@ -68,6 +71,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# supply nets
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   if {$net eq "NULL"} { fail "no supply net $name" ; continue }
@@ -75,5 +79,6 @@ foreach name {VDD VSS} {
   if {[llength [$net getSWires]] == 0} { fail "supply net $name has no grid" }
 }
 
+# exit status
 puts "ci_checks: $failures failures on $odb"
 if {$failures} { exit 1 }

@@ -4,6 +4,7 @@ proc pin_centre {iterm} {
   return [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# mean of one column
 proc mean_of {items index} {
   return [expr {[tcl::mathop::+ {*}[lmap item $items { lindex $item $index }]] / double([llength $items])}]
 }

@@ -8,6 +8,7 @@ if {![llength $arrivals]} { utl::error FLW 970 "no core_clk register to report" 
 utl::report [format "core_clk at %d registers: %.1f to %.1f ps, mean %.1f ps" [llength $arrivals] \
   [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
   [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]]
+# latency report
 report_clock_latency -clock core_clk -digits 1
 
 # partition clock pins, the shift budget's other side

@@ -7,10 +7,12 @@ proc eco_skew_arrival {pin} {
   return $arrival
 }
 
+# mean of a list
 proc eco_skew_mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
+# macro pin test
 proc eco_skew_is_block {pin} {
   return [[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]
 }
@@ -82,10 +84,12 @@ proc eco_skew_pin {pin target limit} {
     sta::worst_slack_cmd max
     break
   }
+  # pin position
   set iterm [sta::sta_to_db_pin $pin]
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  # add delay buffers
   for {set added 0} {$added < $limit} {incr added} {
     set need [expr {$target - [eco_skew_arrival $pin]}]
     if {$need < 10} break
@@ -121,6 +125,7 @@ proc eco_skew_pin {pin target limit} {
   return $count
 }
 
+# apply the schedule table
 proc eco_skew_schedule {table} {
   set level $::env(DESIGN_NAME)
   set file [open $table]
@@ -153,12 +158,14 @@ proc eco_skew_schedule {table} {
     if {![llength $group] || ![llength $others]} {
       utl::error FLW 951 "skew schedule $pattern: [llength $group] pins and [llength $others] other registers on $clock"
     }
+    # target from the others
     set mean_others [eco_skew_mean $others]
     set target [expr {$mean_others + $offset}]
     set before [eco_skew_mean [lmap pin $group { eco_skew_arrival $pin }]]
     utl::report [format "eco skew %s: offset %.1f ps for %+g planned, before the correction" \
       $pattern [expr {$before - $mean_others}] $offset]
 
+    # pins one at a time
     foreach pin $group {
       incr count [eco_skew_pin $pin $target 6]
       utl::report [format "eco skew %s: %+.1f ps against the target" [get_full_name $pin] [expr {[eco_skew_arrival $pin] - $target}]]

@@ -2,6 +2,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
+# database in and out
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT_DIR)
 file mkdir $output
@@ -9,6 +10,7 @@ read_db $input.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# pin shapes of a master
 proc shapes {master} {
   set found [list [$master getWidth] [$master getHeight]]
   foreach mterm [$master getMTerms] {
@@ -40,6 +42,7 @@ foreach port $::env(ECO_VT_PORTS) {
   utl::report "eco vt: $port drives [$inst getName], now $swapped (was $name)"
 }
 
+# final views
 write_db $output/6_final.odb
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
 deleteRoutingObstructions

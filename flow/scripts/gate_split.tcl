@@ -6,10 +6,12 @@ set dbu [$block getDbUnitsPerMicron]
 set gate_fanout 16
 set gate_extent 30.0
 
+# clock gates
 set gates {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
 }
+# split by location
 set split 0
 set copies 0
 foreach inst $gates {
@@ -44,5 +46,6 @@ foreach inst $gates {
   }
   incr split
 }
+# supplies and summary
 global_connect
 utl::report "gate split: $split clock gates over $gate_fanout registers, $copies copies"

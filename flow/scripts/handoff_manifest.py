@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--commit", required=True)
     arguments = parser.parse_args()
 
+    # files and manifest rows
     files = sorted(path for path in arguments.folder.rglob("*") if path.is_file() and path.name != MANIFEST)
     if not files:
         raise SystemExit(f"{arguments.folder} holds no file")

@@ -9,14 +9,17 @@ read_sdc $::env(HANDOFF_SDC)
 set messages [sta::redirect_string_end]
 if {[string trim $messages] ne ""} { error "$::env(HANDOFF_SDC) reads back with messages:\n$messages" }
 
+# readback copy
 write_sdc -no_timestamp $::env(HANDOFF_READBACK)
 
+# port delay lines
 proc port_delays {file} {
   set channel [open $file]
   set lines [lsearch -all -inline -regexp [split [read $channel] \n] {^set_(input|output)_delay }]
   close $channel
   return $lines
 }
+# compare written and read back
 set written [port_delays $::env(HANDOFF_SDC)]
 set read_back [port_delays $::env(HANDOFF_READBACK)]
 if {![llength $written]} { error "$::env(HANDOFF_SDC) sets no port delay" }

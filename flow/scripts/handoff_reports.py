@@ -11,6 +11,7 @@ from pathlib import Path
 
 from handoff_manifest import sha256
 
+# levels, modes and views
 LEVELS = ("cre_chan", "cre_top")
 MODES = ("func", "shift")
 CORNERS = ("SS", "TT", "FF")
@@ -22,12 +23,14 @@ def fail(message):
     sys.exit(f"handoff: {message}")
 
 
+# file read with check
 def read(path):
     if not path.is_file():
         fail(f"no file {path}")
     return path.read_text()
 
 
+# settings with includes
 def merge(settings, added):
     for key, value in added.items():
         if isinstance(value, dict) and isinstance(settings.get(key), dict):
@@ -44,6 +47,7 @@ def configuration(root, level):
     return settings
 
 
+# inputs judged by sign-off
 def judged_name(report, ending):
     names = [name for name in report["inputs"] if name.endswith(ending)]
     if len(names) != 1:
@@ -55,6 +59,7 @@ def judged_input(report, ending):
     return report["inputs"][judged_name(report, ending)]
 
 
+# order-free Liberty compare
 def liberty_groups(path):
     stack = [[]]
     for line in read(path).splitlines():
@@ -71,6 +76,7 @@ def liberty_groups(path):
     return sorted(stack[0], key=repr)
 
 
+# unchanged inputs and layouts
 def check_inputs(root, reports):
     for level, report in reports.items():
         for name, digest in report["inputs"].items():
@@ -79,6 +85,7 @@ def check_inputs(root, reports):
 
 
 def check_layouts(root, build, output, reports):
+    # layouts and GDS
     for level, report in reports.items():
         if sha256(build / level / "results" / "6_final.odb") != judged_input(report, f"/{level}/results/6_final.odb"):
             fail(f"{build / level}/results/6_final.odb is not the layout that sign-off judged")
@@ -106,6 +113,7 @@ def write_timing(signoff, output, level, report):
     folder = output / level / "timing"
     folder.mkdir()
     items = slack_items(report)
+    # copy each timing report
     for mode in MODES:
         for corner in CORNERS:
             for kind in ("setup", "hold"):
@@ -116,6 +124,7 @@ def write_timing(signoff, output, level, report):
                 if f"{kind}/{mode}/{corner}" not in items:
                     fail(f"sign-off of {level} gives no {kind} slack for {mode} at {corner}")
 
+    # summary file
     lines = [f"{level} timing at sign-off (verdict {report['verdict']}), times in ns", ""]
     for name in ("corners", "parasitics", "slack", "clocks", "electrical", "sdc", "constrained", "exceptions"):
         check = report["checks"][name]
@@ -127,6 +136,7 @@ def write_timing(signoff, output, level, report):
     (folder / "summary.txt").write_text("\n".join(lines) + "\n")
 
 
+# IR report lines
 def ir_report(log):
     lines = read(log).splitlines()
     start = next((index for index, line in enumerate(lines) if line.startswith("########## IR report")), None)
@@ -138,6 +148,7 @@ def ir_report(log):
     return lines[start + 1:end]
 
 
+# top-layer pin shapes
 def pin_shapes(lef, rail):
     text = read(lef)
     block = re.search(rf"^\s*PIN {rail}\b(.*?)^\s*END {rail}\b", text, re.S | re.M)
@@ -156,6 +167,7 @@ def pin_shapes(lef, rail):
     return [shape for shape in shapes if shape[0] == top]
 
 
+# SRAM power rows
 def macro_power(signoff, level, settings):
     added = settings.get("power", {}).get("macro_mw", {})
     if not added:
@@ -179,6 +191,7 @@ def write_ir(signoff, output, level, report, settings):
     sources = settings.get("power", {}).get("sources", {})
     lines = [f"{level} static IR drop at sign-off ({check['status']})", ""]
     lines += [f"note: {note}" for note in check["notes"]]
+    # drop and feeds per rail
     for rail in RAILS:
         if f"drop/{rail}" not in items:
             fail(f"sign-off of {level} gives no IR drop for {rail}")
@@ -191,6 +204,7 @@ def write_ir(signoff, output, level, report, settings):
             shapes = pin_shapes(output / level / f"{level}.lef", rail)
             lines.append(f"  feed points, the {len(shapes)} pin shapes of {level}.lef on its top layer (layer, x1 y1 x2 y2 um):")
             lines += [f"    {layer} {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f}" for layer, x1, y1, x2, y2 in shapes]
+    # SRAM power table
     assumed = macro_power(signoff, level, settings)
     if assumed:
         lines += ["", "SRAM power in the IR drop and the power report, each instance on the workload, with the",
@@ -205,6 +219,7 @@ def write_power(signoff, output, level, report, settings):
     lines += [f"{item['name']:<20} {item['text']}" for item in check["items"]]
     lines += [f"note: {note}" for note in check["notes"]]
     lines.append("")
+    # power figures
     for name, value in report["figures"].items():
         if name.endswith("power_mw"):
             lines.append(f"{name:<24} {value:10.3f}")
@@ -214,6 +229,7 @@ def write_power(signoff, output, level, report, settings):
     (output / level / "power.txt").write_text("\n".join(lines) + "\n")
 
 
+# flat timing summary
 def write_flat_timing(build, measure, output):
     layouts = [build / level / "results" / f"6_final.{suffix}" for level in LEVELS for suffix in ("v", "spef")]
     newest = max(path.stat().st_mtime for path in layouts)
@@ -232,6 +248,7 @@ def write_flat_timing(build, measure, output):
 
 def write_skew(root, build, output):
     measured = {}
+    # measured rows by level
     for level in LEVELS:
         for mode in MODES:
             for row in csv.DictReader(read(build / level / "handoff" / f"skew.{mode}.tsv").splitlines(), delimiter="\t"):
@@ -239,6 +256,7 @@ def write_skew(root, build, output):
     columns = ["level", "clock", "pins", "target_ps", "achieved_ss_ps", "within_20_ps", "reason", "path", "sinks",
                "affected_inputs", "hold_func_ss_ps", "hold_func_ff_ps", "hold_shift_ss_ps", "hold_shift_ff_ps"]
     rows = []
+    # planned rows with figures
     for planned in csv.DictReader(read(root / "flow" / "skew_schedule.csv").splitlines()):
         level, pins = planned["level"], planned["pins"]
         figures = {mode: measured.get((level, pins, mode)) for mode in MODES}
@@ -260,12 +278,14 @@ def write_skew(root, build, output):
         })
     if not rows:
         fail("flow/skew_schedule.csv lists no offset")
+    # write the table
     with open(output / "skew_schedule.csv", "w", newline="") as table:
         writer = csv.DictWriter(table, fieldnames=columns)
         writer.writeheader()
         writer.writerows(rows)
 
 
+# open items list
 def open_items(root):
     items = []
     for line in read(root / "signoff" / "pending").splitlines():
@@ -281,6 +301,7 @@ def write_readme(root, output, reports, arguments):
     verdicts = ", ".join(f"{level} {report['verdict']}" for level, report in reports.items())
     drops = {level: report["figures"]["ir_drop_pct"] for level, report in reports.items()}
     signed_off = all(report["verdict"] == "PASS" for report in reports.values())
+    # README text
     lines = [
         f"Tonasket-CRE hand-off of run {arguments.run}, commit {arguments.commit}",
         "",
@@ -323,6 +344,7 @@ def write_readme(root, output, reports, arguments):
     (output / "README.txt").write_text("\n".join(lines) + "\n")
 
 
+# command line
 def main():
     parser = argparse.ArgumentParser(description="Write the hand-off's reports from sign-off and measurement outputs.")
     parser.add_argument("output", type=Path)
@@ -335,11 +357,13 @@ def main():
     parser.add_argument("--inputs-only", action="store_true", help="only check that sign-off's inputs are unchanged")
     arguments = parser.parse_args()
 
+    # reports and input check
     reports = {level: json.loads(read(arguments.signoff / level / "report.json")) for level in LEVELS}
     check_inputs(arguments.root, reports)
     if arguments.inputs_only:
         return
     check_layouts(arguments.root, arguments.build, arguments.output, reports)
+    # per-level reports
     for level, report in reports.items():
         settings = configuration(arguments.root, level)
         write_timing(arguments.signoff, arguments.output, level, report)

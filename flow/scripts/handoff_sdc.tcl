@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# final database
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
@@ -25,6 +26,7 @@ while {[gets $table line] >= 0} {
 }
 close $table
 
+# one line per row
 set output [open $::env(HANDOFF_SKEW) w]
 puts $output "pins\tclock\tmode\tsinks\tachieved_ps\taffected_pins\thold_slow_ps\thold_fast_ps"
 foreach row $rows {

@@ -16,11 +16,13 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 utl::report "hold repair against [file tail $::env(MODE_SDC)]"
 report_worst_slack -min
 
+# hold repair and legalise
 repair_timing_helper -hold
 detailed_placement
 source $::env(CRE_SCRIPTS)/global_connect.tcl
 check_placement
 
+# slack after repair
 estimate_parasitics -placement
 report_worst_slack -min
 report_worst_slack -max

@@ -9,9 +9,11 @@ foreach file $::env(ADDITIONAL_LIBS) {
   if {[string match *cre_chan_slow.lib [file tail $file]]} { set view $file }
 }
 if {$view eq ""} { utl::error FLW 960 "no slow timing view of cre_chan among ADDITIONAL_LIBS" }
+# read the timing view
 set channel [open $view]
 set text [read $channel]
 close $channel
+# mean tree path per clock
 set tree_path {}
 foreach clock {core_clk ring_clk} {
   set start [string first "pin(\"$clock\")" $text]
@@ -26,6 +28,7 @@ foreach clock {core_clk ring_clk} {
   dict set tree_path $clock [expr {([lindex $times 0] + [lindex $times 1]) / 2.0}]
 }
 
+# slow arrival at a pin
 proc pin_arrival {iterm clock} {
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
@@ -40,14 +43,17 @@ set added 0
 foreach clock {core_clk ring_clk} {
   lassign [::clock_arrival::measure $clock] name registers means
   set registers_mean [expr {1e12 * [dict get $means slow]}]
+  # partition instances
   set partitions {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "cre_chan"} { lappend partitions $inst }
   }
+  # latest flops set the aim
   set target $registers_mean
   foreach inst $partitions {
     set target [expr {max($target, [pin_arrival [$inst findITerm $clock] $clock] + [dict get $tree_path $clock])}]
   }
+  # buffers per partition
   foreach inst $partitions {
     set iterm [$inst findITerm $clock]
     set before [expr {[pin_arrival $iterm $clock] + [dict get $tree_path $clock]}]
@@ -65,6 +71,7 @@ foreach clock {core_clk ring_clk} {
       insert_buffer -buffer_cell $balance_master -load_pins [get_pins [$inst getName]/$clock] \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
       $net setDoNotTouch $held
+      # hold the new feed
       set new_net [$iterm getNet]
       $new_net setDoNotTouch 1
       foreach other [$new_net getITerms] {
@@ -72,6 +79,7 @@ foreach clock {core_clk ring_clk} {
       }
       incr chain
       incr added
+      # update and measure
       estimate_parasitics -placement
       sta::worst_slack_cmd max
       set flops [expr {[pin_arrival $iterm $clock] + [dict get $tree_path $clock]}]

@@ -4,10 +4,12 @@ set dbu [$block getDbUnitsPerMicron]
 set ::feed_master [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
 if {$::feed_master eq "NULL"} { utl::error FLW 950 "no master $::env(CTS_BUF_LIST) for the partition feed" }
 
+# microns to database units
 proc um {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# one feed buffer
 proc feed_buffer {name x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block $::feed_master $name]
@@ -21,6 +23,7 @@ proc feed_buffer {name x y input} {
   return $net
 }
 
+# pin centre in um
 proc centre {iterm} {
   set box [$iterm getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -41,8 +44,10 @@ proc feed_run {name x_from x_to y input} {
   return $net
 }
 
+# feed per clock
 set ::feed_objects {}
 dict for {clock pins} $::partition_clock_pins {
+  # clock port position
   set port [$block findBTerm $clock]
   set port_net [$port getNet]
   set port_box [[lindex [$port getBPins] 0] getBBox]
@@ -83,6 +88,7 @@ dict for {clock pins} $::partition_clock_pins {
     utl::report [format "partition feed %s: 2 buffers on the trunk, columns at %.1f and %.1f um" $clock $west_x $east_x]
     continue
   }
+  # port to the west column
   set net [feed_buffer feed_${clock}_port [expr {$port_x + 1.0}] $port_y $port_net]
   set net [feed_run feed_${clock}_in [expr {$port_x + 1.0}] [expr {$west_x - 4.0}] $y_mid $net]
   set net [feed_buffer feed_${clock}_west [expr {$west_x - 4.0}] $y_mid $net]
@@ -96,6 +102,7 @@ dict for {clock pins} $::partition_clock_pins {
   foreach iterm [dict get $columns $east_x] { $iterm connect $net }
   utl::report [format "partition feed %s: %d buffers, columns at %.1f and %.1f um" $clock [expr {[llength $::feed_objects] / 2 - $buffers_before}] $west_x $east_x]
 }
+# supplies for the buffers
 global_connect
 
 # feed kept from repair

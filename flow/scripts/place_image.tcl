@@ -1,6 +1,7 @@
 # picture without the supply grid
 read_db $::env(IMAGE_ODB)
 
+# microns per pixel
 set block [ord::get_db_block]
 set ::resolution [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron] / $::env(IMAGE_WIDTH)}]
 

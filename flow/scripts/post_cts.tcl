@@ -3,6 +3,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(CRE_SDC)
 
+# intentional clock offsets
 if {[info exists ::env(SKEW_SCHEDULE)] && $::env(SKEW_SCHEDULE) ne ""} {
   source $::env(CRE_SCRIPTS)/skew_schedule.tcl
 }
@@ -28,6 +29,7 @@ if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
 } else {
   repair_timing_helper {*}$repair_args
 }
+# legalise and report
 detailed_placement
 estimate_parasitics -placement
 report_tns

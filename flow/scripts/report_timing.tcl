@@ -1,4 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
+# database and constraints
 set odb [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "3_place.odb"}]
 set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "3_place.sdc"}]
 load_design $odb $sdc
@@ -12,10 +13,12 @@ proc say {line} {
 }
 say "# written by flow/scripts/report_timing.tcl from $::env(DESIGN_NAME) $odb, placement parasitics, slow corner"
 
+# block units
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc um {value} { return [expr {double($value) / $::dbu}] }
 
+# clock source ports
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
@@ -28,6 +31,7 @@ proc ends {path} {
   return [list [get_full_name [lindex $pins 0]] [get_full_name [lindex $pins end]]]
 }
 
+# logic levels of a path
 proc logic_levels {path} {
   set levels 0
   foreach pin [$path pins] {
@@ -87,6 +91,7 @@ proc next_flop {net} {
   }
   return ""
 }
+# chain lengths from scan_in
 set lengths {}
 for {set index 0} {$index < 8} {incr index} {
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -101,6 +106,7 @@ for {set index 0} {$index < 8} {incr index} {
 }
 say "scan chains 0 to 7: [join $lengths {, }] flops"
 
+# slack by path group
 say ""
 say [format "%-12s %9s %10s %9s" group "WNS ps" "TNS ps" failing]
 set groups [lsort [sta::path_group_names]]
@@ -135,10 +141,12 @@ foreach clock [all_clocks] {
   }
 }
 
+# summary file
 if {[info exists ::env(SUMMARY_FILE)]} {
   set file [open $::env(SUMMARY_FILE) w]
   puts $file [join $summary "\n"]
   close $file
 }
 
+# worst path in full
 report_checks -path_delay max -corner slow -group_path_count 1 -format full_clock_expanded -fields {fanout cap slew}

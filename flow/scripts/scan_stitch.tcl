@@ -71,6 +71,7 @@ foreach inst [dict keys $domain] {
   }
 }
 
+# flop location
 proc location {inst} {
   lassign [$inst getLocation] x y
   return [list $x $y]
@@ -124,6 +125,7 @@ proc group_order {members} {
   utl::report "scan order: [llength $members] flops in [llength $runs] clock groups"
   return $order
 }
+# clock group order switch
 set by_group [expr {[info exists ::env(SCAN_ORDER)] && $::env(SCAN_ORDER) eq "clock_group"}]
 
 # otherwise bands of equal flop count, each chain out along the upper half and back along
@@ -165,6 +167,7 @@ foreach clock [lsort -unique $chain_clocks] {
     dict set order [lindex $chains $band] $chain
   }
 }
+# every clock has a chain
 foreach clock [dict keys $flops] {
   if {$clock ni $chain_clocks} {
     utl::error FLW 904 "$clock clocks scan flops but has no chain"
@@ -182,6 +185,7 @@ proc output_net {inst} {
   return $net
 }
 
+# stitch each chain
 set index 0
 foreach chain_index [lsort -integer [dict keys $order]] {
   set chain [dict get $order $chain_index]
@@ -193,6 +197,7 @@ foreach chain_index [lsort -integer [dict keys $order]] {
     set chain [concat [lreplace $chain $position $position] [list $moved]]
   }
 
+  # chain input
   set scan_in [$block findBTerm "scan_in\[$chain_index\]"]
   set net [$scan_in getNet]
   if {$net eq "NULL"} {
@@ -220,6 +225,7 @@ foreach chain_index [lsort -integer [dict keys $order]] {
   }
   $scan_out connect $net
 
+  # chain report
   set ends_in [lindex $chain 0]
   utl::report "scan chain $chain_index: [llength $chain] flops on [dict get $domain $ends_in], from [$ends_in getName] to [[lindex $chain end] getName]"
 }

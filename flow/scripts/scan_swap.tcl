@@ -2,12 +2,14 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# scan enable net
 set scan_enable [[$block findBTerm scan_en] getNet]
 if {$scan_enable eq "NULL"} {
   set scan_enable [odb::dbNet_create $block scan_en]
   [$block findBTerm scan_en] connect $scan_enable
 }
 
+# swap every plain flop
 set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -21,6 +23,7 @@ foreach inst [$block getInsts] {
   }
   set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
 
+  # rebuild with the same nets
   set name [$inst getName]
   set nets {}
   foreach pin {D CLK QN} {

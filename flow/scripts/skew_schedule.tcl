@@ -11,6 +11,7 @@ close $table
 
 set block [ord::get_db_block]
 
+# instance and pin name
 proc pin_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -23,6 +24,7 @@ proc arrival {iterm clock} {
   return [expr {1e12 * [dict get $times $clock slow]}]
 }
 
+# driver of a net
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -30,6 +32,7 @@ proc driver_of {net} {
   return ""
 }
 
+# each scheduled group
 foreach row $rows {
   lassign $row level clock pattern offset
   if {$offset > 0 || $offset < -150} {
@@ -45,6 +48,7 @@ foreach row $rows {
   }
   if {[llength $sinks] == 0} { utl::error FLW 932 "skew schedule pins $pattern match nothing" }
 
+  # target from the mean
   lassign [::clock_arrival::measure $clock] name pins means
   set target [expr {1e12 * [dict get $means slow] + $offset}]
 
@@ -66,6 +70,7 @@ foreach row $rows {
   set aims {}
   foreach iterm $sinks { dict set aims $iterm $target }
   for {set round 0} {$round < 3} {incr round} {
+    # reconnect every sink
     set total 0.0
     foreach iterm $sinks {
       set aim [dict get $aims $iterm]
@@ -109,6 +114,7 @@ foreach row $rows {
     estimate_parasitics -placement
     # update the timing graph
     sta::worst_slack_cmd max
+    # measure at the pins
     set late 0
     set pin_total 0.0
     foreach iterm $sinks {

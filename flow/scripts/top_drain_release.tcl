@@ -23,6 +23,7 @@ foreach inst [$block getInsts] {
 }
 set south_edge [$core yMin]
 set north_edge [expr {[$core yMax] - [$driver_master getHeight]}]
+# net helpers
 proc pin_xy {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -43,6 +44,7 @@ proc net_driver {net} {
   }
   return ""
 }
+# every drn_* port
 set drivers 0
 set removed 0
 foreach bterm [$block getBTerms] {
@@ -76,6 +78,7 @@ foreach bterm [$block getBTerms] {
     }
     set logic_net $net
   }
+  # remove the old buffers
   foreach buffer $buffers { odb::dbInst_destroy $buffer }
   foreach net $middle_nets { odb::dbNet_destroy $net }
   incr removed [llength $buffers]
@@ -85,6 +88,7 @@ foreach bterm [$block getBTerms] {
     set port_net [odb::dbNet_create $block "[$bterm getName]_port"]
     $bterm connect $port_net
   }
+  # driver at the read end
   lassign [$bterm getFirstPinLocation] found port_x port_y
   set inst [odb::dbInst_create $block $driver_master "[$bterm getName]_driver"]
   $inst setLocation [expr {$driver_x - [$driver_master getWidth]}] [expr {min(max($port_y, $south_edge), $north_edge)}]
@@ -100,4 +104,5 @@ foreach bterm [$block getBTerms] {
   incr drivers
 }
 utl::report "drn_* ports: $removed buffers removed, $drivers port drivers at x = [format %.1f [expr {double($driver_x) / $dbu}]] um"
+# supplies for new drivers
 source $::env(CRE_SCRIPTS)/global_connect.tcl

@@ -3,6 +3,7 @@ proc size {name} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
+# partition and bank sizes
 lassign [size cre_chan] chan_width chan_height
 lassign [size fakeram_256x64] bank_width bank_height
 
@@ -20,16 +21,19 @@ if {$middle < $bank_row} {
   utl::error FLW 912 [format "the middle is %.3f um, the bank row needs %.3f um" $middle $bank_row]
 }
 
+# die and core areas
 set margin 0.54
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 unset -nocomplain ::env(CORE_UTILIZATION)
 
+# standard cell area
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / 1e6}]
 }
+# outline summary
 utl::report [format "top outline %.3f x %.3f um (%.3f:1), middle %.3f um; standard cells %.1f um2" \
   $die_width $die_height [expr {$die_width / $die_height}] $middle $cell_area]

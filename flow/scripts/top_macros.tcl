@@ -7,6 +7,7 @@ set die_height [expr {double([$die dy]) / $::dbu}]
 # faster than the middle
 set inset 1.08
 
+# instance lookup
 proc instance {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} { utl::error FLW 910 "no instance $name" }
@@ -22,6 +23,7 @@ proc bank {kind index side} {
   if {[llength $found] != 1} { utl::error FLW 910 "[llength $found] banks match $kind pair $index $side" }
   return [lindex $found 0]
 }
+# macro size and placement
 proc width {inst} { return [expr {double([[$inst getMaster] getWidth]) / $::dbu}] }
 proc height {inst} { return [expr {double([[$inst getMaster] getHeight]) / $::dbu}] }
 proc put {inst x y orient} {

@@ -7,6 +7,7 @@ proc span {inst axis} {
   return [list [expr {double([$box yMin]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
 }
 
+# ports by side
 set sides {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
@@ -22,6 +23,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# quadrant and drain edges
 set_io_pin_constraint -pin_names [dict get $sides quadrant0] -region top:[span u_ch0 x]
 set_io_pin_constraint -pin_names [dict get $sides quadrant1] -region top:[span u_ch1 x]
 set_io_pin_constraint -pin_names [dict get $sides quadrant2] -region bottom:[span u_ch2 x]

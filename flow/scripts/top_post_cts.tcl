@@ -12,6 +12,7 @@ if {[info exists ::env(CORE_CLOCK_TREE)] && $::env(CORE_CLOCK_TREE) eq "trunk"} 
 
 # SRAM clock pins onto the nearest leaf
 
+# driver of a net
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -55,6 +56,7 @@ foreach net [$block getNets] {
 }
 if {[llength $leaves] == 0} { utl::error FLW 920 "no core_clk leaf net found" }
 
+# nearest leaf per SRAM
 foreach iterm $::sram_clock_pins {
   set box [$iterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -74,6 +76,7 @@ foreach iterm $::sram_clock_pins {
     [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
+# partition feed, repair, report
 source $::env(CRE_SCRIPTS)/partition_feed.tcl
 source $::env(CRE_SCRIPTS)/post_cts.tcl
 source $::env(CRE_SCRIPTS)/clock_report.tcl

@@ -8,6 +8,7 @@ set cluster_extent 30.0
 set ::trunk_created 0
 source $::env(CRE_SCRIPTS)/clock_groups.tcl
 
+# one trunk buffer
 proc trunk_buffer {kind master x y input} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -38,6 +39,7 @@ proc leaf_buffers {kind groups input} {
   return $leaves
 }
 
+# move leaves onto a net
 proc hang {leaves net} {
   foreach leaf $leaves {
     [lindex $leaf 0] disconnect
@@ -45,7 +47,7 @@ proc hang {leaves net} {
   }
 }
 
-# sinks
+# core_clk sinks
 set port [$block findBTerm core_clk]
 set port_net [$port getNet]
 set gates {}
@@ -65,6 +67,7 @@ set gate_leaves 0
 set strays 0
 set stray_distance 60.0
 foreach gate $gates {
+  # gated sinks
   set inst [$gate getInst]
   set gated [[$inst findITerm GCLK] getNet]
   set sinks {}
@@ -88,6 +91,7 @@ foreach gate $gates {
       set sink
     }
   }]
+  # gate position and leaves
   $inst setLocation [expr {round(([mean_of $sinks 1] - 1.0) * $dbu)}] [expr {round([mean_of $sinks 2] * $dbu)}]
   set groups [bisect $sinks $leaf_size $cluster_extent]
   leaf_buffers gleaf $groups $gated
@@ -143,6 +147,7 @@ foreach leaf $top_leaves {
   set column [expr {max(0, min([llength $stages] - 1, int(floor(([lindex $leaf 2] - $port_x) / $trunk_step))))}]
   dict lappend columns [list $column [expr {[lindex $leaf 3] >= $middle}]] [list $leaf [lindex $leaf 2] [lindex $leaf 3]]
 }
+# ribs and taps
 set taps 0
 set ribs 0
 set ::trunk_taps {}

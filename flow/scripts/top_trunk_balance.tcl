@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 set stage_delay 22.0
 set ::delay_created 0
 
+# sinks below a buffer
 proc below {inst} {
   set sinks {}
   foreach pin [get_pins -of_objects $inst] {
@@ -19,10 +20,12 @@ proc below {inst} {
   return $sinks
 }
 
+# latest arrival of pins
 proc latest {pins} {
   return [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
 }
 
+# buffer chain before a pin
 proc delay_chain {inst pin_name count} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -44,6 +47,7 @@ proc delay_chain {inst pin_name count} {
   $iterm connect $net
 }
 
+# timing refresh
 proc timing_update {} {
   source $::env(LAYER_PARASITICS_FILE)
   estimate_parasitics -placement
@@ -62,9 +66,11 @@ foreach tap $taps {
   }
 }
 
+# tap level, then unit level
 set ::clock_tree_built 1
 foreach level {tap unit} {
   timing_update
+  # latest member sets the target
   set target 0.0
   set late {}
   dict for {tap members} $units {
@@ -74,6 +80,7 @@ foreach level {tap unit} {
       set target [expr {max($target, $value)}]
     }
   }
+  # delays to the target
   set added 0
   dict for {tap members} $units {
     if {$level eq "tap"} {
@@ -95,6 +102,7 @@ foreach level {tap unit} {
   }
   utl::report [format "trunk balance, %s level: latest %.1f ps, %d delay buffers" $level $target $added]
 }
+# branch spread after balance
 detailed_placement
 timing_update
 set values {}
@@ -110,6 +118,7 @@ foreach pin [all_registers -rise_clock [get_clocks core_clk] -clock_pins] {
   if {[get_property [$pin instance] ref_name] eq "cre_chan"} continue
   lappend latencies [get_property $pin arrival_max_rise]
 }
+# chain target
 set target [expr {[tcl::mathop::+ {*}$latencies] / double([llength $latencies]) - 100.0}]
 set dbu [$block getDbUnitsPerMicron]
 set chains {}
@@ -128,6 +137,7 @@ foreach iterm $::sram_clock_pins {
     }
   }
   if {$feed eq ""} { utl::error FLW 995 "no trunk stage early enough for [[$iterm getInst] getName]" }
+  # chain toward the pin
   set net $feed
   set count [expr {int(floor(($target - $feed_arrival - $stage_delay) / $stage_delay))}]
   set middle [expr {([[$block getDieArea] yMin] + [[$block getDieArea] yMax]) / 2.0 / $dbu}]
@@ -172,6 +182,7 @@ for {set round 0} {$round < 6} {incr round} {
   set chains $kept
   if {$trimmed == 0} break
 }
+# chain report
 foreach chain $chains {
   lassign $chain iterm buffers feed_arrival
   set pin [get_pins "[[$iterm getInst] getName]/clk"]

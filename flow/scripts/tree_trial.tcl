@@ -5,6 +5,7 @@ source $::env(CRE_SCRIPTS)/top_pre_cts.tcl
 repair_clock_inverters
 set_dont_use $::env(DONT_USE_CELLS)
 
+# tree by kind
 set kind $::env(TREE_KIND)
 if {$kind eq "stock"} {
   clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUF_LIST)
@@ -47,6 +48,7 @@ proc clock_path {pin} {
   return $path
 }
 
+# latency per wire layer
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set ::clock_tree_built 1
 foreach layer {M5 M7} {
@@ -67,6 +69,7 @@ foreach layer {M5 M7} {
   utl::report [format "trial %s %s: %d registers, core_clk %.1f to %.1f ps, mean %.1f ps" $kind $layer \
     [llength $values] [lindex $values 0] [lindex $values end] [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]]
 
+  # group by balance unit
   set units {}
   foreach entry $latencies {
     set path [clock_path [lindex $entry 0]]
@@ -86,6 +89,7 @@ foreach layer {M5 M7} {
   foreach entry [lrange [lsort -real -decreasing -index 1 $latest] 0 5] {
     utl::report [format "  latest %.1f ps under %s" [lindex $entry 1] [lindex $entry 0]]
   }
+  # latest register's path
   set pin [lindex [lindex $latencies end] 0]
   foreach inst [lreverse [clock_path $pin]] {
     set output ""

@@ -1,6 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# database and parasitics
 set input $::env(TREE_INPUT)
 foreach suffix {odb spef} {
   if {![file exists $input.$suffix]} { utl::error FLW 980 "no $input.$suffix" }
@@ -13,6 +14,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CRE_SDC)
 set_propagated_clock [all_clocks]
 
+# slack and latency report
 proc report_state {label} {
   set hold_ends [llength [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 100000 -endpoint_path_count 1]]
   utl::report [format "whatif %s: setup %.1f ps at slow, hold %.1f ps at slow, %.1f ps at fast (%d endpoints under 0)" $label \
@@ -36,6 +38,7 @@ proc report_state {label} {
   }
 }
 
+# state, then buffer removals
 report_state before
 foreach name [expr {[info exists ::env(TREE_REMOVE)] ? $::env(TREE_REMOVE) : {}}] {
   # one match only, because remove_buffers without a match takes every buffer
@@ -44,6 +47,7 @@ foreach name [expr {[info exists ::env(TREE_REMOVE)] ? $::env(TREE_REMOVE) : {}}
   remove_buffers $name
   foreach load $loads { est::estimate_parasitic_net [get_nets -of_objects $load] }
 }
+# repeaters at named pins
 foreach name [expr {[info exists ::env(TREE_REPEATERS)] ? $::env(TREE_REPEATERS) : {}}] {
   set pin [get_pins -quiet $name]
   if {[llength $pin] != 1} { utl::error FLW 984 "no single pin $name" }
@@ -54,6 +58,7 @@ foreach name [expr {[info exists ::env(TREE_REPEATERS)] ? $::env(TREE_REPEATERS)
 read_sdc $::env(CRE_SDC)
 set_propagated_clock [all_clocks]
 report_state after
+# worst paths after
 foreach end [find_timing_paths -path_delay max -corner slow -slack_max 12 -group_path_count 5 -endpoint_path_count 1] {
   utl::report [format "  setup %.1f ps %s -> %s" [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
 }

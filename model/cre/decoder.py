@@ -34,6 +34,7 @@ class ChannelDecoder:
         self.errors = []
         self.vectors = {}
 
+        # split by stream
         snapshot_words = [data for kind, data in words if kind == DRAIN_SNAPSHOT]
         log_words = [data for kind, data in words if kind == DRAIN_LOG]
         for record in self._parse(snapshot_words, "snapshot"):
@@ -51,6 +52,7 @@ class ChannelDecoder:
             else:
                 self.errors.append(f"log stream holds a {type(record).__name__}")
 
+        # crc checks
         for snapshot in self.snapshots:
             if snapshot.crc == rec.CRC_BAD:
                 self.errors.append(f"snapshot {snapshot.stamp} has a bad CRC")
@@ -86,6 +88,7 @@ class ChannelDecoder:
             for vector in record.vectors:
                 if vector.stamp in self.vectors:
                     self.errors.append(f"vector {vector.stamp} is logged twice")
+                # fill unchanged beats
                 previous = self.vectors.get(vector.stamp - 1)
                 changed = iter(vector.beats)
                 beats = []
@@ -115,6 +118,7 @@ class ChannelDecoder:
             raise ReplayError(f"no snapshot with a good CRC at or before stamp {stamp}")
         snapshot = max(usable, key=lambda record: record.stamp)
 
+        # vectors from the snapshot on
         lost = self.lost_stamps()
         dropped, missing, partial = [], [], []
         vectors = []
@@ -126,6 +130,7 @@ class ChannelDecoder:
                 partial.append(current)
             else:
                 vectors.append(vector)
+        # report what is missing
         problems = []
         if dropped:
             problems.append(f"dropped {_ranges(dropped)}")

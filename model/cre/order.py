@@ -50,6 +50,7 @@ def resolve_epochs(words):
 
 
 def check_order(words):
+    # per-channel progress
     finished = defaultdict(int)
     log_epoch = defaultdict(int)
     for index, word in enumerate(words):
@@ -85,6 +86,7 @@ def drain_sequence(sent, rng, tag_bits=TAG_BITS):
     The top is reduced to one snapshot queue and one log queue per channel, log
     tags of tag_bits bits and a count of granted snapshot last words.
     """
+    # arrivals, queues and grants
     arriving = {channel: deque(words) for channel, words in sent.items()}
     resolvers = {channel: EpochResolver() for channel in sent}
     snap_queue = {channel: deque() for channel in sent}
@@ -93,6 +95,7 @@ def drain_sequence(sent, rng, tag_bits=TAG_BITS):
     drained = []
 
     while any(arriving.values()) or any(snap_queue.values()) or any(log_queue.values()):
+        # possible moves
         choices = []
         for channel in sent:
             if arriving[channel]:
@@ -106,6 +109,7 @@ def drain_sequence(sent, rng, tag_bits=TAG_BITS):
         if not choices:
             raise OrderError("no queue can drain and no word is arriving")
 
+        # take one at random
         action, channel = rng.choice(choices)
         if action == "in":
             word = arriving[channel].popleft()
@@ -114,6 +118,7 @@ def drain_sequence(sent, rng, tag_bits=TAG_BITS):
             queue[channel].append((word, full))
             continue
 
+        # drain a word
         word, full = (snap_queue if action == "snapshot" else log_queue)[channel].popleft()
         if word.eos:
             granted[channel] = (granted[channel] + 1) % (1 << tag_bits)

@@ -3,20 +3,24 @@ from typing import Callable, Optional
 
 from . import records as rec
 
+# stream and drain kinds
 STREAM_SNAPSHOT = 1
 STREAM_LOG = 2
 
 DRAIN_SNAPSHOT = 1
 DRAIN_LOG = 0
 
+# error register bits
 ERR_CHAIN_FIRST_MID = 1 << 0
 ERR_CHAIN_UNEXPECTED = 1 << 1
 ERR_BEAT_FRAMING = 1 << 2
 ERR_SNAP_UNREQUESTED = 1 << 3
 
+# saturating counter limit
 COUNTER_MAX = (1 << 32) - 1
 
 
+# one word on a stream
 @dataclass(frozen=True)
 class Word:
     data: int
@@ -30,7 +34,7 @@ class Word:
         return DRAIN_SNAPSHOT if self.kind == STREAM_SNAPSHOT else DRAIN_LOG
 
 
-# events
+# quadrant events
 
 @dataclass(frozen=True)
 class Vector:
@@ -68,6 +72,7 @@ class _Snapshot:
     epoch: int
 
 
+# word assembly per stream
 class _Stream:
     def __init__(self, kind, sent):
         self.kind = kind
@@ -107,12 +112,14 @@ class Channel:
     def __init__(self, snap_len=256, snap_interval=16, snap_en=True,
                  log_room: Optional[Callable[[int, int], int]] = None,
                  snap_room: Optional[Callable[[int, int], bool]] = None):
+        # settings and room models
         self.snap_len = snap_len
         self.snap_interval = snap_interval
         self.snap_en = snap_en
         self.log_room = log_room
         self.snap_room = snap_room
 
+        # channel state
         self.stamp = 0
         self.epoch = 0
         self.last_snap_stamp = 0
@@ -123,12 +130,14 @@ class Channel:
         self.record = None
         self.loss = None
 
+        # status counters
         self.snap_count = 0
         self.snap_defer = 0
         self.vec_drop = 0
         self.refused = 0
         self.err = 0
 
+        # word streams
         self.sent = []
         self.snap_stream = _Stream(STREAM_SNAPSHOT, self.sent)
         self.log_stream = _Stream(STREAM_LOG, self.sent)
@@ -145,6 +154,7 @@ class Channel:
     def snap_req(self):
         return self.request is not None
 
+    # event loop
     def run(self, events):
         for event in events:
             self.apply(event)
@@ -163,7 +173,7 @@ class Channel:
             raise TypeError(f"unknown event {event!r}")
         self._update_request()
 
-    # configuration
+    # register writes
 
     def _config(self, event):
         if event.snap_len is not None:
@@ -194,13 +204,14 @@ class Channel:
             self.deferred = True
             self.snap_defer = min(self.snap_defer + 1, COUNTER_MAX)
 
-    # vectors
+    # vector logging
 
     def _vector(self, event):
         beats = tuple(event.beats)
         if len(beats) != rec.BEATS or any(not 0 <= beat <= 0xFFFF for beat in beats):
             raise ValueError("a vector is 16 beats of 16 bits")
 
+        # snapshot acceptance
         key = False
         if event.snap:
             if self.request is None:
@@ -225,6 +236,7 @@ class Channel:
         changed = tuple(beats[group] for group in range(rec.BEATS) if mask >> group & 1)
         self.previous = beats
 
+        # loss first, then the vector
         self._write_loss()
         entry = rec.LogVector(self.stamp, mask, changed).fields()
         header = [] if self.record else rec.Header(rec.KIND_LOG, rec.FLAG_KEY if key else 0, self.stamp).fields()
@@ -239,6 +251,7 @@ class Channel:
                 self._close_record()
             return
 
+        # dropped vector
         self.vec_drop = min(self.vec_drop + 1, COUNTER_MAX)
         self._close_record()
         if self.loss is None:
@@ -280,13 +293,14 @@ class Channel:
         self._close_record()
         self.log_stream.pad(self.epoch)
 
-    # snapshots
+    # snapshot records
 
     def _chain(self, event):
         if self.pending is None:
             self.err |= ERR_CHAIN_UNEXPECTED
             return
 
+        # lanes and abort
         snapshot = self.pending
         lanes = tuple(event.lanes)
         if len(lanes) != rec.LANES or any(lane >> snapshot.length for lane in lanes):

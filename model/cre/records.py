@@ -1,18 +1,22 @@
 import zlib
 from dataclasses import dataclass
 
+# record kinds
 KIND_PAD = 0
 KIND_LOG = 1
 KIND_SNAPSHOT = 2
 KIND_LOSS = 3
 
+# header flags
 FLAG_KEY = 1 << 8
 FLAG_LOG_LOSS = 1 << 9
 FLAG_SNAPSHOT_LOSS = 1 << 10
 
+# vector and end tags
 VECTOR_TAG = 0xA5
 END_TAG = 0xE0
 
+# field and record sizes
 BEATS = 16
 LANES = 16
 FIELDS_PER_WORD = 8
@@ -24,9 +28,11 @@ STAMP_BITS = 40
 STAMP_MASK = (1 << STAMP_BITS) - 1
 SNAP_LENGTHS = (64, 128, 192, 256)
 
+# crc parameters
 CRC_POLY_REFLECTED = 0xEDB88320
 CRC_INIT = 0xFFFFFFFF
 
+# crc verdicts
 CRC_GOOD = "good"
 CRC_INVERTED = "inverted"
 CRC_BAD = "bad"
@@ -40,7 +46,7 @@ class Truncated(RecordError):
     pass
 
 
-# crc
+# crc helpers
 
 def field_bytes(fields):
     return b"".join((field & 0xFFFF).to_bytes(2, "little") for field in fields)
@@ -73,6 +79,7 @@ def join32(fields):
     return fields[0] | (fields[1] << 16)
 
 
+# crc check result
 def crc_status(stored, computed):
     if stored == computed:
         return CRC_GOOD
@@ -81,7 +88,7 @@ def crc_status(stored, computed):
     return CRC_BAD
 
 
-# header
+# record header
 
 @dataclass(frozen=True)
 class Header:
@@ -95,6 +102,7 @@ class Header:
         return [(value >> (16 * index)) & 0xFFFF for index in range(HEADER_FIELDS)]
 
 
+# header decode
 def parse_header(fields):
     value = 0
     for index, field in enumerate(fields[:HEADER_FIELDS]):
@@ -104,7 +112,7 @@ def parse_header(fields):
     return Header(kind=value & 0xF, flags=value & 0xFF00, stamp=(value >> 16) & STAMP_MASK, length=value >> 56)
 
 
-# records
+# record types
 
 @dataclass(frozen=True)
 class LogVector:
@@ -192,14 +200,16 @@ def snapshot_words(snap_len):
     return -(-(64 + 16 * snap_len + 32) // 128)
 
 
-# decode
+# record decode
 
+# checked field slice
 def _take(fields, position, count):
     if position + count > len(fields):
         raise Truncated(f"record at field {position} runs past the end of the stream")
     return fields[position:position + count]
 
 
+# record at a position
 def decode_record(fields, position):
     first = _take(fields, position, 1)[0]
     if first & 0xF == KIND_PAD:
@@ -208,6 +218,7 @@ def decode_record(fields, position):
             raise RecordError(f"padding at field {position} is not zero")
         return Pad(end - position), end
 
+    # by header kind
     header = parse_header(_take(fields, position, HEADER_FIELDS))
     if header.kind == KIND_LOG:
         return _decode_log(fields, position, header)
@@ -244,6 +255,7 @@ def _decode_log(fields, start, header):
             break
         else:
             raise RecordError(f"field {field:#06x} at field {position} is neither a vector tag nor an end tag")
+    # stored and computed crc
     stored = join32(_take(fields, position, 2))
     status = crc_status(stored, crc32(fields[start:position]))
     record = LogRecord(header.stamp, tuple(vectors), bool(header.flags & FLAG_KEY), status)
@@ -277,7 +289,7 @@ def _decode_loss(fields, start, header):
     return LossRecord(header.stamp, count, header.flags, status), position + 2
 
 
-# words
+# word packing
 
 def words_from_fields(fields):
     if len(fields) % FIELDS_PER_WORD:

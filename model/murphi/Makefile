@@ -4,6 +4,7 @@ RUMUR ?= rumur
 CC ?= cc
 CFLAGS ?= -O2 -mcx16
 
+# models for make model
 MODELS := cre_msgs cre_sched
 
 # each fault run must end in the named error
@@ -15,6 +16,7 @@ FAULTS := cre_msgs:1:log_word_left_ahead_of_its_snapshot \
 .PHONY: model model-faults clean
 .SECONDARY:
 
+# state space runs
 model: $(addprefix $(BUILD)/,$(addsuffix .log,$(MODELS)))
 
 $(BUILD)/%.log: $(BUILD)/%
@@ -22,16 +24,18 @@ $(BUILD)/%.log: $(BUILD)/%
 	grep -q "No error found" $@
 	grep -E "states, .* rules fired|elapsed" $@
 
+# compiled model
 $(BUILD)/%: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
 
+# generated checker source
 $(BUILD)/%.c: %.m | $(BUILD)
 	$(RUMUR) --threads $(THREADS) --deadlock-detection off --output $@ $<
 
 $(BUILD):
 	mkdir -p $@
 
-# The fault runs build a copy of a model with FAULT set, so the source keeps one
+# the fault runs build a copy of a model with FAULT set, so the source keeps one
 # set of rules.
 model-faults: | $(BUILD)
 	@set -e; for entry in $(FAULTS); do \
@@ -46,5 +50,6 @@ model-faults: | $(BUILD)
 	  echo "$$model fault $$fault: $$(echo $$message | tr _ ' ') after $$(grep -c 'fired\.$$' $$name.log) steps"; \
 	done
 
+# remove the build
 clean:
 	rm -rf $(BUILD)

@@ -4,6 +4,7 @@
 const
   FAULT: 0;
 
+  -- model sizes
   SNAP_WORDS: 2;
   SNAPQ_DEPTH: 4;
   LOGQ_DEPTH: 3;
@@ -16,6 +17,7 @@ const
   POINTER_LAG: false;
 
 type
+  -- index and word types
   chan_t: 0..1;
   epoch_t: 0..EPOCH_MAX;
   seq_t: 0..SEQ_MOD-1;
@@ -30,6 +32,7 @@ type
     eos: boolean;
   end;
 
+  -- partition state
   part_t: record
     epoch: epoch_t;
     snap_left: 0..SNAP_WORDS;
@@ -39,6 +42,7 @@ type
     log_rptr: seq_t;
   end;
 
+  -- top state per channel
   top_t: record
     in_reset: boolean;
     eos_count: epoch_t;
@@ -55,22 +59,26 @@ type
     drained: epoch_t;
   end;
 
+  -- clock crossing fifo
   fifo_t: record
     entry: array [0..FIFO_DEPTH-1] of word_t;
     count: 0..FIFO_DEPTH;
   end;
 
+  -- read in flight
   flight_t: record
     word: word_t;
     chan: chan_t;
     stale: boolean;
   end;
 
+  -- port checker state
   check_t: record
     port_eos: epoch_t;
   end;
 
 var
+  -- model state
   part: array [chan_t] of part_t;
   fifo: array [chan_t] of fifo_t;
   top: array [chan_t] of top_t;
@@ -78,6 +86,7 @@ var
   skid_count: 0..SKID_DEPTH;
   check: array [chan_t] of check_t;
 
+-- sequence arithmetic
 function seq_inc(s: seq_t): seq_t;
 begin
   return (s + 1) % SEQ_MOD;
@@ -93,6 +102,7 @@ begin
   return (a + SEQ_MOD - b) % SEQ_MOD;
 end;
 
+-- epoch limit per channel
 function epoch_limit(c: chan_t): epoch_t;
 begin
   if c = 0 then
@@ -101,6 +111,7 @@ begin
   return OTHER_EPOCH_MAX;
 end;
 
+-- log head release
 function log_ready(tag: epoch_t; drained: epoch_t): boolean;
 begin
   if FAULT = 2 then
@@ -109,14 +120,17 @@ begin
   return tag <= drained;
 end;
 
+-- fifo write
 procedure fifo_push(c: chan_t; w: word_t);
 begin
   fifo[c].entry[fifo[c].count] := w;
   fifo[c].count := fifo[c].count + 1;
 end;
 
+-- reset of one channel
 procedure clear_channel(c: chan_t);
 begin
+  -- partition side
   undefine part[c];
   part[c].epoch := 0;
   part[c].snap_left := 0;
@@ -125,9 +139,11 @@ begin
   part[c].snap_rptr := 0;
   part[c].log_rptr := 0;
 
+  -- crossing fifo
   undefine fifo[c];
   fifo[c].count := 0;
 
+  -- top side
   undefine top[c];
   top[c].in_reset := false;
   top[c].eos_count := 0;
@@ -139,9 +155,11 @@ begin
   top[c].log_rptr := 0;
   top[c].drained := 0;
 
+  -- port checker
   check[c].port_eos := 0;
 end;
 
+-- reset state
 startstate
 begin
   for c: chan_t do
@@ -153,7 +171,7 @@ end;
 
 ruleset c: chan_t do
 
-  -- partition
+  -- partition rules
 
   rule "snapshot start"
     !top[c].in_reset & part[c].snap_left = 0 & part[c].epoch < epoch_limit(c) &
@@ -209,7 +227,7 @@ ruleset c: chan_t do
     part[c].log_rptr := top[c].log_rptr;
   end;
 
-  -- ingress
+  -- ingress rule
 
   rule "ingress"
     !top[c].in_reset & fifo[c].count > 0
@@ -225,6 +243,7 @@ ruleset c: chan_t do
     undefine fifo[c].entry[FIFO_DEPTH-1];
     fifo[c].count := fifo[c].count - 1;
 
+    -- epoch resolution
     e := w.epoch % 4;
     alias t: top[c] do
       if w.kind = SNAP then
@@ -281,6 +300,7 @@ ruleset c: chan_t do
       undefine t.snapq[SNAPQ_DEPTH-1];
       t.snapq_count := t.snapq_count - 1;
 
+      -- eos table head
       last := t.eos_tab_count > 0 & t.eos_tab[0] = t.snap_rptr;
       assert w.eos = last "eos table disagrees with the snapshot stream";
       if last then
@@ -301,6 +321,7 @@ ruleset c: chan_t do
       end;
     end;
 
+    -- into the skid buffer
     skid[skid_count].word := w;
     skid[skid_count].chan := c;
     skid[skid_count].stale := false;
@@ -332,6 +353,7 @@ ruleset c: chan_t do
       end;
     end;
 
+    -- into the skid buffer
     skid[skid_count].word := w;
     skid[skid_count].chan := c;
     skid[skid_count].stale := false;
@@ -367,8 +389,8 @@ ruleset c: chan_t do
 
 end;
 
--- Sequence numbers count from the next word to leave, so a departure renumbers
--- its stream. This keeps absolute counts out of the state.
+-- sequence numbers count from the next word to leave, so a departure renumbers
+-- its stream. this keeps absolute counts out of the state.
 procedure renumber(c: chan_t; kind: kind_t);
 begin
   alias p: part[c]; t: top[c] do
@@ -398,6 +420,7 @@ begin
     end;
   end;
 
+  -- crossing fifo and skid
   for i: 0..FIFO_DEPTH-1 do
     if i < fifo[c].count then
       if fifo[c].entry[i].kind = kind then
@@ -428,6 +451,7 @@ begin
   undefine skid[SKID_DEPTH-1];
   skid_count := skid_count - 1;
 
+  -- port order checks
   assert f.word.src = f.chan "word left under another channel";
   if !f.stale then
     alias k: check[f.chan] do
@@ -448,6 +472,7 @@ end;
 
 -- every word sent is somewhere until it leaves
 
+-- words per stream
 function stream_words(c: chan_t; kind: kind_t): 0..16;
 var n: 0..16;
 begin

@@ -4,6 +4,7 @@
 const
   FAULT: 0;
 
+  -- model sizes
   SNAP_WORDS: 1;
   SNAPQ_DEPTH: 2;
   LOGQ_DEPTH: 2;
@@ -22,6 +23,7 @@ type
   epoch_t: 0..EPOCH_MAX;
   seq_t: 0..SEQ_MOD-1;
 
+  -- one queued or read word
   word_t: record
     valid: boolean;
     queue: queue_t;
@@ -30,26 +32,31 @@ type
     epoch: epoch_t;
   end;
 
+  -- snapshot source per channel
   source_t: record
     epoch: epoch_t;
     snap_left: 0..SNAP_WORDS;
   end;
 
 var
+  -- sources and write buffers
   source: array [chan_t] of source_t;
   sent: array [queue_t] of seq_t;
   wbuf: array [chan_t] of array [0..WBUF_DEPTH-1] of word_t;
   wbuf_count: array [chan_t] of 0..WBUF_DEPTH;
   write_wait: array [chan_t] of 0..WRITE_WAIT_MAX+1;
 
+  -- queues and drained counts
   queue: array [queue_t] of array [0..SNAPQ_DEPTH-1] of word_t;
   queue_count: array [queue_t] of 0..SNAPQ_DEPTH;
   drained: array [chan_t] of epoch_t;
 
+  -- arbitration state
   read_turn: array [pair_t] of boolean;
   writer_turn: chan_t;
   drain_next: queue_t;
 
+  -- read pipeline registers
   grant_reg: word_t;
   slice_addr: array [pair_t] of word_t;
   sram: array [pair_t] of word_t;
@@ -59,8 +66,10 @@ var
   skid_count: 0..SKID_DEPTH;
   out_reg: word_t;
 
+  -- port checker
   port_eos: array [chan_t] of epoch_t;
 
+-- queue decode
 function queue_chan(q: queue_t): chan_t;
 begin
   return q % 2;
@@ -92,6 +101,7 @@ begin
   return queue_pair(wbuf[c][0].queue);
 end;
 
+-- queue and pair status
 function drainable(q: queue_t): boolean;
 begin
   if queue_count[q] = 0 then
@@ -108,6 +118,7 @@ begin
   return exists c: chan_t do wbuf_count[c] > 0 & write_pair(c) = p end;
 end;
 
+-- words in a write buffer
 function buffered(c: chan_t; q: queue_t): 0..WBUF_DEPTH;
 var n: 0..WBUF_DEPTH;
 begin
@@ -122,6 +133,7 @@ begin
   return n;
 end;
 
+-- reads holding a credit
 function in_flight(): 0..16;
 var n: 0..16;
 begin
@@ -137,6 +149,7 @@ begin
   return n + skid_count;
 end;
 
+-- word helpers
 procedure blank(var w: word_t);
 begin
   undefine w;
@@ -152,8 +165,8 @@ begin
   end;
 end;
 
--- Sequence numbers count from the next word to leave, so a departure renumbers
--- its queue. This keeps absolute counts out of the state.
+-- sequence numbers count from the next word to leave, so a departure renumbers
+-- its queue. this keeps absolute counts out of the state.
 procedure renumber(q: queue_t);
 begin
   sent[q] := (sent[q] + SEQ_MOD - 1) % SEQ_MOD;
@@ -178,6 +191,7 @@ begin
   dec(out_reg, q);
 end;
 
+-- skid buffer
 procedure skid_push(w: word_t);
 begin
   assert skid_count < SKID_DEPTH "skid buffer overflow";
@@ -197,6 +211,7 @@ begin
   return w;
 end;
 
+-- reset state
 startstate
 begin
   for c: chan_t do
@@ -234,7 +249,7 @@ begin
   blank(out_reg);
 end;
 
--- One rule is one core cycle. action 0 sends nothing, 1 a snapshot word and 2 a
+-- one rule is one core cycle. action 0 sends nothing, 1 a snapshot word and 2 a
 -- log word, and ready is drn_ready in this cycle.
 ruleset action0: 0..2; action1: 0..2; ready: boolean do
 rule "cycle"
@@ -374,6 +389,7 @@ begin
     writer_turn := 1 - writer_turn;
   end;
 
+  -- accepted writes into queues
   for ch: chan_t do
     if write_grant[ch] then
       w := wbuf[ch][0];
@@ -438,6 +454,7 @@ begin
 end;
 end;
 
+-- invariant helpers
 function snapshot_upstream(c: chan_t): boolean;
 begin
   return queue_count[c] > 0 | source[c].snap_left > 0 | buffered(c, c) > 0;

@@ -29,16 +29,20 @@ module chan_regs (
   input  logic        scan_en
 );
 
+  // id register value
   localparam logic [31:0] ID_VALUE = 32'h43524543;
 
+  // ring commands
   localparam logic [7:0] CMD_READ  = 8'h01;
   localparam logic [7:0] CMD_WRITE = 8'h02;
 
+  // access status codes
   localparam logic [7:0] STATUS_OK      = 8'h01;
   localparam logic [7:0] STATUS_NOCLK   = 8'h02;
   localparam logic [7:0] STATUS_REFUSED = 8'h03;
   localparam logic [7:0] STATUS_BADADDR = 8'h04;
 
+  // register map
   localparam logic [7:0] ADDR_ID            = 8'h00;
   localparam logic [7:0] ADDR_SNAP_LEN      = 8'h01;
   localparam logic [7:0] ADDR_SNAP_INTERVAL = 8'h02;
@@ -75,11 +79,13 @@ module chan_regs (
   logic        core_noclk;
   logic [31:0] core_rdata;
 
+  // address classes
   assign read          = acc_cmd == CMD_READ;
   assign write         = acc_cmd == CMD_WRITE;
   assign ech_reg       = acc_addr >= ADDR_SNAP_LEN && acc_addr <= ADDR_VEC_DROP;
   assign ech_read_only = acc_addr >= ADDR_STAMP_LO && acc_addr <= ADDR_VEC_DROP;
 
+  // write value check
   always_comb begin
     case (acc_addr)
       ADDR_SNAP_LEN:      value_ok = acc_wdata == 32'd64 || acc_wdata == 32'd128
@@ -89,6 +95,7 @@ module chan_regs (
     endcase
   end
 
+  // access sequencing
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       state      <= IDLE;
@@ -187,9 +194,11 @@ module chan_regs (
     .scan_en    (scan_en)
   );
 
+  // error and drop events
   assign err_set = {unrequested, framing, first_unexpected, first_mid};
   assign drops   = {1'b0, vec_drop} + {1'b0, vec_lost};
 
+  // ech registers and counters
   always_ff @(posedge ech_clk) begin
     if (!ech_rst_n) begin
       snap_len      <= 9'd256;
@@ -203,6 +212,7 @@ module chan_regs (
     end else begin
       flush <= 1'b0;
       err   <= err | err_set;
+      // ring writes
       if (ech_vld && ech_write) begin
         case (ech_addr)
           ADDR_SNAP_LEN:      snap_len <= ech_wdata[8:0];
@@ -215,6 +225,7 @@ module chan_regs (
           default: ;
         endcase
       end
+      // saturating counters
       if (accept && snap_count != '1) begin
         snap_count <= snap_count + 32'd1;
       end
@@ -227,6 +238,7 @@ module chan_regs (
     end
   end
 
+  // ech read mux
   always_comb begin
     case (ech_addr)
       ADDR_SNAP_LEN:      ech_read_value = {23'b0, snap_len};
@@ -269,6 +281,7 @@ module chan_regs (
     .scan_en    (scan_en)
   );
 
+  // saturating word count
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       words_out <= '0;

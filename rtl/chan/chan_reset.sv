@@ -14,8 +14,10 @@ module chan_reset (
   logic core_side_n;
   logic ech_side_n;
 
+  // either reset clears the channel
   assign channel_rst_n = ech_rst_n & core_rst_n;
 
+  // ech and core synchronisers
   cre_rst_sync u_ech_sync (
     .clk       (ech_clk),
     .rst_in_n  (channel_rst_n),
@@ -38,6 +40,7 @@ module chan_reset (
 
   assign core_rst_sync_n = core_side_n & ech_side_n;
 
+  // ring reset
   cre_rst_sync u_ring_sync (
     .clk       (ring_clk),
     .rst_in_n  (ring_rst_n),

@@ -37,6 +37,7 @@ module cre_chan #(
   // scan chains are stitched after synthesis
   assign scan_out = '0;
 
+  // reset synchronisers
   logic ech_rst_sync_n;
   logic core_rst_sync_n;
   logic ring_rst_sync_n;
@@ -78,6 +79,7 @@ module cre_chan #(
     end
   end
 
+  // quadrant data, no reset
   always_ff @(posedge ech_clk) begin
     chain <= q_chain;
     beat  <= q_beat;
@@ -270,6 +272,7 @@ module cre_chan #(
     .scan_en    (scan_en)
   );
 
+  // channel registers
   chan_regs u_regs (
     .ring_clk         (ring_clk),
     .ring_rst_n       (ring_rst_sync_n),

@@ -22,6 +22,7 @@ module idelta (
   input  logic              scan_en
 );
 
+  // vector state
   logic [3:0]  index;
   logic        in_vector;
   logic        whole;
@@ -33,6 +34,7 @@ module idelta (
   logic        key_pending;
   logic        first_pending;
 
+  // current and reference vectors
   logic [14:0][15:0] current;
   logic [15:0][15:0] reference;
 
@@ -75,6 +77,7 @@ module idelta (
       vec_lost      <= 1'b0;
       framing       <= 1'b0;
     end else begin
+      // beat capture
       if (take) begin
         index         <= beat_index + 4'd1;
         in_vector     <= !complete;
@@ -87,16 +90,19 @@ module idelta (
         end
       end
 
+      // key vector request
       if (accept) begin
         key_pending <= 1'b1;
       end
 
+      // vector end
       if (complete) begin
         stamp         <= stamp + 40'd1;
         key_pending   <= 1'b0;
         first_pending <= 1'b0;
       end
 
+      // buffer half flags
       if (keep) begin
         half <= !half;
       end
@@ -108,12 +114,14 @@ module idelta (
         end
       end
 
+      // status pulses
       vec_done <= complete;
       vec_lost <= complete && !keep;
       framing  <= beat_vld && (beat_first ? in_vector : !in_vector);
     end
   end
 
+  // stamp of a lost vector
   always_ff @(posedge clk) begin
     if (complete) begin
       vec_lost_stamp <= stamp;
@@ -141,6 +149,7 @@ module idelta (
     assign current[g] = word;
   end
 
+  // reference update
   cre_clkgate u_reference_gate (
     .clk     (clk),
     .en      (complete),
@@ -162,6 +171,7 @@ module idelta (
     logic [39:0] stamp_value;
     logic        key_value;
 
+    // changed beat slots
     for (genvar p = 0; p < 16; p++) begin : g_slot
       logic        slot_clk;
       logic [15:0] word;
@@ -180,6 +190,7 @@ module idelta (
       assign buf_data[h][16*p +: 16] = word;
     end
 
+    // vector mask, count and stamp
     cre_clkgate u_meta_gate (
       .clk     (clk),
       .en      (keep && half == 1'(h)),

@@ -31,9 +31,11 @@ module rpack (
   input  logic             scan_en
 );
 
+  // record kinds
   localparam logic [1:0] KIND_SNAP = 2'd1;
   localparam logic [1:0] KIND_LOG  = 2'd2;
 
+  // saturating counter add
   function automatic logic [31:0] add_saturate(input logic [31:0] value, input logic [31:0] increment);
     logic [32:0] sum;
     sum = {1'b0, value} + {1'b0, increment};
@@ -61,6 +63,7 @@ module rpack (
   logic        snap_out_eos;
   logic        snap_take;
 
+  // snapshot sequencing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snap_state <= SNAP_IDLE;
@@ -103,6 +106,7 @@ module rpack (
     end
   end
 
+  // stamp and rows at acceptance
   always_ff @(posedge clk) begin
     if (snap_state == SNAP_IDLE && accept) begin
       snap_stamp <= stamp;
@@ -110,10 +114,12 @@ module rpack (
     end
   end
 
+  // snapshot ops
   assign lane_take    = snap_state == SNAP_LANE && lane_vld && snap_op_rdy;
   assign snap_op_vld  = snap_state == SNAP_HEAD || snap_state == SNAP_CRC || (snap_state == SNAP_LANE && lane_vld);
   assign snap_op_data = snap_state == SNAP_HEAD ? {5'b0, snap_rows, snap_stamp, 8'h00, 4'h0, 4'h2} : lane_data;
 
+  // snapshot stream
   rpack_stream #(
     .VARIABLE (1'b0)
   ) u_snap_stream (
@@ -146,6 +152,7 @@ module rpack (
     .q   (rptr_gray)
   );
 
+  // gray to binary
   always_ff @(posedge clk) begin
     for (int i = 0; i < 7; i++) begin
       rptr[i] <= ^(rptr_gray >> i);
@@ -168,6 +175,7 @@ module rpack (
     LOG_PAD
   } log_state_t;
 
+  // log record state
   log_state_t  log_state;
   logic        head;
   logic        record_open;
@@ -181,12 +189,14 @@ module rpack (
   logic [1:0]  log_epoch;
   logic [1:0]  pad_epoch;
 
+  // close requests
   logic        close_pending;
   logic [1:0]  close_after;
   logic [1:0]  waiting;
   logic        head_done;
   logic        close_req;
 
+  // loss counts
   logic        lost_pending;
   logic [39:0] lost_stamp;
   logic [31:0] lost_count;
@@ -194,6 +204,7 @@ module rpack (
   logic [39:0] loss_stamp;
   logic [31:0] loss_count;
 
+  // log op register
   logic        log_op_vld;
   logic [2:0]  log_op_count;
   logic [63:0] log_op_data;
@@ -238,6 +249,7 @@ module rpack (
   assign part_last       = part_first + 6'd4 >= sequence_end;
   assign part_fields     = part_last ? 3'(sequence_end - part_first) : 3'd4;
 
+  // zero the unused fields
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       part_data[16*i +: 16] = (3'(i) < part_fields) ? part_raw[16*i +: 16] : 16'h0000;
@@ -258,6 +270,7 @@ module rpack (
   assign words = field_total[9:3] + {6'b0, field_total[2:0] != 3'd0};
   assign used  = words - rptr;
 
+  // log sequencing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       log_state     <= LOG_IDLE;
@@ -289,14 +302,16 @@ module rpack (
       buf_release   <= '0;
       vec_drop      <= 1'b0;
     end else begin
+      // single-cycle pulses
       buf_release <= '0;
       vec_drop    <= 1'b0;
 
+      // op taken by the stream
       if (log_op_vld && log_op_rdy) begin
         log_op_vld <= 1'b0;
       end
 
-      // A close request waits behind the newest vector completed before it,
+      // a close request waits behind the newest vector completed before it,
       // and is taken once that vector has been logged or dropped.
       if (head_done && close_after[head]) begin
         close_pending     <= 1'b1;
@@ -506,6 +521,7 @@ module rpack (
     end
   end
 
+  // log stream
   logic        log_out_vld;
   logic [127:0] log_out_data;
   logic [1:0]  log_out_epoch;
@@ -557,6 +573,7 @@ module rpack (
   assign fifo_wr_data = pick_log ? {log_out_data, KIND_LOG, log_out_epoch, 1'b0}
                                  : {snap_out_data, KIND_SNAP, snap_out_epoch, snap_out_eos};
 
+  // push turn and written pulse
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_snap    <= 1'b0;

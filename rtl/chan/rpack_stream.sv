@@ -52,6 +52,7 @@ module rpack_stream #(
   logic         accept;
   logic [175:0] merged;
 
+  // field merge
   assign fields    = op_crc ? {32'b0, op_invert ? crc : ~crc} : op_data;
   assign total     = {1'b0, fill} + {1'b0, op_count};
   assign word_full = total[3];
@@ -63,6 +64,7 @@ module rpack_stream #(
   assign accept = op_vld & op_rdy;
   assign merged = {64'b0, residue} | ({112'b0, fields} << {fill, 4'b0});
 
+  // residue register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill    <= '0;
@@ -85,6 +87,7 @@ module rpack_stream #(
   logic [31:0] crc_four;
   logic [31:0] crc_next;
 
+  // crc trees per bit
   for (genvar j = 0; j < 32; j++) begin : g_crc
     localparam logic [95:0] MASK_ONE  = crc_mask(1, 5'(j));
     localparam logic [95:0] MASK_TWO  = crc_mask(2, 5'(j));
@@ -96,6 +99,7 @@ module rpack_stream #(
     assign crc_four[j]  = VARIABLE ? ^({32'b0, op_data[63:32], crc_two} & MASK_TWO) : ^({op_data, crc} & MASK_FOUR);
   end
 
+  // crc for the field count
   always_comb begin
     crc_next = crc_four;
     if (VARIABLE) begin
@@ -108,6 +112,7 @@ module rpack_stream #(
     end
   end
 
+  // crc register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       crc <= '1;
@@ -126,6 +131,7 @@ module rpack_stream #(
 
   assign load = accept & emit;
 
+  // output valid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_vld <= 1'b0;
@@ -134,6 +140,7 @@ module rpack_stream #(
     end
   end
 
+  // gated output data
   cre_clkgate u_out_gate (
     .clk     (clk),
     .en      (load),

@@ -17,6 +17,7 @@ module shr_rx (
   input  logic        scan_en
 );
 
+  // receiver states
   typedef enum logic [1:0] {
     IDLE,
     ARMED,
@@ -24,6 +25,7 @@ module shr_rx (
     FILL
   } state_t;
 
+  // record position and length
   state_t     state;
   logic [5:0] position;
   logic [1:0] row;
@@ -40,6 +42,7 @@ module shr_rx (
   logic row_done;
   logic record_done;
 
+  // start, abort and row control
   assign first_bit   = chain_vld && chain_first;
   assign start       = first_bit && (state == ARMED || (state == IDLE && accept));
   assign abort       = first_bit && state == SHIFT;
@@ -48,6 +51,7 @@ module shr_rx (
   assign row_done    = shift && position == 6'd63;
   assign record_done = row_done && row == last_row;
 
+  // row and state sequencing
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state    <= IDLE;
@@ -95,6 +99,7 @@ module shr_rx (
     end
   end
 
+  // requested record length
   always_ff @(posedge clk) begin
     if (accept) begin
       last_row <= 2'(accept_len[8:6] - 3'd1);
@@ -118,6 +123,7 @@ module shr_rx (
     end
   end
 
+  // framing error flags
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       first_mid        <= 1'b0;
@@ -141,6 +147,7 @@ module shr_rx (
     // the 64th bit goes straight to the holding bank, so the lane keeps 63
     assign bits_next = {chain[i] && !zero, bits};
 
+    // lane shift register
     cre_clkgate u_shift_gate (
       .clk     (clk),
       .en      (shift),
@@ -152,6 +159,7 @@ module shr_rx (
       bits <= bits_next[63:1];
     end
 
+    // holding word
     cre_clkgate u_hold_gate (
       .clk     (clk),
       .en      (row_done),
@@ -183,6 +191,7 @@ module shr_rx (
   assign row_sent    = load && lane == 4'd15;
   assign overrun_now = row_done && rows_owed != 3'd0 && !row_sent;
 
+  // rows owed and lane order
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rows_owed <= '0;
@@ -203,6 +212,7 @@ module shr_rx (
     end
   end
 
+  // row end and abort flags
   always_ff @(posedge clk) begin
     if (row_done) begin
       bank_last  <= record_done;
@@ -210,6 +220,7 @@ module shr_rx (
     end
   end
 
+  // output word register
   cre_clkgate u_out_gate (
     .clk     (clk),
     .en      (load),

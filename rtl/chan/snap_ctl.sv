@@ -31,6 +31,7 @@ module snap_ctl (
     .q   (rptr_gray)
   );
 
+  // gray to binary
   always_ff @(posedge clk) begin
     for (int i = 0; i < 9; i++) begin
       rptr[i] <= ^(rptr_gray >> i);
@@ -69,7 +70,7 @@ module snap_ctl (
   logic blocked;
   logic raise;
 
-  // The reset synchroniser asserts without a clock, so the request drops at
+  // the reset synchroniser asserts without a clock, so the request drops at
   // once even while the quadrant clock is stopped.
   assign snap_req       = requested && rst_n;
   assign blocked        = in_flight || discard_busy || !room;
@@ -87,8 +88,10 @@ module snap_ctl (
       deferred_event <= 1'b0;
       unrequested    <= 1'b0;
     end else begin
+      // status pulses
       deferred_event <= 1'b0;
       unrequested    <= beat_vld && beat_snap && !(beat_first && requested);
+      // raise a request
       if (raise) begin
         requested  <= 1'b1;
         accept_len <= snap_len;
@@ -97,6 +100,7 @@ module snap_ctl (
         deferred       <= 1'b1;
         deferred_event <= 1'b1;
       end
+      // accepted snapshot
       if (accept) begin
         requested <= 1'b0;
         epoch     <= epoch + 2'd1;

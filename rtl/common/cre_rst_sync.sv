@@ -4,7 +4,7 @@ module cre_rst_sync (
   output logic rst_out_n
 );
 
-  // The kit cell has only a QN output. The first stage is cleared and the second
+  // the kit cell has only a QN output. the first stage is cleared and the second
   // preset, so reset drives rst_out_n low and a one needs two edges to reach it.
   logic stage_qn;
 

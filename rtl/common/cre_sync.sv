@@ -8,6 +8,7 @@ module cre_sync #(
 
   logic [WIDTH-1:0] meta;
 
+  // two-flop synchroniser
   always_ff @(posedge clk) begin
     meta <= d;
     q    <= meta;

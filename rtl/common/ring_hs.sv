@@ -20,11 +20,12 @@ module ring_hs (
 
   localparam logic [3:0] TIMEOUT = 4'd15;
 
+  // handshake pair
   logic req;
   logic ack;
 
   // ring side
-  // The request is raised only after the previous acknowledge has fallen, and the
+  // the request is raised only after the previous acknowledge has fallen, and the
   // access ends with noclk if no acknowledge arrives within 16 cycles of start.
   logic        busy;
   logic        ack_sync;
@@ -40,6 +41,7 @@ module ring_hs (
   assign finish  = busy && req && ack_sync;
   assign expired = busy && !finish && timer == TIMEOUT;
 
+  // request and timeout
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       busy  <= 1'b0;
@@ -65,6 +67,7 @@ module ring_hs (
     end
   end
 
+  // access held for the target
   cre_clkgate u_hold_gate (
     .clk     (ring_clk),
     .en      (start && !busy),
@@ -78,6 +81,7 @@ module ring_hs (
     req_wdata <= wdata;
   end
 
+  // read data back
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       rdata <= '0;
@@ -86,6 +90,7 @@ module ring_hs (
     end
   end
 
+  // acknowledge synchroniser
   cre_sync u_ack_sync (
     .clk (ring_clk),
     .d   (ack),
@@ -93,7 +98,7 @@ module ring_hs (
   );
 
   // target side
-  // Only a rising edge of the request is performed, so a request that is still
+  // only a rising edge of the request is performed, so a request that is still
   // high when the target leaves reset is left to time out.
   logic req_sync;
   logic req_seen;
@@ -102,6 +107,7 @@ module ring_hs (
   logic capture_clk;
   logic answer_clk;
 
+  // request synchroniser
   cre_sync u_req_sync (
     .clk (dom_clk),
     .d   (req),
@@ -110,6 +116,7 @@ module ring_hs (
 
   assign capture = req_sync && !req_seen;
 
+  // edge detect and acknowledge
   always_ff @(posedge dom_clk) begin
     if (!dom_rst_n) begin
       req_seen <= 1'b1;
@@ -124,6 +131,7 @@ module ring_hs (
     end
   end
 
+  // captured access
   cre_clkgate u_capture_gate (
     .clk     (dom_clk),
     .en      (capture),
@@ -137,6 +145,7 @@ module ring_hs (
     dom_wdata <= req_wdata;
   end
 
+  // read value
   cre_clkgate u_answer_gate (
     .clk     (dom_clk),
     .en      (dom_vld),

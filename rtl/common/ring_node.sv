@@ -19,6 +19,7 @@ module ring_node (
 
   localparam logic [7:0] CMD_READ = 8'h01;
 
+  // node states
   typedef enum logic [1:0] {
     RECEIVE,
     EXECUTE,
@@ -40,6 +41,7 @@ module ring_node (
     end
   end
 
+  // input data, no reset
   always_ff @(posedge clk) begin
     in_dat_q <= in_dat;
   end
@@ -53,10 +55,12 @@ module ring_node (
   logic            more;
   logic            last;
 
+  // flit framing
   assign start = (state == RECEIVE) && in_vld_q && in_sop_q;
   assign more  = (state == RECEIVE) && in_vld_q && !in_sop_q && count != 3'd0;
   assign last  = more && count == 3'd7;
 
+  // receive, execute and send
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state   <= RECEIVE;
@@ -107,8 +111,8 @@ module ring_node (
     .gclk    (buffer_clk)
   );
 
-  // Every flit moves down one byte on each receive and send, so flit 0 is in the
-  // lowest byte once the packet is in. Its hop count is decremented on entry.
+  // every flit moves down one byte on each receive and send, so flit 0 is in the
+  // lowest byte once the packet is in. its hop count is decremented on entry.
   always_ff @(posedge buffer_clk) begin
     if (start) begin
       flits <= {in_dat_q - 8'd1, flits[7:1]};
@@ -122,6 +126,7 @@ module ring_node (
     end
   end
 
+  // access fields
   assign acc_cmd   = flits[1];
   assign acc_addr  = flits[2];
   assign acc_wdata = flits[6:3];

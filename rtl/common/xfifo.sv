@@ -15,20 +15,22 @@ module xfifo #(
   input  logic             scan_en
 );
 
-  // The pointers run through the 2*DEPTH codes in the middle of a reflected Gray
-  // sequence of 2**PTR_BITS codes. Codes at FIRST and LAST differ only in the top
+  // the pointers run through the 2*DEPTH codes in the middle of a reflected Gray
+  // sequence of 2**PTR_BITS codes. codes at FIRST and LAST differ only in the top
   // bit, so the wrap changes one bit like every other step.
   localparam int PTR_BITS  = $clog2(2 * DEPTH);
   localparam int ADDR_BITS = $clog2(DEPTH);
   localparam int FIRST     = (1 << (PTR_BITS - 1)) - DEPTH;
   localparam int LAST      = (1 << (PTR_BITS - 1)) + DEPTH - 1;
 
+  // pointer codes
   localparam logic [PTR_BITS-1:0]  PTR_FIRST  = PTR_BITS'(FIRST);
   localparam logic [PTR_BITS-1:0]  PTR_LAST   = PTR_BITS'(LAST);
   localparam logic [PTR_BITS-1:0]  GRAY_FIRST = PTR_FIRST ^ (PTR_FIRST >> 1);
   localparam logic [ADDR_BITS-1:0] ADDR_LAST  = ADDR_BITS'(DEPTH - 1);
   localparam logic [PTR_BITS:0]    SPAN       = (PTR_BITS + 1)'(DEPTH);
 
+  // gray to binary
   function automatic logic [PTR_BITS-1:0] gray_to_binary(input logic [PTR_BITS-1:0] gray);
     logic [PTR_BITS-1:0] binary;
     binary[PTR_BITS-1] = gray[PTR_BITS-1];
@@ -133,6 +135,7 @@ module xfifo #(
     end
   end
 
+  // output word
   cre_clkgate u_out_gate (
     .clk     (rd_clk),
     .en      (rd_take | ~rd_rst_n),

@@ -2,14 +2,17 @@ module bank_sched (
   input  logic       clk,
   input  logic       rst_n,
 
+  // queue and write requests
   input  logic [7:0] drainable,
   input  logic       read_room,
   input  logic [3:0] wr_req,
   input  logic [3:0] wr_log,
 
+  // read and write grants
   output logic [7:0] rd_gnt,
   output logic [3:0] wr_gnt,
 
+  // registered pair controls
   output logic [5:0] pair_rd,
   output logic [5:0] pair_wr,
   output logic [1:0] log_wsel,
@@ -47,6 +50,7 @@ module bank_sched (
   assign cand_high = cand & rr_mask;
   assign pick = (cand_high != 8'd0) ? cand_high : cand;
 
+  // lowest index wins
   assign pick_before[0] = 1'b0;
 
   for (genvar i = 1; i < 8; i++) begin : g_before
@@ -66,6 +70,7 @@ module bank_sched (
   assign read_pair = {rd_gnt[7] | rd_gnt[6], rd_gnt[5] | rd_gnt[4], rd_gnt[3:0]};
   assign write_pair = pair_wreq & ~read_pair;
 
+  // log pair writer choice
   for (genvar k = 0; k < 2; k++) begin : g_log_pair
     assign odd_wins[k] = log_wreq[2 * k + 1] & (!log_wreq[2 * k] | odd_first[k]);
     assign log_gnt[2 * k] = write_pair[4 + k] & !odd_wins[k];
@@ -94,6 +99,7 @@ module bank_sched (
           odd_first[k] <= !odd_wins[k];
         end
       end
+      // grant registers
       pair_rd <= read_pair;
       pair_wr <= write_pair;
       log_wsel <= odd_wins;

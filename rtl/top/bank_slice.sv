@@ -6,6 +6,7 @@ module bank_slice #(
   input  logic                  rst_n,
   input  logic                  scan_en,
 
+  // read and write ports
   input  logic                  rd,
   input  logic                  wr,
   input  logic                  rsel,
@@ -39,6 +40,7 @@ module bank_slice #(
   assign raddr        = read_second ? raddr1 : raddr0;
   assign waddr        = write_second ? waddr1 : waddr0;
 
+  // gated address and data clocks
   cre_clkgate u_addr_gate (
     .clk     (clk),
     .en      (rd | wr),
@@ -53,14 +55,17 @@ module bank_slice #(
     .gclk    (data_clk)
   );
 
+  // address register
   always_ff @(posedge addr_clk) begin
     ram_addr <= rd ? raddr : waddr;
   end
 
+  // write data register
   always_ff @(posedge data_clk) begin
     ram_wdata <= write_second ? wdata1 : wdata0;
   end
 
+  // enables, reset to idle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ram_ce <= 1'b0;
@@ -74,6 +79,7 @@ module bank_slice #(
   // bank pair, bits 63:0 in the west bank
   logic [127:0] ram_rdata;
 
+  // snapshot or log macros
   if (ADDR_WIDTH == 8) begin : g_snap
     snap_bank u_west (
       .clk   (clk),
@@ -116,6 +122,7 @@ module bank_slice #(
   logic ram_read;
   logic rdata_clk;
 
+  // read in flight
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ram_read <= 1'b0;

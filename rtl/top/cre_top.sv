@@ -4,6 +4,7 @@ module cre_top (
   input  logic         ring_clk,
   input  logic         ring_rst_n,
 
+  // quadrant 0
   input  logic         ech_clk_0,
   input  logic         ech_rst_n_0,
   input  logic [15:0]  ch0_chain,
@@ -15,6 +16,7 @@ module cre_top (
   input  logic         ch0_beat_snap,
   output logic         ch0_snap_req,
 
+  // quadrant 1
   input  logic         ech_clk_1,
   input  logic         ech_rst_n_1,
   input  logic [15:0]  ch1_chain,
@@ -26,6 +28,7 @@ module cre_top (
   input  logic         ch1_beat_snap,
   output logic         ch1_snap_req,
 
+  // quadrant 2
   input  logic         ech_clk_2,
   input  logic         ech_rst_n_2,
   input  logic [15:0]  ch2_chain,
@@ -37,6 +40,7 @@ module cre_top (
   input  logic         ch2_beat_snap,
   output logic         ch2_snap_req,
 
+  // quadrant 3
   input  logic         ech_clk_3,
   input  logic         ech_rst_n_3,
   input  logic [15:0]  ch3_chain,
@@ -48,12 +52,14 @@ module cre_top (
   input  logic         ch3_beat_snap,
   output logic         ch3_snap_req,
 
+  // drain port
   output logic [127:0] drn_data,
   output logic [1:0]   drn_chan,
   output logic         drn_kind,
   output logic         drn_valid,
   input  logic         drn_ready,
 
+  // register ring
   input  logic [7:0]   ring_i_dat,
   input  logic         ring_i_vld,
   input  logic         ring_i_sop,
@@ -61,6 +67,7 @@ module cre_top (
   output logic         ring_o_vld,
   output logic         ring_o_sop,
 
+  // scan chain ports
   input  logic         scan_en,
   // the top's own chain ends are joined when scan is inserted
   /* verilator lint_off UNUSEDSIGNAL */
@@ -69,7 +76,7 @@ module cre_top (
   output logic [39:0]  scan_out
 );
 
-  // resets
+  // reset synchronisers
   logic       core_rst_sync_n;
   logic [3:0] chan_rst_n;
   logic       ring_rst_sync_n;
@@ -112,6 +119,7 @@ module cre_top (
   logic       ring_ch2_vld;
   logic       ring_ch2_sop;
 
+  // top chain outputs tied low
   assign scan_out[7:0] = '0;
 
 
@@ -254,7 +262,7 @@ module cre_top (
     .scan_out        (scan_out[39:32])
   );
 
-  // ingress
+  // channel ingress
   logic [3:0][8:0]   snap_rptr;
   logic [3:0][6:0]   log_rptr;
   logic [3:0]        wr_req;
@@ -373,7 +381,7 @@ module cre_top (
     );
   end
 
-  // drain
+  // drain unit
   logic [3:0][8:0] snap_level;
   logic [3:0][6:0] log_level;
 

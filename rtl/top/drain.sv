@@ -4,12 +4,14 @@ module drain (
   input  logic [3:0]       chan_rst_n,
   input  logic             scan_en,
 
+  // scheduler interface
   output logic [7:0]       drainable,
   output logic             read_room,
   input  logic [7:0]       rd_gnt,
   input  logic [3:0]       wr_gnt,
   input  logic [3:0]       wr_log,
 
+  // queue pointers and tables
   output logic [3:0][8:0]  snap_rptr,
   output logic [3:0][6:0]  log_rptr,
   output logic [3:0][7:0]  snap_raddr,
@@ -24,9 +26,11 @@ module drain (
 
   input  logic [5:0][127:0] pair_rdata,
 
+  // queue levels
   output logic [3:0][8:0]  snap_level,
   output logic [3:0][6:0]  log_level,
 
+  // drain port
   output logic [127:0]     drn_data,
   output logic [1:0]       drn_chan,
   output logic             drn_kind,
@@ -34,6 +38,7 @@ module drain (
   input  logic             drn_ready
 );
 
+  // skid buffer depth
   localparam int SKID_DEPTH = 5;
 
   // per-channel queue state
@@ -56,6 +61,7 @@ module drain (
     logic       open_pop;
     logic       open_eos;
 
+    // reads and writes this cycle
     assign snap_rd = rd_gnt[n];
     assign log_rd = rd_gnt[4 + n];
     assign snap_wr = wr_gnt[n] & !wr_log[n];
@@ -73,6 +79,7 @@ module drain (
     assign open_eos = !ahead(head_tag_now, eos_done_inc);
     assign open_pop = !ahead(tag_next[n], eos_done);
 
+    // queue pointers and counts
     always_ff @(posedge clk) begin
       if (!chan_rst_n[n]) begin
         snap_rptr[n] <= '0;
@@ -105,12 +112,14 @@ module drain (
       log_raddr[n] <= log_rptr[n][5:0];
     end
 
+    // scheduler and status outputs
     assign drainable[n] = snap_some;
     assign drainable[4 + n] = log_some & log_open;
     assign snap_level[n] = snap_avail;
     assign log_level[n] = log_avail;
   end
 
+  // modulo-64 epoch compare
   function automatic logic ahead(input logic [5:0] tag, input logic [5:0] done);
     logic [5:0] diff;
     diff = tag - done;
@@ -123,9 +132,11 @@ module drain (
   logic [1:0] tag_chan [4];
   logic [1:0] gnt_chan;
 
+  // granted channel
   assign gnt_chan[0] = rd_gnt[1] | rd_gnt[3] | rd_gnt[5] | rd_gnt[7];
   assign gnt_chan[1] = rd_gnt[2] | rd_gnt[3] | rd_gnt[6] | rd_gnt[7];
 
+  // tag valid bits
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_vld <= '0;
@@ -134,6 +145,7 @@ module drain (
     end
   end
 
+  // tag kind and channel
   always_ff @(posedge clk) begin
     tag_snap <= {tag_snap[2:0], rd_gnt[3:0] != 4'd0};
     tag_chan[0] <= gnt_chan;
@@ -162,10 +174,12 @@ module drain (
     end
   end
 
+  // registered pair select
   always_ff @(posedge clk) begin
     rep_pair <= pair_next;
   end
 
+  // read data mux
   always_comb begin
     rep_mux = '0;
     for (int p = 0; p < 6; p++) begin
@@ -173,6 +187,7 @@ module drain (
     end
   end
 
+  // repeater register
   cre_clkgate u_rep_gate (
     .clk     (clk),
     .en      (tag_vld[3]),
@@ -186,6 +201,7 @@ module drain (
     rep_chan <= tag_chan[3];
   end
 
+  // repeater valid
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rep_vld <= 1'b0;
@@ -212,6 +228,7 @@ module drain (
   logic [130:0] skid_head;
   logic [130:0] rep_word;
 
+  // output handshake
   assign leave = out_vld & ready;
   assign drn_valid = leave;
   assign out_free = !out_vld | leave;
@@ -227,9 +244,11 @@ module drain (
   logic [2:0] credits_next;
   logic       credit_left;
 
+  // credit update
   assign credits_next = credits - {2'd0, rd_gnt != 8'd0} + {2'd0, leave};
   assign read_room = credit_left || leave;
 
+  // skid rows
   for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid_row
     logic         row_clk;
     logic [130:0] value;
@@ -248,6 +267,7 @@ module drain (
     assign skid_rows[i] = value;
   end
 
+  // output register
   cre_clkgate u_out_gate (
     .clk     (clk),
     .en      (out_load),
@@ -259,6 +279,7 @@ module drain (
     {drn_kind, drn_chan, drn_data} <= skid_empty ? rep_word : skid_head;
   end
 
+  // port, credits and skid pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;

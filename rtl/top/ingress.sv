@@ -3,6 +3,7 @@ module ingress (
   input  logic         rst_n,
   input  logic         scan_en,
 
+  // partition port
   input  logic [127:0] c_data,
   input  logic [1:0]   c_kind,
   input  logic [1:0]   c_epoch,
@@ -12,19 +13,23 @@ module ingress (
   output logic [8:0]   c_snap_rptr,
   output logic [6:0]   c_log_rptr,
 
+  // drain read pointers
   input  logic [8:0]   snap_rptr,
   input  logic [6:0]   log_rptr,
 
+  // bank write request
   output logic         wr_req,
   output logic         wr_log,
   input  logic         wr_gnt,
   output logic [127:0] wr_data,
   output logic [7:0]   wr_addr,
 
+  // eos pointer table
   output logic         eos_head_vld,
   output logic [7:0]   eos_head,
   input  logic         eos_pop,
 
+  // log epoch tags
   output logic         tag_we,
   output logic [5:0]   tag_waddr,
   output logic [5:0]   tag_wdata,
@@ -57,6 +62,7 @@ module ingress (
     in_eos   <= c_eos;
   end
 
+  // input valid
   always_ff @(posedge clk) begin
     in_vld <= rst_n & c_vld;
   end
@@ -80,6 +86,7 @@ module ingress (
   // so its epoch is the received eos count or one more
   assign log_epoch = (eos_count[1:0] == in_epoch) ? eos_count : eos_count_inc;
 
+  // queue write pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snap_wptr <= '0;
@@ -106,6 +113,7 @@ module ingress (
 
   assign alloc_addr = in_snap ? snap_wptr[7:0] : {2'b00, log_wptr[5:0]};
 
+  // two buffer entries
   for (genvar i = 0; i < 2; i++) begin : g_entry
     logic         entry_clk;
     logic [127:0] data;
@@ -150,6 +158,7 @@ module ingress (
     assign log_next[i] = (in_vld && buf_tail == i[0]) ? !in_snap : entry_log[i];
   end
 
+  // buffer pointers and request
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       buf_head <= 1'b0;
@@ -166,6 +175,7 @@ module ingress (
     end
   end
 
+  // log flags for the grant
   always_ff @(posedge clk) begin
     log_stay <= log_next[next_head];
     log_go <= log_next[!next_head];
@@ -218,9 +228,11 @@ module ingress (
     assign eos_rows[i] = value;
   end
 
+  // oldest eos pointer
   assign eos_head = eos_rows[eos_rd_idx];
   assign eos_head_vld = eos_fill != 5'd0;
 
+  // table indices
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eos_wr_idx <= '0;
@@ -245,6 +257,7 @@ module ingress (
   assign tag_waddr = log_wptr[5:0];
   assign tag_wdata = log_epoch;
 
+  // tag rows
   for (genvar i = 0; i < 64; i++) begin : g_tag_row
     logic       row_clk;
     logic [5:0] value;

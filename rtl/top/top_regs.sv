@@ -5,6 +5,7 @@ module top_regs (
   input  logic            ring_rst_n,
   input  logic            scan_en,
 
+  // register ring ports
   input  logic [7:0]      ring_i_dat,
   input  logic            ring_i_vld,
   input  logic            ring_i_sop,
@@ -18,11 +19,13 @@ module top_regs (
   output logic            ring_o_vld,
   output logic            ring_o_sop,
 
+  // queue levels and drain
   input  logic [3:0][8:0] snap_level,
   input  logic [3:0][6:0] log_level,
   input  logic            drain_word
 );
 
+  // id and status codes
   localparam logic [31:0] TOP_ID = 32'h4352_4554;
   localparam logic [7:0] STATUS_OK = 8'h01;
   localparam logic [7:0] STATUS_NOCLK = 8'h02;
@@ -87,6 +90,7 @@ module top_regs (
   logic [31:0] hs_rdata;
   logic [1:0]  ring_err;
 
+  // address classes
   assign start = acc_req & !busy;
   assign is_read = acc_cmd == 8'd1;
   assign is_write = acc_cmd == 8'd2;
@@ -100,6 +104,7 @@ module top_regs (
   assign refused = !bad && is_write && !at_err && !core_writable;
   assign hs_start = start && !bad && !refused && at_core;
 
+  // access completion
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
       busy <= 1'b0;
@@ -110,6 +115,7 @@ module top_regs (
     end else begin
       busy <= start | (busy & acc_req);
       acc_done <= 1'b0;
+      // local answers
       if (start && !hs_start) begin
         acc_done <= 1'b1;
         acc_status <= bad ? STATUS_BADADDR : (refused ? STATUS_REFUSED : STATUS_OK);
@@ -121,11 +127,13 @@ module top_regs (
           acc_rdata <= {30'd0, ring_err};
         end
       end
+      // handshake answers
       if (hs_done) begin
         acc_done <= 1'b1;
         acc_status <= hs_noclk ? STATUS_NOCLK : STATUS_OK;
         acc_rdata <= hs_rdata;
       end
+      // ring error flags
       if (start && !bad && is_write && at_err) begin
         ring_err <= ring_err & ~acc_wdata[1:0];
       end else begin
@@ -176,6 +184,7 @@ module top_regs (
     assign snap_clear = dom_vld && dom_write && dom_addr == 8'h09 + 8'(n);
     assign log_clear = dom_vld && dom_write && dom_addr == 8'h0d + 8'(n);
 
+    // high-water registers
     always_ff @(posedge core_clk) begin
       if (!core_rst_n || snap_clear) begin
         snap_high[n] <= '0;
@@ -190,6 +199,7 @@ module top_regs (
     end
   end
 
+  // drained word count
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       drain_words <= '0;

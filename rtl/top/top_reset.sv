@@ -9,6 +9,7 @@ module top_reset (
   output logic       ring_rst_sync_n
 );
 
+  // core reset
   cre_rst_sync u_core (
     .clk       (core_clk),
     .rst_in_n  (core_rst_n),

@@ -6,19 +6,22 @@
 module chan_tb;
   import cre_tb_pkg::*;
 
+  // queue sizes in words
   localparam int SNAP_QUEUE = 256;
   localparam int LOG_QUEUE = 64;
 
+  // run options
   string test;
   int seed = 0;
   real core_period = 0.0;
   bit [63:0] rng = '0;
 
-  // clocks
+  // clock generators
   logic core_clk = 0;
   logic ech_clk = 0;
   logic ring_clk = 0;
 
+  // core clock
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 1.0;
@@ -28,6 +31,7 @@ module chan_tb;
     end
   end
 
+  // ech clock, 800 MHz
   initial begin
     #0.113;
     forever begin
@@ -36,6 +40,7 @@ module chan_tb;
     end
   end
 
+  // ring clock, 100 MHz
   initial begin
     #2.3;
     forever begin
@@ -44,11 +49,12 @@ module chan_tb;
     end
   end
 
-  // ports
+  // reset inputs
   logic core_rst_n = 0;
   logic ech_rst_n = 0;
   logic ring_rst_n = 0;
 
+  // quadrant port
   logic [15:0] q_chain = '0;
   logic q_chain_vld = 0;
   logic q_chain_first = 0;
@@ -58,6 +64,7 @@ module chan_tb;
   logic q_beat_snap = 0;
   wire snap_req;
 
+  // core port
   wire [127:0] c_data;
   wire [1:0] c_kind;
   wire [1:0] c_epoch;
@@ -67,11 +74,13 @@ module chan_tb;
   logic [8:0] c_snap_rptr = '0;
   logic [6:0] c_log_rptr = '0;
 
+  // ring and scan outputs
   wire [7:0] ring_o_dat;
   wire ring_o_vld;
   wire ring_o_sop;
   wire [7:0] scan_out;
 
+  // partition under test
   cre_chan dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -106,6 +115,7 @@ module chan_tb;
     .scan_out(scan_out)
   );
 
+  // xorshift generator
   function automatic bit [31:0] rand32();
     rng ^= rng << 13;
     rng ^= rng >> 7;
@@ -113,6 +123,7 @@ module chan_tb;
     return rng[63:32];
   endfunction
 
+  // random range
   function automatic int rand_range(int low, int high);
     return low + int'(rand32() % (high - low + 1));
   endfunction
@@ -123,6 +134,7 @@ module chan_tb;
   snap_dec sdec;
   log_dec ldec;
 
+  // model, then drive
   always @(posedge ech_clk) begin
     model.sample(ech_rst_n & core_rst_n, q_chain, q_chain_vld, q_chain_first, q_beat, q_beat_vld,
                  q_beat_first, q_beat_snap, snap_req);
@@ -148,6 +160,7 @@ module chan_tb;
   longint stall_cycles = 0;
   real last_word_ns = 0.0;
 
+  // gray read pointers
   function automatic bit [8:0] gray9(longint count);
     bit [8:0] b;
     b = 9'(count);
@@ -187,6 +200,7 @@ module chan_tb;
     fail($sformatf("c_epoch %0d on log word %0d, epoch %0d to %0d expected", c_epoch, ldec.words, low, high));
   endfunction
 
+  // port monitor
   int snap_done = 0;
   bit in_log_record = 0;
 
@@ -217,6 +231,7 @@ module chan_tb;
         fail($sformatf("log queue holds %0d words", log_sent - log_read));
     end
 
+    // queue reads
     if (snap_sent - snap_read > snap_keep)
       snap_read++;
     if (log_sent - log_read > log_keep)
@@ -224,6 +239,7 @@ module chan_tb;
     c_snap_rptr <= gray9(snap_read);
     c_log_rptr <= gray7(log_read);
 
+    // next ready
     if (!c_rdy)
       stall_cycles++;
     if (ready_pct >= 100)
@@ -234,6 +250,7 @@ module chan_tb;
       c_rdy <= (rand32() % 100) < ready_pct;
   end
 
+  // traffic settings
   task automatic set_full_rate();
     drv.run = 1;
     drv.beat_idle_pct = 0;
@@ -243,6 +260,7 @@ module chan_tb;
     drv.chain_always = 1;
   endtask
 
+  // stop the driver
   task automatic stop_traffic();
     real start;
     start = $realtime;
@@ -256,6 +274,7 @@ module chan_tb;
     end
   endtask
 
+  // stop and drain
   task automatic quiesce();
     real start;
     stop_traffic();
@@ -289,6 +308,7 @@ module chan_tb;
       fail($sformatf("no snapshot after stamp %0d, %0d vectors were taken", last, model.g.vec.size()));
   endfunction
 
+  // end of run checks
   function automatic void final_checks();
     if (!ldec.idle())
       fail("log stream ends inside a record");
@@ -335,6 +355,7 @@ module chan_tb;
       repeat (rand_range(20, 300)) @(posedge core_clk);
     end
 
+    // answer again and drain
     drv.no_answer = 0;
     quiesce();
     if (ldec.losses == 0)
@@ -342,6 +363,7 @@ module chan_tb;
     final_checks();
   endtask
 
+  // words in one snapshot
   function automatic longint snapshot_words(int len);
     return (64 + 16 * len + 32 + 127) / 128;
   endfunction
@@ -403,6 +425,7 @@ module chan_tb;
     end
   endtask
 
+  // wait for idle cycles
   task automatic wait_idle(int cycles);
     while (model.idle_run < cycles)
       @(posedge ech_clk);
@@ -478,16 +501,19 @@ module chan_tb;
   real watchdog_ns = 0.0;
 
   initial begin
+    // run options
     if (!$value$plusargs("test=%s", test))
       test = "snap_queue";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     rng = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) << 17) ^ 64'(seed);
+    // model, driver and decoders
     model = new(0);
     drv = new(0, rng ^ 64'(seed));
     sdec = new(model.g);
     ldec = new(model.g, sdec);
     ldec.order_lead = 1;
+    // watchdog per run
     watchdog_ns = test == "long_defer" ? 250000.0 : 150000.0;
     fork
       begin
@@ -507,6 +533,7 @@ module chan_tb;
     #20.0;
     armed = 1;
 
+    // selected run
     case (test)
       "snap_queue": run_snap_queue();
       "overflow": run_overflow();
@@ -517,6 +544,7 @@ module chan_tb;
       default: fail($sformatf("no run named %s", test));
     endcase
     $display("run %s seed %0d: %0.1f ns", test, seed, $realtime);
+    // pass or fail line
     if (errors == 0)
       $display("BENCH PASS");
     else

@@ -2,9 +2,11 @@
 
 module fourstate_chan;
 
+  // ring commands
   localparam logic [7:0] READ  = 8'h01;
   localparam logic [7:0] WRITE = 8'h02;
 
+  // register addresses
   localparam logic [7:0] ID        = 8'h00;
   localparam logic [7:0] SNAP_LEN  = 8'h01;
   localparam logic [7:0] WORDS_OUT = 8'h10;
@@ -14,6 +16,7 @@ module fourstate_chan;
   logic ech_clk  = 1'b0;
   logic ring_clk = 1'b0;
 
+  // core clock, 1 GHz
   initial begin
     #100;
     forever begin
@@ -24,6 +27,7 @@ module fourstate_chan;
     end
   end
 
+  // ech clock, 800 MHz
   initial begin
     #330;
     forever begin
@@ -34,6 +38,7 @@ module fourstate_chan;
     end
   end
 
+  // ring clock, 100 MHz
   initial begin
     #1000;
     forever begin
@@ -49,6 +54,7 @@ module fourstate_chan;
   logic ech_rst_n  = 1'b0;
   logic ring_rst_n = 1'b0;
 
+  // reset releases
   initial #2000 core_rst_n = 1'b1;
   initial #2500 ech_rst_n = 1'b1;
   initial #20000 ring_rst_n = 1'b1;
@@ -62,7 +68,7 @@ module fourstate_chan;
     end
   end
 
-  // quadrant
+  // quadrant source
   logic        traffic = 1'b0;
   logic [15:0] q_chain;
   logic        q_chain_vld;
@@ -120,7 +126,7 @@ module fourstate_chan;
     end
   end
 
-  // ring
+  // ring master
   logic [7:0] ring_i_dat;
   logic       ring_i_vld;
   logic       ring_i_sop;
@@ -140,6 +146,7 @@ module fourstate_chan;
 
   logic [7:0] scan_out;
 
+  // partition under test
   cre_chan dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
@@ -183,10 +190,12 @@ module fourstate_chan;
   int   unknowns = 0;
   int   edges = 0;
 
+  // live domains
   assign core_live = core_rst_n;
   assign chan_live = ech_rst_n && core_rst_n;
   assign ring_live = ring_rst_n;
 
+  // report, first 20
   task automatic report(input string name);
     unknowns++;
     if (unknowns <= 20) begin
@@ -209,21 +218,24 @@ module fourstate_chan;
     if (ring_live && ring_o_vld === 1'b1 && $isunknown(ring_o_dat)) report("ring_o_dat");
   end
 
-  // sequence
+  // test sequence
   logic passed;
 
   initial begin
     wait (core_rst_n && ech_rst_n && ring_rst_n);
     repeat (300) @(posedge core_clk);
 
+    // id and SNAP_LEN access
     u_ring.access(8'd0, READ, ID, 32'h4352_4543);
     u_ring.access(8'd0, WRITE, SNAP_LEN, 32'd64);
     u_ring.access(8'd0, READ, SNAP_LEN, 32'd64);
 
+    // one snapshot of traffic
     traffic = 1'b1;
     wait (traffic_done);
     repeat (400) @(posedge core_clk);
 
+    // word count readback
     u_ring.access(8'd0, READ, WORDS_OUT, 32'(snap_words + log_words));
     repeat (100) @(posedge core_clk);
 
@@ -236,6 +248,7 @@ module fourstate_chan;
     end
     $display("cre_chan: %0d core cycles, %0d clock edges checked, %0d unknown, %0d ring packets, %0d snapshot and %0d log words",
              core_cycle, edges, unknowns, u_ring.packets, snap_words, log_words);
+    // pass or fail
     if (passed) begin
       $display("PASS fourstate cre_chan");
       $finish;
@@ -243,6 +256,7 @@ module fourstate_chan;
     $fatal(1, "FAIL fourstate cre_chan");
   end
 
+  // simulation time limit
   initial begin
     #100_000_000;
     $fatal(1, "FAIL fourstate cre_chan: time-out at %0t ps", $time);

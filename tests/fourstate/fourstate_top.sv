@@ -2,9 +2,11 @@
 
 module fourstate_top;
 
+  // ring commands
   localparam logic [7:0] READ  = 8'h01;
   localparam logic [7:0] WRITE = 8'h02;
 
+  // register addresses
   localparam logic [7:0] ID          = 8'h00;
   localparam logic [7:0] SNAP_LEN    = 8'h01;
   localparam logic [7:0] DRAIN_WORDS = 8'h11;
@@ -19,6 +21,7 @@ module fourstate_top;
   logic [3:0] ech_clk = '0;
   logic       ring_clk = 1'b0;
 
+  // core clock, 1 GHz
   initial begin
     #100;
     forever begin
@@ -29,6 +32,7 @@ module fourstate_top;
     end
   end
 
+  // quadrant clocks, staggered
   for (genvar n = 0; n < 4; n++) begin : g_ech_clk
     initial begin
       #(170 + 290 * n);
@@ -41,6 +45,7 @@ module fourstate_top;
     end
   end
 
+  // ring clock, 100 MHz
   initial begin
     #1000;
     forever begin
@@ -56,6 +61,7 @@ module fourstate_top;
   logic [3:0] ech_rst_n = '0;
   logic       ring_rst_n = 1'b0;
 
+  // reset releases
   initial #2000 core_rst_n = 1'b1;
   initial #2500 ech_rst_n = '1;
   initial #20000 ring_rst_n = 1'b1;
@@ -69,7 +75,7 @@ module fourstate_top;
     end
   end
 
-  // quadrants
+  // quadrant sources
   logic             traffic = 1'b0;
   logic [3:0][15:0] chain;
   logic [3:0]       chain_vld;
@@ -112,6 +118,7 @@ module fourstate_top;
   int           log_words [4];
   int           drain_words = 0;
 
+  // ready four cycles in five
   always @(posedge core_clk) begin
     drn_ready <= core_cycle % 5 != 4;
     if (core_rst_n && drn_valid === 1'b1) begin
@@ -124,7 +131,7 @@ module fourstate_top;
     end
   end
 
-  // ring
+  // ring master
   logic [7:0] ring_i_dat;
   logic       ring_i_vld;
   logic       ring_i_sop;
@@ -144,6 +151,7 @@ module fourstate_top;
 
   logic [39:0] scan_out;
 
+  // top under test
   cre_top dut (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
@@ -214,10 +222,12 @@ module fourstate_top;
   int         unknowns = 0;
   int         edges = 0;
 
+  // live domains
   assign core_live = core_rst_n;
   assign chan_live = ech_rst_n & {4{core_rst_n}};
   assign ring_live = ring_rst_n;
 
+  // report, first 20
   task automatic report(input string name);
     unknowns++;
     if (unknowns <= 20) begin
@@ -263,7 +273,7 @@ module fourstate_top;
     if (ring_live && $isunknown({dut.ring_ch2_vld, dut.ring_ch2_sop})) report("ring ch2 to top vld, sop");
   end
 
-  // sequence
+  // test sequence
   logic passed;
   int   expected;
 
@@ -271,6 +281,7 @@ module fourstate_top;
     wait (core_rst_n && ech_rst_n == '1 && ring_rst_n);
     repeat (300) @(posedge core_clk);
 
+    // shorter snapshot on ch0
     u_ring.access(CH0, WRITE, SNAP_LEN, 32'd64);
 
     // reads through every stop
@@ -281,6 +292,7 @@ module fourstate_top;
     wait (traffic_done == '1);
     repeat (600) @(posedge core_clk);
 
+    // drained word count
     u_ring.access(TOP, READ, DRAIN_WORDS, 32'(drain_words));
     repeat (100) @(posedge core_clk);
 
@@ -296,6 +308,7 @@ module fourstate_top;
     end
     $display("cre_top: %0d core cycles, %0d clock edges checked, %0d unknown, %0d ring packets, %0d drain words",
              core_cycle, edges, unknowns, u_ring.packets, drain_words);
+    // pass or fail
     if (passed) begin
       $display("PASS fourstate cre_top");
       $finish;
@@ -303,6 +316,7 @@ module fourstate_top;
     $fatal(1, "FAIL fourstate cre_top");
   end
 
+  // simulation time limit
   initial begin
     #100_000_000;
     $fatal(1, "FAIL fourstate cre_top: time-out at %0t ps", $time);

@@ -17,6 +17,7 @@ module quadrant_source #(
   output int          answered
 );
 
+  // idle outputs
   initial begin
     chain       = '0;
     chain_vld   = 1'b0;
@@ -45,6 +46,7 @@ module quadrant_source #(
         beat_snap  <= key && group == 0;
       end
 
+      // chain shift for the answer
       if (key) begin
         answered++;
         for (int position = 0; position < SNAP_LEN; position++) begin
@@ -63,6 +65,7 @@ module quadrant_source #(
       end
     end
 
+    // end of traffic
     @(posedge clk);
     beat       <= '0;
     beat_vld   <= 1'b0;

@@ -8,12 +8,15 @@ module ring_master (
   input  logic       in_sop
 );
 
+  // command and status codes
   localparam logic [7:0] READ      = 8'h01;
   localparam logic [7:0] STATUS_OK = 8'h01;
 
+  // result counts
   int errors = 0;
   int packets = 0;
 
+  // idle port
   initial begin
     out_dat = '0;
     out_vld = 1'b0;
@@ -30,6 +33,7 @@ module ring_master (
 
     sent = {8'h00, value, address, command, hop};
 
+    // send the packet
     for (int flit = 0; flit < 8; flit++) begin
       @(posedge clk);
       out_dat <= sent[flit];
@@ -41,6 +45,7 @@ module ring_master (
     out_vld <= 1'b0;
     out_sop <= 1'b0;
 
+    // collect the return
     count = 0;
     wait_cycles = 0;
     while (count < 8 && wait_cycles < 200) begin
@@ -52,6 +57,7 @@ module ring_master (
       end
     end
 
+    // check the answer
     if (count < 8) begin
       errors++;
       $display("FAIL ring packet to hop %0d, address 0x%h did not return within 200 ring cycles", hop, address);

@@ -1,6 +1,7 @@
 #!/bin/bash
 set -u
 
+# paths, kit and bench
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../.." && pwd)
 out=${BUILD_DIR:-$repo/build/fourstate}
@@ -12,6 +13,7 @@ mkdir -p "$out"
 failed=()
 passed=0
 
+# pass and fail tally
 report() {
   if [ "$2" = pass ]; then
     passed=$((passed + 1))
@@ -31,6 +33,7 @@ for file in "$@"; do
   replacements+=("$(readlink -f "$file")")
 done
 
+# level sources with replacements
 sources() {
   local list file replacement
   if ! list=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' \
@@ -49,6 +52,7 @@ sources() {
   done <<< "$list"
 }
 
+# both levels
 for level in cre_chan cre_top; do
   name=fourstate_${level#cre_}
   log=$out/$name.log
@@ -77,12 +81,14 @@ for level in cre_chan cre_top; do
     continue
   fi
 
+  # build the bench
   if ! iverilog -g2012 -o "$out/$name.vvp" -s "$name" "$here/$name.sv" "${bench[@]}" "${files[@]}" "$cells" \
       > "$out/$name.build.log" 2>&1; then
     report "$name" fail "$out/$name.build.log"
     continue
   fi
 
+  # run and verdict
   timeout 120 vvp -n "$out/$name.vvp" > "$log" 2>&1
   status=$?
   if [ $status -eq 0 ] && grep -q "^PASS" "$log" && ! grep -q "FAIL" "$log"; then
@@ -93,6 +99,7 @@ for level in cre_chan cre_top; do
   fi
 done
 
+# unused replacements
 for replacement in "${replacements[@]}"; do
   if [ -z "${used[$replacement]:-}" ]; then
     echo "FAIL  $replacement replaces no RTL file"
@@ -100,5 +107,6 @@ for replacement in "${replacements[@]}"; do
   fi
 done
 
+# summary and status
 echo "$passed passed, ${#failed[@]} failed"
 [ ${#failed[@]} -eq 0 ]

@@ -109,6 +109,7 @@ def test_damaged_word_is_reported():
     stamps = [stamp for stamp in range(60) if decoder.vectors.get(stamp) != stimulus[stamp]]
     assert stamps
 
+    # damaged snapshot word
     first_snapshot = next(index for index, (kind, _) in enumerate(words) if kind == 1)
     kind, data = words[first_snapshot]
     words[first_snapshot] = (kind, data ^ (1 << 100))

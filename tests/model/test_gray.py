@@ -27,6 +27,7 @@ def test_pointer_widths_and_ends():
     assert [gray.pointer_width(depth) for depth in range(6, 13)] == [4, 4, 4, 5, 5, 5, 5]
     assert gray.pointer_codes(6)[0] == 0b0011 and gray.pointer_codes(6)[-1] == 0b1011
     assert gray.pointer_codes(8) == [gray.gray(index) for index in range(16)]
+    # depths out of range
     with pytest.raises(ValueError):
         gray.pointer_codes(5)
     with pytest.raises(ValueError):

@@ -75,6 +75,7 @@ def test_log_word_released_early_is_rejected():
     eos_index = next(index for index, word in enumerate(drained)
                      if word.kind == DRAIN_SNAPSHOT and word.eos and word.epoch == 3 and word.channel == 2)
     assert eos_index < log_index
+    # one log word moved early
     early = list(drained)
     early.insert(eos_index, early.pop(log_index))
     with pytest.raises(OrderError, match="log word of epoch 3 left after only 2"):

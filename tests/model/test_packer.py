@@ -95,6 +95,7 @@ def test_snapshot_start_closes_log_and_opens_epoch():
     channel.run([Vector(stimulus[16], snap=True)] + [Vector(beats) for beats in stimulus[17:20]])
     channel.run([Chain(lanes(rng, 64))] + [Vector(beats) for beats in stimulus[20:]] + [Flush()])
 
+    # key record at stamp 16
     records = log_records(channel.log_words)
     key = [record for record in records if record.key]
     assert len(key) == 1 and key[0].stamp == 16
@@ -121,12 +122,14 @@ def test_request_rules():
     channel.run([Vector(beats) for beats in vectors(rng, 10)])
     assert channel.snap_req and channel.stamp == 16
 
+    # accepted, then deferred
     channel.run([Vector(vectors(rng, 1)[0], snap=True)] + [Vector(beats) for beats in vectors(rng, 20)])
     assert channel.epoch == 1 and not channel.snap_req
     assert channel.snap_defer == 1
     channel.apply(Chain(lanes(rng, 64)))
     assert channel.snap_req and channel.snap_defer == 1
 
+    # refused settings
     channel.run([Config(snap_interval=15), Config(snap_len=100)])
     assert channel.refused == 2 and channel.snap_interval == 16 and channel.snap_len == 64
 
@@ -169,6 +172,7 @@ def test_drop_closes_record_and_reports_loss():
     assert (records[2].stamp, records[2].count) == (10, 4)
     assert records[3].stamp == 14 and records[3].vectors[0].mask != rec.FULL_MASK
 
+    # decoded loss
     decoder = ChannelDecoder([(word.drain_kind, word.data) for word in channel.sent])
     assert decoder.lost == [(10, 4)]
     assert not decoder.errors
@@ -211,6 +215,7 @@ def test_loss_written_at_snapshot_start_keeps_old_epoch():
     assert (loss.stamp, loss.count) == (15, 1)
     assert records[records.index(loss) + 1].key
 
+    # loss word epoch
     loss_fields = sum(len(record.fields()) for record in records[:records.index(loss) + 1])
     loss_word = (loss_fields - 1) // 8
     assert channel.log_words[loss_word].full_epoch == 0

@@ -102,6 +102,7 @@ def test_pad_round_trip():
     assert rec.decode_record(stream, after) == (rec.Pad(len(stream) - after), len(stream))
     assert rec.decode_record(stream + [0] * 8, 16) == (rec.Pad(8), 24)
 
+    # non-zero padding
     dirty = list(stream)
     dirty[-1] = 0x0100
     with pytest.raises(rec.RecordError):
@@ -121,6 +122,7 @@ def test_corruption_is_detected():
             continue
         assert decoded.crc == rec.CRC_BAD
 
+    # damaged snapshot
     lanes = tuple(rng.getrandbits(64) for _ in range(rec.LANES))
     fields = rec.SnapshotRecord(0, 64, lanes).fields()
     fields[10] ^= 0x8000

@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 set -u
+# netlists and kit
 root=$(cd "$(dirname "$0")/../.." && pwd)
 chan_netlist=${1:-$root/build/flow/cre_chan/results/6_final.v}
 top_netlist=${2:-$root/build/flow/cre_top/results/6_final.v}
@@ -7,6 +8,7 @@ kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 out=$root/build/scan
 failed=0
 
+# one level's shift test
 shift_test() {
   local top=$1 chains=$2
   shift 2
@@ -14,6 +16,7 @@ shift_test() {
   rm -rf "$work"
   mkdir -p "$work"
 
+  # netlists present
   for netlist in "$@"; do
     if [ ! -f "$netlist" ]; then
       echo "FAIL $top: no netlist $netlist"
@@ -43,9 +46,11 @@ shift_test() {
     return 1
   fi
 
+  # compare with the pattern
   python3 "$root/tests/scan/scan_chains.py" compare --out "$work"
 }
 
+# both levels
 shift_test cre_chan 8 "$chan_netlist" || failed=1
 shift_test cre_top 40 "$chan_netlist" "$top_netlist" || failed=1
 

@@ -6,10 +6,12 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+# verilog netlist tokens
 TOKEN = re.compile(
     r"//[^\n]*|/\*.*?\*/|\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S",
     re.S,
 )
+# cell and port classes
 KIT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^(INV|CKINV)")
@@ -24,6 +26,7 @@ class NetlistError(Exception):
     pass
 
 
+# one parsed module
 class Module:
     def __init__(self, name):
         self.name = name
@@ -46,12 +49,14 @@ def port_bits(module, name):
     return bus_bits(name, *width) if width else [name]
 
 
+# net name as written
 def net_text(bit):
     if bit.startswith("\\") and " [" not in bit:
         return bit + " "
     return bit
 
 
+# netlist parser
 class Parser:
     def __init__(self, text, source):
         self.items = [token for token in TOKEN.findall(text) if not token.startswith(("//", "/*"))]
@@ -61,6 +66,7 @@ class Parser:
     def peek(self):
         return self.items[self.position] if self.position < len(self.items) else None
 
+    # token access
     def take(self, expected=None):
         token = self.peek()
         if token is None:
@@ -94,6 +100,7 @@ class Parser:
             found[module.name] = module
         return found
 
+    # module body
     def module(self):
         module = Module(self.take())
         self.take("(")
@@ -135,6 +142,7 @@ class Parser:
         self.take(";")
         return names
 
+    # cell instance
     def instance(self, module, cell):
         name = self.take()
         if not re.match(r"[A-Za-z_\\]", cell) or not re.match(r"[A-Za-z_\\]", name):
@@ -155,6 +163,7 @@ class Parser:
             raise NetlistError(f"{self.source}: instance {name} appears twice in {module.name}")
         module.instances[name] = (cell, pins)
 
+    # connection bits
     def expression(self, module):
         token = self.take()
         if token == "{":
@@ -185,6 +194,7 @@ class Parser:
         return bus_bits(token, *width) if width else [token]
 
 
+# kit cells and models
 class Library:
     def __init__(self, kit_files, model_files):
         self.kit = {}
@@ -225,6 +235,7 @@ class Library:
         return self.models.get(cell)
 
 
+# driver map of one module
 class Design:
     def __init__(self, module, library):
         self.module = module
@@ -247,6 +258,7 @@ class Design:
         for left, right in module.assigns:
             self.drive(left, ("assign", right))
 
+    # driver lookups
     def drive(self, bit, driver):
         if bit.startswith("1'b"):
             raise NetlistError(f"{self.module.name}: a constant is driven by {driver}")
@@ -279,6 +291,7 @@ class Design:
             return driver, parity
 
 
+# traced chain
 class Chain:
     def __init__(self, index):
         self.index = index
@@ -289,6 +302,7 @@ class Chain:
         self.segments = []
 
 
+# traced partition
 class Partition:
     def __init__(self, design, chains, kept, used):
         self.design = design
@@ -297,6 +311,7 @@ class Partition:
         self.used = used
 
 
+# chains back from scan_out
 def trace_chains(design, partitions, chain_count):
     module = design.module
     scan_out = port_bits(module, "scan_out")
@@ -347,6 +362,7 @@ def trace_chains(design, partitions, chain_count):
     return chains, errors
 
 
+# one chain per scan flop
 def check_membership(design, partitions, chains):
     module = design.module
     library = design.library
@@ -372,6 +388,7 @@ def check_membership(design, partitions, chains):
     return len(expected), errors
 
 
+# scan enable drivers
 def check_scan_enable(design):
     errors = []
     for name, (cell, pins) in design.module.instances.items():
@@ -408,6 +425,7 @@ def shift_cone(design, partitions):
     seen = set()
     stack = list(port_bits(module, "scan_out"))
 
+    # keep a cell's inputs
     def keep(name):
         if name in kept:
             return
@@ -424,6 +442,7 @@ def shift_cone(design, partitions):
             if directions[pin] == "input" and not (SCAN_FLOP.match(cell) and pin == "D"):
                 stack.extend(bits)
 
+    # walk back from the chains
     for name, (cell, _) in module.instances.items():
         if SCAN_FLOP.match(cell) or cell in partitions:
             keep(name)
@@ -474,6 +493,7 @@ def write_module(design, kept, handle):
     handle.write("endmodule\n\n")
 
 
+# kit cells for the simulation
 def write_cells(library, cells, path):
     text = ["`timescale 1ns/10ps"]
     text.extend(library.primitives.values())
@@ -500,6 +520,7 @@ def write_cells(library, cells, path):
     Path(path).write_text("\n\n".join(text) + "\n")
 
 
+# harness around the design
 def write_harness(module, path):
     width = len(port_bits(module, "scan_in"))
     connections = []
@@ -531,6 +552,7 @@ def write_harness(module, path):
     Path(path).write_text("\n".join(text) + "\n")
 
 
+# netlist trace and outputs
 def trace(arguments):
     library = Library(arguments.kit, arguments.model)
     modules = {}
@@ -552,6 +574,7 @@ def trace(arguments):
         partitions[name] = Partition(design, chains, *shift_cone(design, {}))
         library.models[name] = dict(module.ports)
 
+    # then the top
     design = Design(modules[arguments.top], library)
     chains, chain_errors = trace_chains(design, partitions, arguments.chains)
     flops, member_errors = check_membership(design, partitions, chains)
@@ -559,6 +582,7 @@ def trace(arguments):
     errors.extend(f"{arguments.top}: {error}" for error in check_order(design, partitions, chains, arguments.partition_chains))
     kept, _ = shift_cone(design, partitions)
 
+    # shift netlist and cells
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     cells = set()
@@ -572,11 +596,13 @@ def trace(arguments):
     write_cells(library, cells, out / "cells.v")
     write_harness(design.module, out / "harness.sv")
 
+    # chain table
     with open(out / "chains.txt", "w") as table:
         table.write(f"# {arguments.top} {flops}\n")
         for chain in chains:
             table.write(f"{chain.index} {chain.length} {chain.parity}\n")
 
+    # random shift pattern
     longest = max(chain.length for chain in chains)
     cycles = longest + arguments.extra
     generator = random.Random(arguments.seed)
@@ -585,6 +611,7 @@ def trace(arguments):
             pattern.write("".join(generator.choice("01") for _ in range(arguments.chains)) + "\n")
     (out / "cycles.txt").write_text(f"{cycles}\n")
 
+    # cell count summary
     copies = Counter(cell for cell, _ in design.module.instances.values() if cell in partitions)
     simulated = len(kept) + sum(len(partitions[name].kept) * count for name, count in copies.items())
     total = len(design.module.instances) + sum(len(partitions[name].design.module.instances) * count for name, count in copies.items())
@@ -619,6 +646,7 @@ def compare(arguments):
         if wrong:
             cycle, expected, actual = wrong[0]
             failures.append(f"chain {index}: {len(wrong)} bits wrong, first at cycle {cycle} ({actual} for {expected})")
+    # failures and verdict
     for failure in failures:
         print(f"error: {top}: {failure}")
     verdict = "FAIL" if failures else "PASS"
@@ -629,6 +657,7 @@ def compare(arguments):
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
+    # trace command
     tracer = commands.add_parser("trace")
     tracer.add_argument("--top", required=True)
     tracer.add_argument("--chains", type=int, required=True)
@@ -639,6 +668,7 @@ def main():
     tracer.add_argument("--seed", type=int, default=1)
     tracer.add_argument("--out", required=True)
     tracer.add_argument("netlist", nargs="+")
+    # compare command
     checker = commands.add_parser("compare")
     checker.add_argument("--out", required=True)
     arguments = parser.parse_args()

@@ -14,6 +14,7 @@ module scan_tb #(
   string             observed_file;
   int                observed_handle;
 
+  // scanned netlist harness
   scan_harness u_harness (
     .scan_clk (scan_clk),
     .scan_en  (scan_en),
@@ -22,6 +23,7 @@ module scan_tb #(
   );
 
   initial begin
+    // pattern and output files
     if (!$value$plusargs("pattern=%s", pattern_file) || !$value$plusargs("observed=%s", observed_file)) begin
       $display("FAIL scan_tb needs +pattern= and +observed=");
       $finish;
@@ -44,6 +46,7 @@ module scan_tb #(
       #5 scan_clk = 1'b0;
     end
 
+    // close and stop
     $fclose(observed_handle);
     $finish;
   end

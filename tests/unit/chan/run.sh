@@ -1,15 +1,18 @@
 #!/usr/bin/env bash
 set -u
+# build folder
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 out=$root/build/u_chan/unit
 mkdir -p "$out"
 cd "$root"
 
+# kit cells and sources
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 common="rtl/common/cre_clkgate.sv rtl/common/cre_rst_sync.sv rtl/common/cre_sync.sv rtl/common/ring_hs.sv rtl/common/ring_node.sv rtl/common/xfifo.sv"
 chan="rtl/chan/rpack_stream.sv rtl/chan/rpack.sv rtl/chan/shr_rx.sv rtl/chan/idelta.sv rtl/chan/snap_ctl.sv rtl/chan/chan_regs.sv rtl/chan/chan_reset.sv rtl/chan/cre_chan.sv"
 failed=0
 
+# one simulation and verdict
 run() {
   local name=$1
   shift
@@ -35,7 +38,7 @@ else
   failed=1
 fi
 
-# builds
+# bench builds
 if ! iverilog -g2012 -o "$out/tb_crc" -I tests/unit/chan tests/unit/chan/tb_crc.sv \
      rtl/chan/rpack_stream.sv rtl/common/cre_clkgate.sv "$cells" > "$out/tb_crc.build.log" 2>&1; then
   echo "FAIL tb_crc does not build (see $out/tb_crc.build.log)"
@@ -47,6 +50,7 @@ if ! iverilog -g2012 -o "$out/tb_chan" -I tests/unit/chan tests/unit/chan/tb_cha
   failed=1
 fi
 
+# unit runs
 run crc "$out/tb_crc"
 for length in 64 128 192 256; do
   run "snap_$length" "$out/tb_chan" +test=snap +len=$length

@@ -11,10 +11,12 @@ module tb_chan;
   logic core_rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
 
+  // free-running clocks
   always #625 ech_clk = !ech_clk;
   always #500 core_clk = !core_clk;
   always #5000 ring_clk = !ring_clk;
 
+  // partition ports
   logic [15:0]  q_chain = '0;
   logic         q_chain_vld = 1'b0;
   logic         q_chain_first = 1'b0;
@@ -39,6 +41,7 @@ module tb_chan;
   logic         ring_o_sop;
   logic [7:0]   scan_out;
 
+  // partition under test
   cre_chan u_dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
@@ -73,9 +76,11 @@ module tb_chan;
     .scan_out      (scan_out)
   );
 
+  // error count
   int errors = 0;
   string test_name;
 
+  // error report
   task automatic fail(input string what);
     $display("  error at %0t: %s", $time, what);
     errors++;
@@ -95,6 +100,7 @@ module tb_chan;
   int           eos_seen = 0;
   bit           log_hold = 1'b0;
 
+  // gray read pointers
   function automatic logic [8:0] gray9(input int value);
     logic [8:0] binary;
     binary = 9'(value);
@@ -104,6 +110,7 @@ module tb_chan;
   assign c_snap_rptr = gray9(snap_read);
   assign c_log_rptr  = 7'(log_read) ^ (7'(log_read) >> 1);
 
+  // capture and read back
   always @(posedge core_clk) begin
     if (c_vld) begin
       if (c_kind == 2'd1) begin
@@ -131,6 +138,7 @@ module tb_chan;
   // +stall takes words only now and then
   bit stall = 1'b0;
 
+  // stalled ready
   always @(negedge core_clk) begin
     if (stall) c_rdy = ($urandom % 8) == 0;
   end
@@ -139,6 +147,7 @@ module tb_chan;
   logic [7:0] ring_return [0:7];
   int         ring_returned = 0;
 
+  // returned flits
   always @(posedge ring_clk) begin
     if (ring_o_vld) begin
       if (ring_o_sop) ring_returned = 0;
@@ -147,6 +156,7 @@ module tb_chan;
     end
   end
 
+  // one packet and its return
   task automatic ring_access(input logic [7:0] command, input logic [7:0] address, input logic [31:0] value,
                              output logic [7:0] status, output logic [31:0] data);
     logic [7:0] flit [0:7];
@@ -168,12 +178,14 @@ module tb_chan;
     @(negedge ring_clk);
     ring_i_vld = 1'b0;
     ring_i_sop = 1'b0;
+    // wait for the return
     for (int t = 0; t < 150 && ring_returned < 8; t++) @(posedge ring_clk);
     if (ring_returned != 8) fail("ring packet did not return");
     status = ring_return[7];
     data = {ring_return[6], ring_return[5], ring_return[4], ring_return[3]};
   endtask
 
+  // register write and read
   task automatic ring_write(input logic [7:0] address, input logic [31:0] value, input logic [7:0] wanted);
     logic [7:0] status;
     logic [31:0] data;
@@ -187,6 +199,7 @@ module tb_chan;
     if (status != 8'h01) fail($sformatf("read of %h: status %h", address, status));
   endtask
 
+  // read and compare
   task automatic expect_register(input logic [7:0] address, input logic [31:0] wanted, input string name);
     logic [31:0] data;
     ring_read(address, data);
@@ -213,12 +226,15 @@ module tb_chan;
   int           chains_done = 0;
   logic [255:0] previous_vector = '0;
 
+  // length at the request
   always @(posedge q_snap_req) snap_len_raised = snap_len_config;
 
+  // one answer per request
   always @(negedge ech_clk) begin
     if (!q_snap_req) answered = 1'b0;
   end
 
+  // one vector, spaced beats
   task automatic send_vector(input int spacing);
     logic [255:0] value;
     bit snap;
@@ -259,6 +275,7 @@ module tb_chan;
     vectors_sent++;
   endtask
 
+  // single beat
   task automatic send_beat(input logic first, input logic snap, input logic [15:0] value);
     @(negedge ech_clk);
     q_beat_vld = 1'b1;
@@ -271,6 +288,7 @@ module tb_chan;
     q_beat_snap = 1'b0;
   endtask
 
+  // idle ech cycles
   task automatic idle(input int cycles);
     repeat (cycles) @(negedge ech_clk);
   endtask
@@ -279,8 +297,10 @@ module tb_chan;
   int   discard_end = 0;
   int   ech_cycle = 0;
 
+  // ech cycle count
   always @(posedge ech_clk) ech_cycle++;
 
+  // chain shift per snapshot
   initial begin
     int n;
     n = 0;
@@ -351,6 +371,7 @@ module tb_chan;
   int snap_records = 0;
   int overruns = 0;
 
+  // field accessors
   function automatic logic [15:0] snap_field(input int k);
     return snap_word[k / 8][16 * (k % 8) +: 16];
   endfunction
@@ -359,6 +380,7 @@ module tb_chan;
     return log_word[k / 8][16 * (k % 8) +: 16];
   endfunction
 
+  // snapshot stream check
   task automatic check_snapshots();
     int k;
     int eos_words;
@@ -409,6 +431,7 @@ module tb_chan;
     if (snap_records != snapshots || k != 8 * snap_words) fail($sformatf("%0d snapshot records in %0d words, %0d answered", snap_records, snap_words, snapshots));
   endtask
 
+  // epoch at a stamp
   function automatic int epoch_of_stamp(input int stamp);
     int e;
     e = 0;
@@ -418,6 +441,7 @@ module tb_chan;
     return e;
   endfunction
 
+  // log stream check
   task automatic check_log();
     int k;
     int next_stamp;
@@ -434,11 +458,13 @@ module tb_chan;
       stamp = {word_top[7:0], log_field(k + 2), log_field(k + 1)};
       first = k;
       if (kind[3:0] == 4'h0) begin
+        // padding to word end
         for (int i = k; i % 8 != 0 || i == k; i++) begin
           if (log_field(i) != 16'h0000) fail($sformatf("log pad field %0d: %h", i, log_field(i)));
         end
         k = (k / 8 + 1) * 8;
       end else if (kind == 16'h0203) begin
+        // loss record
         int count;
         count = {log_field(k + 5), log_field(k + 4)};
         if (stamp != 40'(next_stamp)) fail($sformatf("loss record from %0d, expected %0d", stamp, next_stamp));
@@ -450,6 +476,7 @@ module tb_chan;
         k += 8;
         if (k % 8 != 0 && log_field(k) != 16'h0000) loss_shared++;
       end else if (kind[7:0] == 8'h01 && kind[15:9] == 7'd0) begin
+        // log record
         int vectors;
         vectors = 0;
         if (stamp != 40'(next_stamp)) fail($sformatf("log record from %0d, expected %0d", stamp, next_stamp));
@@ -497,6 +524,7 @@ module tb_chan;
     if (next_stamp != vectors_sent) fail($sformatf("log covers %0d vectors of %0d", next_stamp, vectors_sent));
   endtask
 
+  // wait for quiet
   task automatic drain();
     int last;
     last = -1;
@@ -506,6 +534,7 @@ module tb_chan;
     end
   endtask
 
+  // reset every domain
   task automatic start();
     for (int i = 0; i < 4096; i++) key_of[i] = 1'b0;
     ech_rst_n = 1'b0;
@@ -518,18 +547,20 @@ module tb_chan;
     repeat (4) @(posedge ring_clk);
   endtask
 
+  // pass or fail line
   task automatic finish();
     if (errors == 0) $display("PASS tb_chan %s", test_name);
     else $display("FAIL tb_chan %s (%0d errors)", test_name, errors);
     $finish;
   endtask
 
-  // tests
+  // test runs
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "snap";
     stall = $test$plusargs("stall");
     start();
     if (test_name == "snap") begin
+        // snapshot contents
         int length;
         if (!$value$plusargs("len=%d", length)) length = 256;
         snap_len_config = length;
@@ -548,6 +579,7 @@ module tb_chan;
         expect_register(8'h04, 32'h0, "ERR");
         $display("  %0d snapshots (%0d overrun), %0d vectors in %0d log records", snapshots, overruns, vectors_sent, log_records);
     end else if (test_name == "close") begin
+        // record closes
         int wanted [0:10];
         ring_write(8'h03, 32'h0, 8'h01);
         for (int n = 1; n <= 7; n++) begin
@@ -575,6 +607,7 @@ module tb_chan;
         end
         expect_register(8'h03, 32'h0, "CTRL");
     end else if (test_name == "drop") begin
+        // vector drops
         logic [31:0] drops;
         ring_write(8'h03, 32'h0, 8'h01);
         change_percent = 100;
@@ -592,6 +625,7 @@ module tb_chan;
         if (lost_vectors == 0 || drops != 32'(lost_vectors)) fail($sformatf("VEC_DROP %0d, loss records report %0d", drops, lost_vectors));
         $display("  %0d vectors, %0d dropped, %0d log records, %0d loss records", vectors_sent, lost_vectors, log_records, loss_records);
     end else if (test_name == "drop_busy") begin
+        // drops under traffic
         logic [31:0] drops;
         // room returns while vectors keep coming, so no idle close pads the stream
         ring_write(8'h03, 32'h0, 8'h01);
@@ -614,6 +648,7 @@ module tb_chan;
         $display("  %0d vectors, %0d dropped, %0d log records, %0d loss records, %0d ending inside a word",
                  vectors_sent, lost_vectors, log_records, loss_records, loss_shared);
     end else if (test_name == "abort") begin
+        // aborted snapshot
         snap_len_config = 128;
         ring_write(8'h01, 32'd128, 8'h01);
         abort_at = 70;
@@ -631,6 +666,7 @@ module tb_chan;
         ring_write(8'h04, 32'h1, 8'h01);
         expect_register(8'h04, 32'h0, "ERR after clear");
     end else if (test_name == "framing") begin
+        // framing errors and ring decode
         logic [31:0] id;
         ring_write(8'h03, 32'h0, 8'h01);
         send_vector(1);
@@ -678,6 +714,7 @@ module tb_chan;
     finish();
   end
 
+  // run time limit
   initial begin
     #50ms;
     fail("time-out");

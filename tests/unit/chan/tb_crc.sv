@@ -3,6 +3,7 @@ module tb_crc;
 
   `include "crc_ref.svh"
 
+  // clock and reset
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
@@ -21,8 +22,10 @@ module tb_crc;
   localparam int B = 32;
   logic [15:0] record [0:99];
 
+  // error count
   int errors = 0;
 
+  // compare and report
   task automatic expect_equal(input string what, input logic [127:0] seen, input logic [127:0] wanted);
     if (seen !== wanted) begin
       $display("  mismatch %s: %h, expected %h", what, seen, wanted);
@@ -43,6 +46,7 @@ module tb_crc;
   logic [1:0]  out_epoch [2];
   logic        out_take [2];
 
+  // variable-count stream
   rpack_stream #(.VARIABLE(1'b1)) u_variable (
     .clk (clk), .rst_n (rst_n),
     .op_vld (op_vld[0]), .op_count (op_count[0]), .op_data (op_data[0]), .op_crc (op_crc[0]),
@@ -51,6 +55,7 @@ module tb_crc;
     .scan_en (1'b0)
   );
 
+  // whole-chunk stream
   rpack_stream #(.VARIABLE(1'b0)) u_whole (
     .clk (clk), .rst_n (rst_n),
     .op_vld (op_vld[1]), .op_count (op_count[1]), .op_data (op_data[1]), .op_crc (op_crc[1]),
@@ -64,6 +69,7 @@ module tb_crc;
   int           word_count [2] = '{0, 0};
   logic         hold_output = 1'b0;
 
+  // capture, random take
   for (genvar s = 0; s < 2; s++) begin : g_sink
     always @(posedge clk) begin
       if (out_vld[s] && out_take[s]) begin
@@ -74,6 +80,7 @@ module tb_crc;
     always @(negedge clk) out_take[s] = !hold_output && ($urandom % 4) != 0;
   end
 
+  // one op, held until ready
   task automatic send(input int s, input int first, input int count,
                       input logic crc, input logic invert, input logic flush);
     @(negedge clk);
@@ -106,15 +113,18 @@ module tb_crc;
     end
   endtask
 
+  // load the reference buffer
   task automatic load_reference(input int first, input int count);
     for (int k = 0; k < count; k++) crc_buf[k] = record[first + k];
   endtask
 
+  // field k of a stream
   function automatic logic [15:0] field_of(input int s, input int k);
     return words[s][k / 8][16 * (k % 8) +: 16];
   endfunction
 
   initial begin
+    // record contents
     record[A+0] = 16'h1234;
     record[A+1] = 16'hABCD;
     record[A+2] = 16'h0000;
@@ -137,6 +147,7 @@ module tb_crc;
     record[B+2] = 16'h0000;
     record[B+3] = 16'h0100;
     for (int i = 0; i < 64; i++) record[B + 4 + i] = 16'((16'h1111 * (i % 15 + 1)) & 16'hFFFF);
+    // idle op ports
     for (int s = 0; s < 2; s++) begin
       op_vld[s] = 1'b0;
       op_count[s] = '0;
@@ -156,9 +167,11 @@ module tb_crc;
     load_reference(D, 23);
     expect_equal("reference d", crc_fields(0, 23), CRC_D);
 
+    // release reset
     repeat (3) @(posedge clk);
     rst_n = 1'b1;
 
+    // both streams at once
     fork
       begin
         send_record(0, A, 128'h134, 1'b0);
@@ -218,6 +231,7 @@ module tb_crc;
     op_vld[0] = 1'b0;
     hold_output = 1'b0;
 
+    // pass or fail line
     if (errors == 0) $display("PASS tb_crc");
     else $display("FAIL tb_crc (%0d errors)", errors);
     $finish;

@@ -1,6 +1,7 @@
 #!/bin/bash
 set -u
 
+# paths and kit files
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../../.." && pwd)
 rtl=$repo/rtl/common
@@ -12,6 +13,7 @@ mkdir -p "$out"
 failed=()
 passed=0
 
+# pass and fail tally
 report() {
   local name=$1 status=$2
   if [ "$status" = pass ]; then
@@ -42,6 +44,7 @@ for module in cre_rst_sync cre_sync cre_clkgate xfifo ring_node ring_hs; do
       report "$name" fail
     fi
   done
+  # slang parse
   name=slang_$module
   if yosys -q -p "read_liberty -lib $seq_lib; read_slang $rtl/*.sv --top $module; hierarchy -check -top $module" \
       > "$out/$name.log" 2>&1; then
@@ -51,7 +54,7 @@ for module in cre_rst_sync cre_sync cre_clkgate xfifo ring_node ring_hs; do
   fi
 done
 
-# simulation
+# simulation runner
 simulate() {
   local name=$1 top=$2 params=$3
   shift 3
@@ -72,15 +75,19 @@ simulate() {
   fi
 }
 
+# fifo sources
 fifo=("$rtl/xfifo.sv" "$rtl/cre_sync.sv" "$rtl/cre_clkgate.sv")
 
+# synchronisers and clock gate
 simulate cre_rst_sync tb_cre_rst_sync "" "$here/tb_cre_rst_sync.sv" \
   "$rtl/cre_rst_sync.sv" "$rtl/cre_sync.sv" "$rtl/cre_clkgate.sv"
 
+# pointer walks per depth
 for depth in 6 7 8 12; do
   simulate xfifo_ptr_d$depth tb_xfifo_ptr "DEPTH=$depth" "$here/tb_xfifo_ptr.sv" "${fifo[@]}"
 done
 
+# clock ratios and depths
 seed=1
 for run in "8 1250 1000" "8 1000 1250" "6 1250 1000" "6 1000 1250" "7 1250 970" "9 970 1250" "12 1250 1000" "12 1000 1250"; do
   set -- $run
@@ -89,12 +96,15 @@ for run in "8 1250 1000" "8 1000 1250" "6 1250 1000" "6 1000 1250" "7 1250 970" 
   seed=$((seed + 1))
 done
 
+# ring stop
 simulate ring_node tb_ring_node "" "$here/tb_ring_node.sv" "$rtl/ring_node.sv" "$rtl/cre_clkgate.sv"
 
+# handshake per target clock
 for period in 1250 1000; do
   simulate ring_hs_dom$period tb_ring_hs "DOM_PERIOD=$period" "$here/tb_ring_hs.sv" \
     "$rtl/ring_hs.sv" "$rtl/cre_sync.sv" "$rtl/cre_clkgate.sv"
 done
 
+# summary and status
 echo "$passed passed, ${#failed[@]} failed"
 [ ${#failed[@]} -eq 0 ]

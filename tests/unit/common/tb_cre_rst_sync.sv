@@ -2,6 +2,7 @@
 
 module tb_cre_rst_sync;
 
+  // clock, reset and gate
   logic clk = 1'b0;
   logic rst_in_n = 1'b0;
   logic rst_out_n;
@@ -11,18 +12,21 @@ module tb_cre_rst_sync;
   logic gclk;
   int   errors = 0;
 
+  // reset synchroniser
   cre_rst_sync dut (
     .clk       (clk),
     .rst_in_n  (rst_in_n),
     .rst_out_n (rst_out_n)
   );
 
+  // data synchroniser
   cre_sync #(.WIDTH(1)) u_sync (
     .clk (clk),
     .d   (rst_in_n),
     .q   (sync_q)
   );
 
+  // clock gate
   cre_clkgate u_gate (
     .clk     (clk),
     .en      (clk_en),
@@ -30,11 +34,13 @@ module tb_cre_rst_sync;
     .gclk    (gclk)
   );
 
+  // one clock edge
   task automatic edge_clk();
     #5 clk = 1'b1;
     #5 clk = 1'b0;
   endtask
 
+  // output check
   task automatic expect_out(input logic value, input string what);
     if (rst_out_n !== value) begin
       $display("FAIL %s: rst_out_n=%b expected %b at %0t", what, rst_out_n, value, $time);
@@ -42,10 +48,11 @@ module tb_cre_rst_sync;
     end
   endtask
 
+  // gated edge count
   int gclk_edges = 0;
   always @(posedge gclk) gclk_edges++;
 
-  // watchdog
+  // simulation watchdog
   initial begin
     #10us;
     $display("FAIL tb_cre_rst_sync: no end within 10 us");
@@ -111,6 +118,7 @@ module tb_cre_rst_sync;
       errors++;
     end
 
+    // pass or fail line
     if (errors == 0) $display("PASS tb_cre_rst_sync");
     else $display("FAIL tb_cre_rst_sync: %0d errors", errors);
     $finish;

@@ -4,6 +4,7 @@ module tb_ring_hs;
 
   parameter int DOM_PERIOD = 1250;
 
+  // handshake ports
   logic        ring_clk = 1'b0;
   logic        ring_rst_n = 1'b0;
   logic        start = 1'b0;
@@ -21,11 +22,14 @@ module tb_ring_hs;
   logic [31:0] dom_wdata;
   logic [31:0] dom_rdata;
 
+  // target clock control
   real dom_half = DOM_PERIOD / 2000.0;
   bit  dom_run = 1'b1;
 
+  // ring clock, 100 MHz
   always #5 ring_clk = ~ring_clk;
 
+  // target clock
   initial begin
     #0.37;
     forever begin
@@ -34,6 +38,7 @@ module tb_ring_hs;
     end
   end
 
+  // handshake under test
   ring_hs dut (
     .ring_clk   (ring_clk),
     .ring_rst_n (ring_rst_n),
@@ -54,9 +59,11 @@ module tb_ring_hs;
     .scan_en    (1'b0)
   );
 
+  // errors and seed
   int errors = 0;
   int seed = 11;
 
+  // seeded random range
   function automatic int pick(input int low, input int high);
     return low + int'({1'b0, $urandom(seed)} % (high - low + 1));
   endfunction
@@ -68,8 +75,10 @@ module tb_ring_hs;
   bit          vld_before = 1'b0;
   bit          reset_before = 1'b1;
 
+  // register read data
   assign dom_rdata = regs[dom_addr];
 
+  // target access checks
   always @(posedge dom_clk) begin
     if (dom_vld) begin
       if (vld_before) begin
@@ -98,10 +107,12 @@ module tb_ring_hs;
   logic [31:0] got_rdata;
   int          done_pulses = 0;
 
+  // done pulse count
   always @(posedge ring_clk) begin
     if (done) done_pulses++;
   end
 
+  // one access and its latency
   task automatic access(input logic is_write, input logic [7:0] where, input logic [31:0] value);
     @(posedge ring_clk);
     #0.2;
@@ -138,6 +149,7 @@ module tb_ring_hs;
     end
   endtask
 
+  // access that must succeed
   task automatic expect_ok(input logic is_write, input logic [7:0] where, input logic [31:0] value, input string what);
     int accesses_before;
     logic [31:0] want;
@@ -162,6 +174,7 @@ module tb_ring_hs;
     end
   endtask
 
+  // access that must time out
   task automatic expect_noclk(input logic is_write, input logic [7:0] where, input string what);
     access(is_write, where, 32'hbad0bad0);
     if (!got_noclk || got_rdata !== 32'd0) begin
@@ -170,11 +183,12 @@ module tb_ring_hs;
     end
   endtask
 
+  // run figures
   int typical;
   int accesses_mark;
   int done_mark;
 
-  // watchdog
+  // simulation watchdog
   initial begin
     #500us;
     $display("FAIL ring_hs dom %0d ps: no end within 500 us", DOM_PERIOD);
@@ -182,6 +196,7 @@ module tb_ring_hs;
   end
 
   initial begin
+    // register contents and reset
     for (int i = 0; i < 256; i++) regs[i] = {24'h0, 8'(i)} * 32'h01010101;
     #30 ring_rst_n = 1'b1;
     dom_rst_n = 1'b1;
@@ -298,6 +313,7 @@ module tb_ring_hs;
     end
     expect_ok(1'b0, 8'h31, 32'h0, "read right after ring reset");
 
+    // pass or fail line
     if (errors == 0) $display("PASS ring_hs dom %0d ps: %0d target accesses, typical latency %0d ring cycles", DOM_PERIOD, dom_accesses, typical);
     else $display("FAIL ring_hs dom %0d ps: %0d errors", DOM_PERIOD, errors);
     $finish;

@@ -2,6 +2,7 @@
 
 module tb_ring_node;
 
+  // node ports
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
   logic [7:0]  in_dat = '0;
@@ -18,8 +19,10 @@ module tb_ring_node;
   logic [7:0]  acc_status = '0;
   logic [31:0] acc_rdata = '0;
 
+  // ring clock, 100 MHz
   always #5 clk = ~clk;
 
+  // node under test
   ring_node dut (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -39,13 +42,16 @@ module tb_ring_node;
     .scan_en    (1'b0)
   );
 
+  // errors and seed
   int errors = 0;
   int seed = 7;
 
+  // seeded random range
   function automatic int pick(input int low, input int high);
     return low + int'({1'b0, $urandom(seed)} % (high - low + 1));
   endfunction
 
+  // register answers per address
   function automatic logic [7:0] status_of(input logic [7:0] addr);
     return 8'(1 + addr % 4);
   endfunction
@@ -64,8 +70,10 @@ module tb_ring_node;
   int          resets = 0;
   int          resets_at_request;
 
+  // reset count
   always @(negedge rst_n) resets++;
 
+  // answer after a delay
   initial begin
     forever begin
       @(posedge clk);
@@ -106,6 +114,7 @@ module tb_ring_node;
   int         got_flits = 0;
   int         packets_out = 0;
 
+  // flit capture and checks
   always @(posedge clk) begin
     if (!rst_n) begin
       got_flits = 0;
@@ -128,9 +137,10 @@ module tb_ring_node;
     end
   end
 
-  // master
+  // ring master
   typedef logic [7:0][7:0] packet_t;
 
+  // one flit per cycle
   task automatic drive(input logic [7:0] dat, input logic vld, input logic sop);
     @(posedge clk);
     #0.2;
@@ -139,6 +149,7 @@ module tb_ring_node;
     in_sop = sop;
   endtask
 
+  // packet with random gaps
   task automatic send(input packet_t flits, input int max_gap);
     for (int i = 0; i < 8; i++) begin
       repeat (pick(0, max_gap)) drive(8'hee, 1'b0, 1'b0);
@@ -147,6 +158,7 @@ module tb_ring_node;
     drive(8'h00, 1'b0, 1'b0);
   endtask
 
+  // packet builder
   function automatic packet_t make(input logic [7:0] hop, input logic [7:0] cmd, input logic [7:0] addr, input logic [31:0] data);
     packet_t flits;
     flits[0] = hop;
@@ -160,6 +172,7 @@ module tb_ring_node;
     return flits;
   endfunction
 
+  // expected return
   function automatic packet_t expected(input packet_t flits);
     packet_t result;
     result = flits;
@@ -173,6 +186,7 @@ module tb_ring_node;
     return result;
   endfunction
 
+  // wait for one packet
   task automatic wait_return(input int earlier, input string what);
     int waited;
     waited = 0;
@@ -187,6 +201,7 @@ module tb_ring_node;
     end
   endtask
 
+  // compare returned flits
   task automatic check_packet(input packet_t flits, input string what);
     packet_t want;
     want = expected(flits);
@@ -198,6 +213,7 @@ module tb_ring_node;
     end
   endtask
 
+  // access made or not
   task automatic check_access(input int earlier, input packet_t flits, input string what);
     if (flits[0] != 8'd0) begin
       if (accesses != earlier) begin
@@ -213,6 +229,7 @@ module tb_ring_node;
     end
   endtask
 
+  // send and check
   task automatic round_trip(input packet_t flits, input int max_gap, input string what);
     int out_before;
     int acc_before;
@@ -224,6 +241,7 @@ module tb_ring_node;
     check_access(acc_before, flits, what);
   endtask
 
+  // no output for a while
   task automatic quiet(input int cycles, input string what);
     int out_before;
     out_before = packets_out;
@@ -234,12 +252,13 @@ module tb_ring_node;
     end
   endtask
 
+  // test state
   packet_t packet;
   packet_t other;
   int      out_before;
   int      acc_before;
 
-  // watchdog
+  // simulation watchdog
   initial begin
     #500us;
     $display("FAIL ring_node: no end within 500 us");
@@ -247,6 +266,7 @@ module tb_ring_node;
   end
 
   initial begin
+    // release reset
     repeat (3) @(posedge clk);
     #0.2 rst_n = 1'b1;
     repeat (2) @(posedge clk);
@@ -290,6 +310,7 @@ module tb_ring_node;
     check_access(acc_before, packet, "packet during execution");
     quiet(40, "discarded packet during execution");
 
+    // flits during a send
     answer_delay = 2;
     packet = make(8'd2, 8'd1, 8'h16, 32'h0);
     out_before = packets_out;
@@ -331,6 +352,7 @@ module tb_ring_node;
     quiet(50, "reset during execution");
     answer_delay = 2;
     round_trip(make(8'd0, 8'd2, 8'h0b, 32'h0), 0, "first packet after reset");
+    // reset while sending
     send(make(8'd3, 8'd1, 8'h0c, 32'h0), 0);
     repeat (3) @(posedge clk);
     #0.2 rst_n = 1'b0;
@@ -339,6 +361,7 @@ module tb_ring_node;
     quiet(30, "reset during send");
     round_trip(make(8'd1, 8'd2, 8'h0d, 32'h0), 0, "packet after reset during send");
 
+    // pass or fail line
     if (errors == 0) $display("PASS ring_node: %0d packets returned, %0d executed", packets_out, accesses);
     else $display("FAIL ring_node: %0d errors", errors);
     $finish;

@@ -2,17 +2,20 @@
 
 module tb_xfifo;
 
+  // depth, periods and rate
   parameter int DEPTH     = 8;
   parameter int WR_PERIOD = 1250;
   parameter int RD_PERIOD = 1000;
   parameter int SEED      = 1;
   parameter int MIN_RATE  = 100;
 
+  // word width and timing
   localparam int    WIDTH   = 133;
   localparam int    WORDS   = 1 << 16;
   localparam real   WR_HALF = WR_PERIOD / 2000.0;
   localparam real   RD_HALF = RD_PERIOD / 2000.0;
 
+  // fifo ports
   logic             wr_clk = 1'b0;
   logic             rd_clk = 1'b0;
   logic             wr_en = 1'b0;
@@ -27,6 +30,7 @@ module tb_xfifo;
   // clocks, with a sample point just before each rising edge
   bit wr_clk_run = 1'b1;
 
+  // write clock, can stop
   initial begin
     forever begin
       #(WR_HALF - 0.002);
@@ -40,6 +44,7 @@ module tb_xfifo;
     end
   end
 
+  // read clock, offset start
   initial begin
     #0.3;
     forever begin
@@ -58,18 +63,21 @@ module tb_xfifo;
   logic wr_rst_in_rd;
   logic rd_rst_n;
 
+  // write side reset
   cre_rst_sync u_wr_rst (
     .clk       (wr_clk),
     .rst_in_n  (wr_port_rst_n & rd_port_rst_n),
     .rst_out_n (wr_rst_n)
   );
 
+  // read side reset
   cre_rst_sync u_rd_rst (
     .clk       (rd_clk),
     .rst_in_n  (wr_port_rst_n & rd_port_rst_n),
     .rst_out_n (rd_own_rst_n)
   );
 
+  // write reset into read
   cre_sync u_wr_rst_sync (
     .clk (rd_clk),
     .d   (wr_rst_n),
@@ -78,6 +86,7 @@ module tb_xfifo;
 
   assign rd_rst_n = rd_own_rst_n & wr_rst_in_rd;
 
+  // fifo under test
   xfifo #(.DEPTH(DEPTH), .WIDTH(WIDTH)) dut (
     .wr_clk   (wr_clk),
     .wr_rst_n (wr_rst_n),
@@ -92,6 +101,7 @@ module tb_xfifo;
     .scan_en  (1'b0)
   );
 
+  // numbered test word
   function automatic logic [WIDTH-1:0] word_of(input int index);
     logic [WIDTH-1:0] word;
     logic [31:0]      mix;
@@ -101,22 +111,26 @@ module tb_xfifo;
     return word;
   endfunction
 
+  // errors and seed
   int errors = 0;
   int seed = SEED;
 
+  // seeded random range
   function automatic int pick(input int low, input int high);
     return low + int'({1'b0, $urandom(seed)} % (high - low + 1));
   endfunction
+  // reset era of each word
   int era = 0;
   int era_of [WORDS];
 
-  // writer
+  // writer model
   int  written = 0;
   int  write_pct = 100;
   bit  write_first = 1'b0;
   bit  wr_rst_seen = 1'b0;
   int  wr_cycles = 0;
 
+  // count accepted writes
   always @(wr_sample) begin
     wr_cycles++;
     if (wr_en && !wr_full && wr_rst_n) begin
@@ -127,6 +141,7 @@ module tb_xfifo;
     wr_rst_seen = wr_rst_n;
   end
 
+  // next write
   always @(posedge wr_clk) begin
     #0.05;
     wr_en   = write_first || (pick(0, 99) < write_pct);
@@ -186,6 +201,7 @@ module tb_xfifo;
     rd_in_reset = !rd_rst_n;
   end
 
+  // next ready
   always @(posedge rd_clk) begin
     #0.05;
     rd_rdy = read_first || (pick(0, 99) < read_pct);
@@ -201,10 +217,12 @@ module tb_xfifo;
     rd_port_rst_n = 1'b1;
   endtask
 
+  // plain delay
   task automatic wait_ns(input real length);
     #(length);
   endtask
 
+  // throughput marks
   int mark_written;
   int mark_delivered;
   int mark_wr;
@@ -212,7 +230,7 @@ module tb_xfifo;
   real write_rate;
   real read_rate;
 
-  // watchdog
+  // simulation watchdog
   initial begin
     #200us;
     $display("FAIL xfifo depth %0d: no end within 200 us", DEPTH);
@@ -220,6 +238,7 @@ module tb_xfifo;
   end
 
   initial begin
+    // first reset
     seed = SEED;
     #5;
     pulse_reset(1'b1, 1'b1, 0.1);
@@ -283,7 +302,7 @@ module tb_xfifo;
       wr_clk_run = 1'b1;
     end
 
-    // drain
+    // final drain
     write_pct = 0;
     read_pct  = 100;
     wait_ns(100);
@@ -292,6 +311,7 @@ module tb_xfifo;
       errors++;
     end
 
+    // pass or fail line
     if (errors == 0) $display("PASS xfifo depth %0d wr %0d ps rd %0d ps: %0d words written, %0d delivered, %0d read-side resets", DEPTH, WR_PERIOD, RD_PERIOD, written, delivered, rd_resets);
     else $display("FAIL xfifo depth %0d wr %0d ps rd %0d ps: %0d errors", DEPTH, WR_PERIOD, RD_PERIOD, errors);
     $finish;

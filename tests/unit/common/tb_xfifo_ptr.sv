@@ -4,12 +4,14 @@ module tb_xfifo_ptr;
 
   parameter int DEPTH = 8;
 
+  // pointer code space
   localparam int WIDTH    = 16;
   localparam int PTR_BITS = $clog2(2 * DEPTH);
   localparam int CODES    = 1 << PTR_BITS;
   localparam int SLOTS    = 2 * DEPTH;
   localparam int STEPS    = 5 * SLOTS;
 
+  // fifo ports
   logic             wr_clk = 1'b0;
   logic             rd_clk = 1'b0;
   logic             wr_rst_n = 1'b0;
@@ -21,9 +23,11 @@ module tb_xfifo_ptr;
   logic             rd_vld;
   logic [WIDTH-1:0] rd_data;
 
+  // write and read clocks
   always #0.625 wr_clk = ~wr_clk;
   always #0.5   rd_clk = ~rd_clk;
 
+  // fifo under test
   xfifo #(.DEPTH(DEPTH), .WIDTH(WIDTH)) dut (
     .wr_clk   (wr_clk),
     .wr_rst_n (wr_rst_n),
@@ -38,6 +42,7 @@ module tb_xfifo_ptr;
     .scan_en  (1'b0)
   );
 
+  // error count
   int errors = 0;
 
   // pointer walk monitor, side 0 write and side 1 read
@@ -49,6 +54,7 @@ module tb_xfifo_ptr;
   bit                  walk_seen [2][CODES];
   string               side_name [2] = '{"write", "read"};
 
+  // one-bit steps, fixed period
   task automatic note_step(input int side, input logic [PTR_BITS-1:0] code);
     logic [PTR_BITS-1:0] change;
     int                  step;
@@ -70,6 +76,7 @@ module tb_xfifo_ptr;
     end
   endtask
 
+  // codes visited per side
   task automatic finish_walk(input int side);
     int distinct;
     distinct = 0;
@@ -86,6 +93,7 @@ module tb_xfifo_ptr;
     end
   endtask
 
+  // sample both pointers
   bit walking = 1'b0;
 
   always @(posedge wr_clk) begin
@@ -105,10 +113,12 @@ module tb_xfifo_ptr;
   logic [15:0] got;
   bit          got_word;
 
+  // settle on the write clock
   task automatic settle();
     repeat (8) @(posedge wr_clk);
   endtask
 
+  // single write
   task automatic write_one(input logic [WIDTH-1:0] value);
     @(negedge wr_clk);
     wr_en   = 1'b1;
@@ -118,6 +128,7 @@ module tb_xfifo_ptr;
     settle();
   endtask
 
+  // single read
   task automatic read_one();
     got_word = 1'b0;
     @(negedge rd_clk);
@@ -139,6 +150,7 @@ module tb_xfifo_ptr;
     settle();
   endtask
 
+  // full flag check
   task automatic check_flags(input string when);
     if (wr_full !== (count == DEPTH)) begin
       $display("FAIL %s: wr_full=%b with %0d of %0d words", when, wr_full, count, DEPTH);
@@ -146,6 +158,7 @@ module tb_xfifo_ptr;
     end
   endtask
 
+  // write against the model
   task automatic do_write();
     if (count == DEPTH) begin
       write_one(16'hdead);
@@ -158,6 +171,7 @@ module tb_xfifo_ptr;
     end
   endtask
 
+  // read against the model
   task automatic do_read();
     read_one();
     if (count == 0) begin
@@ -179,7 +193,7 @@ module tb_xfifo_ptr;
     check_flags("after read");
   endtask
 
-  // watchdog
+  // simulation watchdog
   initial begin
     #50us;
     $display("FAIL xfifo_ptr depth %0d: no end within 50 us", DEPTH);
@@ -187,6 +201,7 @@ module tb_xfifo_ptr;
   end
 
   initial begin
+    // release both resets
     repeat (4) @(posedge wr_clk);
     wr_rst_n = 1'b1;
     rd_rst_n = 1'b1;
@@ -208,10 +223,12 @@ module tb_xfifo_ptr;
       end
     end
 
+    // walk summary
     walking = 1'b0;
     finish_walk(0);
     finish_walk(1);
 
+    // pass or fail line
     if (errors == 0) $display("PASS xfifo_ptr depth %0d: %0d write and %0d read steps", DEPTH, walk_steps[0], walk_steps[1]);
     else $display("FAIL xfifo_ptr depth %0d: %0d errors", DEPTH, errors);
     $finish;

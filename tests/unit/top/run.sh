@@ -1,6 +1,7 @@
 #!/bin/bash
 set -u
 
+# paths, kit and sources
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../../.." && pwd)
 out=${BUILD_DIR:-$repo/build/u_top}
@@ -15,6 +16,7 @@ mkdir -p "$out"
 failed=()
 passed=0
 
+# pass and fail tally
 report() {
   if [ "$2" = pass ]; then
     passed=$((passed + 1))
@@ -114,6 +116,7 @@ else
   report lint_cre_top fail
 fi
 
+# slang parse
 if yosys -q -p "read_liberty -lib $seq_lib; read_slang ${common[*]} ${top[*]} ${models[*]} $out/chan_blackbox.sv --top cre_top; hierarchy -check -top cre_top" \
     > "$out/slang_cre_top.log" 2>&1; then
   report slang_cre_top pass
@@ -131,7 +134,7 @@ else
   report bank_sched fail
 fi
 
-# bench
+# bench build
 if ! iverilog -g2012 -o "$out/tb_top.vvp" -s tb_top "$here/tb_top.sv" "$out/cre_chan_standin.sv" \
     "${common[@]}" "${top[@]}" "${models[@]}" "$cells" > "$out/tb_top.build.log" 2>&1; then
   report tb_top_build fail
@@ -139,6 +142,7 @@ if ! iverilog -g2012 -o "$out/tb_top.vvp" -s tb_top "$here/tb_top.sv" "$out/cre_
   exit 1
 fi
 
+# one bench run
 simulate() {
   local name=$1
   shift
@@ -151,6 +155,7 @@ simulate() {
   fi
 }
 
+# bench runs
 simulate contention_s1 +test=contention +seed=1
 simulate contention_s2 +test=contention +seed=2
 simulate throughput +test=throughput +seed=3
@@ -163,5 +168,6 @@ simulate chan_reset_s8 +test=chan_reset +seed=8
 simulate chan_reset_s9 +test=chan_reset +seed=9
 simulate ring +test=ring +seed=10
 
+# summary and status
 echo "$passed passed, ${#failed[@]} failed"
 [ ${#failed[@]} -eq 0 ]

@@ -2,6 +2,7 @@
 
 module tb_bank_sched;
 
+  // scheduler ports
   logic       clk = 1'b0;
   logic       rst_n = 1'b0;
   logic [7:0] drainable = '0;
@@ -15,8 +16,10 @@ module tb_bank_sched;
   logic [1:0] log_wsel;
   logic [1:0] log_rsel;
 
+  // 1 GHz core clock
   always #500 clk = !clk;
 
+  // scheduler under test
   bank_sched dut (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -32,6 +35,7 @@ module tb_bank_sched;
     .log_rsel  (log_rsel)
   );
 
+  // error and step counts
   int errors = 0;
   int steps = 0;
 
@@ -56,6 +60,7 @@ module tb_bank_sched;
     @(posedge clk);
   endtask
 
+  // registered pair grants
   task automatic check_registered(logic [5:0] want_rd, logic [5:0] want_wr, logic [1:0] want_wsel,
                                   logic [1:0] want_rsel, string what);
     #100;
@@ -65,6 +70,7 @@ module tb_bank_sched;
   endtask
 
   initial begin
+    // release reset
     repeat (3) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
@@ -111,6 +117,7 @@ module tb_bank_sched;
     step(8'h10, 1'b1, 4'b0011, 4'b0011, 8'h10, 4'b0000, "then the read again");
     step(8'h10, 1'b1, 4'b0010, 4'b0010, 8'h00, 4'b0010, "channel 1 in the fourth cycle");
 
+    // pass or fail line
     if (errors == 0) begin
       $display("PASS bank_sched: %0d cycles", steps);
     end else begin

@@ -2,6 +2,7 @@
 
 module tb_top;
 
+  // periods and sizes
   localparam int CORE_PERIOD = 1000;
   localparam int RING_PERIOD = 10000;
   localparam int ECH_PERIOD = 1250;
@@ -27,6 +28,7 @@ module tb_top;
   logic [3:0]        src_eos = '0;
   logic [3:0]        src_vld = '0;
 
+  // top ports
   logic [127:0] drn_data;
   logic [1:0]   drn_chan;
   logic         drn_kind;
@@ -41,6 +43,7 @@ module tb_top;
   logic [39:0]  scan_out;
   logic [3:0]   snap_req;
 
+  // top under test
   cre_top dut (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
@@ -121,6 +124,7 @@ module tb_top;
   logic [3:0]   rdy_hist2 = '0;
   logic [3:0]   model_rst = '1;
 
+  // one word into a stream
   task automatic push_word(int n, int snap, int eos, int epoch);
     int seq;
     seq = snap ? snap_seq[n] : log_seq[n];
@@ -133,6 +137,7 @@ module tb_top;
     end
   endtask
 
+  // snapshot of given length
   task automatic push_snapshot(int n, int words, int epoch);
     for (int i = 0; i < words; i++) begin
       push_word(n, 1, i == words - 1, epoch);
@@ -175,6 +180,7 @@ module tb_top;
     end
   endtask
 
+  // gray to binary
   function automatic int ungray(logic [8:0] g);
     logic [8:0] b;
     b[8] = g[8];
@@ -184,6 +190,7 @@ module tb_top;
     return int'(b);
   endfunction
 
+  // words into the ingress
   always @(posedge core_clk) begin
     for (int n = 0; n < 4; n++) begin
       logic [127:0] w;
@@ -244,12 +251,14 @@ module tb_top;
   int           inflight_resets = 0;
   int           held_checks = 0;
 
+  // clear the grant line
   initial begin
     for (int i = 0; i < READ_LATENCY; i++) begin
       gnt_line[i] = '0;
     end
   end
 
+  // error report, first 20
   task automatic fail(string what);
     errors = errors + 1;
     if (errors < 20) begin
@@ -257,6 +266,7 @@ module tb_top;
     end
   endtask
 
+  // grant delay line
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
     if (dut.core_rst_sync_n === 1'b1) begin
@@ -364,6 +374,7 @@ module tb_top;
   // ready patterns
   int ready_pct = 100;
 
+  // random ready
   always @(posedge core_clk) begin
     drn_ready <= ($urandom % 100) < ready_pct;
   end
@@ -405,6 +416,7 @@ module tb_top;
     rdata = {flits[6], flits[5], flits[4], flits[3]};
   endtask
 
+  // access and compare
   task automatic ring_expect(int cmd, int addr, logic [31:0] wdata, logic [7:0] status, logic [31:0] rdata);
     logic [7:0]  got_status;
     logic [31:0] got_data;
@@ -416,6 +428,7 @@ module tb_top;
 
   // bench tasks
   task automatic start_up();
+    // model state
     for (int n = 0; n < 4; n++) begin
       pend_head[n] = 0;
       pend_tail[n] = 0;
@@ -426,6 +439,7 @@ module tb_top;
     for (int i = 0; i < READ_LATENCY; i++) begin
       gnt_line[i] = '0;
     end
+    // release every reset
     #(3 * RING_PERIOD);
     @(negedge core_clk);
     core_rst_n = 1'b1;
@@ -435,6 +449,7 @@ module tb_top;
     repeat (4) @(posedge ring_clk);
   endtask
 
+  // words not yet delivered
   function automatic int waiting();
     int total;
     total = 0;
@@ -447,6 +462,7 @@ module tb_top;
     return total;
   endfunction
 
+  // drain everything
   task automatic finish_out(int limit);
     ready_pct = 100;
     src_idle_pct = 0;
@@ -462,6 +478,7 @@ module tb_top;
     end
   endtask
 
+  // quadrant reset with model
   task automatic chan_reset(int n, int cycles);
     @(negedge core_clk);
     #(CORE_PERIOD / 4);
@@ -476,11 +493,12 @@ module tb_top;
     model_rst[n] = 1'b0;
   endtask
 
-  // tests
+  // test runs
   string test;
   int    seed;
 
   initial begin
+    // run options
     if (!$value$plusargs("test=%s", test)) begin
       test = "contention";
     end
@@ -540,6 +558,7 @@ module tb_top;
       for (int n = 0; n < 4; n++) begin
         gen_random(n, 30, 0);
       end
+      // random ready phases
       for (int phase = 0; phase < 12; phase++) begin
         ready_pct = $urandom % 100;
         repeat (300 + $urandom % 600) @(posedge core_clk);
@@ -660,6 +679,7 @@ module tb_top;
       end
       ready_pct = 0;
       repeat (800) @(posedge core_clk);
+      // levels and high-water marks
       ring_expect(1, 8'h00, 0, 8'h01, 32'h4352_4554);
       ring_access(1, 8'h01, 0, status, value);
       if (status !== 8'h01 || value != exp_tail[0] - exp_gnt[0]) begin
@@ -672,6 +692,7 @@ module tb_top;
       if (status !== 8'h01 || value == 0) begin
         fail($sformatf("SNAPQ_HIGH_0 %0d status %h", value, status));
       end
+      // clears and ring errors
       ring_expect(2, 8'h09, 32'h0, 8'h01, 0);
       ring_expect(1, 8'h09, 0, 8'h01, 0);
       ring_expect(2, 8'h00, 32'h1, 8'h03, 0);
@@ -689,6 +710,7 @@ module tb_top;
       ring_expect(1, 8'h11, 0, 8'h01, 0);
     end
 
+    // summary and result
     $display("%s: %0d reads granted, %0d words delivered, %0d resets dropped words, %0d hold checks",
              test, reads_granted, delivered, reset_checks, held_checks);
     if (errors == 0 && delivered > 0) begin
@@ -699,6 +721,7 @@ module tb_top;
     $finish;
   end
 
+  // simulation time limit
   initial begin
     #(200_000_000);
     $display("FAIL timeout");
