@@ -105,7 +105,8 @@ M4 and M5 and 0.128 um on M6 and M7. A pin is 0.024 x 0.084 um on M4 and M5 and 
      - M4 (47), M6 (34)
 
 Each ``ech_clk_N`` pin stands on the die edge directly over its partition's ``ech_clk``
-pin (x = 150.9 um for quadrants 0 and 2, 390.3 um for quadrants 1 and 3). Sign-off
+pin (x = 150.9 um for quadrant 0, 150.8 um for quadrant 2 and 390.3 um for quadrants 1
+and 3). Sign-off
 found a buffer behind every port that switches (run 29).
 
 Partition pins
