@@ -56,6 +56,13 @@ stage-top-eco: stage-top-route stage-chan-eco
 	$(STAGE) top-eco --clean $(TOP)/eco $(STAMPS)/top-route.done $(STAMPS)/chan-eco.done $(TOP_INPUTS) $(ECO_SCRIPTS) -- \
 	  $(sub) top-eco NUM_CORES=11 ECO_HOLD_MARGIN=10 ECO_SDCS="$(TOP_ECO_SDCS)"
 
+# names that the timer and the netlist writer cannot take, renamed on the final top
+.PHONY: stage-top-names
+stage-top-names: stage-top-eco
+	$(STAGE) top-names $(STAMPS)/top-eco.done $(ROOT)/flow/scripts/port_names.tcl -- \
+	  bash -c "set -o pipefail; cd $(FLOW_HOME) && . $(TOP)/objects/vars.sh && NAMES_DIR=$(TOP)/results \
+	  openroad -threads 4 -no_init -no_splash -exit $(ROOT)/flow/scripts/port_names.tcl 2>&1 | tee $(TOP)/logs/6_names.log"
+
 # sign-off and project checks
 SIGNOFF_INPUTS = $(ROOT)/signoff $(ROOT)/designs $(ROOT)/rtl $(ROOT)/tb $(ROOT)/tests $(ROOT)/constraints
 .PHONY: signoff-stages stage-chan-signoff stage-top-signoff stage-checks stage-handoff
@@ -71,11 +78,11 @@ stage-chan-signoff: stage-chan-eco
 	$(STAGE) chan-signoff $(STAMPS)/chan-eco.done $(SIGNOFF_INPUTS) -- \
 	  bash -c "cd $(ROOT) && signoff run signoff/cre_chan.toml -j 4 --record"
 
-stage-top-signoff: stage-top-eco
-	$(STAGE) top-signoff $(STAMPS)/top-eco.done $(SIGNOFF_INPUTS) -- \
+stage-top-signoff: stage-top-names
+	$(STAGE) top-signoff $(STAMPS)/top-names.done $(SIGNOFF_INPUTS) -- \
 	  bash -c "cd $(ROOT) && signoff run signoff/cre_top.toml -j 8 --record"
 
 # scan, fourstate and measure
-stage-checks: stage-top-eco
-	$(STAGE) checks $(STAMPS)/top-eco.done $(STAMPS)/chan-eco.done $(ROOT)/tests $(ROOT)/flow/measure $(ROOT)/flow/skew_schedule.csv -- \
+stage-checks: stage-top-names
+	$(STAGE) checks $(STAMPS)/top-names.done $(STAMPS)/chan-eco.done $(ROOT)/tests $(ROOT)/flow/measure $(ROOT)/flow/skew_schedule.csv -- \
 	  bash -c "cd $(ROOT) && failed=0; for check in scan fourstate measure; do $(MAKE) \$$check MEASURE_THREADS=2 || failed=1; done; exit \$$failed"
