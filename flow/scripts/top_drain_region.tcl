@@ -148,6 +148,8 @@ if {$loads > 0} {
   set output [copy_cone $driver 3]
   $port disconnect
   $port connect [$output getNet]
+  # the original net gives up the port's name, or the netlist gives the port two drivers
+  $port_net rename drn_valid_internal
   set index 0
   foreach inst $::port_cone {
     hold_at $inst [expr {$east - (2 + 2 * $index) * $dbu}] [expr {$north - 2 * $dbu}]
