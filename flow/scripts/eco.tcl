@@ -640,12 +640,22 @@ proc marker_nets {from} {
     } else {
       utl::error FLW 958 "$from: cannot read the line '$line'"
     }
+    # a marker may name an instance's obstruction or a supply
+    set signals {}
+    set clocks {}
     foreach name $names {
       set net [find_net $name]
-      # a marker may name an instance's obstruction or a supply
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      dict set named [$net getName] 1
+      if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+        lappend clocks [$net getName]
+      } else {
+        lappend signals [$net getName]
+      }
     }
+    # the signal net of a marker moves, and a tree net only where no signal net is named,
+    # since tree nets routed again between held wires shorted to the supply stacks on M4
+    # (run 35, second round)
+    foreach name [expr {[llength $signals] ? $signals : $clocks}] { dict set named $name 1 }
   }
   close $file
   return [list [dict keys $named] $shorted]
