@@ -428,3 +428,38 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - 0 after the first route round; 123 checker markers, then 27 router markers after the second round; not finished
      - 223 cells changed, against 1,421 in run 33
      - `partition ECO with per-corner shift repair <034_chan_eco_corners.rst>`_
+   * - 35
+     - d49bdd7, then 0e56351 (clone commits with main's fixes)
+     - cre_chan, cre_top (``make signoff`` from a clean clone, no ``RUN=``)
+     - both levels routed; the partition's ECO stopped in its third round for a fix, the top built again for three fixes found by a sign-off preview; in progress
+     - -3.3 (partition, routed, before its ECO); -8.9 (top, ``scan_out[19]``, global-routing parasitics)
+     - n/a
+     - -3.8 (partition, routed)
+     - 328 buffers at the top's global routing
+     - 0 at both levels (the top kept its placement on the views at global routing)
+     - 0 router violations at both levels before the ECO; 97, then 55 markers counted by sign-off after the partition's ECO rounds
+     - core_clk at the top's registers up to 370.7 ps at the tree stage
+     - `one make signoff to the release layouts <035_clean_signoff.rst>`_
+
+Noticed and left
+----------------
+
+- Two partition mutants that no port can see (a one-cycle-early return to idle in the
+  register state machine, and a delay of an operation that emits nothing), two that need
+  2^32 lost vectors, and a fifth that inverts data that the CRC operation never uses
+  (run 4).
+- The global router gives its clock layer range (M4 and above) only to clock nets that
+  reach no register clock pin, so a repeater's net in front of a clock pin goes on M2 and
+  M3 (run 23). In the top's ECO the layer script turns every clock net but the trunk's
+  into a signal net again, so the ECO's nets for the upper layers keep the signal range
+  there.
+- Placement estimates of an ECO's new long nets read 50 ps better than sign-off on the
+  scan output in run 23, and half the slew on a moved register's scan input in run 24.
+  The what-if of run 28's tree edits read 68.2 ps of skew where the routed layout read
+  54.2 ps.
+- The top's power read 85.4 mW in run 17 against about 111.6 mW in runs 13 and 20 to 29,
+  because run 17's sign-off counted the partitions without power.
+- The skew step takes out and puts back the SRAM clock pins' delay buffers in every ECO
+  (8 to 12 cells each time), within the schedule's tolerance.
+- The scan ports are timed in func mode at the chain's clock with a 500 ps budget, which
+  binds the east partitions' scan outputs and inputs across the die.

@@ -1,0 +1,188 @@
+One make signoff to the release layouts
+=======================================
+
+This run is ``make signoff`` in a new clone at commit d49bdd7 with an empty ``build/``,
+started without ``RUN=`` (it took the number 35 from ``runs/``). Five changes went into
+the flow first.
+
+Changes before the run
+----------------------
+
+Equal partition views
+^^^^^^^^^^^^^^^^^^^^^
+
+In run 33 the partition's LEF at global routing and its routed LEF differed only in the
+obstructions, which started at y = 0.517 um and 0.139 um, so the top placed on the one
+was built again on the other. ``abstract.tcl`` now widens every obstruction of the LEF
+to the whole outline (0 0 173.232 38.88 um on M1 to M5 and the threshold layers). The
+partition's signal pins lie on its east edge (M4) and its north edge (M5), inside the box
+that the writer already gave, so the top's access to them is unchanged. Written from run
+33's two databases, the two LEFs are identical, and the top's route stage now keeps the
+top that was placed on the views at global routing.
+
+ECO route rounds
+^^^^^^^^^^^^^^^^
+
+Run 34's first-round database was overwritten by its second round, so the markers of
+the first round were judged from its reports and from the second round's database. On
+that database the router's checker, run bare in the ECO, reported 253 markers (68 on
+nets that the ECO had routed), and sign-off's own routing check, run with its own
+``--out``, counted 34 (6 corner spacing on M2 and 2 on M4, 2 cut spacing, 11 end-of-line
+keep-out, 2 end-of-line spacing, 2 metal spacing and 9 shorts). The other markers were
+the checker's false markers at its tile edges, which sign-off leaves out.
+
+Each ECO route is now checked by sign-off's routing check (``flow/eco_check.sh``), and a
+further round routes again only the nets of the markers that it counts. The checker's
+markers, with the trace's shorts and opens, give the round's count. The best round's
+database is kept, and the rounds stop after one that does not improve, with at most two
+after the first. Tried on run 34's second-round database at 3 threads, a round on the
+31 nets of those 34 markers took 38 minutes and left 13 (7 corner spacing, 3 shorts of a
+clock tree net to the supply straps on M4, once routed without its non-default rule, and
+the trace's 2 shorts of the same net), and a further check of the same database stopped
+the rounds as no better. A check that wrote no report (a wrong level name) stops the
+stage.
+
+Other changes
+^^^^^^^^^^^^^
+
+- ``make signoff`` runs without ``RUN=`` and keeps the number in ``build/flow/run``, so
+  that a resumed run keeps it after its record lands.
+- The top's stages digest only the scripts that they read, and its ECO stage the ECO's
+  scripts as well, so that a change of the ECO no longer rebuilds the top.
+- Stages that run side by side use 15 threads at most: the partition's route (10) with
+  the top's build (5), the partition's ECO (5) with the top's route (10), the top's ECO
+  (11) with the partition's sign-off (``-j 4``), and the top's sign-off (``-j 8``) with
+  the checks (2) and the partition's sign-off.
+- ``stages.csv`` names the commit of each stage.
+
+Stages of the run
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Commit
+     - Threads
+     - Time
+     - Result
+   * - chan-build (RTL to global routing, views)
+     - d49bdd7
+     - 12
+     - 23 min 44 s
+     - done
+   * - top-build (on the views at global routing)
+     - d49bdd7
+     - 5
+     - 41 min 28 s
+     - done
+   * - chan-route (detailed route, GDS, views)
+     - d49bdd7
+     - 10
+     - 1 h 33 min 54 s
+     - done, 0 violations
+   * - top-route (detailed route on the top placed at global routing)
+     - fe827f6
+     - 10
+     - 1 h 1 min 4 s
+     - done, 0 violations
+   * - chan-eco, first start
+     - fe827f6
+     - 5
+     - 1 h 38 min
+     - stopped in the third round, for the fix below
+   * - top-build, second start
+     - 0e56351
+     - 5
+     - 
+     - for the fixes below
+   * - chan-eco, second start
+     - 0e56351
+     - 5
+     - 
+     - 
+
+Commit fe827f6 of the clone is d49bdd7 with the routing check's count of commit 89825f9
+(the trace's shorts and opens count with the checker's markers), and 0e56351 adds the
+top's fixes of commit c596dfc and the ECO's marker rule of commit d2b9c3d below. The names
+stage of commit d42bfd1 came in between (f46812e). No stage was built from the
+comment-only commits of main.
+
+Partition and top to routing
+----------------------------
+
+The partition's build and detailed route repeated run 33 to the violation count (8,956
+in the first pass, 0 in the seventh). The two LEFs were equal, so the top's route stage
+kept the top that was placed on the views at global routing. At the top's tree stage
+core_clk reaches the SRAM clock pins from 158.4 ps and the latest register
+(``u_drain/drn_data[82]``) at 370.7 ps, and the partitions' pins at 261.0 to 264.8 ps
+(core_clk) and 315.0 to 335.6 ps (ring_clk). After global routing and its repair the
+top missed setup by 8.9 ps on ``scan_out[19]`` (one endpoint) and took 328 hold
+buffers. Its detailed route converged in 61 minutes at 10 threads (13,061 violations in
+the first pass, 0 in the eighth).
+
+Partition ECO
+-------------
+
+The ECO's repair repeated run 34's (223 cells changed, func setup -3.3 to +4.3 ps, shift
+hold at FF -4.3 to +6.0 ps with 35 buffers, estimated). Its first route ended at 0 router
+violations after seven passes, and sign-off's routing check then counted 97 markers
+against the wires that the ECO had held, none of them a short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Nets routed
+     - Router's last count
+     - Markers counted by sign-off
+   * - 1
+     - 444 changed, 1,044 beside the changed cells
+     - 0
+     - 97 (61 corner spacing, 30 end-of-line keep-out, 6 end-of-line spacing)
+   * - 2
+     - 116 of those markers
+     - 26
+     - 55, with 11 shorts
+   * - 3
+     - 37
+     - 
+     - stopped
+
+The shorts of the second round are tree nets (``clknet_0_u_shr_rx/g_lane[12].hold_clk``
+and its neighbours) that were routed again between held wires and crossed the supply
+via stacks on M4, as in run 34's second round. A later round now routes again the signal
+nets of each marker, and a tree net only where a marker names no signal net (commit
+d2b9c3d). The ECO was stopped in its third round and started again with that rule.
+
+Top before its ECO
+------------------
+
+While the partition's ECO ran, the whole sign-off ran on the top's routed database
+before its ECO, on the partition's routed views, with its own ``--out`` (a preview, not
+a record). It found three faults of the flow that no ECO repairs:
+
+- ``structure``: ``drn_valid`` has drivers that can fight. The drain's region step moves
+  the port to a copy of its gate, and the original net keeps the name ``drn_valid``, so
+  the written netlist drives the port from both gates.
+- ``parasitics``, ``power`` and ``ir``: 260 nets partly annotated, and ``net
+  drn_data\[84\]_driver not found``. The port drivers are named ``drn_data[84]_driver``,
+  which the timer cannot match in an extracted SPEF. Renamed on a copy of the routed top,
+  the timer found no driver partly annotated.
+- ``electrical``: ``drn_ready_driver/A`` at 0.48 ns of slew at SS for 0.32 ns. The input
+  port beside ``u_ch3`` reaches its driver at the read end by a route of about 290 um
+  (south along the die edge on M5, over ``u_ch3`` on M6 and M7, and along the channel
+  between the east partitions on M2 to M6), driven by the port's BUFx4.
+
+Commit c596dfc names the drivers and port nets without the bus index's brackets, gives
+the original ``drn_valid`` net a name of its own, and places the input port's driver at
+the east end of the channel between the east partitions, 25 um from the port (tried on
+the top's placement: (538.3, 42.1) um after legalisation). Commit d42bfd1 adds a names
+stage after the top's ECO, which renames what a layout built before these fixes still
+holds. These change the top's build, which therefore ran again.
+
+The preview passed lock, placement, size, design, equiv, corners, crossings, bench,
+clocks, constrained, exceptions, sdc, coverage, rtl, lvs, macros (on the LEF widened to
+the outline), routing and gatesim; grid failed on 18 supply pins of the partition
+feed's buffers, which the ECO connects, and slack on four items by at most 7.2 ps
+(``scan_out[38]`` setup, hold at FF in both modes), which the ECO repairs.
