@@ -93,8 +93,10 @@ added DR16 to DR19.
      - A repeated M6 trunk to registers 590 um from the root takes 348 to 408 ps.
      - medium
      - The compact die keeps every top register within about 450 um of the root.
-     - runs 11 to 31, under Top insertion delay by run. The die is 541 um wide, so the
-       drain stands 510 um from the root, beyond the 450 um that the fix assumes. Open.
+     - runs 11 to 31, under Top insertion delay by run. The die is 541 um wide, and with
+       the drain in the east channel (runs 11 to 31) it stood 510 um from the root,
+       beyond the 450 um that the fix assumes. Since run 32 the drain's read end lies
+       at x = 318 to 365 um, within about 370 um of the root (DR17). Open.
    * - DR13
      - The kind, epoch and ``eos`` tags are lost when a word enters a 128-bit queue
        entry.
@@ -155,7 +157,10 @@ added DR16 to DR19.
        drives only the repeated port wire.
      - the drain port paths at SS in the sign-off of a clean ``make signoff`` run, with
        the port path before and after in its record. Run 33 reached global routing with
-       no ``drn_*`` port among the worst paths and stopped before sign-off. Open.
+       no ``drn_*`` port among the worst paths and stopped before sign-off. In run 35's
+       sign-off preview of the routed top before its ECO, no ``drn_*`` output missed
+       setup at SS, and the ``drn_ready`` input broke the slew limit (0.48 ns), for
+       which its driver now stands in the east channel. Open.
    * - DR17
      - With the drain about 370 um from the root, run 31's trunk reaches it at about
        250 ps on global-routing parasitics. Each of the drain's clock gates drives 131
@@ -171,7 +176,8 @@ added DR16 to DR19.
      - the top's insertion delay at the tree stage and at global routing, judged before
        any detailed route as runs 30 and 31 judged the earlier trunks, and
        ``make measure`` on the routed top of a clean ``make signoff`` run. Run 33 reads
-       322.6 to 370.8 ps at the tree stage and stopped before ``make measure``. Open.
+       322.6 to 370.8 ps at the tree stage and stopped before ``make measure``, and run
+       35 reads up to 370.7 ps there. Open.
    * - DR18
      - The synchronisers' first stages are scan flops on the chains, so a shift-mode
        exception on them would be wrong. In shift the top delivers a partition's core_clk
@@ -184,7 +190,8 @@ added DR16 to DR19.
      - flat timing in shift at SS and FF (``make measure``) on a clean
        ``make signoff`` run. Run 33 built both levels with the fix and stopped before
        ``make measure``. Run 29, before the fix, reads -232.3 ps at SS and -180.6 ps
-       at FF. Open.
+       at FF. Run 35 builds both levels with it and has not reached ``make measure``.
+       Open.
    * - DR19
      - ``make signoff`` runs every step in series. The partition to GDS takes about
        1.3 h, its ECO 0.9 h, the top before routing 0.5 h, the top's detailed route
@@ -198,7 +205,8 @@ added DR16 to DR19.
        the stages and their times are recorded.
      - the stage times of a clean ``make signoff`` run in its record. Run 33 recorded
        them through both levels' routed GDS (3 h 57 min) and stopped in the
-       partition's ECO. Open.
+       partition's ECO. Run 35 kept the top's placement on the views at global routing
+       and had both levels routed 2 h 58 min after its start. Open.
 
 Hold buffers by run
 -------------------
