@@ -185,4 +185,9 @@ The preview passed lock, placement, size, design, equiv, corners, crossings, ben
 clocks, constrained, exceptions, sdc, coverage, rtl, lvs, macros (on the LEF widened to
 the outline), routing and gatesim; grid failed on 18 supply pins of the partition
 feed's buffers, which the ECO connects, and slack on four items by at most 7.2 ps
-(``scan_out[38]`` setup, hold at FF in both modes), which the ECO repairs.
+(``scan_out[38]`` setup, hold at FF in both modes), which the ECO repairs. DRC passed
+(1,981 s on 110 of the die's 550 windows) and so did mutants. ``levels`` failed because
+no sign-off of the partition had judged its GDS yet, so the top's sign-off stage now
+waits for the partition's (commit dc5cad5), and ``record`` because the figures differ
+from the recorded ones of runs 19 and 29, which a recorded sign-off renews. The verdict
+was SIGNOFF FAIL with 21 checks passing.
