@@ -91,11 +91,11 @@ Stages of the run
      - 5
      - 1 h 38 min
      - stopped in the third round, for the fix below
-   * - top-build, second start
+   * - top-build, second start (for the fixes below)
      - 0e56351
      - 5
-     - 
-     - for the fixes below
+     - 38 min 14 s
+     - done
    * - chan-eco, second start
      - 0e56351
      - 5
@@ -191,3 +191,14 @@ no sign-off of the partition had judged its GDS yet, so the top's sign-off stage
 waits for the partition's (commit dc5cad5), and ``record`` because the figures differ
 from the recorded ones of runs 19 and 29, which a recorded sign-off renews. The verdict
 was SIGNOFF FAIL with 21 checks passing.
+
+Top built again
+---------------
+
+With the fixes the top's build placed ``drn_ready_driver`` at x = 538.4 um and took out
+285 buffers for 133 port drivers, as before. Its tree stage reads core_clk from 156.1 ps
+at the SRAM clock pins to 374.9 ps at the latest register (``u_drain/drn_data[48]``),
+and the partitions' pins at 257.3 to 263.0 ps (core_clk) and 315.9 to 342.9 ps
+(ring_clk). After global routing and its repair setup misses by 23.3 ps on one scan
+output (``scan_out[22]``), which the ECO's repeater step is to repair, and 336 hold
+buffers were added. Its detailed route started beside the partition's second ECO.
