@@ -100,7 +100,7 @@ Stages of the run
      - 0e56351
      - 5
      - 
-     - 
+     - in its third round at the stop
 
 Commit fe827f6 of the clone is d49bdd7 with the routing check's count of commit 89825f9
 (the trace's shorts and opens count with the checker's markers), and 0e56351 adds the
@@ -202,3 +202,22 @@ and the partitions' pins at 257.3 to 263.0 ps (core_clk) and 315.9 to 342.9 ps
 (ring_clk). After global routing and its repair setup misses by 23.3 ps on one scan
 output (``scan_out[22]``), which the ECO's repeater step is to repair, and 336 hold
 buffers were added. Its detailed route started beside the partition's second ECO.
+
+Partition ECO, second start
+---------------------------
+
+The repair and the first round repeated the first start's to the count (0 router
+violations, 97 markers counted by sign-off). With the new rule the second round routed
+109 nets where the first start's routed 116, ended at 4 router markers where it had 26,
+and left 29 markers counted by sign-off where it had left 55: 8 corner spacing on M2, 15
+end-of-line keep-out, 4 end-of-line spacing and one short of
+``clknet_0_u_shr_rx/g_lane[14].shift_clk`` to VSS on M4, counted both as a marker and by
+the trace. The third round was running when the session's runs were stopped, so the
+partition's ECO, both sign-offs, the checks and the hand-off were not run in this
+session. The top's detailed route was in its first passes (12,692 violations in the
+first).
+
+The partition's ECO leaves markers against the wires that it holds in every round so
+far, on M2 around the cells that it changed. Sign-off allows none, so unless the third
+round clears them, the next step is an ECO that routes those nets with fewer wires held
+around them, judged by the same count.
