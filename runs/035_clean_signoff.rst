@@ -96,6 +96,11 @@ Stages of the run
      - 5
      - 38 min 14 s
      - done
+   * - top-route, second start
+     - 44f9470
+     - 10
+     - 1 h 17 min 33 s
+     - done, 0 violations (12,692 in the first pass, 0 in the seventh)
    * - chan-eco, second start
      - 0e56351
      - 5
@@ -213,9 +218,9 @@ and left 29 markers counted by sign-off where it had left 55: 8 corner spacing o
 end-of-line keep-out, 4 end-of-line spacing and one short of
 ``clknet_0_u_shr_rx/g_lane[14].shift_clk`` to VSS on M4, counted both as a marker and by
 the trace. The third round was running when the session's runs were stopped, so the
-partition's ECO, both sign-offs, the checks and the hand-off were not run in this
-session. The top's detailed route was in its first passes (12,692 violations in the
-first).
+partition's ECO, the top's ECO, both sign-offs, the checks and the hand-off were not
+run in this session. The top, built again, routed to 0 violations in 1 h 17 min beside
+the partition's ECO, and its stage is stamped.
 
 The partition's ECO leaves markers against the wires that it holds in every round so
 far, on M2 around the cells that it changed. Sign-off allows none, so unless the third

@@ -54,8 +54,9 @@ flow that no ECO repairs (a netlist that drives `drn_valid` from two gates, port
 names that the timer cannot find in extracted parasitics, and 0.48 ns of slew at the
 `drn_ready` driver), and the partition's ECO rounds left 55 markers counted by sign-off
 after the second round. Each has a fix in the flow, and the run goes on from the stages
-that these fixes change: with them the partition's second round left 29 markers, and its
-third round and the top's detailed route were running when the session's runs stopped.
+that these fixes change: with them the top routed again to 0 violations, and the
+partition's second round left 29 markers, its third round running when the session's
+runs stopped.
 
 Open, each in `signoff/pending` with its figure and cause:
 
