@@ -43,7 +43,7 @@ if {![info exists ::cre_abstract] || !$::cre_abstract} {
 set_load 4 [get_ports {q_snap_req scan_out*}]
 set_load 10 [get_ports {c_data* c_kind* c_epoch* c_eos c_vld ring_o_*}]
 
-# clock arrival helpers
+# clock arrival procedures
 source /opt/signoff/sdc.tcl
 
 # mean clock arrivals, read once since each call walks every register

@@ -33,7 +33,7 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_rst_n ring_
 # output loads
 set_load 10 [get_ports {ch*_snap_req drn_data* drn_chan* drn_kind drn_valid ring_o_* scan_out*}]
 
-# clock arrival helpers
+# clock arrival procedures
 source /opt/signoff/sdc.tcl
 
 # mean clock arrivals, read once since each call walks every register
