@@ -2,27 +2,38 @@ Tonasket-CRE integration notes
 ==============================
 
 ``cre_top`` is a 541.08 x 90.18 um strip that stands between two rows of emulation
-quadrants. It holds four copies of the channel partition ``cre_chan`` (173.232 x
+quadrants. It contains four copies of the channel partition ``cre_chan`` (173.232 x
 38.88 um), two at each end of the strip, and twelve SRAM macros in the middle. Each
 quadrant connects on the die edge beside its partition, the drain port leaves on the
 east edge, and the core clock, the ring, the resets and the test ports enter on the west
-edge. The block is handed over from the signed-off layouts of run 19 (``cre_chan``) and
-run 29 (``cre_top``, built on run 19's partition). Both runs gave SIGNOFF PASS. Two
-targets of the top remain open, as described under Open items.
+edge.
+
+The figures in these notes come from run 35, one ``make signoff`` from a clean checkout.
+Pins, floorplan, keep-outs, power grid, scan chains and resets were read on its routed
+databases, which the timing ECOs leave as they are. Clock arrivals, timing, IR and power
+change with the ECO and sign-off. Where run 35 has given such a figure only on a layout
+before its ECO, the figure is marked "run 35, before its ECO" (or "at the tree stage"
+or "at global routing"), and sign-off will replace it. The design is not signed off
+until run 35 passes sign-off at both levels. The open targets and faults are described
+under Open items.
 
 Timing is given at SS (0.63 V, 100 C) with 5% OCV unless another corner is named. The
 top's timing rests on the partition's timing views and on the SRAMs' typical-only model,
 so its figures are estimates. Flat figures use the netlists of both levels but the same
-SRAM model. Figures marked "flow extraction" were read on the layout of the named run
-with the parasitics of the flow. Sign-off extracts afresh and can differ from them by a
-few ps.
+SRAM model. Figures marked "flow extraction" were read on the named layout with the
+parasitics of the flow. Sign-off extracts afresh and can differ from them by a few ps.
+``make measure`` has not yet run on run 35. Its scripts (``flow/measure``) were run on
+the layouts before their ECOs, and the level and flat figures below come from them. The
+mean arrivals, the arrivals at the partition pins and the top's port slacks were read
+with the timer on the same layouts and the committed constraints.
 
 Floorplan and pins
 ------------------
 
-The partitions stand 1.08 um inside the north and south edges, with a 10.3 um channel
-between the two of a column. Their orientations turn every partition's quadrant edge
-towards the die edge and its core-side edge towards the middle.
+The partitions stand 1.08 um inside the south edge and 1.04 um inside the north edge,
+with a 10.3 um channel between the two of a column. Their orientations turn every
+partition's quadrant edge towards the die edge and its core-side edge towards the
+middle.
 
 .. list-table::
    :header-rows: 1
@@ -48,13 +59,20 @@ towards the die edge and its core-side edge towards the middle.
      - 366.792, 1.080
      - R180
 
-The eight ``fakeram_256x64`` snapshot banks form a row along the north edge from
-x = 179.66 to 361.42 um, and the four ``fakeram7_128x64`` log banks a row along the south
+The eight ``fakeram_256x64`` snapshot banks form a row along the north edge from x =
+179.66 to 361.42 um, and the four ``fakeram7_128x64`` log banks a row along the south
 edge from x = 225.10 to 315.98 um. The west channel (y = 39.96 to 50.26 um) holds the
-west-edge pins. In the built layout the drain's 131 output registers (``drn_data``,
-``drn_chan``, ``drn_kind``) stand in the east channel, nearly all of them within 66 um of
-the east edge. Its output-valid register and the register that takes ``drn_ready`` stand
-in the middle region at x = 325 um, about 216 um from the east-edge pins.
+west-edge pins.
+
+The drain's read end is placed in a region at the east end of the middle, x = 317.98 to
+364.79 um and y = 0.54 to 45.14 um, between the log banks and ``u_ch3`` and below the
+snapshot banks (``top_drain_region.tcl``). Its 131 output registers (``drn_data``,
+``drn_chan``, ``drn_kind``) stand at x = 360.1 to 362.1 um, with its output-valid
+register and the register that takes ``drn_ready`` beside them at x = 359.8 and 359.0
+um. Each ``drn_*`` output is driven by its own ``BUFx16f_ASAP7_75t_SL`` at the region's
+east edge, about 175 um from the east-edge pins, and ``drn_ready`` drives one at the
+east end of the channel between ``u_ch1`` and ``u_ch3``, about 25 um from its pin. The
+wire between each port and its driver is kept from repair.
 
 Top-level pins
 ^^^^^^^^^^^^^^
@@ -62,7 +80,7 @@ Top-level pins
 ``top_pins.tcl`` confines each group of pins to a region, and the pin placer chooses the
 positions within it. Pins stand at least two routing tracks apart, which is 0.096 um on
 M4 and M5 and 0.128 um on M6 and M7. A pin is 0.024 x 0.084 um on M4 and M5 and 0.032 x
-0.069 um on M6 and M7. The positions below are those of run 29.
+0.069 um on M6 and M7.
 
 .. list-table::
    :header-rows: 1
@@ -73,7 +91,7 @@ M4 and M5 and 0.128 um on M6 and M7. A pin is 0.024 x 0.084 um on M4 and M5 and 
      - Layers
    * - quadrant 0
      - ``ch0_*`` (38), ``ech_clk_0``, ``ech_rst_n_0``
-     - north, x = 35.2 to 150.9 um, above ``u_ch0``
+     - north, x = 35.2 to 173.6 um, above ``u_ch0``
      - M5 (20), M7 (20)
    * - quadrant 1
      - ``ch1_*``, ``ech_clk_1``, ``ech_rst_n_1``
@@ -89,10 +107,10 @@ M4 and M5 and 0.128 um on M6 and M7. A pin is 0.024 x 0.084 um on M4 and M5 and 
      - M5 (20), M7 (20)
    * - drain
      - ``drn_*`` (133)
-     - east, y = 28.4 to 44.8 um
-     - M4 (46), M6 (87)
+     - east, y = 1.1 to 45.0 um
+     - M4 (74), M6 (59)
    * - core clock and reset
-     - ``core_clk`` (y = 50.22 um), ``core_rst_n``
+     - ``core_clk`` (y = 50.22 um), ``core_rst_n`` (y = 50.12 um)
      - west
      - M4
    * - ring
@@ -101,19 +119,19 @@ M4 and M5 and 0.128 um on M6 and M7. A pin is 0.024 x 0.084 um on M4 and M5 and 
      - M4
    * - test
      - ``scan_en``, ``scan_in[39:0]``, ``scan_out[39:0]`` (81)
-     - west, y = 41.9 to 50.2 um
-     - M4 (47), M6 (34)
+     - west, y = 40.9 to 50.2 um
+     - M4 (48), M6 (33)
 
-Each ``ech_clk_N`` pin stands on the die edge directly over its partition's ``ech_clk``
-pin (x = 150.9 um for quadrant 0, 150.8 um for quadrant 2 and 390.3 um for quadrants 1
-and 3). Sign-off
-found a buffer behind every port that switches (run 29).
+Each ``ech_clk_N`` pin stands on the die edge within 0.05 um of the x position of its
+partition's ``ech_clk`` pin (x = 150.9 um for quadrant 0, 150.8 um for quadrant 2 and
+390.3 um for quadrants 1 and 3). Every other port of both levels meets a buffer first,
+and ``ech_clk_N`` runs straight to the partition pin.
 
 Partition pins
 ^^^^^^^^^^^^^^
 
 ``chan_pins.tcl`` puts the quadrant pins on the partition's north edge and every other
-pin on its east edge, in the partition's own frame. The positions are those of run 19.
+pin on its east edge, in the partition's own frame.
 
 .. list-table::
    :header-rows: 1
@@ -177,7 +195,8 @@ Clocks
      - func
    * - ``scan_clk``
      - every clock port
-     - every clock port
+     - every clock port (SDC names ``scan_clk`` on ``ech_clk``, ``scan_clk_core`` and
+       ``scan_clk_ring``)
      - 10.0 ns
      - 300 ps, 8 ps
      - shift
@@ -188,15 +207,15 @@ The functional clocks are asynchronous to each other. The constraints assume a
 Source latency and budget reference
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Neither level sets a source latency. Each clock is defined at its port with the port's
-edge at time zero. The port budgets, however, count from the mean arrival of the clock
-at the registers of the level, which the SDC finds on the built tree
+Each clock is defined at its port with the port's edge at time zero, and in func neither
+level sets a source latency. The port budgets, however, count from the mean arrival of
+the clock at the registers of the level, which the SDC finds on the built tree
 (``at_mean_arrival``, a procedure that sign-off provides to the SDC). The neighbour's
 launch or capture edge is therefore assumed to coincide with that mean arrival, not with
 the edge at the port. For the top's budgets to hold as written, the chip's clock network
 must deliver the block's clock ports earlier than the neighbour's registers by the top's
-figures below. The partition's figures are the references of its budgets, which the
-top meets.
+figures below. The partition's figures are the references of its own budgets. All of
+them are run 35, before its ECO, flow extraction.
 
 .. list-table::
    :header-rows: 1
@@ -206,49 +225,45 @@ top meets.
      - Mean arrival, SS
      - TT
      - FF
-     - Source
    * - ``cre_top``
      - ``core_clk``
-     - 420.8 ps
-     - 330.4 ps
-     - 282.1 ps
-     - run 29, sign-off
+     - 329.0 ps
+     - 270.6 ps
+     - 240.4 ps
    * - ``cre_top``
      - ``ring_clk``
-     - 173.6 ps
-     - 138.2 ps
-     - 119.5 ps
-     - run 29, sign-off
+     - 194.7 ps
+     - 152.7 ps
+     - 129.9 ps
    * - ``cre_top``
      - ``scan_clk`` (shift)
-     - 414.4 ps
-     - 325.4 ps
-     - 277.9 ps
-     - run 29, sign-off
+     - 307.7 ps
+     - 251.5 ps
+     - 222.2 ps
    * - ``cre_top``
      - ``ech_clk_N``
      - 0 (port edge)
      - 0
      - 0
-     - no register of the top
    * - ``cre_chan``
      - ``core_clk``
-     - 167.6 ps
-     - not read
-     - 98.3 ps
-     - run 19, flow extraction
+     - 165.2 ps
+     - 121.6 ps
+     - 97.2 ps
    * - ``cre_chan``
      - ``ech_clk``
-     - 242.1 ps
-     - not read
-     - 144.6 ps
-     - run 19, flow extraction
+     - 237.6 ps
+     - 176.2 ps
+     - 142.0 ps
    * - ``cre_chan``
      - ``ring_clk``
-     - 155.5 ps
-     - not read
-     - 91.7 ps
-     - run 19, flow extraction
+     - 148.2 ps
+     - 109.6 ps
+     - 88.5 ps
+
+The mean is taken midway between the early and the late arrival of each register. In
+shift the timer passes no clock through a clock gate whose test enable is held at 1, so
+the top's ``scan_clk`` mean counts only the registers that no clock gate drives.
 
 The top has no register on ``ech_clk_N``, so the quadrant budgets count from the edge at
 the ``ech_clk_N`` port. The latency inside the partition enters those paths through the
@@ -259,16 +274,33 @@ channel by the same amount.
 Distribution in the top
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-``core_clk`` is built by the flow's tree builder from the west port, with
-``BUFx12_ASAP7_75t_SL`` buffers and SLVT clock gates. The SRAM clock pins are held out
-of the tree and joined to the nearest ungated leaf afterwards (``top_pre_cts.tcl``,
-``top_post_cts.tcl``). The partitions' ``core_clk`` and ``ring_clk`` pins are also held
-out, and ``partition_feed.tcl`` feeds them from the port through a separate buffer
-chain, with repeaters at most 45 um apart. Each ``ech_clk_N`` runs from its port
-straight to its partition's pin. ``ring_clk`` is built by the tree builder.
+``core_clk`` is distributed by a trunk that the flow builds itself (``top_trunk.tcl``)
+in place of the tree builder. Stages of ``BUFx24_ASAP7_75t_SL`` stand every 95 um along
+the middle of the die from the west port to x = 381.1 um, and an express chain beside
+them takes no load before the drain's column. Taps (``BUFx16f_ASAP7_75t_SL``) hang from
+the stages through ribs of at most eight taps. Each clock gate drives its registers
+through ``BUFx12_ASAP7_75t_SL`` leaves, and the ungated registers hang from the taps in
+leaves of at most 12. The clock gates are split to at most 16 registers
+(``gate_split.tcl``) and are SLVT like the buffers. ``top_trunk_balance.tcl`` then adds
+``BUFx12_ASAP7_75t_SL`` delay stages until every branch reaches the latest, and gives
+each SRAM clock pin a chain of the same buffers from a trunk stage.
 
-The late arrival at each partition clock pin is given below (run 29, flow extraction,
-SS / FF). In shift every port carries ``scan_clk`` and the arrivals are the same.
+The partitions' ``core_clk`` pins tap the trunk stage nearest each column of partitions
+through one buffer. Their ``ring_clk`` pins are fed from the port by a separate chain
+(``partition_feed.tcl``) with repeaters at most 45 um apart, while the top's own
+``ring_clk`` registers get a tree from the tree builder. ``partition_balance.tcl`` then
+puts ``BUFx2_ASAP7_75t_R`` delays in front of any partition clock pin whose flops would
+arrive more than 10 ps before the latest partition's flops or the top's mean, which in
+run 35 are the pins of the west partitions. Each ``ech_clk_N`` runs from its port
+straight to its partition's pin.
+
+In run 35 at the tree stage, the trunk has 5 stages, 72 taps on 10 ribs and 730 leaves
+under the clock gates. Balancing added 499 delay buffers and left the branches at 325.4
+to 355.5 ps on placement estimates, and the partition balance added 9 buffers.
+
+The late arrival at each partition clock pin is given below (run 35, before its ECO,
+flow extraction, SS / FF). In shift every port carries ``scan_clk`` through the same
+buffers, and the arrivals are the same.
 
 .. list-table::
    :header-rows: 1
@@ -279,26 +311,96 @@ SS / FF). In shift every port carries ``scan_clk`` and the arrivals are the same
      - ``u_ch2``
      - ``u_ch3``
    * - ``core_clk``
-     - 293.1 / 183.4 ps
-     - 354.7 / 239.6 ps
-     - 292.4 / 182.4 ps
-     - 356.1 / 240.9 ps
+     - 239.2 / 156.4 ps
+     - 272.9 / 205.8 ps
+     - 238.2 / 156.3 ps
+     - 273.4 / 206.2 ps
    * - ``ring_clk``
-     - 294.1 / 181.3 ps
-     - 360.5 / 242.4 ps
-     - 293.0 / 180.3 ps
-     - 361.9 / 243.6 ps
+     - 308.4 / 182.1 ps
+     - 355.5 / 237.0 ps
+     - 338.5 / 196.8 ps
+     - 356.0 / 237.4 ps
    * - ``ech_clk``
-     - 13.3 / 6.5 ps
-     - 12.9 / 6.1 ps
-     - 13.4 / 6.6 ps
-     - 12.9 / 6.1 ps
+     - 12.6 / 6.2 ps
+     - 12.3 / 5.8 ps
+     - 12.7 / 6.3 ps
+     - 12.3 / 5.9 ps
 
-The partition's constraints define its three clocks at its pins with no latency, so they
-assume that all three pins arrive together. In func this does not matter, because every
-path between two of its clocks is a crossing bounded by ``set_max_delay
--ignore_clock_latency`` with no hold check. In shift it does, as described under Open
-items.
+Shift arrival budget
+^^^^^^^^^^^^^^^^^^^^
+
+The partition's func constraints define its three clocks at its pins with no latency. In
+func this does not matter, because every path between two of its clocks is a crossing
+bounded by ``set_max_delay -ignore_clock_latency`` with no hold check. In shift all
+three pins carry ``scan_clk``, and the paths between the partition's ``ech_clk``
+registers and its ``core_clk`` and ``ring_clk`` registers are timed for hold. The
+partition's shift constraints therefore clock its ``core_clk`` and ``ring_clk`` pins
+with ``scan_clk_core`` and ``scan_clk_ring``, whose source latencies state how much
+later than ``ech_clk`` the top delivers those pins, and the partition's hold repair
+works against them. The top must keep these latencies as a budget. The table gives the
+budget and run 35's difference between the late arrivals at the two pins (before its
+ECO, flow extraction).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin later than ``ech_clk``
+     - Corner
+     - Budget
+     - ``u_ch0``
+     - ``u_ch1``
+     - ``u_ch2``
+     - ``u_ch3``
+   * - ``core_clk``
+     - SS
+     - 260 ps
+     - 226.6 ps
+     - 260.6 ps
+     - 225.5 ps
+     - 261.1 ps
+   * - ``core_clk``
+     - TT
+     - 210 ps
+     - 176.6 ps
+     - 221.1 ps
+     - 176.1 ps
+     - 221.4 ps
+   * - ``core_clk``
+     - FF
+     - 170 ps
+     - 150.2 ps
+     - 200.0 ps
+     - 150.0 ps
+     - 200.3 ps
+   * - ``ring_clk``
+     - SS
+     - 370 ps
+     - 295.8 ps
+     - 343.2 ps
+     - 325.8 ps
+     - 343.7 ps
+   * - ``ring_clk``
+     - TT
+     - 290 ps
+     - 218.5 ps
+     - 270.9 ps
+     - 238.8 ps
+     - 271.2 ps
+   * - ``ring_clk``
+     - FF
+     - 230 ps
+     - 175.9 ps
+     - 231.2 ps
+     - 190.5 ps
+     - 231.5 ps
+
+A pin that arrives later than its budget takes the difference from the hold margin of
+the paths from the ``ech_clk`` registers into that domain, and a pin that arrives
+earlier takes it from the paths in the other direction. Flat timing in shift judges the
+result, as described under Open items.
+
+Insertion delay and skew
+^^^^^^^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -309,31 +411,32 @@ items.
      - Run
    * - insertion delay within ``cre_chan`` (core, ech, ring)
      - 350 ps
-     - 186.0, 284.9, 172.9 ps
-     - 19
+     - 183.8, 274.9, 173.6 ps
+     - 35, before its ECO
    * - skew within ``cre_chan`` (core, ech, ring)
      - 80 ps
-     - 15.3, 40.4, 11.2 ps
-     - 19
+     - 15.3, 35.4, 23.6 ps
+     - 35, before its ECO
    * - insertion delay within ``cre_top`` (core, ring)
      - 350 ps
-     - 474.5 ps (missed), 193.7 ps
-     - 29
+     - 382.6 ps (missed), 242.3 ps
+     - 35, before its ECO
    * - skew within ``cre_top`` (core, ring)
      - 80 ps
-     - 55.5, 16.0 ps
-     - 29
+     - 65.5, 40.8 ps
+     - 35, before its ECO
    * - top port to partition flops, insertion (core, ech, ring)
      - 595 ps
-     - 537.5, 285.9, 524.2 ps
-     - 29 with 19, flat
+     - 453.1, 275.8, 519.7 ps
+     - 35, before its ECO, flat
    * - top port to partition flops, skew (core, ech, ring)
      - 100 ps
-     - 74.1, 40.4, 72.8 ps
-     - 29 with 19, flat
+     - 41.0, 35.4, 59.1 ps
+     - 35, before its ECO, flat
 
-The top's ``core_clk`` sinks see 344.9 to 474.5 ps (run 29, flow extraction for the
-earliest).
+All of these are flow extraction. The top's ``core_clk`` registers see 317.1 to 382.6 ps
+(run 35, before its ECO), 329.1 to 377.0 ps at the tree stage on placement estimates and
+326.5 to 381.8 ps at global routing.
 
 Skew schedule
 ^^^^^^^^^^^^^
@@ -341,8 +444,10 @@ Skew schedule
 The only intentional offset is at the top. The clock pins of the twelve SRAMs
 (``*/u_ram/clk``) are scheduled 100 ps before the mean of the top's ``core_clk``
 registers, which covers the SRAM input hold and gives the read path its time. The
-offset reached is -88.5 ps (run 29). ``flow/skew_schedule.csv`` holds the row with its
-reason and paths, and the partition has none.
+trunk's balance step builds this offset with the SRAM chains, so the flow's separate
+schedule step is skipped. The offset reached is -97.0 ps (run 35, before its ECO, flow
+extraction). ``flow/skew_schedule.csv`` holds the row with its reason and paths, and the
+partition has none.
 
 Resets
 ------
@@ -389,8 +494,9 @@ traffic.
 
 The reset ports are bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns
 (``core_rst_n``, ``ech_rst_n_N``) and 10 ns (``ring_rst_n``) from the port, with no hold
-check. The worst recovery slack is +569.6 ps, from ``core_rst_n`` into a channel's
-core-side synchroniser (run 29).
+check. The worst recovery slack is +552.1 ps, from ``core_rst_n`` into the top's
+``core_clk`` synchroniser of channel 1 (``u_reset/g_chan[1].u_sync``, run 35, before its
+ECO, flow extraction).
 
 Port budgets
 ------------
@@ -400,7 +506,8 @@ Top level
 
 These budgets are what the top assumes of the chip. Inputs are driven by a
 ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF. Every minimum delay is 0. The slack
-columns are run 29's worst at SS (setup) and FF (hold), flow extraction.
+columns are run 35's worst before its ECO at SS (setup) and FF (hold), flow extraction,
+timed on the partition's routed views.
 
 .. list-table::
    :header-rows: 1
@@ -415,62 +522,62 @@ columns are run 29's worst at SS (setup) and FF (hold), flow extraction.
      - ``ech_clk_N``
      - 500 ps
      - port edge
-     - +464.4 ps
-     - +15.9 ps
+     - +465.1 ps
+     - +8.0 ps
    * - ``chN_snap_req`` out
      - ``ech_clk_N``
      - 500 ps
      - port edge
-     - +89.6 ps
-     - +287.5 ps
+     - +31.9 ps
+     - +324.6 ps
    * - ``drn_data``, ``drn_chan``, ``drn_kind`` out
      - ``core_clk``
      - 550 ps
      - mean arrival
-     - +140.0 ps
-     - +52.3 ps
+     - +23.5 ps
+     - +86.5 ps
    * - ``drn_valid`` out
      - ``core_clk``
      - 550 ps
      - mean arrival
-     - +16.0 ps
-     - +254.5 ps
+     - +131.7 ps
+     - +168.8 ps
    * - ``drn_ready`` in
      - ``core_clk``
      - 500 ps
      - mean arrival
-     - +94.8 ps
-     - +136.0 ps
+     - +131.2 ps
+     - +119.6 ps
    * - ``ring_i_*`` in
      - ``ring_clk``
      - 4.0 ns
      - mean arrival
-     - +5504.8 ps
-     - +23.4 ps
+     - +5496.3 ps
+     - +36.9 ps
    * - ``ring_o_*`` out
      - ``ring_clk``
      - 4.0 ns
      - mean arrival
-     - +5312.4 ps
-     - +153.9 ps
+     - +5358.0 ps
+     - +102.9 ps
    * - ``scan_in`` in, func
      - the chain's clock
      - 500 ps (4.0 ns on ``ring_clk``)
      - mean arrival or port edge
-     - +67.6 ps
-     - +12.6 ps
+     - +72.4 ps
+     - -12.3 ps
    * - ``scan_out`` out, func
      - the chain's clock
      - 500 ps (4.0 ns on ``ring_clk``)
      - mean arrival or port edge
-     - +6.3 ps
-     - +130.4 ps
+     - +8.6 ps
+     - +111.2 ps
 
 ``drn_valid`` is not driven by a register of its own. It is the AND of the output-valid
-register and the registered ``drn_ready``, and the same net feeds the drain's credit and
-output logic. Both registers stand in the middle region, so the port's wire runs about
-216 um to the east edge. The drain data and the valid follow the ready latency of one
-cycle given in the interface specification, section Drain port.
+register and the registered ``drn_ready``. A copy of that gate beside the region's east
+edge drives the port alone, while the original gate feeds the drain's credit and output
+logic. The drain data and the valid follow the ready latency of one cycle given in the
+interface specification, section Drain port.
 
 ``scan_en`` has 100 ps outside on every functional clock. Its setup is not timed,
 because it changes only while the clocks are stopped, and sign-off holds it at 0 in func
@@ -525,12 +632,13 @@ partition's mean arrival (see above). Its inputs are driven by a
      - 4.0 ns
      - the top's scan port budget
 
-In shift every data and scan port has 4.0 ns outside on ``scan_clk``. The top does not
-check these budgets as such, because it times the partitions through their views. Flat
-timing of both levels together (``make measure``) meets func setup (+16.1 ps at SS) and
-hold (+18.8 ps at SS, +4.9 ps at FF) with run 29 and run 19. The core-side handshake
-(``c_rdy`` acting two cycles later, Gray read pointers) is specified in the interface
-specification, section Partition core-side interface.
+In shift every data and scan port has 4.0 ns outside, on the scan clock of its side
+(``scan_clk`` for the quadrant side and ``scan_in[5:0]``, ``scan_clk_core`` for the core
+side and bit 6, ``scan_clk_ring`` for the ring and bit 7). The top does not check these
+budgets as such, because it times the partitions through their views. Flat timing of
+both levels checks them together, with the results given under Open items. The
+core-side handshake (``c_rdy`` acting two cycles later, Gray read pointers) is specified
+in the interface specification, section Partition core-side interface.
 
 Power
 -----
@@ -583,14 +691,17 @@ apart along the die in two rows at y = 22.5 and 67.5 um. Each rail has a bump ev
 43.2 um, 25 in all. The first ``VDD`` bump of the south row is at x = 10.8 um and the
 first ``VSS`` bump at x = 32.4 um, and the north row is shifted by 21.6 um. Each bump's
 16 um pad lands on the M7 straps of its rail beneath it, and the check feeds those
-straps every 2 um along the pad (999 points of each rail). ``bump_sources.py`` writes
-these points into the top's sign-off configuration from the final DEF. A different bump
-map needs the check to be run again with its positions. A partition is fed at its M5
-supply pins.
+straps every 2 um along the pad (1,000 points of each rail). ``bump_sources.py`` writes
+these points into the top's sign-off configuration from the final DEF, and run 35's DEF
+gives the points that the configuration holds. A different bump map needs the check to
+be run again with its positions. A partition is fed at its M5 supply pins.
 
 The 3% static drop of each rail is shared out between the levels, since their drops
 add. The check runs at TT, with 4.0 mW for each ``fakeram_256x64``, 2.5 mW for each
-``fakeram7_128x64`` and the power of each partition.
+``fakeram7_128x64`` and the power of each partition. Run 35 has not measured the drop
+yet, because the check runs at sign-off after the ECOs. The figures below are therefore
+those of the last layouts that sign-off judged (runs 19 and 29), and run 35's will
+replace them.
 
 .. list-table::
    :header-rows: 1
@@ -659,14 +770,18 @@ a chain of odd length delivers the complement of its input at ``scan_out``.
      - 244
      -
 
-The 40 chains hold 31,037 flops, and the longest has 1,045. In shift the test
-controller drives ``scan_clk`` onto every clock port at once and holds
-``scan_en`` at 1, which selects ``SI`` in every scan flop and opens every clock gate
-through its ``SE`` pin. ``scan_en`` changes only while the clocks are stopped, and it is
-held at 0 in func. The shift simulation (``make scan``) holds every reset port high,
-shifts 1,173 cycles through all 40 chains of the run 29 and run 19 netlists, and
-passes. Shift timing at sign-off meets setup and hold at SS and FF at both levels (run
-19, run 29).
+The 40 chains hold 31,037 flops, and the longest has 1,045. In shift the test controller
+drives ``scan_clk`` onto every clock port at once and holds ``scan_en`` at 1, which
+selects ``SI`` in every scan flop and opens every clock gate through its ``SE`` pin.
+``scan_en`` changes only while the clocks are stopped, and it is held at 0 in func. The
+shift simulation (``make scan``) holds every reset port high and shifts every chain. Its
+script, run on run 35's routed netlists before their ECOs, shifts 1,173 cycles through
+all 40 chains of the top and 1,031 through the 8 chains of the partition alone, and both
+pass.
+At the top's own level, on the partition's views, shift timing meets setup and hold at
+SS and FF (worst hold +2.5 ps at FF, run 35, before its ECO, flow extraction). The
+partition's own shift timing has not been read on run 35, and flat shift timing is given
+under Open items.
 
 Obstructions and keep-outs
 --------------------------
@@ -684,8 +799,7 @@ Obstructions and keep-outs
      - routing obstructions on M1, M2 and M3 over the whole outline
      - ``top_keepouts.tcl``
    * - ``cre_chan`` abstract
-     - M1 to M5 obstructed except a 0.54 um margin at its west end and 0.21 um along its
-       south edge (own frame)
+     - M1 to M5 obstructed over the whole outline (0 0 173.232 38.88 um)
      - ``abstract.tcl``
    * - SRAMs
      - M1 to M4 obstructed by their LEF
@@ -694,10 +808,13 @@ Obstructions and keep-outs
      - M1 to M7 obstructed over the whole outline
      - ``abstract.tcl``
 
-The partition's abstract leaves a 0.21 um strip along its own south edge open, and for
-``u_ch2`` and ``u_ch3`` that edge faces the channel. In run 11 the top's router ran M2
-wires there that shorted to those of the partition, so the top obstructs M1 to M3 over
-each whole partition. The top routes over a partition only on M6 and M7, and over the
+The abstract writer's own obstructions follow the routed wires, so they differ between
+global and detailed routing. ``abstract.tcl`` therefore widens every obstruction of a
+LEF to the whole outline, so that the partition's LEF at global routing and after
+detailed routing is the same (as it is in run 35) and the top placed on the first is
+routed on the second. The partition's signal pins lie inside that box on its east edge
+(M4) and north edge (M5). The top's own M1 to M3 obstructions over each partition
+repeat part of this. The top routes over a partition only on M6 and M7, and over the
 SRAMs on M5 to M7. The partition routes on M2 to M5 and the top on M2 to M7. The chip
 can route over the block only above M7.
 
@@ -710,7 +827,12 @@ from the final layouts and from the outputs of sign-off and ``make measure``
 judged, and unless the partition views in the hand-off are those with which the top was
 signed off. The folder is written whole beside the old one and then replaces it.
 ``MANIFEST.tsv`` lists every file with its size, SHA-256, run and commit, and
-``README.txt`` repeats the verdicts, the estimates and the open items.
+``README.txt`` repeats the verdicts, the estimates and the open items. Before the top's
+sign-off, a names step (``port_names.tcl``) renames any net that still carries a port's
+name without being that port's net, and any port driver or port net named with a bus
+index in brackets, and then writes the top's DEF, netlist and SPEF again, because the
+netlist writer would give such a port two drivers and the timer cannot find such names
+in a SPEF.
 
 .. list-table::
    :header-rows: 1
@@ -724,8 +846,8 @@ signed off. The folder is written whole beside the old one and then replaces it.
      - the SRAMs, whose kit models have no layout, so the GDS refers to
        ``fakeram_256x64`` and ``fakeram7_128x64`` by name only
    * - LEF
-     - ``write_abstract_lef -bloat_occupied_layers`` on the final layout
-       (``abstract.tcl``)
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final layout, with every
+       obstruction then widened to the outline (``abstract.tcl``)
      - everything inside the outline, which is obstructed as given above
    * - netlist
      - the final Verilog of each level, with the scan chains stitched. The top's netlist
@@ -769,37 +891,39 @@ signed off. The folder is written whole beside the old one and then replaces it.
 Open items
 ----------
 
-The top's ``core_clk`` insertion delay is 474.5 ps against 350 ps (run 29). Three
-attempts (the stock tree, the separate partition feed, SLVT buffers and clock gates) and
-edits of the routed tree (run 28, 475.1 ps from 511.6 ps in run 26) left it above the
-limit. A hand-built trunk was judged at the tree stage (run 30) and at global routing
-(run 31, 353.1 to 482.2 ps on global-routing parasitics). It was not routed in detail,
-and the flow keeps the tree builder. The drain stands 510 um from the west-edge root.
-The insertion from the top's port to the partitions' flops (537.5 ps against 595 ps) is
-met, and the drain budgets count from the mean arrival of 420.8 ps.
+The top's ``core_clk`` insertion delay is 382.6 ps against 350 ps (run 35, before its
+ECO, flow extraction). The drain's read end, at the east end of the middle region,
+stands about 360 um from the west-edge root. The insertion from the top's port to the
+partitions' flops (453.1 ps against 595 ps) is met, and the drain budgets count from the
+mean arrival of 329.0 ps.
 
-Flat hold in shift misses by -232.3 ps at SS and -180.6 ps at FF (run 29 with run 19).
-Every failing path runs from a partition's ``ech_clk`` register into the data input of
-one of its ``core_clk`` or ``ring_clk`` synchroniser first stages (worst
-``u_ch3/u_xfifo/wr_gray[1]`` into ``u_ch3/u_xfifo/u_wr_gray_sync/meta[1]``). In shift
-every clock port carries ``scan_clk``, and the top delivers the partitions' ``core_clk``
-and ``ring_clk`` pins 280 to 350 ps after their ``ech_clk`` pins. The shift constraints
-with which these partition layouts were built put no latency on the partition's clock
-pins, so its hold repair does not see the difference. The committed shift constraints
-now clock the partition's ``core_clk`` and ``ring_clk`` pins with separate clocks whose
-source latencies are 260 and 370 ps at SS, so that its hold repair delays those inputs
-(run 32). The top must keep these latencies as a budget. No layout has been built with
-them yet. The scan paths themselves hold (+18.8 ps at SS, +5.4 ps at FF), so shifting is
-not affected. The failing paths count in a capture cycle that pulses the quadrant clock
-together with the core or ring clock. Until this is closed, pattern generation can mask
-the captured values of those first stages, or pulse the ``ech_clk_N`` ports in a
-separate capture cycle. Flat timing in func is met.
+Flat timing in shift misses hold at FF by up to 39.2 ps on 252 endpoints (run 35, before
+its ECO, flat). Of these, 242 lie in ``u_ch1`` and ``u_ch3`` on paths from ``ech_clk``
+registers into ``core_clk`` and ``ring_clk`` registers, most of them (226) from the FIFO
+entries into the read data register (worst ``u_ch3/u_xfifo/g_entry[5].word[47]`` into
+``u_ch3/u_xfifo/rd_data[47]``). The ``core_clk`` pins of these two partitions arrive
+200.0 and 200.3 ps after their ``ech_clk`` pins at FF, which is 30 ps over the shift
+budget of 170 ps, and 0.6 and 1.1 ps over the budget at SS. Their ``ring_clk`` pins are
+1.2 and 1.5 ps over the budget at FF. The top must bring these pins within the budget.
+The scan paths themselves hold at FF (+2.1 ps into the scan inputs), and at SS every
+register path holds (+11.0 ps), so shifting is not affected. The failing paths count in
+a capture cycle that pulses the quadrant clock together with the core clock. Until this
+is closed, pattern generation can mask the values captured in those registers, or pulse
+the ``ech_clk_N`` ports in a separate capture cycle. The other 10 endpoints miss by at
+most 5.6 ps on the top's own paths and from its ring stop into that of ``u_ch0``, except
+``scan_in[0]`` (22.1 ps), whose flat budget counts from a mean arrival over the
+partitions' registers as well.
 
-The signed-off layouts come from ECOs guided by hand (runs 15 to 19 for the partition,
-runs 17 and 20 to 29 for the top), some of which name cells of that layout. The flow
-now takes over each of those fixes and revises the floorplan and the clock tree (run
-32), so ``make signoff`` gives a new layout, which replaces the one handed over only
-once it passes sign-off.
+Flat timing in func misses setup by 4.8 ps inside ``u_ch2`` (``u_xfifo/rd_addr[1]`` into
+``u_xfifo/rd_data[51]``), a path of the partition's layout before its ECO. It misses
+hold at the ``ring_o_*`` outputs by 36.4 ps at SS and 20.3 ps at FF (run 35, before its
+ECO, flat). In flat timing the ``ring_clk`` mean arrival counts the partitions' ring
+registers as well, which arrive up to 519.7 ps after the port, so the outputs' hold
+reference moves later. At the top's own level these outputs hold by +102.9 ps at FF.
 
-Two margins are thin. The partition's func setup is +0.46 ps, on the ``c_log_rptr``
-synchroniser inputs (run 19), and the top's is +6.0 ps at ``scan_out[38]`` (run 29).
+Before its ECO, the top misses hold at FF by 12.3 ps at ``scan_in[31]`` (into
+``u_ch2/scan_in[7]``), and its thinnest setup margins are +8.6 ps at ``scan_out[18]``,
++23.5 ps at ``drn_data[22]`` and +31.9 ps at ``ch3_snap_req`` (run 35, flow extraction).
+
+Run 35 has not yet measured the static IR drop or the power, so the Power section gives
+those of runs 19 and 29.

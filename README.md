@@ -73,7 +73,7 @@ Open, each in `signoff/pending` with its figure and cause:
 The table of runs (`runs/runs.rst`) lists every run with its record, including what each
 ECO closed and what was noticed and left. CI (`.ci/run`, which calls `make ci`) passed in
 a clean clone at commit cea2554 in 24 min 52 s, at low priority beside run 35's stages.
-Later commits change only the run's record, this README and one comment line in each
+Later commits change only the run's record, the integration notes, this README and one comment line in each
 constraint file.
 
 ## RTL freeze
