@@ -3,8 +3,11 @@
 # clocks
 # one scan clock per port, because sign-off takes a source latency only on a clock
 # the latencies are the later arrivals through the top's trees, which its flat timing checks
-array set core_lateness {SS 260 TT 210 FF 170}
-array set ring_lateness {SS 370 TT 290 FF 230}
+# the top delivered core_clk up to 261.1, 221.4 and 200.3 ps and ring_clk up to 343.7, 271.2
+# and 231.5 ps after ech_clk at SS, TT and FF (run 35, before its ECO): its trunk's wires slow
+# down less than its cells from FF to SS, so each budget keeps at least 13 ps above them
+array set core_lateness {SS 275 TT 235 FF 215}
+array set ring_lateness {SS 370 TT 290 FF 245}
 # corner from the environment
 set corner SS
 foreach name {SIGNOFF_CORNER CRE_CORNER} {

@@ -792,6 +792,8 @@ if {$phase eq "route"} {
     }
     close $file
     utl::report "eco: [llength $upper] nets routed on $::env(MIN_CLK_ROUTING_LAYER) and above"
+    # kept as clock nets by the layer script (grt_layers.tcl)
+    set ::eco_upper_nets $upper
   }
   # shorted nets lose their rule
   if {[file exists $output/eco_shorted.txt]} {
@@ -816,6 +818,11 @@ if {$phase eq "route"} {
   # overflow is allowed, because the kept wires count as blockages in whole global cells
   # and the detailed router finds the tracks between them (run 33)
   global_route -congestion_report_file $output/eco_congestion_$round.rpt -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
+  # tree nets that the layer script routed as signals take back their type, as after the
+  # flow's own global route, so that the written database keeps them as clock nets (run 35)
+  if {[info exists ::grt_clock_nets]} {
+    foreach net $::grt_clock_nets { $net setSigType CLOCK }
+  }
   
   # hold every kept wire as special wiring and detach it, since the router deletes the
   # routed wires that it writes back and would rework the whole die

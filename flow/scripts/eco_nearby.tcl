@@ -23,7 +23,7 @@ foreach line [split [read $file] \n] {
   set line [string trim $line]
   if {$line eq ""} continue
   if {![regexp {^[^:]*/(\S+): \S+ and \S+ at (\S+) (\S+) um$} $line -> layer x y] || [level $layer] eq ""} {
-    utl::error FLW 971 "$::env(ECO_NEARBY_MARKERS): cannot read the line '$line'"
+    utl::error FLW 985 "$::env(ECO_NEARBY_MARKERS): cannot read the line '$line'"
   }
   set x [expr {round($x * $bin)}]
   set y [expr {round($y * $bin)}]
@@ -32,7 +32,7 @@ foreach line [split [read $file] \n] {
   lappend lines $line
 }
 close $file
-if {![llength $markers]} { utl::error FLW 972 "no markers in $::env(ECO_NEARBY_MARKERS)" }
+if {![llength $markers]} { utl::error FLW 986 "no markers in $::env(ECO_NEARBY_MARKERS)" }
 
 # shape against the markers' windows
 proc near {levels box} {
@@ -128,7 +128,7 @@ foreach line $lines {
   }
   if {$shared} continue
   if {$best eq ""} {
-    utl::warn FLW 973 "no movable cell for the repeated marker '$line'"
+    utl::warn FLW 987 "no movable cell for the repeated marker '$line'"
     continue
   }
   # free places one or two sites away in the row, other cells counted
@@ -153,7 +153,7 @@ foreach line $lines {
     set done 1
     break
   }
-  if {!$done} { utl::warn FLW 974 "no free place beside [$best getName] for the repeated marker '$line'" }
+  if {!$done} { utl::warn FLW 988 "no free place beside [$best getName] for the repeated marker '$line'" }
 }
 # nets of the moved cells, and the signal nets with wires on M1 to M3 over their new places
 if {[dict size $moved]} {

@@ -8,6 +8,8 @@ set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.15
 # the other clock nets route as signals here, because with the SRAM branch nets held on
 # those layers the router did not converge (run 31)
 if {[info exists ::env(CLOCK_ROUTING_LAYERS)] && $::env(CLOCK_ROUTING_LAYERS) ne ""} {
+  # an ECO round may find no tree net left to turn (run 35, the top's second round)
+  set ::grt_clock_nets {}
   set trunk_nets 0
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -15,6 +17,8 @@ if {[info exists ::env(CLOCK_ROUTING_LAYERS)] && $::env(CLOCK_ROUTING_LAYERS) ne
       incr trunk_nets
       continue
     }
+    # an ECO's long critical wires pass as clock nets to get these layers
+    if {[info exists ::eco_upper_nets] && $net in $::eco_upper_nets} continue
     $net setSigType SIGNAL
     lappend ::grt_clock_nets $net
   }
