@@ -177,7 +177,8 @@ added DR16 to DR19.
        any detailed route as runs 30 and 31 judged the earlier trunks, and
        ``make measure`` on the routed top of a clean ``make signoff`` run. Run 33 reads
        322.6 to 370.8 ps at the tree stage and stopped before ``make measure``, and run
-       35 reads up to 370.7 ps there. Open.
+       35 reads up to 370.7 ps there (374.9 ps for the top built again), and stopped in
+       the top's ECO before ``make measure``. Open.
    * - DR18
      - The synchronisers' first stages are scan flops on the chains, so a shift-mode
        exception on them would be wrong. In shift the top delivers a partition's core_clk
@@ -190,8 +191,12 @@ added DR16 to DR19.
      - flat timing in shift at SS and FF (``make measure``) on a clean
        ``make signoff`` run. Run 33 built both levels with the fix and stopped before
        ``make measure``. Run 29, before the fix, reads -232.3 ps at SS and -180.6 ps
-       at FF. Run 35 builds both levels with it and has not reached ``make measure``.
-       Open.
+       at FF. Run 35 built both levels with it and stopped before ``make measure``; its
+       top before the ECO delivered the east partitions' core_clk 200.3 ps after
+       ech_clk at FF against the budget's 170 ps (261.1 ps at SS against 260 ps), and
+       flat shift hold there reads -39.2 ps at FF. Commit d6825bd raises the budget to
+       275, 235 and 215 ps at SS, TT and FF (ring_clk 370, 290 and 245 ps), and run 36
+       builds both levels with it. Open.
    * - DR19
      - ``make signoff`` runs every step in series. The partition to GDS takes about
        1.3 h, its ECO 0.9 h, the top before routing 0.5 h, the top's detailed route
@@ -206,7 +211,9 @@ added DR16 to DR19.
      - the stage times of a clean ``make signoff`` run in its record. Run 33 recorded
        them through both levels' routed GDS (3 h 57 min) and stopped in the
        partition's ECO. Run 35 kept the top's placement on the views at global routing
-       and had both levels routed 2 h 58 min after its start. Open.
+       and had both levels routed 2 h 58 min after its start; its partition ECO took
+       2 h 17 min and its fix stage 49 min, beside the top's ECO (1 h 10 min to its
+       second round). Open.
 
 Hold buffers by run
 -------------------

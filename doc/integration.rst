@@ -394,6 +394,13 @@ ECO, flow extraction).
      - 190.5 ps
      - 231.5 ps
 
+The east partitions' pins arrive over the budget at every corner but SS for
+``ring_clk``, by up to 30.3 ps at FF, because the trunk's wires slow down less than its
+cells from FF to SS. From commit d6825bd the budget is 275, 235 and 215 ps for
+``core_clk`` and 370, 290 and 245 ps for ``ring_clk`` at SS, TT and FF, at least 13 ps
+above run 35's delivery; run 35's partition was built with the budget in the table,
+and the next run builds both levels with the new one.
+
 A pin that arrives later than its budget takes the difference from the hold margin of
 the paths from the ``ech_clk`` registers into that domain, and a pin that arrives
 earlier takes it from the paths in the other direction. Flat timing in shift judges the
@@ -904,7 +911,7 @@ entries into the read data register (worst ``u_ch3/u_xfifo/g_entry[5].word[47]``
 ``u_ch3/u_xfifo/rd_data[47]``). The ``core_clk`` pins of these two partitions arrive
 200.0 and 200.3 ps after their ``ech_clk`` pins at FF, which is 30 ps over the shift
 budget of 170 ps, and 0.6 and 1.1 ps over the budget at SS. Their ``ring_clk`` pins are
-1.2 and 1.5 ps over the budget at FF. The top must bring these pins within the budget.
+1.2 and 1.5 ps over the budget at FF. The budget of commit d6825bd covers these arrivals.
 The scan paths themselves hold at FF (+2.1 ps into the scan inputs), and at SS every
 register path holds (+11.0 ps), so shifting is not affected. The failing paths count in
 a capture cycle that pulses the quadrant clock together with the core clock. Until this

@@ -104,14 +104,25 @@ Stages of the run
    * - chan-eco, second start
      - 0e56351
      - 5
-     - 
-     - in its third round at the stop
+     - 2 h 16 min 51 s
+     - done, best round 3 with 15 markers counted by sign-off
+   * - chan-eco-fix, four starts (below)
+     - 9a6fc86, 1412f5b, b190d73, df8cd19
+     - 14, 14, 4, 4
+     - 43 min 13 s (second start), 49 min 15 s (fourth)
+     - done, best round 4 with 7 markers
+   * - top-eco
+     - b190d73
+     - 11
+     - 1 h 9 min 41 s
+     - failed in its second route round (the layer script's empty list)
 
 Commit fe827f6 of the clone is d49bdd7 with the routing check's count of commit 89825f9
 (the trace's shorts and opens count with the checker's markers), and 0e56351 adds the
 top's fixes of commit c596dfc and the ECO's marker rule of commit d2b9c3d below. The names
-stage of commit d42bfd1 came in between (f46812e). No stage was built from the
-comment-only commits of main.
+stage of commit d42bfd1 came in between (f46812e). Commits 9a6fc86 to df8cd19 of the
+clone add the ECO fix stage and its changes from main (06f0699 to the commit before
+d6825bd). No stage was built from the comment-only commits of main.
 
 Partition and top to routing
 ----------------------------
@@ -222,7 +233,108 @@ partition's ECO, the top's ECO, both sign-offs, the checks and the hand-off were
 run in this session. The top, built again, routed to 0 violations in 1 h 17 min beside
 the partition's ECO, and its stage is stamped.
 
-The partition's ECO leaves markers against the wires that it holds in every round so
-far, on M2 around the cells that it changed. Sign-off allows none, so unless the third
-round clears them, the next step is an ECO that routes those nets with fewer wires held
-around them, judged by the same count.
+The third round finished before the stop, and the stage ended at 2 h 17 min: it routed
+the 22 nets of those markers, ended at 8 router markers, and left 15 counted by sign-off
+(5 corner spacing on M2 and 2 on M4, 3 end-of-line keep-out on M2, 1 cut spacing on V3
+and 2 shorts on M4, of ``clknet_0_u_shr_rx/g_lane[15].shift_clk`` to VDD and to a
+signal net, both counted again by the trace). The stage finished round 3 as the best.
+
+Partition ECO fix
+-----------------
+
+Sign-off allows no marker, so a further stage (``chan-eco-fix``, ``flow/eco_fix.sh``)
+takes the ECO's best database and its markers, routes again in the ECO's own route
+phase the nets that ``flow/scripts/eco_nearby.tcl`` lists, checks each round with the
+same routing check, keeps the best round and finishes it (fill, extraction, GDS,
+views). Each start of the stage began again from the ECO's three rounds. The top's ECO
+ran beside it, on the partition's views after its ECO, and the top's GDS is merged again
+with the partition's final GDS before the names stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit (clone)
+     - Nets routed again in round 4
+     - Router's last count
+     - Markers counted by sign-off
+   * - 9a6fc86
+     - 230: every net with a wire within 0.5 um of a marker, tree roots among them
+     - 49 (tree roots shorted to the supply on M4)
+     - 79
+   * - 1412f5b
+     - 191: signal nets within 0.5 um, and the markers' own nets
+     - 1
+     - 29, along the new paths of long nets (``u_shr_rx/net1333`` at three places)
+   * - b190d73
+     - 18: the markers' own nets
+     - 1
+     - 6: the same 3 end-of-line keep-outs on M2 as in rounds 2 and 3, 3 corner
+       spacing on M2
+   * - df8cd19
+     - the markers' own nets, 3 cells moved by one site with 25 nets over their places
+     - 1
+     - 7 (the end-of-line keep-outs at ``u_shr_rx/_6701_`` gone)
+
+The three end-of-line keep-outs that stayed through rounds 2 to 4 lie between the input
+and output vias of ``u_shr_rx/_6701_`` (INVx1), 72 nm apart on M2: the router's access
+to the pins placed them there whatever the route, so routing the nets again could not
+clear them. From commit df8cd19 a marker that an earlier check reported at the same
+place moves a cell on its nets by one or two sites to a free place in its row (none of
+the tree's cells), and the signal nets over that place are routed again with its own.
+
+With that rule the fourth round routed the markers' 18 nets with 25 nets over the places
+of three moved cells and left 7 markers; a fifth round on those (one more cell moved)
+left 8, and the stage stopped the rounds and finished round 4. The partition of run 35
+therefore ends with 7 markers counted by sign-off: 3 end-of-line keep-outs and one
+end-of-line spacing on M4 between ``u_rpack/u_snap_stream/_0780_`` and ``_1691_``, and
+corner spacing on M2 and M3 beside the long nets ``u_rpack/u_snap_stream/net1239``,
+``net1244`` and ``u_shr_rx/net1465``. In every round the router's own count ended at
+0 to 8, and sign-off's check found markers between a net that was routed again and a
+wire that the round held as special wiring; the long nets, routed again in several
+rounds (``net1239`` and ``net1465`` eight times), made new ones at each new path.
+
+Top ECO
+-------
+
+The top's ECO ran beside the fix stage at 11 threads. The skew step set the SRAM clock
+pins at -96.1 ps for -100 ps without a buffer change. The repair against the func
+constraints went from setup -9.3 ps and hold -13.3 ps at FF (after the schedule) to
++10.9 ps and +10.0 ps on estimates, with a buffer at ``u_ch1/scan_out[2]``, 19 nets on
+M4 and above and 598 hold buffers; the shift repair added 5 hold buffers. 611 cells
+were new, resized or moved. The first route round (1,217 changed nets and 2,357 beside
+them) ended at 0 router violations, and sign-off's routing check counted 212 markers (66
+corner spacing on M2, 19 on M4, 81 end-of-line keep-out on M4 and M5, 15 on M2, 23
+end-of-line spacing and 2 metal spacing). The second round, on 112 nets, stopped in the
+global-route layer script: the first round had written the tree nets as signal nets
+(the script turns them into signals for the global route, and nothing in the ECO turned
+them back), so the second round found none to turn and read a list that did not exist.
+Commit d6825bd starts that list empty, gives the tree nets back their type after the
+ECO's global route, and leaves the ECO's upper-layer nets as clock nets; the fix changes
+a script that the partition's build reads, so it takes effect in the next run.
+
+Where the run stopped
+---------------------
+
+Neither level is signed off: the partition keeps 7 markers, and the top's ECO stopped in
+its second round. A sign-off of the partition as it stands, with its own ``--out``,
+was started and stopped for the next run before it finished, so no figure of it is
+quoted. The sign-off stages, the checks (``make scan``, ``make fourstate``, ``make
+measure``) and the hand-off did not run. The shift budget of the partition was found
+short of what the top delivers (from the notes of this run's top before its ECO:
+core_clk 261.1, 221.4 and 200.3 ps after ech_clk at SS, TT and FF against 260, 210 and
+170 ps; ring_clk 231.5 ps at FF against 230 ps), which flat timing in shift would fail
+by up to 39.2 ps at FF. Commit d6825bd raises the budget to 275, 235 and 215 ps
+(core_clk) and 370, 290 and 245 ps (ring_clk), at least 13 ps above the delivery, which
+rebuilds both levels. Run 36 starts from that commit.
+
+Two things this run showed for the next ECO:
+
+- Routing rounds that hold every other wire as special wiring do not reach sign-off's
+  count of zero at either level: 97, 29, 15 and 7 markers at the partition in rounds 1
+  to 4, 212 at the top after its first. The markers lie between a wire routed again and
+  a held wire, where the router's own count is clean, so the router does not apply those
+  rules (corner spacing, end-of-line keep-out and spacing) against the wires that it
+  holds.
+- The rounds repair what is left only at the price of new markers along the nets that
+  they route again, and a repeated marker may come from the access to a cell's pins,
+  which only a move of the cell changes.

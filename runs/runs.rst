@@ -429,17 +429,29 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - 223 cells changed, against 1,421 in run 33
      - `partition ECO with per-corner shift repair <034_chan_eco_corners.rst>`_
    * - 35
-     - d49bdd7, then 0e56351 (clone commits with main's fixes)
+     - d49bdd7, then 0e56351 to df8cd19 (clone commits with main's fixes)
      - cre_chan, cre_top (``make signoff`` from a clean clone, no ``RUN=``)
-     - both levels routed; the partition's ECO stopped in its third round for a fix, the top built again for three fixes found by a sign-off preview; in progress
-     - -3.3 (partition, routed, before its ECO); -8.9 (top, ``scan_out[19]``, global-routing parasitics)
+     - both levels routed and through their ECOs' first rounds; the partition's ECO and fix stage ended with 7 markers, the top's ECO stopped in its second round; not signed off
+     - -3.3 (partition, routed, before its ECO); -23.3 (top built again, ``scan_out[22]``, global-routing parasitics); +10.9 (top after its ECO repair, estimated)
      - n/a
      - -3.8 (partition, routed)
-     - 328 buffers at the top's global routing
+     - 336 buffers at the top's global routing, 603 more in its ECO
      - 0 at both levels (the top kept its placement on the views at global routing)
-     - 0 router violations at both levels before the ECO; 97, then 55 markers counted by sign-off after the partition's ECO rounds
-     - core_clk at the top's registers up to 370.7 ps at the tree stage
+     - 0 router violations at both levels before the ECOs; the partition 97, 29, 15 and 7 markers counted by sign-off after its rounds, the top 212 after its first
+     - core_clk at the top's registers up to 374.9 ps at the tree stage; the partition's shift budget short of the top's delivery by 30.3 ps at FF
      - `one make signoff to the release layouts <035_clean_signoff.rst>`_
+   * - 36
+     - d6825bd
+     - cre_chan, cre_top (``make signoff`` from a clean clone, no ``RUN=``)
+     - started with the raised shift budget; in progress
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - record to follow
 
 Noticed and left
 ----------------
@@ -450,9 +462,10 @@ Noticed and left
   (run 4).
 - The global router gives its clock layer range (M4 and above) only to clock nets that
   reach no register clock pin, so a repeater's net in front of a clock pin goes on M2 and
-  M3 (run 23). In the top's ECO the layer script turns every clock net but the trunk's
-  into a signal net again, so the ECO's nets for the upper layers keep the signal range
-  there.
+  M3 (run 23). In the top's ECO the layer script turned every clock net but the trunk's
+  into a signal net again, so the ECO's nets for the upper layers kept the signal range
+  there, and the tree nets were written as signal nets (run 35; fixed in commit d6825bd
+  for the next run).
 - Placement estimates of an ECO's new long nets read 50 ps better than sign-off on the
   scan output in run 23, and half the slew on a moved register's scan input in run 24.
   The what-if of run 28's tree edits read 68.2 ps of skew where the routed layout read

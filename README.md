@@ -46,29 +46,29 @@ across both levels and the clock figures come from `make measure`.
 | line and branch coverage | 90% | 99.3%, 96.5% | 97.5%, 95.3% | 19, 29 | met |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks) | SIGNOFF PASS (29 checks) | 19, 29 | met |
 
-Run 35, one `make signoff` from a clean clone started without `RUN=`, is in progress
-(`runs/035_clean_signoff.rst`). It routed both levels to 0 router violations, the top on
-its placement at the partition's views at global routing, since the partition's LEF is
-now equal at both stages. A sign-off of the top before its ECO found three faults of the
-flow that no ECO repairs (a netlist that drives `drn_valid` from two gates, port driver
-names that the timer cannot find in extracted parasitics, and 0.48 ns of slew at the
-`drn_ready` driver), and the partition's ECO rounds left 55 markers counted by sign-off
-after the second round. Each has a fix in the flow, and the run goes on from the stages
-that these fixes change: with them the top routed again to 0 violations, and the
-partition's second round left 29 markers, its third round running when the session's
-runs stopped.
+Run 35, one `make signoff` from a clean clone started without `RUN=`
+(`runs/035_clean_signoff.rst`), routed both levels to 0 router violations and went
+through both ECOs' first rounds, but signed off neither level. The partition's ECO and a
+further fix stage (`flow/eco_fix.sh`) left 7 markers counted by sign-off's routing check
+(97, 29, 15 and 7 after successive rounds), and the top's ECO counted 212 after its
+first round and stopped in its second on a fault of the global-route layer script.
+The rounds hold every other wire as special wiring, and sign-off finds markers between
+a wire routed again and a held wire where the router's own count is clean. The run
+also showed that the partition's shift budget was short of what the top delivers, by
+30.3 ps at FF. Commit d6825bd raises the budget and fixes the layer script; both change
+the partition's build, so run 36 builds both levels again from that commit.
 
 Open, each in `signoff/pending` with its figure and cause:
 
 - The top's core_clk insertion delay: 474.5 ps for 350 ps on run 29's layout, after six
   attempts at the tree (runs 9, 11, 13, 28, 30 to 32). The trunk reaches the east end of
   the middle region near 230 ps, and a rib, a tap, a clock gate and a leaf add about 110
-  to 150 ps. Run 35 reads up to 370.7 ps at the tree stage, on placement estimates.
+  to 150 ps. Run 35 reads up to 374.9 ps at the tree stage, on placement estimates.
 - Flat shift hold across the levels: -232.3 ps at SS and -180.6 ps at FF on run 29's
   layout, on data inputs from a partition's ech_clk registers into its core_clk and
-  ring_clk first synchroniser stages. The partition's shift constraints now carry the
-  top's later core_clk and ring_clk arrival as a budget, and flat timing is read on run
-  35 once both levels pass.
+  ring_clk first synchroniser stages; -39.2 ps at FF on run 35's layouts before their
+  ECOs, with the budget that d6825bd raises.
+- The ECO route: no round of run 35 reached sign-off's count of zero at either level.
 
 The table of runs (`runs/runs.rst`) lists every run with its record, including what each
 ECO closed and what was noticed and left. CI (`.ci/run`, which calls `make ci`) passed in
