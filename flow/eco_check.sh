@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # usage: flow/eco_check.sh LEVEL_DIR LEVEL ROUND
 set -euo pipefail
+# arguments and folders
 root=$(cd "$(dirname "$0")/.." && pwd)
 dir=$1
 level=$2
@@ -20,28 +21,43 @@ if [ ! -e "$out/report.json" ]; then
   echo "eco check $round: the routing check wrote no report (status $status)" >&2
   exit 1
 fi
+# routing verdict
 routing=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["routing"]["status"])' "$out/report.json")
 case "$status:$routing" in
   0:pass) count=0; : > "$results/eco_violations.txt" ;;
   1:fail)
-    if [ ! -e "$out/routing/violations.txt" ]; then
-      echo "eco check $round: the routing check failed without markers: see $out/report.json" >&2
-      exit 1
+    if [ -e "$out/routing/violations.txt" ]; then
+      cp "$out/routing/violations.txt" "$results/eco_violations.txt"
+    else
+      : > "$results/eco_violations.txt"
     fi
-    cp "$out/routing/violations.txt" "$results/eco_violations.txt"
-    count=$(grep -c . "$results/eco_violations.txt" || true)
-    # opens, shorts by trace or wires outside the die are no markers to route again
-    others=$(python3 -c 'import json, sys; print(sum(1 for item in json.load(open(sys.argv[1]))["checks"]["routing"]["items"] if item["status"] != "pass" and not item["name"].startswith("rules/")))' "$out/report.json")
-    if [ "$others" -ne 0 ]; then
-      echo "eco check $round: $others routing items other than markers fail: see $out/report.json" >&2
-      exit 1
-    fi
+    # markers of the checker, plus the opens, shorts and wires outside the die of the trace,
+    # each item's text starting with its number
+    count=$(python3 - "$out/report.json" "$results/eco_violations.txt" <<'COUNT'
+import json, re, sys
+items = json.load(open(sys.argv[1]))["checks"]["routing"]["items"]
+markers = sum(1 for line in open(sys.argv[2]) if line.strip())
+rules = sum(1 for item in items if item["status"] != "pass" and item["name"].startswith("rules/"))
+if rules and not markers:
+    sys.exit("failing rules but no markers in " + sys.argv[2])
+count = markers
+for item in items:
+    if item["status"] == "pass" or item["name"].startswith("rules/"):
+        continue
+    number = re.match(r"(\d+)", item["text"])
+    if not number or int(number.group(1)) == 0:
+        sys.exit("cannot count the failing item %s: %s" % (item["name"], item["text"]))
+    count += int(number.group(1))
+print(count)
+COUNT
+)
     ;;
   *)
     echo "eco check $round: the routing check ended with status $status and verdict '$routing'" >&2
     exit 1
     ;;
 esac
+# record the count
 echo "$round $count" >> "$results/eco_counts.txt"
 echo "eco check $round: $count markers counted by the routing check"
 
