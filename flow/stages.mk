@@ -6,6 +6,7 @@ STAMPS = $(BUILD)/stages
 CHAN_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,abstract.tcl cell_counts.py chan_floorplan.tcl \
 	chan_pdn.tcl chan_pins.tcl global_connect.tcl grt_layers.tcl mode_hold.tcl post_cts.tcl rc.tcl \
 	scan_stitch.tcl scan_swap.tcl)
+# ECO scripts and partition inputs
 ECO_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,eco.tcl eco_skew.tcl) $(ROOT)/flow/eco_check.sh $(ROOT)/flow/skew_schedule.csv
 CHAN_INPUTS = $(ROOT)/rtl/common $(ROOT)/rtl/chan $(ROOT)/constraints/cre_chan.func.sdc \
 	$(ROOT)/constraints/cre_chan.shift.sdc $(ROOT)/flow/cre_chan $(CHAN_SCRIPTS) $(ROOT)/flow/Makefile
@@ -16,9 +17,11 @@ TOP_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,cell_counts.py clock_groups.tcl 
 	skew_schedule.tcl top_drain_region.tcl top_drain_release.tcl top_floorplan.tcl top_keepouts.tcl \
 	top_macros.tcl top_pdn.tcl top_pins.tcl top_post_cts.tcl top_pre_cts.tcl top_trunk.tcl \
 	top_trunk_balance.tcl)
+# top inputs
 TOP_INPUTS = $(ROOT)/rtl/common $(ROOT)/rtl/top $(ROOT)/constraints/cre_top.func.sdc \
 	$(ROOT)/constraints/cre_top.shift.sdc $(ROOT)/flow/cre_top $(TOP_SCRIPTS) $(ROOT)/flow/Makefile \
 	$(ROOT)/flow/skew_schedule.csv
+# ECO repair constraints
 CHAN_ECO_SDCS = $(addprefix $(ROOT)/constraints/,cre_chan.shift.sdc:SS cre_chan.shift.sdc:FF cre_chan.func.sdc cre_chan.shift.sdc:SS cre_chan.shift.sdc:FF)
 TOP_ECO_SDCS = $(ROOT)/constraints/cre_top.func.sdc $(ROOT)/constraints/cre_top.shift.sdc
 
@@ -28,6 +31,7 @@ TOP_ECO_SDCS = $(ROOT)/constraints/cre_top.func.sdc $(ROOT)/constraints/cre_top.
 .PHONY: all-levels stage-chan-build stage-chan-route stage-chan-eco stage-top-build stage-top-route stage-top-eco
 all-levels: stage-chan-eco stage-top-eco
 
+# partition stages
 stage-chan-build:
 	$(STAGE) chan-build --clean $(CHAN) $(CHAN_INPUTS) -- $(sub) chan-place-steps NUM_CORES=12
 
@@ -39,6 +43,7 @@ stage-chan-eco: stage-chan-route
 	$(STAGE) chan-eco --clean $(CHAN)/eco $(STAMPS)/chan-route.done $(CHAN_INPUTS) $(ECO_SCRIPTS) -- \
 	  $(sub) chan-eco NUM_CORES=5 ECO_SDCS="$(CHAN_ECO_SDCS)"
 
+# top stages
 stage-top-build: stage-chan-build
 	$(STAGE) top-build --clean $(TOP) $(STAMPS)/chan-build.done $(TOP_INPUTS) -- \
 	  $(sub) top-place-steps NUM_CORES=5 CHAN_VIEWS=$(CHAN_GRT_VIEWS)
@@ -51,6 +56,13 @@ stage-top-eco: stage-top-route stage-chan-eco
 	$(STAGE) top-eco --clean $(TOP)/eco $(STAMPS)/top-route.done $(STAMPS)/chan-eco.done $(TOP_INPUTS) $(ECO_SCRIPTS) -- \
 	  $(sub) top-eco NUM_CORES=11 ECO_HOLD_MARGIN=10 ECO_SDCS="$(TOP_ECO_SDCS)"
 
+# names that the timer and the netlist writer cannot take, renamed on the final top
+.PHONY: stage-top-names
+stage-top-names: stage-top-eco
+	$(STAGE) top-names $(STAMPS)/top-eco.done $(ROOT)/flow/scripts/port_names.tcl -- \
+	  bash -c "set -o pipefail; cd $(FLOW_HOME) && . $(TOP)/objects/vars.sh && NAMES_DIR=$(TOP)/results \
+	  openroad -threads 4 -no_init -no_splash -exit $(ROOT)/flow/scripts/port_names.tcl 2>&1 | tee $(TOP)/logs/6_names.log"
+
 # sign-off and project checks
 SIGNOFF_INPUTS = $(ROOT)/signoff $(ROOT)/designs $(ROOT)/rtl $(ROOT)/tb $(ROOT)/tests $(ROOT)/constraints
 .PHONY: signoff-stages stage-chan-signoff stage-top-signoff stage-checks stage-handoff
@@ -61,14 +73,16 @@ stage-handoff: stage-chan-signoff stage-top-signoff stage-checks
 	$(STAGE) handoff $(STAMPS)/chan-signoff.done $(STAMPS)/top-signoff.done $(STAMPS)/checks.done -- \
 	  $(sub) handoff RUN=$(RUN) NUM_CORES=8
 
+# sign-off per level
 stage-chan-signoff: stage-chan-eco
 	$(STAGE) chan-signoff $(STAMPS)/chan-eco.done $(SIGNOFF_INPUTS) -- \
 	  bash -c "cd $(ROOT) && signoff run signoff/cre_chan.toml -j 4 --record"
 
-stage-top-signoff: stage-top-eco
-	$(STAGE) top-signoff $(STAMPS)/top-eco.done $(SIGNOFF_INPUTS) -- \
+stage-top-signoff: stage-top-names
+	$(STAGE) top-signoff $(STAMPS)/top-names.done $(SIGNOFF_INPUTS) -- \
 	  bash -c "cd $(ROOT) && signoff run signoff/cre_top.toml -j 8 --record"
 
-stage-checks: stage-top-eco
-	$(STAGE) checks $(STAMPS)/top-eco.done $(STAMPS)/chan-eco.done $(ROOT)/tests $(ROOT)/flow/measure $(ROOT)/flow/skew_schedule.csv -- \
+# scan, fourstate and measure
+stage-checks: stage-top-names
+	$(STAGE) checks $(STAMPS)/top-names.done $(STAMPS)/chan-eco.done $(ROOT)/tests $(ROOT)/flow/measure $(ROOT)/flow/skew_schedule.csv -- \
 	  bash -c "cd $(ROOT) && failed=0; for check in scan fourstate measure; do $(MAKE) \$$check MEASURE_THREADS=2 || failed=1; done; exit \$$failed"
