@@ -8,10 +8,12 @@ if {[regexp {^(.*):(SS|FF)$} $::env(CRE_SDC) -> sdc_file sdc_corner]} {
   }
 }
 
+# platform and liberty
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
+# phase and inputs
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT_DIR)
 set phase $::env(ECO_PHASE)
@@ -25,12 +27,14 @@ set states_file $output/eco_before.tcl
 # database of the last repair
 set repaired $output/eco_repaired.odb
 
+# one SPEF per corner
 proc read_parasitics {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
 }
 
+# slack summary line
 proc report_slack {label} {
   set corners $::env(CORNERS)
   set late [expr {"slow" in $corners ? "slow" : [lindex $corners 0]}]
@@ -181,6 +185,7 @@ proc block_shapes {master} {
   return [lsort $shapes]
 }
 
+# block LEF refresh
 proc refresh_block_lefs {output} {
   set db [ord::get_db]
   set block [ord::get_db_block]
@@ -198,6 +203,7 @@ proc refresh_block_lefs {output} {
       set new_lib [$db findLib $lib_name]
       set new [$new_lib findMaster $name]
       if {$new eq "NULL"} { utl::error FLW 954 "$lef has no MACRO $name" }
+      # compare the shapes
       set old_shapes [block_shapes $master]
       set new_shapes [block_shapes $new]
       if {$old_shapes eq $new_shapes} {
@@ -211,6 +217,7 @@ proc refresh_block_lefs {output} {
       if {$old_kept ne $new_kept} {
         utl::error FLW 955 "the block $name in $lef differs from the routed one in size or pins"
       }
+      # swap the instances
       set moved 0
       foreach inst [$block getInsts] {
         if {[$inst getMaster] ne $master} continue
@@ -235,6 +242,7 @@ proc upsize_buffer {name reason} {
     utl::warn FLW 960 "$name is a $master, not a buffer, and keeps its size"
     return 0
   }
+  # one size up
   set index [lsearch $sizes $size]
   set next [lindex $sizes [expr {$index + 1}]]
   if {$index < 0 || $next eq ""} { return 0 }
@@ -247,6 +255,7 @@ proc upsize_buffer {name reason} {
 # across the die (run 20), take the next size and go on M4 and above
 proc repair_slew_drivers {upper_file} {
   with_output_to_variable report { report_check_types -max_slew -violators -corner slow }
+  # drivers of violating nets
   set drivers {}
   foreach line [split $report \n] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
@@ -258,6 +267,7 @@ proc repair_slew_drivers {upper_file} {
     }
     dict set drivers [get_full_name [$pin instance]] [get_full_name [get_nets -of_objects $pin]]
   }
+  # upsize and re-estimate
   set nets {}
   dict for {name net} $drivers {
     if {[upsize_buffer $name "the slew on $net"]} {
@@ -265,6 +275,7 @@ proc repair_slew_drivers {upper_file} {
       lappend nets $net
     }
   }
+  # record for the upper layers
   if {[llength $nets]} {
     set out [open $upper_file a]
     puts $out \n[join $nets \n]
@@ -277,12 +288,14 @@ proc repair_slew_drivers {upper_file} {
 proc record_upper_nets {file} {
   set slack [expr {[info exists ::env(ECO_UPPER_SLACK)] ? $::env(ECO_UPPER_SLACK) : 20.0}]
   set reach [expr {[info exists ::env(ECO_UPPER_LENGTH)] ? $::env(ECO_UPPER_LENGTH) : 40.0}]
+  # nets recorded so far
   set nets {}
   if {[file exists $file]} {
     set in [open $file]
     foreach name [split [read $in] \n] { if {$name ne ""} { dict set nets $name 1 } }
     close $in
   }
+  # long wires of near paths
   set found 0
   sta::worst_slack_cmd max
   foreach end [find_timing_paths -path_delay max -slack_max $slack -group_path_count 200 -endpoint_path_count 1] {
@@ -309,6 +322,7 @@ proc record_upper_nets {file} {
       dict set nets $name 1
     }
   }
+  # write the list
   set out [open $file w]
   puts -nonewline $out [join [dict keys $nets] \n]
   close $out
@@ -316,6 +330,7 @@ proc record_upper_nets {file} {
 }
 
 if {$phase eq "repair"} {
+  # first or later repair
   set first [expr {![file exists $states_file]}]
   if {$first} {
     read_db $input.odb
@@ -331,6 +346,7 @@ if {$phase eq "repair"} {
     read_db $repaired
     source $states_file
   }
+  # block and layer parasitics
   set block [ord::get_db_block]
   source $::env(LAYER_PARASITICS_FILE)
 
@@ -370,6 +386,7 @@ if {$phase eq "repair"} {
         lappend cell_pins $name $master $fraction
       }
     }
+    # insert each repeater
     foreach {name master fraction} [concat $cell_pins $block_pins] {
       set pin [get_pins -quiet $name]
       if {![string is double -strict $fraction] || $fraction <= 0.0 || $fraction >= 1.0} {
@@ -379,6 +396,7 @@ if {$phase eq "repair"} {
       # take the net from odb, since sta names it hierarchically and the flat block does not
       set term [sta::sta_to_db_pin $pin]
       set type [[$term getNet] getSigType]
+      # repeater position
       set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
       if {[llength $driver] != 1} { utl::error FLW 965 "the net of $name has no single driver" }
       lassign [pin_center $driver] x1 y1
@@ -411,6 +429,7 @@ if {$phase eq "repair"} {
         set inst [insert_buffer -buffer_cell $master -load_pins [list $pin] -location [list $x $y] \
           -buffer_name eco_pin_ -net_name eco_pin_net_]
       }
+      # signal type and estimates
       foreach iterm [[sta::sta_to_db_inst $inst] getITerms] {
         if {[$iterm isOutputSignal]} { [$iterm getNet] setSigType $type }
       }
@@ -567,10 +586,12 @@ if {$phase eq "repair"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
+  # legalise and unlock
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  # repaired database
   check_placement
   write_db $repaired
   exit
@@ -583,6 +604,7 @@ set rerouted_file $output/eco_rerouted.txt
 set clean_file $output/eco_clean
 set violations_file $output/eco_violations.txt
 
+# wire iterators
 set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
 set paths [odb::dbWirePathItr]
@@ -618,12 +640,22 @@ proc marker_nets {from} {
     } else {
       utl::error FLW 958 "$from: cannot read the line '$line'"
     }
+    # a marker may name an instance's obstruction or a supply
+    set signals {}
+    set clocks {}
     foreach name $names {
       set net [find_net $name]
-      # a marker may name an instance's obstruction or a supply
       if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      dict set named [$net getName] 1
+      if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+        lappend clocks [$net getName]
+      } else {
+        lappend signals [$net getName]
+      }
     }
+    # the signal net of a marker moves, and a tree net only where no signal net is named,
+    # since tree nets routed again between held wires shorted to the supply stacks on M4
+    # (run 35, second round)
+    foreach name [expr {[llength $signals] ? $signals : $clocks}] { dict set named $name 1 }
   }
   close $file
   return [list [dict keys $named] $shorted]
@@ -650,10 +682,12 @@ proc record_shorted {output names} {
 }
 
 if {$phase eq "route"} {
+  # stop once clean
   if {[file exists $clean_file]} {
     utl::report "eco: the last check found no marker"
     exit
   }
+  # first round
   if {![file exists $routed]} {
     set round 1
     if {![file exists $repaired]} { utl::error FLW 945 "no repaired database $repaired: run a repair first" }
@@ -685,6 +719,7 @@ if {$phase eq "route"} {
       set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
       dict lappend cells [expr {[$box yMin] / $bin}] $area
     }
+    # held wires near them
     set nearby {}
     foreach net [$block getNets] {
       if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
@@ -723,6 +758,7 @@ if {$phase eq "route"} {
         }
       }
     }
+    # shorted list and reroute set
     record_shorted $output $shorted
     set reroute [concat [dict keys $touched] [dict keys $nearby] [dict keys $named]]
     utl::report "eco: [llength $changed] cells new, resized or moved, [dict size $touched] nets changed, [dict size $nearby] nets over or beside them, [dict size $named] nets named by earlier markers"
@@ -757,6 +793,7 @@ if {$phase eq "route"} {
     close $file
     utl::report "eco: [llength $upper] nets routed on $::env(MIN_CLK_ROUTING_LAYER) and above"
   }
+  # shorted nets lose their rule
   if {[file exists $output/eco_shorted.txt]} {
     set file [open $output/eco_shorted.txt]
     foreach name [split [read $file] \n] {
@@ -768,10 +805,12 @@ if {$phase eq "route"} {
     }
     close $file
   }
+  # remove the old wires
   foreach name $reroute {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
+  # global route
   source $::env(FASTROUTE_TCL)
   source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
   # overflow is allowed, because the kept wires count as blockages in whole global cells
@@ -784,6 +823,7 @@ if {$phase eq "route"} {
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     $net clearGuides
+    # special copy of the wire
     set copy [odb::dbSWire_create $net ROUTED]
     $paths begin [$net getWire]
     while {[$paths getNextPath $path]} {
@@ -803,6 +843,7 @@ if {$phase eq "route"} {
     # clear the held pins' access points, whose old copies left the router's write-back
     # with a stale pointer
     foreach iterm [$net getITerms] { $iterm clearPrefAccessPoints }
+    # detach the routed wire
     set wire [$net getWire]
     $wire detach
     $net setSpecial
@@ -813,16 +854,20 @@ if {$phase eq "route"} {
   # each pass covers the whole die
   set passes [expr {min($round == 1 ? 12 : 6, $::env(DETAILED_ROUTE_END_ITERATION))}]
   set failed [catch {detailed_route -output_drc $output/eco_route_drc_$round.rpt -droute_end_iter $passes -verbose 1} message]
+  # restore the held wires
   foreach {net wire} $held {
     foreach copy [$net getSWires] { odb::dbSWire_destroy $copy }
     $net clearSpecial
     $wire attach $net
   }
+  # signal types back
   foreach net $upper { $net setSigType SIGNAL }
   if {$failed} { error $message }
+  # route result checks
   if {[drt::detailed_route_num_drvs] > 0} { utl::warn FLW 941 "the ECO route ends with [drt::detailed_route_num_drvs] markers" }
   if {![design_is_routed]} { utl::error FLW 942 "the ECO leaves unrouted nets" }
   check_antennas -report_file $output/eco_antennas.rpt
+  # routed database and list
   write_db $routed
   set file [open $rerouted_file a]
   puts $file [join $reroute \n]
@@ -830,12 +875,13 @@ if {$phase eq "route"} {
   exit
 }
 
-# finish
+# finish phase
 if {![file exists $routed]} { utl::error FLW 946 "no routed database $routed: run the route first" }
 read_db $routed
 set block [ord::get_db_block]
 source $::env(LAYER_PARASITICS_FILE)
 remove_fillers
+# best round from the check
 if {![file exists $output/eco_best.txt]} { utl::error FLW 947 "no routing check of the ECO's rounds: $output/eco_best.txt" }
 set file [open $output/eco_best.txt]
 lassign [read $file] best count
@@ -862,6 +908,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $output/6_final.spef
 read_parasitics $output/6_final.spef
+# final timing
 set ::clock_tree_built 1
 read_sdc $::env(CRE_SDC)
 set_propagated_clock [all_clocks]

@@ -22,6 +22,7 @@ foreach inst [$block getInsts] {
     set west [expr {max($west, [$box xMax] + $halo)}]
   }
 }
+# north limit from the banks
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {![string match fakeram* [[$inst getMaster] getName]] || [$box yMin] < $centre_y} continue
@@ -40,6 +41,7 @@ set pattern {^u_drain/(rep_|g_skid_row|drn_|out_vld|ready|credit|skid_|u_rep_gat
 set stages {rep_ g_skid_row[0] g_skid_row[1] g_skid_row[2] g_skid_row[3] g_skid_row[4] drn_}
 set path_registers {}
 set others {}
+# path registers by stage
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp $pattern $name]} continue
@@ -64,15 +66,18 @@ foreach inst [$block getInsts] {
     lappend others $inst
   }
 }
+# expected register count
 set members [expr {[llength $path_registers] + [llength $others]}]
 if {[llength $path_registers] != 7 * 131} {
   utl::error FLW 931 "[llength $path_registers] drain path registers found, 917 expected"
 }
 
+# fixed placement helper
 proc hold_at {inst x y} {
   $inst setLocation [expr {round($x)}] [expr {round($y)}]
   $inst setPlacementStatus FIRM
 }
+# columns by stage
 set width [expr {$east - $west}]
 set height [expr {$north - $south}]
 set margin [expr {2 * $dbu}]
@@ -84,12 +89,14 @@ foreach entry $path_registers {
   set y [expr {$south + ($bit + 0.5) * $height / 131.0}]
   hold_at $inst $x $y
 }
+# other members in one column
 set step [expr {$height / double([llength $others])}]
 set index 0
 foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $others] {
   hold_at $inst [expr {$west + $margin + 6.5 * $column_step}] [expr {$south + ($index + 0.5) * $step}]
   incr index
 }
+# held list and summary
 set ::drain_held [concat [lmap entry $path_registers { lindex $entry 0 }] $others]
 utl::report [format "drain read end in %.2f %.2f %.2f %.2f um, %d instances" \
   [expr {double($west) / $dbu}] [expr {double($south) / $dbu}] \
@@ -135,11 +142,14 @@ proc copy_cone {driver depth} {
   return $output
 }
 
+# port copy and placement
 if {$loads > 0} {
   set ::port_cone {}
   set output [copy_cone $driver 3]
   $port disconnect
   $port connect [$output getNet]
+  # the original net gives up the port's name, or the netlist gives the port two drivers
+  $port_net rename drn_valid_internal
   set index 0
   foreach inst $::port_cone {
     hold_at $inst [expr {$east - (2 + 2 * $index) * $dbu}] [expr {$north - 2 * $dbu}]
