@@ -78,8 +78,9 @@ stage-chan-signoff: stage-chan-eco
 	$(STAGE) chan-signoff $(STAMPS)/chan-eco.done $(SIGNOFF_INPUTS) -- \
 	  bash -c "cd $(ROOT) && signoff run signoff/cre_chan.toml -j 4 --record"
 
-stage-top-signoff: stage-top-names
-	$(STAGE) top-signoff $(STAMPS)/top-names.done $(SIGNOFF_INPUTS) -- \
+# the top's levels check reads the partition's own sign-off of the same GDS
+stage-top-signoff: stage-top-names stage-chan-signoff
+	$(STAGE) top-signoff $(STAMPS)/top-names.done $(STAMPS)/chan-signoff.done $(SIGNOFF_INPUTS) -- \
 	  bash -c "cd $(ROOT) && signoff run signoff/cre_top.toml -j 8 --record"
 
 # scan, fourstate and measure
