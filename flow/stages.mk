@@ -27,9 +27,11 @@ TOP_ECO_SDCS = $(ROOT)/constraints/cre_top.func.sdc $(ROOT)/constraints/cre_top.
 
 # build stages, with fixed thread counts so that a run repeats
 # stages that run side by side add up to 15 threads at most: chan-route and top-build,
-# chan-eco and top-route, top-eco and chan-signoff, top-signoff with chan-signoff and checks
-.PHONY: all-levels stage-chan-build stage-chan-route stage-chan-eco stage-top-build stage-top-route stage-top-eco
-all-levels: stage-chan-eco stage-top-eco
+# chan-eco and top-route, top-eco or top-eco-fix and chan-signoff, top-signoff with
+# chan-signoff and checks; chan-eco-fix runs alone
+.PHONY: all-levels stage-chan-build stage-chan-route stage-chan-eco stage-chan-eco-fix stage-top-build \
+	stage-top-route stage-top-eco stage-top-eco-fix
+all-levels: stage-chan-eco-fix stage-top-eco-fix
 
 # partition stages
 stage-chan-build:
@@ -43,6 +45,11 @@ stage-chan-eco: stage-chan-route
 	$(STAGE) chan-eco --clean $(CHAN)/eco $(STAMPS)/chan-route.done $(CHAN_INPUTS) $(ECO_SCRIPTS) -- \
 	  $(sub) chan-eco NUM_CORES=5 ECO_SDCS="$(CHAN_ECO_SDCS)"
 
+# further rounds while markers remain, after the top's route so that it runs alone
+stage-chan-eco-fix: stage-chan-eco stage-top-route
+	$(STAGE) chan-eco-fix $(STAMPS)/chan-eco.done $(ECO_FIX_SCRIPTS) -- \
+	  $(sub) chan-eco-fix NUM_CORES=14 ECO_SDCS="$(CHAN_ECO_SDCS)"
+
 # top stages
 stage-top-build: stage-chan-build
 	$(STAGE) top-build --clean $(TOP) $(STAMPS)/chan-build.done $(TOP_INPUTS) -- \
@@ -52,14 +59,39 @@ stage-top-route: stage-top-build stage-chan-route
 	$(STAGE) top-route $(STAMPS)/top-build.done $(STAMPS)/chan-route.done $(TOP_INPUTS) -- \
 	  $(sub) top-route-steps NUM_CORES=10 CHAN_VIEWS=$(CHAN_ROUTE_VIEWS)
 
-stage-top-eco: stage-top-route stage-chan-eco
-	$(STAGE) top-eco --clean $(TOP)/eco $(STAMPS)/top-route.done $(STAMPS)/chan-eco.done $(TOP_INPUTS) $(ECO_SCRIPTS) -- \
+stage-top-eco: stage-top-route stage-chan-eco-fix
+	$(STAGE) top-eco --clean $(TOP)/eco $(STAMPS)/top-route.done $(STAMPS)/chan-eco-fix.done $(TOP_INPUTS) $(ECO_SCRIPTS) -- \
 	  $(sub) top-eco NUM_CORES=11 ECO_HOLD_MARGIN=10 ECO_SDCS="$(TOP_ECO_SDCS)"
+
+stage-top-eco-fix: stage-top-eco
+	$(STAGE) top-eco-fix $(STAMPS)/top-eco.done $(ECO_FIX_SCRIPTS) -- \
+	  $(sub) top-eco-fix NUM_CORES=11 ECO_SDCS="$(TOP_ECO_SDCS)"
+
+# further route rounds on an ECO's best database, each routing again every net near a marker
+ECO_FIX_SCRIPTS = $(ROOT)/flow/eco_fix.sh $(ROOT)/flow/scripts/eco_nearby.tcl
+ECO_FIX_ROUNDS ?= 3
+ECO_FIX_WINDOW ?= 0.5
+eco_fix_run = bash $(ROOT)/flow/eco_fix.sh $(1) $(2) $(ECO_FIX_ROUNDS) \
+	'$(call openroad,$(ROOT)/flow/scripts/eco_nearby.tcl,$(1),ECO_NEARBY_WINDOW=$(ECO_FIX_WINDOW))' \
+	'$(call eco_session,$(1),route,$(eco_last_sdc))' '$(call eco_session,$(1),finish,$(eco_last_sdc))'
+.PHONY: chan-eco-fix top-eco-fix
+chan-eco-fix:
+	$(call orfs,cre_chan,$(CHAN)) vars
+	$(call eco_fix_run,$(CHAN),cre_chan) 2>&1 | tee $(CHAN)/eco/logs/eco_fix.log
+	if [ -e $(CHAN)/eco/results/fix_finished ]; then \
+	  $(call orfs,cre_chan,$(CHAN)/eco) do-gds && $(call take_eco_results,$(CHAN)) && \
+	  $(MAKE) -f $(ROOT)/flow/Makefile chan-abstract; fi
+
+top-eco-fix:
+	$(call orfs,cre_top,$(TOP)) vars
+	$(call eco_fix_run,$(TOP),cre_top) 2>&1 | tee $(TOP)/eco/logs/eco_fix.log
+	if [ -e $(TOP)/eco/results/fix_finished ]; then \
+	  $(call orfs,cre_top,$(TOP)/eco) do-gds && $(call take_eco_results,$(TOP)); fi
 
 # names that the timer and the netlist writer cannot take, renamed on the final top
 .PHONY: stage-top-names
-stage-top-names: stage-top-eco
-	$(STAGE) top-names $(STAMPS)/top-eco.done $(ROOT)/flow/scripts/port_names.tcl -- \
+stage-top-names: stage-top-eco-fix
+	$(STAGE) top-names $(STAMPS)/top-eco-fix.done $(ROOT)/flow/scripts/port_names.tcl -- \
 	  bash -c "set -o pipefail; cd $(FLOW_HOME) && . $(TOP)/objects/vars.sh && NAMES_DIR=$(TOP)/results \
 	  openroad -threads 4 -no_init -no_splash -exit $(ROOT)/flow/scripts/port_names.tcl 2>&1 | tee $(TOP)/logs/6_names.log"
 
@@ -74,8 +106,8 @@ stage-handoff: stage-chan-signoff stage-top-signoff stage-checks
 	  $(sub) handoff RUN=$(RUN) NUM_CORES=8
 
 # sign-off per level
-stage-chan-signoff: stage-chan-eco
-	$(STAGE) chan-signoff $(STAMPS)/chan-eco.done $(SIGNOFF_INPUTS) -- \
+stage-chan-signoff: stage-chan-eco-fix
+	$(STAGE) chan-signoff $(STAMPS)/chan-eco-fix.done $(SIGNOFF_INPUTS) -- \
 	  bash -c "cd $(ROOT) && signoff run signoff/cre_chan.toml -j 4 --record"
 
 # the top's levels check reads the partition's own sign-off of the same GDS
@@ -85,5 +117,5 @@ stage-top-signoff: stage-top-names stage-chan-signoff
 
 # scan, fourstate and measure
 stage-checks: stage-top-names
-	$(STAGE) checks $(STAMPS)/top-names.done $(STAMPS)/chan-eco.done $(ROOT)/tests $(ROOT)/flow/measure $(ROOT)/flow/skew_schedule.csv -- \
+	$(STAGE) checks $(STAMPS)/top-names.done $(STAMPS)/chan-eco-fix.done $(ROOT)/tests $(ROOT)/flow/measure $(ROOT)/flow/skew_schedule.csv -- \
 	  bash -c "cd $(ROOT) && failed=0; for check in scan fourstate measure; do $(MAKE) \$$check MEASURE_THREADS=2 || failed=1; done; exit \$$failed"
