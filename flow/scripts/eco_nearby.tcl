@@ -1,4 +1,4 @@
-# nets to route again around the markers of sign-off's routing check: every net with a wire
+# nets to route again around the markers of sign-off's routing check: every signal net with a wire
 # or via within ECO_NEARBY_WINDOW um of a marker, on the marker's layer and the layers beside
 # it, since the router misses some rules against the wires that it holds (run 35: 97, 29 and
 # 15 markers after three rounds that routed only the named nets again)
@@ -46,13 +46,15 @@ proc near {levels box} {
   return 0
 }
 
-# signal and tree nets with a shape in a window
+# signal nets with a shape in a window; tree nets move only where a marker names them,
+# since tree roots that crossed a window and were routed again between held wires shorted
+# to the supply on M4 (run 35, fourth round: 230 nets, 49 router markers)
 set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
 set paths [odb::dbWirePathItr]
 set nearby {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} continue
   set found 0
   $paths begin [$net getWire]
   while {!$found && [$paths getNextPath $path]} {
