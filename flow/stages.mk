@@ -26,9 +26,9 @@ CHAN_ECO_SDCS = $(addprefix $(ROOT)/constraints/,cre_chan.shift.sdc:SS cre_chan.
 TOP_ECO_SDCS = $(ROOT)/constraints/cre_top.func.sdc $(ROOT)/constraints/cre_top.shift.sdc
 
 # build stages, with fixed thread counts so that a run repeats
-# stages that run side by side add up to 15 threads at most: chan-route and top-build,
-# chan-eco and top-route, top-eco or top-eco-fix and chan-signoff, top-signoff with
-# chan-signoff and checks; chan-eco-fix runs alone
+# stages that run side by side add up to 15 threads at most: chan-route (10) and top-build
+# (5), chan-eco (5) and top-route (10), chan-eco-fix or chan-signoff (4 each) beside top-route,
+# top-eco or top-eco-fix (11), top-signoff (8) with chan-signoff and checks (2)
 .PHONY: all-levels stage-chan-build stage-chan-route stage-chan-eco stage-chan-eco-fix stage-top-build \
 	stage-top-route stage-top-eco stage-top-eco-fix
 all-levels: stage-chan-eco-fix stage-top-eco-fix
@@ -45,10 +45,10 @@ stage-chan-eco: stage-chan-route
 	$(STAGE) chan-eco --clean $(CHAN)/eco $(STAMPS)/chan-route.done $(CHAN_INPUTS) $(ECO_SCRIPTS) -- \
 	  $(sub) chan-eco NUM_CORES=5 ECO_SDCS="$(CHAN_ECO_SDCS)"
 
-# further rounds while markers remain, after the top's route so that it runs alone
-stage-chan-eco-fix: stage-chan-eco stage-top-route
+# further rounds while markers remain
+stage-chan-eco-fix: stage-chan-eco
 	$(STAGE) chan-eco-fix $(STAMPS)/chan-eco.done $(ECO_FIX_SCRIPTS) -- \
-	  $(sub) chan-eco-fix NUM_CORES=14 ECO_SDCS="$(CHAN_ECO_SDCS)"
+	  $(sub) chan-eco-fix NUM_CORES=4 ECO_SDCS="$(CHAN_ECO_SDCS)"
 
 # top stages
 stage-top-build: stage-chan-build
@@ -59,18 +59,22 @@ stage-top-route: stage-top-build stage-chan-route
 	$(STAGE) top-route $(STAMPS)/top-build.done $(STAMPS)/chan-route.done $(TOP_INPUTS) -- \
 	  $(sub) top-route-steps NUM_CORES=10 CHAN_VIEWS=$(CHAN_ROUTE_VIEWS)
 
-stage-top-eco: stage-top-route stage-chan-eco-fix
-	$(STAGE) top-eco --clean $(TOP)/eco $(STAMPS)/top-route.done $(STAMPS)/chan-eco-fix.done $(TOP_INPUTS) $(ECO_SCRIPTS) -- \
+# the top's ECO times the partition by its views after the partition's ECO; a fix round
+# moves only wires there, and the top's sign-off reads the final views
+stage-top-eco: stage-top-route stage-chan-eco
+	$(STAGE) top-eco --clean $(TOP)/eco $(STAMPS)/top-route.done $(STAMPS)/chan-eco.done $(TOP_INPUTS) $(ECO_SCRIPTS) -- \
 	  $(sub) top-eco NUM_CORES=11 ECO_HOLD_MARGIN=10 ECO_SDCS="$(TOP_ECO_SDCS)"
 
 stage-top-eco-fix: stage-top-eco
 	$(STAGE) top-eco-fix $(STAMPS)/top-eco.done $(ECO_FIX_SCRIPTS) -- \
 	  $(sub) top-eco-fix NUM_CORES=11 ECO_SDCS="$(TOP_ECO_SDCS)"
 
-# further route rounds on an ECO's best database, each routing again every net near a marker
+# further route rounds on an ECO's best database, each routing again the nets of the markers
+# that sign-off counts, with the signal nets within ECO_FIX_WINDOW um of them; a window of
+# 0.5 um moved 188 long nets in run 35 and left more markers along their new paths
 ECO_FIX_SCRIPTS = $(ROOT)/flow/eco_fix.sh $(ROOT)/flow/scripts/eco_nearby.tcl
 ECO_FIX_ROUNDS ?= 3
-ECO_FIX_WINDOW ?= 0.5
+ECO_FIX_WINDOW ?= 0
 eco_fix_run = bash $(ROOT)/flow/eco_fix.sh $(1) $(2) $(ECO_FIX_ROUNDS) \
 	'$(call openroad,$(ROOT)/flow/scripts/eco_nearby.tcl,$(1),ECO_NEARBY_WINDOW=$(ECO_FIX_WINDOW))' \
 	'$(call eco_session,$(1),route,$(eco_last_sdc))' '$(call eco_session,$(1),finish,$(eco_last_sdc))'
@@ -89,11 +93,17 @@ top-eco-fix:
 	  $(call orfs,cre_top,$(TOP)/eco) do-gds && $(call take_eco_results,$(TOP)); fi
 
 # names that the timer and the netlist writer cannot take, renamed on the final top
-.PHONY: stage-top-names
-stage-top-names: stage-top-eco-fix
-	$(STAGE) top-names $(STAMPS)/top-eco-fix.done $(ROOT)/flow/scripts/port_names.tcl -- \
-	  bash -c "set -o pipefail; cd $(FLOW_HOME) && . $(TOP)/objects/vars.sh && NAMES_DIR=$(TOP)/results \
-	  openroad -threads 4 -no_init -no_splash -exit $(ROOT)/flow/scripts/port_names.tcl 2>&1 | tee $(TOP)/logs/6_names.log"
+.PHONY: stage-top-names top-names
+stage-top-names: stage-top-eco-fix stage-chan-eco-fix
+	$(STAGE) top-names $(STAMPS)/top-eco-fix.done $(STAMPS)/chan-eco-fix.done $(ROOT)/flow/scripts/port_names.tcl -- \
+	  $(sub) top-names
+
+# the top's GDS again with the partition's final GDS, then the names
+top-names:
+	$(call orfs,cre_top,$(TOP)/eco) do-gds
+	cp $(TOP)/eco/results/6_final.gds $(TOP)/results/
+	cd $(FLOW_HOME) && . $(TOP)/objects/vars.sh && NAMES_DIR=$(TOP)/results \
+	  openroad -threads 4 -no_init -no_splash -exit $(ROOT)/flow/scripts/port_names.tcl 2>&1 | tee $(TOP)/logs/6_names.log
 
 # sign-off and project checks
 SIGNOFF_INPUTS = $(ROOT)/signoff $(ROOT)/designs $(ROOT)/rtl $(ROOT)/tb $(ROOT)/tests $(ROOT)/constraints
