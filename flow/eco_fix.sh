@@ -52,8 +52,15 @@ for round in $(seq $((base + 1)) $((base + rounds))); do
     exit 1
   fi
   echo "eco fix: round $round on round $best's markers"
+  # the other rounds' markers, against which a marker counts as repeated
+  earlier=""
+  for n in $(seq 1 $((round - 1))); do
+    if [ "$n" != "$best" ] && [ -e "$dir/eco/check_$n/routing/violations.txt" ]; then
+      earlier="$earlier $dir/eco/check_$n/routing/violations.txt"
+    fi
+  done
   ECO_NEARBY_DB=$results/eco_routed.odb ECO_NEARBY_MARKERS=$markers ECO_NEARBY_OUT=$results/eco_violations.txt \
-    bash -c "$nearby_command"
+    ECO_NEARBY_EARLIER="$earlier" bash -c "$nearby_command"
   bash -c "$route_command"
   bash "$root/flow/eco_check.sh" "$dir" "$level" "$round"
   if [ -e "$results/eco_clean" ] || [ -e "$results/eco_stop" ]; then break; fi

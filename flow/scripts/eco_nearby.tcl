@@ -73,6 +73,120 @@ foreach net [$block getNets] {
   if {$found} { lappend nearby [$net getName] }
 }
 
+# net by report name, whose brackets the database keeps escaped
+proc find_net {name} {
+  set block [ord::get_db_block]
+  set plain [string map {\\ {}} $name]
+  foreach candidate [list $name $plain [string map {[ \\[ ] \\]} $plain]] {
+    set net [$block findNet $candidate]
+    if {$net ne "NULL"} { return $net }
+  }
+  return "NULL"
+}
+
+# a marker that an earlier check reported at the same place after its nets were routed
+# again comes from the access to the pins rather than the route (run 35: the input and
+# output vias of an INVx1 72 nm apart on M2 for two rounds), so a cell with a pin on its
+# nets moves by one or two sites to a free place in its row, and the signal nets over its
+# new place are routed again with its own
+set earlier {}
+if {[info exists ::env(ECO_NEARBY_EARLIER)]} {
+  foreach from $::env(ECO_NEARBY_EARLIER) {
+    set file [open $from]
+    foreach line [split [read $file] \n] { dict set earlier [string trim $line] 1 }
+    close $file
+  }
+}
+set moved {}
+set site [[lindex [$block getRows] 0] getSite]
+set step [$site getWidth]
+foreach line $lines {
+  if {![dict exists $earlier $line]} continue
+  regexp {^[^:]*: (\S+) and (\S+) at (\S+) (\S+) um$} $line -> a b x y
+  set x [expr {round($x * $bin)}]
+  set y [expr {round($y * $bin)}]
+  # the nearest movable cell on either net, signal nets only, once for markers that share it
+  set best ""
+  set distance 0
+  set shared 0
+  foreach name [list $a $b] {
+    set net [find_net $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $moved [$inst getName]]} { set shared 1 }
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" || [dict exists $moved [$inst getName]]} continue
+      set signal 1
+      foreach other [$inst getITerms] {
+        if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] ni {SIGNAL POWER GROUND}} { set signal 0 }
+      }
+      if {!$signal} continue
+      set box [$inst getBBox]
+      set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if {$d <= $window + $bin && ($best eq "" || $d < $distance)} { set best $inst; set distance $d }
+    }
+  }
+  if {$shared} continue
+  if {$best eq ""} {
+    utl::warn FLW 973 "no movable cell for the repeated marker '$line'"
+    continue
+  }
+  # free places one or two sites away in the row, other cells counted
+  set box [$best getBBox]
+  set x0 [$best getLocation]
+  set done 0
+  foreach offset [list $step [expr {-$step}] [expr {2 * $step}] [expr {-2 * $step}]] {
+    set x1 [expr {[$box xMin] + $offset}]
+    set x2 [expr {[$box xMax] + $offset}]
+    set core [$block getCoreArea]
+    if {$x1 < [$core xMin] || $x2 > [$core xMax]} continue
+    set free 1
+    foreach inst [$block getInsts] {
+      if {$inst eq $best} continue
+      set other [$inst getBBox]
+      if {[$other xMax] > $x1 && [$other xMin] < $x2 && [$other yMax] > [$box yMin] && [$other yMin] < [$box yMax]} { set free 0; break }
+    }
+    if {!$free} continue
+    $best setLocation [expr {[lindex $x0 0] + $offset}] [lindex $x0 1]
+    dict set moved [$best getName] [list $x1 [$box yMin] $x2 [$box yMax]]
+    utl::report [format "eco nearby: %s moved by %.3f um for the repeated marker '%s'" [$best getName] [expr {double($offset) / $bin}] $line]
+    set done 1
+    break
+  }
+  if {!$done} { utl::warn FLW 974 "no free place beside [$best getName] for the repeated marker '$line'" }
+}
+# nets of the moved cells, and the signal nets with wires on M1 to M3 over their new places
+if {[dict size $moved]} {
+  set halo [expr {2 * [[$tech findLayer M2] getPitch]}]
+  foreach name [dict keys $moved] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getName] ni $nearby} { lappend nearby [$net getName] }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $nearby} continue
+    set found 0
+    $paths begin [$net getWire]
+    while {!$found && [$paths getNextPath $path]} {
+      while {!$found && [$paths getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} { set via [$box getVia] }
+          if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
+        } elseif {[[$box getTechLayer] getName] ni {M1 M2 M3}} continue
+        dict for {name area} $moved {
+          lassign $area x1 y1 x2 y2
+          if {[$box xMax] > $x1 - $halo && [$box xMin] < $x2 + $halo && [$box yMax] > $y1 && [$box yMin] < $y2} { set found 1 }
+        }
+      }
+    }
+    if {$found} { lappend nearby [$net getName] }
+  }
+  write_db $::env(ECO_NEARBY_DB)
+}
+
 # the markers' own lines first, so that shorts keep their handling, then one net a line
 set out [open $::env(ECO_NEARBY_OUT) w]
 puts $out [join [concat $lines $nearby] \n]
