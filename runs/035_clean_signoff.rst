@@ -338,3 +338,14 @@ Two things this run showed for the next ECO:
 - The rounds repair what is left only at the price of new markers along the nets that
   they route again, and a repeated marker may come from the access to a cell's pins,
   which only a move of the cell changes.
+
+The sign-off command's notes on closing describe an ECO round that holds nothing: an
+incremental global route around the edits, the wires of the changed nets destroyed, and
+a detailed route of the whole block, which also moves neighbouring wires; holding wires
+as special wiring is given there for patches that must keep other masks. The next ECO
+route follows that round, tried first on this run's repaired partition with its own
+output. One probe ran the router over the whole partition from the fourth round's
+database at 3 threads, without held wires but with the guides that the rounds had
+cleared: it passed pin access in about 18 minutes and stood at 1,067 markers at 60% of its
+first pass after 33 minutes more, and was stopped for the partition's sign-off preview,
+so it decides nothing.

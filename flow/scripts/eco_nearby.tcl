@@ -52,25 +52,29 @@ proc near {levels box} {
 set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
 set paths [odb::dbWirePathItr]
+# routing levels of a wire shape: a segment's, or a via's bottom and top
+proc shape_levels {box} {
+  if {![$box isVia]} { return [list [level [[$box getTechLayer] getName]]] }
+  set via [$box getTechVia]
+  if {$via eq "NULL"} { set via [$box getVia] }
+  return [list [level [[$via getBottomLayer] getName]] [level [[$via getTopLayer] getName]]]
+}
+# whether a shape of the net's wire passes TEST, called with the shape's levels and box
+proc wire_meets {net test} {
+  global path shape paths
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[{*}$test [shape_levels $box] $box]} { return 1 }
+    }
+  }
+  return 0
+}
 set nearby {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} continue
-  set found 0
-  $paths begin [$net getWire]
-  while {!$found && [$paths getNextPath $path]} {
-    while {!$found && [$paths getNextShape $shape]} {
-      set box [$shape cget -shape]
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} { set via [$box getVia] }
-        set levels [list [level [[$via getBottomLayer] getName]] [level [[$via getTopLayer] getName]]]
-      } else {
-        set levels [list [level [[$box getTechLayer] getName]]]
-      }
-      set found [near $levels $box]
-    }
-  }
-  if {$found} { lappend nearby [$net getName] }
+  if {[wire_meets $net near]} { lappend nearby [$net getName] }
 }
 
 # net by report name, whose brackets the database keeps escaped
@@ -164,25 +168,19 @@ if {[dict size $moved]} {
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getName] ni $nearby} { lappend nearby [$net getName] }
     }
   }
+  # M1 to M3 wires and the vias above M1 and M2, over a moved cell or within the halo beside it
+  proc over_moved {levels box} {
+    global moved halo
+    if {[lindex $levels 0] > ([llength $levels] == 2 ? 2 : 3)} { return 0 }
+    dict for {name area} $moved {
+      lassign $area x1 y1 x2 y2
+      if {[$box xMax] > $x1 - $halo && [$box xMin] < $x2 + $halo && [$box yMax] > $y1 && [$box yMin] < $y2} { return 1 }
+    }
+    return 0
+  }
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $nearby} continue
-    set found 0
-    $paths begin [$net getWire]
-    while {!$found && [$paths getNextPath $path]} {
-      while {!$found && [$paths getNextShape $shape]} {
-        set box [$shape cget -shape]
-        if {[$box isVia]} {
-          set via [$box getTechVia]
-          if {$via eq "NULL"} { set via [$box getVia] }
-          if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
-        } elseif {[[$box getTechLayer] getName] ni {M1 M2 M3}} continue
-        dict for {name area} $moved {
-          lassign $area x1 y1 x2 y2
-          if {[$box xMax] > $x1 - $halo && [$box xMin] < $x2 + $halo && [$box yMax] > $y1 && [$box yMin] < $y2} { set found 1 }
-        }
-      }
-    }
-    if {$found} { lappend nearby [$net getName] }
+    if {[wire_meets $net over_moved]} { lappend nearby [$net getName] }
   }
   write_db $::env(ECO_NEARBY_DB)
 }
