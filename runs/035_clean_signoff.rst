@@ -316,9 +316,20 @@ Where the run stopped
 ---------------------
 
 Neither level is signed off: the partition keeps 7 markers, and the top's ECO stopped in
-its second round. A sign-off of the partition as it stands, with its own ``--out``,
-was started and stopped for the next run before it finished, so no figure of it is
-quoted. The sign-off stages, the checks (``make scan``, ``make fourstate``, ``make
+its second round. A sign-off of the partition as it stands (``signoff run signoff/cre_chan.toml -j 3``
+with its own ``--out``, a preview, not a record) gave SIGNOFF FAIL with 25 checks
+passing. It failed three:
+
+- ``routing``: the 7 markers above.
+- ``slack``: setup in func at SS -11.8 ps on one endpoint of 11,866,
+  ``u_xfifo/rd_addr[0]`` to ``u_xfifo/rd_data[53]``. Hold passed in both modes at SS
+  and FF, shift at FF with the corner's own budget.
+- ``electrical``: slew on 64 pins of ``u_shr_rx/_2291_`` (an INVx6 driving 82 pins),
+  worst 0.398 ns at FF for 0.32 ns at ``u_shr_rx/place1339/A``; the ECO's rounds routed
+  that net again three times.
+
+Grid, IR, power, DRC, LVS, equivalence, crossings, clocks, bench, coverage and gate
+simulation passed. The sign-off stages, the checks (``make scan``, ``make fourstate``, ``make
 measure``) and the hand-off did not run. The shift budget of the partition was found
 short of what the top delivers (from the notes of this run's top before its ECO:
 core_clk 261.1, 221.4 and 200.3 ps after ech_clk at SS, TT and FF against 260, 210 and

@@ -53,7 +53,9 @@ further fix stage (`flow/eco_fix.sh`) left 7 markers counted by sign-off's routi
 (97, 29, 15 and 7 after successive rounds), and the top's ECO counted 212 after its
 first round and stopped in its second on a fault of the global-route layer script.
 The rounds hold every other wire as special wiring, and sign-off finds markers between
-a wire routed again and a held wire where the router's own count is clean. The run
+a wire routed again and a held wire where the router's own count is clean. A sign-off preview of the partition as it stands failed only routing (those
+markers), setup by 11.8 ps on one FIFO read path and slew on one high-fanout net that
+the rounds had routed again. The run
 also showed that the partition's shift budget was short of what the top delivers, by
 30.3 ps at FF. Commit d6825bd raises the budget and fixes the layer script; both change
 the partition's build, so run 36 builds both levels again from that commit.
