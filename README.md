@@ -73,10 +73,7 @@ Open, each in `signoff/pending` with its figure and cause:
 - The ECO route: no round of run 35 reached sign-off's count of zero at either level.
 
 The table of runs (`runs/runs.rst`) lists every run with its record, including what each
-ECO closed and what was noticed and left. CI (`.ci/run`, which calls `make ci`) passed in
-a clean clone at commit cea2554 in 24 min 52 s, at low priority beside run 35's stages.
-Later commits change only the run's record, the integration notes, this README and one comment line in each
-constraint file.
+ECO closed and what was noticed and left. CI (`.ci/run`, which calls `make ci`) passed in a clean clone at commit 22665e7, at low priority beside run 36's stages; later commits change only the table of runs and this README.
 
 ## RTL freeze
 
