@@ -443,15 +443,15 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
    * - 36
      - d6825bd
      - cre_chan, cre_top (``make signoff`` from a clean clone, no ``RUN=``)
-     - started with the raised shift budget; the partition built to global routing (35 min 52 s) and the top placed (47 min 37 s); the partition's detailed route running at the session's end
-     - 
-     - 
-     - 
+     - started with the raised shift budget; the partition built to global routing (35 min 52 s) and the top placed (47 min 37 s); the partition's detailed route running at the session's end, when the run and its build folder ended; not finished
+     - n/a
+     - n/a
+     - n/a
      - 793 hold buffers at the partition's shift repair at FF, against 668 in run 35
-     - 
-     - 
-     - 
-     - record to follow when the run ends
+     - n/a
+     - n/a
+     - n/a
+     - `one make signoff with the raised shift budget <036_clean_signoff.rst>`_
 
 Noticed and left
 ----------------
