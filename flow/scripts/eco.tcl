@@ -598,16 +598,11 @@ if {$phase eq "repair"} {
 }
 
 # route in rounds, each checked afterwards by sign-off's routing check (flow/eco_check.sh),
-# since the router misses some rules against the wires that it holds
+# which leaves out the checker's false markers at its tile edges
 set routed $output/eco_routed.odb
 set rerouted_file $output/eco_rerouted.txt
 set clean_file $output/eco_clean
 set violations_file $output/eco_violations.txt
-
-# wire iterators
-set path [odb::dbWirePath]
-set shape [odb::dbWirePathShape]
-set paths [odb::dbWirePathItr]
 
 # net by report name
 proc find_net {name} {
@@ -696,7 +691,7 @@ if {$phase eq "route"} {
     set block [ord::get_db_block]
     source $::env(LAYER_PARASITICS_FILE)
 
-    # new, resized and moved cells, since a moved cell shorted with a held wire (run 24)
+    # new, resized and moved cells, for the report
     set changed {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
@@ -708,43 +703,6 @@ if {$phase eq "route"} {
 
     # nets whose pins changed or moved
     set touched [touched_nets $before]
-
-    # old M1 to M3 wires within two M2 pitches of a changed cell are routed again, since they
-    # can block its pins and the router does not move held wires
-    set halo [expr {2 * [[[ord::get_db_tech] findLayer M2] getPitch]}]
-    set bin [$block getDbUnitsPerMicron]
-    set cells {}
-    foreach inst $changed {
-      set box [$inst getBBox]
-      set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-      dict lappend cells [expr {[$box yMin] / $bin}] $area
-    }
-    # held wires near them
-    set nearby {}
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
-      $paths begin [$net getWire]
-      while {[$paths getNextPath $path] && ![dict exists $nearby [$net getName]]} {
-        while {[$paths getNextShape $shape]} {
-          set box [$shape cget -shape]
-          if {[$box isVia]} {
-            set via [$box getTechVia]
-            if {$via eq "NULL"} { set via [$box getVia] }
-            if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
-          } elseif {[[$box getTechLayer] getName] ni {M1 M2 M3}} continue
-          set row [expr {[$box yMin] / $bin}]
-          foreach row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-            if {![dict exists $cells $row]} continue
-            foreach area [dict get $cells $row] {
-              lassign $area x1 y1 x2 y2
-              if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
-                dict set nearby [$net getName] 1
-              }
-            }
-          }
-        }
-      }
-    }
 
     # nets named by earlier markers (ECO_REROUTE_FROM)
     set named {}
@@ -760,8 +718,8 @@ if {$phase eq "route"} {
     }
     # shorted list and reroute set
     record_shorted $output $shorted
-    set reroute [concat [dict keys $touched] [dict keys $nearby] [dict keys $named]]
-    utl::report "eco: [llength $changed] cells new, resized or moved, [dict size $touched] nets changed, [dict size $nearby] nets over or beside them, [dict size $named] nets named by earlier markers"
+    set reroute [concat [dict keys $touched] [dict keys $named]]
+    utl::report "eco: [llength $changed] cells new, resized or moved, [dict size $touched] nets changed, [dict size $named] nets named by earlier markers"
   } else {
     # a later round routes again only the nets of the markers that sign-off's routing check
     # counted on the last round (flow/eco_check.sh)
@@ -807,12 +765,14 @@ if {$phase eq "route"} {
     }
     close $file
   }
-  # remove the old wires
+  # remove the old wires and guides; every other net keeps its wire and guides, so the
+  # router routes these nets first and may then move any net near a marker
   foreach name $reroute {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    $net clearGuides
   }
-  # global route
+  # global route of the nets without wires, the kept wires counting as usage
   source $::env(FASTROUTE_TCL)
   source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
   # overflow is allowed, because the kept wires count as blockages in whole global cells
@@ -823,49 +783,31 @@ if {$phase eq "route"} {
   if {[info exists ::grt_clock_nets]} {
     foreach net $::grt_clock_nets { $net setSigType CLOCK }
   }
-  
-  # hold every kept wire as special wiring and detach it, since the router deletes the
-  # routed wires that it writes back and would rework the whole die
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    $net clearGuides
-    # special copy of the wire
-    set copy [odb::dbSWire_create $net ROUTED]
-    $paths begin [$net getWire]
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $shape]} {
-        set box [$shape cget -shape]
-        if {[$box isVia]} {
-          set point [$shape cget -point]
-          set via [$box getTechVia]
-          if {$via eq "NULL"} { set via [$box getVia] }
-          odb::dbSBox_create $copy $via [$point x] [$point y] COREWIRE
-        } else {
-          set direction [expr {[$box getDX] >= [$box getDY] ? $odb::dbSBox_HORIZONTAL : $odb::dbSBox_VERTICAL}]
-          odb::dbSBox_create $copy [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] COREWIRE $direction
-        }
-      }
+
+  # detailed route of the whole block, nothing held: the router starts from the kept
+  # wires, routes the nets without wires, and rips up any net at a marker
+  set drt_args [list -output_drc $output/eco_route_drc_$round.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  set failed [catch {detailed_route {*}$drt_args} message]
+  # a pin without an access point (DRT-1231) on an untouched net: its wires go too, and the
+  # route runs again ('signoff help closing', ECOs)
+  if {$failed && [string match *DRT-1231* $message]} {
+    set again {}
+    foreach word [regexp -all -inline {[^\s,;:()']+} $message] {
+      set iterm [$block findITerm $word]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      $net clearGuides
+      lappend again [$net getName]
     }
-    # clear the held pins' access points, whose old copies left the router's write-back
-    # with a stale pointer
-    foreach iterm [$net getITerms] { $iterm clearPrefAccessPoints }
-    # detach the routed wire
-    set wire [$net getWire]
-    $wire detach
-    $net setSpecial
-    lappend held $net $wire
-  }
-  
-  # cap the passes at 12 and then 6, since a marker against a held wire never clears and
-  # each pass covers the whole die
-  set passes [expr {min($round == 1 ? 12 : 6, $::env(DETAILED_ROUTE_END_ITERATION))}]
-  set failed [catch {detailed_route -output_drc $output/eco_route_drc_$round.rpt -droute_end_iter $passes -verbose 1} message]
-  # restore the held wires
-  foreach {net wire} $held {
-    foreach copy [$net getSWires] { odb::dbSWire_destroy $copy }
-    $net clearSpecial
-    $wire attach $net
+    if {![llength $again]} { utl::error FLW 989 "DRT-1231 names no pin of this block: $message" }
+    utl::report "eco: [llength $again] nets with a pin without access routed again: [join $again { }]"
+    lappend reroute {*}$again
+    global_route -congestion_report_file $output/eco_congestion_${round}_again.rpt -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
+    if {[info exists ::grt_clock_nets]} {
+      foreach net $::grt_clock_nets { $net setSigType CLOCK }
+    }
+    set failed [catch {detailed_route {*}$drt_args} message]
   }
   # signal types back
   foreach net $upper { $net setSigType SIGNAL }
