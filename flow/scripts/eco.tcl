@@ -299,7 +299,7 @@ proc record_upper_nets {file} {
   set found 0
   sta::worst_slack_cmd max
   foreach end [find_timing_paths -path_delay max -slack_max $slack -group_path_count 200 -endpoint_path_count 1] {
-    # the search can return an empty path end
+    # empty path ends
     if {$end eq "NULL"} continue
     set pins [lmap point [get_property $end points] { get_property $point pin }]
     for {set i 0} {$i < [llength $pins] - 1} {incr i} {
@@ -505,7 +505,7 @@ if {$phase eq "repair"} {
       if {![string is double -strict $slack] || $slack >= 0.0} continue
       set net [get_nets -of_objects $pin]
       if {$net eq ""} continue
-      # already buffered by an earlier ECO
+      # already buffered
       set loads [get_pins -of_objects $net -filter "direction==input"]
       if {[llength $loads] == 1 && [string match eco_port_* [lindex [split [get_full_name [[lindex $loads 0] instance]] /] end]]} continue
       set box [[sta::sta_to_db_pin $pin] getBBox]
@@ -518,14 +518,14 @@ if {$phase eq "repair"} {
   }
   if {$ported} { report_slack "after $ported buffers at block outputs" }
 
-  # repeaters on long extracted wires, which the estimate-based repairs leave alone
+  # repeaters on long wires
   set spacing [expr {[info exists ::env(ECO_REPEATER_SPACING)] ? $::env(ECO_REPEATER_SPACING) : 100.0}]
   set margin [expr {[info exists ::env(SETUP_SLACK_MARGIN)] ? $::env(SETUP_SLACK_MARGIN) : 0.0}]
   set repeaters 0
   set dbu [$block getDbUnitsPerMicron]
   sta::worst_slack_cmd max
   foreach end [find_timing_paths -path_delay max -slack_max $margin -group_path_count 50 -endpoint_path_count 1] {
-    # the search can return an empty path end
+    # empty path ends
     if {$end eq "NULL"} continue
     set pins [lmap point [get_property $end points] { get_property $point pin }]
     for {set i 0} {$i < [llength $pins] - 1} {incr i} {
@@ -540,7 +540,7 @@ if {$phase eq "repair"} {
       set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
       set steps [expr {int(ceil($length / $spacing))}]
       if {$steps < 2} continue
-      # from the load back towards the driver
+      # load to driver
       set current $load
       for {set k [expr {$steps - 1}]} {$k >= 1} {incr k -1} {
         set x [expr {$x1 + ($x2 - $x1) * $k / double($steps)}]
@@ -566,7 +566,7 @@ if {$phase eq "repair"} {
   repair_design_helper
   if {"slow" in $::env(CORNERS)} { repair_slew_drivers $upper_file }
   repair_timing_helper -setup
-  # HB delay cells for hold only
+  # HB cells for hold
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   repair_timing_helper -hold
   set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
@@ -575,13 +575,13 @@ if {$phase eq "repair"} {
   report_slack "after repair, estimated"
   record_upper_nets $upper_file
 
-  # legalise new and resized cells only
+  # legalise changed cells
   set locked {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     set name [$inst getName]
     if {![dict exists $before $name] || [footprint [lindex [dict get $before $name] 0]] ne [footprint [[$inst getMaster] getName]]} continue
-    # a moved cell is legalised too
+    # moved cells too
     if {[lindex [dict get $before $name] 1] ne [$inst getLocation]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -635,7 +635,7 @@ proc marker_nets {from} {
     } else {
       utl::error FLW 958 "$from: cannot read the line '$line'"
     }
-    # a marker may name an instance's obstruction or a supply
+    # obstructions and supplies skipped
     set signals {}
     set clocks {}
     foreach name $names {
@@ -691,7 +691,7 @@ if {$phase eq "route"} {
     set block [ord::get_db_block]
     source $::env(LAYER_PARASITICS_FILE)
 
-    # new, resized and moved cells, for the report
+    # changed cells
     set changed {}
     foreach inst [$block getInsts] {
       set name [$inst getName]
@@ -701,10 +701,10 @@ if {$phase eq "route"} {
       }
     }
 
-    # nets whose pins changed or moved
+    # nets with changed pins
     set touched [touched_nets $before]
 
-    # nets named by earlier markers (ECO_REROUTE_FROM)
+    # nets of earlier markers
     set named {}
     set shorted {}
     if {[info exists ::env(ECO_REROUTE_FROM)]} {
@@ -765,14 +765,13 @@ if {$phase eq "route"} {
     }
     close $file
   }
-  # remove the old wires and guides; every other net keeps its wire and guides, so the
-  # router routes these nets first and may then move any net near a marker
+  # changed nets unrouted
   foreach name $reroute {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     $net clearGuides
   }
-  # global route of the nets without wires, the kept wires counting as usage
+  # global route of unrouted nets
   source $::env(FASTROUTE_TCL)
   source_env_var_if_exists PRE_GLOBAL_ROUTE_TCL
   # overflow is allowed, because the kept wires count as blockages in whole global cells
