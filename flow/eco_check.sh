@@ -17,15 +17,19 @@ cp "$results/eco_routed.odb" "$dir/results/eco_check.odb"
 status=0
 (cd "$root" && signoff run "signoff/$level.toml" --only routing -D stage=eco_check --out "$out") || status=$?
 rm -f "$dir/results/eco_check.odb"
+
+# check for a report
 if [ ! -e "$out/report.json" ]; then
   echo "eco check $round: the routing check wrote no report (status $status)" >&2
   exit 1
 fi
+
 # routing verdict
 routing=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["routing"]["status"])' "$out/report.json")
 case "$status:$routing" in
   0:pass) count=0; : > "$results/eco_violations.txt" ;;
   1:fail)
+    # the checker's markers
     if [ -e "$out/routing/violations.txt" ]; then
       cp "$out/routing/violations.txt" "$results/eco_violations.txt"
     else
@@ -57,6 +61,7 @@ COUNT
     exit 1
     ;;
 esac
+
 # record the count
 echo "$round $count" >> "$results/eco_counts.txt"
 echo "eco check $round: $count markers counted by the routing check"
@@ -64,6 +69,8 @@ echo "eco check $round: $count markers counted by the routing check"
 # best round so far, the earliest of equal counts
 best=$(sort -k2,2n -k1,1n "$results/eco_counts.txt" | head -1)
 echo "$best" > "$results/eco_best.txt"
+
+# clean and stop marks
 if [ "$count" -eq 0 ]; then
   : > "$results/eco_clean"
 elif [ "$round" -gt 1 ] && [ "${best%% *}" != "$round" ]; then

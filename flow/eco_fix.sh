@@ -4,6 +4,8 @@
 # each round routes again every net near a marker (flow/scripts/eco_nearby.tcl) in the ECO's
 # own route phase, is checked by flow/eco_check.sh, and the best round is finished
 set -euo pipefail
+
+# arguments and folders
 root=$(cd "$(dirname "$0")/.." && pwd)
 dir=$1
 level=$2
@@ -12,13 +14,17 @@ nearby_command=$4
 route_command=$5
 finish_command=$6
 results=$dir/eco/results
+
+# clear the finished mark
 rm -f "$results/fix_finished"
 
-# nothing to do after a clean ECO
+# clean ECO, nothing to do
 if [ -e "$results/eco_clean" ]; then
   echo "eco fix: the ECO's check found no marker"
   exit 0
 fi
+
+# the ECO's outputs
 for file in eco_counts.txt eco_best.txt eco_routed.odb; do
   if [ ! -e "$results/$file" ]; then
     echo "eco fix: no $results/$file from the ECO" >&2
@@ -26,12 +32,14 @@ for file in eco_counts.txt eco_best.txt eco_routed.odb; do
   fi
 done
 
-# the ECO's own rounds, kept in fix_base.txt; a resumed fix drops its earlier rounds
+# the ECO's own rounds
 if [ ! -e "$results/fix_base.txt" ]; then
   tail -1 "$results/eco_counts.txt" | cut -d' ' -f1 > "$results/fix_base.txt"
   cp "$results/eco_best.txt" "$results/fix_best_before.txt"
 fi
 base=$(cat "$results/fix_base.txt")
+
+# drop earlier fix rounds
 awk -v base="$base" '$1 <= base' "$results/eco_counts.txt" > "$results/eco_counts.tmp"
 mv "$results/eco_counts.tmp" "$results/eco_counts.txt"
 for odb in "$results"/eco_routed_*.odb; do
@@ -42,8 +50,9 @@ done
 cp "$results/fix_best_before.txt" "$results/eco_best.txt"
 rm -f "$results/eco_stop"
 
-# rounds, each from the best database so far and its markers
+# fix rounds
 for round in $(seq $((base + 1)) $((base + rounds))); do
+  # best round's database and markers
   best=$(cut -d' ' -f1 "$results/eco_best.txt")
   cp "$results/eco_routed_$best.odb" "$results/eco_routed.odb"
   markers=$dir/eco/check_$best/routing/violations.txt
@@ -59,6 +68,8 @@ for round in $(seq $((base + 1)) $((base + rounds))); do
       earlier="$earlier $dir/eco/check_$n/routing/violations.txt"
     fi
   done
+
+  # nearby nets, route and check
   ECO_NEARBY_DB=$results/eco_routed.odb ECO_NEARBY_MARKERS=$markers ECO_NEARBY_OUT=$results/eco_violations.txt \
     ECO_NEARBY_EARLIER="$earlier" bash -c "$nearby_command"
   bash -c "$route_command"

@@ -1,3 +1,4 @@
+# output folders and commit
 HANDOFF ?= $(BUILD)/handoff
 COMMIT ?= $(shell git -C $(ROOT) rev-parse HEAD)
 SIGNOFF_OUT ?= $(ROOT)/build/signoff

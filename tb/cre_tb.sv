@@ -194,7 +194,7 @@ module cre_tb;
     return low + int'(rand32() % (high - low + 1));
   endfunction
 
-  // channel models, drivers and stream decoders
+  // channel models, drivers and decoders
   quad_model model [4];
   quad_driver drv [4];
   snap_dec sdec [4];
@@ -678,6 +678,7 @@ module cre_tb;
     endcase
   endfunction
 
+  // last read data
   bit [31:0] last_read = '0;
 
   // read and compare
@@ -690,6 +691,8 @@ module cre_tb;
     longint stamp_before;
     longint snaps_before;
     int resets_before;
+
+    // counts before the read
     if (stop > 0) begin
       stamp_before = model[stop - 1].g.vec.size();
       snaps_before = model[stop - 1].g.snaps.size();
@@ -704,17 +707,23 @@ module cre_tb;
     end
     if (status != ST_OK)
       return;
+
+    // expected contents
     known = expected(stop, addr, quiet, value);
     if (stop == 0 && addr == 'h11 && known && data >= value && data <= value + drained_late)
       known = 0;
     if (known && data != value)
       fail($sformatf("%s register %02h reads %h, expected %h", stop_name(stop), addr, data, value));
+
+    // top queue levels in range
     if (stop == 0 && addr >= 'h01 && addr <= 'h10) begin
       int limit;
       limit = ((addr - 1) % 8) < 4 ? 256 : 64;
       if (data > limit)
         fail($sformatf("top register %02h reads %0d, above the queue size %0d", addr, data, limit));
     end
+
+    // STAMP_LO and SNAP_COUNT bounds
     if (stop > 0 && !quiet && model[stop - 1].resets == resets_before) begin
       if (addr == 'h05 && (data < stamp_before || data > model[stop - 1].g.vec.size()))
         fail($sformatf("%s STAMP_LO reads %0d, between %0d and %0d expected", stop_name(stop), data,
@@ -1016,6 +1025,8 @@ module cre_tb;
       int interval;
       g = model[n].g;
       interval = model[n].cfg_interval;
+
+      // VEC_DROP against loss records
       lost = ldec[n].lost_below(phase_end[n]);
       lost_vectors += lost;
       if (drop_read[n] < ldec[n].lost_below(drop_low[n] > 2 ? drop_low[n] - 2 : 0)
@@ -1042,6 +1053,8 @@ module cre_tb;
              meas_words, MEAS_CYCLES, meas_after);
     if (meas_after < 16)
       fail($sformatf("the store ran empty within the throughput window (%0d words after it)", meas_after));
+
+    // defer counters and figures
     check_defer(0);
     check_defer(3);
     $display("FIGURE full_rate_lost %0d", lost_vectors + lost_snaps);
@@ -1104,6 +1117,8 @@ module cre_tb;
     bit [31:0] data;
     bit lost;
     int steps;
+
+    // transit time and traffic
     measure_transit();
     start_mixed_traffic(1, 1);
     // each channel in turn
@@ -1144,6 +1159,8 @@ module cre_tb;
           ring_access(hop_of(1), CMD_WRITE, 'h02, value, status, data, lost);
         end
       join
+
+      // write outcome and readback
       if (lost)
         fail("write to ch0 SNAP_INTERVAL was lost across a quadrant reset");
       else if (status != ST_OK && status != ST_NOCLK)
@@ -1163,6 +1180,8 @@ module cre_tb;
     bit [31:0] data;
     bit lost;
     int steps;
+
+    // transit time and traffic
     measure_transit();
     start_mixed_traffic(1, 1);
     // short resets under traffic
@@ -1209,6 +1228,8 @@ module cre_tb;
           ring_access(hop_of(0), CMD_READ, 'h11, 32'h0, status, data, lost);
         end
       join
+
+      // read outcome
       if (lost || (status != ST_OK && status != ST_NOCLK))
         fail($sformatf("DRAIN_WORDS read across a core reset returned status %0d (lost %0d)", status, lost));
       if (status == ST_NOCLK && data != 0)
@@ -1238,6 +1259,8 @@ module cre_tb;
       pulse_ring(1, 1 + i, 'h01);
       check_read(2, 'h20, ST_OK);
     end
+
+    // reset across a SNAP_INTERVAL write
     if (!$value$plusargs("steps=%d", steps))
       steps = 6;
     current = 16;
@@ -1262,6 +1285,8 @@ module cre_tb;
           ring_access(hop_of(1), CMD_WRITE, 'h02, value, status, data, lost);
         end
       join
+
+      // write outcome and probe
       if (!lost && status != ST_OK)
         fail($sformatf("write of ch0 SNAP_INTERVAL returned status %0d", status));
       if (probe_read != prior && probe_read != value)
@@ -1280,12 +1305,16 @@ module cre_tb;
     int status;
     bit [31:0] data;
     bit lost;
+
+    // traffic with probes
     start_mixed_traffic(1, 1);
     for (int i = 0; i < 4; i++) begin
       bit together;
       together = i == 3;
       delay_to_free_instant(200.0, 600.0, 2 * RING_PERIOD, 1);
       ready_pct = 100;
+
+      // every reset asserted
       core_rst_n = 0;
       ring_rst_n = 0;
       for (int n = 0; n < 4; n++)
@@ -1322,6 +1351,8 @@ module cre_tb;
   // a stopped quadrant clock, and a core reset while it is stopped
   task automatic run_clock_stop();
     int c;
+
+    // one quadrant clock stopped
     if (!$value$plusargs("chan=%d", c))
       c = 2;
     measure_transit();
@@ -1349,6 +1380,8 @@ module cre_tb;
     check_read(c + 1, 'h05, ST_NOCLK);
     check_read(c + 1, 'h00, ST_OK);
     #200.0;
+
+    // clock running again
     ech_run[c] = 1;
     #1500.0;
     quiesce();
@@ -1474,6 +1507,8 @@ module cre_tb;
       reg_write(2, 'h03, 32'h3, ST_OK);
       #300.0;
     end
+
+    // further faults
     drv[2].cut_vector_at = 15;
     drv[1].drop_beat_first = 1;
     drv[2].mid_first_at = 64;
@@ -1509,6 +1544,8 @@ module cre_tb;
     if (model[1].g.flush_seen == 0)
       fail("no log record closed on the three FLUSH writes to ch1");
     $display("ch1: %0d of 3 FLUSH writes closed a record", model[1].g.flush_seen);
+
+    // register readback
     for (int n = 0; n < 4; n++)
       check_read(n + 1, 'h04, ST_OK, 1);
     check_read(2, 'h03, ST_OK, 1);
@@ -1523,6 +1560,8 @@ module cre_tb;
     // short snapshots
     for (int n = 0; n < 4; n++)
       reg_write(n + 1, 'h01, 64, ST_OK);
+
+    // full rate, drain stalled
     ready_pct = 0;
     for (int n = 0; n < 4; n++)
       set_full_rate(n);
@@ -1550,6 +1589,8 @@ module cre_tb;
     int count [4];
     int closes;
     int kept;
+
+    // moderate traffic
     for (int n = 0; n < 4; n++) begin
       set_moderate(n);
       drv[n].beat_idle_pct = n == 0 ? 0 : 5;

@@ -11,6 +11,7 @@ set chan_netlist [input_file CHAN_NETLIST $chan_results/6_final.v]
 set chan_spef [input_file CHAN_SPEF $chan_results/6_final.spef]
 set sdc [input_file TOP_[string toupper $mode]_SDC $root/constraints/cre_top.$mode.sdc]
 set schedule [read_schedule [input_file SCHEDULE_TABLE $root/flow/skew_schedule.csv]]
+
 # corner and level name
 set corner [setting CORNER SS]
 if {$corner ni {SS FF}} { error "CORNER must be SS or FF" }
@@ -24,6 +25,8 @@ foreach file [liberty_files $corner] { read_liberty $file }
 read_verilog $top_netlist
 read_verilog $chan_netlist
 link_design cre_top
+
+# partition instances
 set partitions {}
 foreach inst [get_cells -filter "ref_name == cre_chan"] {
   if {![llength [get_cells [get_full_name $inst]/*]]} { error "[get_full_name $inst] is not linked to the partition's netlist" }
@@ -56,9 +59,11 @@ foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
 if {[llength $held]} { set_case_analysis 0 $held }
 report_figure $level "clock gates with SE set to 0" [llength $held]
 
-# rising edges with arrivals
+# rising edges only
 set falling [all_registers -fall_clock [all_clocks] -clock_pins]
 if {[llength $falling]} { error "[llength $falling] registers on a falling edge, which this run does not cover" }
+
+# arrival at every register
 set missing 0
 foreach pin [all_registers -clock_pins] {
   if {[clock_latency $pin] eq ""} { incr missing }
@@ -104,10 +109,10 @@ if {$mode eq "shift"} {
 }
 
 # partition insertion delay and skew
-# partition schedule rows name ech_clk without the quadrant
 if {$mode eq "func" && $corner eq "SS"} {
   foreach clock [all_clocks] {
     set name [get_name $clock]
+    # partition schedule rows name ech_clk without the quadrant
     set partition_clock [regsub {_[0-3]$} $name ""]
     set latencies {}
     set free {}

@@ -1,3 +1,4 @@
+# repository root
 set root [file normalize [file join [file dirname [info script]] .. ..]]
 
 # environment overrides

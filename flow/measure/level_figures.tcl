@@ -15,6 +15,7 @@ foreach file [liberty_files SS] { read_liberty $file }
 if {$level eq "cre_top"} {
   read_liberty [input_file CHAN_LIBERTY $root/build/flow/cre_chan/results/cre_chan_slow.lib]
 }
+
 # database and parasitics
 read_db $odb
 read_spef $spef
@@ -31,8 +32,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # cell areas
-# standard cells without macros, taps, fill and decap (CORE SPACER)
-# hold buffers are matched as hold<N> exactly, since some RTL registers are named hold_*
 set cell_area 0.0
 set hold_area 0.0
 set cells 0
@@ -40,6 +39,9 @@ set slvt_cells 0
 set tap_area 0.0
 set macro_area 0.0
 set partition_area 0.0
+
+# standard cells without macros, taps, fill and decap (CORE SPACER)
+# hold buffers are matched as hold<N> exactly, since some RTL registers are named hold_*
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
@@ -75,9 +77,11 @@ if {$level eq "cre_chan"} {
 }
 report_figure $level "final utilization" [format %.1f%% $utilization]
 
-# clock sinks, partitions left to flat timing
+# rising edges only
 set falling [all_registers -fall_clock [all_clocks] -clock_pins]
 if {[llength $falling]} { error "[llength $falling] registers on a falling edge, which these figures do not cover" }
+
+# clock sinks, partitions left to flat timing
 set sinks {}
 set clocked 0
 foreach clock [all_clocks] {
@@ -91,6 +95,7 @@ foreach clock [all_clocks] {
     incr clocked
   }
 }
+
 # every register clocked
 set registers 0
 foreach pin [all_registers -clock_pins] {
@@ -131,8 +136,7 @@ foreach row $schedule {
   if {abs($offset) > 150.0} { figure $level "$label, planned" [format "%+g ps" $offset] "at most 150 ps" 0 }
 }
 
-# insertion delay and unscheduled skew at SS
-# skew is the spread of the late latencies, so the derate gap does not count
+# insertion delay and unscheduled skew
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   if {![dict exists $sinks $clock]} {
     report_figure $level "$clock sinks" 0
@@ -147,6 +151,7 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
   report_figure $level "$clock sinks" [llength $latencies]
   figure $level "$clock insertion delay" [format "%.1f ps" $insertion] "at most 350 ps" [expr {$insertion <= 350.0}]
   if {[llength $free]} {
+    # skew is the spread of the late latencies, so the derate gap does not count
     set skew [spread $free]
     figure $level "$clock unscheduled skew" [format "%.1f ps" $skew] "at most 80 ps" [expr {$skew <= 80.0}]
   }

@@ -2,6 +2,8 @@
 # or via within ECO_NEARBY_WINDOW um of a marker, on the marker's layer and the layers beside
 # it, since the router misses some rules against the wires that it holds (run 35: 97, 29 and
 # 15 markers after three rounds that routed only the named nets again)
+
+# database and window
 read_db $::env(ECO_NEARBY_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -25,6 +27,8 @@ foreach line [split [read $file] \n] {
   if {![regexp {^[^:]*/(\S+): \S+ and \S+ at (\S+) (\S+) um$} $line -> layer x y] || [level $layer] eq ""} {
     utl::error FLW 985 "$::env(ECO_NEARBY_MARKERS): cannot read the line '$line'"
   }
+
+  # window in database units
   set x [expr {round($x * $bin)}]
   set y [expr {round($y * $bin)}]
   lappend markers [list [expr {[level $layer] - 1}] [expr {[level $layer] + 1}] \
@@ -46,12 +50,11 @@ proc near {levels box} {
   return 0
 }
 
-# signal nets with a shape in a window; tree nets move only where a marker names them,
-# since tree roots that crossed a window and were routed again between held wires shorted
-# to the supply on M4 (run 35, fourth round: 230 nets, 49 router markers)
+# wire path iterators
 set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
 set paths [odb::dbWirePathItr]
+
 # routing levels of a wire shape: a segment's, or a via's bottom and top
 proc shape_levels {box} {
   if {![$box isVia]} { return [list [level [[$box getTechLayer] getName]]] }
@@ -59,6 +62,7 @@ proc shape_levels {box} {
   if {$via eq "NULL"} { set via [$box getVia] }
   return [list [level [[$via getBottomLayer] getName]] [level [[$via getTopLayer] getName]]]
 }
+
 # whether a shape of the net's wire passes TEST, called with the shape's levels and box
 proc wire_meets {net test} {
   global path shape paths
@@ -71,6 +75,10 @@ proc wire_meets {net test} {
   }
   return 0
 }
+
+# signal nets with a shape in a window; tree nets move only where a marker names them,
+# since tree roots that crossed a window and were routed again between held wires shorted
+# to the supply on M4 (run 35, fourth round: 230 nets, 49 router markers)
 set nearby {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} continue
@@ -101,14 +109,19 @@ if {[info exists ::env(ECO_NEARBY_EARLIER)]} {
     close $file
   }
 }
+
+# move cells at repeated markers
 set moved {}
 set site [[lindex [$block getRows] 0] getSite]
 set step [$site getWidth]
 foreach line $lines {
   if {![dict exists $earlier $line]} continue
+
+  # marker nets and place
   regexp {^[^:]*: (\S+) and (\S+) at (\S+) (\S+) um$} $line -> a b x y
   set x [expr {round($x * $bin)}]
   set y [expr {round($y * $bin)}]
+
   # the nearest movable cell on either net, signal nets only, once for markers that share it
   set best ""
   set distance 0
@@ -130,12 +143,15 @@ foreach line $lines {
       if {$d <= $window + $bin && ($best eq "" || $d < $distance)} { set best $inst; set distance $d }
     }
   }
+
+  # nothing to move
   if {$shared} continue
   if {$best eq ""} {
     utl::warn FLW 987 "no movable cell for the repeated marker '$line'"
     continue
   }
-  # free places one or two sites away in the row, other cells counted
+
+  # free place in the row
   set box [$best getBBox]
   set x0 [$best getLocation]
   set done 0
@@ -151,6 +167,8 @@ foreach line $lines {
       if {[$other xMax] > $x1 && [$other xMin] < $x2 && [$other yMax] > [$box yMin] && [$other yMin] < [$box yMax]} { set free 0; break }
     }
     if {!$free} continue
+
+    # move to the free place
     $best setLocation [expr {[lindex $x0 0] + $offset}] [lindex $x0 1]
     dict set moved [$best getName] [list $x1 [$box yMin] $x2 [$box yMax]]
     utl::report [format "eco nearby: %s moved by %.3f um for the repeated marker '%s'" [$best getName] [expr {double($offset) / $bin}] $line]
@@ -159,7 +177,8 @@ foreach line $lines {
   }
   if {!$done} { utl::warn FLW 988 "no free place beside [$best getName] for the repeated marker '$line'" }
 }
-# nets of the moved cells, and the signal nets with wires on M1 to M3 over their new places
+
+# nets of the moved cells
 if {[dict size $moved]} {
   set halo [expr {2 * [[$tech findLayer M2] getPitch]}]
   foreach name [dict keys $moved] {
@@ -168,6 +187,7 @@ if {[dict size $moved]} {
       if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getName] ni $nearby} { lappend nearby [$net getName] }
     }
   }
+
   # M1 to M3 wires and the vias above M1 and M2, over a moved cell or within the halo beside it
   proc over_moved {levels box} {
     global moved halo
@@ -178,6 +198,8 @@ if {[dict size $moved]} {
     }
     return 0
   }
+
+  # nets over the new places
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getName] in $nearby} continue
     if {[wire_meets $net over_moved]} { lappend nearby [$net getName] }

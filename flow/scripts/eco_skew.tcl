@@ -34,7 +34,7 @@ proc eco_skew_undo {buffer} {
   odb::dbNet_destroy $output
 }
 
-# estimates for a new buffer's nets
+# estimate a buffer's nets
 proc eco_skew_estimate {buffer} {
   foreach pin [get_pins -of_objects $buffer] {
     set net [get_nets -of_objects $pin]
@@ -42,7 +42,7 @@ proc eco_skew_estimate {buffer} {
   }
 }
 
-# earlier delay buffer at the pin
+# pin's earlier delay buffer
 proc eco_skew_driver {pin} {
   set net [get_nets -of_objects $pin]
   if {$net eq ""} { return "" }
@@ -60,6 +60,7 @@ proc eco_skew_pin {pin target limit} {
   set dbu [$block getDbUnitsPerMicron]
   set count 0
   while {[eco_skew_arrival $pin] - $target > 10} {
+    # earlier buffer and its place
     set buffer [eco_skew_driver $pin]
     if {$buffer eq ""} break
     set before [expr {abs([eco_skew_arrival $pin] - $target)}]
@@ -98,6 +99,8 @@ proc eco_skew_pin {pin target limit} {
       -location [list $x $y] -buffer_name eco_skew_ -net_name eco_skew_net_]
     incr count
     eco_skew_estimate $inst
+
+    # best of the delay cells
     set best ""
     set best_error $need
     foreach cell $::eco_skew_cells {
@@ -110,6 +113,8 @@ proc eco_skew_pin {pin target limit} {
         set best_error $error
       }
     }
+
+    # undo when no cell helps
     if {$best eq ""} {
       set parent [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==input"]]
       eco_skew_undo $inst
@@ -118,6 +123,8 @@ proc eco_skew_pin {pin target limit} {
       sta::worst_slack_cmd max
       break
     }
+
+    # keep the best cell
     replace_cell $inst $best
     eco_skew_estimate $inst
     sta::worst_slack_cmd max
@@ -127,6 +134,7 @@ proc eco_skew_pin {pin target limit} {
 
 # apply the schedule table
 proc eco_skew_schedule {table} {
+  # rows of this level
   set level $::env(DESIGN_NAME)
   set file [open $table]
   gets $file header
@@ -170,6 +178,8 @@ proc eco_skew_schedule {table} {
       incr count [eco_skew_pin $pin $target 6]
       utl::report [format "eco skew %s: %+.1f ps against the target" [get_full_name $pin] [expr {[eco_skew_arrival $pin] - $target}]]
     }
+
+    # offset after the correction
     sta::worst_slack_cmd max
     set after [eco_skew_mean [lmap pin $group { eco_skew_arrival $pin }]]
     utl::report [format "eco skew %s: offset %.1f ps for %+g planned, %d buffers" \

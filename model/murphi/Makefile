@@ -32,6 +32,7 @@ $(BUILD)/%: $(BUILD)/%.c
 $(BUILD)/%.c: %.m | $(BUILD)
 	$(RUMUR) --threads $(THREADS) --deadlock-detection off --output $@ $<
 
+# build folder
 $(BUILD):
 	mkdir -p $@
 

@@ -214,6 +214,7 @@ end;
 -- reset state
 startstate
 begin
+  -- channels and write buffers
   for c: chan_t do
     source[c].epoch := 0;
     source[c].snap_left := 0;
@@ -225,6 +226,8 @@ begin
     drained[c] := 0;
     port_eos[c] := 0;
   end;
+
+  -- empty queues
   for q: queue_t do
     sent[q] := 0;
     for i: 0..SNAPQ_DEPTH-1 do
@@ -232,12 +235,16 @@ begin
     end;
     queue_count[q] := 0;
   end;
+
+  -- pair turns and slices
   for p: pair_t do
     read_turn[p] := true;
     blank(slice_addr[p]);
     blank(sram[p]);
     blank(slice_data[p]);
   end;
+
+  -- arbiters and read path
   writer_turn := 0;
   drain_next := 0;
   blank(grant_reg);
@@ -374,7 +381,7 @@ begin
     drain_next := (q + 1) % 4;
   end;
 
-  -- write grants, the two writers of LP0 alternate
+  -- write grants
   for ch: chan_t do
     write_grant[ch] := false;
     if wbuf_count[ch] > 0 then
@@ -384,6 +391,8 @@ begin
       end;
     end;
   end;
+
+  -- alternate writers on LP0
   if write_grant[0] & write_grant[1] & write_pair(0) = write_pair(1) then
     write_grant[1 - writer_turn] := false;
     writer_turn := 1 - writer_turn;
@@ -413,6 +422,7 @@ begin
 
   -- ingress words, admitted only with room in their queue
   for ch: chan_t do
+    -- this channel's action
     if ch = 0 then
       action := action0;
     else
@@ -441,6 +451,8 @@ begin
           w.valid := false;
         end;
       end;
+
+      -- word into the write buffer
       if w.valid then
         w.queue := q;
         w.epoch := source[ch].epoch;
@@ -474,5 +486,6 @@ invariant "held log head has a snapshot to wait for"
     (queue_count[c + 2] > 0 & !drainable(c + 2)) -> snapshot_upstream(c)
   end;
 
+-- deadlock freedom
 invariant "a queued word can always move"
   (exists q: queue_t do queue_count[q] > 0 end) -> moving();

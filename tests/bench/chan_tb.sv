@@ -225,6 +225,8 @@ module chan_tb;
         end
         default: fail($sformatf("c_kind %0d", c_kind));
       endcase
+
+      // queue bounds
       if (snap_sent - snap_read > SNAP_QUEUE)
         fail($sformatf("snapshot queue holds %0d words", snap_sent - snap_read));
       if (log_sent - log_read > LOG_QUEUE)
@@ -344,10 +346,14 @@ module chan_tb;
     set_full_rate();
     while (model.g.vec.size() < 4200)
       @(posedge core_clk);
+
+    // requests unanswered after the shift
     drv.no_answer = 1;
     while (model.shift_state != 0 || drv.shifting || drv.shift_pending)
       @(posedge core_clk);
     repeat (400) @(posedge core_clk);
+
+    // stalls until the overflow
     while (model.g.vec.size() < 5400) begin
       ready_pct = 0;
       repeat (rand_range(100, 800)) @(posedge core_clk);
@@ -436,12 +442,16 @@ module chan_tb;
   task automatic run_idle_full();
     ready_pct = 0;
     set_full_rate();
+
+    // vectors around a pause
     drv.budget = 4;
     wait_vectors(4);
     wait_idle(100);
     drv.budget = 8;
     wait_vectors(12);
     repeat (200) @(posedge ech_clk);
+
+    // take words again
     ready_pct = 100;
     quiesce();
     if (ldec.idle_closes != 1)
@@ -460,6 +470,8 @@ module chan_tb;
     wait_vectors(16);
     while (!model.req_pending)
       @(posedge ech_clk);
+
+    // key vector, then idle
     drv.budget = 1;
     while (drv.beat < 4)
       @(posedge ech_clk);
@@ -467,6 +479,8 @@ module chan_tb;
     wait_idle(100);
     if (model.g.snaps.size() != 1)
       fail($sformatf("%0d snapshots accepted before the pause, 1 expected", model.g.snaps.size()));
+
+    // take words again
     ready_pct = 100;
     drv.beat_idle_pct = 0;
     quiesce();
@@ -485,6 +499,8 @@ module chan_tb;
       fail($sformatf("%0d snapshots and request %0b with the snapshot queue full", model.g.snaps.size(),
                      model.req_pending));
     wait_vectors(model.last_stamp + 8194);
+
+    // read, then wait for snap_req
     snap_keep = 0;
     waited = 0;
     while (!model.req_pending && waited < 64) begin

@@ -70,6 +70,8 @@ def test_drain_orders_keep_the_rule():
 def test_log_word_released_early_is_rejected():
     drained = drain_sequence(two_channels(), random.Random(7))
     check_order(drained)
+
+    # epoch 3 on channel 2
     log_index = next(index for index, word in enumerate(drained)
                      if word.kind == DRAIN_LOG and word.epoch == 3 and word.channel == 2)
     eos_index = next(index for index, word in enumerate(drained)

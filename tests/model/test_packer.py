@@ -103,7 +103,7 @@ def test_snapshot_start_closes_log_and_opens_epoch():
     assert key[0].vectors[0].beats == stimulus[16]
     assert records[records.index(key[0]) - 1].vectors[-1].stamp == 15
 
-    # every log word carries the epoch of its vectors
+    # log word epochs
     fields_before = 0
     for record in records[:records.index(key[0])]:
         fields_before += len(record.fields())
@@ -115,6 +115,8 @@ def test_snapshot_start_closes_log_and_opens_epoch():
 def test_request_rules():
     rng = random.Random(15)
     channel = Channel(snap_len=64, snap_interval=16)
+
+    # unrequested snapshot and chain
     channel.run([Vector(beats) for beats in vectors(rng, 5)] + [Vector(vectors(rng, 1)[0], snap=True)])
     assert channel.err == ERR_SNAP_UNREQUESTED and channel.epoch == 0
     channel.apply(Chain(lanes(rng, 64)))
@@ -165,6 +167,8 @@ def test_drop_closes_record_and_reports_loss():
     channel = Channel(snap_en=False, log_room=room)
     channel.run([Vector(beats) for beats in stimulus] + [Flush()])
     assert channel.vec_drop == 4
+
+    # records around the loss
     records = log_records(channel.log_words)
     assert [type(record).__name__ for record in records] == ["LogRecord", "LogRecord", "LossRecord",
                                                              "LogRecord", "LogRecord"]
@@ -210,6 +214,8 @@ def test_loss_written_at_snapshot_start_keeps_old_epoch():
     channel = Channel(snap_len=64, log_room=room)
     channel.run([Vector(beats) for beats in stimulus[:16]])
     channel.run([Vector(stimulus[16], snap=True), Flush()])
+
+    # loss before the key record
     records = log_records(channel.log_words)
     loss = next(record for record in records if isinstance(record, rec.LossRecord))
     assert (loss.stamp, loss.count) == (15, 1)
@@ -233,6 +239,8 @@ def test_dropped_key_vector_leaves_epoch_unreplayable():
     channel.run([Vector(beats) for beats in stimulus[:16]])
     channel.run([Vector(stimulus[16], snap=True), Chain(lanes(rng, 64))])
     channel.run([Vector(beats) for beats in stimulus[17:]] + [Flush()])
+
+    # epoch 1 not replayable
     decoder = ChannelDecoder([(word.drain_kind, word.data) for word in channel.sent])
     assert decoder.lost == [(16, 1)] and decoder.key_stamps() == set()
     assert None in decoder.vectors[17]

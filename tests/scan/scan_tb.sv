@@ -5,6 +5,7 @@ module scan_tb #(
   parameter int CYCLES = 1
 );
 
+  // ports and files
   logic              scan_clk;
   logic              scan_en;
   logic [CHAINS-1:0] scan_in;

@@ -39,6 +39,7 @@ module tb_bank_sched;
   int errors = 0;
   int steps = 0;
 
+  // report a failure
   task automatic fail(string what);
     errors = errors + 1;
     $display("FAIL step %0d: %s", steps, what);
@@ -75,7 +76,7 @@ module tb_bank_sched;
     @(negedge clk);
     rst_n = 1'b1;
 
-    // write against read on snapshot pair 0
+    // write against read on SP0
     step(8'h03, 1'b1, 4'b0001, 4'b0000, 8'h02, 4'b0001, "write wins after reset, read moves to queue 1");
     check_registered(6'b000010, 6'b000001, 2'b00, 2'b00, "registered grant");
     step(8'h03, 1'b1, 4'b0001, 4'b0000, 8'h01, 4'b0000, "read wins after a write on the pair");
@@ -94,7 +95,7 @@ module tb_bank_sched;
     step(8'h00, 1'b1, 4'b0100, 4'b0100, 8'h00, 4'b0100, "a lone writer takes the pair");
     step(8'h00, 1'b1, 4'b1100, 4'b1100, 8'h00, 4'b1000, "then the other writer has priority");
 
-    // log read against write on LP0
+    // log read against LP0 write
     step(8'h20, 1'b1, 4'b0001, 4'b0001, 8'h20, 4'b0000, "read of the channel 1 log wins");
     check_registered(6'b010000, 6'b000000, 2'b00, 2'b01, "registered odd read select");
     step(8'h20, 1'b1, 4'b0001, 4'b0001, 8'h00, 4'b0001, "write wins, no other queue to read");
@@ -110,7 +111,7 @@ module tb_bank_sched;
       step(8'hff, 1'b1, 4'b0000, 4'b0000, 8'(1 << q), 4'b0000, $sformatf("round-robin to queue %0d", q));
     end
 
-    // longest wait of a log write: a read, the other writer, a read
+    // longest log write wait
     step(8'h00, 1'b1, 4'b0010, 4'b0010, 8'h00, 4'b0010, "channel 1 writes LP0 alone");
     step(8'h10, 1'b1, 4'b0011, 4'b0011, 8'h10, 4'b0000, "read of LP0 first");
     step(8'h10, 1'b1, 4'b0011, 4'b0011, 8'h00, 4'b0001, "then channel 0");
