@@ -46,7 +46,13 @@ foreach clock {core_clk ech_clk ring_clk} {
 set quadrant_inputs [get_ports {q_chain* q_beat*}]
 set_input_delay {*}$outside(ech_clk) -max 560 $quadrant_inputs
 set_input_delay {*}$outside(ech_clk) -min 0 $quadrant_inputs
-set_output_delay {*}$outside(ech_clk) -max 560 [get_ports q_snap_req]
+# the top clocks ech_clk straight to this pin, so q_snap_req's 560 ps count from the pin: the
+# budget adds this level's latest mean register arrival of any corner loaded (run 37)
+set ech_mean 0.0
+foreach {corner seconds} [lindex [::clock_arrival::measure ech_clk] 2] {
+  set ech_mean [expr {max($ech_mean, [sta::time_sta_ui $seconds])}]
+}
+set_output_delay {*}$outside(ech_clk) -max [expr {560 + $ech_mean}] [get_ports q_snap_req]
 set_output_delay {*}$outside(ech_clk) -min 0 [get_ports q_snap_req]
 
 # core side on core_clk, with 650 ps kept by the top for its wires to the ingress and scheduler

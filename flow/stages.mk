@@ -4,15 +4,15 @@ STAMPS = $(BUILD)/stages
 
 # the partition lists only its own scripts, to keep it built when a top script changes
 CHAN_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,abstract.tcl cell_counts.py chan_floorplan.tcl \
-	chan_pdn.tcl chan_pins.tcl global_connect.tcl grt_layers.tcl mode_hold.tcl post_cts.tcl rc.tcl \
+	chan_pdn.tcl chan_pins.tcl global_connect.tcl grt_layers.tcl mode_hold.tcl port_cone.tcl post_cts.tcl rc.tcl \
 	scan_stitch.tcl scan_swap.tcl)
 # ECO scripts and partition inputs
-ECO_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,eco.tcl eco_skew.tcl) $(ROOT)/flow/eco_check.sh $(ROOT)/flow/skew_schedule.csv
+ECO_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,eco.tcl eco_skew.tcl port_cone.tcl) $(ROOT)/flow/eco_check.sh $(ROOT)/flow/skew_schedule.csv
 CHAN_INPUTS = $(ROOT)/rtl/common $(ROOT)/rtl/chan $(ROOT)/constraints/cre_chan.func.sdc \
 	$(ROOT)/constraints/cre_chan.shift.sdc $(ROOT)/flow/cre_chan $(CHAN_SCRIPTS) $(ROOT)/flow/Makefile
 # the top lists the scripts that its stages read, so that an ECO script change keeps it built
 TOP_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,cell_counts.py clock_groups.tcl clock_report.tcl \
-	gate_split.tcl global_connect.tcl grt_layers.tcl grt_restore.tcl mode_hold.tcl partition_balance.tcl \
+	gate_split.tcl global_connect.tcl grt_layers.tcl grt_restore.tcl mode_hold.tcl partition_balance.tcl port_cone.tcl \
 	partition_feed.tcl post_cts.tcl rc.tcl report_timing.tcl scan_stitch.tcl scan_swap.tcl \
 	skew_schedule.tcl top_drain_region.tcl top_drain_release.tcl top_floorplan.tcl top_keepouts.tcl \
 	top_macros.tcl top_pdn.tcl top_pins.tcl top_post_cts.tcl top_pre_cts.tcl top_trunk.tcl \

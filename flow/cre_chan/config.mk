@@ -35,6 +35,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # typical view only
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 export HOLD_SLACK_MARGIN = 6
+# ports whose func budget the top sets from the partition pin, kept from shift hold repairs
+export SHIFT_KEEP_PORTS = q_snap_req
 export SETUP_SLACK_MARGIN = 0
 
 # floorplan and supplies

@@ -566,10 +566,13 @@ if {$phase eq "repair"} {
   repair_design_helper
   if {"slow" in $::env(CORNERS)} { repair_slew_drivers $upper_file }
   repair_timing_helper -setup
-  # HB cells for hold
+  # HB cells for hold, func cones kept in shift
+  source $::env(CRE_SCRIPTS)/port_cone.tcl
+  set kept [expr {[string match *shift* [file tail $::env(CRE_SDC)]] ? [keep_port_cones] : {}}]
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   repair_timing_helper -hold
   set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+  foreach net $kept { $net setDoNotTouch 0 }
   rename design_is_routed ""
   rename routed_state design_is_routed
   report_slack "after repair, estimated"

@@ -16,8 +16,15 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 utl::report "hold repair against [file tail $::env(MODE_SDC)]"
 report_worst_slack -min
 
+# func cones kept
+# the shift repair put a 160 ps buffer on the reset that gates q_snap_req, whose func budget
+# the top sets from this pin (run 37)
+source $::env(CRE_SCRIPTS)/port_cone.tcl
+set kept [expr {[string match *shift* [file tail $::env(MODE_SDC)]] ? [keep_port_cones] : {}}]
+
 # hold repair and legalise
 repair_timing_helper -hold
+foreach net $kept { $net setDoNotTouch 0 }
 detailed_placement
 source $::env(CRE_SCRIPTS)/global_connect.tcl
 check_placement
