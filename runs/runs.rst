@@ -452,6 +452,18 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - n/a
      - n/a
      - `one make signoff with the raised shift budget <036_clean_signoff.rst>`_
+   * - 37
+     - abc367a (comment-only commits to 56f5413)
+     - cre_chan, cre_top (``make signoff`` from a clean clone, no ``RUN=``)
+     - partition to global routing, top to global routing; stopped in the partition's detailed route for the ``q_snap_req`` budget
+     - -19.8 (partition, global-routing parasitics)
+     - -106.6 (top, ``ch1_snap_req``, global-routing parasitics)
+     - -51.4 (partition)
+     - 793 hold buffers at the partition's shift repair at FF; 3,180 at the top's tree stage
+     - 0 (top)
+     - n/a
+     - n/a
+     - `one make signoff with ECO rounds that hold nothing <037_clean_signoff.rst>`_
 
 Noticed and left
 ----------------
