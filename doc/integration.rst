@@ -605,10 +605,15 @@ partition's mean arrival (see above). Its inputs are driven by a
      - Clock
      - Delay outside
      - Basis
-   * - ``q_chain*``, ``q_beat*`` in, ``q_snap_req`` out
+   * - ``q_chain*``, ``q_beat*`` in
      - ``ech_clk``
      - 560 ps
      - the quadrant's 500 ps and 60 ps for the top's port buffer and route
+   * - ``q_snap_req`` out
+     - ``ech_clk``
+     - 560 ps and the partition's mean ``ech_clk`` arrival (250.7 ps at SS, run 37)
+     - as above, counted from the partition pin, because the top clocks ``ech_clk_N``
+       straight to that pin and times its port from there
    * - ``c_data``, ``c_kind``, ``c_epoch``, ``c_eos``, ``c_vld`` out
      - ``core_clk``
      - 650 ps
