@@ -15,7 +15,7 @@ TOP_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,cell_counts.py clock_groups.tcl 
 	gate_split.tcl global_connect.tcl grt_layers.tcl grt_restore.tcl mode_hold.tcl partition_balance.tcl port_cone.tcl \
 	partition_feed.tcl post_cts.tcl rc.tcl report_timing.tcl scan_stitch.tcl scan_swap.tcl \
 	skew_schedule.tcl top_drain_region.tcl top_drain_release.tcl top_floorplan.tcl top_keepouts.tcl \
-	top_macros.tcl top_pdn.tcl top_pins.tcl top_post_cts.tcl top_pre_cts.tcl top_trunk.tcl \
+	top_macros.tcl top_pdn.tcl top_pins.tcl top_post_cts.tcl top_grt.tcl top_pre_cts.tcl top_trunk.tcl \
 	top_trunk_balance.tcl)
 # top inputs
 TOP_INPUTS = $(ROOT)/rtl/common $(ROOT)/rtl/top $(ROOT)/constraints/cre_top.func.sdc \

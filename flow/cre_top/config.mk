@@ -88,7 +88,9 @@ export PARTITION_BALANCE = 1
 export CRE_REPAIR_ARGS = -max_buffer_percent 40
 
 # global routing
-export PRE_GLOBAL_ROUTE_TCL = $(CRE_SCRIPTS)/grt_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(CRE_SCRIPTS)/top_grt.tcl
+# legalisation reach in um after the global-route repair, beyond a partition and its keep-outs
+export GRT_DPL_DISPLACEMENT = 60 60
 export POST_GLOBAL_ROUTE_TCL = $(CRE_SCRIPTS)/grt_restore.tcl
 
 # metric reports skipped
