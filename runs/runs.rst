@@ -464,6 +464,18 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - n/a
      - n/a
      - `one make signoff with ECO rounds that hold nothing <037_clean_signoff.rst>`_
+   * - 38
+     - c346d81, 946b12d (top's build again)
+     - cre_chan, cre_top (``make signoff`` from a clean clone, no ``RUN=``)
+     - partition routed and in its ECO's first route round; top built again and in its detailed route; not finished at this record
+     - -15.9 (partition, routed, before its ECO); +4.1 (partition after its ECO repair, estimated); -34.6 (top, ``drn_data[115]``, global-routing parasitics)
+     - met at the top after its global-route repair (``chN_snap_req`` no longer among the worst)
+     - -25.9 (partition, routed)
+     - 800 hold buffers at the partition's shift repair, 150 in its ECO; 1,885 at the top's tree stage, 111 at its global routing
+     - 0 (top)
+     - 0 router violations at the partition before its ECO
+     - n/a
+     - `one make signoff with the q_snap_req budget from the pin <038_clean_signoff.rst>`_
 
 Noticed and left
 ----------------

@@ -1,0 +1,67 @@
+One make signoff with the q_snap_req budget from the pin
+========================================================
+
+This run is ``make signoff`` in a new clone at commit c346d81 with an empty ``build/``,
+started without ``RUN=``. Against run 37 it carries the partition's ``q_snap_req`` budget
+counted from the pin and the shift hold repairs that leave that port's cone alone (run
+37's record, section Port budget of q_snap_req), and the ECO route rounds that hold
+nothing (commit 6c5eb8e, run 37's record, section ECO route rounds).
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Commit
+     - Threads
+     - Time
+     - Result
+   * - chan-build
+     - c346d81
+     - 12
+     - 25 min 26 s
+     - partition to global routing; setup -19.7 ps and TNS -38.0 ps on global-routing
+       parasitics; the shift repairs left the six nets before ``q_snap_req`` alone and
+       inserted 7 (SS) and 793 (FF) hold buffers
+   * - top-build, first start
+     - c346d81
+     - 5
+     - 43 min 46 s
+     - failed in the global-route stage (DPL-0036, below)
+   * - chan-route
+     - c346d81
+     - 10
+     - 1 h 32 min 36 s
+     - routed with 0 router violations (9,103 in the first pass); setup -15.9 ps and
+       TNS -25.9 ps before the ECO
+   * - top-build, second start
+     - 946b12d
+     - 5
+     - 
+     - 
+
+Top legalisation after the global-route repair
+----------------------------------------------
+
+The top's global-route repair put 38 repeaters on 23 nets for slew, and two of them
+(``wire5678`` and ``wire5679``, BUFx16f) on routes over ``u_ch0``, at y = 89.64 um, the
+top row above the partition, inside its 2 um keep-out. The legaliser's stock reach is
+500 sites and 100 rows (27 um), and the partition with its keep-outs is 43 um tall, so it
+found no site:
+
+.. code-block:: text
+
+   [INFO DPL-0034] Detailed placement failed on the following 2 instances:
+   [INFO DPL-0035]  wire5679
+   [INFO DPL-0035]  wire5678
+   [ERROR DPL-0036] Detailed placement failed.
+
+Run 37's top had 13 such nets and no repeater there. Commit 946b12d gives the top's
+global-route hook (``flow/scripts/top_grt.tcl``) a legalisation reach of 60 um
+(``GRT_DPL_DISPLACEMENT``, 1,111 sites and 222 rows). Repeated on this run's tree-stage
+database with its own output, the repair and legalisation then ended with both repeaters
+in the channel below the partition at y = 47.79 um. The change reads only the top's
+inputs, so the partition's stages were kept, and the top's build was started again
+beside the partition's ECO.

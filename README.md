@@ -46,31 +46,43 @@ across both levels and the clock figures come from `make measure`.
 | line and branch coverage | 90% | 99.3%, 96.5% | 97.5%, 95.3% | 19, 29 | met |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks) | SIGNOFF PASS (29 checks) | 19, 29 | met |
 
-Run 35, one `make signoff` from a clean clone started without `RUN=`
-(`runs/035_clean_signoff.rst`), routed both levels to 0 router violations and went
-through both ECOs' first rounds, but signed off neither level. The partition's ECO and a
-further fix stage (`flow/eco_fix.sh`) left 7 markers counted by sign-off's routing check
-(97, 29, 15 and 7 after successive rounds), and the top's ECO counted 212 after its
-first round and stopped in its second on a fault of the global-route layer script.
-The rounds hold every other wire as special wiring, and sign-off finds markers between
-a wire routed again and a held wire where the router's own count is clean. A sign-off preview of the partition as it stands failed only routing (those
-markers), setup by 11.8 ps on one FIFO read path and slew on one high-fanout net that
-the rounds had routed again. The run
-also showed that the partition's shift budget was short of what the top delivers, by
-30.3 ps at FF. Commit d6825bd raises the budget and fixes the layer script; both change
-the partition's build, so run 36 builds both levels again from that commit.
+Run 38, one `make signoff` from a clean clone started without `RUN=`
+(`runs/038_clean_signoff.rst`), is in progress and has signed off neither level yet. It
+carries two fixes found by run 37 (`runs/037_clean_signoff.rst`), which was stopped after
+both levels' global routing:
+
+- The partition's `q_snap_req` budget now counts from its pin, as the top times it. The
+  partition counted its 560 ps from its mean `ech_clk` register arrival (250.7 ps at SS),
+  while the top clocks `ech_clk_N` straight to the partition pin, and a 160 ps hold
+  buffer that the shift repair had put on the gating reset cost the top 95 ps on each
+  `chN_snap_req`. Shift hold repairs now also leave that port's cone alone.
+- The ECO's route rounds hold nothing: the changed nets lose their wires and guides, a
+  global route places them among the kept wires, and one detailed route of the whole
+  block may move any net at a marker, as the sign-off command's closing notes describe.
+  In runs 34 and 35 rounds that held every other wire as special wiring never reached
+  sign-off's count of zero (7 markers at best at the partition).
+
+In run 38 the partition routed with 0 router violations (setup -15.9 ps before its ECO),
+and its ECO repaired func setup to +4.1 ps and shift hold to +6.0 ps on estimates with
+150 hold buffers; its first route round that holds nothing was running at this commit.
+The top's build failed once when its global-route repair put two repeaters over a
+partition beyond the legaliser's reach, and was built again with a reach of 60 um
+(commit 946b12d); it reads setup -34.6 ps on `drn_data[115]` after its global-route
+repair and core_clk at its registers from 324.0 to 384.2 ps on global-routing
+parasitics, and its detailed route was running at this commit.
 
 Open, each in `signoff/pending` with its figure and cause:
 
 - The top's core_clk insertion delay: 474.5 ps for 350 ps on run 29's layout, after six
   attempts at the tree (runs 9, 11, 13, 28, 30 to 32). The trunk reaches the east end of
   the middle region near 230 ps, and a rib, a tap, a clock gate and a leaf add about 110
-  to 150 ps. Run 35 reads up to 374.9 ps at the tree stage, on placement estimates.
+  to 150 ps. Run 38 reads up to 384.2 ps after global routing, on its parasitics.
 - Flat shift hold across the levels: -232.3 ps at SS and -180.6 ps at FF on run 29's
   layout, on data inputs from a partition's ech_clk registers into its core_clk and
   ring_clk first synchroniser stages; -39.2 ps at FF on run 35's layouts before their
   ECOs, with the budget that d6825bd raises.
-- The ECO route: no round of run 35 reached sign-off's count of zero at either level.
+- The ECO route: no round of run 35 reached sign-off's count of zero at either level;
+  run 38's rounds, which hold nothing, had not finished at this commit.
 
 The table of runs (`runs/runs.rst`) lists every run with its record, including what each
 ECO closed and what was noticed and left. CI (`.ci/run`, which calls `make ci`) passed in a clean clone at commit 22665e7, in 25 min 36 s at low priority beside run 36's stages; later commits change only the table of runs and this README.
