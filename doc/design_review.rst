@@ -160,7 +160,9 @@ added DR16 to DR19.
        no ``drn_*`` port among the worst paths and stopped before sign-off. In run 35's
        sign-off preview of the routed top before its ECO, no ``drn_*`` output missed
        setup at SS, and the ``drn_ready`` input broke the slew limit (0.48 ns), for
-       which its driver now stands in the east channel. Open.
+       which its driver now stands in the east channel. In run 38, after the top's
+       global-route repair, ``drn_data[115]`` misses setup by 34.6 ps on
+       global-routing parasitics, which its ECO is to repair. Open.
    * - DR17
      - With the drain about 370 um from the root, run 31's trunk reaches it at about
        250 ps on global-routing parasitics. Each of the drain's clock gates drives 131
@@ -195,8 +197,9 @@ added DR16 to DR19.
        top before the ECO delivered the east partitions' core_clk 200.3 ps after
        ech_clk at FF against the budget's 170 ps (261.1 ps at SS against 260 ps), and
        flat shift hold there reads -39.2 ps at FF. Commit d6825bd raises the budget to
-       275, 235 and 215 ps at SS, TT and FF (ring_clk 370, 290 and 245 ps), and run 36
-       builds both levels with it. Open.
+       275, 235 and 215 ps at SS, TT and FF (ring_clk 370, 290 and 245 ps). Run 38
+       builds both levels with it and had not reached ``make measure`` at this commit.
+       Open.
    * - DR19
      - ``make signoff`` runs every step in series. The partition to GDS takes about
        1.3 h, its ECO 0.9 h, the top before routing 0.5 h, the top's detailed route
@@ -213,7 +216,9 @@ added DR16 to DR19.
        partition's ECO. Run 35 kept the top's placement on the views at global routing
        and had both levels routed 2 h 58 min after its start; its partition ECO took
        2 h 17 min and its fix stage 49 min, beside the top's ECO (1 h 10 min to its
-       second round). Open.
+       second round). In run 38 the partition took 25 min 26 s to global routing
+       and 1 h 32 min 36 s to its routed GDS, and the top 50 min 49 s to global
+       routing (its second start). Open.
 
 Hold buffers by run
 -------------------
