@@ -65,3 +65,10 @@ database with its own output, the repair and legalisation then ended with both r
 in the channel below the partition at y = 47.79 um. The change reads only the top's
 inputs, so the partition's stages were kept, and the top's build was started again
 beside the partition's ECO.
+
+Pictures
+--------
+
+``runs/reports/run38_cre_chan.png`` shows the partition routed before its ECO, and
+``runs/reports/run38_cre_top.png`` the top after its global routing (second start), both
+made by ``flow/scripts/place_image.tcl`` from this run's databases.
