@@ -123,8 +123,10 @@ M4 and M5 and 0.128 um on M6 and M7. A pin is 0.024 x 0.084 um on M4 and M5 and 
      - M4 (48), M6 (33)
 
 Each ``ech_clk_N`` pin stands on the die edge within 0.05 um of the x position of its
-partition's ``ech_clk`` pin (x = 150.9 um for quadrant 0, 150.8 um for quadrant 2 and
-390.3 um for quadrants 1 and 3). Every other port of both levels meets a buffer first,
+partition's ``ech_clk`` pin. That pin lies at x = 150.876 um in quadrants 0 and 2 and
+390.252 um in quadrants 1 and 3, and the top's pins, on the nearest track of each edge, at
+150.924 um (``ech_clk_0``), 150.828 um (``ech_clk_2``) and 390.252 um (``ech_clk_1``,
+``ech_clk_3``), as read from run 38's top. Every other port of both levels meets a buffer first,
 and ``ech_clk_N`` runs straight to the partition pin.
 
 Partition pins
