@@ -39,8 +39,20 @@ Stages
    * - top-build, second start
      - 946b12d
      - 5
-     - 
-     - 
+     - 50 min 49 s
+     - top to global routing; setup -34.6 ps on ``drn_data[115]`` (3 endpoints) after the
+       repair, 1,885 hold buffers at the tree stage and 111 at global routing; core_clk
+       at its registers 324.0 to 384.2 ps on global-routing parasitics
+   * - chan-eco
+     - c346d81
+     - 5
+     - running at this record
+     - repair and the first route round that holds nothing (below)
+   * - top-route
+     - 946b12d
+     - 10
+     - running at this record
+     - 12,398 violations after the first pass
 
 Top legalisation after the global-route repair
 ----------------------------------------------
@@ -72,3 +84,35 @@ Pictures
 ``runs/reports/run38_cre_chan.png`` shows the partition routed before its ECO, and
 ``runs/reports/run38_cre_top.png`` the top after its global routing (second start), both
 made by ``flow/scripts/place_image.tcl`` from this run's databases.
+
+Partition ECO
+-------------
+
+The repair ran against shift at SS and FF, func, and shift at SS and FF again. Each shift
+repair left the six nets before ``q_snap_req`` alone. The routed partition read func
+setup -302.2 ps (59 endpoints) once the two shift repairs had added 96 hold buffers, and
+the func repair brought it to +4.1 ps, estimated; the last shift repair ended at +6.0 ps
+at FF. In all 150 hold buffers were added and 558 cells are new, resized or moved, which
+changes 1,053 nets.
+
+The first route round removed those nets' wires and guides and routed them globally
+(11,069 um, no overflow), then ran the detailed router over the whole block with every
+other wire kept as ordinary routing. The global router skipped every net that had wires
+and counted none of their usage (3.67% of the resources, the changed nets' demand only),
+so the changed nets' guides ignore the kept wires' congestion. The detailed router's
+passes at 5 threads, about 20 minutes each:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2528.    (first pass, changed nets only)
+   [INFO DRT-0199]   Number of violations = 916.     (second pass)
+
+The third pass stood at 903 violations at 40% when the session ended, so the round,
+the top's route and the later stages did not finish in this run's first part. The
+stamped stages (chan-build, chan-route, top-build) are kept in the run's clone; chan-eco
+and top-route start again when the run resumes.
+
+Next for the round: the kept wires are to be detached for the global route, so that
+every net is routed there and the changed nets' guides see the kept wires' usage, and
+attached again before the detailed route. The repaired database of this run is kept
+beside the build for that trial.

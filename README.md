@@ -64,12 +64,14 @@ both levels' global routing:
 
 In run 38 the partition routed with 0 router violations (setup -15.9 ps before its ECO),
 and its ECO repaired func setup to +4.1 ps and shift hold to +6.0 ps on estimates with
-150 hold buffers; its first route round that holds nothing was running at this commit.
+150 hold buffers; its first route round that holds nothing was in its third pass at this commit (2,528
+and 916 violations after the first two).
 The top's build failed once when its global-route repair put two repeaters over a
 partition beyond the legaliser's reach, and was built again with a reach of 60 um
 (commit 946b12d); it reads setup -34.6 ps on `drn_data[115]` after its global-route
 repair and core_clk at its registers from 324.0 to 384.2 ps on global-routing
-parasitics, and its detailed route was running at this commit.
+parasitics, and its detailed route was in its second pass at this commit (12,398
+violations after the first).
 
 Open, each in `signoff/pending` with its figure and cause:
 
@@ -85,7 +87,7 @@ Open, each in `signoff/pending` with its figure and cause:
   run 38's rounds, which hold nothing, had not finished at this commit.
 
 The table of runs (`runs/runs.rst`) lists every run with its record, including what each
-ECO closed and what was noticed and left. CI (`.ci/run`, which calls `make ci`) passed in a clean clone at commit 22665e7, in 25 min 36 s at low priority beside run 36's stages; later commits change only the table of runs and this README.
+ECO closed and what was noticed and left. CI (`.ci/run`, which calls `make ci`) passed in a clean clone at commit 4c50e1e, in 26 min 45 s at low priority beside run 38's stages; later commits change only documents and records.
 
 ## RTL freeze
 
