@@ -33,7 +33,7 @@ Stages
      - d6825bd
      - 10
      - not finished
-     - stopped with the session; the run's build folder did not survive it
+     - stopped; the run's build folder was not kept
 
-The build folder of this run was lost with the session's end, so no later stage, figure
+The build folder of this run was not kept after it stopped, so no later stage, figure
 or picture exists for it. The next run starts again from a clean clone.

@@ -107,7 +107,7 @@ passes at 5 threads, about 20 minutes each:
    [INFO DRT-0199]   Number of violations = 2528.    (first pass, changed nets only)
    [INFO DRT-0199]   Number of violations = 916.     (second pass)
 
-The third pass stood at 903 violations at 40% when the session ended, so the round,
+The third pass stood at 903 violations at 40% when the run was stopped, so the round,
 the top's route and the later stages did not finish in this run's first part. The
 stamped stages (chan-build, chan-route, top-build) are kept in the run's clone; chan-eco
 and top-route start again when the run resumes.

@@ -443,7 +443,7 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
    * - 36
      - d6825bd
      - cre_chan, cre_top (``make signoff`` from a clean clone, no ``RUN=``)
-     - started with the raised shift budget; the partition built to global routing (35 min 52 s) and the top placed (47 min 37 s); the partition's detailed route running at the session's end, when the run and its build folder ended; not finished
+     - started with the raised shift budget; the partition built to global routing (35 min 52 s) and the top placed (47 min 37 s); the partition's detailed route running when the run stopped and its build folder was lost; not finished
      - n/a
      - n/a
      - n/a
