@@ -112,7 +112,32 @@ the top's route and the later stages did not finish in this run's first part. Th
 stamped stages (chan-build, chan-route, top-build) are kept in the run's clone; chan-eco
 and top-route start again when the run resumes.
 
-Next for the round: the kept wires are to be detached for the global route, so that
-every net is routed there and the changed nets' guides see the kept wires' usage, and
-attached again before the detailed route. The repaired database of this run is kept
-beside the build for that trial.
+Trial: kept wires detached for the global route
+------------------------------------------------
+
+On this run's repaired partition (copied beside the build, its own output folder, 5
+threads beside the top's route), the route phase detached every non-special net's wire
+before the global route and attached it again before the detailed route, so that the
+global router routed every net and counted its demand:
+
+.. code-block:: text
+
+   eco: 26944 kept wires detached for the global route
+   Total           656660        216491           32.97%             0 /  0 /  0
+   [INFO GRT-0014] Routed nets: 27997
+
+Every net then had a new guide. The first pass of the detailed route stood at 1,045
+violations at 30% (850 in the round without the trial), 1,934 at 60% and 2,547 at 80%
+after 32 minutes, against 1,596 at 60% after 17 minutes without it. The trial was stopped
+in its first pass and the change was not kept: the changed nets' guides were not the
+main source of the first pass's violations, and guides for every net made the pass
+slower. The router's first passes after any change in this block take about 20 minutes
+at 5 threads, since every worker of the block loads and checks its region whatever
+number of nets it routes.
+
+Second part
+-----------
+
+The run went on in the same clone at 946b12d in a new session: top-route started again
+at 20:13 UTC (10 threads), and chan-eco at 21:23 UTC (5 threads, from its repair), each as a
+single stage beside the other.
