@@ -139,5 +139,5 @@ Second part
 -----------
 
 The run went on in the same clone at 946b12d in a new session: top-route started again
-at 20:13 UTC (10 threads), and chan-eco at 21:23 UTC (5 threads, from its repair), each as a
+at 20:04 UTC (10 threads), and chan-eco at 20:46 UTC (5 threads, from its repair), each as a
 single stage beside the other.
