@@ -162,7 +162,10 @@ added DR16 to DR19.
        setup at SS, and the ``drn_ready`` input broke the slew limit (0.48 ns), for
        which its driver now stands in the east channel. In run 38, after the top's
        global-route repair, ``drn_data[115]`` misses setup by 34.6 ps on
-       global-routing parasitics, which its ECO is to repair. Open.
+       global-routing parasitics, and a preview of the routed top before its ECO (own
+       output, not a record) reads -44.9 ps at SS on ``drn_data[120]``, whose port
+       wire runs 178 um from its driver to the east edge; the top's ECO is to repair
+       it. Open.
    * - DR17
      - With the drain about 370 um from the root, run 31's trunk reaches it at about
        250 ps on global-routing parasitics. Each of the drain's clock gates drives 131
@@ -180,7 +183,8 @@ added DR16 to DR19.
        ``make measure`` on the routed top of a clean ``make signoff`` run. Run 33 reads
        322.6 to 370.8 ps at the tree stage and stopped before ``make measure``, and run
        35 reads up to 370.7 ps there (374.9 ps for the top built again), and stopped in
-       the top's ECO before ``make measure``. Open.
+       the top's ECO before ``make measure``. Run 38's routed top reads 382.9 ps
+       before its ECO (``make measure``'s script with its own output). Open.
    * - DR18
      - The synchronisers' first stages are scan flops on the chains, so a shift-mode
        exception on them would be wrong. In shift the top delivers a partition's core_clk
@@ -198,8 +202,11 @@ added DR16 to DR19.
        ech_clk at FF against the budget's 170 ps (261.1 ps at SS against 260 ps), and
        flat shift hold there reads -39.2 ps at FF. Commit d6825bd raises the budget to
        275, 235 and 215 ps at SS, TT and FF (ring_clk 370, 290 and 245 ps). Run 38
-       builds both levels with it and had not reached ``make measure`` at this commit.
-       Open.
+       builds both levels with it; before the ECOs flat shift hold reads -53.3 ps at SS
+       and -85.5 ps at FF (``make measure``'s script with its own output), where the
+       partition alone still missed 66.5 ps at FF before its ECO's repair. That repair
+       takes the partition's hold-buffer share from 7.79% to 8.92%, over the 8%
+       target (run 38's record, section Hold buffers after the partition's ECO). Open.
    * - DR19
      - ``make signoff`` runs every step in series. The partition to GDS takes about
        1.3 h, its ECO 0.9 h, the top before routing 0.5 h, the top's detailed route

@@ -141,3 +141,66 @@ Second part
 The run went on in the same clone at 946b12d in a new session: top-route started again
 at 20:04 UTC (10 threads), and chan-eco at 20:46 UTC (5 threads, from its repair), each as a
 single stage beside the other.
+
+The top's route stage finished at 0 router violations (12,398, 1,950, 1,354, 50, 4, 4
+and 0 over its passes; detailed route 1 h 3 min at 10 threads, stage 1 h 6 min 47 s).
+
+Previews before the ECOs
+------------------------
+
+Three reads of the layouts as they stood before the ECOs, each with its own output
+folder outside the build, none of them a record:
+
+- ``signoff run signoff/cre_top.toml --only routing,antenna`` on the routed top, with the
+  partition's routed views: routing passes (6 of 6 items; antenna not applicable in the
+  kit), so the top's router count of 0 is also sign-off's.
+- ``signoff run signoff/cre_top.toml --only slack,clocks,electrical`` on the same: clocks
+  passes (13 of 13). Setup misses at SS on ``drn_data[120]`` (-44.9 ps) and one more
+  ``drn_data`` output, whose port wires run 178 um from drivers at x = 363.5 um to the
+  east edge with a 0.97 ns slew at the port; hold misses at FF by 2.7 ps on 6 ingress
+  endpoints; 33 pins break the 320 ps slew limit at SS (worst ``wire827/A``, 372 ps).
+  The top's ECO repairs these.
+- ``flow/measure/run.sh`` (``make measure``'s script, own ``MEASURE_OUT``, the
+  partition's views at routing) on the routed top and the partition before its ECO:
+
+.. code-block:: text
+
+   cre_chan      hold buffer area (% of standard cells)                      7.79%  under 8%         met
+   cre_top       hold buffer area (% of standard cells)                      3.19%  under 8%         met
+   cre_top       offset */u_ram/clk (core_clk)                            -94.6 ps  -100 +-20 ps     met
+   cre_top       core_clk insertion delay                                 382.9 ps  at most 350 ps   MISSED
+   cre_top       core_clk unscheduled skew                                 64.9 ps  at most 80 ps    met
+   flat/func/SS  worst setup slack                                        -35.1 ps  at least 0 ps    MISSED
+   flat/func/SS  worst hold slack                                         -38.8 ps  at least 0 ps    MISSED
+             u_regs/ring_o_sop$_SDFF_PN0_/QN (ring_clk) -> ring_o_sop (ring_clk)
+   flat/shift/SS worst hold slack                                         -53.3 ps  at least 0 ps    MISSED
+   flat/shift/FF worst hold slack                                         -85.5 ps  at least 0 ps    MISSED
+             u_ch3/u_xfifo/g_entry[4].word[49]$_DFF_P_/QN (scan_clk) -> u_ch3/u_xfifo/rd_data[49]$_SDFF_PN0_/D (scan_clk)
+
+The routed top's core_clk insertion delay (382.9 ps) is the first routed figure of the
+current trunk, over the 350 ps target. The flat func hold miss at the ``ring_o_*``
+outputs comes from the output budget's reference: the SDC counts it from ring_clk's mean
+register arrival, which in flat timing includes the partitions' 984 ring_clk registers
+(about 500 ps) and at the top's own sign-off only the top's 194 (about 244 ps). This was
+read and not changed. The flat shift misses are on the crossing paths of DR18; before
+its ECO the partition itself missed shift hold at FF by 66.5 ps on the same paths (the
+ECO's repair log), so the flat figure after the ECO is to be read at the run's end.
+
+Hold buffers after the partition's ECO
+--------------------------------------
+
+The partition's ECO repair adds 512 hold buffers (the repair log's "Inserted" lines
+count only the last stretch of each repair, 150 in all), nearly all HB4xp67 on the
+``u_xfifo`` read data (255) and the shift lanes (59) against the shift budget at FF. On
+the repaired database the hold-buffer share is 8.92% (380.9 of 4,269.5 um2), against
+7.79% before the ECO and the target of under 8%. The repair and the route keep the
+instance set, so the routed figure will equal it. The cause is the shift budget of
+d6825bd (core_clk 215 ps after ech_clk at FF): each crossing from an ech_clk register to
+a core_clk first stage needs about that much delay. The budget follows the top's
+delivery, in which ech_clk_N reaches a partition's pin about 0.4 ps after the port and
+core_clk about 270 ps after it (func, SS: 457.6 ps to the partitions' core_clk
+registers, 187.2 ps of them inside the partition). A top that delays each ech_clk_N by
+about the core_clk delivery before the partition's pin would let the partition's shift
+budget fall to the difference and take most of these buffers out, at about 545 ps of
+ech_clk insertion to the partitions' registers (limit 595 ps); it changes both levels
+and is for a later run.
