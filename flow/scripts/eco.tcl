@@ -15,6 +15,8 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
 # phase and inputs
 set input $::env(ECO_INPUT)
+# this script, for a route retried in a session of its own
+set eco_script [file normalize [info script]]
 set output $::env(ECO_OUTPUT_DIR)
 set phase $::env(ECO_PHASE)
 if {$phase ni {repair route finish}} { utl::error FLW 943 "ECO_PHASE is $phase, not repair, route or finish" }
@@ -661,6 +663,73 @@ proc marker_nets {from} {
 
 # shorted nets are routed again without their non-default rule, which kept one clock net
 # in a supply via stack for four rounds (run 20)
+# M1 to M3 wires within two M2 pitches of the changed cells, whose nets are routed again:
+# such a wire can block a pin of a new or moved cell, and the router then stops with
+# DRT-1231 (run 14; run 38 without this step)
+proc nearby_nets {block changed touched} {
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  set halo [expr {2 * [[[ord::get_db_tech] findLayer M2] getPitch]}]
+  set bin [$block getDbUnitsPerMicron]
+  # changed cells by row
+  set cells {}
+  foreach inst $changed {
+    set box [$inst getBBox]
+    set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    dict lappend cells [expr {[$box yMin] / $bin}] $area
+  }
+  # kept wires near them
+  set nearby {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path] && ![dict exists $nearby [$net getName]]} {
+      while {[$paths getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} { set via [$box getVia] }
+          if {[[$via getBottomLayer] getName] ni {M1 M2}} continue
+        } elseif {[[$box getTechLayer] getName] ni {M1 M2 M3}} continue
+        set row [expr {[$box yMin] / $bin}]
+        foreach row [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+          if {![dict exists $cells $row]} continue
+          foreach area [dict get $cells $row] {
+            lassign $area x1 y1 x2 y2
+            if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+              dict set nearby [$net getName] 1
+            }
+          }
+        }
+      }
+    }
+  }
+  return $nearby
+}
+
+# pins that the router's DRT-1231 lines name in a route log, as the database names them
+# (brackets escaped)
+proc access_pins {log} {
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set pins {}
+  foreach {line name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $name
+  }
+  return $pins
+}
+
+# nets listed by earlier tries of this round
+proc access_nets {file} {
+  if {![file exists $file]} { return {} }
+  set handle [open $file]
+  set names [lsearch -all -inline -not [split [read $handle] \n] {}]
+  close $handle
+  return $names
+}
+
 proc record_shorted {output names} {
   set file $output/eco_shorted.txt
   set known {}
@@ -719,10 +788,12 @@ if {$phase eq "route"} {
         }
       }
     }
+    # kept wires beside the changed cells
+    set nearby [nearby_nets $block $changed $touched]
     # shorted list and reroute set
     record_shorted $output $shorted
-    set reroute [concat [dict keys $touched] [dict keys $named]]
-    utl::report "eco: [llength $changed] cells new, resized or moved, [dict size $touched] nets changed, [dict size $named] nets named by earlier markers"
+    set reroute [concat [dict keys $touched] [dict keys $nearby] [dict keys $named]]
+    utl::report "eco: [llength $changed] cells new, resized or moved, [dict size $touched] nets changed, [dict size $nearby] nets over or beside them, [dict size $named] nets named by earlier markers"
   } else {
     # a later round routes again only the nets of the markers that sign-off's routing check
     # counted on the last round (flow/eco_check.sh)
@@ -736,6 +807,11 @@ if {$phase eq "route"} {
     utl::report "eco round $round: [llength $reroute] nets to route again"
   }
 
+  # nets with a pin without access in an earlier try of this round
+  set access_file $output/eco_access_$round.txt
+  foreach name [access_nets $access_file] {
+    if {$name ni $reroute} { lappend reroute $name }
+  }
   # nets to reroute
   set reroute [lmap name $reroute { if {[$block findNet $name] eq "NULL"} continue; set name }]
   # long critical wires pass as clock nets for this session to get the clock layers
@@ -789,27 +865,30 @@ if {$phase eq "route"} {
   # detailed route of the whole block, nothing held: the router starts from the kept
   # wires, routes the nets without wires, and rips up any net at a marker
   set drt_args [list -output_drc $output/eco_route_drc_$round.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  set drt_log $output/eco_route_$round.log
+  utl::teeFileBegin $drt_log
   set failed [catch {detailed_route {*}$drt_args} message]
-  # a pin without an access point (DRT-1231) on an untouched net: its wires go too, and the
-  # route runs again ('signoff help closing', ECOs)
+  utl::teeFileEnd
+  # a pin without an access point (DRT-1231): its net loses its wires too, and the round
+  # starts again in a session of its own, since a second route in one session stops with
+  # DRT-0218 (run 14); at most three tries
   if {$failed && [string match *DRT-1231* $message]} {
     set again {}
-    foreach word [regexp -all -inline {[^\s,;:()']+} $message] {
-      set iterm [$block findITerm $word]
+    foreach pin [access_pins $drt_log] {
+      set iterm [$block findITerm $pin]
       if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      $net clearGuides
-      lappend again [$net getName]
+      lappend again [[$iterm getNet] getName]
     }
-    if {![llength $again]} { utl::error FLW 989 "DRT-1231 names no pin of this block: $message" }
-    utl::report "eco: [llength $again] nets with a pin without access routed again: [join $again { }]"
-    lappend reroute {*}$again
-    global_route -congestion_report_file $output/eco_congestion_${round}_again.rpt -allow_congestion {*}$::env(GLOBAL_ROUTE_ARGS)
-    if {[info exists ::grt_clock_nets]} {
-      foreach net $::grt_clock_nets { $net setSigType CLOCK }
-    }
-    set failed [catch {detailed_route {*}$drt_args} message]
+    if {![llength $again]} { utl::error FLW 989 "DRT-1231 names no pin of this block in $drt_log" }
+    set tries [llength [glob -nocomplain $output/eco_access_${round}_try*]]
+    if {$tries >= 2} { utl::error FLW 996 "round $round stopped with DRT-1231 in three tries: [join $again { }]" }
+    close [open $output/eco_access_${round}_try$tries w]
+    set file [open $access_file a]
+    puts $file [join $again \n]
+    close $file
+    utl::report "eco: [llength $again] nets with a pin without access go round again: [join $again { }]"
+    exec openroad -threads [ord::get_thread_count] -no_init -no_splash -exit $eco_script >@ stdout 2>@ stderr
+    exit
   }
   # signal types back
   foreach net $upper { $net setSigType SIGNAL }
