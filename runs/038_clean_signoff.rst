@@ -204,3 +204,26 @@ about the core_clk delivery before the partition's pin would let the partition's
 budget fall to the difference and take most of these buffers out, at about 545 ps of
 ech_clk insertion to the partitions' registers (limit 595 ps); it changes both levels
 and is for a later run.
+
+ECO route stop at DRT-1231
+--------------------------
+
+The partition's ECO started again at 20:46 UTC went through the same repair and first
+passes (2,528 and 916 violations) and stopped at 40% of the third pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_shr_rx/g_lane\[15\].word\[5\]$_DFF_P_/SI does not have access point
+   [ERROR FLW-0989] DRT-1231 names no pin of this block: DRT-1231
+
+The route phase's retry read the pin names from the error's text, which holds only the
+message code, so it found none and stopped the stage (1 h 17 min after its start). A
+retry inside the session would not have worked either: a second detailed route in one
+session stops with DRT-0218 (run 14's record). Commit ec94bbd brings back run 14's step
+that routes again, in the first round, the kept M1 to M3 wires within two M2 pitches of
+a new, resized or moved cell (on this run's repaired database, 66 of the hold buffers in
+``u_xfifo`` have 395 such nets), and on DRT-1231 reads the pins from the route's own log,
+lists their nets for the round and starts the round again in a new session, at most three
+times. The parsing was tried on the logged line (one pin, found in the database by its
+escaped name) and on a log without the line (no pin, which stops the stage with
+FLW-0989). chan-eco was started again at ec94bbd at 23:27 UTC.
