@@ -465,15 +465,15 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - n/a
      - `one make signoff with ECO rounds that hold nothing <037_clean_signoff.rst>`_
    * - 38
-     - c346d81, 946b12d (top's build again)
+     - c346d81, 946b12d (top's build again), ec94bbd (partition's ECO again)
      - cre_chan, cre_top (``make signoff`` from a clean clone, no ``RUN=``)
-     - partition routed and in its ECO's first route round; top built again and in its detailed route; not finished at this record
-     - -15.9 (partition, routed, before its ECO); +4.1 (partition after its ECO repair, estimated); -34.6 (top, ``drn_data[115]``, global-routing parasitics)
+     - both levels routed; the partition's ECO stopped once at DRT-1231 and runs again at ec94bbd; not finished at this record
+     - -15.9 (partition, routed, before its ECO); +4.1 (partition after its ECO repair, estimated); -44.9 (top routed before its ECO, ``drn_data[120]``, sign-off preview)
      - met at the top after its global-route repair (``chN_snap_req`` no longer among the worst)
      - -25.9 (partition, routed)
-     - 800 hold buffers at the partition's shift repair, 150 in its ECO; 1,885 at the top's tree stage, 111 at its global routing
+     - 800 hold buffers at the partition's shift repair, 512 in its ECO (share 7.79% to 8.92%); 1,885 at the top's tree stage, 111 at its global routing (share 3.19% routed)
      - 0 (top)
-     - 0 router violations at the partition before its ECO
+     - 0 router violations at both levels before their ECOs; sign-off's routing check passes on the top
      - n/a
      - `one make signoff with the q_snap_req budget from the pin <038_clean_signoff.rst>`_
 

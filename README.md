@@ -47,42 +47,32 @@ across both levels and the clock figures come from `make measure`.
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks) | SIGNOFF PASS (29 checks) | 19, 29 | met |
 
 Run 38, one `make signoff` from a clean clone started without `RUN=`
-(`runs/038_clean_signoff.rst`), is in progress and has signed off neither level yet. It
-carries two fixes found by run 37 (`runs/037_clean_signoff.rst`), which was stopped after
-both levels' global routing:
-
-- The partition's `q_snap_req` budget now counts from its pin, as the top times it. The
-  partition counted its 560 ps from its mean `ech_clk` register arrival (250.7 ps at SS),
-  while the top clocks `ech_clk_N` straight to the partition pin, and a 160 ps hold
-  buffer that the shift repair had put on the gating reset cost the top 95 ps on each
-  `chN_snap_req`. Shift hold repairs now also leave that port's cone alone.
-- The ECO's route rounds hold nothing: the changed nets lose their wires and guides, a
-  global route places them among the kept wires, and one detailed route of the whole
-  block may move any net at a marker, as the sign-off command's closing notes describe.
-  In runs 34 and 35 rounds that held every other wire as special wiring never reached
-  sign-off's count of zero (7 markers at best at the partition).
-
-In run 38 the partition routed with 0 router violations (setup -15.9 ps before its ECO),
-and its ECO repaired func setup to +4.1 ps and shift hold to +6.0 ps on estimates with
-150 hold buffers; its first route round that holds nothing was in its third pass at this commit (2,528
-and 916 violations after the first two).
-The top's build failed once when its global-route repair put two repeaters over a
-partition beyond the legaliser's reach, and was built again with a reach of 60 um
-(commit 946b12d); it reads setup -34.6 ps on `drn_data[115]` after its global-route
-repair and core_clk at its registers from 324.0 to 384.2 ps on global-routing
-parasitics, and its detailed route was in its second pass at this commit (12,398
-violations after the first).
+(`runs/038_clean_signoff.rst`), is in progress and has signed off neither level yet.
+Both levels are routed to 0 router violations (partition before its ECO: setup -15.9 ps;
+top: 1 h 3 min of detailed routing at 10 threads). Previews with their own output folders,
+not records, read on the routed top before its ECO: sign-off's routing and clocks checks
+pass; setup misses by 44.9 ps at SS on `drn_data[120]` (a 178 um port wire) and hold by
+2.7 ps at FF on six endpoints, and 33 pins break the slew limit, all for the top's ECO;
+core_clk reaches the top's registers in up to 382.9 ps. The partition's ECO repairs func
+setup to +4.1 ps and shift hold to +6.0 ps on estimates with 512 hold buffers. Its first
+route round stopped at DRT-1231 (a scan input without an access point); commit ec94bbd
+routes again the kept wires beside the changed cells and restarts a round that meets
+DRT-1231 in a new session, and the partition's ECO was running again at this commit.
 
 Open, each in `signoff/pending` with its figure and cause:
 
 - The top's core_clk insertion delay: 474.5 ps for 350 ps on run 29's layout, after six
   attempts at the tree (runs 9, 11, 13, 28, 30 to 32). The trunk reaches the east end of
   the middle region near 230 ps, and a rib, a tap, a clock gate and a leaf add about 110
-  to 150 ps. Run 38 reads up to 384.2 ps after global routing, on its parasitics.
+  to 150 ps. Run 38's routed top reads 382.9 ps before its ECO.
 - Flat shift hold across the levels: -232.3 ps at SS and -180.6 ps at FF on run 29's
   layout, on data inputs from a partition's ech_clk registers into its core_clk and
-  ring_clk first synchroniser stages; -39.2 ps at FF on run 35's layouts before their
-  ECOs, with the budget that d6825bd raises.
+  ring_clk first synchroniser stages; -53.3 ps at SS and -85.5 ps at FF on run 38's
+  layouts before their ECOs, with the budget that d6825bd raises.
+- The partition's hold buffers: 8.92% of its cell area on run 38's repaired ECO database
+  (7.79% before the ECO) against under 8%. The shift budget that follows the top's
+  core_clk delivery (215 ps after ech_clk at FF) costs that delay on every crossing
+  from ech_clk into a core_clk or ring_clk first stage.
 - The ECO route: no round of run 35 reached sign-off's count of zero at either level;
   run 38's rounds, which hold nothing, had not finished at this commit.
 
