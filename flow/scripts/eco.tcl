@@ -235,6 +235,39 @@ proc refresh_block_lefs {output} {
 }
 
 # next buffer size
+# a repeater in front of an output port, built in odb, since insert_buffer refuses a port
+# as its load (RSZ-3017, run 38's drn_data[120]); the port takes the new net
+proc port_repeater {pin master x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm [get_full_name $pin]]
+  if {$bterm eq "NULL"} { utl::error FLW 997 "no port [get_full_name $pin] in the block" }
+  set cell [[ord::get_db] findMaster $master]
+  if {$cell eq "NULL"} { utl::error FLW 998 "no master $master" }
+  set old [$bterm getNet]
+  # new cell and net
+  set index 0
+  while {[$block findInst eco_port_repeater_$index] ne "NULL"} { incr index }
+  set made [odb::dbInst_create $block $cell eco_port_repeater_$index]
+  $made setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $made setPlacementStatus PLACED
+  set new [odb::dbNet_create $block eco_port_repeater_net_$index]
+  $new setSigType [$old getSigType]
+  # port behind the repeater
+  set held [$old isDoNotTouch]
+  $old setDoNotTouch 0
+  $bterm disconnect
+  $bterm connect $new
+  [$made findITerm A] connect $old
+  [$made findITerm Y] connect $new
+  $old setDoNotTouch $held
+  global_connect
+  # estimates of both nets
+  set inst [get_cells eco_port_repeater_$index]
+  foreach p [get_pins -of_objects $inst] { est::estimate_parasitic_net [get_nets -of_objects $p] }
+  return $inst
+}
+
 proc upsize_buffer {name reason} {
   set sizes {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
   set cell [get_cells -quiet $name]
@@ -547,8 +580,12 @@ if {$phase eq "repair"} {
       for {set k [expr {$steps - 1}]} {$k >= 1} {incr k -1} {
         set x [expr {$x1 + ($x2 - $x1) * $k / double($steps)}]
         set y [expr {$y1 + ($y2 - $y1) * $k / double($steps)}]
-        set inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $current] \
-          -location [list $x $y] -buffer_name eco_repeater_ -net_name eco_repeater_net_]
+        if {[$current is_top_level_port]} {
+          set inst [port_repeater $current BUFx4_ASAP7_75t_L $x $y]
+        } else {
+          set inst [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list $current] \
+            -location [list $x $y] -buffer_name eco_repeater_ -net_name eco_repeater_net_]
+        }
         set current [get_pins -of_objects $inst -filter "direction==input"]
         incr repeaters
       }
