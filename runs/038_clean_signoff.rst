@@ -227,3 +227,34 @@ lists their nets for the round and starts the round again in a new session, at m
 times. The parsing was tried on the logged line (one pin, found in the database by its
 escaped name) and on a log without the line (no pin, which stops the stage with
 FLW-0989). chan-eco was started again at ec94bbd at 23:27 UTC.
+
+The top's ECO repair, tried ahead
+---------------------------------
+
+With 10 threads free while the partition's ECO routed, the top's ECO repair phase ran on
+the routed top (func, then shift, hold margin 10 ps as in the stage) with its own output
+folder. It stopped in its first step:
+
+.. code-block:: text
+
+   eco after the clock changes, the SDC read again: setup -44.9 ps, tns -44.9 ps at slow, hold 18.3 ps at slow, hold -7.9 ps at fast
+   [ERROR RSZ-3017] insertBufferBeforeLoad: Failed to insert buffer before load for load pin 'drn_data[120]'
+
+The long-wire step puts repeaters on wires of failing paths by ``insert_buffer
+-load_pins``, which refuses an output port as the load. Commit 9c42aea builds such a
+repeater in odb (the port takes the new net), as the step already did for block pins.
+Tried again with that change:
+
+.. code-block:: text
+
+   eco: 1 repeaters on 179 um from drn_data_120_driver/Y to drn_data[120]
+   eco after 1 repeaters on long wires: setup 1.0 ps, tns 0.0 ps at slow, hold 18.3 ps at slow, hold -7.9 ps at fast
+   [INFO RSZ-0032] Inserted 587 hold buffers.
+   eco after repair, estimated: setup 1.7 ps, tns 0.0 ps at slow, hold 18.3 ps at slow, hold 10.0 ps at fast
+   eco after repair, estimated: setup 5030.6 ps, tns 0.0 ps at slow, hold 15.9 ps at slow, hold 10.0 ps at fast
+
+Without the trial the run's top-eco stage would have stopped there after the partition's
+ECO. The change is in ``flow/scripts/eco.tcl``, an input of both ECO stages, so the
+partition's ECO was started once more at 9c42aea (00:02 UTC), and the top's ECO route
+phase was tried on the repaired top in the same folder (594 cells changed, 1,179 nets
+changed, 2,405 kept nets beside them routed again, no global-routing overflow).
