@@ -57,7 +57,11 @@ core_clk reaches the top's registers in up to 382.9 ps. The partition's ECO repa
 setup to +4.1 ps and shift hold to +6.0 ps on estimates with 512 hold buffers. Its first
 route round stopped at DRT-1231 (a scan input without an access point); commit ec94bbd
 routes again the kept wires beside the changed cells and restarts a round that meets
-DRT-1231 in a new session, and the partition's ECO was running again at this commit.
+DRT-1231 in a new session. The top's ECO repair, tried ahead on the routed top with its
+own output, stopped on `drn_data[120]` (RSZ-3017: the repeater step could not buffer in
+front of an output port); commit 9c42aea builds that repeater in odb, and the repair then
+reads setup +1.7 ps and hold +10.0 ps at FF on estimates with 590 hold buffers. The
+partition's ECO was running again at 9c42aea at this commit.
 
 Open, each in `signoff/pending` with its figure and cause:
 
