@@ -164,8 +164,10 @@ added DR16 to DR19.
        global-route repair, ``drn_data[115]`` misses setup by 34.6 ps on
        global-routing parasitics, and a preview of the routed top before its ECO (own
        output, not a record) reads -44.9 ps at SS on ``drn_data[120]``, whose port
-       wire runs 178 um from its driver to the east edge; the top's ECO is to repair
-       it. Open.
+       wire runs 178 um from its driver to the east edge. The top's ECO repair, tried
+       ahead with its own output, stopped there (RSZ-3017) until commit 9c42aea let it
+       put a repeater in front of the port, after which it reads +1.0 ps, and +1.7 ps
+       after its repair, on estimates. Open.
    * - DR17
      - With the drain about 370 um from the root, run 31's trunk reaches it at about
        250 ps on global-routing parasitics. Each of the drain's clock gates drives 131

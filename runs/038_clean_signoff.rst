@@ -82,8 +82,9 @@ Pictures
 --------
 
 ``runs/reports/run38_cre_chan.png`` shows the partition routed before its ECO, and
-``runs/reports/run38_cre_top.png`` the top after its global routing (second start), both
-made by ``flow/scripts/place_image.tcl`` from this run's databases.
+``runs/reports/run38_cre_top.png`` the top routed before its ECO (made again from its
+route stage's database), both by ``flow/scripts/place_image.tcl`` from this run's
+databases.
 
 Partition ECO
 -------------
