@@ -259,3 +259,14 @@ ECO. The change is in ``flow/scripts/eco.tcl``, an input of both ECO stages, so 
 partition's ECO was started once more at 9c42aea (00:02 UTC), and the top's ECO route
 phase was tried on the repaired top in the same folder (594 cells changed, 1,179 nets
 changed, 2,405 kept nets beside them routed again, no global-routing overflow).
+
+At the end of the session's runs (01:02 UTC), read from the logs:
+
+- The partition's ECO at 9c42aea, with 1,883 kept nets beside the changed cells routed
+  again beside the 1,053 changed ones, ended its first detailed-route pass with 8,148
+  violations (2,528 without those nets) after about 45 minutes at 5 threads from its
+  start; the stage ended with the session and starts again from its repair.
+- The top's ECO route phase on the repaired top (probe, 10 threads, own output), with
+  1,179 changed and 2,405 nearby nets: 14,175 violations after the first pass and 1,020
+  after the second, about the course of the top's own detailed route (12,398 and 1,950),
+  so a plain ECO round at the top costs about as much as its first route (1 h 3 min).

@@ -81,7 +81,7 @@ Open, each in `signoff/pending` with its figure and cause:
   run 38's rounds, which hold nothing, had not finished at this commit.
 
 The table of runs (`runs/runs.rst`) lists every run with its record, including what each
-ECO closed and what was noticed and left. CI (`.ci/run`, which calls `make ci`) passed in a clean clone at commit 4c50e1e, in 26 min 45 s at low priority beside run 38's stages; later commits change only documents and records.
+ECO closed and what was noticed and left. CI (`.ci/run`, which calls `make ci`) passed in a clean clone at commit 40782cb, in 27 min 2 s at low priority beside run 38's stages; later commits change only documents and records.
 
 ## RTL freeze
 
