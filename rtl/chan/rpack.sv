@@ -189,9 +189,13 @@ module rpack (
   logic [1:0]  log_epoch;
   logic [1:0]  pad_epoch;
 
-  // close requests
+  // close requests, each with the epoch that its log words close: the epoch in force
+  // when it was made, or for a snapshot's own close the epoch that the snapshot opens
   logic        close_pending;
   logic [1:0]  close_after;
+  logic [1:0]  close_epoch;
+  logic [1:0][1:0] after_epoch;
+  logic [1:0]  req_epoch;
   logic [1:0]  waiting;
   logic        head_done;
   logic        close_req;
@@ -216,6 +220,7 @@ module rpack (
 
   assign op_free   = !log_op_vld || log_op_rdy;
   assign close_req = accept || flush || idle;
+  assign req_epoch = accept ? epoch + 2'd1 : epoch;
   assign lost_hold = lost_pending;
 
   // head vector
@@ -287,6 +292,8 @@ module rpack (
       pad_epoch     <= '0;
       close_pending <= 1'b0;
       close_after   <= '0;
+      close_epoch   <= '0;
+      after_epoch   <= '0;
       lost_pending  <= 1'b0;
       lost_stamp    <= '0;
       lost_count    <= '0;
@@ -313,17 +320,22 @@ module rpack (
 
       // a close request waits behind the newest vector completed before it,
       // and is taken once that vector has been logged or dropped.
+      // requests that meet with no vector between them close as one, with the newer epoch.
       if (head_done && close_after[head]) begin
         close_pending     <= 1'b1;
         close_after[head] <= 1'b0;
+        close_epoch       <= after_epoch[head];
       end
       if (close_req) begin
         if (waiting == 2'b00) begin
           close_pending <= 1'b1;
+          close_epoch   <= req_epoch;
         end else if (waiting == 2'b11) begin
           close_after[!head] <= 1'b1;
+          after_epoch[!head] <= req_epoch;
         end else begin
           close_after[waiting[1]] <= 1'b1;
+          after_epoch[waiting[1]] <= req_epoch;
         end
       end
 
@@ -342,7 +354,7 @@ module rpack (
         LOG_IDLE: begin
           if (close_pending) begin
             close_pending <= close_req && waiting == 2'b00;
-            pad_epoch     <= epoch;
+            pad_epoch     <= close_epoch;
             pad_after     <= 1'b1;
             if (record_open) begin
               log_state <= LOG_ETAG;

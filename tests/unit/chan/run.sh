@@ -2,7 +2,7 @@
 set -u
 # build folder
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out=$root/build/u_chan/unit
+out=${BUILD_DIR:-$root/build/u_chan/unit}
 mkdir -p "$out"
 cd "$root"
 
@@ -49,6 +49,11 @@ if ! iverilog -g2012 -o "$out/tb_chan" -I tests/unit/chan tests/unit/chan/tb_cha
   echo "FAIL tb_chan does not build (see $out/tb_chan.build.log)"
   failed=1
 fi
+if ! iverilog -g2012 -o "$out/tb_chan_d12" -P tb_chan.FIFO_DEPTH=12 -I tests/unit/chan tests/unit/chan/tb_chan.sv \
+     $common $chan "$cells" > "$out/tb_chan_d12.build.log" 2>&1; then
+  echo "FAIL tb_chan at depth 12 does not build (see $out/tb_chan_d12.build.log)"
+  failed=1
+fi
 
 # unit runs
 run crc "$out/tb_crc"
@@ -61,5 +66,9 @@ run drop "$out/tb_chan" +test=drop
 run drop_busy "$out/tb_chan" +test=drop_busy
 run abort "$out/tb_chan" +test=abort
 run framing "$out/tb_chan" +test=framing
+for close in idle flush; do
+  run "epoch_close_$close" "$out/tb_chan" +test=epoch_close +close=$close
+  run "epoch_close_${close}_d12" "$out/tb_chan_d12" +test=epoch_close +close=$close
+done
 
 exit $failed

@@ -1,5 +1,7 @@
 `timescale 1ps/1ps
-module tb_chan;
+module tb_chan #(
+  parameter int FIFO_DEPTH = 6
+);
 
   `include "crc_ref.svh"
 
@@ -42,7 +44,9 @@ module tb_chan;
   logic [7:0]   scan_out;
 
   // partition under test
-  cre_chan u_dut (
+  cre_chan #(
+    .FIFO_DEPTH (FIFO_DEPTH)
+  ) u_dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .ech_clk       (ech_clk),
@@ -215,6 +219,7 @@ module tb_chan;
   int           snap_len_raised = 256;
   bit           answer_pending = 1'b0;
   bit           answered = 1'b0;
+  int           answer_limit = 1 << 30;
   int           snapshots = 0;
   int           snapshot_stamp [0:63];
   int           snapshot_len [0:63];
@@ -245,7 +250,7 @@ module tb_chan;
     for (int g = 0; g < 16; g++) begin
       @(negedge ech_clk);
       snap = 1'b0;
-      if (g == 0 && q_snap_req && !answered) begin
+      if (g == 0 && q_snap_req && !answered && snapshots < answer_limit) begin
         snap = 1'b1;
         answered = 1'b1;
         snapshot_stamp[snapshots] = vectors_sent;
@@ -296,6 +301,7 @@ module tb_chan;
   // chain shifts
   int   discard_end = 0;
   int   ech_cycle = 0;
+  int   own_shift = -1;
 
   // ech cycle count
   always @(posedge ech_clk) ech_cycle++;
@@ -306,6 +312,12 @@ module tb_chan;
     n = 0;
     forever begin
       wait (snapshots > n);
+      // a shift that the test drives itself
+      if (n == own_shift) begin
+        n++;
+        chains_done = n;
+        continue;
+      end
       idle(3);
       begin
         int length;
@@ -524,6 +536,86 @@ module tb_chan;
     if (next_stamp != vectors_sent) fail($sformatf("log covers %0d vectors of %0d", next_stamp, vectors_sent));
   endtask
 
+  // epoch of every log word from the vectors in it
+  int field_epoch [0:32767];
+  int field_stamp [0:32767];
+  int alone_stamp = -1;
+
+  task automatic check_log_words();
+    int k;
+    int next_stamp;
+    bit alone_seen;
+    for (int i = 0; i < 8 * log_words; i++) field_epoch[i] = -1;
+    k = 0;
+    next_stamp = 0;
+    alone_seen = 1'b0;
+
+    // fields of each record
+    while (k < 8 * log_words) begin
+      logic [15:0] kind;
+      kind = log_field(k);
+      if (kind[3:0] == 4'h0) begin
+        k = (k / 8 + 1) * 8;
+      end else if (kind == 16'h0203) begin
+        next_stamp += {log_field(k + 5), log_field(k + 4)};
+        k += 8;
+      end else if (kind[3:0] == 4'h1) begin
+        int first;
+        int first_stamp;
+        int epoch;
+        logic [15:0] tag;
+        first = k;
+        first_stamp = next_stamp;
+        epoch = epoch_of_stamp(next_stamp);
+        k += 4;
+        tag = log_field(k);
+        while (tag[15:8] == 8'hA5) begin
+          int fields;
+          logic [15:0] mask;
+          if (epoch_of_stamp(next_stamp) != epoch) fail($sformatf("log record from %0d holds vector %0d of another epoch", first_stamp, next_stamp));
+          mask = log_field(k + 1);
+          fields = 2;
+          for (int g = 0; g < 16; g++) fields += mask[g];
+          for (int i = k; i < k + fields; i++) begin
+            field_epoch[i] = epoch_of_stamp(next_stamp);
+            field_stamp[i] = next_stamp;
+          end
+          k += fields;
+          next_stamp++;
+          tag = log_field(k);
+        end
+        // header, end tag and crc go with the record's first vector
+        for (int i = first; i < first + 4; i++) begin
+          field_epoch[i] = epoch;
+          field_stamp[i] = first_stamp;
+        end
+        for (int i = k; i < k + 3; i++) begin
+          field_epoch[i] = epoch;
+          field_stamp[i] = first_stamp;
+        end
+        k += 3;
+        if (alone_stamp >= first_stamp && alone_stamp < next_stamp) begin
+          alone_seen = 1'b1;
+          if (next_stamp - first_stamp != 1) fail($sformatf("vector %0d shares its record with %0d others", alone_stamp, next_stamp - first_stamp - 1));
+        end
+      end else begin
+        k = 8 * log_words;
+      end
+    end
+    if (alone_stamp >= 0 && !alone_seen) fail($sformatf("vector %0d not logged, the burst is too long for this fifo", alone_stamp));
+
+    // each word against its vectors
+    for (int w = 0; w < log_words; w++) begin
+      for (int i = 8 * w; i < 8 * w + 8; i++) begin
+        if (field_epoch[i] >= 0 && log_epoch_of[w] != 2'(field_epoch[i])) begin
+          fail($sformatf("log word %0d carries epoch %0d, its field %0d belongs to vector %0d of epoch %0d",
+                         w, log_epoch_of[w], i % 8, field_stamp[i], field_epoch[i]));
+          break;
+        end
+      end
+    end
+  endtask
+
   // wait for quiet
   task automatic drain();
     int last;
@@ -708,6 +800,79 @@ module tb_chan;
         ring_write(8'h02, 32'd40, 8'h01);
         expect_register(8'h02, 32'd40, "SNAP_INTERVAL");
         expect_register(8'h10, 32'(snap_words + log_words), "WORDS_OUT");
+    end else if (test_name == "epoch_close") begin
+        // close waiting in the packer when a snapshot is accepted
+        string close_by;
+        int earlier;
+        int burst;
+        logic [31:0] drops;
+        if (!$value$plusargs("close=%s", close_by)) close_by = "idle";
+        if (!$value$plusargs("earlier=%d", earlier)) earlier = 1;
+        if (!$value$plusargs("burst=%d", burst)) burst = FIFO_DEPTH / 2 + 1;
+        test_name = $sformatf("epoch_close %s, depth %0d, %0d earlier snapshots, %0d vectors", close_by, FIFO_DEPTH, earlier, burst);
+
+        // earlier snapshots answered, the next request left pending
+        answer_limit = earlier;
+        for (int v = 0; v < 200 && !(q_snap_req && !answered && snapshots == earlier); v++) send_vector(1);
+        if (!(q_snap_req && snapshots == earlier)) fail("no pending request");
+
+        // burst into a held fifo
+        // the burst is sized so that its last vector is still in the packer when the close is
+        // requested, while the next vector still finds a free buffer.
+        drain();
+        c_rdy = 1'b0;
+        change_percent = 100;
+        for (int v = 0; v < burst; v++) send_vector(1);
+        alone_stamp = vectors_sent;
+
+        // close request, then one more vector
+        if (close_by == "flush") begin
+          fork
+            send_vector(40);
+            begin
+              idle(20);
+              ring_write(8'h03, 32'h3, 8'h01);
+            end
+          join
+        end else begin
+          idle(70);
+          send_vector(1);
+        end
+
+        // answer, with the shift from the same cycle
+        answer_limit = earlier + 1;
+        own_shift = earlier;
+        fork
+          send_vector(1);
+          begin
+            logic [15:0] bits;
+            wait (snapshots > earlier);
+            for (int position = 0; position < 256; position++) begin
+              bits = 16'($urandom);
+              q_chain_vld = 1'b1;
+              q_chain_first = position == 0;
+              q_chain = bits;
+              for (int l = 0; l < 16; l++) lane_of[earlier][position / 64][l][position % 64] = bits[l];
+              @(negedge ech_clk);
+            end
+            q_chain_vld = 1'b0;
+            q_chain_first = 1'b0;
+          end
+          begin
+            wait (snapshots > earlier);
+            idle(20);
+            c_rdy = 1'b1;
+          end
+        join
+        idle(100);
+        drain();
+        check_snapshots();
+        check_log();
+        check_log_words();
+        expect_register(8'h07, 32'(earlier + 1), "SNAP_COUNT");
+        ring_read(8'h09, drops);
+        $display("  %0d vectors (%0d dropped), %0d log records, %0d log words, vector %0d alone before key vector %0d",
+                 vectors_sent, drops, log_records, log_words, alone_stamp, snapshot_stamp[earlier]);
     end else begin
       fail("unknown test");
     end
