@@ -26,43 +26,73 @@ module ring_hs (
 
   // ring side
   // the request is raised only after the previous acknowledge has fallen, and the
-  // access ends with noclk if no acknowledge arrives within 16 cycles of start.
+  // access ends with noclk if no acknowledge arrives within 16 cycles of start. A
+  // raised request stays raised, with its data held, until the target answers it,
+  // also after its access has ended with noclk: the target may hold it in its
+  // synchroniser while its clock is stopped. A later access loads its data only once
+  // no request is raised, so write, addr and wdata must stay unchanged from start
+  // until done. A request that the target answers without performing it
+  // falls at once, and its access still waits for the time-out and ends with noclk.
   logic        busy;
+  logic        loaded;
+  logic        orphan;
+  logic        answered;
+  logic        dropped;
   logic        ack_sync;
   logic [3:0]  timer;
   logic        req_write;
   logic [7:0]  req_addr;
   logic [31:0] req_wdata;
   logic [31:0] ack_rdata;
+  logic        ack_ok;
   logic        finish;
   logic        expired;
+  logic        load;
   logic        hold_clk;
 
-  assign finish  = busy && req && ack_sync;
+  assign orphan  = req && !(busy && loaded);
+  assign answered = busy && loaded && req && ack_sync;
+  assign finish   = answered && ack_ok;
   assign expired = busy && !finish && timer == TIMEOUT;
+  assign load    = !req && ((start && !busy) || (busy && !loaded));
 
   // request and timeout
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      busy  <= 1'b0;
-      req   <= 1'b0;
-      timer <= '0;
-      done  <= 1'b0;
-      noclk <= 1'b0;
+      busy   <= 1'b0;
+      loaded <= 1'b0;
+      dropped <= 1'b0;
+      req    <= 1'b0;
+      timer  <= '0;
+      done   <= 1'b0;
+      noclk  <= 1'b0;
     end else begin
       done  <= finish || expired;
       noclk <= expired;
       if (start && !busy) begin
-        busy  <= 1'b1;
-        timer <= '0;
+        busy    <= 1'b1;
+        loaded  <= load;
+        dropped <= 1'b0;
+        timer   <= '0;
       end else if (finish || expired) begin
-        busy <= 1'b0;
-        req  <= 1'b0;
+        busy   <= 1'b0;
+        loaded <= 1'b0;
+        req    <= req && !finish;
       end else if (busy) begin
         timer <= timer + 4'd1;
-        if (!ack_sync) begin
+        if (load) begin
+          loaded <= 1'b1;
+        end
+        if (answered) begin
+          dropped <= 1'b1;
+          req     <= 1'b0;
+        end else if (loaded && !dropped && !ack_sync) begin
           req <= 1'b1;
         end
+      end
+      // a request left by an ended access falls once the target answers it
+      if (orphan && ack_sync) begin
+        req <= 1'b0;
       end
     end
   end
@@ -70,7 +100,7 @@ module ring_hs (
   // access held for the target
   cre_clkgate u_hold_gate (
     .clk     (ring_clk),
-    .en      (start && !busy),
+    .en      (load),
     .scan_en (scan_en),
     .gclk    (hold_clk)
   );
@@ -98,12 +128,13 @@ module ring_hs (
   );
 
   // target side
-  // only a rising edge of the request is performed, so a request that is still
-  // high when the target leaves reset is left to time out.
+  // only a rising edge of the request is performed. A request that is high when the
+  // target leaves reset is answered with ack_ok low, without being performed.
   logic req_sync;
   logic req_seen;
   logic capture;
   logic pending;
+  logic drop;
   logic capture_clk;
   logic answer_clk;
 
@@ -122,12 +153,16 @@ module ring_hs (
       req_seen <= 1'b1;
       pending  <= 1'b0;
       dom_vld  <= 1'b0;
+      drop     <= 1'b1;
       ack      <= 1'b0;
+      ack_ok   <= 1'b0;
     end else begin
       req_seen <= req_sync;
       pending  <= capture;
       dom_vld  <= pending;
-      ack      <= req_sync && (ack || dom_vld);
+      drop     <= drop && req_sync;
+      ack      <= req_sync && (ack || dom_vld || drop);
+      ack_ok   <= dom_vld || (ack_ok && ack);
     end
   end
 

@@ -105,6 +105,12 @@ for period in 1250 1000; do
     "$rtl/ring_hs.sv" "$rtl/cre_sync.sv" "$rtl/cre_clkgate.sv"
 done
 
+# stale request after a time-out
+for period in 1250 1000; do
+  simulate ring_hs_stale_dom$period tb_ring_hs_stale "DOM_PERIOD=$period" "$here/tb_ring_hs_stale.sv" \
+    "$rtl/ring_hs.sv" "$rtl/cre_sync.sv" "$rtl/cre_clkgate.sv"
+done
+
 # summary and status
 echo "$passed passed, ${#failed[@]} failed"
 [ ${#failed[@]} -eq 0 ]
