@@ -44,11 +44,13 @@ handoff-cre_chan handoff-cre_top: handoff-%:
 	cp $(BUILD)/$*/results/6_final.v $(handoff_new)/$*/$*.v
 	cp $(BUILD)/$*/results/6_final.spef $(handoff_new)/$*/$*.spef
 	($(call views,$(BUILD)/$*/handoff,6_final,$(handoff_new)/$*)) 2>&1 | tee $(BUILD)/$*/handoff/logs/views.log
-	for mode in func shift; do \
-	  ($(call openroad,$(ROOT)/flow/scripts/handoff_sdc.tcl,$(BUILD)/$*/handoff,CORNERS="slow typical fast" \
-	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(handoff_new)/$*/$*.$$mode.sdc HANDOFF_SKEW=$(BUILD)/$*/handoff/skew.$$mode.tsv)) \
-	    2>&1 | tee $(BUILD)/$*/handoff/logs/sdc_$$mode.log || exit 1; \
+	# the shift constraints take their clock budgets from the corner, so each corner gets its own file
+	for view in func shift.SS shift.TT shift.FF; do \
+	  mode=$${view%%.*}; corner=$${view#*.}; [ $$mode = func ] && corner=SS; \
+	  ($(call openroad,$(ROOT)/flow/scripts/handoff_sdc.tcl,$(BUILD)/$*/handoff,CORNERS="slow typical fast" SIGNOFF_CORNER=$$corner \
+	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(handoff_new)/$*/$*.$$view.sdc HANDOFF_SKEW=$(BUILD)/$*/handoff/skew.$$view.tsv)) \
+	    2>&1 | tee $(BUILD)/$*/handoff/logs/sdc_$$view.log || exit 1; \
 	  ($(call sta_session,$(ROOT)/flow/scripts/handoff_readback.tcl,$(BUILD)/$*/handoff,HANDOFF_NETLIST=$(handoff_new)/$*/$*.v \
-	    HANDOFF_SDC=$(handoff_new)/$*/$*.$$mode.sdc HANDOFF_READBACK=$(BUILD)/$*/handoff/$*.$$mode.readback.sdc)) \
-	    2>&1 | tee $(BUILD)/$*/handoff/logs/readback_$$mode.log || exit 1; \
+	    HANDOFF_SDC=$(handoff_new)/$*/$*.$$view.sdc HANDOFF_READBACK=$(BUILD)/$*/handoff/$*.$$view.readback.sdc)) \
+	    2>&1 | tee $(BUILD)/$*/handoff/logs/readback_$$view.log || exit 1; \
 	done

@@ -250,17 +250,17 @@ def write_skew(root, build, output):
     measured = {}
     # measured rows by level
     for level in LEVELS:
-        for mode in MODES:
-            for row in csv.DictReader(read(build / level / "handoff" / f"skew.{mode}.tsv").splitlines(), delimiter="\t"):
-                measured[level, row["pins"], mode] = row
+        for view in ("func", "shift.SS", "shift.FF"):
+            for row in csv.DictReader(read(build / level / "handoff" / f"skew.{view}.tsv").splitlines(), delimiter="\t"):
+                measured[level, row["pins"], view] = row
     columns = ["level", "clock", "pins", "target_ps", "achieved_ss_ps", "within_20_ps", "reason", "path", "sinks",
                "affected_inputs", "hold_func_ss_ps", "hold_func_ff_ps", "hold_shift_ss_ps", "hold_shift_ff_ps"]
     rows = []
     # planned rows with figures
     for planned in csv.DictReader(read(root / "flow" / "skew_schedule.csv").splitlines()):
         level, pins = planned["level"], planned["pins"]
-        figures = {mode: measured.get((level, pins, mode)) for mode in MODES}
-        missing = [mode for mode, row in figures.items() if row is None]
+        figures = {view: measured.get((level, pins, view)) for view in ("func", "shift.SS", "shift.FF")}
+        missing = [view for view, row in figures.items() if row is None]
         if missing:
             fail(f"no figures for the skew schedule row {level} {pins} in {', '.join(missing)}")
         achieved = [row["achieved_ps"] for row in figures.values() if row["clock"] == planned["clock"] and row["achieved_ps"] != "-"]
@@ -274,7 +274,7 @@ def write_skew(root, build, output):
             "reason": planned["reason"], "path": planned["path"], "sinks": figures["func"]["sinks"],
             "affected_inputs": figures["func"]["affected_pins"],
             "hold_func_ss_ps": figures["func"]["hold_slow_ps"], "hold_func_ff_ps": figures["func"]["hold_fast_ps"],
-            "hold_shift_ss_ps": figures["shift"]["hold_slow_ps"], "hold_shift_ff_ps": figures["shift"]["hold_fast_ps"],
+            "hold_shift_ss_ps": figures["shift.SS"]["hold_slow_ps"], "hold_shift_ff_ps": figures["shift.FF"]["hold_fast_ps"],
         })
     if not rows:
         fail("flow/skew_schedule.csv lists no offset")
@@ -313,8 +313,10 @@ def write_readme(root, output, reports, arguments):
         + ("" if signed_off else " The design is not signed off."),
         "",
         "Each level's folder holds its GDS, LEF, final netlist and SPEF, Liberty views at the ASAP7",
-        "SS (slow), TT (typical) and FF (fast) corners, and the SDC of the functional (func) and",
-        "scan shift (shift) modes. The SDCs were written by OpenSTA from the project's constraints",
+        "SS (slow), TT (typical) and FF (fast) corners, the SDC of the functional (func) mode, and",
+        "one SDC of the scan shift (shift) mode for each corner (LEVEL.shift.SS.sdc, .TT.sdc and",
+        ".FF.sdc), since the shift budgets of the partition's clock pins differ by corner. The SDCs",
+        "were written by OpenSTA from the project's constraints",
         "on the final layout with its SPEF, as sign-off reads them (scan_en held, clocks propagated).",
         "Times are in ps and capacitances in fF. Most port delays count from a register's clock pin",
         "(-reference_pin) near the clock's mean arrival, so each SDC needs its level's netlist.",
