@@ -461,10 +461,8 @@ partition has none.
 Resets
 ------
 
-Each clock domain has an active-low reset port. A reset asserts at once through a
-two-flop ``DFFASRHQNx1`` synchroniser, with the domain clock running or stopped. It is
-released on the domain clock two edges after the port rises. The clock need not run
-while the port is low.
+Each clock domain has an active-low reset port, which reaches its domain through a
+two-flop ``DFFASRHQNx1`` synchroniser.
 
 .. list-table::
    :header-rows: 1
@@ -472,34 +470,20 @@ while the port is low.
    * - Top port
      - Partition port
      - Domain
-     - Shortest low time
-     - Clears
    * - ``core_rst_n``
      - ``core_rst_n`` of every partition
      - ``core_clk``
-     - 2 ns
-     - every channel whole, the scheduler, the bank slices, the drain and its port, the
-       top's registers
    * - ``ech_rst_n_N``
      - ``ech_rst_n`` of ``u_chN``
      - ``ech_clk_N``
-     - 2.5 ns
-     - channel N whole, in the partition and in the top
    * - ``ring_rst_n``
      - ``ring_rst_n`` of every partition
      - ``ring_clk``
-     - 20 ns
-     - every ring stop, the packets in flight, the ring side of every register handshake
 
-The resets need no order. Each can be asserted and released alone, at any time, and the
-testbench runs each alone in mid-traffic and all of them together. A channel leaves
-reset only when both its quadrant side and its core side have left it. The partition's
-core side also waits for the ``ech_clk`` reset release, carried to ``core_clk`` through
-a synchroniser, so after a core reset with a stopped quadrant clock the channel's FIFO
-stays closed until that clock has run. While the core reset is low, ring accesses to
-every core and quadrant register return ``NOCLK``. The behaviour at the ports is
-specified in the interface specification, sections Clocks and resets and Resets in
-traffic.
+Each reset's shortest low time, what it clears, the order in which a channel leaves
+reset and the behaviour at the ports are specified in the interface specification,
+sections Clocks and resets and Resets in traffic. The testbench runs each reset alone in
+mid-traffic and all of them together.
 
 The reset ports are bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns
 (``core_rst_n``, ``ech_rst_n_N``) and 10 ns (``ring_rst_n``) from the port, with no hold
@@ -881,11 +865,17 @@ in a SPEF.
        on the one typical SRAM view with a 10% derate. For ``ech_clk_N`` the top's
        clock-tree figures end at the partition pin (about 12 ps at SS), so the
        figures inside the partition must be added.
-   * - SDC, func and shift
+   * - SDC, func, and shift at SS, TT and FF
      - written by the timer (``handoff_sdc.tcl``) from the committed constraints on the
        final layout with its SPEF, as sign-off reads them (``scan_en`` held, clocks
        propagated), then read back and compared (``handoff_readback.tcl``). Port delays
-       count from a register clock pin near the mean arrival (``-reference_pin``).
+       count from a register clock pin near the mean arrival (``-reference_pin``). The
+       shift constraints come in one file per corner (``LEVEL.shift.SS.sdc``,
+       ``LEVEL.shift.TT.sdc``, ``LEVEL.shift.FF.sdc``), each written with that corner
+       selected, because the partition's shift budgets for ``core_clk`` and ``ring_clk``
+       after ``ech_clk`` differ by corner (275 and 370 ps at SS, 235 and 290 ps at TT, 215
+       and 245 ps at FF). The top's delivery of those clocks at each corner must stay
+       within that corner's file.
      - nothing of the level itself, but each file needs its level's netlist. The top's
        SDC sees the partitions' internal crossings only through their views, and flat
        timing adds them for each copy (``flow/measure/partition_crossings.sdc``).

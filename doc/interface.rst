@@ -168,9 +168,9 @@ A vector is 256 primary inputs sent as 16 beats, beat 0 first and marked with
 Beats may be separated by idle cycles. The channel counts complete vectors from reset in
 a 40-bit stamp, and the first complete vector after reset has stamp 0. A ``beat_first`` in
 the middle of a vector discards the partial vector and starts a new one. A beat without
-``beat_first`` after a complete vector is discarded, and so are the beats after it until
-the next ``beat_first``. Both set ``BEAT_FRAMING`` in ``ERR``. Discarded beats do not
-advance the stamp.
+``beat_first`` after reset or after a complete vector is discarded, and so are the beats
+after it until the next ``beat_first``. Both set ``BEAT_FRAMING`` in ``ERR``. Discarded
+beats do not advance the stamp.
 
 Snapshots
 ^^^^^^^^^
@@ -183,13 +183,14 @@ a stamp of at least 16 by default), provided that all of these hold:
 * the previous snapshot record has been written whole into the FIFO,
 * the snapshot queue has room for a whole record at the current ``SNAP_LEN``.
 
-A request that falls due while ``SNAP_EN`` is set and one of the last two conditions
+A request that is due while ``SNAP_EN`` is set and one of the last two conditions
 fails, or while a discarded shift is still being counted (below), is deferred and
 counted once in ``SNAP_DEFER``. It is raised as soon as the conditions hold. The request
 stays high until the quadrant answers it.
 
 The quadrant answers by setting ``beat_snap`` together with ``beat_first`` on the first
-beat of a later vector. That vector's stamp S is the snapshot's stamp, and the
+beat of a later vector. A ``beat_snap`` sampled on the edge on which ``snap_req`` rises
+answers the request. That vector's stamp S is the snapshot's stamp, and the
 ``SNAP_LEN`` in force when the request was raised is the snapshot's length. ``snap_req``
 falls on the edge after the one that samples ``beat_snap``, so it is still high in the
 cycle after the answer. A request stays high if ``SNAP_EN`` is cleared after it was
@@ -203,10 +204,11 @@ snapshot pending is ignored and sets ``CHAIN_UNEXPECTED``.
 
 A ``chain_first`` in the same cycle as ``beat_snap`` or later starts the shift. A
 ``chain_first`` in the middle of a shift aborts the snapshot. The record is completed
-with zero bits in place of the missing chain bits and closed with the bit-wise inverse of
-its CRC, and ``CHAIN_FIRST_MID`` is set. The restarted shift is discarded. The channel
-counts ``SNAP_LEN`` valid chain bits from the misplaced ``chain_first`` (a further
-``chain_first`` restarts this count) and raises no new request before the count ends.
+with zero bits, one per ech cycle, in place of the missing chain bits and closed with the
+bit-wise inverse of its CRC, and ``CHAIN_FIRST_MID`` is set. The restarted shift is
+discarded. The channel counts as many valid chain bits as the aborted snapshot's length
+from the misplaced ``chain_first`` (a further ``chain_first`` restarts this count and
+sets no ``ERR`` bit) and raises no new request before the count ends.
 Each accepted ``beat_snap`` therefore gives exactly one snapshot record.
 
 Epochs
@@ -233,17 +235,17 @@ The drain port is timed on ``core_clk``.
    * - ``drn_data[127:0]``
      - 128
      - out
-     - held
+     - unknown
      - one queue word
    * - ``drn_chan[1:0]``
      - 2
      - out
-     - held
+     - unknown
      - the channel of the word
    * - ``drn_kind``
      - 1
      - out
-     - held
+     - unknown
      - 1 for a snapshot-stream word, 0 for a log-stream word
    * - ``drn_valid``
      - 1
@@ -256,15 +258,15 @@ The drain port is timed on ``core_clk``.
      - ignored
      - the fabric can take a word in the next cycle
 
-``drn_data``, ``drn_chan`` and ``drn_kind`` have no reset. They hold the last word
-delivered and are unknown from power-up until the first, so they are read only with
-``drn_valid``.
+``drn_data``, ``drn_chan`` and ``drn_kind`` have no reset. They are valid only in a cycle
+with ``drn_valid`` high, and are unknown or may change in any other cycle.
 
 The port has a ready latency of one cycle. The fabric drives ``drn_ready`` high in a
 cycle to allow a word in the next cycle. The block raises ``drn_valid`` only in a cycle
 that follows a cycle with ``drn_ready`` high, and every cycle with ``drn_valid`` high
 delivers one word, which the fabric must take. With ``drn_ready`` held high and words
-queued, the port delivers one word in every core cycle.
+queued, the port delivers one word in every core cycle, except six cycles after a cycle
+in which a write takes the pair of every drainable queue (see Contention).
 
 A read takes six core cycles from its grant to ``drn_valid`` when the port is free. A
 queue word can be granted from the cycle after its bank write is granted, which is at
@@ -446,6 +448,7 @@ after it.
      - the flit is the first of a packet
 
 A packet is eight flits, each in a cycle with ``vld`` high, the first with ``sop``.
+Cycles with ``vld`` low may separate the flits of a packet.
 
 .. list-table::
    :header-rows: 1
@@ -481,12 +484,14 @@ The executing stop writes the status flit, and for a read also the data flits.
    * - ``0x02`` NOCLK
      - The register's domain did not answer within 16 ``ring_clk`` cycles, or was in
        reset when the request reached it. A read returns data 0, and a write may or may
-       not take effect.
+       not take effect. A write that takes effect late does so whole and before any later
+       access to the same domain.
    * - ``0x03`` REFUSED
      - a write to a read-only register, or of a value that ``SNAP_LEN`` or
-       ``SNAP_INTERVAL`` does not accept. Nothing changes.
+       ``SNAP_INTERVAL`` does not accept, in any state of the register's domain.
+       Nothing changes.
    * - ``0x04`` BADADDR
-     - no such register, or an unknown command. Nothing changes.
+     - no such register, or an unknown command. Nothing changes. A read returns data 0.
 
 The master sends a packet only after the previous one has returned. A packet returns
 within 150 ``ring_clk`` cycles.
@@ -736,7 +741,8 @@ It is timed on ``core_clk``.
      - 2
      - out
      - 0
-     - the word's epoch modulo 4
+     - the word's epoch modulo 4 (for a snapshot word, the epoch that its snapshot
+       opens)
    * - ``c_eos``
      - 1
      - out
@@ -919,14 +925,14 @@ Resets in traffic
        read are discarded, and a word on ``c_vld`` in the cycle of the assertion is
        lost. Reads of channel N granted up to that cycle complete, and their words
        leave the drain port with ``drn_chan`` N. Other channels lose no cycle. Accesses
-       to channel N's ech registers and ``WORDS_OUT`` return NOCLK, and one under way
-       may or may not take effect.
+       to channel N's ech registers and ``WORDS_OUT`` return NOCLK unless they are
+       REFUSED, and one under way may or may not take effect.
    * - ``core_rst_n`` alone
      - Every channel is reset as by its own ``ech_rst_n``, and the scheduler, bank
        slices, drain pipeline, skid buffer and output register are cleared, so every
        word queued or in flight is lost. A word with ``drn_valid`` high when the reset
        asserts is delivered on the next edge. Accesses to every ech and core register
-       return NOCLK, while ``ID`` and ``RING_ERR`` answer.
+       return NOCLK unless they are REFUSED, while ``ID`` and ``RING_ERR`` answer.
    * - ``ring_rst_n`` alone
      - Every packet on the ring is lost and ``ring_o_vld`` falls on the next edge. An
        access that has reached its domain may still take effect there. Capture and
@@ -934,7 +940,7 @@ Resets in traffic
    * - All together
      - The block is cleared whole. The resets may be released in any order, and each
        domain leaves reset as given under Clocks and resets. Until then an access to
-       a domain still in reset returns NOCLK.
+       a domain still in reset returns NOCLK unless it is REFUSED.
 
 An access whose request reaches its domain while that domain is in reset returns NOCLK,
 even if the reset ends before the time-out. An access started after the domain has left

@@ -212,9 +212,9 @@ message model covers, and it leaves out LP1 and channels 2 and 3, which repeat L
 Rules taken by the models
 -------------------------
 
-The models settle the points below. The interface specification has since given the
-outcome of the first and the third (sections Resets in traffic and Drain port), and the plan
-gives the ingress's rule for the last.
+The models settle the points below. The interface specification gives the outcome of
+the first and the third (sections Resets in traffic and Drain port), and the plan gives
+the ingress's rule for the last.
 
 * Words of channel N granted before the channel's reset leave after it, with
   ``drn_chan`` set to N. They belong to the stream before the reset and count towards
@@ -230,9 +230,12 @@ gives the ingress's rule for the last.
   (``bank_sched``) hands the turn on after every grant, contested or not. A write grant
   passes the turn of the pair to the read, and a read grant passes it to the writes.
 * A pending write to a pair is granted within 4 cycles of becoming pending.
-* The output register is loaded at the end of a cycle in which ``drn_ready`` is high.
-  The skid credit counts the words in the pipeline after the grant register and in the
-  skid buffer, but not the output register, whose word always leaves.
+* The model's output register holds only a word that leaves in the next cycle, so its
+  skid credit counts the words in the pipeline after the grant register and in the skid
+  buffer but not that register. In the design the output register takes a word whenever
+  it is empty or its word leaves, also while the registered ``drn_ready`` is low, and a
+  read holds its credit from its grant until its word leaves the port (the interface
+  specification, section Contention).
 * A log word whose 2-bit epoch is neither the ``eos`` count nor the count plus one,
   modulo 4, is an error in the model. The ingress takes it as the count plus one
   (the plan, section Queues and banks), which the interface specification does not state.

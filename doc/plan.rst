@@ -69,14 +69,18 @@ Rates
 ^^^^^
 
 At full rate every chain bit and every beat is valid, every group changes in every
-vector, and snapshots of 256 bits run back to back with an interval of 16 vectors. A
-snapshot record is then 4,192 bits per 256 ech cycles, or 4,224 bits padded to whole words
-(16.5 bits a cycle). A full vector is 288 bits of log (tag and stamp, mask and 16 beats).
-Between two snapshots the 16 vectors fill two records of 8, each with its header, end tag
-and CRC, and the stream is padded at the snapshot, so they take 4,864 bits, which is 304
-bits a vector (19 bits a cycle against the 19.75 that the plan of record budgets). Four
-channels at 800 MHz need at most 116 Gb/s, which is 0.91 of the drain's 128 Gb/s. The FIFO
-write side takes one word per ech cycle and the read side one per core cycle.
+vector, and snapshots are 256 bits long with an interval of 16 vectors. Each request then
+falls due before the previous record is whole, so every request but the first is
+deferred once and key vectors are 18 vectors apart. Nothing is lost. The bandwidth
+figures that follow take 16 vectors between snapshots as a bound, so the drain's load
+stays below them. A snapshot record is 4,192 bits per 256 ech cycles, or 4,224 bits
+padded to whole words (16.5 bits a cycle). A full vector is 288 bits of log (tag and
+stamp, mask and 16 beats). Between two snapshots the 16 vectors fill two records of 8,
+each with its header, end tag and CRC, and the stream is padded at the snapshot, so they
+take 4,864 bits, which is 304 bits a vector (19 bits a cycle against the 19.75 that the
+plan of record budgets). Four channels at 800 MHz need at most 116 Gb/s, which is 0.91 of
+the drain's 128 Gb/s. The FIFO write side takes one word per ech cycle and the read side
+one per core cycle.
 
 During a snapshot the log of its epoch waits in the log queue until the snapshot's last
 word has left. That takes about 300 ech cycles, or 46 words of log, and with one vector

@@ -41,7 +41,7 @@ across both levels and the clock figures come from `make measure`.
 | static IR drop | 1.0% partition, 2.0% top | 0.09% | 0.92% (VDD), 1.20% (VSS) | 19, 29 | met |
 | router markers, DRC and LVS | none | 0 router violations; routing, DRC and LVS clean | routing, DRC and LVS clean | 19, 29 | met |
 | vectors and snapshots lost at full rate | 0 | 0 | 0 | 19, 29 | met |
-| drain words per core cycle with a backlog | at least 1.0 | 1.0 | 1.0 | 19, 29 | met |
+| drain words per core cycle, 1,024 cycles from a backlog in the store with the quadrants stopped and `drn_ready` high | at least 1.0 | 1.0 | 1.0 | 19, 29 | met |
 | mutants caught, all and control | 85%, 70% | 93.3%, 85.0% | 86.7%, 90.0% | 19, 29 | met |
 | line and branch coverage | 90% | 99.3%, 96.5% | 97.5%, 95.3% | 19, 29 | met |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks) | SIGNOFF PASS (29 checks) | 19, 29 | met |
