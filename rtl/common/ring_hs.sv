@@ -39,6 +39,8 @@ module ring_hs (
   logic        answered;
   logic        dropped;
   logic        ack_sync;
+  logic        ack_seen;
+  logic        ok_seen;
   logic [3:0]  timer;
   logic        req_write;
   logic [7:0]  req_addr;
@@ -51,8 +53,8 @@ module ring_hs (
   logic        hold_clk;
 
   assign orphan  = req && !(busy && loaded);
-  assign answered = busy && loaded && req && ack_sync;
-  assign finish   = answered && ack_ok;
+  assign answered = busy && loaded && req && ack_seen;
+  assign finish   = answered && ok_seen;
   assign expired = busy && !finish && timer == TIMEOUT;
   assign load    = !req && ((start && !busy) || (busy && !loaded));
 
@@ -94,6 +96,19 @@ module ring_hs (
       if (orphan && ack_sync) begin
         req <= 1'b0;
       end
+    end
+  end
+
+  // ack_ok goes to one ring register once the acknowledge is synchronised, rather than
+  // to every register that the answer updates, to keep its crossing to one endpoint
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      ack_seen <= 1'b0;
+    end else begin
+      ack_seen <= ack_sync;
+    end
+    if (ack_sync) begin
+      ok_seen <= ack_ok;
     end
   end
 
