@@ -69,8 +69,11 @@ added DR16 to DR19.
    * - DR8
      - A ring read of a stopped quadrant waits for ever and stops the ring.
      - medium
-     - A 16-cycle time-out returns ``NOCLK``.
-     - bench run ``clock_stop``
+     - A 16-cycle time-out returns ``NOCLK``. The request and its data stay raised until
+       the target answers, so a capture that a restarted target makes late takes the
+       timed-out access whole, and the next access to that domain loads its data only
+       after that answer.
+     - bench run ``clock_stop`` and unit test ``ring_hs_stale``
    * - DR9
      - At ``SNAP_LEN`` 64 with the drain stalled, a log queue spans more than four
        epochs and a two-bit compare releases words early.

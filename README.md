@@ -86,10 +86,16 @@ ECO closed and what was noticed and left. CI (`.ci/run`, which calls `make ci`) 
 ## RTL freeze
 
 The RTL is frozen at commit 044a8bc. Later RTL changes need a reason from a report, a
-review finding or a failing test. One has been made: commit da701a7 leaves the second
-port's multiplexers out of the snapshot bank slices, whose port-select inputs are tied
-low, because sign-off found 600 pins of that constant logic over the slew limit
-(run 11). The outlines are fixed from here on, the heights in particular:
+review finding or a failing test. Three have been made:
+
+| Commit | Change | Reason |
+|---|---|---|
+| da701a7 | the second port's multiplexers left out of the snapshot bank slices, whose port-select inputs are tied low | sign-off found 600 pins of that constant logic over the slew limit (run 11) |
+| 87ab608 | each log close request keeps the epoch in force when it was made, or for a snapshot's own close the epoch that the snapshot opens | log words of a vector completed before an accept carried the new epoch when the close waited for the FIFO (unit test `epoch_close`) |
+| f0c4a5b, 1bd0883 | a register handshake's request and its data stay until the target answers, also after a time-out, and a request found at the target's reset release is answered without being performed (`ack_ok` low) | a stopped target could capture a timed-out request while the next access loaded its data (unit test `ring_hs_stale`) |
+
+The layouts of runs 19 and 29 predate the last two changes. The outlines are fixed from
+here on, the heights in particular:
 
 | Level | Die width | Die height |
 |---|---|---|
@@ -121,7 +127,7 @@ as signed off.
 |---|---|
 | `make ci` | the test command: unit benches, model tests, the four-state simulation, `signoff run --only lock,design,bench,mutants` at both levels and coverage, the partition from RTL through global placement with the flow's checks, `signoff run --early` at both levels and the floorplan and scan check |
 | `make signoff` | every level from RTL to GDS as resumable stages (`make -C flow signoff-stages`): the partition's build to global routing, its detailed route beside the top's placement on the partition's views at global routing, the top's detailed route beside the partition's ECO, the top's ECO on the final views and a names stage, `signoff run --record` at both levels, the scan shift simulation, the four-state simulation, the measurement scripts and the hand-off; the run takes the next number in `runs/` (or `RUN=N`) and keeps it in `build/flow/run`; each stage runs again only when its inputs' content changes; hours, outside CI |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, both modes' SDC as the timer writes them, the skew schedule's achieved offsets, timing, IR and power reports, flat timing and a manifest of the signed-off layouts of the run in `build/flow/run` (or `RUN=N`), in `build/flow/handoff/` |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, the func SDC and one shift SDC for each corner as the timer writes them, the skew schedule's achieved offsets, timing, IR and power reports, flat timing and a manifest of the signed-off layouts of the run in `build/flow/run` (or `RUN=N`), in `build/flow/handoff/` |
 | `make scan` | scan shift through every chain of both levels, from the final netlists |
 | `make fourstate` | four-state simulation of both levels in Icarus |
 | `make measure` | hold-buffer and SLVT share, insertion delay, skew and the schedule's offsets at each level, and flat timing across the levels |
