@@ -467,7 +467,7 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
    * - 38
      - c346d81, 946b12d (top's build again), ec94bbd (partition's ECO again)
      - cre_chan, cre_top (``make signoff`` from a clean clone, no ``RUN=``)
-     - both levels routed; the partition's ECO stopped once at DRT-1231 and runs again at ec94bbd; not finished at this record
+     - both levels routed; the partition's ECO stopped once at DRT-1231 and ran again at ec94bbd; the clone and its stages were lost with the build cache before the ECOs ended, so neither level was signed off
      - -15.9 (partition, routed, before its ECO); +4.1 (partition after its ECO repair, estimated); -44.9 (top routed before its ECO, ``drn_data[120]``, sign-off preview)
      - met at the top after its global-route repair (``chN_snap_req`` no longer among the worst)
      - -25.9 (partition, routed)
@@ -476,6 +476,18 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - 0 router violations at both levels before their ECOs; sign-off's routing check passes on the top
      - n/a
      - `one make signoff with the q_snap_req budget from the pin <038_clean_signoff.rst>`_
+   * - 39
+     - 1bd0883 (21237b9 first, stopped after the partition's build)
+     - cre_chan, cre_top (``make signoff`` from a clean clone, no ``RUN=``)
+     - both levels routed to 0 router violations; the partition's ECO in its first route round at this record
+     - -50.1 (partition, routed, before its ECO); +0.03 (partition after its ECO repair, estimated); +4.4 (top at global routing)
+     - met at the top after its global-route repair
+     - -388.3 (partition, routed)
+     - 855 (SS) and 740 (FF) at the partition's shift repairs and 184 at its global routing (share 7.43%), 8.36% after its ECO repair; 2,223 at the top's tree stage and 475 at its global routing (share 3.92%)
+     - 0
+     - 0 router violations at both levels before their ECOs; sign-off's routing check passes on the top
+     - n/a
+     - `one make signoff with the packer's close epochs and the held register handshake <039_clean_signoff.rst>`_
 
 Noticed and left
 ----------------

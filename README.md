@@ -46,39 +46,41 @@ across both levels and the clock figures come from `make measure`.
 | line and branch coverage | 90% | 99.3%, 96.5% | 97.5%, 95.3% | 19, 29 | met |
 | sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks) | SIGNOFF PASS (29 checks) | 19, 29 | met |
 
-Run 38, one `make signoff` from a clean clone started without `RUN=`
-(`runs/038_clean_signoff.rst`), is in progress and has signed off neither level yet.
-Both levels are routed to 0 router violations (partition before its ECO: setup -15.9 ps;
-top: 1 h 3 min of detailed routing at 10 threads). Previews with their own output folders,
-not records, read on the routed top before its ECO: sign-off's routing and clocks checks
-pass; setup misses by 44.9 ps at SS on `drn_data[120]` (a 178 um port wire) and hold by
-2.7 ps at FF on six endpoints, and 33 pins break the slew limit, all for the top's ECO;
-core_clk reaches the top's registers in up to 382.9 ps. The partition's ECO repairs func
-setup to +4.1 ps and shift hold to +6.0 ps on estimates with 512 hold buffers. Its first
-route round stopped at DRT-1231 (a scan input without an access point); commit ec94bbd
-routes again the kept wires beside the changed cells and restarts a round that meets
-DRT-1231 in a new session. The top's ECO repair, tried ahead on the routed top with its
-own output, stopped on `drn_data[120]` (RSZ-3017: the repeater step could not buffer in
-front of an output port); commit 9c42aea builds that repeater in odb, and the repair then
-reads setup +1.7 ps and hold +10.0 ps at FF on estimates with 590 hold buffers. The
-partition's ECO was running again at 9c42aea at this commit.
+Run 39, one `make signoff` from a clean clone at commit 1bd0883
+(`runs/039_clean_signoff.rst`), carries the packer's close epochs, the held register
+handshake and the per-corner shift SDC of the hand-off, and has signed off neither level
+yet. Both levels are routed to 0 router violations (partition before its ECO: setup
+-50.1 ps; top: 25 min of detailed routing at 10 threads), and sign-off's routing check
+passes on the routed top (a preview with its own output). The partition's ECO repair
+reads func setup +0.03 ps and shift hold +6.0 ps on estimates with a hold-buffer share
+of 8.36%, and its first route round was running at this commit. On the routed levels
+before their ECOs, `make measure`'s script reads the top's core_clk insertion at 442.2 ps
+and flat shift hold at -51.8 ps (SS) and -58.7 ps (FF). Run 38's clone was lost with
+the build cache before its ECOs ended.
 
 Open, each in `signoff/pending` with its figure and cause:
 
 - The top's core_clk insertion delay: 474.5 ps for 350 ps on run 29's layout, after six
   attempts at the tree (runs 9, 11, 13, 28, 30 to 32). The trunk reaches the east end of
   the middle region near 230 ps, and a rib, a tap, a clock gate and a leaf add about 110
-  to 150 ps. Run 38's routed top reads 382.9 ps before its ECO.
+  to 150 ps. Routed tops before their ECOs read 382.9 ps (run 38) and 442.2 ps (run 39).
 - Flat shift hold across the levels: -232.3 ps at SS and -180.6 ps at FF on run 29's
   layout, on data inputs from a partition's ech_clk registers into its core_clk and
-  ring_clk first synchroniser stages; -53.3 ps at SS and -85.5 ps at FF on run 38's
+  ring_clk first synchroniser stages; -51.8 ps at SS and -58.7 ps at FF on run 39's
   layouts before their ECOs, with the budget that d6825bd raises.
-- The partition's hold buffers: 8.92% of its cell area on run 38's repaired ECO database
-  (7.79% before the ECO) against under 8%. The shift budget that follows the top's
+- The partition's hold buffers: 8.36% of its cell area on run 39's repaired ECO database
+  (7.43% at global routing; 8.92% in run 38) against under 8%. The shift budget that follows the top's
   core_clk delivery (215 ps after ech_clk at FF) costs that delay on every crossing
   from ech_clk into a core_clk or ring_clk first stage.
 - The ECO route: no round of run 35 reached sign-off's count of zero at either level;
-  run 38's rounds, which hold nothing, had not finished at this commit.
+  the rounds that hold nothing (runs 38 and 39) had not finished at this commit.
+- The hand-off's shift constraints are written once for each corner (commit cf41dbc),
+  which a probe on run 39's partition confirmed; `make handoff` has not run on them,
+  since it needs signed-off layouts.
+- A ring reset (`ring_rst_n`) drops a handshake's request, so a target whose clock is
+  stopped with that request in its synchroniser can still capture it on restart while
+  a later access loads new data. The time-out case is mended; for the reset the request
+  would have to outlive the reset and be unknown from power-up, and this is not mended.
 
 The table of runs (`runs/runs.rst`) lists every run with its record, including what each
 ECO closed and what was noticed and left. CI (`.ci/run`, which calls `make ci`) passed in a clean clone at commit 40782cb, in 27 min 2 s at low priority beside run 38's stages; later commits change only documents and records.
