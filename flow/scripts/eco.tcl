@@ -924,7 +924,7 @@ if {$phase eq "route"} {
     puts $file [join $again \n]
     close $file
     utl::report "eco: [llength $again] nets with a pin without access go round again: [join $again { }]"
-    exec openroad -threads [ord::get_thread_count] -no_init -no_splash -exit $eco_script >@ stdout 2>@ stderr
+    exec openroad -threads [ord::thread_count] -no_init -no_splash -exit $eco_script >@ stdout 2>@ stderr
     exit
   }
   # signal types back
