@@ -1,5 +1,5 @@
 One make signoff with the packer's close epochs and the held register handshake
-==============================================================================
+===============================================================================
 
 This run is ``make signoff`` in a new clone at commit 1bd0883 with an empty ``build/``,
 started without ``RUN=``. Run 38's clone and its stamped stages were lost with the build
@@ -80,8 +80,9 @@ Stages
    * - chan-eco
      - 1bd0883
      - 5
-     - running at this record
-     - repair and the first route round (below)
+     - 55 min 8 s
+     - stopped in the first route round at DRT-1231, whose retry failed (below); started
+       again at the fix
 
 The top's tree reached core_clk's registers in 384.2 to 424.2 ps at the tree stage and
 376.5 to 436.8 ps at global routing, about 50 ps later than run 38's (324.0 to 384.2 ps
@@ -128,8 +129,21 @@ The repair ran against shift at SS and FF, func, and shift at SS and FF again, a
 ended at func setup +0.03 ps and shift hold +6.0 ps on estimates. It changed 466 cells
 and 875 nets, and the route round also reroutes 1,328 nets over or beside them. The
 hold-buffer share on the repaired database is 8.36% (355.4 of 4,253.3 um2), over the
-8% target (pending, as in run 38). The first pass of the detailed route ended at 6,145
-violations (run 38: 8,148).
+8% target (pending, as in run 38). The detailed route's first two passes ended at 6,145
+and 1,186 violations (run 38: 8,148 in the first). In the third pass the router stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_shr_rx/g_lane\[11\].word\[47\]$_DFF_P_/D does not have access point
+   eco: 1 nets with a pin without access go round again: u_shr_rx/g_lane\[11\].bits\[47\]
+   Error: eco.tcl, 943 invalid command name "ord::get_thread_count"
+
+The retry of commit ec94bbd read the pin from the route's log and named its net, but the
+new session that it starts asked OpenROAD for its thread count under a name that does
+not exist (the command is ``ord::thread_count``), so the stage failed after 3,308 s.
+The retry had been checked only on its log parsing. Commit 538ca89 corrects the call,
+and the stage was started again from its repair, since the ECO script is one of its
+inputs.
 
 Hand-off shift constraints
 --------------------------
@@ -152,6 +166,7 @@ constraints carry each corner's budget:
 Not checked
 -----------
 
-Neither level has reached sign-off in this run. The partition's ECO route, the top's
+Neither level has reached sign-off in this run. The DRT-1231 retry has not yet been
+seen to run through. The partition's ECO route, the top's
 ECO, both sign-offs, ``make scan``, ``make fourstate`` and ``make measure`` after the
 ECOs, and the hand-off had not run when this record was written.

@@ -53,7 +53,9 @@ yet. Both levels are routed to 0 router violations (partition before its ECO: se
 -50.1 ps; top: 25 min of detailed routing at 10 threads), and sign-off's routing check
 passes on the routed top (a preview with its own output). The partition's ECO repair
 reads func setup +0.03 ps and shift hold +6.0 ps on estimates with a hold-buffer share
-of 8.36%, and its first route round was running at this commit. On the routed levels
+of 8.36%. Its first route round stopped at DRT-1231 in its third pass, where the retry
+failed on a wrong OpenROAD command name (fixed in commit 538ca89), and the stage was
+started again from its repair at this commit. On the routed levels
 before their ECOs, `make measure`'s script reads the top's core_clk insertion at 442.2 ps
 and flat shift hold at -51.8 ps (SS) and -58.7 ps (FF). Run 38's clone was lost with
 the build cache before its ECOs ended.
@@ -83,7 +85,7 @@ Open, each in `signoff/pending` with its figure and cause:
   would have to outlive the reset and be unknown from power-up, and this is not mended.
 
 The table of runs (`runs/runs.rst`) lists every run with its record, including what each
-ECO closed and what was noticed and left. CI (`.ci/run`, which calls `make ci`) passed in a clean clone at commit 40782cb, in 27 min 2 s at low priority beside run 38's stages; later commits change only documents and records.
+ECO closed and what was noticed and left. CI (`.ci/run`, which calls `make ci`) passed in a clean clone at commit 9ca431b, in 15 min 9 s at low priority beside run 39's stages; later commits change documents and records and the ECO script's DRT-1231 retry, which CI does not run.
 
 ## RTL freeze
 
