@@ -479,7 +479,7 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
    * - 39
      - 1bd0883 (21237b9 first, stopped after the partition's build)
      - cre_chan, cre_top (``make signoff`` from a clean clone, no ``RUN=``)
-     - both levels routed to 0 router violations; the partition's ECO in its first route round at this record
+     - both levels routed to 0 router violations; the partition's ECO stopped at DRT-1231 in its first route round (retry fixed in 538ca89) and started again
      - -50.1 (partition, routed, before its ECO); +0.03 (partition after its ECO repair, estimated); +4.4 (top at global routing)
      - met at the top after its global-route repair
      - -388.3 (partition, routed)
