@@ -138,8 +138,8 @@ reason = "four-phase request and acknowledge of the register handshakes between 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.u_*_hs.req_write", "u_regs.u_*_hs.req_addr", "u_regs.u_*_hs.req_wdata", "u_regs.u_*_hs.ack_rdata", "u_regs.u_*_hs.ack_ok"]
-reason = "the request data are loaded only while no request is raised, and stay unchanged from before the request rises until the target's acknowledge reaches the ring side, also after a time-out, so a capture that the target makes late from its synchroniser takes the same data. The target captures them through a clock gate enabled from u_req_sync. The read data and ack_ok are held from before the acknowledge rises until the request falls. The ring takes ack_ok into one register while u_ack_sync is high, and the read data a cycle later."
+from = ["u_regs.u_*_hs.req_write", "u_regs.u_*_hs.req_addr", "u_regs.u_*_hs.req_wdata", "u_regs.u_*_hs.ack_rdata", "u_regs.u_*_hs.ack_ok", "u_regs.u_*_hs.req_nop"]
+reason = "the request data are loaded only while no request is raised, and stay unchanged from before the request rises until the target's acknowledge reaches the ring side, also after a time-out. A ring reset sets req_nop, and no access is loaded until the target has answered one more rise of the request over the same data, so a capture that the target makes late from its synchroniser takes the same data. req_nop itself changes at the reset while a request may be in flight, and the target uses it one cycle after the capture, as its performing stage. The target captures them through a clock gate enabled from u_req_sync. The read data and ack_ok are held from before the acknowledge rises until the request falls. The ring takes ack_ok into one register while u_ack_sync is high, and the read data a cycle later."
 
 [[crossing]]
 scheme = "synchroniser"

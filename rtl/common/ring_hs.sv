@@ -33,8 +33,15 @@ module ring_hs (
   // no request is raised, so write, addr and wdata must stay unchanged from start
   // until done. A request that the target answers without performing it
   // falls at once, and its access still waits for the time-out and ends with noclk.
+  // A ring reset drops the request and marks the held data as a no-op (req_nop).
+  // The ring side then raises them once more and loads no access until the target
+  // has answered that round without performing it, so a request that the target
+  // kept in its synchroniser through the reset captures data unchanged since
+  // its rise.
   logic        busy;
   logic        loaded;
+  logic        flush;
+  logic        req_nop;
   logic        orphan;
   logic        answered;
   logic        dropped;
@@ -56,18 +63,20 @@ module ring_hs (
   assign answered = busy && loaded && req && ack_seen;
   assign finish   = answered && ok_seen;
   assign expired = busy && !finish && timer == TIMEOUT;
-  assign load    = !req && ((start && !busy) || (busy && !loaded));
+  assign load    = !req && !flush && ((start && !busy) || (busy && !loaded));
 
   // request and timeout
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      busy   <= 1'b0;
-      loaded <= 1'b0;
+      busy    <= 1'b0;
+      loaded  <= 1'b0;
       dropped <= 1'b0;
-      req    <= 1'b0;
-      timer  <= '0;
-      done   <= 1'b0;
-      noclk  <= 1'b0;
+      flush   <= 1'b1;
+      req_nop <= 1'b1;
+      req     <= 1'b0;
+      timer   <= '0;
+      done    <= 1'b0;
+      noclk   <= 1'b0;
     end else begin
       done  <= finish || expired;
       noclk <= expired;
@@ -92,9 +101,18 @@ module ring_hs (
           req <= 1'b1;
         end
       end
-      // a request left by an ended access falls once the target answers it
+      if (load) begin
+        req_nop <= 1'b0;
+      end
+      // the no-op round after a ring reset
+      if (flush && !req && !ack_sync) begin
+        req <= 1'b1;
+      end
+      // a request left by an ended access, or the no-op round, falls once the
+      // target answers it
       if (orphan && ack_sync) begin
-        req <= 1'b0;
+        req   <= 1'b0;
+        flush <= 1'b0;
       end
     end
   end
@@ -144,11 +162,14 @@ module ring_hs (
 
   // target side
   // only a rising edge of the request is performed. A request that is high when the
-  // target leaves reset is answered with ack_ok low, without being performed.
+  // target leaves reset, or one whose captured req_nop is set, is answered with
+  // ack_ok low, without being performed.
   logic req_sync;
   logic req_seen;
   logic capture;
   logic pending;
+  logic served;
+  logic dom_nop;
   logic drop;
   logic capture_clk;
   logic answer_clk;
@@ -167,6 +188,7 @@ module ring_hs (
     if (!dom_rst_n) begin
       req_seen <= 1'b1;
       pending  <= 1'b0;
+      served   <= 1'b0;
       dom_vld  <= 1'b0;
       drop     <= 1'b1;
       ack      <= 1'b0;
@@ -174,9 +196,10 @@ module ring_hs (
     end else begin
       req_seen <= req_sync;
       pending  <= capture;
-      dom_vld  <= pending;
+      served   <= pending;
+      dom_vld  <= pending && !dom_nop;
       drop     <= drop && req_sync;
-      ack      <= req_sync && (ack || dom_vld || drop);
+      ack      <= req_sync && (ack || served || drop);
       ack_ok   <= dom_vld || (ack_ok && ack);
     end
   end
@@ -190,6 +213,7 @@ module ring_hs (
   );
 
   always_ff @(posedge capture_clk) begin
+    dom_nop   <= req_nop;
     dom_write <= req_write;
     dom_addr  <= req_addr;
     dom_wdata <= req_wdata;

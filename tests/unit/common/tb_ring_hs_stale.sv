@@ -114,12 +114,13 @@ module tb_ring_hs_stale;
     end
   end
 
-  // every capture takes a raised request with the data it rose with
+  // every capture takes a raised request with the data it rose with; the no-op
+  // round after the ring reset (req_nop set) performs nothing and is left out
   int captures = 0;
 
   always @(posedge dut.capture_clk) begin
     access_t taken;
-    if (raised_at >= 0.0) begin
+    if (raised_at >= 0.0 && dut.req_nop !== 1'b1) begin
       taken = {dut.req_write, dut.req_addr, dut.req_wdata};
       captures++;
       if (dut.req !== 1'b1) begin
