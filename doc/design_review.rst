@@ -72,8 +72,9 @@ added DR16 to DR19.
      - A 16-cycle time-out returns ``NOCLK``. The request and its data stay raised until
        the target answers, so a capture that a restarted target makes late takes the
        timed-out access whole, and the next access to that domain loads its data only
-       after that answer.
-     - bench run ``clock_stop`` and unit test ``ring_hs_stale``
+       after that answer. After a ring reset the held data are raised once more as a
+       no-op, and no access is loaded until the target has answered that round.
+     - bench run ``clock_stop`` and unit tests ``ring_hs_stale`` and ``ring_hs_ring_rst``
    * - DR9
      - At ``SNAP_LEN`` 64 with the drain stalled, a log queue spans more than four
        epochs and a two-bit compare releases words early.

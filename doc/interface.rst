@@ -935,8 +935,9 @@ Resets in traffic
        return NOCLK unless they are REFUSED, while ``ID`` and ``RING_ERR`` answer.
    * - ``ring_rst_n`` alone
      - Every packet on the ring is lost and ``ring_o_vld`` falls on the next edge. An
-       access that has reached its domain may still take effect there. Capture and
-       drain lose no cycle and keep their configuration.
+       access that has reached its domain may still take effect there, whole and before
+       any later access to that domain. Capture and drain lose no cycle and keep their
+       configuration.
    * - All together
      - The block is cleared whole. The resets may be released in any order, and each
        domain leaves reset as given under Clocks and resets. Until then an access to

@@ -95,7 +95,11 @@ whole channel. The core-domain synchroniser takes the same inputs. Its output is
 held low by the ech-domain reset, brought to ``core_clk`` through a two-flop
 synchroniser, so that the FIFO's read side cannot open before its write side has been
 reset on a running ``ech_clk``. The ring domain takes ``ring_rst_n`` alone. Each
-register handshake is reset from the ring and from its target domain.
+register handshake is reset from the ring and from its target domain. After a ring
+reset the handshake raises its held data once more, marked as a no-op, and takes no
+new access until the target has answered that round. A request that a stopped target
+kept in its synchroniser through the reset therefore captures data that have not
+changed since it rose.
 
 In the top, ``top_reset`` gives the core-side state of channel N a reset of
 ``core_rst_n & ech_rst_n_N`` through a synchroniser, and the rest of the core domain a

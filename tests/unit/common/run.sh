@@ -111,6 +111,12 @@ for period in 1250 1000; do
     "$rtl/ring_hs.sv" "$rtl/cre_sync.sv" "$rtl/cre_clkgate.sv"
 done
 
+# ring reset under a request held in a stopped target
+for period in 1250 1000; do
+  simulate ring_hs_ring_rst_dom$period tb_ring_hs_ring_rst "DOM_PERIOD=$period" "$here/tb_ring_hs_ring_rst.sv" \
+    "$rtl/ring_hs.sv" "$rtl/cre_sync.sv" "$rtl/cre_clkgate.sv"
+done
+
 # summary and status
 echo "$passed passed, ${#failed[@]} failed"
 [ ${#failed[@]} -eq 0 ]

@@ -79,10 +79,6 @@ Open, each in `signoff/pending` with its figure and cause:
 - The hand-off's shift constraints are written once for each corner (commit cf41dbc),
   which a probe on run 39's partition confirmed; `make handoff` has not run on them,
   since it needs signed-off layouts.
-- A ring reset (`ring_rst_n`) drops a handshake's request, so a target whose clock is
-  stopped with that request in its synchroniser can still capture it on restart while
-  a later access loads new data. The time-out case is mended; for the reset the request
-  would have to outlive the reset and be unknown from power-up, and this is not mended.
 
 The table of runs (`runs/runs.rst`) lists every run with its record, including what each
 ECO closed and what was noticed and left. CI (`.ci/run`, which calls `make ci`) passed in a clean clone at commit 9ca431b, in 15 min 9 s at low priority beside run 39's stages; later commits change documents and records and the ECO script's DRT-1231 retry, which CI does not run.
@@ -90,13 +86,14 @@ ECO closed and what was noticed and left. CI (`.ci/run`, which calls `make ci`) 
 ## RTL freeze
 
 The RTL is frozen at commit 044a8bc. Later RTL changes need a reason from a report, a
-review finding or a failing test. Three have been made:
+review finding or a failing test. Four have been made:
 
 | Commit | Change | Reason |
 |---|---|---|
 | da701a7 | the second port's multiplexers left out of the snapshot bank slices, whose port-select inputs are tied low | sign-off found 600 pins of that constant logic over the slew limit (run 11) |
 | 87ab608 | each log close request keeps the epoch in force when it was made, or for a snapshot's own close the epoch that the snapshot opens | log words of a vector completed before an accept carried the new epoch when the close waited for the FIFO (unit test `epoch_close`) |
 | f0c4a5b, 1bd0883 | a register handshake's request and its data stay until the target answers, also after a time-out, and a request found at the target's reset release is answered without being performed (`ack_ok` low) | a stopped target could capture a timed-out request while the next access loaded its data (unit test `ring_hs_stale`) |
+| a1f4603 | after a ring reset a register handshake raises its held data once more as a no-op (`req_nop`), and loads no access until the target has answered that round | a stopped target could capture a request left in its synchroniser by a ring reset while the next access loaded its data (unit test `ring_hs_ring_rst`) |
 
 The layouts of runs 19 and 29 predate the last two changes. The outlines are fixed from
 here on, the heights in particular:
