@@ -1,5 +1,7 @@
-# outline at 58% utilization, as low as the 6:1 top's bank row allows
-set utilization 0.58
+# outline frozen at the RTL freeze (58% utilization on the synthesised area then), so that
+# a later RTL change cannot move the top's floorplan
+set die_width 173.232
+set rows 144
 set margin 0.540
 set row_height 0.270
 set site_width 0.054
@@ -34,18 +36,14 @@ set inset 1.08
 set column_channel [expr {38 * $row_height}]
 set bank_row [expr {4 * (2 * $bank_width + 12.0) + 2 * 4.0}]
 
-# fewest rows fitting the top
-for {set rows 100} {$rows < 200} {incr rows} {
-  set die_height [expr {$rows * $row_height}]
-  set core_height [expr {$die_height - 2 * $margin}]
-  set core_width [expr {$cell_area / $utilization / $core_height}]
-  set core_width [expr {ceil($core_width / (4 * $site_width)) * 4 * $site_width}]
-  set die_width [expr {$core_width + 2 * $margin}]
-  set top_height [expr {2 * $die_height + $column_channel + 2 * $inset}]
-  set top_width [expr {round(6 * $top_height / (4 * $site_width)) * 4 * $site_width}]
-  set middle [expr {$top_width - 2 * $die_width - 2 * $inset}]
-  if {$middle >= $bank_row} break
-}
+# core and top geometry
+set die_height [expr {$rows * $row_height}]
+set core_height [expr {$die_height - 2 * $margin}]
+set core_width [expr {$die_width - 2 * $margin}]
+set utilization [expr {$cell_area / $core_width / $core_height}]
+set top_height [expr {2 * $die_height + $column_channel + 2 * $inset}]
+set top_width [expr {round(6 * $top_height / (4 * $site_width)) * 4 * $site_width}]
+set middle [expr {$top_width - 2 * $die_width - 2 * $inset}]
 
 # die and core areas
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
@@ -53,6 +51,6 @@ set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margi
 unset -nocomplain ::env(CORE_UTILIZATION)
 
 # outline summary
-utl::report [format "partition outline %.3f x %.3f um, core %.3f x %.3f um, cell area %.1f um2 with %d scan flops" \
-  $die_width $die_height $core_width $core_height $cell_area $flops]
+utl::report [format "partition outline %.3f x %.3f um, core %.3f x %.3f um, cell area %.1f um2 with %d scan flops, %.1f%% utilization" \
+  $die_width $die_height $core_width $core_height $cell_area $flops [expr {100 * $utilization}]]
 utl::report [format "top %.3f x %.3f um, middle %.3f um for a bank row of %.3f um" $top_width $top_height $middle $bank_row]
