@@ -466,11 +466,14 @@ def shift_cone(design, partitions):
 def write_module(design, kept, handle):
     # scan flops become scan_flop with D tied to X, so that a shift that depends on D fails
     # outputs are delayed 50 ps so that every flop samples before any changes, at any tree depth
+    # scalar wires are declared where an assign names them, since an assign makes no
+    # implicit net (a port repeater of the top's ECO, run 41)
     module = design.module
+    assigned = {bit for pair in module.assigns for bit in pair}
     handle.write(f"module {module.name} ({', '.join(module.order)});\n")
     for name, width in module.widths.items():
         kind = module.ports.get(name, "wire")
-        if width or kind != "wire":
+        if width or kind != "wire" or name in assigned:
             size = f" [{width[0]}:{width[1]}]" if width else ""
             handle.write(f"  {kind}{size} {net_text(name)};\n")
     for left, right in module.assigns:
