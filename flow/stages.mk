@@ -7,7 +7,9 @@ CHAN_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,abstract.tcl cell_counts.py cha
 	chan_pdn.tcl chan_pins.tcl global_connect.tcl grt_layers.tcl mode_hold.tcl port_cone.tcl post_cts.tcl rc.tcl \
 	scan_stitch.tcl scan_swap.tcl)
 # ECO scripts and partition inputs
-ECO_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,eco.tcl eco_skew.tcl port_cone.tcl) $(ROOT)/flow/eco_check.sh $(ROOT)/flow/skew_schedule.csv
+# stages.mk too, since it holds the ECOs' constraints and margins
+ECO_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,eco.tcl eco_skew.tcl port_cone.tcl) $(ROOT)/flow/eco_check.sh $(ROOT)/flow/skew_schedule.csv \
+	$(ROOT)/flow/stages.mk
 CHAN_INPUTS = $(ROOT)/rtl/common $(ROOT)/rtl/chan $(ROOT)/constraints/cre_chan.func.sdc \
 	$(ROOT)/constraints/cre_chan.shift.sdc $(ROOT)/flow/cre_chan $(CHAN_SCRIPTS) $(ROOT)/flow/Makefile
 # the top lists the scripts that its stages read, so that an ECO script change keeps it built
@@ -22,8 +24,20 @@ TOP_INPUTS = $(ROOT)/rtl/common $(ROOT)/rtl/top $(ROOT)/constraints/cre_top.func
 	$(ROOT)/constraints/cre_top.shift.sdc $(ROOT)/flow/cre_top $(TOP_SCRIPTS) $(ROOT)/flow/Makefile \
 	$(ROOT)/flow/skew_schedule.csv
 # ECO repair constraints
-CHAN_ECO_SDCS = $(addprefix $(ROOT)/constraints/,cre_chan.shift.sdc:SS cre_chan.shift.sdc:FF cre_chan.func.sdc cre_chan.shift.sdc:SS cre_chan.shift.sdc:FF)
+# the partition's repair goes round shift and func twice, then shift once more: run 41's
+# last shift passes took func setup on u_xfifo's read data from +3.6 ps on estimates to
+# -24.3 ps at sign-off, and a last func pass left shift hold at FF -5.9 ps on estimates;
+# on run 41's routed partition this order ends at func setup +20.1 ps, shift hold +6.0 ps
+# at FF and +15.5 ps at SS on estimates, the func passes with a setup margin of 20 ps
+CHAN_ECO_SDCS = $(addprefix $(ROOT)/constraints/,cre_chan.shift.sdc:SS cre_chan.shift.sdc:FF cre_chan.func.sdc \
+	cre_chan.shift.sdc:SS cre_chan.shift.sdc:FF cre_chan.func.sdc cre_chan.shift.sdc:FF cre_chan.shift.sdc:SS)
+CHAN_ECO_SETUP_MARGIN = 20
+# the top's repair keeps 10 ps of setup and 15 ps of hold margin, since run 41's top-eco
+# read its margins on estimates and sign-off then found func setup -1.5 ps on u_drain's
+# log_avail and hold -5.5 ps at FF on ring_i_dat[0], where the routed capture clock changed
 TOP_ECO_SDCS = $(ROOT)/constraints/cre_top.func.sdc $(ROOT)/constraints/cre_top.shift.sdc
+TOP_ECO_SETUP_MARGIN = 10
+TOP_ECO_HOLD_MARGIN = 15
 
 # build stages, with fixed thread counts so that a run repeats
 # stages that run side by side add up to 15 threads at most: chan-route (10) and top-build
@@ -43,7 +57,7 @@ stage-chan-route: stage-chan-build
 
 stage-chan-eco: stage-chan-route
 	$(STAGE) chan-eco --clean $(CHAN)/eco $(STAMPS)/chan-route.done $(CHAN_INPUTS) $(ECO_SCRIPTS) -- \
-	  $(sub) chan-eco NUM_CORES=5 ECO_SDCS="$(CHAN_ECO_SDCS)"
+	  $(sub) chan-eco NUM_CORES=5 ECO_SDCS="$(CHAN_ECO_SDCS)" ECO_SETUP_MARGIN=$(CHAN_ECO_SETUP_MARGIN)
 
 # further rounds while markers remain
 stage-chan-eco-fix: stage-chan-eco
@@ -63,7 +77,8 @@ stage-top-route: stage-top-build stage-chan-route
 # moves only wires there, and the top's sign-off reads the final views
 stage-top-eco: stage-top-route stage-chan-eco
 	$(STAGE) top-eco --clean $(TOP)/eco $(STAMPS)/top-route.done $(STAMPS)/chan-eco.done $(TOP_INPUTS) $(ECO_SCRIPTS) -- \
-	  $(sub) top-eco NUM_CORES=11 ECO_HOLD_MARGIN=10 ECO_SDCS="$(TOP_ECO_SDCS)"
+	  $(sub) top-eco NUM_CORES=11 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	    ECO_SDCS="$(TOP_ECO_SDCS)"
 
 stage-top-eco-fix: stage-top-eco
 	$(STAGE) top-eco-fix $(STAMPS)/top-eco.done $(ECO_FIX_SCRIPTS) -- \

@@ -147,6 +147,47 @@ proc filter_spef {from to nets} {
   return $dropped
 }
 
+# loads of held nets that lie outside the held cone and miss hold go behind a buffer of
+# their own, since a held net takes no hold buffer and a register that shares it (the ech
+# reset's synchroniser before q_snap_req, run 41) would keep its miss
+proc split_held_loads {held} {
+  set names {}
+  foreach net $held { dict set names [$net getName] 1 }
+  set margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 0.0}]
+  set split 0
+  sta::worst_slack_cmd min
+  foreach net $held {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      # a load split off by an earlier session takes its hold buffers behind it
+      if {[string match eco_split_* [[$iterm getInst] getName]]} continue
+      # a load whose output stays in the cone is part of it
+      set inside 0
+      foreach out [[$iterm getInst] getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL" && [dict exists $names [[$out getNet] getName]]} { set inside 1 }
+      }
+      if {$inside} continue
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} { utl::error FLW 900 "no single pin $name" }
+      set slack [get_property $pin slack_min]
+      if {![string is double -strict $slack] || $slack >= $margin} continue
+      lappend loads $pin
+    }
+    if {![llength $loads]} continue
+    lassign [pin_center [lindex $loads 0]] x y
+    $net setDoNotTouch 0
+    set inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads -location [list $x $y] \
+      -buffer_name eco_split_ -net_name eco_split_net_]
+    $net setDoNotTouch 1
+    foreach p [get_pins -of_objects $inst] { est::estimate_parasitic_net [get_nets -of_objects $p] }
+    utl::report [format "eco: %d loads of held net %s go behind %s for hold" [llength $loads] [$net getName] [get_full_name $inst]]
+    incr split
+  }
+  return $split
+}
+
 # path step over a wire
 proc is_wire {from to} {
   set out [expr {[$from is_top_level_port] ? "input" : "output"}]
@@ -608,6 +649,7 @@ if {$phase eq "repair"} {
   # HB cells for hold, func cones kept in shift
   source $::env(CRE_SCRIPTS)/port_cone.tcl
   set kept [expr {[string match *shift* [file tail $::env(CRE_SDC)]] ? [keep_port_cones] : {}}]
+  if {[llength $kept] && [split_held_loads $kept]} { report_slack "after the held nets' loads were split" }
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
   repair_timing_helper -hold
   set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
