@@ -163,10 +163,49 @@ constraints carry each corner's budget:
 
 ``make handoff`` itself has not run on this run, since it needs signed-off layouts.
 
+ECOs and the partition's sign-off
+---------------------------------
+
+The restarted partition ECO ran at 96f3003, at low priority beside run 40. Its first route
+round hit DRT-1231 once more on the same pin, the retry sent that net round again in a
+new session, and the round ended with 0 markers in sign-off's routing check, the first
+ECO route round of a plain whole-block detailed route to reach it (7,278 s at 5 threads).
+``chan-eco-fix`` then had nothing to do.
+
+The partition's sign-off (``signoff run signoff/cre_chan.toml -j 4 --record`` in the
+run's clone, 27 min) failed two checks and passed 24:
+
+.. code-block:: text
+
+   FAIL  slack        35 of 36 items passed, 182 s
+           fail setup/func/SS: -0.072669 ns (at least 0), u_xfifo/g_entry[0].word[84]$_DFF_P_/QN to u_xfifo/rd_data[84]$_SDFF_PN0_/D; 19 of 11902 endpoints miss, by 0.4093 ns in all
+   FAIL  goals        0 of 1 items passed, 0 s
+           fail die_area_um2: 6760.5 (at most 6735.3)
+
+The failing paths are the FIFO's read data, from an ``ech_clk`` entry register to a
+``core_clk`` read register under the crossing's 1.0 ns maximum delay. The worst carries
+five HB4xp67 hold buffers (about 0.75 ns of the 1.05 ns arrival), which the shift hold
+repairs add for the budget of 215 to 275 ps after ``ech_clk`` (pending row
+``chan_hold_buffers``). The ECO's repair had read +0.03 ps on its estimates, so the
+routed wires cost about 73 ps on these long buffered paths.
+
+The die area comes from the floorplan script, which sized the partition's core width
+for 58% utilization of each synthesis: the RTL changes since the freeze widened it from
+the frozen 173.232 um to 173.880 um. Commit 1c2217f fixes the outline at 173.232 x
+38.88 um (about 58.2% utilization at a1f4603).
+
+The top's ECO (``top-eco``, 11 threads) repaired 644 cells and changed 1,279 nets. Its
+first route round stopped at DRT-1231 on a scan input
+(``g_ingress[2].u_ingress/g_eos_row[4].value[3]``) after passes of 12,612 and 962
+violations; the retry's round went 12,768, 929, 488, 5 and 0 (21 min 37 s for its
+detailed route). The kernel then stopped the stage for lack of memory (``Error 137``
+after 3,112 s), with one OpenROAD process at 15.4 GB. The retry starts its new session
+from inside the first, which keeps its own database in memory, and run 40's ECO showed
+three such sessions at about 9 GB each. Neither the top's sign-off nor the checks ran.
+
 Not checked
 -----------
 
-Neither level has reached sign-off in this run. The DRT-1231 retry has not yet been
-seen to run through. The partition's ECO route, the top's
-ECO, both sign-offs, ``make scan``, ``make fourstate`` and ``make measure`` after the
-ECOs, and the hand-off had not run when this record was written.
+The top was not signed off, and ``make scan``, ``make fourstate``, ``make measure`` and
+the hand-off did not run after the ECOs. The run's layouts predate commit a1f4603, and
+the partition's outline is not the frozen one.

@@ -479,7 +479,7 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
    * - 39
      - 1bd0883 (21237b9 first, stopped after the partition's build)
      - cre_chan, cre_top (``make signoff`` from a clean clone, no ``RUN=``)
-     - both levels routed to 0 router violations; the partition's ECO stopped at DRT-1231 in its first route round (retry fixed in 538ca89) and started again
+     - both levels routed to 0 router violations; the partition's ECO stopped at DRT-1231 in its first route round (retry fixed in 538ca89), ran again at 96f3003 to 0 markers, and its sign-off failed on func setup (-72.7 ps, u_xfifo read data) and die area (6,760.5 um2, outline not the frozen one); the top's ECO reached 0 router violations and was then stopped by the kernel for lack of memory
      - -50.1 (partition, routed, before its ECO); +0.03 (partition after its ECO repair, estimated); +4.4 (top at global routing)
      - met at the top after its global-route repair
      - -388.3 (partition, routed)
@@ -488,6 +488,18 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - 0 router violations at both levels before their ECOs; sign-off's routing check passes on the top
      - n/a
      - `one make signoff with the packer's close epochs and the held register handshake <039_clean_signoff.rst>`_
+   * - 40
+     - a1f4603
+     - cre_chan, cre_top (``make signoff RUN=40`` from a clean clone)
+     - both levels routed to 0 router violations; the partition's ECO reached 0 markers on its third try after two DRT-1231 stops; stopped there, since the partition's outline (173.880 um wide) was not the frozen one
+     - -18.1 (partition, routed, before its ECO); +0.7 (partition after its ECO repair, estimated)
+     - n/a
+     - -66.3 (partition, routed)
+     - 2,723 (SS) and 572 (FF) at the partition's shift repairs, 419 at its global routing
+     - 0
+     - 0 router violations at both levels before their ECOs; 0 markers after the partition's ECO
+     - n/a
+     - `one make signoff with the no-op round after a ring reset <040_clean_signoff.rst>`_
 
 Noticed and left
 ----------------
