@@ -642,7 +642,9 @@ if {$phase eq "repair"} {
   record_upper_nets $upper_file
   rename design_is_routed routed_state
   proc design_is_routed {args} { return 0 }
-  # slew and capacitance first
+  # slew and capacitance first, with a margin for the routed wires: run 41's top left nine
+  # clock gate enables at 322 ps for 320 ps after a repair on estimates
+  if {![info exists ::env(SLEW_MARGIN)]} { set ::env(SLEW_MARGIN) 5 }
   repair_design_helper
   if {"slow" in $::env(CORNERS)} { repair_slew_drivers $upper_file }
   repair_timing_helper -setup
@@ -998,10 +1000,31 @@ close $file
 utl::report "eco: round $best kept, with $count markers counted by the routing check"
 if {$count > 0} { utl::warn FLW 949 "the ECO's best round leaves $count markers" }
 
-# fill and supplies
+# fill and supplies; global_connect skips held cells (ODB-0383), so cells whose supply pins
+# are on no net (the top's partition balance buffers, run 41) are freed for it
 filler_placement $::env(FILL_CELLS)
 check_placement
+set freed {}
+foreach inst [$block getInsts] {
+  if {![$inst isDoNotTouch]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend freed $inst
+      $inst setDoNotTouch 0
+      break
+    }
+  }
+}
 global_connect
+foreach inst $freed { $inst setDoNotTouch 1 }
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 907 "[$inst getName]/[[$iterm getMTerm] getName] is on no supply net"
+    }
+  }
+}
+if {[llength $freed]} { utl::report "eco: supply pins of [llength $freed] held cells connected" }
 
 # write the database and DEF before extraction, which drops the router's minimum-area patches
 write_db $output/6_final.odb
