@@ -32,12 +32,13 @@ TOP_INPUTS = $(ROOT)/rtl/common $(ROOT)/rtl/top $(ROOT)/constraints/cre_top.func
 CHAN_ECO_SDCS = $(addprefix $(ROOT)/constraints/,cre_chan.shift.sdc:SS cre_chan.shift.sdc:FF cre_chan.func.sdc \
 	cre_chan.shift.sdc:SS cre_chan.shift.sdc:FF cre_chan.func.sdc cre_chan.shift.sdc:FF cre_chan.shift.sdc:SS)
 CHAN_ECO_SETUP_MARGIN = 20
-# the top's repair keeps 10 ps of setup and 15 ps of hold margin, since run 41's top-eco
-# read its margins on estimates and sign-off then found func setup -1.5 ps on u_drain's
-# log_avail and hold -5.5 ps at FF on ring_i_dat[0], where the routed capture clock changed
+# the top's repair keeps 10 ps of setup and hold margin: run 41's first top ECO (no setup
+# margin) left func setup -1.5 ps on u_drain's log_avail at sign-off; a hold margin of 15 ps
+# took 1,540 hold buffers against 543 at 10 ps, and the routed result then broke the clock
+# slew limit on a ring_clk leaf and the slew limit on 25 pins
 TOP_ECO_SDCS = $(ROOT)/constraints/cre_top.func.sdc $(ROOT)/constraints/cre_top.shift.sdc
 TOP_ECO_SETUP_MARGIN = 10
-TOP_ECO_HOLD_MARGIN = 15
+TOP_ECO_HOLD_MARGIN = 10
 
 # build stages, with fixed thread counts so that a run repeats
 # stages that run side by side add up to 15 threads at most: chan-route (10) and top-build
@@ -107,10 +108,35 @@ top-eco-fix:
 	if [ -e $(TOP)/eco/results/fix_finished ]; then \
 	  $(call orfs,cre_top,$(TOP)/eco) do-gds && $(call take_eco_results,$(TOP)); fi
 
+# a last timing round on the top's routed ECO database, which repairs against the routed
+# parasitics of every net that it does not change, since each top ECO on estimates left a
+# few misses at sign-off (run 41: setup -1.5 ps and hold -5.5 ps at FF with margins of 0
+# and 10 ps; setup -12.9 ps and hold -4.3 ps with 10 and 15 ps); its margins are 5 ps,
+# since the nets that it keeps read as routed
+TOP_FINAL_SETUP_MARGIN = 5
+TOP_FINAL_HOLD_MARGIN = 5
+.PHONY: stage-top-eco-final top-eco-final
+stage-top-eco-final: stage-top-eco-fix
+	$(STAGE) top-eco-final --clean $(TOP)/eco_base $(STAMPS)/top-eco-fix.done $(ECO_SCRIPTS) -- \
+	  $(sub) top-eco-final NUM_CORES=11 ECO_HOLD_MARGIN=$(TOP_FINAL_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_FINAL_SETUP_MARGIN) \
+	    ECO_SDCS="$(TOP_ECO_SDCS)"
+# the ECO sessions read the routed ECO database in place of the routed database before the ECOs
+top-eco-final:
+	$(call orfs,cre_top,$(TOP)) vars
+	rm -rf $(TOP)/eco_base
+	mkdir -p $(TOP)/eco_base
+	for suffix in odb spef; do cp $(TOP)/results/6_final.$$suffix $(TOP)/eco_base/6_final_eco.$$suffix; done
+	rm -rf $(TOP)/eco
+	mkdir -p $(TOP)/eco/logs
+	$(subst ECO_INPUT=$(TOP)/results/6_final_pre_eco,ECO_INPUT=$(TOP)/eco_base/6_final_eco,$(call eco_run,$(TOP),cre_top)) \
+	  2>&1 | tee $(TOP)/eco/logs/eco.log
+	$(call orfs,cre_top,$(TOP)/eco) do-gds
+	$(call take_eco_results,$(TOP))
+
 # names that the timer and the netlist writer cannot take, renamed on the final top
 .PHONY: stage-top-names top-names
-stage-top-names: stage-top-eco-fix stage-chan-eco-fix
-	$(STAGE) top-names $(STAMPS)/top-eco-fix.done $(STAMPS)/chan-eco-fix.done $(ROOT)/flow/scripts/port_names.tcl -- \
+stage-top-names: stage-top-eco-final stage-chan-eco-fix
+	$(STAGE) top-names $(STAMPS)/top-eco-final.done $(STAMPS)/chan-eco-fix.done $(ROOT)/flow/scripts/port_names.tcl -- \
 	  $(sub) top-names
 
 # the top's GDS again with the partition's final GDS, then the names
