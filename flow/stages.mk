@@ -125,7 +125,7 @@ top-eco-final:
 	$(call orfs,cre_top,$(TOP)) vars
 	rm -rf $(TOP)/eco_base
 	mkdir -p $(TOP)/eco_base
-	for suffix in odb spef; do cp $(TOP)/results/6_final.$$suffix $(TOP)/eco_base/6_final_eco.$$suffix; done
+	for suffix in odb spef sdc; do cp $(TOP)/results/6_final.$$suffix $(TOP)/eco_base/6_final_eco.$$suffix; done
 	rm -rf $(TOP)/eco
 	mkdir -p $(TOP)/eco/logs
 	$(subst ECO_INPUT=$(TOP)/results/6_final_pre_eco,ECO_INPUT=$(TOP)/eco_base/6_final_eco,$(call eco_run,$(TOP),cre_top)) \
