@@ -500,6 +500,18 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - 0 router violations at both levels before their ECOs; 0 markers after the partition's ECO
      - n/a
      - `one make signoff with the no-op round after a ring reset <040_clean_signoff.rst>`_
+   * - 41
+     - 1c2217f (builds and routes); 2e549b5, ccaba07 (ECOs, partition sign-off); c30eabc, c402695 (top's ECO again and its last round, by hand)
+     - cre_chan, cre_top (``make signoff RUN=41`` from a clean clone)
+     - partition SIGNOFF PASS (27 checks, frozen outline); top SIGNOFF FAIL on clock slew alone (90.4 ps at TT for 60 ps on one ring_clk leaf, 13 pins)
+     - +9.6 (partition, sign-off); top slack met at sign-off
+     - met
+     - 0
+     - partition 8.10% (missed), top 4.61%
+     - 0
+     - 0 markers at both levels; DRC and LVS pass at both
+     - 6,735.3 um2 partition die
+     - `one make signoff on the frozen outline with every RTL change since the freeze <041_clean_signoff.rst>`_
 
 Noticed and left
 ----------------

@@ -13,75 +13,60 @@ snapshot ahead of the log records stamped at or after it.
 
 ## Status
 
-The design is not signed off. It counts as signed off once one `make signoff` from a
-clean checkout gives SIGNOFF PASS at both levels and `make scan`, `make fourstate` and
-`make measure` pass, and no such run has yet done so.
+The partition is signed off and the top is not. Run 41 (`runs/041_clean_signoff.rst`),
+one `make signoff RUN=41` from a clean clone started at commit 1c2217f, holds every RTL
+change since the freeze on the frozen outlines. Its partition reached SIGNOFF PASS (27
+checks, the lock compared) after its ECO at 2e549b5; its top, after a second ECO and a
+last timing round on the routed ECO database (stages run by hand at c30eabc and c402695,
+record), fails sign-off on one check: clock slew 90.4 ps at TT for 60 ps on 13 register
+clock pins of one `ring_clk` leaf in `u_regs`. Slack, electrical, grid, IR, DRC, LVS and
+routing pass at the top. `make scan` and `make fourstate` pass on run 41's final
+netlists; `make measure` fails on the pending targets below and on flat timing at the
+top's ports. `make handoff` has not run, since it needs a signed-off top.
 
-The last layouts that reached SIGNOFF PASS are the partition of run 19 and the top of run
-29, each made by ECOs that name cells of one layout, so a rebuild gives new layouts that
-need their own ECOs and sign-off. The targets below are theirs: the partition's figures
-from run 19 (commit b90534e) and the top's from run 29 (commit ab6305c, on run 19's
-partition). Timing is at SS (0.63 V, 100 C) with 5% OCV and the specification's
-uncertainty, the top's sign-off times the partitions by their views, and flat timing
-across both levels and the clock figures come from `make measure`.
+Figures of run 41, partition from its sign-off (commit ccaba07), top from its last
+sign-off (commit c402695) and `make measure`:
 
-| Target | Specification | cre_chan | cre_top | Run | State |
-|---|---|---|---|---|---|
-| setup slack after routing, func, SS | at least 0 | +0.46 ps | +6.0 ps (`scan_out[38]`; +36.6 ps register to register); flat +16.1 ps | 19, 29 | met |
-| hold slack after routing, func, SS / FF | at least 0 | +18.8 / +4.9 ps | +28.1 / +10.0 ps; flat +18.8 / +4.9 ps | 19, 29 | met |
-| hold slack after routing, shift, SS / FF | at least 0 | +18.8 / +4.9 ps | +21.4 / +7.2 ps; flat -232.3 / -180.6 ps (scan inputs +18.8 / +5.4 ps) | 19, 29 | met by sign-off; flat shift missed on data inputs |
-| insertion delay within a level | at most 350 ps | 186.0 (core), 284.9 (ech), 172.9 (ring) ps | 474.5 (core), 193.7 (ring) ps | 19, 29 | missed at the top (core_clk) |
-| unscheduled skew within a level | at most 80 ps | 15.3, 40.4, 11.2 ps | 55.5 (core), 16.0 (ring) ps | 19, 29 | met |
-| insertion and skew, top root to partition flops | 595 ps, 100 ps | | core 537.5 / 74.1 ps, ech 285.9 / 40.4 ps, ring 524.2 / 72.8 ps | 29 | met |
-| skew schedule offsets | within 20 ps, at most 150 ps | none scheduled | -88.5 ps at the SRAM clock pins for -100 ps | 29 | met |
-| hold buffers | under 8% of cell area | 6.00% | 7.66% | 19, 29 | met |
-| SLVT share of cells | at most 32% | 12.5% | 21.2% | 19, 29 | met |
-| starting utilization | 58% partition, 52% top | 57.2% | 52.6% | 7 | met |
-| strip aspect ratio, channel between partitions | 6:1, at most 12 um | | 6.000:1 (541.08 x 90.18 um), 10.3 um | 7 | met |
-| static IR drop | 1.0% partition, 2.0% top | 0.09% | 0.92% (VDD), 1.20% (VSS) | 19, 29 | met |
-| router markers, DRC and LVS | none | 0 router violations; routing, DRC and LVS clean | routing, DRC and LVS clean | 19, 29 | met |
-| vectors and snapshots lost at full rate | 0 | 0 | 0 | 19, 29 | met |
-| drain words per core cycle, 1,024 cycles from a backlog in the store with the quadrants stopped and `drn_ready` high | at least 1.0 | 1.0 | 1.0 | 19, 29 | met |
-| mutants caught, all and control | 85%, 70% | 93.3%, 85.0% | 86.7%, 90.0% | 19, 29 | met |
-| line and branch coverage | 90% | 99.3%, 96.5% | 97.5%, 95.3% | 19, 29 | met |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS (26 checks) | SIGNOFF PASS (29 checks) | 19, 29 | met |
+| Target | Specification | cre_chan (run 41) | cre_top (run 41) | State |
+|---|---|---|---|---|
+| setup slack after routing, func, SS | at least 0 | +9.6 ps | met at sign-off; flat -14.8 ps at `scan_in[17]` | met by sign-off; flat missed at a port |
+| hold slack, func, SS / FF | at least 0 | +20.2 / +3.7 ps | met at sign-off; flat -26.5 ps at SS (`ring_o_dat[5]`) / +0.2 ps at FF | met by sign-off; flat missed at a port |
+| hold slack, shift, SS / FF | at least 0 | +5.5 / +3.7 ps | met at sign-off; flat -17.0 / -49.6 ps from `scan_in[0]` | met by sign-off; flat missed at a port |
+| insertion delay within a level | at most 350 ps | 168.5 (core), 298.9 (ech), 160.0 (ring) ps | 392.1 (core), 251.5 (ring) ps | missed at the top (core_clk), pending |
+| unscheduled skew within a level | at most 80 ps | 23.9, 67.8, 20.3 ps | 52.3 (core), 57.0 (ring) ps | met |
+| clock slew | at most 60 ps | met at sign-off | 90.4 ps at TT on 13 pins | missed at the top |
+| skew schedule offsets | within 20 ps | none scheduled | -90.4 ps at the SRAM clock pins for -100 ps | met |
+| hold buffers | under 8% of cell area | 8.10% | 4.61% | missed at the partition, pending |
+| SLVT share of cells | at most 32% | 13.63% | 22.48% | met |
+| die area | frozen outline | 6,735.3 um2 | | met |
+| router markers, DRC and LVS | none | clean | clean | met |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL (clocks) | missed at the top |
 
-Run 39, one `make signoff` from a clean clone at commit 1bd0883
-(`runs/039_clean_signoff.rst`), carries the packer's close epochs, the held register
-handshake and the per-corner shift SDC of the hand-off, and has signed off neither level
-yet. Both levels are routed to 0 router violations (partition before its ECO: setup
--50.1 ps; top: 25 min of detailed routing at 10 threads), and sign-off's routing check
-passes on the routed top (a preview with its own output). The partition's ECO repair
-reads func setup +0.03 ps and shift hold +6.0 ps on estimates with a hold-buffer share
-of 8.36%. Its first route round stopped at DRT-1231 in its third pass, where the retry
-failed on a wrong OpenROAD command name (fixed in commit 538ca89), and the stage was
-started again from its repair at this commit. On the routed levels
-before their ECOs, `make measure`'s script reads the top's core_clk insertion at 442.2 ps
-and flat shift hold at -51.8 ps (SS) and -58.7 ps (FF). Run 38's clone was lost with
-the build cache before its ECOs ended.
+The last layouts of both levels that reached SIGNOFF PASS together are run 19's partition
+and run 29's top, which predate the RTL changes below.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, each in `signoff/pending` with its figure and cause where it is a target:
 
-- The top's core_clk insertion delay: 474.5 ps for 350 ps on run 29's layout, after six
-  attempts at the tree (runs 9, 11, 13, 28, 30 to 32). The trunk reaches the east end of
-  the middle region near 230 ps, and a rib, a tap, a clock gate and a leaf add about 110
-  to 150 ps. Routed tops before their ECOs read 382.9 ps (run 38) and 442.2 ps (run 39).
-- Flat shift hold across the levels: -232.3 ps at SS and -180.6 ps at FF on run 29's
-  layout, on data inputs from a partition's ech_clk registers into its core_clk and
-  ring_clk first synchroniser stages; -51.8 ps at SS and -58.7 ps at FF on run 39's
-  layouts before their ECOs, with the budget that d6825bd raises.
-- The partition's hold buffers: 8.36% of its cell area on run 39's repaired ECO database
-  (7.43% at global routing; 8.92% in run 38) against under 8%. The shift budget that follows the top's
-  core_clk delivery (215 ps after ech_clk at FF) costs that delay on every crossing
-  from ech_clk into a core_clk or ring_clk first stage.
-- The ECO route: no round of run 35 reached sign-off's count of zero at either level;
-  the rounds that hold nothing (runs 38 and 39) had not finished at this commit.
-- The hand-off's shift constraints are written once for each corner (commit cf41dbc),
-  which a probe on run 39's partition confirmed; `make handoff` has not run on them,
-  since it needs signed-off layouts.
+- The top's clock slew on one `ring_clk` leaf (90.4 ps at TT; the first ECO pass of run 41
+  met it, the later passes broke it). Its cause in the routed wires has not been read.
+- The top's core_clk insertion delay: 392.1 ps for 350 ps (run 41), after six attempts at
+  the tree.
+- Flat timing across the levels, now at the top's ports (run 41), where flat timing takes
+  the top's port budgets from the mean arrival over every register of the flat netlist.
+- The partition's hold buffers: 8.10% of its cell area (run 41) against under 8%.
+- Mutants and coverage by the design's own bench alone, which bind at a release: the
+  partition's sign-off notes control mutants at 65.0% (70% needed; 75.0% with the unit
+  benches) and all at 86.7%.
+- An ECO route's DRT-1231 retry starts its new session inside the old one, so two top
+  sessions (31 GB) were held at once in run 41.
 
-The table of runs (`runs/runs.rst`) lists every run with its record, including what each
-ECO closed and what was noticed and left. CI (`.ci/run`, which calls `make ci`) passed in a clean clone at commit 9ca431b, in 15 min 9 s at low priority beside run 39's stages; later commits change documents and records and the ECO script's DRT-1231 retry, which CI does not run.
+The table of runs (`runs/runs.rst`) lists every run with its record. CI (`.ci/run`, which
+calls `make ci`) passed in a clean clone at commit 2e549b5 in 9 min 57 s; later commits
+change the ECO scripts and stages, which CI does not run, and records.
+
+Probe targets outside the stages and CI keep the commit at which they ran: `chan-eco-vt`
+(`flow/scripts/eco_vt.tcl`) at b90534e on run 18's partition, `top-tree-whatif` at
+ef0c7c8 on run 26's top, `top-tree-trial` at dc27db2 and 89270a8 (run 30).
 
 ## RTL freeze
 
@@ -95,7 +80,7 @@ review finding or a failing test. Four have been made:
 | f0c4a5b, 1bd0883 | a register handshake's request and its data stay until the target answers, also after a time-out, and a request found at the target's reset release is answered without being performed (`ack_ok` low) | a stopped target could capture a timed-out request while the next access loaded its data (unit test `ring_hs_stale`) |
 | a1f4603 | after a ring reset a register handshake raises its held data once more as a no-op (`req_nop`), and loads no access until the target has answered that round | a stopped target could capture a request left in its synchroniser by a ring reset while the next access loaded its data (unit test `ring_hs_ring_rst`) |
 
-The layouts of runs 19 and 29 predate the last two changes. The outlines are fixed from
+The layouts of runs 19 and 29 predate the last three changes; run 41 holds them all. The outlines are fixed from
 here on, the heights in particular:
 
 | Level | Die width | Die height |
