@@ -216,7 +216,7 @@ keep_flow_results = cd $(1)/results && \
 	fi
 # one repair session per mode in ECO_SDCS, then one route
 # buffer removal stays off so that the hold buffers of earlier ECOs survive
-eco_session = $(call openroad,$(ROOT)/flow/scripts/eco.tcl,$(1),ECO_PHASE=$(2) SKIP_BUFFER_REMOVAL=1 $(if $(ECO_HOLD_MARGIN),HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)) $(if $(ECO_REROUTE_FROM),ECO_REROUTE_FROM="$(abspath $(ECO_REROUTE_FROM))") $(if $(ECO_SETUP_MARGIN),SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)) $(if $(ECO_REMOVE_BUFFERS),ECO_REMOVE_BUFFERS="$(ECO_REMOVE_BUFFERS)") $(if $(ECO_PIN_REPEATERS),ECO_PIN_REPEATERS="$(ECO_PIN_REPEATERS)") $(if $(ECO_REPEATER_SPACING),ECO_REPEATER_SPACING=$(ECO_REPEATER_SPACING)) $(if $(ECO_MOVE_CELLS),ECO_MOVE_CELLS="$(ECO_MOVE_CELLS)") $(if $(ECO_UPPER_SLACK),ECO_UPPER_SLACK=$(ECO_UPPER_SLACK)) ECO_SKEW_SCHEDULE=$(ROOT)/flow/skew_schedule.csv ECO_INPUT=$(1)/results/6_final_pre_eco ECO_OUTPUT_DIR=$(1)/eco/results $(if $(3),CRE_SDC=$(abspath $(3))))
+eco_session = $(call openroad,$(ROOT)/flow/scripts/eco.tcl,$(1),ECO_PHASE=$(2) SKIP_BUFFER_REMOVAL=1 $(if $(ECO_HOLD_MARGIN),HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN)) $(if $(ECO_REROUTE_FROM),ECO_REROUTE_FROM="$(abspath $(ECO_REROUTE_FROM))") $(if $(ECO_SETUP_MARGIN),SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN)) $(if $(ECO_REMOVE_BUFFERS),ECO_REMOVE_BUFFERS="$(ECO_REMOVE_BUFFERS)") $(if $(ECO_PIN_REPEATERS),ECO_PIN_REPEATERS="$(ECO_PIN_REPEATERS)") $(if $(ECO_REPEATER_SPACING),ECO_REPEATER_SPACING=$(ECO_REPEATER_SPACING)) $(if $(ECO_MOVE_CELLS),ECO_MOVE_CELLS="$(ECO_MOVE_CELLS)") $(if $(ECO_UPPER_SLACK),ECO_UPPER_SLACK=$(ECO_UPPER_SLACK)) $(if $(ECO_HOOK),ECO_HOOK=$(abspath $(ECO_HOOK))) ECO_SKEW_SCHEDULE=$(ROOT)/flow/skew_schedule.csv ECO_INPUT=$(1)/results/6_final_pre_eco ECO_OUTPUT_DIR=$(1)/eco/results $(if $(3),CRE_SDC=$(abspath $(3))))
 # a first route, then at most two more on the markers that sign-off's routing check counts,
 # and the best round's database is kept, since a further round can make more markers than it
 # clears (run 34); each route runs in a session of its own, because the router keeps its

@@ -6,10 +6,13 @@ STAMPS = $(BUILD)/stages
 CHAN_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,abstract.tcl cell_counts.py chan_floorplan.tcl \
 	chan_pdn.tcl chan_pins.tcl global_connect.tcl grt_layers.tcl mode_hold.tcl port_cone.tcl post_cts.tcl rc.tcl \
 	scan_stitch.tcl scan_swap.tcl)
-# ECO scripts and partition inputs
-# stages.mk too, since it holds the ECOs' constraints and margins
-ECO_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,eco.tcl eco_skew.tcl port_cone.tcl) $(ROOT)/flow/eco_check.sh $(ROOT)/flow/skew_schedule.csv \
-	$(ROOT)/flow/stages.mk
+# ECO scripts and partition inputs; each ECO's constraints and margins are on its command
+# line, which the stamp holds
+ECO_SCRIPTS = $(addprefix $(ROOT)/flow/scripts/,eco.tcl eco_skew.tcl port_cone.tcl) $(ROOT)/flow/eco_check.sh $(ROOT)/flow/skew_schedule.csv
+# the top's ECO stages read its own ECO steps too, and stages.mk, which holds the recipe of
+# top-eco-final, so that a change of either leaves the partition built
+TOP_ECO_HOOK = $(ROOT)/flow/scripts/eco_top.tcl
+TOP_ECO_SCRIPTS = $(ECO_SCRIPTS) $(TOP_ECO_HOOK) $(ROOT)/flow/stages.mk
 CHAN_INPUTS = $(ROOT)/rtl/common $(ROOT)/rtl/chan $(ROOT)/constraints/cre_chan.func.sdc \
 	$(ROOT)/constraints/cre_chan.shift.sdc $(ROOT)/flow/cre_chan $(CHAN_SCRIPTS) $(ROOT)/flow/Makefile
 # the top lists the scripts that its stages read, so that an ECO script change keeps it built
@@ -77,13 +80,13 @@ stage-top-route: stage-top-build stage-chan-route
 # the top's ECO times the partition by its views after the partition's ECO; a fix round
 # moves only wires there, and the top's sign-off reads the final views
 stage-top-eco: stage-top-route stage-chan-eco
-	$(STAGE) top-eco --clean $(TOP)/eco $(STAMPS)/top-route.done $(STAMPS)/chan-eco.done $(TOP_INPUTS) $(ECO_SCRIPTS) -- \
+	$(STAGE) top-eco --clean $(TOP)/eco $(STAMPS)/top-route.done $(STAMPS)/chan-eco.done $(TOP_INPUTS) $(TOP_ECO_SCRIPTS) -- \
 	  $(sub) top-eco NUM_CORES=11 ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
-	    ECO_SDCS="$(TOP_ECO_SDCS)"
+	    ECO_SDCS="$(TOP_ECO_SDCS)" ECO_HOOK=$(TOP_ECO_HOOK)
 
 stage-top-eco-fix: stage-top-eco
-	$(STAGE) top-eco-fix $(STAMPS)/top-eco.done $(ECO_FIX_SCRIPTS) -- \
-	  $(sub) top-eco-fix NUM_CORES=11 ECO_SDCS="$(TOP_ECO_SDCS)"
+	$(STAGE) top-eco-fix $(STAMPS)/top-eco.done $(ECO_FIX_SCRIPTS) $(TOP_ECO_HOOK) -- \
+	  $(sub) top-eco-fix NUM_CORES=11 ECO_SDCS="$(TOP_ECO_SDCS)" ECO_HOOK=$(TOP_ECO_HOOK)
 
 # further route rounds on an ECO's best database, each routing again the nets of the markers
 # that sign-off counts, with the signal nets within ECO_FIX_WINDOW um of them; a window of
@@ -117,9 +120,9 @@ TOP_FINAL_SETUP_MARGIN = 5
 TOP_FINAL_HOLD_MARGIN = 5
 .PHONY: stage-top-eco-final top-eco-final
 stage-top-eco-final: stage-top-eco-fix
-	$(STAGE) top-eco-final --clean $(TOP)/eco_base $(STAMPS)/top-eco-fix.done $(ECO_SCRIPTS) -- \
+	$(STAGE) top-eco-final --clean $(TOP)/eco_base $(STAMPS)/top-eco-fix.done $(TOP_ECO_SCRIPTS) -- \
 	  $(sub) top-eco-final NUM_CORES=11 ECO_HOLD_MARGIN=$(TOP_FINAL_HOLD_MARGIN) ECO_SETUP_MARGIN=$(TOP_FINAL_SETUP_MARGIN) \
-	    ECO_SDCS="$(TOP_ECO_SDCS)"
+	    ECO_SDCS="$(TOP_ECO_SDCS)" ECO_HOOK=$(TOP_ECO_HOOK)
 # the ECO sessions read the routed ECO database in place of the routed database before the ECOs
 top-eco-final:
 	$(call orfs,cre_top,$(TOP)) vars

@@ -20,6 +20,15 @@ set eco_script [file normalize [info script]]
 set output $::env(ECO_OUTPUT_DIR)
 set phase $::env(ECO_PHASE)
 if {$phase ni {repair route finish}} { utl::error FLW 943 "ECO_PHASE is $phase, not repair, route or finish" }
+# a level's own steps at named points of the ECO (ECO_HOOK): a procedure eco_hook_POINT,
+# called at the global level's variables
+if {[info exists ::env(ECO_HOOK)] && $::env(ECO_HOOK) ne ""} {
+  if {![file exists $::env(ECO_HOOK)]} { utl::error FLW 908 "ECO_HOOK $::env(ECO_HOOK) does not exist" }
+  source $::env(ECO_HOOK)
+}
+proc eco_hook {point} {
+  if {[info commands ::eco_hook_$point] ne ""} { ::eco_hook_$point }
+}
 foreach suffix {odb spef} {
   if {![file exists $input.$suffix]} { utl::error FLW 940 "ECO input $input.$suffix does not exist" }
 }
@@ -444,6 +453,7 @@ if {$phase eq "repair"} {
   set_dont_use $::env(DONT_USE_CELLS)
   utl::report "eco: repair against [file tail $::env(CRE_SDC)]"
   report_slack before
+  eco_hook repair_start
 
   # repeaters on named pins
   set pin_repeaters 0
@@ -925,6 +935,7 @@ if {$phase eq "route"} {
     }
     close $file
   }
+  eco_hook reroute
   # changed nets unrouted
   foreach name $reroute {
     set net [$block findNet $name]
