@@ -273,10 +273,11 @@ Slack (42 items), electrical, grid, IR, DRC, LVS, routing, power, goals and leve
    FAIL  clocks       11 of 13 items passed, 240 s
            fail slew/func/TT: 90.394 ps (at most 60), u_regs/ring_o_dat[2]$_SDFF_PN0_/CLK; 13 of 7527 pins over
 
-The pins are the loads of ``net3785``, a ``ring_clk`` leaf that ``wire3795`` (BUFx12f)
-drives to eight registers of ``u_regs`` within 21 um; the first pass's preview passed this
-check, the second read 82.3 ps. The cause (a detour of the leaf in routing beside the
-ECOs' changes) has not been read from the routed wires. ``make scan`` and ``make
+The worst pin is on ``net3785``, a ``ring_clk`` leaf that ``wire3795`` (BUFx12f) drives to
+eight registers of ``u_regs`` spread over 79 um (x = 84 to 163 um; an earlier reading gave
+21 um, having taken 4,000 database units to the micron where the top has 1,000); the first
+pass's preview passed this check, the second read 82.3 ps. The cause, the length of the
+``ring_clk`` leaves of ``u_regs``, was read in run 42 (its record). ``make scan`` and ``make
 fourstate`` pass; ``make measure`` reads top core_clk insertion 392.1 ps (pending), the
 partition's hold buffers 8.10% (pending), top hold buffers 4.61%, SLVT 22.48%, SRAM clock
 offset -90.4 ps for -100 ps, and flat timing: func setup -14.8 ps and hold -26.5 ps at SS,

@@ -503,7 +503,7 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
    * - 41
      - 1c2217f (builds and routes); 2e549b5, ccaba07 (ECOs, partition sign-off); c30eabc, c402695 (top's ECO again and its last round, by hand)
      - cre_chan, cre_top (``make signoff RUN=41`` from a clean clone)
-     - partition SIGNOFF PASS (27 checks, frozen outline); top SIGNOFF FAIL on clock slew alone (90.4 ps at TT for 60 ps on one ring_clk leaf, 13 pins)
+     - partition SIGNOFF PASS (27 checks, frozen outline); top SIGNOFF FAIL on clock slew alone (90.4 ps at TT for 60 ps on 13 pins of the ring_clk leaves of u_regs)
      - +9.6 (partition, sign-off); top slack met at sign-off
      - met
      - 0
@@ -512,6 +512,18 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - 0 markers at both levels; DRC and LVS pass at both
      - 6,735.3 um2 partition die
      - `one make signoff on the frozen outline with every RTL change since the freeze <041_clean_signoff.rst>`_
+   * - 42
+     - 92fbadf (builds and routes); dea04dc (partition's ECO; the top's clock leaf step)
+     - cre_chan, cre_top (``make signoff RUN=42`` from a clean clone)
+     - both levels routed to 0 router violations; the top's clock slew cause read on its routed database (four ring_clk leaves of about 90 um, up to 82.5 ps at TT); stopped in the partition's ECO route at the session's end
+     - +20.1 (partition's ECO repair, estimated)
+     - n/a
+     - n/a
+     - shift hold +15.5 (SS) and +6.0 (FF) at the partition's ECO repair, estimated
+     - 0
+     - 0 router violations at both levels before their ECOs
+     - n/a
+     - `one make signoff with the top's clock leaf step, stopped in the partition's ECO <042_clean_signoff.rst>`_
 
 Noticed and left
 ----------------

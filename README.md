@@ -13,16 +13,27 @@ snapshot ahead of the log records stamped at or after it.
 
 ## Status
 
-The partition is signed off and the top is not. Run 41 (`runs/041_clean_signoff.rst`),
-one `make signoff RUN=41` from a clean clone started at commit 1c2217f, holds every RTL
-change since the freeze on the frozen outlines. Its partition reached SIGNOFF PASS (27
-checks, the lock compared) after its ECO at 2e549b5; its top, after a second ECO and a
-last timing round on the routed ECO database (stages run by hand at c30eabc and c402695,
+The partition is signed off on run 41's layout and the top is not. Run 41
+(`runs/041_clean_signoff.rst`), one `make signoff RUN=41` from a clean clone started at
+commit 1c2217f, is the last run whose layouts finished, and it holds every RTL change
+since the freeze on the frozen outlines. Its partition reached SIGNOFF PASS (27 checks,
+the lock compared) after its ECO at 2e549b5; its top, after a second ECO and a last
+timing round on the routed ECO database (stages run by hand at c30eabc and c402695,
 record), fails sign-off on one check: clock slew 90.4 ps at TT for 60 ps on 13 register
-clock pins of one `ring_clk` leaf in `u_regs`. Slack, electrical, grid, IR, DRC, LVS and
+clock pins on the `ring_clk` leaves of `u_regs`. Slack, electrical, grid, IR, DRC, LVS and
 routing pass at the top. `make scan` and `make fourstate` pass on run 41's final
 netlists; `make measure` fails on the pending targets below and on flat timing at the
-top's ports. `make handoff` has not run, since it needs a signed-off top.
+top's ports. `make handoff` has not run, since it needs a signed-off top. Run 41's build
+folders are no longer on the machine.
+
+Run 42 (`runs/042_clean_signoff.rst`), one `make signoff RUN=42` from a clean clone at
+92fbadf, read the cause of the clock slew on its routed top before any ECO: the tree
+hangs the `ring_o_*` output registers of `u_regs` on the same four `ring_clk` leaves as
+registers up to 90 um away, and those leaves' long M2 and M4 wires read up to 82.5 ps at
+TT. The mend is a step of the top's ECO (`flow/scripts/eco_top.tcl`, commit dea04dc),
+which puts each far group of such a leaf's loads behind its own clock buffer. Run 42
+stopped in the partition's ECO route, before the top's ECO; the step has not yet been
+through a top sign-off.
 
 Figures of run 41, partition from its sign-off (commit ccaba07), top from its last
 sign-off (commit c402695) and `make measure`:
@@ -47,8 +58,8 @@ and run 29's top, which predate the RTL changes below.
 
 Open, each in `signoff/pending` with its figure and cause where it is a target:
 
-- The top's clock slew on one `ring_clk` leaf (90.4 ps at TT; the first ECO pass of run 41
-  met it, the later passes broke it). Its cause in the routed wires has not been read.
+- The top's clock slew on the `ring_clk` leaves of `u_regs` (90.4 ps at TT, run 41): cause
+  read and a mend in the top's ECO (above), not yet signed off.
 - The top's core_clk insertion delay: 392.1 ps for 350 ps (run 41), after six attempts at
   the tree.
 - Flat timing across the levels, now at the top's ports (run 41), where flat timing takes
@@ -61,8 +72,8 @@ Open, each in `signoff/pending` with its figure and cause where it is a target:
   sessions (31 GB) were held at once in run 41.
 
 The table of runs (`runs/runs.rst`) lists every run with its record. CI (`.ci/run`, which
-calls `make ci`) passed in a clean clone at commit 2e549b5 in 9 min 57 s; later commits
-change the ECO scripts and stages, which CI does not run, and records.
+calls `make ci`) passed in a clean clone at commit 92fbadf in 17 min 32 s, beside run
+42's builds; later commits change the top's ECO step, which CI does not run, and records.
 
 Probe targets outside the stages and CI keep the commit at which they ran: `chan-eco-vt`
 (`flow/scripts/eco_vt.tcl`) at b90534e on run 18's partition, `top-tree-whatif` at
