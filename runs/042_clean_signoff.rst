@@ -148,7 +148,21 @@ its ECO did not yet exist. Its first repair session:
 After the shift session (hold +10.0 ps at FF on estimates) the route took 586 cells new,
 resized or moved, 1,158 nets changed and 2,266 beside them (run 41's first pass: 557,
 1,108 and 2,200). Its first detailed-route iteration took 25 minutes and ended at 13,908
-violations. PROBE_END
+violations. Its later iterations went 932, 635, 17
+and 0 violations. The ECO's routing check (``flow/eco_check.sh``, which runs sign-off's
+routing check from the project's folder) ended with verdict 'error' in the scratch copy,
+whose project folder has no build of its own, so the check did not judge this route; the
+finish session was then run by hand with round 1 kept on the router's count of 0. It read
+setup +5,003.1 ps in shift and hold +10.8 ps at SS and +1.7 ps at FF on its extraction.
+
+On that extraction (the flow's, read in OpenSTA one corner a session) no register clock
+pin of the top reads over 60 ps at TT; the worst is 50.8 ps at TT (54.7 ps at SS) on
+``u_regs/u_node/execute``, a load that stays on the driver of
+``clknet_4_2__leaf_ring_clk_regs``, and the far loads behind the new buffers read under
+45 ps. Before the ECO the same reading was 82.5 ps. The leaves' driver nets still carry
+their long wires to the new buffers (``net3785``: M2 51.2, M3 7.1, M4 34.8 um). Sign-off
+did not run on this top, which is a scratch result on the partition's route views and
+not a stage of the run; the figure is the flow's extraction, not sign-off's.
 
 Noticed
 -------

@@ -31,9 +31,11 @@ Run 42 (`runs/042_clean_signoff.rst`), one `make signoff RUN=42` from a clean cl
 hangs the `ring_o_*` output registers of `u_regs` on the same four `ring_clk` leaves as
 registers up to 90 um away, and those leaves' long M2 and M4 wires read up to 82.5 ps at
 TT. The mend is a step of the top's ECO (`flow/scripts/eco_top.tcl`, commit dea04dc),
-which puts each far group of such a leaf's loads behind its own clock buffer. Run 42
-stopped in the partition's ECO route, before the top's ECO; the step has not yet been
-through a top sign-off.
+which puts each far group of such a leaf's loads behind its own clock buffer. A scratch
+top ECO with the step, on the partition's route views and outside the stages, read the
+worst register clock pin at 50.8 ps at TT on the flow's extraction after its route.
+Run 42 stopped in the partition's ECO route, before the top's ECO; the step has not yet
+been through a top sign-off.
 
 Figures of run 41, partition from its sign-off (commit ccaba07), top from its last
 sign-off (commit c402695) and `make measure`:
