@@ -45,8 +45,10 @@ TOP_ECO_HOLD_MARGIN = 10
 
 # build stages, with fixed thread counts so that a run repeats
 # stages that run side by side add up to 15 threads at most: chan-route (10) and top-build
-# (5), chan-eco (5) and top-route (10), chan-eco-fix or chan-signoff (4 each) beside top-route,
-# top-eco or top-eco-fix (11), top-signoff (8) with chan-signoff and checks (2)
+# (5), chan-eco (10) and top-route (5), chan-eco-fix or chan-signoff (4 each) beside top-route,
+# top-eco or top-eco-fix (11), top-signoff (8) with chan-signoff and checks (2); the
+# partition's ECO gets the larger share since the top's ECO waits for both and it is the
+# longer of the two (run 41: 1 h 37 min at 5 threads against 32 min at 10)
 .PHONY: all-levels stage-chan-build stage-chan-route stage-chan-eco stage-chan-eco-fix stage-top-build \
 	stage-top-route stage-top-eco stage-top-eco-fix
 all-levels: stage-chan-eco-fix stage-top-eco-fix
@@ -61,7 +63,7 @@ stage-chan-route: stage-chan-build
 
 stage-chan-eco: stage-chan-route
 	$(STAGE) chan-eco --clean $(CHAN)/eco $(STAMPS)/chan-route.done $(CHAN_INPUTS) $(ECO_SCRIPTS) -- \
-	  $(sub) chan-eco NUM_CORES=5 ECO_SDCS="$(CHAN_ECO_SDCS)" ECO_SETUP_MARGIN=$(CHAN_ECO_SETUP_MARGIN)
+	  $(sub) chan-eco NUM_CORES=10 ECO_SDCS="$(CHAN_ECO_SDCS)" ECO_SETUP_MARGIN=$(CHAN_ECO_SETUP_MARGIN)
 
 # further rounds while markers remain
 stage-chan-eco-fix: stage-chan-eco
@@ -75,7 +77,7 @@ stage-top-build: stage-chan-build
 
 stage-top-route: stage-top-build stage-chan-route
 	$(STAGE) top-route $(STAMPS)/top-build.done $(STAMPS)/chan-route.done $(TOP_INPUTS) -- \
-	  $(sub) top-route-steps NUM_CORES=10 CHAN_VIEWS=$(CHAN_ROUTE_VIEWS)
+	  $(sub) top-route-steps NUM_CORES=5 CHAN_VIEWS=$(CHAN_ROUTE_VIEWS)
 
 # the top's ECO times the partition by its views after the partition's ECO; a fix round
 # moves only wires there, and the top's sign-off reads the final views
