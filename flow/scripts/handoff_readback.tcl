@@ -19,13 +19,50 @@ proc port_delays {file} {
   close $channel
   return $lines
 }
-# compare written and read back
+# a line's words with each number taken out, and its numbers
+proc split_numbers {line} {
+  set words {}
+  set numbers {}
+  foreach word [regexp -all -inline {\S+} $line] {
+    if {[string is double -strict $word]} {
+      lappend words #
+      lappend numbers $word
+    } else {
+      lappend words $word
+    }
+  }
+  return [list [join $words] $numbers]
+}
+# compare written and read back line by line; the timer writes four decimals, and
+# reading a value back can move its last digit by one (811.5749 written, 811.5750 read back)
 set written [port_delays $::env(HANDOFF_SDC)]
 set read_back [port_delays $::env(HANDOFF_READBACK)]
 if {![llength $written]} { error "$::env(HANDOFF_SDC) sets no port delay" }
-if {$written ne $read_back} {
-  foreach line $written { if {$line ni $read_back} { puts "lost: $line" } }
-  foreach line $read_back { if {$line ni $written} { puts "gained: $line" } }
-  error "the port delays of $::env(HANDOFF_SDC) change when it is read back"
+set changed 0
+if {[llength $written] != [llength $read_back]} {
+  puts "[llength $written] port delays written, [llength $read_back] read back"
+  set changed 1
 }
+# both in the order of their words, so that the order that the timer writes in does not count
+proc by_words {lines} {
+  return [lsort -index 0 [lmap line $lines { list {*}[split_numbers $line] $line }]]
+}
+foreach entry [by_words $written] back_entry [by_words $read_back] {
+  lassign $entry words numbers line
+  lassign $back_entry back_words back_numbers back
+  set same [expr {$words eq $back_words && [llength $numbers] == [llength $back_numbers]}]
+  if {$same} {
+    foreach number $numbers back_number $back_numbers {
+      if {abs($number - $back_number) > 1.5e-4} { set same 0 }
+    }
+  }
+  if {!$same} {
+    # the first ten differences, since one lost line shifts every later pair
+    if {[incr changed] <= 10} {
+      puts "written:   $line"
+      puts "read back: $back"
+    }
+  }
+}
+if {$changed} { error "the port delays of $::env(HANDOFF_SDC) change when it is read back" }
 puts "$::env(HANDOFF_SDC) reads back with its [llength $written] port delays"
