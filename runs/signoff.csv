@@ -1,19 +1,19 @@
 name,figure,value
 cre_chan,bench_drain_words_per_cycle,1
 cre_chan,bench_full_rate_lost,0
-cre_chan,cell_area_um2,4139.73
+cre_chan,cell_area_um2,4248.09
 cre_chan,core_area_um2,6507.35
 cre_chan,die_area_um2,6735.26
-cre_chan,excepted_endpoints,526
+cre_chan,excepted_endpoints,534
 cre_chan,exceptions,20
-cre_chan,hold_slack_ns,0.004852
+cre_chan,hold_slack_ns,0.003689
 cre_chan,max_delays_ns,12.25
 cre_chan,period_ns,1
-cre_chan,power_mw,6.55541
-cre_chan,setup_slack_ns,0.000464
-cre_chan,synth_cells,23406
-cre_chan,timed_endpoints,24050
-cre_chan,wire_length_um,115035
+cre_chan,power_mw,6.54983
+cre_chan,setup_slack_ns,0.009608
+cre_chan,synth_cells,23494
+cre_chan,timed_endpoints,24156
+cre_chan,wire_length_um,113874
 cre_top,bench_drain_words_per_cycle,1
 cre_top,bench_full_rate_lost,0
 cre_top,cell_area_um2,5264.08
