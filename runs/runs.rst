@@ -524,6 +524,18 @@ unless the stage says otherwise. Commits name the scripts and RTL the run used.
      - 0 router violations at both levels before their ECOs
      - n/a
      - `one make signoff with the top's clock leaf step, stopped in the partition's ECO <042_clean_signoff.rst>`_
+   * - 43
+     - e5f80f3 (builds and routes); 4fcf36e (partition's ECO, top's route); 9513896 (partition's sign-off, top's ECO)
+     - cre_chan, cre_top (``make signoff RUN=43`` from a clean clone)
+     - partition SIGNOFF PASS (27 checks) with run 41's figures; the top's ECO ran the clock leaf step as a stage (8 clock buffers) and was stopped in its route at the session's end
+     - +9.6 (partition, sign-off)
+     - n/a
+     - 0 (partition)
+     - partition +20.2 / +3.7 (func SS / FF), +5.5 / +3.7 (shift), sign-off
+     - 0
+     - partition clean at sign-off; top 0 router violations before its ECO
+     - partition die 6,735.3 um2
+     - `one make signoff with the top's clock leaf step as a stage <043_clean_signoff.rst>`_
 
 Noticed and left
 ----------------

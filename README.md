@@ -13,29 +13,29 @@ snapshot ahead of the log records stamped at or after it.
 
 ## Status
 
-The partition is signed off on run 41's layout and the top is not. Run 41
-(`runs/041_clean_signoff.rst`), one `make signoff RUN=41` from a clean clone started at
-commit 1c2217f, is the last run whose layouts finished, and it holds every RTL change
-since the freeze on the frozen outlines. Its partition reached SIGNOFF PASS (27 checks,
-the lock compared) after its ECO at 2e549b5; its top, after a second ECO and a last
-timing round on the routed ECO database (stages run by hand at c30eabc and c402695,
-record), fails sign-off on one check: clock slew 90.4 ps at TT for 60 ps on 13 register
-clock pins on the `ring_clk` leaves of `u_regs`. Slack, electrical, grid, IR, DRC, LVS and
-routing pass at the top. `make scan` and `make fourstate` pass on run 41's final
-netlists; `make measure` fails on the pending targets below and on flat timing at the
-top's ports. `make handoff` has not run, since it needs a signed-off top. Run 41's build
-folders are no longer on the machine.
+The design is not signed off: the top has no layout that reaches SIGNOFF PASS with every
+RTL change since the freeze.
 
-Run 42 (`runs/042_clean_signoff.rst`), one `make signoff RUN=42` from a clean clone at
-92fbadf, read the cause of the clock slew on its routed top before any ECO: the tree
-hangs the `ring_o_*` output registers of `u_regs` on the same four `ring_clk` leaves as
-registers up to 90 um away, and those leaves' long M2 and M4 wires read up to 82.5 ps at
-TT. The mend is a step of the top's ECO (`flow/scripts/eco_top.tcl`, commit dea04dc),
-which puts each far group of such a leaf's loads behind its own clock buffer. A scratch
-top ECO with the step, on the partition's route views and outside the stages, read the
-worst register clock pin at 50.8 ps at TT on the flow's extraction after its route.
-Run 42 stopped in the partition's ECO route, before the top's ECO; the step has not yet
-been through a top sign-off.
+- The last layouts that finished are run 41's (`runs/041_clean_signoff.rst`, one
+  `make signoff RUN=41` from a clean clone at commit 1c2217f). Its partition reached
+  SIGNOFF PASS (ECO at 2e549b5, sign-off at ccaba07). Its top fails sign-off on one check,
+  clock slew: 90.4 ps at TT against 60 ps on 13 register clock pins of the `ring_clk`
+  leaves of `u_regs` (sign-off at c402695). Slack, electrical, grid, IR, DRC, LVS and
+  routing pass there, and `make scan` and `make fourstate` pass on its final netlists.
+- The mend of that clock slew is a step of the top's ECO (`flow/scripts/eco_top.tcl`):
+  each far group of a long clock leaf's loads goes behind its own clock buffer. It has not
+  yet been through a top sign-off.
+- Run 43 (`runs/043_clean_signoff.rst`, one `make signoff RUN=43` from a clean clone at
+  e5f80f3, from the partition's ECO on at 4fcf36e) signed the partition off again: SIGNOFF
+  PASS (27 checks, the lock compared) at 9513896, with run 41's slack figures to the
+  tenth of a ps. Its top's ECO ran the clock leaf step as a stage, on the partition's views
+  after its ECO (8 clock buffers on the four leaves), and routed it to 0 violations; on
+  that routed ECO database no register clock pin of the top reads over 55 ps at SS on the
+  flow's extraction (85.2 ps before the ECO), and setup reads -12.4 ps at SS, the work of
+  the top's last ECO round. The run was stopped after that round's repair (+6.6 ps on
+  estimates), before its route, so the top's sign-off, `make scan`, `make fourstate`, `make measure` and the hand-off have not
+  run on run 43.
+- `make handoff` has not run on signed-off layouts of both levels.
 
 Figures of run 41, partition from its sign-off (commit ccaba07), top from its last
 sign-off (commit c402695) and `make measure`:
@@ -60,8 +60,8 @@ and run 29's top, which predate the RTL changes below.
 
 Open, each in `signoff/pending` with its figure and cause where it is a target:
 
-- The top's clock slew on the `ring_clk` leaves of `u_regs` (90.4 ps at TT, run 41): cause
-  read and a mend in the top's ECO (above), not yet signed off.
+- The top's clock slew on the `ring_clk` leaves of `u_regs` (90.4 ps at TT, run 41), with
+  its mend in the top's ECO not yet through a sign-off.
 - The top's core_clk insertion delay: 392.1 ps for 350 ps (run 41), after six attempts at
   the tree.
 - Flat timing across the levels, now at the top's ports (run 41), where flat timing takes
@@ -74,8 +74,8 @@ Open, each in `signoff/pending` with its figure and cause where it is a target:
   sessions (31 GB) were held at once in run 41.
 
 The table of runs (`runs/runs.rst`) lists every run with its record. CI (`.ci/run`, which
-calls `make ci`) passed in a clean clone at commit 92fbadf in 17 min 32 s, beside run
-42's builds; later commits change the top's ECO step, which CI does not run, and records.
+calls `make ci`) passed in a clean clone at commit 500f6c9 in 20 min 39 s, beside run 43's
+builds; later commits change records and the README.
 
 Probe targets outside the stages and CI keep the commit at which they ran: `chan-eco-vt`
 (`flow/scripts/eco_vt.tcl`) at b90534e on run 18's partition, `top-tree-whatif` at
